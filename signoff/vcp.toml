@@ -1,0 +1,49 @@
+# ==============================================================================
+# vcp.toml: sign-off configuration of the vcp macro
+# ==============================================================================
+
+include = "signoff/vcp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/vcp/1_synth.v"
+def   = "build/vcp/6_final.def"
+gds   = "build/vcp/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vcp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vcp_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros: the kit ships no usable model of either
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after the first global placement"
+
+[power]
+mode     = "func"
+workload = "test=workload"
