@@ -122,11 +122,8 @@ module vcp_lane
   // ---------------------------------------------------------------------------
   // EX1: partial products and carry-save tree
   // ---------------------------------------------------------------------------
-  // Rows are 32 bits modulo 2^32. Each partial product carries its sign bit
-  // inverted, and the constant row takes away the 2^(16+2i) that this adds.
-  localparam logic [31:0] SIGN_CORRECTION = 32'hAAAB_0000;
-
-  logic [31:0] row [10];
+  // Rows are 32 bits, modulo 2^32
+  logic [31:0] row [9];
 
   for (genvar i = 0; i < 8; i++) begin : g_partial
     logic [16:0] multiple;
@@ -145,14 +142,15 @@ module vcp_lane
     end
   end
 
-  // Addend row: c or b at bit 15 with the rounding half at bit 14, or c at bit 0
-  assign row[8] = bc_wrap ? {{16{bc_addend[15]}}, bc_addend}
-                          : {bc_addend[15], bc_addend, bc_round, 14'd0};
+  // Addend row: c or b at bit 15 with the rounding half at bit 14, or c at
+  // bit 0. Wrapping results keep only the low 16 bits, so the upper half of
+  // the row needs no selection.
+  logic [15:0] addend_low;
 
-  // Constant row with the last negation bit and the subtract carry-in
-  assign row[9] = SIGN_CORRECTION | {16'd0, bc_subtract, bc_negative[7], 14'd0};
+  assign addend_low = bc_wrap ? bc_addend : {bc_addend[0], bc_round, 14'd0};
+  assign row[8]     = {bc_addend[15], bc_addend[15:1], addend_low};
 
-  // Wallace tree, ten rows to two
+  // Wallace tree, nine rows to two
   function automatic logic [31:0] save_sum(logic [31:0] x, logic [31:0] y, logic [31:0] z);
     return x ^ y ^ z;
   endfunction
@@ -167,8 +165,6 @@ module vcp_lane
   logic [31:0] level2_carry [2];
   logic [31:0] level3_sum;
   logic [31:0] level3_carry;
-  logic [31:0] level4_sum;
-  logic [31:0] level4_carry;
   logic [31:0] tree_sum;
   logic [31:0] tree_carry;
 
@@ -185,31 +181,40 @@ module vcp_lane
   assign level3_sum   = save_sum(level2_sum[0], level2_carry[0], level2_sum[1]);
   assign level3_carry = save_carry(level2_sum[0], level2_carry[0], level2_sum[1]);
 
-  assign level4_sum   = save_sum(level3_sum, level3_carry, level2_carry[1]);
-  assign level4_carry = save_carry(level3_sum, level3_carry, level2_carry[1]);
-
-  // The nearly constant row joins last, where it costs the least
-  assign tree_sum   = save_sum(level4_sum, level4_carry, row[9]);
-  assign tree_carry = save_carry(level4_sum, level4_carry, row[9]);
+  assign tree_sum   = save_sum(level3_sum, level3_carry, level2_carry[1]);
+  assign tree_carry = save_carry(level3_sum, level3_carry, level2_carry[1]);
 
   // ---------------------------------------------------------------------------
   // EX1 register
   // ---------------------------------------------------------------------------
   logic [31:0] ex1_sum;
   logic [31:1] ex1_carry;
+  logic        ex1_negative_top;
+  logic        ex1_subtract;
   logic        ex1_round;
   logic        ex1_wrap;
 
   always_ff @(posedge stage_clk[1]) begin
-    ex1_sum   <= tree_sum;
-    ex1_carry <= tree_carry[31:1];
-    ex1_round <= bc_round;
-    ex1_wrap  <= bc_wrap;
+    ex1_sum          <= tree_sum;
+    ex1_carry        <= tree_carry[31:1];
+    ex1_negative_top <= bc_negative[7];
+    ex1_subtract     <= bc_subtract;
+    ex1_round        <= bc_round;
+    ex1_wrap         <= bc_wrap;
   end
 
   // ---------------------------------------------------------------------------
-  // EX2: carry-propagate add, ties to even, saturation
+  // EX2: constant row, carry-propagate add, ties to even, saturation
   // ---------------------------------------------------------------------------
+  // Each partial product carries its sign bit inverted, and the constant row
+  // takes away the 2^(16+2i) that this adds. It also holds the last row's
+  // negation bit and the subtract carry-in, and joins after the tree because
+  // it is nearly constant.
+  localparam logic [31:0] SIGN_CORRECTION = 32'hAAAB_0000;
+
+  logic [31:0] correction;
+  logic [31:0] final_sum;
+  logic [31:0] final_carry;
   logic [31:0] total;
   logic        tie;
   logic        overflow;
@@ -217,7 +222,10 @@ module vcp_lane
   logic [15:0] saturated;
   logic [15:0] selected;
 
-  assign total = ex1_sum + {ex1_carry, 1'b0};
+  assign correction  = SIGN_CORRECTION | {16'd0, ex1_subtract, ex1_negative_top, 14'd0};
+  assign final_sum   = save_sum(ex1_sum, {ex1_carry, 1'b0}, correction);
+  assign final_carry = save_carry(ex1_sum, {ex1_carry, 1'b0}, correction);
+  assign total       = final_sum + final_carry;
 
   // The rounding half is already in the sum, so a tie shows as zero low bits
   // and is taken back to even by clearing the quotient's last bit.
