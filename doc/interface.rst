@@ -1,0 +1,406 @@
+.. =============================================================================
+.. interface.rst: ports, transfers and registers of the vcp macro
+.. =============================================================================
+
+===================================
+Samatan-VCP Interface Specification
+===================================
+
+1 Design
+========
+
+Samatan-VCP connects to its cluster through five interfaces. Each of the eight
+cores has an operation port, on which it pushes decoded vector operations, and
+a retire port, on which the block reports each finished operation and the core
+returns retire credits. The cluster's shared memory delivers load data on a
+256-bit load port and takes stored registers from a 256-bit store port. An
+AXI4-Lite slave holds the per-core enables, the arbitration weights, a status
+word and event counters. Scan ports serve manufacturing test.
+
+All ports but the AXI4-Lite slave and ``axi_rst_n`` belong to ``clk``. The
+AXI4-Lite slave and ``axi_rst_n`` belong to ``axi_clk``, which runs at half the
+rate and is timed as synchronous to ``clk``. The arithmetic, the issue rules and
+the clock and reset structure are given in the Samatan-VCP Design Specification.
+
+2 Ports
+=======
+
+Every port is listed in the following table. Clock names the clock at whose
+rising edge an input is sampled or an output changes. Edge names the side of
+the outline on which the pins lie.
+
+=====================  ===  =====  =======  =====  ==============================================
+Port                   Dir  Width  Clock    Edge   Meaning
+=====================  ===  =====  =======  =====  ==============================================
+``clk``                in   1      ..       north  core clock, 900 ps
+``axi_clk``            in   1      ..       north  AXI4-Lite clock, 1800 ps, divided from the
+                                                   root of ``clk``
+``rst_n``              in   1      clk      north  reset of the ``clk`` domain, synchronous,
+                                                   active low
+``axi_rst_n``          in   1      axi_clk  north  reset of the ``axi_clk`` domain, synchronous,
+                                                   active low
+``core_op_valid``      in   8      clk      west   bit c: core c presents an operation
+``core_op_ready``      out  8      clk      west   bit c: the block can take an operation of
+                                                   core c
+``core_op_data``       in   368    clk      west   operation of core c in bits 46c+45 to 46c
+``core_ret_valid``     out  8      clk      west   bit c: one operation of core c retires
+``core_ret_credit``    in   8      clk      west   bit c: core c returns one retire credit
+``ld_valid``           in   1      clk      south  a load beat is presented
+``ld_ready``           out  8      clk      south  bit c: a beat for core c is accepted
+``ld_core``            in   3      clk      south  core of the beat
+``ld_reg``             in   6      clk      south  register tag of the beat
+``ld_data``            in   256    clk      south  load data, element i in bits 16i+15 to 16i
+``st_valid``           out  1      clk      south  a store beat is presented
+``st_ready``           in   1      clk      south  the memory takes the store beat
+``st_core``            out  3      clk      south  core of the store
+``st_reg``             out  6      clk      south  register stored (the ``va`` field)
+``st_data``            out  256    clk      south  contents of that register
+``axi_awvalid``        in   1      axi_clk  north  write address valid
+``axi_awready``        out  1      axi_clk  north  write address ready
+``axi_awaddr``         in   12     axi_clk  north  write byte address
+``axi_wvalid``         in   1      axi_clk  north  write data valid
+``axi_wready``         out  1      axi_clk  north  write data ready
+``axi_wdata``          in   32     axi_clk  north  write data
+``axi_wstrb``          in   4      axi_clk  north  byte strobes of the write data
+``axi_bvalid``         out  1      axi_clk  north  write response valid
+``axi_bready``         in   1      axi_clk  north  write response ready
+``axi_bresp``          out  2      axi_clk  north  write response, OKAY or SLVERR
+``axi_arvalid``        in   1      axi_clk  north  read address valid
+``axi_arready``        out  1      axi_clk  north  read address ready
+``axi_araddr``         in   12     axi_clk  north  read byte address
+``axi_rvalid``         out  1      axi_clk  north  read data valid
+``axi_rready``         in   1      axi_clk  north  read data ready
+``axi_rdata``          out  32     axi_clk  north  read data
+``axi_rresp``          out  2      axi_clk  north  read response, OKAY or SLVERR
+``scan_en``            in   1      ..       east   scan shift enable, 0 in functional operation
+``scan_in``            in   16     clk      east   scan chain inputs (shift mode)
+``scan_out``           out  16     clk      east   scan chain outputs (shift mode)
+=====================  ===  =====  =======  =====  ==============================================
+
+The RTL ties ``scan_out`` to zero and does not read ``scan_in``. The chains
+exist only in the netlist after placement. In shift mode both clock ports carry
+the scan clock.
+
+3 Transfers
+===========
+
+3.1 Valid and ready
+-------------------
+
+A transfer takes place at a rising edge of its clock where valid and ready are
+both high. The side that drives valid does not wait for ready before raising
+it. Once valid is high, it stays high and its data stays unchanged until the
+transfer. This holds for the operation port, the store port and every AXI4-Lite
+channel, in both directions. The load port follows its own rule (section 3.4).
+The exceptions at reset are given in section 9.
+
+3.2 Operation port
+------------------
+
+Core c presents an operation on ``core_op_data[46c+45:46c]`` with
+``core_op_valid[c]``, and it is taken at an edge where ``core_op_ready[c]`` is
+high. The eight cores are independent, and all eight can push at the same edge.
+
+``core_op_ready[c]`` is driven from a register. It is high only while ENABLE[c]
+is set, ``rst_n`` has ended, and fewer than eight operations of core c are held
+between acceptance and issue. It may be low for a few cycles while the pushes of
+the four cores that share a queue macro are written in turn. While ENABLE[c] is
+set and fewer than eight operations of core c are held, it is never low for
+more than four consecutive cycles.
+
+Every accepted operation is executed and retires exactly once, in the order in
+which core c pushed it, unless ``rst_n`` discards it (section 9). Operations of
+different cores issue in an order set by the scheduler, which is free.
+
+3.3 Retire and credits
+----------------------
+
+``core_ret_valid[c]`` is driven from a register and is high for one cycle for
+each retired operation of core c. High in consecutive cycles means consecutive
+retires. At most one bit of ``core_ret_valid`` is high in a cycle. An operation
+retires when it leaves the last pipeline stage. A store can therefore retire
+before its transfer on the store port, and a load retires before its data is
+written. Software that needs every effect of core c to be complete reads STATUS
+(section 5).
+
+The block holds a credit count for each core. It is four after ``rst_n``. While
+ENABLE[c] is set, each retire of core c takes one credit, and a retire waits in
+the last stage (stalling the whole pipeline) while the count is zero. Each cycle
+in which ``core_ret_credit[c]`` is high returns one credit. A retire and a
+credit in the same cycle leave the count unchanged. A credit that would raise
+the count above four is ignored. Credits are ignored while ``rst_n`` is low.
+
+While ENABLE[c] is clear, the count of core c is held at four, its credits are
+ignored and its retires take no credit.
+
+3.4 Load port
+-------------
+
+The memory system presents one load beat at a time with ``ld_valid``, naming
+its core on ``ld_core`` and its register on ``ld_reg``. The beat is taken at an
+edge where ``ld_valid`` and ``ld_ready[ld_core]`` are both high. A beat
+presented while ``ld_ready[ld_core]`` is low is not taken and has no effect, and
+``ld_valid`` may then fall without a transfer.
+
+``ld_ready[c]`` is driven from a register. It is high only while core c has a
+LOAD that has issued and has not yet been given data, and the load buffer has a
+free entry. A beat for core c presented in a cycle where ``ld_ready[c]`` is high
+is always taken. The block therefore never takes more beats for a core than it
+has loads waiting, and data never waits inside the block for its operation. A
+buffer entry is written to the register file within 32 unstalled cycles of its
+acceptance (Samatan-VCP Design Specification, section 6.5).
+
+A beat of core c fills the oldest LOAD of core c that has issued without data.
+The data is written to that LOAD's ``vd``. When ``ld_reg`` differs from that
+``vd``, LDERR counts the beat and the data is still written to ``vd``. Beats of
+different cores may be written in any order.
+
+3.5 Store port
+--------------
+
+A STORE sends the contents of its ``va`` on ``st_data``, with its core on
+``st_core`` and the number of ``va`` on ``st_reg``. The data is the value of
+``va`` at the STORE's place in its core's program. Stores leave in the order in
+which they issued, so the stores of one core leave in program order and the
+order between cores is free.
+
+``st_valid`` and the store fields come from a two-entry store buffer. While
+``st_ready`` is low the buffer fills, and then the global stall holds the
+pipeline (Samatan-VCP Design Specification, section 7). Pushes, load beats,
+credits and AXI4-Lite accesses go on while the pipeline is stalled.
+
+4 Operation format
+==================
+
+The 46-bit operation is laid out as follows. The opcodes, the operand b
+selection and the arithmetic are given in the Samatan-VCP Design Specification,
+section 3.
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+45:42    opcode     0 QMADD, 1 QMUL, 2 ADDS, 3 SUBS, 4 MADDW, 5 LOAD,
+                    6 STORE, 7 to 15 reserved (no operation)
+41:40    bsrc       0 vector ``vb``, 1 scalar, 2 element of ``vb``, 3 zero
+39:34    vd         destination register
+33:28    va         source a, and the register that a STORE sends
+27:22    vc         source c (QMADD and MADDW)
+21:16    vb         source b when ``bsrc`` is 0 or 2
+15:0     scalar     broadcast value when ``bsrc`` is 1, element index in bits
+                    3:0 when ``bsrc`` is 2
+=======  =========  ==========================================================
+
+A field that an opcode does not use is ignored. Register numbers are those of
+the pushing core, which owns 64 registers of its own.
+
+5 Registers
+===========
+
+The AXI4-Lite slave decodes a 12-bit byte address on bits 11 to 2 and ignores
+bits 1 and 0. Every register is 32 bits wide. The register map is given in the
+following table.
+
+=============  ============  ==========  ============  ===============================================
+Address        Name          Access      Reset         Meaning
+=============  ============  ==========  ============  ===============================================
+0x000          ENABLE        RW          0x000000FF    bit c enables the pushes of core c, bits 31:8
+                                                       read 0
+0x004          WEIGHT        RW          0x00000000    bits 4c+3:4c hold the weight of core c
+0x008          STATUS        RO          ..            bit c: core c is idle, bit 8: the global stall
+                                                       is asserted, bits 31:9 read 0
+0x00C          CLEAR         WO          ..            bit c clears CONFLICT[c] and STALL[c], bit 8
+                                                       clears LDERR, reads 0
+0x040 + 4c     CONFLICT[c]   RO          0             cycles in which the head of core c was held by
+                                                       a bank term
+0x060 + 4c     STALL[c]      RO          0             cycles of global stall with an operation of
+                                                       core c in the last stage
+0x080          LDERR         RO          0             load beats whose ``ld_reg`` differed from the
+                                                       ``vd`` of the load they filled
+=============  ============  ==========  ============  ===============================================
+
+The register fields are defined as follows:
+
+* A core keeps the round-robin grant for up to WEIGHT[c] + 1 consecutive picks
+  while it stays ready. The pick rule is given in the Samatan-VCP Design
+  Specification, section 6.2.
+* Core c is idle when every accepted operation of core c has retired, every
+  store of core c has been taken by the store port, and every LOAD of core c
+  has had its data written.
+* CONFLICT[c] counts the unstalled cycles that add to the age of core c's head,
+  in which its scoreboard check passed but a read bank, its write slot, the
+  same-bank block or an aged load held it back (Samatan-VCP Design
+  Specification, section 6.6).
+* STALL[c] counts the cycles in which the global stall is asserted while the
+  last stage holds an operation of core c.
+* The counters are 32 bits wide and wrap. They belong to ``clk`` and are reset
+  by ``rst_n``.
+
+6 AXI4-Lite transfers
+=====================
+
+The slave takes one write and one read at a time. The two run independently of
+each other.
+
+A write needs an address transfer (AW) and a data transfer (W), which may come
+in either order or at the same edge. The write is accepted at the edge of the
+later of the two. Once accepted, its value takes effect in the ``clk`` domain,
+and only then is ``axi_bvalid`` raised, within four ``axi_clk`` cycles of the
+acceptance. ``axi_awready`` and ``axi_wready`` stay low for a transfer already
+made until the response has been taken. A read is accepted at its AR transfer,
+and ``axi_rvalid`` rises within four ``axi_clk`` cycles with the data.
+``axi_arready`` stays low until the read data has been taken.
+
+The responses are OKAY (0b00) and SLVERR (0b10). The following rules apply to
+the access kinds:
+
+* ENABLE and WEIGHT honour ``axi_wstrb``, so a byte whose strobe is low keeps
+  its value. CLEAR also honours the strobes, and a byte whose strobe is low
+  clears nothing.
+* A write to a read-only register has no effect and returns OKAY.
+* An address outside the map returns SLVERR. A write there has no effect, and a
+  read there returns 0.
+* ENABLE and WEIGHT are read as they stand in the ``axi_clk`` domain. STATUS and
+  the counters are sampled at a ``clk`` edge between the read's acceptance and
+  the rise of ``axi_rvalid``.
+
+7 Obligations of the cluster
+============================
+
+The block works as specified only while the cluster keeps to the following
+rules:
+
+* The memory system returns the load beats of each core in the order of that
+  core's LOAD operations.
+* A beat for core c is presented only in a cycle where ``ld_ready[c]`` is high.
+* ``st_ready`` does not depend on the load port, because the block stops
+  issuing while a store cannot leave, and a load that waits on a store would
+  then never be issued.
+* Each core returns one credit for each retire that it has taken out of its
+  retire buffer, and never more credits than retires.
+* Each core accepts a retire pulse in every cycle while its enable is clear,
+  because such retires are sent without credit.
+* Software sets ENABLE[c] again only after STATUS shows core c idle and core
+  c's retire buffer is empty. This applies to ``axi_rst_n`` alone too, because
+  it sets every bit of ENABLE.
+* ``rst_n`` is held low for at least its minimum length (Samatan-VCP Design
+  Specification, section 9), with ``clk`` running. The cluster resets each
+  core's retire buffer, owed credits and outstanding operations, and cancels
+  the block's outstanding loads and untaken stores, with the same reset.
+* ``axi_rst_n`` is held low for at least its minimum length, with ``axi_clk``
+  running. The AXI4-Lite master is reset with it, since a transfer in progress
+  is dropped.
+* Each edge of ``axi_clk`` lies within 30 ps of the matching edge of ``clk`` at
+  the ports, and ``axi_clk`` rises with every other rising edge of ``clk``.
+* ``scan_en`` is 0 in functional operation.
+
+8 Requests that meet
+====================
+
+Where two requests meet on one register, buffer, counter or port, the outcome
+is given in the following table. Where the table says that the order is free,
+a testbench accepts either order.
+
+==========================================  ====================================================
+Case                                        Outcome
+==========================================  ====================================================
+Several cores push at one edge              each push is taken by its own core's queue, the
+                                            pushes of one queue macro are written in turn, none
+                                            is lost
+Operations of different cores               issue, retire and store in an order set by the
+                                            scheduler, which is free
+A LOAD and a later operation that reads     the reader waits until the load data is written and
+its ``vd``                                  reads that data
+An operation and a later LOAD of the same   the LOAD issues after the earlier write, so the load
+``vd``                                      data is the last value
+A LOAD and a later STORE of its ``vd``      the STORE waits for the load data and sends it
+A STORE and a later operation that writes   the STORE sends the value before that write
+its ``va``
+Load data and its LOAD                      the beat fills the oldest LOAD of its core that has
+                                            issued without data, whatever its tag
+Load beats of different cores               written in any order
+Two load buffer entries aged in one cycle   the older is written first
+An aged load and a ready head               the aged load takes the cycle
+A store in the last stage and a full        the global stall holds the whole pipeline until a
+store buffer                                buffer entry frees
+A load beat or a push during the stall      taken while its ready is high, and executed after
+                                            the stall
+A credit during the stall                   counted, and it can end the stall
+A credit and a retire of one core in one    both count, so the credit count is unchanged
+cycle
+A credit at a count of four, while the      ignored
+core is disabled, or while ``rst_n`` is
+low
+AXI write and read of one address           the read returns the value before the write
+accepted at the same edge
+AXI read of ENABLE or WEIGHT accepted       the read returns the new value
+after a write to it was accepted
+A CLEAR and an event of the same counter    the clear wins and the counter reads 0 afterwards
+in one ``clk`` cycle
+A CLEAR in progress and a read of the       the read returns the count before or after the clear,
+counter in progress                         which is free, and a read accepted after the CLEAR's
+                                            response returns only later events
+A counter at 0xFFFFFFFF and an event        the counter wraps to 0
+ENABLE[c] cleared with operations of        from the cycle in which ``axi_bvalid`` rises no push
+core c queued or in flight                  of core c is taken. The held operations issue,
+                                            execute and retire without credit, its loads still
+                                            take data and its stores still leave. Its count is
+                                            held at four
+A push of core c at the edge at which the   the push is executed normally if it was taken
+clear of ENABLE[c] takes effect
+ENABLE[c] set again                         pushes of core c are taken from the cycle in which
+                                            ``axi_bvalid`` rises, with a credit count of four.
+                                            Before that, software must see core c idle and its
+                                            retire buffer empty, otherwise retires may overrun
+                                            that buffer
+WEIGHT written while a core holds the       the new weight applies from the first pick after the
+grant                                       write takes effect, no later than the rise of
+                                            ``axi_bvalid``
+==========================================  ====================================================
+
+9 Resets
+========
+
+Either reset may be applied alone or together with the other, and their times
+may overlap in any way. The effect of each reset alone is given in the
+following table. When both are applied, both columns apply.
+
+=============================  ==================================  ==================================
+Item                           ``rst_n`` alone                     ``axi_rst_n`` alone
+=============================  ==================================  ==================================
+Queued and in-flight           discarded without retire pulses     kept, and they go on
+operations
+Load buffer, store buffer      emptied, ``st_valid`` falls         kept
+                               without a transfer
+Credit counts                  set to four, credits ignored        kept
+                               while low
+CONFLICT, STALL, LDERR         cleared                             kept
+ENABLE, WEIGHT                 kept                                set to reset values, and the
+                                                                   ``clk`` copies follow
+AXI4-Lite transfer in          completed with its response         dropped, no response
+progress
+Vector registers and queue     not cleared, but a register that    not touched
+macros                         a discarded operation or load
+                               would write is unknown
+Other clock domain             runs on                             runs on
+=============================  ==================================  ==================================
+
+No port takes a transfer while the logic behind it is in reset. The ports
+behave as follows:
+
+* ``core_op_ready`` and ``ld_ready`` fall within three ``clk`` cycles after the
+  first edge at which ``rst_n`` is low, and stay low until the reset has ended.
+  A push or load beat taken in those cycles is discarded with the rest.
+  ``core_ret_valid`` and ``st_valid`` fall within the same three cycles.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while either
+  reset is in effect. ``axi_bvalid`` and ``axi_rvalid`` are low while
+  ``axi_rst_n`` is in effect.
+* After ``axi_rst_n`` alone, every bit of ENABLE is set, so a core that was
+  disabled is enabled again with a credit count of four.
+
+An access may be presented in the first cycle after a reset ends. It is held
+until its ready rises and is then executed normally. After ``rst_n``,
+``core_op_ready[c]`` of every enabled core rises within eight ``clk`` cycles of
+the first edge at which ``rst_n`` is high, and ``ld_ready`` stays low until a
+LOAD issues. After the later of the two resets to end, the AXI4-Lite ready
+signals rise within four ``axi_clk`` cycles, and a read returns the reset
+values. STATUS then shows every core idle and no stall.

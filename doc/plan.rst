@@ -1,0 +1,740 @@
+.. =============================================================================
+.. plan.rst: design specification of the vcp macro
+.. =============================================================================
+
+================================
+Samatan-VCP Design Specification
+================================
+
+1 Design
+========
+
+Samatan-VCP is a vector multiply-add coprocessor shared by the eight scalar
+cores of one media cluster. It is a flat hard macro named ``vcp`` in ASAP7,
+closed at 900 ps (1.11 GHz) at SS, 0.63 V and 100 C. It holds about 80,000
+placed cells (estimate) and ten SRAM macros. A camera and video SoC carries one
+instance for each of its four clusters.
+
+Each core pushes 46-bit decoded operations into a queue of eight entries of its
+own. An issue scheduler picks at most one operation per cycle from the eight
+queue heads. The picked operation reads up to three 256-bit registers from a
+banked register file, sixteen lanes compute the sixteen signed 16-bit elements
+of its result, and the result is written back to the register file or sent out
+on the store port. Load data arrives on a port of its own and is written into
+the register file when its bank is free. An AXI4-Lite slave on a second clock
+holds the per-core enables, the arbitration weights and the event counters.
+
+The ports, their transfers and the register map are specified in the
+Samatan-VCP Interface Specification.
+
+1.1 Sizing
+----------
+
+The lane count ``LANES`` is the sizing parameter, set by the build define
+``VCP_LANES`` (default 16). Throughput is counted against one 16-element
+operation per cycle for any lane count. At 8 lanes every operation occupies the
+lanes for two cycles, so the block cannot exceed 50% of peak, while the workload
+must sustain 75%. The block is therefore implemented and signed off with 16
+lanes. The 8-lane build stays buildable and has a short simulation run of its
+own. It is about a third smaller in cells (estimate).
+
+At 16 lanes the workload reaches well above 75% (estimate). Its operations read
+three registers in three different banks, and each cycle at most one bank is
+written by an earlier operation. A head therefore avoids the written bank with
+a probability of 5/8, and with eight heads to choose from the chance that none
+can issue is about (3/8)^8, or 0.04%. Round-robin service gives each core one
+pick in about eight cycles, which is longer than the seven cycles from issue to
+register write, so the scoreboard seldom holds a head. The workload run
+measures the figure.
+
+1.2 Size estimate
+-----------------
+
+The cell count and area below are the estimates from which the floorplan
+starts. The first synthesis gives the cell count and the frozen netlist with
+scan flops gives the area that fixes the outline.
+
+The estimate is made up as follows.
+
+======================  ============  ========================================
+Item                    Estimate      Basis
+======================  ============  ========================================
+Placed cells            80,000        plan estimate, lanes about two thirds
+Standard-cell area      8,700 um2     plan estimate, taps included
+Bank macros             12,449 um2    8 x 33.25 um x 46.8 um (LEF)
+Queue macros            204 um2       2 x 6.08 um x 16.8 um (LEF)
+Area of the L at 62%    34,400 um2    (8,700 + 12,653) / 0.62
+======================  ============  ========================================
+
+The sign-off run fits one level of up to about 110,000 synthesized cells on
+ASAP7. The estimate leaves a quarter of that as margin. Should the first
+synthesis exceed it, the lane count is the parameter to reduce.
+
+2 Units
+=======
+
+The RTL holds one module per file. The units and their storage are listed in
+the following table.
+
+==================  ======  ===================================================
+Module              Count   Contents
+==================  ======  ===================================================
+``vcp``             1       top level, port registers, wiring
+``vcp_reset_tree``  2       port register and fan-out tree of each reset
+``vcp_core_port``   8       ingress register, ready, retire pulse, credit
+                            counter
+``vcp_queue``       2       four queue heads in flops, body in one queue
+                            macro, write arbitration among four cores
+``vcp_queue_ram``   2       wrapper of ``fakeregfile_32x46`` (1R1W)
+``vcp_issue``       1       readiness, weighted round-robin pick, write
+                            reservations, aged loads, head ages
+``vcp_scoreboard``  1       8 x 64 busy bits
+``vcp_regfile``     1       eight banks, address and write-data selection,
+                            load buffer
+``vcp_bank_ram``    8       wrapper of ``fakeram7_64x256`` (single port)
+``vcp_operand``     1       bank-to-operand selection, scalar and element
+                            broadcast
+``vcp_lane``        LANES   multiplier, carry-save addition, rounding,
+                            saturation, result selection
+``vcp_writeback``   1       result register, store buffer, retire, global
+                            stall
+``vcp_axi``         1       AXI4-Lite slave, ENABLE and WEIGHT (axi_clk)
+``vcp_counters``    1       CONFLICT, STALL and LDERR counters (clk)
+``vcp_clock_gate``  many    wrapper of the LVT integrated clock gate, test
+                            enable on ``scan_en``
+``vcp_pkg``         1       sizes, encodings, operation layout
+==================  ======  ===================================================
+
+The kit ships no usable behavioural model of either macro, so the project keeps
+its own models for simulation. A bank does nothing while its chip enable is
+low. A write takes place at an edge where chip enable and write enable are high.
+A read takes place at an edge where chip enable is high and write enable is low,
+and its data holds on ``rd_out`` until the next read. A queue macro writes with
+its mask at ``wclk`` and reads at ``rclk`` when ``ren_in`` is high. Its read
+data holds otherwise, and a read of a row written at the same edge returns the
+old contents.
+
+3 Operations and arithmetic
+===========================
+
+The bit fields of the 46-bit operation (``opcode``, ``bsrc``, ``vd``, ``va``,
+``vc``, ``vb`` and ``scalar``) are laid out in the Samatan-VCP Interface
+Specification, section 4. A vector register holds sixteen signed 16-bit
+elements, element i in bits 16i+15 to 16i. Lane i computes element i. In the
+tables, a is element i of ``va``, c is element i of ``vc`` and b is element i
+of operand b.
+
+3.1 Opcodes
+-----------
+
+The opcodes and their results are given in the following table.
+
+======  ========  ========================================  ==============  ======
+Code    Name      Result element                            Reads           Writes
+======  ========  ========================================  ==============  ======
+0       QMADD     sat16(rne(a*b + c*2^15))                  va, b, vc       vd
+1       QMUL      sat16(rne(a*b))                           va, b           vd
+2       ADDS      sat16(a + b)                              va, b           vd
+3       SUBS      sat16(a - b)                              va, b           vd
+4       MADDW     (a*b + c) mod 2^16                        va, b, vc       vd
+5       LOAD      data of the load port                     none            vd
+6       STORE     ``va`` sent on the store port             va              none
+7-15    reserved  no operation                              none            none
+======  ========  ========================================  ==============  ======
+
+Products and sums are formed on signed integers wide enough to be exact. For
+QMADD the sum lies within 32 signed bits. sat16 limits its argument to the range
+-32768 to 32767. MADDW keeps the low 16 bits of the exact result, which are the
+same for a signed or an unsigned product.
+
+rne(x) divides x by 2^15 and rounds to nearest with ties to even. With q the
+floor of x / 2^15 (an arithmetic shift right by 15) and r the low 15 bits of x,
+the result is q + 1 when r is above 0x4000, or when r equals 0x4000 and q is
+odd, and q otherwise. Saturation follows the rounding.
+
+A LOAD marks ``vd`` busy when it issues. The load port supplies its data, which
+is written to ``vd`` and clears the busy bit (section 6.5). The load operation
+itself passes the pipeline, retires at the last stage and leaves ``vd`` busy.
+A STORE reads ``va`` and sends it on the store port tagged with its core and
+the number of ``va``. A reserved code reads and writes no register, passes the
+pipeline and retires like any other operation.
+
+3.2 Operand b
+-------------
+
+Operand b is selected by ``bsrc`` as follows. It applies to opcodes 0 to 4.
+
+====  ===================================================  ==========
+bsrc  Operand b in every lane i                            Reads vb
+====  ===================================================  ==========
+0     element i of ``vb``                                  yes
+1     ``scalar`` (bits 15 to 0), broadcast                 no
+2     element ``scalar[3:0]`` of ``vb``, broadcast         yes
+3     zero                                                 no
+====  ===================================================  ==========
+
+3.3 Worked results
+------------------
+
+The following results, in hexadecimal, fix the rounding and saturation corners.
+They were computed from the rule in section 3.1.
+
+======  ======  ======  ======  ============  ======  =================================
+Op      a       b       c       x (32 bits)   Result  Case
+======  ======  ======  ======  ============  ======  =================================
+QMUL    4000    4000    ..      10000000      2000    0.5 x 0.5
+QMUL    8000    8000    ..      40000000      7FFF    -1 x -1 saturates
+QMUL    0001    4000    ..      00004000      0000    tie, q = 0 even, kept
+QMUL    0003    4000    ..      0000C000      0002    tie, q = 1 odd, rounded up
+QMUL    FFFF    4000    ..      FFFFC000      0000    tie, q = -1 odd, rounded up
+QMUL    FFFD    4000    ..      FFFF4000      FFFE    tie, q = -3 odd, rounded up
+QMUL    0001    4001    ..      00004001      0001    above the tie
+QMADD   0001    4000    0001    0000C000      0002    tie with c, q = 1 odd
+QMADD   7FFF    7FFF    7FFF    7FFE8001      7FFF    positive saturation
+QMADD   8000    7FFF    8000    80008000      8000    negative saturation
+ADDS    7FFF    0001    ..      ..            7FFF    positive saturation
+ADDS    8000    FFFF    ..      ..            8000    negative saturation
+SUBS    8000    0001    ..      ..            8000    negative saturation
+SUBS    7FFF    FFFF    ..      ..            7FFF    positive saturation
+MADDW   7FFF    7FFF    0002    ..            0003    wraps
+MADDW   8000    8000    FFFF    ..            FFFF    wraps
+======  ======  ======  ======  ============  ======  =================================
+
+4 Register file and queues
+==========================
+
+Each core owns 64 vector registers. They are spread over eight single-port banks
+of 64 rows by 256 bits (``fakeram7_64x256``), so that consecutive register
+numbers fall in different banks. The mapping is given below.
+
+==================  ====================  =========================================
+Item                Value                 Note
+==================  ====================  =========================================
+Bank of r           r[2:0]                eight banks
+Row of r, core c    {c, r[5:3]}           each core owns eight rows of each bank
+Bank access         one read or one       a read and a write never share an edge
+                    write per edge
+Contents at reset   not cleared
+==================  ====================  =========================================
+
+Two sources of one operation in the same bank must be read at different edges
+(section 6.3). The register file is not cleared by either reset, so software
+writes a register (by a load or an operation) before it reads it.
+
+The operation queues hold eight entries per core, the head included. Each head
+sits in flops, together with its sources decoded into one-hot bank and register
+masks. The bodies of cores 0 to 3 sit in one ``fakeregfile_32x46`` and those of
+cores 4 to 7 in the other, at row {core[1:0], slot[2:0]}. Both macro clocks are
+on ``clk`` and the write mask is all ones. A macro has one write port, so the
+pushes of its four cores are written in turn.
+
+5 Pipeline
+==========
+
+An operation moves through seven stages, one clock cycle each, when nothing
+stalls. The stages are listed in the following table, with cycle 0 the cycle
+in which the operation is picked.
+
+=====  =====  =================================================================
+Stage  Cycle  Work
+=====  =====  =================================================================
+IS     0      pick, scoreboard set, read and write slots reserved, head pop
+RA     1      bank addresses and chip enables from the issue register, banks
+              read at the end of the cycle
+RD     2      bank data (240 ps, estimate), eight-to-one selection into a, b
+              and c
+BC     3      scalar or element broadcast of b, multiplier recoding, operands
+              into each lane
+EX1    4      partial products, carry-save tree with c * 2^15 and the
+              rounding constant
+EX2    5      carry-propagate addition, ties-to-even rounding, saturation,
+              result selection
+WB     6      result register drives the bank write or the store buffer,
+              retire
+=====  =====  =================================================================
+
+An operation picked in cycle t reads its banks at the edge that ends cycle t+1
+and writes ``vd`` at the edge that ends cycle t+6. Its busy bit clears at that
+edge, so an operation that reads ``vd`` can be picked in cycle t+7. Issue to
+register write therefore takes 7 cycles at 16 lanes, within the bound of 9
+cycles without contention on which the scoreboard relies. There is no bypass.
+
+At 8 lanes the low eight elements pass BC to EX2 one cycle ahead of the high
+eight, and the scheduler picks at most every other cycle. The bank has no write
+mask, so the write waits for both halves, and issue to register write takes 8
+cycles.
+
+6 Issue
+=======
+
+6.1 Readiness
+-------------
+
+A queue head is ready in a cycle when all of the following hold:
+
+* the head is valid
+* every register that it reads, and ``vd`` when it writes one, is not busy
+* each bank that it reads is free at each of its read edges
+* the bank of ``vd`` is free at its write edge (its write slot)
+* issue is not blocked by same-bank serialization (section 6.3) or by an aged
+  load (section 6.5)
+* no head is starved, or this head is starved (section 6.6)
+
+The core enable takes no part in readiness (section 6.7). A bank is not free at
+an edge when a reserved write (of an operation or an aged load) falls there.
+Because of the head masks and the reservations, readiness, pick and update form
+one register-to-register loop of one cycle.
+
+6.2 Pick
+--------
+
+In a cycle where the scheduler may issue, an aged load takes precedence over
+every head (section 6.5). Otherwise a ready head is picked by weighted
+round-robin over the cores in the order 0 to 7. The arbitration state is the
+core last picked (g) and the number of its consecutive picks (k). It changes
+only when an operation is picked, and it is not moved by a stalled cycle or an
+aged-load cycle.
+
+If core g is ready and k is at most WEIGHT[g], core g is picked again and k
+increases by one. Otherwise the first ready core in the order g+1, g+2 and so on,
+ending with g itself, is picked and k becomes 1. With all weights at zero this
+is plain round-robin. While a head is starved, the same rule applies to the
+starved heads alone.
+
+6.3 Same-bank serialization
+---------------------------
+
+An operation whose read operands include n operands in one bank (n = 2 or 3)
+reads that bank at n successive edges. It blocks issue for n - 1 cycles beyond
+the normal spacing of the build (one cycle at 16 lanes, two at 8), and its
+write slot moves n - 1 cycles later. Operands are counted by their fields, so a
+register named twice is read twice. The reservations therefore reach 10 cycles
+ahead (8 + 2 at 8 lanes with three operands in one bank).
+
+6.4 Write reservations
+----------------------
+
+The write reservations are a shift register of one-hot bank masks, one for each
+of the next 10 edges. An operation issued in cycle t reserves the bank of
+``vd`` at the edge that ends cycle t+6+(n-1), or t+7+(n-1) at 8 lanes, where n
+is the largest number of its operands in one bank (1 when none share). Loads
+and stores reserve no slot. A later head whose read edge meets a reserved write
+to the same bank, or whose own write slot is already reserved, is not ready.
+
+6.5 Load writes and aged loads
+------------------------------
+
+Accepted load data waits in a two-entry load buffer, written in any order
+between cores. An entry is written to its bank at any edge where that bank is
+neither read nor written by an operation. The data of core c fills the oldest
+load of core c that has issued and has no data yet, and the write goes to that
+load's ``vd`` whatever the tag ``ld_reg`` holds.
+
+A load entry that has waited 16 unstalled cycles is aged. In the next cycle in
+which the scheduler could issue, it picks no operation. It reserves instead the
+write slot that an operation picked in that cycle would take (the edge ending
+cycle t+6, or t+7 at 8 lanes) for the load's bank, and the load is written at
+that edge. Later heads avoid that bank there like any reserved write. A cycle
+in which issue is blocked by same-bank serialization cannot issue, so the slot
+reserved for the load is always free.
+
+This bounds the wait of every load. At 16 lanes an entry ages after 16 cycles,
+waits at most two blocked cycles and one cycle behind the other entry, and is
+written 6 edges later, 25 cycles in all. At 8 lanes the figures are 16, 4, 2 and
+7, or 29. The specified bound is therefore that load data is written within 32
+unstalled cycles of its acceptance at either lane count.
+
+6.6 Head starvation
+-------------------
+
+Each head has an age that counts the unstalled cycles in which its scoreboard
+check passed (second item of section 6.1) but one of the bank terms (read bank,
+write slot, same-bank block or aged load) held it back. The age starts at zero
+when the operation becomes head and clears when it issues. At an age of 32 the
+head is starved. While any head is starved, only starved heads may be picked.
+No new reservation is then made but by starved heads and aged loads, and every
+reservation drains within 10 cycles, so each starved head issues.
+
+With up to eight starved heads served in turn, each waiting at most 10 cycles
+for the reservations to drain and one for its pick, and with aged loads taking
+a cycle in every 16, a starved head issues within 100 unstalled cycles at 16
+lanes. At 8 lanes, where picks fall at most every other cycle, the bound is 200.
+
+The CONFLICT counter of core c counts exactly the cycles that add to the age of
+core c's head (Samatan-VCP Interface Specification, section 5).
+
+6.7 Core enable
+---------------
+
+ENABLE[c] gates only the pushes of core c (``core_op_ready[c]`` low) and the
+credit term of the stall. Operations of a disabled core that are already queued
+still issue, execute and retire. While core c is disabled its credit counter is
+held at four, its credit returns are ignored and its retires need no credit.
+This lets software recover from a core that has stopped returning credits.
+
+7 Global stall
+==============
+
+The global stall holds the pipeline when the operation in WB cannot leave. It
+is asserted in a cycle when WB holds a valid operation and either of the
+following is true:
+
+* the operation is a store and both entries of the store buffer are full
+* the operation's core is enabled and its credit count is zero
+
+Both terms come from registers (the store buffer occupancy, which follows the
+registered ``st_ready``, and the credit counters), so the stall is formed within
+one cycle and no path runs from a port to it. A store leaves through a two-entry
+store buffer because the stall acts one cycle after ``st_ready`` is sampled.
+
+At the next edge the stall freezes the following:
+
+* every pipeline register from IS to WB and the 8-lane half-pass state
+* the pick, so that no busy bit is set, no head pops and the arbitration state
+  does not move
+* busy-bit clears, the write reservations, the same-bank block, the head ages
+  and the load wait counts
+* the load buffer, whose entries are not written
+* every bank, whose chip enable is held low
+
+While the stall is asserted, pushes into the queues, load arrivals into free
+buffer entries, credit returns, the store buffer and its port, the AXI4-Lite
+slave and the STALL counters go on.
+
+The stall drives the enables of the stage clock gates (one per lane and stage,
+and one per operand slice) and the pick loop, not the flops themselves, which
+keeps its load to a few hundred pins. Each core starts with four retire
+credits. The stall net and the broadcast of operand b carry no timing exception.
+A project script reports their worst slack and their latest arrival at the
+farthest lane and at the pick loop, at SS and FF.
+
+8 Clocks
+========
+
+The two clocks are listed below.
+
+=========  =======  ==========================================================
+Clock      Period   Definition
+=========  =======  ==========================================================
+clk        900 ps   primary clock at the ``clk`` port
+axi_clk    1800 ps  generated from ``clk`` at the ``axi_clk`` port, divided by
+                    two, rising with every other rising edge of ``clk``
+=========  =======  ==========================================================
+
+The cluster divides both from one root and keeps each edge of ``axi_clk`` within
+30 ps of the matching edge of ``clk`` at the ports. The constraints model that
+offset as source latency on ``axi_clk``, early and late, so every path between
+the domains is timed as synchronous and no synchronizer is used. A signal that
+crosses is registered in the receiving domain before it is used. ENABLE and
+WEIGHT therefore reach the pick from ``clk`` registers.
+
+The ``clk`` tree covers the flops, the lockup latches, the clock gates and the
+twelve macro clock pins (eight banks, and ``rclk`` and ``wclk`` of each queue
+macro). Skew must be at most 60 ps over every register clock pin, lockup latch
+and macro clock pin of both clocks, because the stall enable reaches every lane.
+The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree within
+that window. Clock gate pins arrive early by the gate's own delay and are held
+by the clock-gating checks on their enables instead.
+
+The banks are clocked at the early end of the window, about 30 ps before the
+mean register arrival (estimate). This eases hold at their 2,112 inputs, which
+need 50 ps at FF in the typical-only view (estimate), and gives the read path
+the same time. The hold buffers that remain are counted in the cell estimate
+and the channel area.
+
+9 Resets
+========
+
+Both resets are synchronous, active low and synchronized to their clocks by the
+cluster. Each is registered at its port and fanned out through a small tree of
+reset registers (``vcp_reset_tree``), so every flop sees a full cycle. The
+minimum lengths are given below.
+
+=============  =======  ===============  ======================================
+Reset          Clock    Minimum length   Basis
+=============  =======  ===============  ======================================
+``rst_n``      clk      16 clk cycles    reset tree (up to 4 stages) plus the
+                                         pipeline (8 stages at 8 lanes) and
+                                         the store buffer (2), 14 cycles
+``axi_rst_n``  axi_clk  8 axi_clk        reset tree (up to 4 stages) plus the
+                        cycles           write path into the ``clk`` copies
+=============  =======  ===============  ======================================
+
+The tree depths in the table are the plan's. They are confirmed against the RTL
+at its freeze, and the lengths are raised then if the RTL needs more. A reset of
+one domain alone leaves the other domain running. What each reset clears, and
+how the ports behave during and after it, is specified in the Samatan-VCP
+Interface Specification, section 9. No memory is cleared.
+
+10 Scan
+=======
+
+Every flop is a scan flop (ASAP7 SDFH). The RTL ties ``scan_out`` to zero and
+leaves ``scan_in`` unread. The layout flow swaps the flops after the floorplan
+and stitches sixteen chains by location after the first global placement. The
+chains differ in length by one flop at most. Their length follows from the
+first synthesis. A lockup latch is placed where a chain passes from the ``clk``
+domain to the ``axi_clk`` domain.
+
+The two modes are listed below.
+
+=======  =============================  =========================================
+Mode     Clocks                         ``scan_en``
+=======  =============================  =========================================
+func     ``clk`` 900 ps,                0
+         ``axi_clk`` 1800 ps
+shift    both ports carry the 100 MHz   1, by case analysis
+         scan clock
+=======  =============================  =========================================
+
+``scan_en`` also drives the test enable of every clock gate. The macros are
+not on the chains.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is an L. It is the bounding box W x H with the north-east corner of
+0.35 W by 0.40 H removed for the cluster's DMA engine, so the L has an area of
+0.86 W x H. Utilization is the area of standard cells, taps and macros over the
+area of the L. It is 62% at the start, and the outline is fixed at RTL freeze
+from the frozen netlist with scan flops.
+
+The bank column sets the height. Four rows of banks take 4 x 46.8 = 187.2 um,
+and the two corridors below the notch line take at least 2 x 6 um. That leaves
+5.8 um of H = 205 um for the edge margins and the upper gap, so H is at least
+205 um. From the first estimate of 34,400 um2, W = 34,400 / (0.86 x 205) =
+195 um. The notch is then 68 um wide (x 127 to 195) and 82 um high (y 123 to
+205). These are estimates until RTL freeze.
+
+11.2 Regions
+------------
+
+Data flows from the west edge through the register file to the lanes in the
+south-east. The regions for W = 195 um and H = 205 um are given in the following
+table (estimate).
+
+====================  ===========  ===========  =================================
+Region                x (um)       y (um)       Contents
+====================  ===========  ===========  =================================
+West strip            0 to 25      0 to 205     core ports, queues and their two
+                                                macros, issue, scoreboard, AXI,
+                                                counters, reset trees
+Register file column  25 to 108    0 to 205     four rows of facing bank pairs,
+                                                16 um channel with operand and
+                                                write-data selection and the
+                                                load buffer
+Lane field            110 to 195   0 to 123     sixteen lanes in element order,
+                                                lane 0 nearest the channel,
+                                                store buffer at the south edge
+Strip by the notch    110 to 127   123 to 205   control that the placer moves
+                                                there
+Notch                 127 to 195   123 to 205   empty, with no cell, pin, wire or
+                                                grid
+====================  ===========  ===========  =================================
+
+The lanes are about two thirds of the cells, about 5,800 um2 (estimate), so the
+lane field of 10,455 um2 starts near 55% and leaves room for the clock tree and
+repair. The first placement measures utilization per region.
+
+11.3 Register file column
+-------------------------
+
+Each row of the column holds two banks facing a 16 um channel. The west bank is
+mirrored (MY) and the east bank is placed R0, so that both pin edges face the
+channel and every bank pin is reached on M4 in its preferred direction. Banks
+2k and 2k+1 form row k, counted from the south. The column is 2 x 33.25 + 16 =
+82.5 um wide.
+
+Above M4 the only horizontal signal layer is M6. The operands, the result and
+the operation fields (about 1,060 nets) must cross the east bank column to reach
+the lanes. The two lower gaps between bank rows are therefore corridors at least
+6 um high below the notch line, which add about 580 tracks on M2 and M4 to the
+1,200 usable M6 tracks (estimate). The global-route congestion map of the column
+and corridors is checked at every floorplan change.
+
+11.4 Macros and pins
+--------------------
+
+The queue macros sit in the west strip beside their cores' pins, the macro of
+cores 0 to 3 in the north half. The pin sides are given below.
+
+=====================================  =====  ========  ========================
+Pins                                   Count  Edge      Placement
+=====================================  =====  ========  ========================
+``core_*``                             400    west      M4 and M6, in core
+                                                        order from the north,
+                                                        each core's pins together
+``axi_*``, ``clk``, ``axi_clk``,       110    north     M5 and M7, above the
+``rst_n``, ``axi_rst_n``                                west strip, west of the
+                                                        notch
+``ld_*``                               274    south     M5 and M7, spread under
+                                                        the register file column
+``st_*``                               267    south     M5 and M7, under the lane
+                                                        field
+``scan_*``                             33     east      M4 and M6, below the
+                                                        notch
+power                                         over L    M9 straps
+=====================================  =====  ========  ========================
+
+Signals route on M1 to M7. M8 and M9 carry only power. The notch stays empty.
+The far lanes are up to about 200 um from the operand stage, so the broadcast
+and stall nets are buffered trees planned with the floorplan.
+
+12 Power grid
+=============
+
+The grid covers the whole L and nothing of the notch. Its layers are given
+below.
+
+=========  ===================================================================
+Layers     Use
+=========  ===================================================================
+M1, M2     rails along the cell rows
+M5, M6     straps, and M5 straps over each macro joining its M4 supply pins
+M7         only where it lands the stack from M6 to M8
+M8, M9     mesh over the L, the M9 straps being the block's power pins
+=========  ===================================================================
+
+Static IR drop must be at most 3% on each rail (VDD and VSS) at the workload's
+power. The ten macros add 8 x 3.5 + 2 x 1 = 30 mW at full rate. These macro
+figures are estimates, because the macros have typical-only views. The power of
+the standard cells comes from the workload's activity and is not known before
+the first placement.
+
+13 Timing budgets
+=================
+
+The timing limits are the specification's. The port budgets outside the block,
+each way, and what they leave inside after the setup uncertainty are given in
+the following table.
+
+=============  ==========  ==========  =========  ===============  =====
+Ports          Clock       Outside     Inside     Driver           Load
+=============  ==========  ==========  =========  ===============  =====
+``core_*``     clk         450 ps      423 ps     BUFx4 (LVT)      10 fF
+``ld_*``,      clk         360 ps      513 ps     BUFx4 (LVT)      4 fF
+``st_*``
+``axi_*``      axi_clk     810 ps      963 ps     BUFx4 (LVT)      4 fF
+=============  ==========  ==========  =========  ===============  =====
+
+Every port is registered within a few cells of its pin. The budgets count from
+the mean clock arrival at the registers. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps. The on-chip variation derate is 5% on cells and nets, early
+and late, and 10% on the SRAM macros, whose views are typical only.
+
+The bank read path is the tightest macro path. The typical clock-to-output of
+218 ps becomes 240 ps with the derate (estimate), which leaves 900 - 27 - 240 =
+633 ps for the wire into the channel, the eight-to-one selection and the flop
+setup. Bank outputs therefore feed only the operand selection in their own
+cycle. Bank inputs need 55 ps of setup with the derate (estimate).
+
+14 Verification
+===============
+
+14.1 Testbench runs
+-------------------
+
+The specification and a SystemVerilog reference model come before the RTL. The
+self-checking testbench ``vcp_tb`` is written from the specification by an
+engineer other than the RTL's author and runs in Verilator and in the
+simulator. Every run checks that each accepted operation retires exactly once,
+in program order for its core, that each store carries the model's data, and
+that each load is written within the bound of section 6.5. A run passes when it
+ends with ``BENCH PASS``. The runs are listed below.
+
+================  =============================================================
+Run               Content
+================  =============================================================
+workload          eight interleaved streams of QMADD with ``vd`` = ``vc``,
+                  three in four with b a vector and the rest broadcast from the
+                  scalar or an element, registers drawn from the core's 64 with
+                  the sources of each operation in different banks, store port
+                  always ready, a credit four cycles after each retire. Prints
+                  ``FIGURE throughput_pct N`` over 10,000 cycles after the first
+                  1,000, then, with registers drawn without the bank rule,
+                  ``FIGURE random_throughput_pct N`` for information
+arith             every opcode and ``bsrc`` at the rounding and saturation
+                  corners of section 3.3, reserved codes, random operands
+banks             two and three sources in one bank between other operations,
+                  a head held by bank writes until it starves (bound of section
+                  6.6), CONFLICT counts
+loads             repeated loads to one register with early and late data and a
+                  store between them, seven streaming cores with loads on the
+                  eighth, aged loads, wrong tags and LDERR
+backpressure      random ``st_ready`` and load timing, store buffer full
+credits           credits exhausted, a core that stops returning credits and is
+                  then disabled, its queued loads, stores and operations
+                  draining, and its re-enabling after STATUS shows it idle
+stall             the stall raised in every pipeline cycle while heads are ready
+                  and loads are pending, STALL counts
+axi               every register, strobes, unmapped and read-only addresses,
+                  reads and writes that meet on one address, clears while
+                  counting, enable and weight changes with operations in flight
+reset_core        ``rst_n`` alone at minimum length in mid-traffic, an access in
+                  the first cycle after it
+reset_axi         ``axi_rst_n`` alone at minimum length in mid-transaction and in
+                  each cycle of a write's passage into the ``clk`` domain, an
+                  access in the first cycle after it
+reset_both        both resets together and overlapping, at minimum length
+random            random opcodes, fields, enables, weights, back-pressure and
+                  credit timing
+================  =============================================================
+
+The 8-lane build (``VCP_LANES=8``) has a short run of the arith, banks and
+stall content in the simulator.
+
+14.2 Other simulations and checks
+---------------------------------
+
+The following runs complete the plan.
+
+====================  ========================================================
+Run                   Content
+====================  ========================================================
+Gate-level runs       every testbench run on the synthesized and the final
+                      netlist, from random start states and from all ones
+Scan shift            a pattern shifted through every chain of the final
+                      netlist in shift mode, checked at each ``scan_out``
+Four-state reset      a short run of the simulator from an all-X start in
+                      which no control output is unknown after the reset
+Reset start states    the reset runs repeated from random two-state starts
+Coverage and mutants  line, branch and mutant scores of the sign-off command
+                      over all testbench runs
+====================  ========================================================
+
+Every finding of the design review is covered by a run named in the Samatan-VCP
+Design Review.
+
+15 Sign-off
+===========
+
+The design is signed off when one run of the installed sign-off command on the
+configuration of ``vcp`` gives SIGNOFF PASS and the project's own scripts pass
+on the same build. The command judges function, logic, timing in both modes at
+SS and FF, layout, DRC, LVS, IR drop and the throughput goal. The
+project's own scripts cover the targets that it does not measure. They are
+listed below.
+
+=========================  ====================================================
+Script                     Check
+=========================  ====================================================
+Clock skew                 the limit of section 8 over register, latch and
+                           macro clock pins of both clocks, at SS and FF
+SLVT share                 SLVT cells at most 32% of all cells, LVT unlimited,
+                           RVT allowed
+Utilization over the L     the area ratio of section 11.1, and per region
+Floorplan and scan         pin sides, keep-outs, empty notch, macro orientation,
+                           routing layers, sixteen balanced chains
+Stall and broadcast        worst slack and latest arrival at the farthest lane
+                           and at the pick loop, at SS and FF, positive
+Scan shift                 the simulation of section 14.2
+Reset X check              the four-state simulation of section 14.2
+=========================  ====================================================
+
+There is one flat level, so no script for flat timing across a hierarchy is
+needed. Until sign-off passes, each miss is listed with its figure in the
+pending list of the sign-off configuration. The tools that run each step are
+named in the tools folder's README.
