@@ -211,7 +211,7 @@ Address        Name          Access      Reset         Meaning
 0x00C          CLEAR         WO          ..            bit c clears CONFLICT[c] and STALL[c], bit 8
                                                        clears LDERR, reads 0
 0x040 + 4c     CONFLICT[c]   RO          0             cycles in which the head of core c was held by
-                                                       a bank term
+                                                       a bank conflict
 0x060 + 4c     STALL[c]      RO          0             cycles of global stall with an operation of
                                                        core c in the last stage
 0x080          LDERR         RO          0             load beats whose ``ld_reg`` differed from the
@@ -227,9 +227,8 @@ The register fields are defined as follows:
   store of core c has been taken by the store port, and every LOAD of core c
   has had its data written.
 * CONFLICT[c] counts the unstalled cycles that add to the age of core c's head,
-  in which its scoreboard check passed but a read bank, its write slot, the
-  same-bank block or an aged load held it back (Samatan-VCP Design
-  Specification, section 6.6).
+  in which its scoreboard check passed but a bank that it reads or its write
+  slot was not free (Samatan-VCP Design Specification, section 6.6).
 * STALL[c] counts the cycles in which the global stall is asserted while the
   last stage holds an operation of core c.
 * The counters are 32 bits wide and wrap. They belong to ``clk`` and are reset

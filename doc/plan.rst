@@ -347,10 +347,11 @@ unstalled cycles of its acceptance at either lane count.
 6.6 Head starvation
 -------------------
 
-Each head has an age that counts the unstalled cycles in which its scoreboard
-check passed (second item of section 6.1) but one of the bank terms (read bank,
-write slot, same-bank block or aged load) held it back. The age starts at zero
-when the operation becomes head and clears when it issues. At an age of 32 the
+Each head has an age. It counts the unstalled cycles in which the head is
+valid, its scoreboard check passes (second item of section 6.1), and a bank that
+it reads is not free at one of its read edges or its write slot is taken. At 8
+lanes only the cycles in which the spacing allows a pick are counted. The age
+starts at zero when the operation becomes head and clears when it issues. At an age of 32 the
 head is starved. While any head is starved, only starved heads may be picked.
 No new reservation is then made but by starved heads and aged loads, and every
 reservation drains within 10 cycles, so each starved head issues.
