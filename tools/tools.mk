@@ -1,0 +1,26 @@
+# ==============================================================================
+# tools.mk: tool commands, scripts and log excerpts of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT       := laypnr
+EQUIV        := eqcheck
+SIMULATOR    := poppy
+
+# run_synth NETLIST STAGES LOG
+run_synth  = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(RTL_FILES) > $(3) 2>&1
+
+# run_layout SCRIPT LOG
+run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Cells barred in synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* \
+                         SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
