@@ -1,0 +1,82 @@
+# ==============================================================================
+# vcp_func.sdc: functional mode constraints
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 900 [get_ports clk]
+
+# The AXI clock is divided from the same root as clk outside the block, so it
+# is declared as generated from clk and every crossing is timed as synchronous.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+    [get_ports axi_clk]
+
+# The cluster keeps each axi_clk edge within 30 ps of the matching clk edge
+# at the ports; the offset is applied early and late.
+set_clock_latency -source -early -30 [get_clocks axi_clk]
+set_clock_latency -source -late   30 [get_clocks axi_clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] vcp_common.sdc]
+
+# ------------------------------------------------------------------------------
+# Core ports, 450 ps outside
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside_clk [at_mean_arrival clk]
+set outside_axi [at_mean_arrival axi_clk]
+
+set core_inputs  [get_ports core_* -filter "direction == input"]
+set core_outputs [get_ports core_* -filter "direction == output"]
+set_input_delay  {*}$outside_clk -max 450 $core_inputs
+set_input_delay  {*}$outside_clk -min   0 $core_inputs
+set_output_delay {*}$outside_clk -max 450 $core_outputs
+set_output_delay {*}$outside_clk -min   0 $core_outputs
+
+# ------------------------------------------------------------------------------
+# Load and store ports, 360 ps outside
+# ------------------------------------------------------------------------------
+
+set memory_inputs  [get_ports {ld_* st_*} -filter "direction == input"]
+set memory_outputs [get_ports {ld_* st_*} -filter "direction == output"]
+set_input_delay  {*}$outside_clk -max 360 $memory_inputs
+set_input_delay  {*}$outside_clk -min   0 $memory_inputs
+set_output_delay {*}$outside_clk -max 360 $memory_outputs
+set_output_delay {*}$outside_clk -min   0 $memory_outputs
+
+# ------------------------------------------------------------------------------
+# AXI4-Lite ports on axi_clk, 810 ps of 1800 outside
+# ------------------------------------------------------------------------------
+
+set axi_inputs  [get_ports axi_* -filter "direction == input && name != axi_clk"]
+set axi_outputs [get_ports axi_* -filter "direction == output"]
+set_input_delay  {*}$outside_axi -max 810 $axi_inputs
+set_input_delay  {*}$outside_axi -min   0 $axi_inputs
+set_output_delay {*}$outside_axi -max 810 $axi_outputs
+set_output_delay {*}$outside_axi -min   0 $axi_outputs
+
+# ------------------------------------------------------------------------------
+# Reset and scan ports, 450 ps outside
+# ------------------------------------------------------------------------------
+
+set other_inputs [get_ports {rst_n scan_en scan_in*}]
+set_input_delay  {*}$outside_clk -max 450 $other_inputs
+set_input_delay  {*}$outside_clk -min   0 $other_inputs
+set_output_delay {*}$outside_clk -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside_clk -min   0 [get_ports scan_out*]
