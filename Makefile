@@ -1,0 +1,97 @@
+# ==============================================================================
+# Makefile: synthesis, layout and checks of vcp
+# ==============================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD     := $(BUILD_DIR)
+LOGS      := $(BUILD)/logs
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan pdn scan place cts route finish eco \
+        signoff-early check-floorplan eqcheck clean
+
+all: finish
+
+$(LOGS):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.v: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk | $(LOGS)
+	rm -rf $(BUILD)/synth_stages
+	$(call run_synth,$@,$(BUILD)/synth_stages,$(LOGS)/1_synth.log)
+
+# ------------------------------------------------------------------------------
+# Layout stages, each from the database of the one before
+# ------------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+scan:      $(BUILD)/4_scan.odb
+place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/6_cts.odb
+route:     $(BUILD)/7_route.odb
+finish:    $(BUILD)/6_final.gds
+eco:       $(BUILD)/8_eco.odb
+
+LAYOUT_DEPS := flow/load.tcl flow/settings.mk tools/tools.mk $(SDC_FILES) | $(LOGS)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_DEPS)
+	$(call run_layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/pdn.tcl,$(LOGS)/3_pdn.log)
+
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/scan.tcl,$(LOGS)/4_scan.log)
+
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/place.tcl,$(LOGS)/5_place.log)
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/cts.tcl,$(LOGS)/6_cts.log)
+
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
+
+$(BUILD)/6_final.gds: $(BUILD)/7_route.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)
+	$(call run_layout,flow/finish.tcl,$(LOGS)/8_finish.log)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS)
+
+$(BUILD)/8_eco.odb: $(BUILD)/6_final.gds flow/eco.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/eco.tcl,$(LOGS)/9_eco.log)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/5_place.odb
+	$(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) || \
+	    { tail -40 $(LOGS)/check_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
+
+signoff-early: $(BUILD)/5_place.def
+	signoff run signoff/vcp.toml --early $<
+
+# ------------------------------------------------------------------------------
+# DEF views and pictures
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%.def: $(BUILD)/%.odb flow/write_def.tcl
+	STAGE_DB=$< STAGE_DEF=$@ $(call run_layout,flow/write_def.tcl,$(LOGS)/$*_def.log)
+
+$(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_POWER=$(PICTURE_POWER) PICTURE_RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LOGS)/$*_png.log 2>&1
+
+PICTURE_POWER ?= false
+
+clean:
+	rm -rf $(BUILD)

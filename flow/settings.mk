@@ -1,0 +1,90 @@
+# ==============================================================================
+# settings.mk: layout settings of vcp by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+export DESIGN        := vcp
+export FLOW_HOME     ?= /opt/orfs/flow
+export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+export THREADS       := 8
+export BUILD_DIR     := build/vcp
+
+export MACROS        := fakeram7_64x256 fakeregfile_32x46
+export TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS     := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                        $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export CELL_GDS      := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+lib_groups = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
+macro_libs = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export LIBS_SLOW     := $(foreach vt,LVT SLVT RVT,$(call lib_groups,$(vt),SS)) $(macro_libs)
+export LIBS_FAST     := $(foreach vt,LVT SLVT RVT,$(call lib_groups,$(vt),FF)) $(macro_libs)
+
+export SDC_FUNC      := constraints/vcp_func.sdc
+export SDC_SHIFT     := constraints/vcp_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline: an L, the bounding box less its north-east corner. The width
+# follows from the netlist at the utilization below unless DIE_WIDTH is set.
+export UTILIZATION        := 62
+export DIE_HEIGHT         := 205.2
+export DIE_WIDTH          :=
+export NOTCH_WIDTH_SHARE  := 0.35
+export NOTCH_HEIGHT_SHARE := 0.40
+
+# Core inside the die, in sites and rows
+export CORE_MARGIN_SITES  := 10
+export CORE_MARGIN_ROWS   := 2
+
+# Macro regions (um from the die's origin)
+export WEST_STRIP         := 25.0
+export BANK_CHANNEL       := 16.0
+export BANK_CORRIDOR      := 6.24
+export BANK_BOTTOM        := 2.688
+export MACRO_HALO         := 1.0
+
+# Taps
+export TAP_CELL           := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE       := 25
+
+# Pins
+export PIN_ORDER          := flow/pin_order.txt
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_STRAP_PITCH    := 10.8
+export PDN_MESH_PITCH     := 21.6
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS        := 16
+export SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY      := 0.70
+export MAX_FANOUT         := 24
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export SIGNAL_LAYERS      := M2-M7
+export CLOCK_LAYERS       := M4-M7
