@@ -63,8 +63,9 @@ module vcp_lane
   assign is_add_subtract = is_adds | is_subs;
 
   // Radix-4 digits of b
-  // Add and subtract reuse the multiplier: the digits are forced to +2 in the
-  // top position, so the product is a << 15, and b goes in the addend row.
+  // Add and subtract reuse the multiplier. Their digits are forced to +2 in
+  // the top position, which makes the product a << 15, and b goes into the
+  // addend row.
   logic [16:0] b_padded;
   logic [7:0]  booth_one;
   logic [7:0]  booth_two;
@@ -142,9 +143,9 @@ module vcp_lane
     end
   end
 
-  // Addend row: c or b at bit 15 with the rounding half at bit 14, or c at
-  // bit 0. Wrapping results keep only the low 16 bits, so the upper half of
-  // the row needs no selection.
+  // The addend row holds c or b at bit 15 with the rounding half at bit 14,
+  // or c at bit 0 for wrapping results. Those keep only the low 16 bits, so
+  // the upper half of the row needs no selection.
   logic [15:0] addend_low;
 
   assign addend_low = bc_wrap ? bc_addend : {bc_addend[0], bc_round, 14'd0};

@@ -2,7 +2,7 @@
 // vcp_pkg.sv: shared encodings, sizes and operation layout
 // =============================================================================
 
-// The lane count may be set from the build; 16 is the signed-off size.
+// Lane count, unless the build defines it
 `ifndef VCP_LANES
 `define VCP_LANES 16
 `endif
