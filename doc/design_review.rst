@@ -13,7 +13,7 @@ The plan of Samatan-VCP was reviewed against the requirements before any design
 work, by reviewers who had no part in it and worked concrete cases through it.
 The first round looked for faults in ordinary operation (O), in limits, errors
 and mode changes (M) and in budgets (B). Findings that several reviewers
-reported under their own numbers share one row. The second round worked the
+reported under separate numbers share one row. The second round worked the
 issue rules of the amended plan, and its cases are numbered R1 to R4. The fixes
 are part of the Samatan-VCP Design Specification and the Samatan-VCP Interface
 Specification.
@@ -50,7 +50,7 @@ Testbench runs are named as in the Design Specification, section 14.
        the load buffer, while pushes, load arrivals and credits go on.
      - stall
    * - O3
-     - With seven cores streaming, every write slot holds an operation's write,
+     - With seven cores streaming, each write slot holds an operation's write,
        so a load on the eighth core finds a free slot about once in 1,000
        cycles and its core stops.
      - serious
@@ -61,7 +61,7 @@ Testbench runs are named as in the Design Specification, section 14.
    * - O4, M2
      - Data that arrives before its load issues, for a disabled core or for no
        pending load, fills both load buffer entries. ``ld_ready`` stays low and
-       every core stops at its next load.
+       each core stops at its next load.
      - serious
      - ``ld_ready[c]`` is high only while core c has an issued load without
        data and an entry is free. Entries drain in any order, and a disabled
@@ -122,7 +122,7 @@ Testbench runs are named as in the Design Specification, section 14.
      - global-route congestion map at the first routed floorplan
    * - B4, M6
      - The queue macros have ``rclk`` and ``wclk``, so there are twelve macro
-       clock pins, and a clock gate's pin arrives early by its own delay. A
+       clock pins, and a clock gate's pin arrives early by the gate's delay. A
        skew figure over registers alone misses both.
      - minor
      - Skew is measured over register, latch and all twelve macro clock pins.
@@ -132,7 +132,7 @@ Testbench runs are named as in the Design Specification, section 14.
      - The 60 ps skew target is not among the locked limits.
      - minor
      - No change. The sign-off figure counts registers alone, so the project's
-       own script measures skew with the macro pins.
+       script measures skew with the macro pins.
      - skew script
    * - B6
      - The load port's pins (274 with the eight ready bits) do not fit along
@@ -151,11 +151,11 @@ Testbench runs are named as in the Design Specification, section 14.
      - At 8 lanes the workload reaches at most 50%, below the 75% target.
      - minor
      - The block is built and signed off at 16 lanes. The 8-lane build keeps a
-       short run of its own.
+       short run.
      - workload, 8-lane short run
    * - B9
      - The ``axi_clk`` tree is far shorter than the ``clk`` tree, which puts
-       about 200 ps of skew on every crossing.
+       about 200 ps of skew on each crossing.
      - minor
      - The ``axi_clk`` tree is built to the insertion delay of the ``clk``
        tree.
@@ -174,13 +174,13 @@ Testbench runs are named as in the Design Specification, section 14.
        and the load waits again without bound.
      - serious
      - An aged load takes an issue cycle and reserves the write slot that an
-       operation picked then would use, for its own bank. It is written at
+       operation picked then would use, for the load's bank. It is written at
        that edge, which no earlier operation can reserve.
      - loads, with the bound of 32 cycles asserted
    * - R2
      - Core 0's head reads bank 2, and the other cores keep picking operations
        whose writes to bank 2 fall on each edge at which it could read.
-       Round-robin passes over a head that is not ready, so it never issues.
+       Round-robin passes over a head that is not ready, so it does not issue.
      - serious
      - Each head counts its cycles held by a bank conflict. At 32 it is
        starved, and while any head is starved only starved heads are picked.
@@ -198,8 +198,8 @@ Testbench runs are named as in the Design Specification, section 14.
    * - R4
      - The plan's issue section made readiness require the core's enable,
        while its unit section let a disabled core's queue drain. Under the
-       first, core 5's queued LOAD never issues, STATUS never shows it idle,
-       and it can never be enabled again.
+       first, core 5's queued LOAD does not issue, STATUS does not show it
+       idle, and software cannot enable the core again.
      - serious
      - Readiness does not look at the enable. Queued operations of a disabled
        core issue, execute and retire.

@@ -13,7 +13,7 @@ Samatan-VCP is the vector multiply-add coprocessor of one media cluster, shared
 by its eight scalar cores. It is delivered as a flat hard macro named ``vcp`` in
 ASAP7, closed at 900 ps at SS, 0.63 V and 100 C. The camera and video SoC has
 four clusters, so it carries four instances of the same macro. Each instance
-connects to its own cluster only and shares nothing with the others.
+connects to one cluster only and shares nothing with the others.
 
 The ports, transfers, registers and the cluster's obligations are given in the
 Samatan-VCP Interface Specification. The floorplan and clocking are given in the
@@ -38,12 +38,12 @@ Signal pins                   1,084                        fixed by the ports
 ============================  ===========================  ==================
 
 The notch holds no cell, pin, wire or power grid of the block, so the DMA
-engine and its wiring may use it on every layer. Over the L the block uses
-every layer from M1 to M9, so the SoC routes no signal across it.
+engine and its wiring may use it on all layers. Over the L the block uses
+all layers from M1 to M9, so the SoC routes no signal across it.
 
 The pins lie on the edges given in the following table. The order of the pins
 along each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
-which the SoC's own placement of the cluster can follow.
+which the placement of the cluster in the SoC can follow.
 
 =====================================  =====  ======================================
 Pins                                   Edge   Layers and extent
@@ -70,7 +70,7 @@ these distances.
 one root, and ``axi_clk`` is divided by two so that it rises with every other
 rising edge of ``clk``. The two domains are timed as synchronous and the block
 has no synchronizer between them. The cluster must therefore keep each edge of
-``axi_clk`` within 30 ps of the matching edge of ``clk`` at the ports of every
+``axi_clk`` within 30 ps of the matching edge of ``clk`` at the ports of each
 instance. The block's constraints model that offset as source latency on
 ``axi_clk``, both early and late.
 
@@ -87,7 +87,7 @@ the Design Specification, section 9, with its clock running.
 
 The cluster resets each core's retire buffer, owed credits and outstanding
 operations, and cancels the block's outstanding loads and untaken stores, with
-the same ``rst_n``. ``axi_rst_n`` alone sets every core's enable, so it is
+the same ``rst_n``. ``axi_rst_n`` alone sets the enables of all cores, so it is
 applied alone only when no disabled core still holds entries in its retire
 buffer. The full contract is in the Interface Specification, section 9.
 
@@ -101,7 +101,7 @@ block comes from the workload's activity after the first placement and is not
 known yet.
 
 Static IR drop inside the block is held to 3% per rail, measured from its M9
-straps as ideal sources. The SoC grid's own drop down to those straps adds to
+straps as ideal sources. The drop in the SoC grid down to those straps adds to
 it, so the SoC's budget for the path to the block must leave room for the
 block's share.
 
@@ -110,7 +110,7 @@ block's share.
 
 The macro has sixteen scan chains of SDFH flops, stitched by location, with
 ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. ``scan_en`` selects
-shift and also enables every clock gate, and it must be 0 in functional
+shift and also enables all clock gates, and it must be 0 in functional
 operation. The chain length follows from the first synthesis. The SRAM macros
 are not on the chains.
 
@@ -131,12 +131,12 @@ Liberty (SS)       timing model at SS, 0.63 V, 100 C
 Liberty (FF)       timing model at FF
 SPEF               parasitics extracted from the final layout, one per corner
 SDC                constraints of the functional and shift modes
-Pin order          ``flow/pin_order.txt``, the pin order of every edge
+Pin order          ``flow/pin_order.txt``, the pin order along each edge
 =================  ===========================================================
 
-Each Liberty view is written with only its own corner loaded, from
+Each Liberty view is written with only its corner loaded, from
 constraints that set no driving cell, so that no port driver delay is counted
-into its arcs. The kit's SRAM macros have typical-only timing views, so every
+into its arcs. The kit's SRAM macros have typical-only timing views, so each
 figure of a path through a macro is an estimate taken with a 10% derate. The
 kit has no layout for them either, so the GDS holds them as empty cells under
-their own names, and the SoC's GDS merge must accept that.
+their names, and the SoC's GDS merge must accept that.

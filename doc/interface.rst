@@ -25,7 +25,7 @@ the clock and reset structure are given in the Samatan-VCP Design Specification.
 2 Ports
 =======
 
-Every port is listed in the following table. Clock names the clock at whose
+The ports are listed in the following table. Clock names the clock at whose
 rising edge an input is sampled or an output changes. Edge names the side of
 the outline on which the pins lie.
 
@@ -90,8 +90,8 @@ the scan clock.
 A transfer takes place at a rising edge of its clock where valid and ready are
 both high. The side that drives valid does not wait for ready before raising
 it. Once valid is high, it stays high and its data stays unchanged until the
-transfer. This holds for the operation port, the store port and every AXI4-Lite
-channel, in both directions. The load port follows its own rule (section 3.4).
+transfer. This holds for the operation port, the store port and the five
+AXI4-Lite channels, in both directions. The load port differs (section 3.4).
 The exceptions at reset are given in section 9.
 
 3.2 Operation port
@@ -105,11 +105,11 @@ high. The eight cores are independent, and all eight can push at the same edge.
 is set, ``rst_n`` has ended, and fewer than eight operations of core c are held
 between acceptance and issue. It may be low for a few cycles while the pushes of
 the four cores that share a queue macro are written in turn. While ENABLE[c] is
-set and fewer than eight operations of core c are held, it is never low for
-more than four consecutive cycles.
+set and fewer than eight operations of core c are held, it is low for at most
+four consecutive cycles.
 
-Every accepted operation is executed and retires exactly once, in the order in
-which core c pushed it, unless ``rst_n`` discards it (section 9). Operations of
+Each accepted operation is executed and retires once, in the order in which
+core c pushed it, unless ``rst_n`` discards it (section 9). Operations of
 different cores issue in an order set by the scheduler, which is free.
 
 3.3 Retire and credits
@@ -120,7 +120,7 @@ each retired operation of core c. High in consecutive cycles means consecutive
 retires. At most one bit of ``core_ret_valid`` is high in a cycle. An operation
 retires when it leaves the last pipeline stage. A store can therefore retire
 before its transfer on the store port, and a load retires before its data is
-written. Software that needs every effect of core c to be complete reads STATUS
+written. Software that needs all effects of core c to be complete reads STATUS
 (section 5).
 
 The block holds a credit count for each core. It is four after ``rst_n``. While
@@ -145,10 +145,10 @@ presented while ``ld_ready[ld_core]`` is low is not taken and has no effect, and
 ``ld_ready[c]`` is driven from a register. It is high only while core c has a
 LOAD that has issued and has not yet been given data, and the load buffer has a
 free entry. A beat for core c presented in a cycle where ``ld_ready[c]`` is high
-is always taken. The block therefore never takes more beats for a core than it
-has loads waiting, and data never waits inside the block for its operation. A
-buffer entry is written to the register file within 32 unstalled cycles of its
-acceptance (Samatan-VCP Design Specification, section 6.5).
+is always taken. The block therefore takes no more beats for a core than it
+has loads waiting, and load data does not wait inside the block for its
+operation. A buffer entry is written to the register file within 32 unstalled
+cycles of its acceptance (Samatan-VCP Design Specification, section 6.5).
 
 A beat of core c fills the oldest LOAD of core c that has issued without data.
 The data is written to that LOAD's ``vd``. When ``ld_reg`` differs from that
@@ -191,13 +191,13 @@ Bits     Field      Meaning
 =======  =========  ==========================================================
 
 A field that an opcode does not use is ignored. Register numbers are those of
-the pushing core, which owns 64 registers of its own.
+the pushing core, which owns 64 registers.
 
 5 Registers
 ===========
 
 The AXI4-Lite slave decodes a 12-bit byte address on bits 11 to 2 and ignores
-bits 1 and 0. Every register is 32 bits wide. The register map is given in the
+bits 1 and 0. All registers are 32 bits wide. The register map is given in the
 following table.
 
 =============  ============  ==========  ============  ===============================================
@@ -223,9 +223,9 @@ The register fields are defined as follows:
 * A core keeps the round-robin grant for up to WEIGHT[c] + 1 consecutive picks
   while it stays ready. The pick rule is given in the Samatan-VCP Design
   Specification, section 6.2.
-* Core c is idle when every accepted operation of core c has retired, every
-  store of core c has been taken by the store port, and every LOAD of core c
-  has had its data written.
+* Core c is idle when all accepted operations of core c have retired, all its
+  stores have been taken by the store port, and all its LOADs have had their
+  data written.
 * CONFLICT[c] counts the unstalled cycles that add to the age of core c's head,
   in which its scoreboard check passed but a bank that it reads or its write
   slot was not free (Samatan-VCP Design Specification, section 6.6).
@@ -273,14 +273,14 @@ rules:
 * A beat for core c is presented only in a cycle where ``ld_ready[c]`` is high.
 * ``st_ready`` does not depend on the load port, because the block stops
   issuing while a store cannot leave, and a load that waits on a store would
-  then never be issued.
+  then not be issued.
 * Each core returns one credit for each retire that it has taken out of its
-  retire buffer, and never more credits than retires.
-* Each core accepts a retire pulse in every cycle while its enable is clear,
+  retire buffer, and no more credits than retires.
+* Each core accepts a retire pulse in any cycle while its enable is clear,
   because such retires are sent without credit.
 * Software sets ENABLE[c] again only after STATUS shows core c idle and core
   c's retire buffer is empty. This applies to ``axi_rst_n`` alone too, because
-  it sets every bit of ENABLE.
+  it sets all bits of ENABLE.
 * ``rst_n`` is held low for at least its minimum length (Samatan-VCP Design
   Specification, section 9), with ``clk`` running. The cluster resets each
   core's retire buffer, owed credits and outstanding operations, and cancels
@@ -302,7 +302,7 @@ a testbench accepts either order.
 ==========================================  ====================================================
 Case                                        Outcome
 ==========================================  ====================================================
-Several cores push at one edge              each push is taken by its own core's queue, the
+Several cores push at one edge              each push is taken by the queue of its core, the
                                             pushes of one queue macro are written in turn, none
                                             is lost
 Operations of different cores               issue, retire and store in an order set by the
@@ -312,8 +312,8 @@ its ``vd``                                  reads that data
 An operation and a later LOAD of the same   the LOAD issues after the earlier write, so the load
 ``vd``                                      data is the last value
 A LOAD and a later STORE of its ``vd``      the STORE waits for the load data and sends it
-A STORE and a later operation that writes   the STORE sends the value before that write
-its ``va``
+An operation and a later operation or       the earlier operation reads the value before that
+LOAD that writes a register it reads        write
 Load data and its LOAD                      the beat fills the oldest LOAD of its core that has
                                             issued without data, whatever its tag
 Load beats of different cores               written in any order
@@ -393,13 +393,13 @@ behave as follows:
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while either
   reset is in effect. ``axi_bvalid`` and ``axi_rvalid`` are low while
   ``axi_rst_n`` is in effect.
-* After ``axi_rst_n`` alone, every bit of ENABLE is set, so a core that was
+* After ``axi_rst_n`` alone, all bits of ENABLE are set, so a core that was
   disabled is enabled again with a credit count of four.
 
 An access may be presented in the first cycle after a reset ends. It is held
 until its ready rises and is then executed normally. After ``rst_n``,
-``core_op_ready[c]`` of every enabled core rises within eight ``clk`` cycles of
+``core_op_ready[c]`` of each enabled core rises within eight ``clk`` cycles of
 the first edge at which ``rst_n`` is high, and ``ld_ready`` stays low until a
-LOAD issues. After the later of the two resets to end, the AXI4-Lite ready
-signals rise within four ``axi_clk`` cycles, and a read returns the reset
-values. STATUS then shows every core idle and no stall.
+LOAD issues, and STATUS shows all cores idle and no stall. After the later of
+the two resets to end, the AXI4-Lite ready signals rise within four
+``axi_clk`` cycles, and a read returns the values that the table above gives.

@@ -15,12 +15,12 @@ closed at 900 ps (1.11 GHz) at SS, 0.63 V and 100 C. It holds about 80,000
 placed cells (estimate) and ten SRAM macros. A camera and video SoC carries one
 instance for each of its four clusters.
 
-Each core pushes 46-bit decoded operations into a queue of eight entries of its
-own. An issue scheduler picks at most one operation per cycle from the eight
-queue heads. The picked operation reads up to three 256-bit registers from a
+Each core pushes 46-bit decoded operations into a queue of eight entries. An
+issue scheduler picks at most one operation per cycle from the eight queue
+heads. The picked operation reads up to three 256-bit registers from a
 banked register file, sixteen lanes compute the sixteen signed 16-bit elements
 of its result, and the result is written back to the register file or sent out
-on the store port. Load data arrives on a port of its own and is written into
+on the store port. Load data arrives on a separate port and is written into
 the register file when its bank is free. An AXI4-Lite slave on a second clock
 holds the per-core enables, the arbitration weights and the event counters.
 
@@ -32,11 +32,11 @@ Samatan-VCP Interface Specification.
 
 The lane count ``LANES`` is the sizing parameter, set by the build define
 ``VCP_LANES`` (default 16). Throughput is counted against one 16-element
-operation per cycle for any lane count. At 8 lanes every operation occupies the
+operation per cycle for any lane count. At 8 lanes each operation occupies the
 lanes for two cycles, so the block cannot exceed 50% of peak, while the workload
 must sustain 75%. The block is therefore implemented and signed off with 16
-lanes. The 8-lane build stays buildable and has a short simulation run of its
-own. It is about a third smaller in cells (estimate).
+lanes. The 8-lane build stays buildable and has a short simulation run. It is
+about a third smaller in cells (estimate).
 
 At 16 lanes the workload reaches well above 75% (estimate). Its operations read
 three registers in three different banks, and each cycle at most one bank is
@@ -68,7 +68,8 @@ Area of the L at 62%    34,400 um2    (8,700 + 12,653) / 0.62
 
 The sign-off run fits one level of up to about 110,000 synthesized cells on
 ASAP7. The estimate leaves a quarter of that as margin. Should the first
-synthesis exceed it, the lane count is the parameter to reduce.
+synthesis exceed it, the lane count is the parameter to reduce, although the
+throughput target cannot then be met (section 1.1).
 
 2 Units
 =======
@@ -99,15 +100,16 @@ Module              Count   Contents
 ``vcp_writeback``   1       result register, store buffer, retire, global
                             stall
 ``vcp_axi``         1       AXI4-Lite slave, ENABLE and WEIGHT (axi_clk)
-``vcp_counters``    1       CONFLICT, STALL and LDERR counters (clk)
+``vcp_counters``    1       CONFLICT, STALL and LDERR counters, ``clk``
+                            copies of ENABLE and WEIGHT, STATUS
 ``vcp_clock_gate``  many    wrapper of the LVT integrated clock gate, test
                             enable on ``scan_en``
 ``vcp_pkg``         1       sizes, encodings, operation layout
 ==================  ======  ===================================================
 
 The kit ships no usable behavioural model of either macro, so the project keeps
-its own models for simulation. A bank does nothing while its chip enable is
-low. A write takes place at an edge where chip enable and write enable are high.
+behavioural models of both for simulation. A bank does nothing while its chip
+enable is low. A write takes place at an edge where chip enable and write enable are high.
 A read takes place at an edge where chip enable is high and write enable is low,
 and its data holds on ``rd_out`` until the next read. A queue macro writes with
 its mask at ``wclk`` and reads at ``rclk`` when ``ren_in`` is high. Its read
@@ -212,7 +214,7 @@ Item                Value                 Note
 ==================  ====================  =========================================
 Bank of r           r[2:0]                eight banks
 Row of r, core c    {c, r[5:3]}           each core owns eight rows of each bank
-Bank access         one read or one       a read and a write never share an edge
+Bank access         one read or one       single port
                     write per edge
 Contents at reset   not cleared
 ==================  ====================  =========================================
@@ -273,7 +275,7 @@ cycles.
 A queue head is ready in a cycle when all of the following hold:
 
 * the head is valid
-* every register that it reads, and ``vd`` when it writes one, is not busy
+* no register that it reads, and not ``vd`` when it writes one, is busy
 * each bank that it reads is free at each of its read edges
 * the bank of ``vd`` is free at its write edge (its write slot)
 * issue is not blocked by same-bank serialization (section 6.3) or by an aged
@@ -289,7 +291,7 @@ one register-to-register loop of one cycle.
 --------
 
 In a cycle where the scheduler may issue, an aged load takes precedence over
-every head (section 6.5). Otherwise a ready head is picked by weighted
+all heads (section 6.5). Otherwise a ready head is picked by weighted
 round-robin over the cores in the order 0 to 7. The arbitration state is the
 core last picked (g) and the number of its consecutive picks (k). It changes
 only when an operation is picked, and it is not moved by a stalled cycle or an
@@ -319,7 +321,7 @@ of the next 10 edges. An operation issued in cycle t reserves the bank of
 ``vd`` at the edge that ends cycle t+6+(n-1), or t+7+(n-1) at 8 lanes, where n
 is the largest number of its operands in one bank (1 when none share). Loads
 and stores reserve no slot. A later head whose read edge meets a reserved write
-to the same bank, or whose own write slot is already reserved, is not ready.
+to the same bank, or whose write slot is already reserved, is not ready.
 
 6.5 Load writes and aged loads
 ------------------------------
@@ -338,7 +340,7 @@ that edge. Later heads avoid that bank there like any reserved write. A cycle
 in which issue is blocked by same-bank serialization cannot issue, so the slot
 reserved for the load is always free.
 
-This bounds the wait of every load. At 16 lanes an entry ages after 16 cycles,
+This bounds the wait of a load. At 16 lanes an entry ages after 16 cycles,
 waits at most two blocked cycles and one cycle behind the other entry, and is
 written 6 edges later, 25 cycles in all. At 8 lanes the figures are 16, 4, 2 and
 7, or 29. The specified bound is therefore that load data is written within 32
@@ -351,17 +353,18 @@ Each head has an age. It counts the unstalled cycles in which the head is
 valid, its scoreboard check passes (second item of section 6.1), and a bank that
 it reads is not free at one of its read edges or its write slot is taken. At 8
 lanes only the cycles in which the spacing allows a pick are counted. The age
-starts at zero when the operation becomes head and clears when it issues. At an age of 32 the
-head is starved. While any head is starved, only starved heads may be picked.
-No new reservation is then made but by starved heads and aged loads, and every
-reservation drains within 10 cycles, so each starved head issues.
+starts at zero when the operation becomes head and clears when it issues. At an
+age of 32 the head is starved. While any head is starved, only starved heads
+may be picked.
+No new reservation is then made but by starved heads and aged loads, and the
+reservations drain within 10 cycles, so each starved head issues.
 
 With up to eight starved heads served in turn, each waiting at most 10 cycles
 for the reservations to drain and one for its pick, and with aged loads taking
-a cycle in every 16, a starved head issues within 100 unstalled cycles at 16
+one cycle in 16, a starved head issues within 100 unstalled cycles at 16
 lanes. At 8 lanes, where picks fall at most every other cycle, the bound is 200.
 
-The CONFLICT counter of core c counts exactly the cycles that add to the age of
+The CONFLICT counter of core c counts the same cycles that add to the age of
 core c's head (Samatan-VCP Interface Specification, section 5).
 
 6.7 Core enable
@@ -388,15 +391,16 @@ registered ``st_ready``, and the credit counters), so the stall is formed within
 one cycle and no path runs from a port to it. A store leaves through a two-entry
 store buffer because the stall acts one cycle after ``st_ready`` is sampled.
 
-At the next edge the stall freezes the following:
+At the edge that ends a cycle in which the stall is asserted, the stall
+freezes the following:
 
-* every pipeline register from IS to WB and the 8-lane half-pass state
+* the pipeline registers from IS to WB and the 8-lane half-pass state
 * the pick, so that no busy bit is set, no head pops and the arbitration state
   does not move
 * busy-bit clears, the write reservations, the same-bank block, the head ages
   and the load wait counts
 * the load buffer, whose entries are not written
-* every bank, whose chip enable is held low
+* the banks, whose chip enables are held low
 
 While the stall is asserted, pushes into the queues, load arrivals into free
 buffer entries, credit returns, the store buffer and its port, the AXI4-Lite
@@ -424,17 +428,17 @@ axi_clk    1800 ps  generated from ``clk`` at the ``axi_clk`` port, divided by
 
 The cluster divides both from one root and keeps each edge of ``axi_clk`` within
 30 ps of the matching edge of ``clk`` at the ports. The constraints model that
-offset as source latency on ``axi_clk``, early and late, so every path between
-the domains is timed as synchronous and no synchronizer is used. A signal that
+offset as source latency on ``axi_clk``, early and late, so the paths between
+the domains are timed as synchronous and no synchronizer is used. A signal that
 crosses is registered in the receiving domain before it is used. ENABLE and
 WEIGHT therefore reach the pick from ``clk`` registers.
 
 The ``clk`` tree covers the flops, the lockup latches, the clock gates and the
 twelve macro clock pins (eight banks, and ``rclk`` and ``wclk`` of each queue
-macro). Skew must be at most 60 ps over every register clock pin, lockup latch
-and macro clock pin of both clocks, because the stall enable reaches every lane.
+macro). Skew must be at most 60 ps over all register clock pins, lockup latches
+and macro clock pins of both clocks, because the stall enable reaches all lanes.
 The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree within
-that window. Clock gate pins arrive early by the gate's own delay and are held
+that window. Clock gate pins arrive early by the delay of the gate and are held
 by the clock-gating checks on their enables instead.
 
 The banks are clocked at the early end of the window, about 30 ps before the
@@ -448,7 +452,7 @@ and the channel area.
 
 Both resets are synchronous, active low and synchronized to their clocks by the
 cluster. Each is registered at its port and fanned out through a small tree of
-reset registers (``vcp_reset_tree``), so every flop sees a full cycle. The
+reset registers (``vcp_reset_tree``), so that each flop sees a full cycle. The
 minimum lengths are given below.
 
 =============  =======  ===============  ======================================
@@ -470,7 +474,7 @@ Interface Specification, section 9. No memory is cleared.
 10 Scan
 =======
 
-Every flop is a scan flop (ASAP7 SDFH). The RTL ties ``scan_out`` to zero and
+All flops are scan flops (ASAP7 SDFH). The RTL ties ``scan_out`` to zero and
 leaves ``scan_in`` unread. The layout flow swaps the flops after the floorplan
 and stitches sixteen chains by location after the first global placement. The
 chains differ in length by one flop at most. Their length follows from the
@@ -488,7 +492,7 @@ shift    both ports carry the 100 MHz   1, by case analysis
          scan clock
 =======  =============================  =========================================
 
-``scan_en`` also drives the test enable of every clock gate. The macros are
+``scan_en`` also drives the test enable of all clock gates. The macros are
 not on the chains.
 
 11 Floorplan
@@ -545,7 +549,7 @@ repair. The first placement measures utilization per region.
 
 Each row of the column holds two banks facing a 16 um channel. The west bank is
 mirrored (MY) and the east bank is placed R0, so that both pin edges face the
-channel and every bank pin is reached on M4 in its preferred direction. Banks
+channel and each bank pin is reached on M4 in its preferred direction. Banks
 2k and 2k+1 form row k, counted from the south. The column is 2 x 33.25 + 16 =
 82.5 um wide.
 
@@ -554,7 +558,7 @@ the operation fields (about 1,060 nets) must cross the east bank column to reach
 the lanes. The two lower gaps between bank rows are therefore corridors at least
 6 um high below the notch line, which add about 580 tracks on M2 and M4 to the
 1,200 usable M6 tracks (estimate). The global-route congestion map of the column
-and corridors is checked at every floorplan change.
+and corridors is checked at each floorplan change.
 
 11.4 Macros and pins
 --------------------
@@ -621,7 +625,7 @@ Ports          Clock       Outside     Inside     Driver           Load
 ``axi_*``      axi_clk     810 ps      963 ps     BUFx4 (LVT)      4 fF
 =============  ==========  ==========  =========  ===============  =====
 
-Every port is registered within a few cells of its pin. The budgets count from
+Each port is registered within a few cells of its pin. The budgets count from
 the mean clock arrival at the registers. Setup uncertainty is 27 ps and hold
 uncertainty 8 ps. The on-chip variation derate is 5% on cells and nets, early
 and late, and 10% on the SRAM macros, whose views are typical only.
@@ -629,7 +633,7 @@ and late, and 10% on the SRAM macros, whose views are typical only.
 The bank read path is the tightest macro path. The typical clock-to-output of
 218 ps becomes 240 ps with the derate (estimate), which leaves 900 - 27 - 240 =
 633 ps for the wire into the channel, the eight-to-one selection and the flop
-setup. Bank outputs therefore feed only the operand selection in their own
+setup. Bank outputs therefore feed only the operand selection in the read
 cycle. Bank inputs need 55 ps of setup with the derate (estimate).
 
 14 Verification
@@ -639,9 +643,9 @@ cycle. Bank inputs need 55 ps of setup with the derate (estimate).
 -------------------
 
 The specification and a SystemVerilog reference model come before the RTL. The
-self-checking testbench ``vcp_tb`` is written from the specification by an
-engineer other than the RTL's author and runs in Verilator and in the
-simulator. Every run checks that each accepted operation retires exactly once,
+self-checking testbench ``vcp_tb`` is written from the specification,
+independently of the RTL, and runs in Verilator and in the simulator. Each run
+checks that each accepted operation retires once and only once,
 in program order for its core, that each store carries the model's data, and
 that each load is written within the bound of section 6.5. A run passes when it
 ends with ``BENCH PASS``. The runs are listed below.
@@ -657,7 +661,7 @@ workload          eight interleaved streams of QMADD with ``vd`` = ``vc``,
                   ``FIGURE throughput_pct N`` over 10,000 cycles after the first
                   1,000, then, with registers drawn without the bank rule,
                   ``FIGURE random_throughput_pct N`` for information
-arith             every opcode and ``bsrc`` at the rounding and saturation
+arith             all opcodes and ``bsrc`` codes at the rounding and saturation
                   corners of section 3.3, reserved codes, random operands
 banks             two and three sources in one bank between other operations,
                   a head held by bank writes until it starves (bound of section
@@ -669,9 +673,9 @@ backpressure      random ``st_ready`` and load timing, store buffer full
 credits           credits exhausted, a core that stops returning credits and is
                   then disabled, its queued loads, stores and operations
                   draining, and its re-enabling after STATUS shows it idle
-stall             the stall raised in every pipeline cycle while heads are ready
+stall             the stall raised in each pipeline cycle while heads are ready
                   and loads are pending, STALL counts
-axi               every register, strobes, unmapped and read-only addresses,
+axi               all registers, strobes, unmapped and read-only addresses,
                   reads and writes that meet on one address, clears while
                   counting, enable and weight changes with operations in flight
 reset_core        ``rst_n`` alone at minimum length in mid-traffic, an access in
@@ -695,9 +699,9 @@ The following runs complete the plan.
 ====================  ========================================================
 Run                   Content
 ====================  ========================================================
-Gate-level runs       every testbench run on the synthesized and the final
+Gate-level runs       all testbench runs on the synthesized and the final
                       netlist, from random start states and from all ones
-Scan shift            a pattern shifted through every chain of the final
+Scan shift            a pattern shifted through each chain of the final
                       netlist in shift mode, checked at each ``scan_out``
 Four-state reset      a short run of the simulator from an all-X start in
                       which no control output is unknown after the reset
@@ -706,17 +710,17 @@ Coverage and mutants  line, branch and mutant scores of the sign-off command
                       over all testbench runs
 ====================  ========================================================
 
-Every finding of the design review is covered by a run named in the Samatan-VCP
-Design Review.
+The run that covers each finding of the design review is named in the
+Samatan-VCP Design Review.
 
 15 Sign-off
 ===========
 
 The design is signed off when one run of the installed sign-off command on the
-configuration of ``vcp`` gives SIGNOFF PASS and the project's own scripts pass
+configuration of ``vcp`` gives SIGNOFF PASS and the project's scripts pass
 on the same build. The command judges function, logic, timing in both modes at
 SS and FF, layout, DRC, LVS, IR drop and the throughput goal. The
-project's own scripts cover the targets that it does not measure. They are
+project's scripts cover the targets that it does not measure. They are
 listed below.
 
 =========================  ====================================================
