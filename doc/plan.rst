@@ -645,10 +645,12 @@ cycle. Bank inputs need 55 ps of setup with the derate (estimate).
 The specification and a SystemVerilog reference model come before the RTL. The
 self-checking testbench ``vcp_tb`` is written from the specification,
 independently of the RTL, and runs in Verilator and in the simulator. Each run
-checks that each accepted operation retires once and only once,
-in program order for its core, that each store carries the model's data, and
-that each load is written within the bound of section 6.5. A run passes when it
-ends with ``BENCH PASS``. The runs are listed below.
+checks that each accepted operation retires once and only once, in program
+order for its core, and that each store carries the model's data. The loads and
+banks runs check the bounds of sections 6.5 and 6.6 at the ports, through the
+store or retire of a dependent operation, allowing for the pipeline depth and
+the arbitration. A run is selected by the plusarg ``+test=NAME`` and passes when
+it ends with ``BENCH PASS``. The runs are listed below.
 
 ================  =============================================================
 Run               Content
