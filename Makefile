@@ -72,10 +72,10 @@ $(BUILD)/8_eco.odb: $(BUILD)/6_final.gds flow/eco.tcl $(LAYOUT_DEPS)
 # Checks
 # ------------------------------------------------------------------------------
 
-check-floorplan: $(BUILD)/5_place.odb
-	$(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log) || \
-	    { tail -40 $(LOGS)/check_floorplan.log; exit 1; }
-	grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan.log
+check-floorplan: $(BUILD)/5_place.def
+	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(LOGS)/check_floorplan.log; \
+	    [ $$status -eq 0 ] || { tail -5 $(LOGS)/check_floorplan.log; exit 1; }
 
 signoff-early: $(BUILD)/5_place.def
 	signoff run signoff/vcp.toml --early $<

@@ -38,6 +38,7 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # Outline: an L, the bounding box less its north-east corner. The width
 # follows from the netlist at the utilization below unless DIE_WIDTH is set.
 export UTILIZATION        := 62
+export UTILIZATION_GROWTH := 6
 export DIE_HEIGHT         := 205.2
 export DIE_WIDTH          :=
 export NOTCH_WIDTH_SHARE  := 0.35
@@ -80,7 +81,9 @@ export SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY      := 0.70
-export MAX_FANOUT         := 24
+
+# Repair adds no sequential cells and none of the weakest sizes.
+export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,473 @@
+# ==============================================================================
+# check_floorplan.tcl: placed layout against the floorplan and scan targets
+# ==============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+        incr ::passed
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failed
+    }
+}
+
+proc overlaps {a b} {
+    expr {[lindex $a 0] < [lindex $b 2] && [lindex $a 2] > [lindex $b 0] &&
+          [lindex $a 1] < [lindex $b 3] && [lindex $a 3] > [lindex $b 1]}
+}
+
+proc box_of {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+set points {}
+set vertices [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$vertices size]} {incr index} {
+    set point [$vertices get $index]
+    lappend points [list [microns [$point getX]] [microns [$point getY]]]
+}
+if {[lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+}
+set die    [box_of [$block getDieArea]]
+set width  [lindex $die 2]
+set height [lindex $die 3]
+set xs [lsort -real -unique [lmap point $points { lindex $point 0 }]]
+set ys [lsort -real -unique [lmap point $points { lindex $point 1 }]]
+set notch_x [lindex $xs 1]
+set notch_y [lindex $ys 1]
+set notch   [list $notch_x $notch_y $width $height]
+set notch_w [expr {($width - $notch_x) / $width}]
+set notch_h [expr {($height - $notch_y) / $height}]
+
+verdict outline_l [expr {[llength $points] == 6 && [llength $xs] == 3 && [llength $ys] == 3
+        && [lsearch -exact $points [list $width $height]] < 0}] \
+    [format "%d vertices, bounding box %.3f x %.3f um" [llength $points] $width $height]
+verdict notch_size [expr {abs($notch_w - $::env(NOTCH_WIDTH_SHARE)) < 0.005
+        && abs($notch_h - $::env(NOTCH_HEIGHT_SHARE)) < 0.005}] \
+    [format "north-east notch %.3f W x %.3f H" $notch_w $notch_h]
+verdict die_height [expr {$height >= 205.0}] [format "H %.3f um (at least 205)" $height]
+
+# ------------------------------------------------------------------------------
+# Utilization over the L
+# ------------------------------------------------------------------------------
+
+set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} { lappend macros $inst }
+}
+set utilization [expr {100.0 * $used / $l_area}]
+verdict utilization [expr {$utilization >= $::env(UTILIZATION) - 1.0
+        && $utilization <= $::env(UTILIZATION) + $::env(UTILIZATION_GROWTH)}] \
+    [format "%.1f %% of the L (target %s %%, placement may add %s)" $utilization \
+        $::env(UTILIZATION) $::env(UTILIZATION_GROWTH)]
+
+# ------------------------------------------------------------------------------
+# Empty notch
+# ------------------------------------------------------------------------------
+
+set inside {}
+foreach row [$block getRows] {
+    if {[overlaps [box_of [$row getBBox]] $notch]} { lappend inside "row [$row getName]" }
+}
+foreach inst [$block getInsts] {
+    if {[overlaps [box_of [$inst getBBox]] $notch]} { lappend inside "cell [$inst getName]" }
+}
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[overlaps [box_of $box] $notch]} { lappend inside "pin [$bterm getName]" }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[overlaps [box_of $box] $notch]} { lappend inside "supply [$net getName]" }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set bbox [$wire getBBox]
+        if {$bbox ne "NULL" && [overlaps [box_of $bbox] $notch]} {
+            foreach shape [$wire getShapes] {
+                if {[overlaps [box_of $shape] $notch]} { lappend inside "wire [$net getName]"; break }
+            }
+        }
+    }
+}
+verdict notch_empty [expr {[llength $inside] == 0}] \
+    [format "%d objects in the notch %s" [llength $inside] [lrange $inside 0 4]]
+
+# ------------------------------------------------------------------------------
+# Macros: orientation, column, corridors, keep-outs
+# ------------------------------------------------------------------------------
+
+set banks  {}
+set queues {}
+foreach inst $macros {
+    switch [[$inst getMaster] getName] {
+        fakeram7_64x256   { lappend banks  [list [$inst getName] $inst] }
+        fakeregfile_32x46 { lappend queues [list [$inst getName] $inst] }
+    }
+}
+set banks  [lmap entry [lsort -dictionary -index 0 $banks]  { lindex $entry 1 }]
+set queues [lmap entry [lsort -dictionary -index 0 $queues] { lindex $entry 1 }]
+verdict macro_count [expr {[llength $banks] == 8 && [llength $queues] == 2}] \
+    "[llength $banks] banks, [llength $queues] queue macros"
+
+set problems {}
+set rows {}
+foreach bank $banks {
+    set index [lsearch -exact $banks $bank]
+    set box [box_of [$bank getBBox]]
+    set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
+    if {[$bank getOrient] ne $want} { lappend problems "[$bank getName] [$bank getOrient] not $want" }
+    if {[$bank getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$bank getName] not fixed" }
+    if {[overlaps $box $notch]} { lappend problems "[$bank getName] in the notch" }
+    dict lappend rows [expr {$index / 2}] $box
+}
+set channels {}
+set corridors {}
+dict for {row boxes} $rows {
+    lassign $boxes west east
+    lappend channels [format "%.2f" [expr {[lindex $east 0] - [lindex $west 2]}]]
+    if {abs([lindex $west 1] - [lindex $east 1]) > 0.001} { lappend problems "bank row $row not level" }
+    if {$row > 0 && $row <= 2} {
+        lappend corridors [format "%.2f" [expr {[lindex $west 1] - [lindex [dict get $rows [expr {$row - 1}]] 0 3]}]]
+    }
+}
+foreach channel $channels {
+    if {$channel < 15.9} { lappend problems "channel $channel um" }
+}
+foreach corridor $corridors {
+    if {$corridor < 6.0} { lappend problems "corridor $corridor um" }
+}
+verdict bank_column [expr {[llength $problems] == 0}] \
+    "channels $channels um, corridors $corridors um [lrange $problems 0 4]"
+
+set problems {}
+foreach queue $queues center {0.75 0.25} {
+    set box [box_of [$queue getBBox]]
+    if {[$queue getOrient] ne "MY"} { lappend problems "[$queue getName] [$queue getOrient]" }
+    if {[lindex $box 0] > 2.0} { lappend problems "[$queue getName] off the west edge" }
+    set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2 / $height}]
+    if {abs($middle - $center) > 0.05} { lappend problems "[$queue getName] at [format %.2f $middle] H" }
+}
+verdict queue_macros [expr {[llength $problems] == 0}] "west edge, pins east [lrange $problems 0 4]"
+
+set halo $::env(MACRO_HALO)
+set close {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [box_of [$inst getBBox]]
+    foreach macro $macros {
+        lassign [box_of [$macro getBBox]] x0 y0 x1 y1
+        set keep_out [list [expr {$x0 - $halo + 0.001}] [expr {$y0 - $halo + 0.001}] \
+                           [expr {$x1 + $halo - 0.001}] [expr {$y1 + $halo - 0.001}]]
+        if {[overlaps $box $keep_out]} { lappend close [$inst getName]; break }
+    }
+}
+verdict keep_out [expr {[llength $close] == 0}] \
+    "[llength $close] cells within $halo um of a macro [lrange $close 0 4]"
+
+# ------------------------------------------------------------------------------
+# Pins against the pin order
+# ------------------------------------------------------------------------------
+
+set marks [dict create die_width $width die_height $height notch_x $notch_x notch_y $notch_y \
+    west_strip [lindex [box_of [[lindex $banks 0] getBBox]] 0] \
+    bank_west [lindex [box_of [[lindex $banks 0] getBBox]] 0] \
+    bank_east [lindex [box_of [[lindex $banks 1] getBBox]] 2]]
+
+proc mark_value {text marks} {
+    dict for {name value} $marks {
+        set text [string map [list $name $value] $text]
+    }
+    expr $text
+}
+
+proc expand_ports {word} {
+    if {![regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> name first last]} {
+        return [list $word]
+    }
+    set step [expr {$first <= $last ? 1 : -1}]
+    set ports {}
+    for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+        lappend ports "$name\[$bit\]"
+    }
+    return $ports
+}
+
+set groups {}
+set handle [open $::env(PIN_ORDER)]
+foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[lindex $line 0] eq "edge"} {
+        lappend groups [list [lindex $line 1] [mark_value [lindex $line 2] $marks] \
+            [mark_value [lindex $line 3] $marks] [lrange $line 4 end] {}]
+        continue
+    }
+    set last [lindex $groups end]
+    lset groups end 4 [concat [lindex $last 4] [expand_ports $line]]
+}
+close $handle
+
+set problems {}
+set listed 0
+foreach group $groups {
+    lassign $group side from to layers ports
+    set previous ""
+    foreach port $ports {
+        incr listed
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} { lappend problems "$port missing"; continue }
+        set pins [$bterm getBPins]
+        if {[llength $pins] != 1} { lappend problems "$port has [llength $pins] pins"; continue }
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        lassign [box_of $box] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        switch $side {
+            west  { set edge_ok [expr {$x0 < 0.01}];             set along $y }
+            east  { set edge_ok [expr {$x1 > $width - 0.01}];    set along $y }
+            south { set edge_ok [expr {$y0 < 0.01}];             set along $x }
+            north { set edge_ok [expr {$y1 > $height - 0.01}];   set along $x }
+        }
+        if {!$edge_ok} { lappend problems "$port not on the $side edge" }
+        if {$along < min($from, $to) - 0.2 || $along > max($from, $to) + 0.2} {
+            lappend problems "$port at [format %.2f $along] outside $from to $to"
+        }
+        if {$layer ni $layers} { lappend problems "$port on $layer" }
+        if {$previous ne "" && ($along - $previous) * ($to > $from ? 1 : -1) < -0.1} {
+            lappend problems "$port out of order"
+        }
+        set previous $along
+    }
+}
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+}]]
+verdict pin_sides [expr {[llength $problems] == 0 && $listed == $signal_ports}] \
+    "$listed of $signal_ports signal ports by the pin order [lrange $problems 0 4]"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set next [$inst findITerm $input]
+        if {$next eq "NULL" || [$next getNet] eq "NULL"} { return "" }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+# Loads of a net through buffers and inverters, as {iterm ITERM} or {bterm
+# BTERM}, since a repaired net may hold them
+proc scan_loads {net} {
+    set loads {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } else {
+                lappend loads [list iterm $iterm]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend loads [list bterm $bterm] }
+        }
+    }
+    return $loads
+}
+
+# The next stage of a chain: an SI or lockup input, or a scan output
+proc chain_loads {net} {
+    set found {}
+    foreach load [scan_loads $net] {
+        lassign $load kind object
+        if {$kind eq "bterm"} {
+            if {[string match scan_out* [$object getName]]} { lappend found $load }
+            continue
+        }
+        set pin [[$object getMTerm] getName]
+        set master [[[$object getInst] getMaster] getName]
+        if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} { lappend found $load }
+    }
+    return $found
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+}
+set plain {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDFL)} [[$inst getMaster] getName]]} { lappend plain [$inst getName] }
+}
+
+set problems {}
+set lengths {}
+set lockups 0
+set scan_en_loads [scan_loads [[$block findBTerm scan_en] getNet]]
+set enabled {}
+foreach load $scan_en_loads {
+    lassign $load kind object
+    if {$kind eq "iterm" && [[$object getMTerm] getName] eq "SE"} {
+        dict set enabled [[$object getInst] getName] 1
+    }
+}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} { lappend problems "scan_in\[$chain\] missing"; continue }
+    set net [$bterm getNet]
+    set length 0
+    set port ""
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+        set loads [chain_loads $net]
+        if {[llength $loads] != 1} {
+            lappend problems "chain $chain forks or stops after $length flops ([llength $loads] loads)"
+            break
+        }
+        lassign [lindex $loads 0] kind load
+        if {$kind eq "bterm"} {
+            if {[$load getName] ne "scan_out\[$chain\]"} { lappend problems "chain $chain ends at [$load getName]" }
+            set ended 1
+            break
+        }
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {[string match DLL* $master]} {
+            incr lockups
+            set net [[$inst findITerm Q] getNet]
+            set port "lockup"
+            continue
+        }
+        if {$pin ne "SI"} { lappend problems "chain $chain reaches [$inst getName]/$pin"; break }
+        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        if {$port eq "clk" && $clock eq "axi_clk"} {
+            lappend problems "chain $chain passes from clk to axi_clk without a lockup at [$inst getName]"
+        }
+        set port $clock
+        if {![dict exists $scan_flops [$inst getName]]} { lappend problems "[$inst getName] is no scan flop"; break }
+        if {[dict get $scan_flops [$inst getName]]} { lappend problems "[$inst getName] in two chains"; break }
+        dict set scan_flops [$inst getName] 1
+        if {![dict exists $enabled [$inst getName]]} { lappend problems "[$inst getName] SE not on scan_en" }
+        incr length
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} { lappend problems "chain $chain open at [$inst getName]"; break }
+    }
+    lappend lengths $length
+}
+set unchained [llength [lmap {name used} $scan_flops { expr {$used ? [continue] : $name} }]]
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
+verdict scan_flops [expr {[llength $plain] == 0}] \
+    "[dict size $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 4]"
+verdict scan_chains [expr {[llength $problems] == 0 && $unchained == 0 && $spread >= 0 && $spread <= 1
+        && [llength $lengths] == $::env(SCAN_CHAINS)}] \
+    "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, $unchained flops in none, $lockups lockup latches [lrange $problems 0 4]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set tech [[ord::get_db] getTech]
+proc layer_number {name} {
+    [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
+}
+lassign [split $::env(SIGNAL_LAYERS) -] low_layer high_layer
+set top_signal [layer_number M7]
+set problems {}
+if {[layer_number $high_layer] > $top_signal} { lappend problems "signal layers up to $high_layer" }
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal} { lappend problems "pin [$bterm getName]" }
+        }
+    }
+}
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr routed
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+            lappend problems "net [$net getName] on [[$shape getTechLayer] getName]"
+            break
+        }
+    }
+}
+set supply_layers {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { lappend problems "no $name"; continue }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { dict set supply_layers [[$box getTechLayer] getName] 1 }
+        }
+    }
+}
+foreach layer {M8 M9} {
+    if {![dict exists $supply_layers $layer]} { lappend problems "no supply mesh on $layer" }
+}
+verdict routing_layers [expr {[llength $problems] == 0}] \
+    "signals $::env(SIGNAL_LAYERS), $routed routed nets, supply on [lsort [dict keys $supply_layers]] [lrange $problems 0 4]"
+
+puts "floorplan check: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
