@@ -47,3 +47,12 @@ reason = "scan flops are swapped in and chains stitched by location after the fi
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk domain to the axi_clk domain"
