@@ -86,16 +86,10 @@ package vcp_pkg;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
   // ---------------------------------------------------------------------------
-  // Issue timing
+  // Issue limits
   // ---------------------------------------------------------------------------
-  // WRITE_OFFSET is the cycle after the pick in which the result is written,
-  // for an operation whose sources sit in different banks.
-  localparam int PASSES          = ELEMENTS / LANES;
-  localparam int WRITE_OFFSET    = 5 + PASSES;
-  localparam int RESERVE_DEPTH   = WRITE_OFFSET + 2;
   localparam int LOAD_FIFO_DEPTH = 8;
   localparam int LOAD_AGE_LIMIT  = 16;
-  localparam int STARVE_AGE      = 32;
 
   // ---------------------------------------------------------------------------
   // Queue head, decoded when loaded
