@@ -52,10 +52,10 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_DEPS)
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan.tcl,$(LOGS)/4_scan.log)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl $(LAYOUT_DEPS)
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/place.tcl,$(LOGS)/5_place.log)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl $(LAYOUT_DEPS)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/cts.tcl,$(LOGS)/6_cts.log)
 
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(LAYOUT_DEPS)
@@ -88,7 +88,7 @@ $(BUILD)/%.def: $(BUILD)/%.odb flow/write_def.tcl
 	STAGE_DB=$< STAGE_DEF=$@ $(call run_layout,flow/write_def.tcl,$(LOGS)/$*_def.log)
 
 $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_POWER=$(PICTURE_POWER) PICTURE_RESOLUTION=0.25 \
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_POWER=$(PICTURE_POWER) PICTURE_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LOGS)/$*_png.log 2>&1
 
 PICTURE_POWER ?= false

@@ -166,7 +166,8 @@ proc expand_ports {word} {
     return $ports
 }
 
-# Stretches of an edge beside a macro, as {from to} along the edge.
+# Stretches of a side edge beside a macro, as {from to} along the edge. The
+# macros block M1 to M4 only, so pins on M5 and M7 may pass over them.
 proc edge_blocks {side halo} {
     set die [[ord::get_db_block] getDieArea]
     set blocks {}
@@ -179,7 +180,6 @@ proc edge_blocks {side halo} {
         set y1 [microns [$box yMax]]
         switch $side {
             west  { if {$x0 < 4 * $halo} { lappend blocks [list [expr {$y0 - $halo}] [expr {$y1 + $halo}]] } }
-            south { if {$y0 < 4 * $halo} { lappend blocks [list [expr {$x0 - $halo}] [expr {$x1 + $halo}]] } }
         }
     }
     return $blocks

@@ -15,7 +15,7 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -routability_driven -skip_initial_place \
+global_placement -timing_driven \
     -density $::env(PLACE_DENSITY)
 
 # ------------------------------------------------------------------------------

@@ -86,8 +86,29 @@ export PLACE_DENSITY      := 0.70
 export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+export CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     := 24
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_MAX_SKEW         := 30
+export HOLD_MARGIN          := 5
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export SIGNAL_LAYERS      := M2-M7
 export CLOCK_LAYERS       := M4-M7
+export GRT_ADJUST_M2      := 0.50
+export GRT_ADJUST_UPPER   := 0.25
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS         := $(foreach vt,L,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+                             DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                             FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -8,8 +8,14 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Nets/Ground" visible $::env(PICTURE_POWER)
-gui::set_display_controls "Instances/Physical/*" visible false
+# Supply wires hide the cells at this scale, so they are left out of this
+# session's copy unless asked for.
+if {!$::env(PICTURE_POWER)} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

@@ -1,0 +1,53 @@
+# ==============================================================================
+# route.tcl: global route, repair on routed wires, detailed route
+# ==============================================================================
+
+source flow/load.tcl
+source flow/reports.tcl
+read_db $::env(BUILD_DIR)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(LAYOUT_DONT_USE)
+file mkdir $::env(BUILD_DIR)/reports
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# M2 loses the most to cell pins and rails, so it keeps the largest reserve.
+set_global_routing_layer_adjustment M2    $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3-M7 $::env(GRT_ADJUST_UPPER)
+
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
+write_guides $::env(BUILD_DIR)/reports/route.guide
+
+estimate_parasitics -global_routing
+report_stage groute
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage groute_repaired
+write_db $::env(BUILD_DIR)/7_groute.odb
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1
+
+write_db $::env(BUILD_DIR)/7_route.odb
