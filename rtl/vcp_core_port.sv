@@ -29,51 +29,53 @@ module vcp_core_port
   // Ingress buffer
   // ---------------------------------------------------------------------------
   // Two entries let the core push every cycle while the queue macro's write
-  // port serves the other cores of its group.
+  // port serves the other cores of its group. The front entry feeds the queue
+  // straight from its flops, the back entry catches a push while it waits.
   logic       accept;
-  logic [1:0] ingress_count;
+  logic       back_valid;
+  operation_t back;
+  logic       front_load;
+  logic       back_load;
+  logic       front_clk;
+  logic       back_clk;
   logic [1:0] ingress_count_next;
-  logic       write_pointer;
-  logic       read_pointer;
-  operation_t entry [2];
 
-  assign accept = op_valid & op_ready;
+  assign accept             = op_valid & op_ready;
+  assign front_load         = (~ingress_valid | ingress_drain) & (back_valid | accept);
+  assign back_load          = accept & ingress_valid & ~ingress_drain;
+  assign ingress_count_next = {1'b0, ingress_valid} + {1'b0, back_valid} + {1'b0, accept} - {1'b0, ingress_drain};
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    logic entry_clk;
+  vcp_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_load),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
 
-    vcp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (accept & (write_pointer == i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  vcp_clock_gate u_back_gate (
+    .clk         (clk),
+    .enable      (back_load),
+    .test_enable (scan_en),
+    .gated_clk   (back_clk)
+  );
 
-    operation_t value;
-
-    always_ff @(posedge entry_clk) begin
-      value <= op_data;
-    end
-
-    assign entry[i] = value;
+  always_ff @(posedge front_clk) begin
+    ingress_data <= back_valid ? back : op_data;
   end
 
-  assign ingress_count_next = ingress_count + {1'b0, accept} - {1'b0, ingress_drain};
+  always_ff @(posedge back_clk) begin
+    back <= op_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ingress_count <= '0;
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
+      ingress_valid <= 1'b0;
+      back_valid    <= 1'b0;
     end else begin
-      ingress_count <= ingress_count_next;
-      write_pointer <= write_pointer ^ accept;
-      read_pointer  <= read_pointer ^ ingress_drain;
+      ingress_valid <= ingress_valid ? (~ingress_drain | back_valid | accept) : accept;
+      back_valid    <= back_valid ? ~ingress_drain : back_load;
     end
   end
-
-  assign ingress_valid = ingress_count != 2'd0;
-  assign ingress_data  = entry[read_pointer];
 
   // ---------------------------------------------------------------------------
   // Occupancy and ready
@@ -114,6 +116,14 @@ module vcp_core_port
     end
   end
 
+  // The retire decision comes late in the cycle, so it only selects between
+  // zero tests made ahead of it.
+  logic zero_if_retire;
+  logic zero_if_none;
+
+  assign zero_if_retire = credit_return ? (credits == 3'd0) : (credits == 3'd1);
+  assign zero_if_none   = ~credit_return & (credits == 3'd0);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ret_valid     <= 1'b0;
@@ -128,7 +138,7 @@ module vcp_core_port
         credits_zero <= 1'b0;
       end else begin
         credits      <= credits_next;
-        credits_zero <= credits_next == 3'd0;
+        credits_zero <= retire ? zero_if_retire : zero_if_none;
       end
     end
   end

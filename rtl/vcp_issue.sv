@@ -52,8 +52,12 @@ module vcp_issue
   logic [7:0][5:0] age;
 
   logic            open;
+  logic            counting;
 
-  assign open = ~stall & (block == 2'd0);
+  // Head ages count bank conflicts in unstalled cycles, and at 8 lanes only
+  // in the cycles where the spacing allows a pick.
+  assign open     = ~stall & (block == 2'd0);
+  assign counting = (PASSES == 1) ? ~stall : open;
 
   // ---------------------------------------------------------------------------
   // Readiness
@@ -81,8 +85,7 @@ module vcp_issue
     assign load_wait        = head[c].load & ~load_room[c];
 
     assign ready[c]    = head_valid[c] & scoreboard_clear & bank_free & ~load_wait;
-    assign conflict[c] = ~stall & head_valid[c] & scoreboard_clear
-                       & (~bank_free | (block != 2'd0) | load_aged);
+    assign conflict[c] = counting & head_valid[c] & scoreboard_clear & ~bank_free;
     assign starved[c]  = age[c][5];
   end
 
@@ -97,6 +100,8 @@ module vcp_issue
   logic [7:0] grant;
   logic       keep;
   logic [3:0] last_weight;
+  logic [2:0] picked_core;
+  head_t      picked;
 
   assign eligible       = ready & (|(starved & head_valid) ? starved : 8'hFF);
   assign last_weight    = weight[4 * last_index +: 4];
@@ -107,6 +112,7 @@ module vcp_issue
   assign grant          = keep ? last : rotated;
   assign issue          = (open & ~load_aged) ? grant : 8'd0;
   assign load_reserve   = open & load_aged;
+  assign picked_core    = {|grant[7:4], |grant[7:6] | |grant[3:2], grant[7] | grant[5] | grant[3] | grant[1]};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -115,9 +121,9 @@ module vcp_issue
       last_index <= 3'd7;
       run        <= 5'd16;
     end else if (issue != 8'd0) begin
-      last       <= issue;
-      after_last <= ~((issue << 1) - 8'd1);
-      last_index <= {|issue[7:4], |issue[7:6] | |issue[3:2], issue[7] | issue[5] | issue[3] | issue[1]};
+      last       <= grant;
+      after_last <= ~((grant << 1) - 8'd1);
+      last_index <= picked_core;
       run        <= keep ? run + 5'd1 : 5'd1;
     end
   end
@@ -188,17 +194,15 @@ module vcp_issue
   // An operation stays here for one cycle per read edge.
   logic  [2:0] ra_cycle;
   logic        ra_clk;
-  head_t       picked;
-  logic  [2:0] picked_core;
 
+  // The data follows the grant, and the gate's enable alone carries the
+  // stall and the block, which keeps them off the wide multiplexer.
   always_comb begin
     picked = '0;
     for (int c = 0; c < CORES; c++) begin
-      picked = picked | ({$bits(head_t){issue[c]}} & head[c]);
+      picked = picked | ({$bits(head_t){grant[c]}} & head[c]);
     end
   end
-
-  assign picked_core = {|issue[7:4], |issue[7:6] | |issue[3:2], issue[7] | issue[5] | issue[3] | issue[1]};
 
   vcp_clock_gate u_issue_gate (
     .clk         (clk),

@@ -31,10 +31,7 @@ module vcp_queue
   logic [3:0][3:0]  body_count;
   logic [3:0][2:0]  body_write;
   logic [3:0][2:0]  body_read;
-  logic             staged_valid;
-  logic [1:0]       staged_core;
-  logic [1:0]       write_last;
-  logic [1:0]       read_last;
+  logic [3:0]       staged;
 
   // ---------------------------------------------------------------------------
   // Body macro
@@ -61,21 +58,21 @@ module vcp_queue
   // ---------------------------------------------------------------------------
   // An operation goes straight to the flops when the body is empty and no read
   // is on its way, otherwise it waits for the macro's write port.
-  logic [3:0] staged;
   logic [3:0] direct;
   logic [3:0] write_request;
   logic [3:0] write_grant;
   logic [3:0] read_request;
   logic [3:0] read_grant;
 
+  // The flop stages fill from the head, so the third one alone tells that
+  // all three are taken.
   for (genvar c = 0; c < 4; c++) begin : g_route
-    logic [1:0] held;
+    logic body_empty;
 
-    assign held             = {1'b0, head_valid[c]} + {1'b0, second_valid[c]} + {1'b0, third_valid[c]};
-    assign staged[c]        = staged_valid & (staged_core == c);
-    assign direct[c]        = ingress_valid[c] & (body_count[c] == 4'd0) & ~staged[c] & (held != 2'd3);
+    assign body_empty       = body_count[c] == 4'd0;
+    assign direct[c]        = ingress_valid[c] & body_empty & ~staged[c] & ~third_valid[c];
     assign write_request[c] = ingress_valid[c] & ~direct[c];
-    assign read_request[c]  = (body_count[c] != 4'd0) & ({1'b0, held} + {2'd0, staged[c]} <= 3'd2);
+    assign read_request[c]  = ~body_empty & ~third_valid[c] & ~(second_valid[c] & staged[c]);
   end
 
   assign ingress_drain = direct | write_grant;
@@ -83,25 +80,25 @@ module vcp_queue
   // ---------------------------------------------------------------------------
   // Round-robin arbiters
   // ---------------------------------------------------------------------------
-  function automatic logic [3:0] rotate_pick(logic [3:0] request, logic [1:0] last);
-    logic [3:0] pick;
-    logic [1:0] index;
-    pick = '0;
-    for (int step = 1; step <= 4; step++) begin
-      index = last + 2'(step);
-      if (request[index] && pick == '0) begin
-        pick[index] = 1'b1;
-      end
-    end
-    return pick;
+  // A mask of the cores after the last grant gives them priority, the lowest
+  // request wins within each half.
+  logic [3:0] write_after;
+  logic [3:0] read_after;
+
+  function automatic logic [3:0] lowest(logic [3:0] request);
+    return request & (~request + 4'd1);
+  endfunction
+
+  function automatic logic [3:0] rotate_pick(logic [3:0] request, logic [3:0] after);
+    return ((request & after) != 4'd0) ? lowest(request & after) : lowest(request);
   endfunction
 
   function automatic logic [1:0] encode(logic [3:0] one_hot);
     return {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
   endfunction
 
-  assign write_grant = rotate_pick(write_request, write_last);
-  assign read_grant  = rotate_pick(read_request, read_last);
+  assign write_grant = rotate_pick(write_request, write_after);
+  assign read_grant  = rotate_pick(read_request, read_after);
 
   // ---------------------------------------------------------------------------
   // Macro ports
@@ -119,18 +116,16 @@ module vcp_queue
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      staged_valid <= 1'b0;
-      staged_core  <= '0;
-      write_last   <= 2'd3;
-      read_last    <= 2'd3;
+      staged       <= '0;
+      write_after  <= '0;
+      read_after   <= '0;
     end else begin
-      staged_valid <= read_enable;
-      staged_core  <= read_core;
+      staged       <= read_grant;
       if (write_enable) begin
-        write_last <= write_core;
+        write_after <= ~((write_grant << 1) - 4'd1);
       end
       if (read_enable) begin
-        read_last <= read_core;
+        read_after <= ~((read_grant << 1) - 4'd1);
       end
     end
   end

@@ -71,29 +71,45 @@ module vcp_regfile
   assign write_row  = {write_core, write_register[5:3]};
 
   // ---------------------------------------------------------------------------
+  // Load port
+  // ---------------------------------------------------------------------------
+  // A beat is taken straight into a free buffer entry. Its core's oldest
+  // issued load is looked up at the next edge (the fresh entry), which keeps
+  // the port within a few cells of its registers.
+  logic       accept;
+  logic [7:0] beat;
+  logic       allocate;
+  logic       fresh_valid;
+  logic       fresh_entry;
+  logic [2:0] fresh_core;
+  logic       checking;
+  logic       check_entry;
+
+  for (genvar c = 0; c < CORES; c++) begin : g_beat
+    assign beat[c] = ld_valid & (ld_core == c) & ld_ready[c];
+  end
+
+  assign accept   = |beat;
+  assign allocate = entry_valid[0];
+
+  // ---------------------------------------------------------------------------
   // Issued loads of each core, oldest first
   // ---------------------------------------------------------------------------
-  logic                                      accept;
-  logic [7:0]                                push;
-  logic [7:0]                                pop;
-  logic [7:0][LOAD_FIFO_DEPTH-1:0][5:0]      fifo;
-  logic [7:0][FIFO_BITS:0]                   fifo_count;
-  logic [7:0][FIFO_BITS:0]                   fifo_count_next;
-  logic [7:0][FIFO_BITS-1:0]                 fifo_write;
-  logic [7:0][FIFO_BITS-1:0]                 fifo_read;
-  logic [7:0][5:0]                           fifo_head;
+  logic [7:0]                           push;
+  logic [7:0]                           pop;
+  logic [7:0][LOAD_FIFO_DEPTH-1:0][5:0] fifo;
+  logic [7:0][FIFO_BITS:0]              fifo_count;
+  logic [7:0][FIFO_BITS-1:0]            fifo_write;
+  logic [7:0][FIFO_BITS-1:0]            fifo_read;
+  logic [7:0][5:0]                      fifo_head;
 
-  assign accept = ld_valid & ld_ready[ld_core];
-
+  // A load head needs room for itself and for a load of its core still in
+  // RA, which keeps the issue register out of the pick's cycle.
   for (genvar c = 0; c < CORES; c++) begin : g_fifo
-    logic ra_load;
-
-    assign ra_load            = ra_valid & ra_head.load & (ra_core == c);
-    assign push[c]            = ra_load & ~stall;
-    assign pop[c]             = accept & (ld_core == c);
-    assign fifo_head[c]       = fifo[c][fifo_read[c]];
-    assign fifo_count_next[c] = fifo_count[c] + (FIFO_BITS + 1)'(push[c]) - (FIFO_BITS + 1)'(pop[c]);
-    assign load_room[c]       = fifo_count[c] + (FIFO_BITS + 1)'(ra_load) < (FIFO_BITS + 1)'(LOAD_FIFO_DEPTH);
+    assign push[c]      = ra_valid & ra_head.load & (ra_core == c) & ~stall;
+    assign pop[c]       = fresh_valid & (fresh_core == c);
+    assign fifo_head[c] = fifo[c][fifo_read[c]];
+    assign load_room[c] = fifo_count[c] <= (FIFO_BITS + 1)'(LOAD_FIFO_DEPTH - 2);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -101,7 +117,7 @@ module vcp_regfile
         fifo_write[c] <= '0;
         fifo_read[c]  <= '0;
       end else begin
-        fifo_count[c] <= fifo_count_next[c];
+        fifo_count[c] <= fifo_count[c] + (FIFO_BITS + 1)'(push[c]) - (FIFO_BITS + 1)'(pop[c]);
         fifo_write[c] <= fifo_write[c] + FIFO_BITS'(push[c]);
         fifo_read[c]  <= fifo_read[c] + FIFO_BITS'(pop[c]);
       end
@@ -118,50 +134,56 @@ module vcp_regfile
   // Load buffer
   // ---------------------------------------------------------------------------
   logic [1:0]        entry_valid;
+  logic [1:0]        entry_found;
   logic [1:0][2:0]   entry_core;
+  logic [1:0][5:0]   entry_tag;
   logic [1:0][5:0]   entry_register;
   logic [1:0][7:0]   entry_bank;
   logic [1:0][4:0]   entry_age;
   logic [1:0]        entry_reserved;
   logic [1:0][255:0] entry_data;
   logic              older;
-  logic              allocate;
-  logic [5:0]        accept_register;
+  logic [5:0]        fresh_register;
 
-  assign allocate        = entry_valid[0];
-  assign accept_register = fifo_head[ld_core];
+  assign fresh_register = fifo_head[fresh_core];
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
-    logic entry_clk;
+    logic         beat_clk;
+    logic [255:0] data;
+    logic [2:0]   core;
+    logic [5:0]   tag;
+    logic [5:0]   register;
 
     vcp_clock_gate u_gate (
       .clk         (clk),
       .enable      (accept & (allocate == 1'(e))),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (beat_clk)
     );
 
-    logic [255:0] data;
-    logic [2:0]   core;
-    logic [5:0]   register;
-    logic [7:0]   bank;
+    always_ff @(posedge beat_clk) begin
+      data <= ld_data;
+      core <= ld_core;
+      tag  <= ld_reg;
+    end
 
-    always_ff @(posedge entry_clk) begin
-      data     <= ld_data;
-      core     <= ld_core;
-      register <= accept_register;
-      bank     <= 8'd1 << accept_register[2:0];
+    always_ff @(posedge clk) begin
+      if (fresh_valid & (fresh_entry == 1'(e))) begin
+        register <= fresh_register;
+      end
     end
 
     assign entry_data[e]     = data;
     assign entry_core[e]     = core;
+    assign entry_tag[e]      = tag;
     assign entry_register[e] = register;
-    assign entry_bank[e]     = bank;
+    assign entry_bank[e]     = 8'd1 << register[2:0];
   end
 
   // Write choice
   // A reserved entry goes first, because its slot is the one edge at which
-  // its bank is sure to be free.
+  // its bank is sure to be free. The busy bit clears one edge after the write,
+  // which keeps the bank choice out of the scoreboard's cycle.
   logic [1:0] candidate;
   logic       prefer;
   logic       choice;
@@ -171,7 +193,7 @@ module vcp_regfile
   logic [5:0] load_row;
 
   for (genvar e = 0; e < 2; e++) begin : g_candidate
-    assign candidate[e] = entry_valid[e] & |(entry_bank[e] & ~read_bank & ~write_bank);
+    assign candidate[e] = entry_found[e] & |(entry_bank[e] & ~read_bank & ~write_bank);
   end
 
   always_comb begin
@@ -188,16 +210,13 @@ module vcp_regfile
   assign load_bank  = load_write ? entry_bank[choice] : 8'd0;
   assign load_row   = {entry_core[choice], entry_register[choice][5:3]};
 
-  assign load_clear    = load_write;
-  assign load_core     = entry_core[choice];
-  assign load_register = entry_register[choice];
 
   // Aged entries
   logic [1:0] aged;
   logic       aged_choice;
 
   for (genvar e = 0; e < 2; e++) begin : g_aged
-    assign aged[e] = entry_valid[e] & (entry_age[e] == 5'(LOAD_AGE_LIMIT)) & ~entry_reserved[e];
+    assign aged[e] = entry_found[e] & (entry_age[e] == 5'(LOAD_AGE_LIMIT)) & ~entry_reserved[e];
   end
 
   assign aged_choice    = aged[older] ? older : ~older;
@@ -212,19 +231,28 @@ module vcp_regfile
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid    <= '0;
+      entry_found    <= '0;
       entry_age      <= '0;
       entry_reserved <= '0;
       older          <= 1'b0;
+      load_clear     <= 1'b0;
+      load_core      <= '0;
+      load_register  <= '0;
+      fresh_valid    <= 1'b0;
+      fresh_entry    <= 1'b0;
+      checking       <= 1'b0;
+      check_entry    <= 1'b0;
+      fresh_core     <= '0;
       load_tag_error <= 1'b0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (accept & (allocate == 1'(e))) begin
-          entry_valid[e]    <= 1'b1;
+        entry_valid[e] <= remaining[e] | (accept & (allocate == 1'(e)));
+        entry_found[e] <= remaining[e] & (entry_found[e] | (fresh_valid & (fresh_entry == 1'(e))));
+        if (!entry_valid[e]) begin
           entry_age[e]      <= '0;
           entry_reserved[e] <= 1'b0;
         end else begin
-          entry_valid[e] <= remaining[e];
-          if (entry_valid[e] & ~stall & (entry_age[e] != 5'(LOAD_AGE_LIMIT))) begin
+          if (~stall & (entry_age[e] != 5'(LOAD_AGE_LIMIT))) begin
             entry_age[e] <= entry_age[e] + 5'd1;
           end
           if (load_reserve & (aged_choice == 1'(e))) begin
@@ -239,25 +267,53 @@ module vcp_regfile
         older <= remaining[older] ? older : ~older;
       end
 
-      load_tag_error <= accept & (ld_reg != accept_register);
+      load_clear     <= load_write;
+      load_core      <= entry_core[choice];
+      load_register  <= entry_register[choice];
+      fresh_valid    <= accept;
+      fresh_entry    <= allocate;
+      fresh_core     <= ld_core;
+      checking       <= fresh_valid;
+      check_entry    <= fresh_entry;
+      load_tag_error <= checking & (entry_tag[check_entry] != entry_register[check_entry]);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Load ready
   // ---------------------------------------------------------------------------
-  // Ready is registered, so it is computed from the state after this edge.
-  // It stays low when the edge could fill the last free entry.
-  logic [1:0] occupancy_next;
+  // Ready is registered, so it is formed from the state after this edge. The
+  // three outcomes of the port (a beat of this core, of another core, none)
+  // are prepared from registers and the port only selects among them.
+  logic       no_entry_left;
+  logic       one_entry_left;
+  logic [7:0] waiting_one;
+  logic [7:0] waiting_two;
 
-  assign occupancy_next = {1'b0, remaining[0]} + {1'b0, remaining[1]} + {1'b0, accept};
+  // Loads without a beat, before this edge's issue
+  for (genvar c = 0; c < CORES; c++) begin : g_waiting
+    logic [FIFO_BITS:0] waiting;
+
+    assign waiting        = fifo_count[c] - (FIFO_BITS + 1)'(pop[c]);
+    assign waiting_one[c] = waiting != '0;
+    assign waiting_two[c] = waiting > (FIFO_BITS + 1)'(1);
+  end
+
+  assign no_entry_left  = remaining == 2'b00;
+  assign one_entry_left = remaining != 2'b11;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ld_ready <= '0;
     end else begin
       for (int c = 0; c < CORES; c++) begin
-        ld_ready[c] <= (fifo_count_next[c] != '0) & (occupancy_next != 2'd2);
+        if (beat[c]) begin
+          ld_ready[c] <= (waiting_two[c] | (waiting_one[c] & push[c])) & no_entry_left;
+        end else if (accept) begin
+          ld_ready[c] <= (waiting_one[c] | push[c]) & no_entry_left;
+        end else begin
+          ld_ready[c] <= (waiting_one[c] | push[c]) & one_entry_left;
+        end
       end
     end
   end

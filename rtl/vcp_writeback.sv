@@ -124,11 +124,11 @@ module vcp_writeback
   // Global stall
   // ---------------------------------------------------------------------------
   logic       leaving;
-  logic [1:0] store_count;
   logic       store_full;
+  logic       spare_valid;
 
   assign leaving     = wb_valid & wb.final_pass;
-  assign store_full  = store_count == 2'd2;
+  assign store_full  = st_valid & spare_valid;
   assign stall       = leaving & (|(wb.core & credit_block) | (wb.store & store_full));
   assign stall_event = {8{stall}} & wb.core;
   assign retire      = {8{leaving & ~stall}} & wb.core;
@@ -168,73 +168,62 @@ module vcp_writeback
   // ---------------------------------------------------------------------------
   // Store buffer
   // ---------------------------------------------------------------------------
-  logic              push;
-  logic              pop;
-  logic              store_write;
-  logic              store_read;
-  logic [1:0][255:0] store_data;
-  logic [1:0][2:0]   store_core;
-  logic [1:0][5:0]   store_register;
-  logic [1:0][7:0]   store_owner;
-  logic [1:0]        store_valid;
-  logic [1:0]        store_count_next;
+  // The port entry drives the store port from its flops. The second entry
+  // takes a store while the port entry waits, and moves up when it leaves.
+  logic         push;
+  logic         pop;
+  logic         port_load;
+  logic         spare_load;
+  logic [255:0] spare_data;
+  logic [2:0]   spare_core;
+  logic [5:0]   spare_register;
+  logic [7:0]   spare_owner;
+  logic [7:0]   port_owner;
+  logic         port_clk;
+  logic         spare_clk;
 
-  assign push             = leaving & wb.store & ~stall;
-  assign pop              = st_valid & st_ready;
-  assign store_count_next = store_count + {1'b0, push} - {1'b0, pop};
+  assign push        = leaving & wb.store & ~stall;
+  assign pop         = st_valid & st_ready;
+  assign port_load   = (pop & (spare_valid | push)) | (~st_valid & push);
+  assign spare_load  = push & st_valid & (spare_valid | ~pop);
 
-  for (genvar e = 0; e < 2; e++) begin : g_store
-    logic         store_clk;
-    logic [255:0] data;
-    logic [2:0]   core;
-    logic [5:0]   register;
-    logic [7:0]   owner;
+  vcp_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
-    vcp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push & (store_write == 1'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (store_clk)
-    );
+  vcp_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
 
-    always_ff @(posedge store_clk) begin
-      data     <= result;
-      core     <= write_core;
-      register <= wb.va;
-      owner    <= wb.core;
-    end
+  always_ff @(posedge port_clk) begin
+    st_data    <= spare_valid ? spare_data : result;
+    st_core    <= spare_valid ? spare_core : write_core;
+    st_reg     <= spare_valid ? spare_register : wb.va;
+    port_owner <= spare_valid ? spare_owner : wb.core;
+  end
 
-    assign store_data[e]     = data;
-    assign store_core[e]     = core;
-    assign store_register[e] = register;
-    assign store_owner[e]    = owner;
+  always_ff @(posedge spare_clk) begin
+    spare_data     <= result;
+    spare_core     <= write_core;
+    spare_register <= wb.va;
+    spare_owner    <= wb.core;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      store_count <= '0;
-      store_write <= 1'b0;
-      store_read  <= 1'b0;
-      store_valid <= '0;
       st_valid    <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      store_count <= store_count_next;
-      store_write <= store_write ^ push;
-      store_read  <= store_read ^ pop;
-      st_valid    <= store_count_next != 2'd0;
-      for (int e = 0; e < 2; e++) begin
-        if (push & (store_write == 1'(e))) begin
-          store_valid[e] <= 1'b1;
-        end else if (pop & (store_read == 1'(e))) begin
-          store_valid[e] <= 1'b0;
-        end
-      end
+      st_valid    <= st_valid ? (~pop | spare_valid | push) : push;
+      spare_valid <= spare_valid ? (~pop | push) : spare_load;
     end
   end
-
-  assign st_data = store_data[store_read];
-  assign st_core = store_core[store_read];
-  assign st_reg  = store_register[store_read];
 
   // ---------------------------------------------------------------------------
   // Idle cores
@@ -244,8 +233,8 @@ module vcp_writeback
   assign here = ({8{ex1_valid}} & ex1.core)
               | ({8{ex2_valid}} & ex2.core)
               | ({8{wb_valid}} & wb.core)
-              | ({8{store_valid[0]}} & store_owner[0])
-              | ({8{store_valid[1]}} & store_owner[1]);
+              | ({8{st_valid}} & port_owner)
+              | ({8{spare_valid}} & spare_owner);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
