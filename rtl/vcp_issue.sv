@@ -54,10 +54,15 @@ module vcp_issue
   logic            open;
   logic            counting;
 
+  assign open = ~stall & (block == 2'd0);
+
   // Head ages count bank conflicts in unstalled cycles, and at 8 lanes only
   // in the cycles where the spacing allows a pick.
-  assign open     = ~stall & (block == 2'd0);
-  assign counting = (PASSES == 1) ? ~stall : open;
+  if (PASSES == 1) begin : g_count_unstalled
+    assign counting = ~stall;
+  end else begin : g_count_open
+    assign counting = open;
+  end
 
   // ---------------------------------------------------------------------------
   // Readiness

@@ -145,28 +145,42 @@ module vcp_operand
   // BC stage register
   // ---------------------------------------------------------------------------
   // At 8 lanes an operation stays here for two cycles, low elements first.
-  logic        bc_pass;
   logic        bc_scalar_broadcast;
   logic [15:0] bc_scalar;
   logic [15:0] bc_element;
   logic        bc_clk;
   logic        bc_load;
 
-  assign bc_load  = rd_valid & rd_last & ~stall;
-  assign bc_final = bc_pass == 1'(PASSES - 1);
+  assign bc_load = rd_valid & rd_last & ~stall;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      bc_valid <= 1'b0;
-      bc_pass  <= 1'b0;
-    end else if (!stall) begin
-      if (rd_valid & rd_last) begin
-        bc_valid <= 1'b1;
-        bc_pass  <= 1'b0;
-      end else if (bc_valid & ~bc_final) begin
-        bc_pass <= 1'b1;
-      end else begin
+  if (PASSES == 1) begin : g_one_pass
+    assign bc_final = 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
         bc_valid <= 1'b0;
+      end else if (!stall) begin
+        bc_valid <= rd_valid & rd_last;
+      end
+    end
+  end else begin : g_two_passes
+    logic bc_pass;
+
+    assign bc_final = bc_pass;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        bc_valid <= 1'b0;
+        bc_pass  <= 1'b0;
+      end else if (!stall) begin
+        if (rd_valid & rd_last) begin
+          bc_valid <= 1'b1;
+          bc_pass  <= 1'b0;
+        end else if (bc_valid & ~bc_pass) begin
+          bc_pass <= 1'b1;
+        end else begin
+          bc_valid <= 1'b0;
+        end
       end
     end
   end
@@ -212,9 +226,9 @@ module vcp_operand
     assign lane_b = operand[1];
     assign lane_c = operand[2];
   end else begin : g_half
-    assign lane_a = bc_pass ? operand[0][255:128] : operand[0][127:0];
-    assign lane_b = bc_pass ? operand[1][255:128] : operand[1][127:0];
-    assign lane_c = bc_pass ? operand[2][255:128] : operand[2][127:0];
+    assign lane_a = bc_final ? operand[0][255:128] : operand[0][127:0];
+    assign lane_b = bc_final ? operand[1][255:128] : operand[1][127:0];
+    assign lane_c = bc_final ? operand[2][255:128] : operand[2][127:0];
   end
 
   // ---------------------------------------------------------------------------
