@@ -18,6 +18,9 @@ run_synth  = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(RTL_FILES) > $(3) 2>&1
 # run_layout SCRIPT LOG
 run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
 
+# run_equiv NETLIST STAGES WORK LOG
+run_equiv  = tools/eqcheck.sh $(1) $(2) $(3) > $(4) 2>&1
+
 # run_sim4 FILE_LIST TOP LOG PLUSARGS: four-state run of a bench, exit 1 on
 # $error or $fatal
 run_sim4   = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 $(4) > $(3) 2>&1
