@@ -12,10 +12,11 @@ set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
 # The SRAM macros have typical views only, so they take twice the derate.
+# Their setup and hold times both grow by it.
 set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_32x46}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late  -cell_check 1.10 $sram_cells
 
 # ------------------------------------------------------------------------------

@@ -13,13 +13,17 @@ create_clock -name clk -period 900 [get_ports clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
     [get_ports axi_clk]
 
-# The cluster keeps each axi_clk edge within 30 ps of the matching clk edge
-# at the ports; the offset is applied early and late.
-set_clock_latency -source -early -30 [get_clocks axi_clk]
-set_clock_latency -source -late   30 [get_clocks axi_clk]
-
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
+
+# The cluster keeps each axi_clk edge within 30 ps of the matching clk edge
+# at the ports. The offset is added to the uncertainty of every crossing in
+# both directions, because a source latency on a generated clock would
+# replace its measured tree latency.
+set_clock_uncertainty -from clk     -to axi_clk -setup 57
+set_clock_uncertainty -from clk     -to axi_clk -hold  38
+set_clock_uncertainty -from axi_clk -to clk     -setup 57
+set_clock_uncertainty -from axi_clk -to clk     -hold  38
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

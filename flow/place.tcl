@@ -37,5 +37,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage place
+report_regions place
 
 write_db $::env(BUILD_DIR)/5_place.odb

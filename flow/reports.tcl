@@ -59,3 +59,60 @@ proc report_stage {stage} {
     puts [format "%s: %d standard cells, %.1f um2, SLVT %.1f %%" $stage $cells $cell_area \
         [expr {100.0 * $slvt / max($cells, 1)}]]
 }
+
+# Utilization of the floorplan regions: cells by their centre over the free
+# area of each region.
+proc report_regions {stage} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set width  [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+
+    set bank_west $width
+    set bank_east 0.0
+    set notch_x $width
+    set notch_y $height
+    set vertices [[$block getDieAreaPolygon] getPoints]
+    for {set index 0} {$index < [$vertices size]} {incr index} {
+        set point [$vertices get $index]
+        set x [expr {[$point getX] / double($dbu)}]
+        set y [expr {[$point getY] / double($dbu)}]
+        if {$x > 0 && $x < $width} { set notch_x $x }
+        if {$y > 0 && $y < $height} { set notch_y $y }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+        set bank_west [expr {min($bank_west, [[$inst getBBox] xMin] / double($dbu))}]
+        set bank_east [expr {max($bank_east, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+
+    set regions [list \
+        west_strip    [list 0 0 $bank_west $height] \
+        bank_column   [list $bank_west 0 $bank_east $height] \
+        lane_field    [list $bank_east 0 $width $notch_y] \
+        notch_strip   [list $bank_east $notch_y $notch_x $height]]
+
+    foreach {name box} $regions {
+        lassign $box x0 y0 x1 y1
+        set area  [expr {($x1 - $x0) * ($y1 - $y0)}]
+        set cells 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            set bbox [$inst getBBox]
+            set ix0 [expr {max($x0, [$bbox xMin] / double($dbu))}]
+            set iy0 [expr {max($y0, [$bbox yMin] / double($dbu))}]
+            set ix1 [expr {min($x1, [$bbox xMax] / double($dbu))}]
+            set iy1 [expr {min($y1, [$bbox yMax] / double($dbu))}]
+            if {$ix1 <= $ix0 || $iy1 <= $iy0} continue
+            set overlap [expr {($ix1 - $ix0) * ($iy1 - $iy0)}]
+            if {[$master isBlock]} {
+                set area [expr {$area - $overlap}]
+            } elseif {![$master isFiller]} {
+                set cells [expr {$cells + $overlap}]
+            }
+        }
+        puts [format "%s region %-12s x %6.1f-%6.1f y %6.1f-%6.1f: %7.1f um2 of cells in %7.1f um2 free, %5.1f %%" \
+            $stage $name $x0 $x1 $y0 $y1 $cells $area [expr {100.0 * $cells / max($area, 1.0)}]]
+    }
+}
