@@ -92,7 +92,7 @@ module vcp_core_port
       occupancy <= '0;
       op_ready  <= 1'b0;
     end else begin
-      occupancy <= occupancy_accepted - {3'd0, issue};
+      occupancy <= issue ? occupancy_accepted - 4'd1 : occupancy_accepted;
       op_ready  <= enable & (ingress_count_next != 2'd2) & (occupancy_accepted < 4'(QUEUE_DEPTH));
     end
   end

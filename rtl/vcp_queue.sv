@@ -153,7 +153,11 @@ module vcp_queue
         body_write[c] <= '0;
         body_read[c]  <= '0;
       end else begin
-        body_count[c] <= body_count[c] + {3'd0, write_grant[c]} - {3'd0, read_grant[c]};
+        if (write_grant[c] & ~read_grant[c]) begin
+          body_count[c] <= body_count[c] + 4'd1;
+        end else if (read_grant[c] & ~write_grant[c]) begin
+          body_count[c] <= body_count[c] - 4'd1;
+        end
         body_write[c] <= body_write[c] + {2'd0, write_grant[c]};
         body_read[c]  <= body_read[c] + {2'd0, read_grant[c]};
       end
@@ -213,8 +217,9 @@ module vcp_queue
 
     assign head[c] = head_value;
 
+    // Without a pop the second stage only loads while the third is empty
     always_ff @(posedge second_clk) begin
-      second[c] <= (issue[c] & third_valid[c]) ? third[c] : arrive_data;
+      second[c] <= third_valid[c] ? third[c] : arrive_data;
     end
 
     always_ff @(posedge third_clk) begin
