@@ -1,0 +1,135 @@
+# ==============================================================================
+# clock_skew.tcl: clock skew over registers, latches and macro pins
+# ==============================================================================
+
+set ::env(CHECK_NAME) clock_skew
+source [file join [file dirname [info script]] load_corner.tcl]
+
+set limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 60.0}]
+if {!$tree_built} {
+    check_fail $check_name "no clock tree: clk drives $port_sinks(clk) pins and axi_clk $port_sinks(axi_clk) straight from the port"
+}
+
+# ------------------------------------------------------------------------------
+# Sinks: register and latch clock pins, macro clock pins
+# ------------------------------------------------------------------------------
+
+# Clock gate pins are left out. They arrive early by the gate's own delay on
+# purpose, and the clock-gating checks on their enables hold them.
+set sinks {}
+set counts [dict create register 0 latch 0 macro 0 gate 0]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        set kind macro
+        set pins {clk rclk wclk}
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+        set kind register
+        set pins {CLK}
+    } elseif {[regexp {^(DLL|DHL)} $master]} {
+        set kind latch
+        set pins {CLK}
+    } elseif {[string match ICG* $master]} {
+        dict incr counts gate
+        continue
+    } else {
+        continue
+    }
+    foreach pin $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} continue
+        if {[$iterm getNet] eq "NULL"} {
+            check_fail $check_name "[$inst getName]/$pin is not connected"
+        }
+        lappend sinks [list $kind [$inst getName]/$pin]
+        dict incr counts $kind
+    }
+}
+if {[dict get $counts macro] != 12} {
+    check_fail $check_name "[dict get $counts macro] macro clock pins found, 12 expected"
+}
+
+# ------------------------------------------------------------------------------
+# Insertion delay at each sink
+# ------------------------------------------------------------------------------
+
+# Arrivals are late, rising, and counted from the first pin behind each
+# clock's own port, so the cluster's port offset on axi_clk stays out of the
+# tree's skew.
+foreach port {clk axi_clk} {
+    set root($port) ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        if {[string is double -strict $arrival] && ($root($port) eq "" || $arrival < $root($port))} {
+            set root($port) $arrival
+        }
+    }
+    if {$root($port) eq ""} {
+        check_fail $check_name "no clock arrival behind the $port port"
+    }
+}
+
+set insertion [dict create clk {} axi_clk {}]
+foreach sink $sinks {
+    lassign $sink kind name
+    set pin [get_pins $name]
+    set clocks [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
+    if {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk axi_clk}} {
+        check_fail $check_name "$name is clocked by '$clocks', not by clk or axi_clk alone"
+    }
+    set clock [lindex $clocks 0]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        check_fail $check_name "no clock arrival at $name"
+    }
+    dict lappend insertion $clock [list [expr {$arrival - $root($clock)}] $kind [string map {\\ {}} $name]]
+}
+
+# ------------------------------------------------------------------------------
+# Skew within clk, within axi_clk and across both
+# ------------------------------------------------------------------------------
+
+proc spread {entries} {
+    set sorted [lsort -real -index 0 $entries]
+    list [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}] [lindex $sorted 0] [lindex $sorted end]
+}
+
+set failures {}
+set results [dict create]
+foreach {set_name entries} [list clk [dict get $insertion clk] axi_clk [dict get $insertion axi_clk] \
+                                  "clk and axi_clk" [concat [dict get $insertion clk] [dict get $insertion axi_clk]]] {
+    if {[llength $entries] == 0} {
+        check_fail $check_name "no sinks on $set_name"
+    }
+    lassign [spread $entries] skew early late
+    dict set results $set_name $skew
+    set kinds [dict create]
+    foreach entry $entries {
+        dict incr kinds [lindex $entry 1]
+    }
+    puts [format "%-16s %5d sinks (%s): insertion %.1f to %.1f ps, skew %.1f ps" $set_name [llength $entries] \
+        [join [lmap {kind count} $kinds { format "%d %s" $count $kind }] ", "] [lindex $early 0] [lindex $late 0] $skew]
+    puts [format "%-16s earliest %s (%s), latest %s (%s)" "" [lindex $early 2] [lindex $early 1] \
+        [lindex $late 2] [lindex $late 1]]
+    if {$skew > $limit} { lappend failures "$set_name skew [format %.1f $skew] ps" }
+}
+
+# Registers and macro pins apart, for the bank timing budget
+foreach kind {register macro} {
+    set entries [lmap entry [dict get $insertion clk] { expr {[lindex $entry 1] eq $kind ? $entry : [continue]} }]
+    lassign [spread $entries] skew early late
+    puts [format "%-16s %5d %s pins alone: insertion %.1f to %.1f ps" "" [llength $entries] $kind [lindex $early 0] [lindex $late 0]]
+}
+puts "left out: [dict get $counts gate] clock gate CLK pins, which arrive early by design and are held by the clock-gating checks"
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+puts [format "clock_skew %s: %s %.1f ps in clk, %.1f ps across clk and axi_clk (limit %g ps)%s" $corner $verdict \
+    [dict get $results clk] [dict get $results {clk and axi_clk}] $limit \
+    [expr {[llength $failures] ? " over: [join $failures {, }]" : ""}]]
+puts [format "FIGURE skew_ps_%s %.1f" $corner [dict get $results clk]]
+puts [format "FIGURE skew_cross_ps_%s %.1f" $corner [dict get $results {clk and axi_clk}]]
+exit [expr {[llength $failures] ? 1 : 0}]
