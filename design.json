@@ -41,7 +41,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arith +seed=2",
+      "+test=banks +seed=3",
+      "+test=loads +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=credits +seed=6",
+      "+test=stall +seed=7",
+      "+test=axi +seed=8",
+      "+test=reset_core +seed=9",
+      "+test=reset_axi +seed=10",
+      "+test=reset_both +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
