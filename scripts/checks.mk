@@ -1,0 +1,181 @@
+# ==============================================================================
+# checks.mk: the project's own checks beside sign-off
+# ==============================================================================
+
+CHECKS          := build/checks
+CASES           := $(CHECKS)/cases
+CHECK_DEF       ?= $(BUILD_DIR)/6_final.def
+CTS_DEF         ?= $(BUILD_DIR)/6_cts.def
+PLACED_DEF      ?= $(BUILD_DIR)/5_place.def
+CHECK_SPEF      ?=
+CHECK_THREADS   ?= 2
+SCAN_CHAIN_FILE ?= $(BUILD_DIR)/scan_chains.txt
+SYNTH_NETLIST   ?= $(BUILD_DIR)/1_synth.v
+RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+CHECK_TIMER     := openroad -threads $(CHECK_THREADS) -exit
+MACRO_MODELS    := models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
+CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_SLOW))
+
+.PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
+        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x
+
+checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew
+
+$(CHECKS) $(CASES):
+	mkdir -p $@
+
+# ------------------------------------------------------------------------------
+# Result of a check
+# ------------------------------------------------------------------------------
+
+# check_result NAME LOG: prints the summary and figures, and passes only when
+# the command exited 0 and its summary says PASS
+check_result = status=$$?; grep -E '^(FIGURE |$(1)( [a-z]+)?: )' $(2); \
+    if [ $$status -ne 0 ] || ! grep -qE '^$(1)( [a-z]+)?: PASS' $(2); then \
+        grep -qE '^$(1)( [a-z]+)?: FAIL' $(2) || echo "$(1): FAIL no result, exit status $$status, see $(2)"; \
+        exit 1; \
+    fi
+
+# expect_failure NAME LOG PATTERN: a bad input must fail, with PATTERN in the log
+expect_failure = status=$$?; \
+    if [ $$status -eq 0 ]; then echo "$(1): FAIL the bad input passed, see $(2)"; exit 1; fi; \
+    if grep -qE '$(3)' $(2); then echo "$(1): PASS fails as it must: $$(grep -m1 -E '$(3)' $(2))"; \
+    else echo "$(1): FAIL failed without '$(3)', see $(2)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Clock skew, SS and FF
+# ------------------------------------------------------------------------------
+
+check-skew: check-skew-slow check-skew-fast
+
+check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/skew \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CHECKS)/clock_skew_$*.log 2>&1; \
+	    $(call check_result,clock_skew,$(CHECKS)/clock_skew_$*.log)
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+check-slvt: $(CHECK_DEF) scripts/slvt_share.py | $(CHECKS)
+	@python3 scripts/slvt_share.py $(CHECK_DEF) > $(CHECKS)/slvt_share.log 2>&1; \
+	    $(call check_result,slvt_share,$(CHECKS)/slvt_share.log)
+
+# ------------------------------------------------------------------------------
+# Stall and broadcast nets, SS and FF
+# ------------------------------------------------------------------------------
+
+check-stall: check-stall-slow check-stall-fast
+
+check-stall-%: $(CHECK_DEF) scripts/stall_broadcast.tcl scripts/load_corner.tcl | $(CHECKS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/stall \
+	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CHECKS)/stall_broadcast_$*.log 2>&1; \
+	    $(call check_result,stall_broadcast,$(CHECKS)/stall_broadcast_$*.log)
+
+# ------------------------------------------------------------------------------
+# Clock-path slew
+# ------------------------------------------------------------------------------
+
+# No script measures clock-path slew, so a limit on it in the constraints
+# fails here until one does.
+check-clock-slew:
+	@if grep -n -- '-clock_path' constraints/*.sdc; then \
+	    echo "clock_slew: FAIL the constraints limit clock-path slew, which no check measures"; exit 1; \
+	else \
+	    echo "clock_slew: PASS no set_max_transition -clock_path in constraints/*.sdc, so nothing to measure"; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Cell models from Liberty
+# ------------------------------------------------------------------------------
+
+# The kit's Verilog models hold sequential tables that Verilator can't read.
+# Liberty gives every cell but the clock gate, whose model is models/.
+$(CHECKS)/cells.v: $(CELL_LIBS) | $(CHECKS)
+	yosys -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
+	    > $(CHECKS)/cells.log 2>&1
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN := $(CHECKS)/scan
+
+# The netlist is written on every run but replaced only when it differs, so
+# the simulator is rebuilt only for a changed layout.
+$(SCAN)/vcp.v: $(CHECK_DEF) scripts/write_netlist.tcl FORCE | $(CHECKS)
+	@mkdir -p $(SCAN)
+	@NETLIST_DEF=$(CHECK_DEF) NETLIST_FILE=$@.new $(CHECK_TIMER) scripts/write_netlist.tcl > $(SCAN)/netlist.log 2>&1 \
+	    || { echo "write_netlist: FAIL see $(SCAN)/netlist.log"; exit 1; }
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SCAN)/chains.txt: $(SCAN)/vcp.v $(SCAN_CHAIN_FILE) scripts/scan_chains.py
+	@python3 scripts/scan_chains.py $(SCAN)/vcp.v $(SCAN_CHAIN_FILE) $@ > $(SCAN)/chains.log 2>&1; \
+	    $(call check_result,scan_chains,$(SCAN)/chains.log)
+
+$(SCAN)/obj/vcp_scan_tb: $(SCAN)/vcp.v $(CHECKS)/cells.v tb/vcp_scan_tb.sv models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	    --x-initial unique --x-assign unique --top-module vcp_scan_tb -Mdir $(SCAN)/obj -o vcp_scan_tb \
+	    $(SCAN)/vcp.v $(CHECKS)/cells.v models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/vcp_scan_tb.sv \
+	    > $(SCAN)/build.log 2>&1 || { tail -20 $(SCAN)/build.log; exit 1; }
+
+check-scan: $(SCAN)/obj/vcp_scan_tb $(SCAN)/chains.txt
+	@grep -E '^scan_chains: ' $(SCAN)/chains.log
+	@$(SCAN)/obj/vcp_scan_tb +chains=$(SCAN)/chains.txt +verilator+rand+reset+2 > $(SCAN)/shift.log 2>&1; \
+	    $(call check_result,scan_shift,$(SCAN)/shift.log)
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# No unknown control output after reset, four states
+# ------------------------------------------------------------------------------
+
+RESET_X := $(CHECKS)/reset_x
+
+check-reset-x: $(RTL_FILES) tb/vcp_reset_x_tb.sv | $(CHECKS)
+	@mkdir -p $(RESET_X)
+	@printf '%s\n' $(RTL_FILES) models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/vcp_reset_x_tb.sv > $(RESET_X)/rtl.f
+	@$(call run_sim4,$(RESET_X)/rtl.f,vcp_reset_x_tb,$(RESET_X)/rtl.log,+view=rtl); \
+	    $(call check_result,reset_x,$(RESET_X)/rtl.log)
+
+check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv | $(CHECKS)
+	@mkdir -p $(RESET_X)
+	@printf '%s\n' $(SYNTH_NETLIST) $(CHECKS)/cells.v models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) \
+	    tb/vcp_reset_x_tb.sv > $(RESET_X)/netlist.f
+	@$(call run_sim4,$(RESET_X)/netlist.f,vcp_reset_x_tb,$(RESET_X)/netlist.log,+view=netlist); \
+	    $(call check_result,reset_x,$(RESET_X)/netlist.log)
+
+# ------------------------------------------------------------------------------
+# Bad inputs: each check must fail on its own
+# ------------------------------------------------------------------------------
+
+check-cases: case-slvt case-stall case-skew case-scan case-reset-x
+
+case-slvt: | $(CASES)
+	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
+	    $(call expect_failure,case-slvt,$(CASES)/slvt_over.log,slvt_share: FAIL 40.0 %)
+
+case-stall: $(PLACED_DEF) | $(CASES)
+	@SDC_FUNC=tests/cases/stall_false_path.sdc CHECK_DEF=$(PLACED_DEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CASES)/stall_false_path.log 2>&1; \
+	    $(call expect_failure,case-stall,$(CASES)/stall_false_path.log,stall: 1 exceptions touch the nets)
+
+case-skew: $(CTS_DEF) | $(CASES)
+	@CASE_DEF=$(CTS_DEF) CASE_OUT=$(CASES)/skew_bank_on_root.def \
+	    $(CHECK_TIMER) tests/cases/skew_bank_on_root.tcl > $(CASES)/skew_bank_on_root_def.log 2>&1 \
+	    || { echo "case-skew: FAIL the bad layout was not written, see $(CASES)/skew_bank_on_root_def.log"; exit 1; }
+	@CHECK_DEF=$(CASES)/skew_bank_on_root.def CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_bank_on_root.log 2>&1; \
+	    $(call expect_failure,case-skew,$(CASES)/skew_bank_on_root.log,earliest u_regfile.g_bank\[0\].u_bank.u_macro/clk)
+
+case-scan: $(SCAN)/obj/vcp_scan_tb | $(CASES)
+	@$(SCAN)/obj/vcp_scan_tb +chains=tests/cases/scan_chains_wrong.txt +verilator+rand+reset+2 \
+	    > $(CASES)/scan_chains_wrong.log 2>&1; \
+	    $(call expect_failure,case-scan,$(CASES)/scan_chains_wrong.log,scan_shift: FAIL [0-9]+ of 16 chains)
+
+case-reset-x: tests/cases/vcp_unknown_ready.sv tb/vcp_reset_x_tb.sv | $(CASES)
+	@printf '%s\n' tests/cases/vcp_unknown_ready.sv tb/vcp_reset_x_tb.sv > $(CASES)/reset_x.f
+	@$(call run_sim4,$(CASES)/reset_x.f,vcp_reset_x_tb,$(CASES)/vcp_unknown_ready.log,+view=case); \
+	    $(call expect_failure,case-reset-x,$(CASES)/vcp_unknown_ready.log,reset_x case: FAIL [1-9])
