@@ -79,6 +79,7 @@ module vcp_regfile
   logic       accept;
   logic [7:0] beat;
   logic       allocate;
+  logic [1:0] entry_valid;
   logic       fresh_valid;
   logic       fresh_entry;
   logic [2:0] fresh_core;
@@ -133,7 +134,6 @@ module vcp_regfile
   // ---------------------------------------------------------------------------
   // Load buffer
   // ---------------------------------------------------------------------------
-  logic [1:0]        entry_valid;
   logic [1:0]        entry_found;
   logic [1:0][2:0]   entry_core;
   logic [1:0][5:0]   entry_tag;
