@@ -127,8 +127,9 @@ puts "left out: [dict get $counts gate] clock gate CLK pins, which arrive early 
 # ------------------------------------------------------------------------------
 
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "clock_skew %s: %s %.1f ps in clk, %.1f ps across clk and axi_clk (limit %g ps)%s" $corner $verdict \
-    [dict get $results clk] [dict get $results {clk and axi_clk}] $limit \
+puts [format "clock_skew %s: %s %.1f ps in clk, %.1f ps across clk and axi_clk (limit %g ps, %d sinks, %d clock gate pins left out)%s" \
+    $corner $verdict [dict get $results clk] [dict get $results {clk and axi_clk}] $limit \
+    [llength $sinks] [dict get $counts gate] \
     [expr {[llength $failures] ? " over: [join $failures {, }]" : ""}]]
 puts [format "FIGURE skew_ps_%s %.1f" $corner [dict get $results clk]]
 puts [format "FIGURE skew_cross_ps_%s %.1f" $corner [dict get $results {clk and axi_clk}]]
