@@ -51,9 +51,6 @@ module vcp_operand
   logic        rd_valid;
   logic        rd_last;
   logic [2:0]  rd_capture;
-  logic [7:0]  rd_select_a;
-  logic [7:0]  rd_select_b;
-  logic [7:0]  rd_select_c;
   logic [3:0]  rd_opcode;
   logic [1:0]  rd_bsrc;
   logic        rd_scalar_broadcast;
@@ -88,9 +85,6 @@ module vcp_operand
 
   // A store passes the lanes as a saturating add of zero, which returns va.
   always_ff @(posedge rd_clk) begin
-    rd_select_a         <= ra_head.bank_a;
-    rd_select_b         <= ra_head.bank_b;
-    rd_select_c         <= ra_head.bank_c;
     rd_opcode           <= ra_head.store ? OPCODE_ADDS : ra_head.op.opcode;
     rd_bsrc             <= ra_head.store ? BSRC_ZERO : ra_head.op.bsrc;
     rd_scalar_broadcast <= ra_head.op.bsrc == BSRC_SCALAR;
@@ -107,24 +101,30 @@ module vcp_operand
   // ---------------------------------------------------------------------------
   // Operand selection and registers
   // ---------------------------------------------------------------------------
-  logic [2:0][7:0]   select;
+  // Each slice keeps its own copy of the bank select, so that no select net
+  // spans the whole operand in the cycle of the bank read.
+  logic [2:0][7:0]   bank_of;
   logic [2:0][255:0] operand;
 
-  assign select = {rd_select_c, rd_select_b, rd_select_a};
+  assign bank_of = {ra_head.bank_c, ra_head.bank_b, ra_head.bank_a};
 
   for (genvar x = 0; x < 3; x++) begin : g_operand
-    logic [255:0] selected;
-
-    always_comb begin
-      selected = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        selected = selected | ({256{select[x][b]}} & bank_data[b]);
-      end
-    end
-
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       logic                   slice_clk;
+      logic [7:0]             select;
+      logic [SLICE_WIDTH-1:0] selected;
       logic [SLICE_WIDTH-1:0] value;
+
+      always_ff @(posedge rd_clk) begin
+        select <= bank_of[x];
+      end
+
+      always_comb begin
+        selected = '0;
+        for (int b = 0; b < BANKS; b++) begin
+          selected = selected | ({SLICE_WIDTH{select[b]}} & bank_data[b][s*SLICE_WIDTH +: SLICE_WIDTH]);
+        end
+      end
 
       vcp_clock_gate u_gate (
         .clk         (clk),
@@ -134,7 +134,7 @@ module vcp_operand
       );
 
       always_ff @(posedge slice_clk) begin
-        value <= selected[s*SLICE_WIDTH +: SLICE_WIDTH];
+        value <= selected;
       end
 
       assign operand[x][s*SLICE_WIDTH +: SLICE_WIDTH] = value;

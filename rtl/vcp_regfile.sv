@@ -118,7 +118,11 @@ module vcp_regfile
         fifo_write[c] <= '0;
         fifo_read[c]  <= '0;
       end else begin
-        fifo_count[c] <= fifo_count[c] + (FIFO_BITS + 1)'(push[c]) - (FIFO_BITS + 1)'(pop[c]);
+        if (push[c] & ~pop[c]) begin
+          fifo_count[c] <= fifo_count[c] + (FIFO_BITS + 1)'(1);
+        end else if (pop[c] & ~push[c]) begin
+          fifo_count[c] <= fifo_count[c] - (FIFO_BITS + 1)'(1);
+        end
         fifo_write[c] <= fifo_write[c] + FIFO_BITS'(push[c]);
         fifo_read[c]  <= fifo_read[c] + FIFO_BITS'(pop[c]);
       end
@@ -190,7 +194,6 @@ module vcp_regfile
   logic [1:0] written;
   logic       load_write;
   logic [7:0] load_bank;
-  logic [5:0] load_row;
 
   for (genvar e = 0; e < 2; e++) begin : g_candidate
     assign candidate[e] = entry_found[e] & |(entry_bank[e] & ~read_bank & ~write_bank);
@@ -208,7 +211,6 @@ module vcp_regfile
   assign load_write = ~stall & |candidate;
   assign written    = {2{load_write}} & {choice, ~choice};
   assign load_bank  = load_write ? entry_bank[choice] : 8'd0;
-  assign load_row   = {entry_core[choice], entry_register[choice][5:3]};
 
 
   // Aged entries
@@ -324,6 +326,21 @@ module vcp_regfile
                            | (entry_valid[1] & (entry_core[1] == c));
   end
 
+  // Load entry of each bank
+  // The choice above only matters where both entries hold the same bank, and
+  // there it is the preferred entry, so every bank selects its load data and
+  // row from registers alone.
+  logic [7:0] second_entry;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_entry
+    logic first_targets;
+    logic second_targets;
+
+    assign first_targets   = entry_found[0] & entry_bank[0][b];
+    assign second_targets  = entry_found[1] & entry_bank[1][b];
+    assign second_entry[b] = second_targets & (~first_targets | prefer);
+  end
+
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
@@ -333,12 +350,14 @@ module vcp_regfile
     logic         bank_enable;
     logic [5:0]   bank_address;
     logic [255:0] bank_write_data;
+    logic [5:0]   load_row;
 
     assign bank_enable     = ~stall & (read_bank[b] | write_bank[b] | load_bank[b]);
     assign bank_address    = read_bank[b]  ? read_row[b]
                            : write_bank[b] ? write_row
                            : load_row;
-    assign bank_write_data = write_bank[b] ? write_data : entry_data[choice];
+    assign load_row        = {entry_core[second_entry[b]], entry_register[second_entry[b]][5:3]};
+    assign bank_write_data = write_bank[b] ? write_data : entry_data[second_entry[b]];
 
     vcp_bank_ram u_bank (
       .clk        (clk),
