@@ -38,12 +38,10 @@ module vcp_core_port
   logic       back_load;
   logic       front_clk;
   logic       back_clk;
-  logic [1:0] ingress_count_next;
 
   assign accept             = op_valid & op_ready;
   assign front_load         = (~ingress_valid | ingress_drain) & (back_valid | accept);
   assign back_load          = accept & ingress_valid & ~ingress_drain;
-  assign ingress_count_next = {1'b0, ingress_valid} + {1'b0, back_valid} + {1'b0, accept} - {1'b0, ingress_drain};
 
   vcp_clock_gate u_front_gate (
     .clk         (clk),
@@ -81,19 +79,29 @@ module vcp_core_port
   // Occupancy and ready
   // ---------------------------------------------------------------------------
   // The count holds every operation between acceptance and issue. Ready looks
-  // at it before this cycle's issue, so it rises one cycle after a pop.
+  // at it before this cycle's issue, so it rises one cycle after a pop. Both
+  // outcomes of the port are prepared, and the push only selects one.
   logic [3:0] occupancy;
-  logic [3:0] occupancy_accepted;
+  logic       kept_after_drain;
+  logic       ready_if_push;
+  logic       ready_if_none;
 
-  assign occupancy_accepted = occupancy + {3'd0, accept};
+  assign kept_after_drain = ingress_valid & back_valid & ~ingress_drain;
+  assign ready_if_push    = enable & ~(ingress_valid & ~ingress_drain) & ~back_valid
+                          & (occupancy < 4'(QUEUE_DEPTH - 1));
+  assign ready_if_none    = enable & ~kept_after_drain & (occupancy < 4'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       occupancy <= '0;
       op_ready  <= 1'b0;
     end else begin
-      occupancy <= issue ? occupancy_accepted - 4'd1 : occupancy_accepted;
-      op_ready  <= enable & (ingress_count_next != 2'd2) & (occupancy_accepted < 4'(QUEUE_DEPTH));
+      if (accept & ~issue) begin
+        occupancy <= occupancy + 4'd1;
+      end else if (issue & ~accept) begin
+        occupancy <= occupancy - 4'd1;
+      end
+      op_ready <= accept ? ready_if_push : ready_if_none;
     end
   end
 

@@ -148,9 +148,9 @@ package vcp_pkg;
     head.bank_b = reads_b ? 8'd1 << op.vb[2:0] : 8'd0;
     head.bank_c = reads_c ? 8'd1 << op.vc[2:0] : 8'd0;
 
-    same_ab = |(head.bank_a & head.bank_b);
-    same_ac = |(head.bank_a & head.bank_c);
-    same_bc = |(head.bank_b & head.bank_c);
+    same_ab = reads_a & reads_b & (op.va[2:0] == op.vb[2:0]);
+    same_ac = reads_a & reads_c & (op.va[2:0] == op.vc[2:0]);
+    same_bc = reads_b & reads_c & (op.vb[2:0] == op.vc[2:0]);
 
     head.cycle_a = reads_a ? 3'b001 : 3'b000;
     head.cycle_b = reads_b ? (same_ab ? 3'b010 : 3'b001) : 3'b000;

@@ -103,16 +103,24 @@ module vcp_queue
   // ---------------------------------------------------------------------------
   // Macro ports
   // ---------------------------------------------------------------------------
-  logic [1:0] write_core;
-  logic [1:0] read_core;
+  logic [2:0] write_slot;
+  logic [2:0] read_slot;
 
-  assign write_core    = encode(write_grant);
-  assign read_core     = encode(read_grant);
+  always_comb begin
+    write_slot = '0;
+    read_slot  = '0;
+    write_data = '0;
+    for (int c = 0; c < 4; c++) begin
+      write_slot = write_slot | ({3{write_grant[c]}} & body_write[c]);
+      read_slot  = read_slot | ({3{read_grant[c]}} & body_read[c]);
+      write_data = write_data | ({$bits(operation_t){write_grant[c]}} & ingress_data[c]);
+    end
+  end
+
   assign write_enable  = |write_grant;
-  assign write_address = {write_core, body_write[write_core]};
-  assign write_data    = ingress_data[write_core];
+  assign write_address = {encode(write_grant), write_slot};
   assign read_enable   = |read_grant;
-  assign read_address  = {read_core, body_read[read_core]};
+  assign read_address  = {encode(read_grant), read_slot};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
