@@ -10,7 +10,7 @@ LOGS      := $(BUILD)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn scan place cts route finish eco \
+.PHONY: all synth floorplan pdn scan place cts route finish eco probe-route \
         signoff-early check-floorplan eqcheck clean
 
 all: finish
@@ -72,6 +72,13 @@ $(BUILD)/8_eco.odb: $(BUILD)/6_final.gds flow/eco.tcl $(LAYOUT_DEPS)
 # Checks
 # ------------------------------------------------------------------------------
 
+export RTL_FILES
+
+eqcheck: $(BUILD)/1_synth.v tools/eqcheck.sh | $(LOGS)
+	$(call run_equiv,$<,$(BUILD)/synth_stages,$(BUILD)/eqcheck,$(LOGS)/eqcheck.log) || \
+	    { tail -20 $(LOGS)/eqcheck.log; exit 1; }
+	tail -3 $(LOGS)/eqcheck.log
+
 check-floorplan: $(BUILD)/5_place.def
 	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(LOGS)/check_floorplan.log; \
@@ -79,6 +86,13 @@ check-floorplan: $(BUILD)/5_place.def
 
 signoff-early: $(BUILD)/5_place.def
 	signoff run signoff/vcp.toml --early $<
+
+# Global route of the placed design, judged before the tree is built
+probe-route: $(BUILD)/5_place.odb $(BUILD)/5_place.def flow/probe_route.tcl scripts/congestion_map.py
+	$(call run_layout,flow/probe_route.tcl,$(LOGS)/probe_route.log)
+	grep -A12 'GRT-0096' $(LOGS)/probe_route.log
+	python3 scripts/congestion_map.py $(BUILD)/reports/probe.guide $(BUILD)/5_place.def \
+	    $(BUILD)/reports/probe_congestion.png
 
 # ------------------------------------------------------------------------------
 # DEF views and pictures

@@ -133,6 +133,96 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Channel region
+# ------------------------------------------------------------------------------
+
+# The operand registers and the load buffer stay between the bank pairs, with
+# the eight-to-one selection before them and the write-data selection before
+# the banks. Only the selected operands then cross the east banks, not the
+# 2,048 bank outputs. The region keeps other cells out, so the selection
+# logic must be named into it or it is pushed past the banks.
+set channel_x0 [expr {$bank_west + $bank_width + $::env(MACRO_HALO)}]
+set channel_x1 [expr {$bank_east_x - $::env(MACRO_HALO)}]
+set channel [odb::dbRegion_create $block channel]
+$channel setRegionType INCLUSIVE
+odb::dbBox_create $channel [expr {round($channel_x0 * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round($channel_x1 * $dbu)}] [expr {round(($height - $margin_y) * $dbu)}]
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [$master getName]]}
+}
+
+proc driver_inst {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Logic cones, some levels deep, behind the given input pins; wide nets such
+# as selects end a cone.
+proc cone_of {iterms levels} {
+    set found {}
+    set front {}
+    foreach iterm $iterms {
+        set driver [driver_inst [$iterm getNet]]
+        if {$driver ne "" && [is_logic $driver]} { lappend front $driver }
+    }
+    for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+        set next {}
+        foreach inst $front {
+            if {[dict exists $found [$inst getName]]} continue
+            dict set found [$inst getName] $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getITerms]] > $::env(CHANNEL_CONE_FANOUT)} continue
+                set driver [driver_inst [$iterm getNet]]
+                if {$driver ne "" && [is_logic $driver]} { lappend next $driver }
+            }
+        }
+        set front $next
+    }
+    dict values $found
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+    foreach pattern $::env(CHANNEL_CELLS) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend registers $inst
+            break
+        }
+    }
+}
+set inputs {}
+foreach inst $registers {
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} { lappend inputs $data }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    foreach iterm [$inst getITerms] {
+        foreach pattern $::env(CHANNEL_BANK_PINS) {
+            if {[string match $pattern [[$iterm getMTerm] getName]]} { lappend inputs $iterm }
+        }
+    }
+}
+set logic [cone_of $inputs $::env(CHANNEL_CONE_LEVELS)]
+foreach inst [concat $registers $logic] {
+    $channel addInst $inst
+}
+set members [llength $registers]
+set logic_area 0.0
+foreach inst $logic {
+    set master [$inst getMaster]
+    set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "channel region: %d logic cells, %.1f um2" [llength $logic] $logic_area]
+puts [format "channel region: x %.3f to %.3f, %d registers" $channel_x0 $channel_x1 $members]
+
+# ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} continue
     set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
     set name [$inst getName]
+    set region [$inst getRegion]
     set pins {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $twin $name]
+    if {$region ne "NULL"} {
+        $region addInst $inst
+    }
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }

@@ -55,6 +55,12 @@ export BANK_CORRIDOR      := 6.24
 export BANK_BOTTOM        := 2.688
 export MACRO_HALO         := 1.0
 
+# Registers held in the channel between the bank pairs
+export CHANNEL_CELLS      := u_operand.g_operand*.g_slice* u_regfile.g_entry*
+export CHANNEL_BANK_PINS   := wd_in*
+export CHANNEL_CONE_LEVELS := 4
+export CHANNEL_CONE_FANOUT := 16
+
 # Taps
 export TAP_CELL           := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE       := 25
@@ -94,6 +100,9 @@ export CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SKEW         := 30
+export CTS_MACRO_BUFFER     := BUFx4_ASAP7_75t_L
+export CTS_DELAY_CELL       := BUFx4_ASAP7_75t_L
+export CTS_AXI_TOLERANCE    := 10
 export HOLD_MARGIN          := 5
 
 # ------------------------------------------------------------------------------
