@@ -167,13 +167,23 @@ module vcp_issue
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The reservations shift only in unstalled cycles. A reset clears them at
+  // its second edge at the latest, since the first one ends any stall.
+  logic reserve_clk;
+
+  vcp_clock_gate u_reserve_gate (
+    .clk         (clk),
+    .enable      (~stall),
+    .test_enable (scan_en),
+    .gated_clk   (reserve_clk)
+  );
+
+  always_ff @(posedge reserve_clk) begin
     if (!reset_n) begin
       for (int k = 1; k <= RESERVE_DEPTH; k++) begin
         reserve[k] <= '0;
       end
-      block <= '0;
-    end else if (!stall) begin
+    end else begin
       for (int k = 1; k < RESERVE_DEPTH; k++) begin
         reserve[k] <= reserve[k + 1];
       end
@@ -182,7 +192,13 @@ module vcp_issue
                                  | (load_reserve ? load_aged_bank : 8'd0);
       reserve[WRITE_OFFSET]     <= reserve[WRITE_OFFSET + 1] | issue_write[1];
       reserve[WRITE_OFFSET + 1] <= reserve[WRITE_OFFSET + 2] | issue_write[2];
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block <= '0;
+    end else if (!stall) begin
       if (issue != 8'd0) begin
         block <= 2'(PASSES - 1) + {1'b0, issue_cycles[2]} + {1'b0, issue_cycles[2] | issue_cycles[1]};
       end else if (load_reserve) begin
