@@ -270,7 +270,9 @@ rules:
 
 * The memory system returns the load beats of each core in the order of that
   core's LOAD operations.
-* A beat for core c is presented only in a cycle where ``ld_ready[c]`` is high.
+* A beat for core c counts as delivered only at an edge where ``ld_ready[c]`` is
+  high. A beat presented while it is low is ignored (section 3.4) and must be
+  presented again.
 * ``st_ready`` does not depend on the load port, because the block stops
   issuing while a store cannot leave, and a load that waits on a store would
   then not be issued.
