@@ -10,7 +10,7 @@ LOGS      := $(BUILD)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn scan place cts route finish eco probe-route \
+.PHONY: ci signoff all synth floorplan pdn scan place cts route finish eco probe-route \
         signoff-early check-floorplan eqcheck clean
 
 all: finish
@@ -109,3 +109,20 @@ PICTURE_POWER ?= false
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ------------------------------------------------------------------------------
+
+include scripts/checks.mk
+
+SIGNOFF_JOBS ?= 4
+
+signoff: $(BUILD)/6_final.gds
+	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1; \
+	    status=$$?; tail -40 $(LOGS)/signoff.log; \
+	    $(MAKE) checks check-floorplan CHECK_DEF=$(BUILD)/6_final.def || status=1; \
+	    exit $$status
+
+ci:
+	bash scripts/ci.sh
