@@ -41,12 +41,14 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -max_skew $::env(CTS_MAX_SKEW)
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the nearest leaf of the register tree
+# Macro clock pins: a buffer of their own, beside the nearest leaf
 # ------------------------------------------------------------------------------
 
-# Each macro pin joins the leaf net whose buffer stands nearest, so it is
-# clocked with the registers and a little ahead of them, by its short wire.
-# One stage further up was tried first and put the banks 120 ps early.
+# Each macro pin gets its own buffer at the pin, fed from the net that feeds
+# the nearest leaf buffer of its clock. It stands at the leaves' depth but
+# drives one pin, so the macro is clocked a little ahead of its registers.
+# The leaf net itself was tried first: the nearest ungated leaf lay up to 60 um
+# away, and a bank came 100 ps late.
 proc center_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -67,8 +69,7 @@ proc buffered_from {net} {
 
 set leaf_buffers {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
@@ -83,15 +84,17 @@ foreach inst [$block getInsts] {
     }
     set input [[$inst findITerm A] getNet]
     if {$feeds_flops} {
-        lappend leaf_buffers [list $inst [center_of [$inst getBBox]] $output [buffered_from $input]]
+        lappend leaf_buffers [list $inst [center_of [$inst getBBox]] $input [buffered_from $input]]
     }
 }
 
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set index 0
 foreach {iterm root} $macro_clocks {
     lassign [center_of [$iterm getBBox]] x y
+    set port [buffered_from $root]
     set best ""
     set best_distance 0
-    set port [buffered_from $root]
     foreach leaf $leaf_buffers {
         lassign $leaf buffer position net leaf_port
         if {$leaf_port ne $port} continue
@@ -105,10 +108,20 @@ foreach {iterm root} $macro_clocks {
     if {$best eq ""} {
         error "no leaf of the $port tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "macro clock %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
+    set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "macro clock %s/%s from %s, %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    incr index
 }
+global_connect
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Constraints behind the tree
@@ -118,8 +131,37 @@ foreach {iterm root} $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
-report_clock_latency -digits 1
-report_clock_skew -digits 1
+
+# ------------------------------------------------------------------------------
+# axi_clk tree delayed to the clk tree
+# ------------------------------------------------------------------------------
+
+# The axi_clk tree has few sinks and is far shorter, which would put its
+# whole latency difference on every crossing. Delay cells at its root bring
+# its registers' midpoint to that of clk at the slow corner.
+proc latency_midpoint {clock} {
+    with_output_to_variable text [list report_clock_latency -clock $clock -corner slow -digits 1]
+    if {![regexp {\n\s*([-\d.]+)\s+([-\d.]+) latency} $text -> early late]} {
+        error "no latency of $clock in: $text"
+    }
+    expr {($early + $late) / 2}
+}
+
+set target [latency_midpoint clk]
+for {set step 0} {$step < 40} {incr step} {
+    set gap [expr {$target - [latency_midpoint axi_clk]}]
+    if {$gap < $::env(CTS_AXI_TOLERANCE)} break
+    insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -net [get_nets -of_objects [get_ports axi_clk]] \
+        -buffer_name axi_clk_delay -net_name axi_clk_delay
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "axi_clk: %d delay cells, latency midpoint %.1f ps against %.1f ps of clk" \
+    $step [latency_midpoint axi_clk] [latency_midpoint clk]]
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1
+}
 
 # ------------------------------------------------------------------------------
 # Timing repair at both corners
@@ -132,6 +174,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage cts
-report_clock_latency -digits 1
+report_regions cts
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1
+}
 
 write_db $::env(BUILD_DIR)/6_cts.odb

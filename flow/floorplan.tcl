@@ -80,11 +80,13 @@ puts [format "outline: W %.3f H %.3f, notch from x %.3f y %.3f" $width $height $
 puts [format "netlist: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
 # ------------------------------------------------------------------------------
-# Register banks: four rows of facing pairs
+# Register banks: two columns of facing pairs along the south
 # ------------------------------------------------------------------------------
 
-# Each pair turns its pin edges to the shared channel: west bank mirrored,
-# east bank as drawn. The two lower gaps are routing corridors to the lanes.
+# Each pair turns its pin edges to a shared channel, west bank mirrored and
+# east bank as drawn. The pairs stand back to back, two rows high, below the
+# notch. Operands, write and load data leave the channels northward over the
+# banks on M5 and M7, so no bus has to cross a bank on M6.
 set banks {}
 set queues {}
 foreach inst [$block getInsts] {
@@ -99,30 +101,60 @@ set queues [lsort -dictionary $queues]
 set bank_master [[ord::get_db] findMaster fakeram7_64x256]
 set bank_width  [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set bank_west   [snap $::env(WEST_STRIP) $site_width]
-set bank_east_x [snap [expr {$bank_west + $bank_width + $::env(BANK_CHANNEL)}] $site_width]
+set bank_west   [snap $::env(BANK_WEST) $site_width]
 
+proc site_ceil {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+
+# Banks by name: two per row of a pair, two rows per pair
+set x $bank_west
 set index 0
 foreach bank $banks {
-    set row [expr {$index / 2}]
-    set y [expr {$::env(BANK_BOTTOM) + $row * $bank_height + min($row, 2) * $::env(BANK_CORRIDOR)}]
-    if {$index % 2 == 0} {
-        place_macro -macro_name $bank -location [list $bank_west $y] -orientation MY -exact
+    set row  [expr {($index / 2) % 2}]
+    set side [expr {$index % 2}]
+    if {$side == 0} {
+        set pair_x $x
     } else {
-        place_macro -macro_name $bank -location [list $bank_east_x $y] -orientation R0 -exact
+        set x [site_ceil [expr {$pair_x + $bank_width + $::env(BANK_CHANNEL)}] $site_width]
+    }
+    set y [expr {$::env(BANK_BOTTOM) + $row * $bank_height}]
+    place_macro -macro_name $bank -location [list $x $y] -orientation [lindex {MY R0} $side] -exact
+    if {$side == 1 && $row == 1} {
+        set x [site_ceil [expr {$x + $bank_width}] $site_width]
+    } elseif {$side == 1} {
+        set x $pair_x
     }
     incr index
 }
-set bank_east [expr {$bank_east_x + $bank_width}]
+
+set bank_east    [expr {[microns [[[$block findInst [lindex $banks end]] getBBox] xMax]]}]
+set bank_top     [expr {$::env(BANK_BOTTOM) + 2 * $bank_height}]
+set pair_split   [expr {[microns [[[$block findInst [lindex $banks 4]] getBBox] xMin]]}]
+set channel_west [expr {[microns [[[$block findInst [lindex $banks 0]] getBBox] xMax]]}]
+set channel_east [expr {[microns [[[$block findInst [lindex $banks 5]] getBBox] xMin]]}]
+
+# The east channel must open into the field north of the banks, not under the
+# notch, or its buses turn west through the strip above the banks.
+if {$bank_top + $::env(MACRO_HALO) > $notch_y - $margin_y || $bank_east > $width - $margin_x} {
+    error [format "banks up to x %.3f y %.3f leave the L below the notch" $bank_east $bank_top]
+}
+if {$channel_east > $notch_x - $margin_x} {
+    error [format "east channel ends at x %.3f, under the notch from x %.3f" $channel_east $notch_x]
+}
+puts [format "banks: x %.3f to %.3f, top %.3f, channels from x %.3f to %.3f" \
+    $bank_west $bank_east $bank_top $channel_west $channel_east]
 
 # ------------------------------------------------------------------------------
 # Queue macros: west edge, between their cores' pin groups
 # ------------------------------------------------------------------------------
 
-# Pins face east into the strip. Cores 0 to 3 sit in the north half.
+# Pins face east. The core ports take the west edge above the banks, cores 0
+# to 3 in its north half.
 set queue_height [microns [[[ord::get_db] findMaster fakeregfile_32x46] getHeight]]
-foreach queue $queues center {0.75 0.25} {
-    set y [snap [expr {$center * $height - $queue_height / 2}] 0.048]
+set port_span    [expr {$height - $bank_top}]
+foreach queue $queues share {0.75 0.25} {
+    set y [snap [expr {$bank_top + $share * $port_span - $queue_height / 2}] 0.048]
     place_macro -macro_name $queue -location [list $margin_x $y] -orientation MY -exact
 }
 
@@ -133,21 +165,14 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Channel region
+# Lane field
 # ------------------------------------------------------------------------------
 
-# The operand registers and the load buffer stay between the bank pairs, with
-# the eight-to-one selection before them and the write-data selection before
-# the banks. Only the selected operands then cross the east banks, not the
-# 2,048 bank outputs. The region keeps other cells out, so the selection
-# logic must be named into it or it is pushed past the banks.
-set channel_x0 [expr {$bank_west + $bank_width + $::env(MACRO_HALO)}]
-set channel_x1 [expr {$bank_east_x - $::env(MACRO_HALO)}]
-set channel [odb::dbRegion_create $block channel]
-$channel setRegionType INCLUSIVE
-odb::dbBox_create $channel [expr {round($channel_x0 * $dbu)}] [expr {round($margin_y * $dbu)}] \
-    [expr {round($channel_x1 * $dbu)}] [expr {round(($height - $margin_y) * $dbu)}]
-
+# The lanes are held in a band across the field north of the banks, a few
+# rows above the bank tops where the operand registers gather both channels.
+# Left free, the placer pulled lanes toward the store pins into the channels
+# and east of the banks, where their trees crossed a bank. A region keeps
+# other cells out, so each lane's logic is named into it with its registers.
 proc is_logic {inst} {
     set master [$inst getMaster]
     expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [$master getName]]}
@@ -161,66 +186,57 @@ proc driver_inst {net} {
     return ""
 }
 
-# Logic cones, some levels deep, behind the given input pins; wide nets such
-# as selects end a cone.
-proc cone_of {iterms levels} {
-    set found {}
-    set front {}
-    foreach iterm $iterms {
-        set driver [driver_inst [$iterm getNet]]
-        if {$driver ne "" && [is_logic $driver]} { lappend front $driver }
+# Logic behind the lane registers up to the registers before them; wide nets
+# such as the broadcast operand and the stall end a cone.
+set lane_cells {}
+set front {}
+foreach inst [$block getInsts] {
+    if {[string match {g_lane*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        dict set lane_cells [$inst getName] $inst
+        lappend front $inst
     }
-    for {set level 0} {$level < $levels && [llength $front]} {incr level} {
-        set next {}
-        foreach inst $front {
-            if {[dict exists $found [$inst getName]]} continue
-            dict set found [$inst getName] $inst
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                if {[llength [[$iterm getNet] getITerms]] > $::env(CHANNEL_CONE_FANOUT)} continue
-                set driver [driver_inst [$iterm getNet]]
-                if {$driver ne "" && [is_logic $driver]} { lappend next $driver }
-            }
+}
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
+            set net [$iterm getNet]
+            if {[llength [$net getITerms]] > $::env(LANE_CONE_FANOUT)} continue
+            set driver [driver_inst $net]
+            if {$driver eq "" || ![is_logic $driver] || [dict exists $lane_cells [$driver getName]]} continue
+            dict set lane_cells [$driver getName] $driver
+            lappend next $driver
         }
-        set front $next
     }
-    dict values $found
+    set front $next
 }
 
-set registers {}
-foreach inst [$block getInsts] {
-    foreach pattern $::env(CHANNEL_CELLS) {
-        if {[string match $pattern [$inst getName]]} {
-            lappend registers $inst
-            break
-        }
-    }
-}
-set inputs {}
-foreach inst $registers {
-    set data [$inst findITerm D]
-    if {$data ne "NULL"} { lappend inputs $data }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-    foreach iterm [$inst getITerms] {
-        foreach pattern $::env(CHANNEL_BANK_PINS) {
-            if {[string match $pattern [[$iterm getMTerm] getName]]} { lappend inputs $iterm }
-        }
-    }
-}
-set logic [cone_of $inputs $::env(CHANNEL_CONE_LEVELS)]
-foreach inst [concat $registers $logic] {
-    $channel addInst $inst
-}
-set members [llength $registers]
-set logic_area 0.0
-foreach inst $logic {
+set lane_area 0.0
+foreach inst [dict values $lane_cells] {
     set master [$inst getMaster]
-    set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+        set scan_master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+        set area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
+    }
+    set lane_area [expr {$lane_area + $area}]
 }
-puts [format "channel region: %d logic cells, %.1f um2" [llength $logic] $logic_area]
-puts [format "channel region: x %.3f to %.3f, %d registers" $channel_x0 $channel_x1 $members]
+
+set lane_x0 [expr {$channel_west}]
+set lane_x1 [expr {$notch_x - $margin_x}]
+set lane_y0 [snap [expr {$bank_top + $::env(LANE_FIELD_GAP)}] $row_height]
+set lane_y1 [expr {$lane_y0 + ceil($lane_area / $::env(LANE_FIELD_DENSITY) / ($lane_x1 - $lane_x0) / $row_height) * $row_height}]
+set lane_field [odb::dbRegion_create $block lanes]
+$lane_field setRegionType INCLUSIVE
+odb::dbBox_create $lane_field [expr {round($lane_x0 * $dbu)}] [expr {round($lane_y0 * $dbu)}] \
+    [expr {round($lane_x1 * $dbu)}] [expr {round($lane_y1 * $dbu)}]
+foreach inst [dict values $lane_cells] {
+    $lane_field addInst $inst
+}
+puts [format "lane field: x %.3f to %.3f, y %.3f to %.3f, %d cells, %.1f um2" \
+    $lane_x0 $lane_x1 $lane_y0 $lane_y1 [dict size $lane_cells] $lane_area]
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -235,7 +251,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # ------------------------------------------------------------------------------
 
 set marks [dict create die_width $width die_height $height notch_x $notch_x notch_y $notch_y \
-    west_strip $bank_west bank_west $bank_west bank_east $bank_east]
+    bank_west $bank_west bank_east $bank_east bank_top $bank_top pair_split $pair_split \
+    channel_west $channel_west]
 
 proc mark_value {text marks} {
     dict for {name value} $marks {

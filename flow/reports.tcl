@@ -73,11 +73,9 @@ proc report_regions {stage} {
     set bank_east 0.0
     set notch_x $width
     set notch_y $height
-    set vertices [[$block getDieAreaPolygon] getPoints]
-    for {set index 0} {$index < [$vertices size]} {incr index} {
-        set point [$vertices get $index]
-        set x [expr {[$point getX] / double($dbu)}]
-        set y [expr {[$point getY] / double($dbu)}]
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        set x [expr {[lindex $point 0] / double($dbu)}]
+        set y [expr {[lindex $point 1] / double($dbu)}]
         if {$x > 0 && $x < $width} { set notch_x $x }
         if {$y > 0 && $y < $height} { set notch_y $y }
     }

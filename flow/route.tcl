@@ -21,6 +21,8 @@ file mkdir $::env(BUILD_DIR)/reports
 set_global_routing_layer_adjustment M2    $::env(GRT_ADJUST_M2)
 set_global_routing_layer_adjustment M3-M7 $::env(GRT_ADJUST_UPPER)
 
+# Without -allow_congestion the router keeps trying while the overflow falls;
+# with it, it gave up at ten times the overflow.
 global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 write_guides $::env(BUILD_DIR)/reports/route.guide
@@ -36,11 +38,22 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_stage groute_repaired
+report_regions groute_repaired
 write_db $::env(BUILD_DIR)/7_groute.odb
+write_guides $::env(BUILD_DIR)/reports/route_repaired.guide
+
+# Detailed routing starts only from global routes without overflow.
+set handle [open $::env(BUILD_DIR)/reports/congestion_repair.rpt]
+set overflow [regexp -all {violation type} [read $handle]]
+close $handle
+if {$overflow > 0} {
+    error "global route leaves $overflow congested gcell edges: detailed routing not started"
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -9,7 +9,7 @@
 export DESIGN        := vcp
 export FLOW_HOME     ?= /opt/orfs/flow
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-export THREADS       := 8
+export THREADS       := 6
 export BUILD_DIR     := build/vcp
 
 export MACROS        := fakeram7_64x256 fakeregfile_32x46
@@ -39,7 +39,7 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # follows from the netlist at the utilization below unless DIE_WIDTH is set.
 export UTILIZATION        := 62
 export UTILIZATION_GROWTH := 6
-export DIE_HEIGHT         := 205.2
+export DIE_HEIGHT         := 170.1
 export DIE_WIDTH          :=
 export NOTCH_WIDTH_SHARE  := 0.35
 export NOTCH_HEIGHT_SHARE := 0.40
@@ -48,18 +48,16 @@ export NOTCH_HEIGHT_SHARE := 0.40
 export CORE_MARGIN_SITES  := 10
 export CORE_MARGIN_ROWS   := 2
 
-# Macro regions (um from the die's origin)
-export WEST_STRIP         := 25.0
-export BANK_CHANNEL       := 16.0
-export BANK_CORRIDOR      := 6.24
+# Bank pairs along the south (um from the die's origin)
+export BANK_WEST          := 1.08
 export BANK_BOTTOM        := 2.688
+export BANK_CHANNEL       := 22.0
 export MACRO_HALO         := 1.0
 
-# Registers held in the channel between the bank pairs
-export CHANNEL_CELLS      := u_operand.g_operand*.g_slice* u_regfile.g_entry*
-export CHANNEL_BANK_PINS   := wd_in*
-export CHANNEL_CONE_LEVELS := 4
-export CHANNEL_CONE_FANOUT := 16
+# Lane field north of the banks
+export LANE_FIELD_GAP     := 8.0
+export LANE_FIELD_DENSITY := 0.60
+export LANE_CONE_FANOUT   := 16
 
 # Taps
 export TAP_CELL           := TAPCELL_ASAP7_75t_L

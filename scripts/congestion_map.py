@@ -65,20 +65,25 @@ for layer in pitch:
     ratio[layer] = numpy.where(capacity > 0, demand[layer] / numpy.maximum(capacity, 1e-9),
                                numpy.where(demand[layer] > 0, 9.9, 0.0))
 
-# Regions of the register file column
-bank_west = min(x0 for x0, _, x1, _ in macros if x1 - x0 > 30)
-bank_east = max(x1 for x0, _, x1, _ in macros if x1 - x0 > 30)
-bank_rows = sorted({y0 for x0, y0, x1, y1 in macros if x1 - x0 > 30})
-west_banks = sorted(x0 for x0, _, x1, _ in macros if x1 - x0 > 30)
-channel = (max(x1 for x0, _, x1, _ in macros if x1 - x0 > 30 and x0 == west_banks[0]),
-           min(x0 for x0, _, x1, _ in macros if x1 - x0 > 30 and x0 > west_banks[0]))
-regions = {
-    "channel": (channel[0], 0, channel[1], height),
-    "corridor 1": (bank_west, bank_rows[0] + 46.8, bank_east, bank_rows[1]),
-    "corridor 2": (bank_west, bank_rows[1] + 46.8, bank_east, bank_rows[2]),
-    "column below notch": (bank_west, 0, bank_east, 0.6 * height),
-    "lane field": (bank_east, 0, width, 0.6 * height),
-}
+# Regions of the floorplan: channels between the banks of a pair, the banks,
+# the field north of them, and the strip east of them below the notch
+banks = sorted((x0, y0, x1, y1) for x0, y0, x1, y1 in macros if x1 - x0 > 30)
+bank_west = min(box[0] for box in banks)
+bank_east = max(box[2] for box in banks)
+bank_top = max(box[3] for box in banks)
+notch_x = sorted({x for x, _ in points})[1] / dbu
+notch_y = sorted({y for _, y in points})[1] / dbu
+columns_x = sorted({(box[0], box[2]) for box in banks})
+regions = {}
+for index in range(0, len(columns_x) - 1):
+    gap = (columns_x[index][1], columns_x[index + 1][0])
+    if gap[1] - gap[0] > 2.0:
+        regions[f"channel x{gap[0]:.0f}"] = (gap[0], 0, gap[1], bank_top)
+for index, (x0, x1) in enumerate(columns_x):
+    regions[f"banks x{x0:.0f}"] = (x0, 0, x1, bank_top)
+regions["north field"] = (0, bank_top, notch_x, height)
+regions["strip above banks"] = (notch_x, bank_top, width, notch_y)
+regions["east of banks"] = (bank_east, 0, width, bank_top)
 print(f"gcell {gcell:.3f} um, {columns} x {rows}")
 print(f"{'region':20s} " + " ".join(f"{layer:>11s}" for layer in pitch))
 for name, (x0, y0, x1, y1) in regions.items():
