@@ -80,13 +80,13 @@ puts [format "outline: W %.3f H %.3f, notch from x %.3f y %.3f" $width $height $
 puts [format "netlist: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
 # ------------------------------------------------------------------------------
-# Register banks: two columns of facing pairs along the south
+# Register banks: two columns facing across the logic
 # ------------------------------------------------------------------------------
 
-# Each pair turns its pin edges to a shared channel, west bank mirrored and
-# east bank as drawn. The pairs stand back to back, two rows high, below the
-# notch. Operands, write and load data leave the channels northward over the
-# banks on M5 and M7, so no bus has to cross a bank on M6.
+# The west column is mirrored and the east column as drawn, so that every
+# bank pin faces one wide channel. Selection, operand registers, lanes and
+# write-back all sit in that channel, and no bus crosses a bank on M6. Both
+# columns stand west of the notch line.
 set banks {}
 set queues {}
 foreach inst [$block getInsts] {
@@ -102,60 +102,41 @@ set bank_master [[ord::get_db] findMaster fakeram7_64x256]
 set bank_width  [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set bank_west   [snap $::env(BANK_WEST) $site_width]
+set bank_east   [expr {floor(($notch_x - $margin_x) / $site_width) * $site_width}]
+set bank_east_x [expr {$bank_east - $bank_width}]
 
-proc site_ceil {value step} {
-    expr {ceil($value / $step - 1e-6) * $step}
-}
-
-# Banks by name: two per row of a pair, two rows per pair
-set x $bank_west
 set index 0
 foreach bank $banks {
-    set row  [expr {($index / 2) % 2}]
-    set side [expr {$index % 2}]
-    if {$side == 0} {
-        set pair_x $x
-    } else {
-        set x [site_ceil [expr {$pair_x + $bank_width + $::env(BANK_CHANNEL)}] $site_width]
-    }
+    set row [expr {$index / 2}]
     set y [expr {$::env(BANK_BOTTOM) + $row * $bank_height}]
-    place_macro -macro_name $bank -location [list $x $y] -orientation [lindex {MY R0} $side] -exact
-    if {$side == 1 && $row == 1} {
-        set x [site_ceil [expr {$x + $bank_width}] $site_width]
-    } elseif {$side == 1} {
-        set x $pair_x
+    if {$index % 2 == 0} {
+        place_macro -macro_name $bank -location [list $bank_west $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name $bank -location [list $bank_east_x $y] -orientation R0 -exact
     }
     incr index
 }
-
-set bank_east    [expr {[microns [[[$block findInst [lindex $banks end]] getBBox] xMax]]}]
-set bank_top     [expr {$::env(BANK_BOTTOM) + 2 * $bank_height}]
-set pair_split   [expr {[microns [[[$block findInst [lindex $banks 4]] getBBox] xMin]]}]
-set channel_west [expr {[microns [[[$block findInst [lindex $banks 0]] getBBox] xMax]]}]
-set channel_east [expr {[microns [[[$block findInst [lindex $banks 5]] getBBox] xMin]]}]
-
-# The east channel must open into the field north of the banks, not under the
-# notch, or its buses turn west through the strip above the banks.
-if {$bank_top + $::env(MACRO_HALO) > $notch_y - $margin_y || $bank_east > $width - $margin_x} {
-    error [format "banks up to x %.3f y %.3f leave the L below the notch" $bank_east $bank_top]
+set bank_top     [expr {$::env(BANK_BOTTOM) + 4 * $bank_height}]
+set channel_west [expr {$bank_west + $bank_width}]
+set channel_east $bank_east_x
+if {$bank_top > $height - $margin_y - $::env(MACRO_HALO)} {
+    error [format "bank column up to y %.3f does not fit under H %.3f" $bank_top $height]
 }
-if {$channel_east > $notch_x - $margin_x} {
-    error [format "east channel ends at x %.3f, under the notch from x %.3f" $channel_east $notch_x]
-}
-puts [format "banks: x %.3f to %.3f, top %.3f, channels from x %.3f to %.3f" \
-    $bank_west $bank_east $bank_top $channel_west $channel_east]
+puts [format "banks: columns at x %.3f and %.3f, channel %.3f um, top %.3f" \
+    $bank_west $bank_east_x [expr {$channel_east - $channel_west}] $bank_top]
 
 # ------------------------------------------------------------------------------
-# Queue macros: west edge, between their cores' pin groups
+# Queue macros: in the channel, between their cores' pin groups
 # ------------------------------------------------------------------------------
 
-# Pins face east. The core ports take the west edge above the banks, cores 0
-# to 3 in its north half.
+# The middle of the channel is the only place clear of bank pins. Pins face
+# east, away from the core ports, whose nets reach them over the west banks.
+set queue_width  [microns [[[ord::get_db] findMaster fakeregfile_32x46] getWidth]]
 set queue_height [microns [[[ord::get_db] findMaster fakeregfile_32x46] getHeight]]
-set port_span    [expr {$height - $bank_top}]
+set queue_x [snap [expr {($channel_west + $channel_east - $queue_width) / 2}] $site_width]
 foreach queue $queues share {0.75 0.25} {
-    set y [snap [expr {$bank_top + $share * $port_span - $queue_height / 2}] 0.048]
-    place_macro -macro_name $queue -location [list $margin_x $y] -orientation MY -exact
+    set y [snap [expr {$share * $height - $queue_height / 2}] 0.048]
+    place_macro -macro_name $queue -location [list $queue_x $y] -orientation MY -exact
 }
 
 foreach inst [$block getInsts] {
@@ -165,78 +146,16 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Lane field
+# Strip east of the banks
 # ------------------------------------------------------------------------------
 
-# The lanes are held in a band across the field north of the banks, a few
-# rows above the bank tops where the operand registers gather both channels.
-# Left free, the placer pulled lanes toward the store pins into the channels
-# and east of the banks, where their trees crossed a bank. A region keeps
-# other cells out, so each lane's logic is named into it with its registers.
-proc is_logic {inst} {
-    set master [$inst getMaster]
-    expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [$master getName]]}
-}
-
-proc driver_inst {net} {
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-# Logic behind the lane registers up to the registers before them; wide nets
-# such as the broadcast operand and the stall end a cone.
-set lane_cells {}
-set front {}
-foreach inst [$block getInsts] {
-    if {[string match {g_lane*} [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        dict set lane_cells [$inst getName] $inst
-        lappend front $inst
-    }
-}
-while {[llength $front]} {
-    set next {}
-    foreach inst $front {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
-            set net [$iterm getNet]
-            if {[llength [$net getITerms]] > $::env(LANE_CONE_FANOUT)} continue
-            set driver [driver_inst $net]
-            if {$driver eq "" || ![is_logic $driver] || [dict exists $lane_cells [$driver getName]]} continue
-            dict set lane_cells [$driver getName] $driver
-            lappend next $driver
-        }
-    }
-    set front $next
-}
-
-set lane_area 0.0
-foreach inst [dict values $lane_cells] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
-        set scan_master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
-        set area [expr {[microns [$scan_master getWidth]] * [microns [$scan_master getHeight]]}]
-    }
-    set lane_area [expr {$lane_area + $area}]
-}
-
-set lane_x0 [expr {$channel_west}]
-set lane_x1 [expr {$notch_x - $margin_x}]
-set lane_y0 [snap [expr {$bank_top + $::env(LANE_FIELD_GAP)}] $row_height]
-set lane_y1 [expr {$lane_y0 + ceil($lane_area / $::env(LANE_FIELD_DENSITY) / ($lane_x1 - $lane_x0) / $row_height) * $row_height}]
-set lane_field [odb::dbRegion_create $block lanes]
-$lane_field setRegionType INCLUSIVE
-odb::dbBox_create $lane_field [expr {round($lane_x0 * $dbu)}] [expr {round($lane_y0 * $dbu)}] \
-    [expr {round($lane_x1 * $dbu)}] [expr {round($lane_y1 * $dbu)}]
-foreach inst [dict values $lane_cells] {
-    $lane_field addInst $inst
-}
-puts [format "lane field: x %.3f to %.3f, y %.3f to %.3f, %d cells, %.1f um2" \
-    $lane_x0 $lane_x1 $lane_y0 $lane_y1 [dict size $lane_cells] $lane_area]
+# Cells east of the bank column would reach the channel across the east banks,
+# where M6 is the only horizontal layer. The strip is kept free of cells and
+# holds only the scan pins. The blockage is soft, so that its taps stay legal.
+set blockage [odb::dbBlockage_create $block [expr {round(($bank_east + $::env(MACRO_HALO)) * $dbu)}] 0 \
+    [expr {round($width * $dbu)}] [expr {round($notch_y * $dbu)}]]
+$blockage setSoft
+puts [format "placement blockage: x %.3f to %.3f, y 0 to %.3f" [expr {$bank_east + $::env(MACRO_HALO)}] $width $notch_y]
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -251,8 +170,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # ------------------------------------------------------------------------------
 
 set marks [dict create die_width $width die_height $height notch_x $notch_x notch_y $notch_y \
-    bank_west $bank_west bank_east $bank_east bank_top $bank_top pair_split $pair_split \
-    channel_west $channel_west]
+    bank_west $bank_west bank_east $bank_east channel_west $channel_west channel_east $channel_east]
 
 proc mark_value {text marks} {
     dict for {name value} $marks {

@@ -39,7 +39,7 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # follows from the netlist at the utilization below unless DIE_WIDTH is set.
 export UTILIZATION        := 62
 export UTILIZATION_GROWTH := 6
-export DIE_HEIGHT         := 170.1
+export DIE_HEIGHT         := 191.7
 export DIE_WIDTH          :=
 export NOTCH_WIDTH_SHARE  := 0.35
 export NOTCH_HEIGHT_SHARE := 0.40
@@ -48,16 +48,11 @@ export NOTCH_HEIGHT_SHARE := 0.40
 export CORE_MARGIN_SITES  := 10
 export CORE_MARGIN_ROWS   := 2
 
-# Bank pairs along the south (um from the die's origin)
-export BANK_WEST          := 1.08
+# Bank columns (um from the die's origin); the channel is the rest of the
+# width west of the notch
+export BANK_WEST          := 5.0
 export BANK_BOTTOM        := 2.688
-export BANK_CHANNEL       := 22.0
 export MACRO_HALO         := 1.0
-
-# Lane field north of the banks
-export LANE_FIELD_GAP     := 8.0
-export LANE_FIELD_DENSITY := 0.60
-export LANE_CONE_FANOUT   := 16
 
 # Taps
 export TAP_CELL           := TAPCELL_ASAP7_75t_L
