@@ -108,7 +108,7 @@ set bank_east_x [expr {$bank_east - $bank_width}]
 set index 0
 foreach bank $banks {
     set row [expr {$index / 2}]
-    set y [expr {$::env(BANK_BOTTOM) + $row * $bank_height}]
+    set y [expr {$::env(BANK_BOTTOM) + $row * ($bank_height + $::env(BANK_GAP))}]
     if {$index % 2 == 0} {
         place_macro -macro_name $bank -location [list $bank_west $y] -orientation MY -exact
     } else {
@@ -116,7 +116,7 @@ foreach bank $banks {
     }
     incr index
 }
-set bank_top     [expr {$::env(BANK_BOTTOM) + 4 * $bank_height}]
+set bank_top     [expr {$::env(BANK_BOTTOM) + 4 * $bank_height + 3 * $::env(BANK_GAP)}]
 set channel_west [expr {$bank_west + $bank_width}]
 set channel_east $bank_east_x
 if {$bank_top > $height - $margin_y - $::env(MACRO_HALO)} {

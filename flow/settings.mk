@@ -9,7 +9,7 @@
 export DESIGN        := vcp
 export FLOW_HOME     ?= /opt/orfs/flow
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-export THREADS       := 6
+export THREADS       := 8
 export BUILD_DIR     := build/vcp
 
 export MACROS        := fakeram7_64x256 fakeregfile_32x46
@@ -39,7 +39,7 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # follows from the netlist at the utilization below unless DIE_WIDTH is set.
 export UTILIZATION        := 62
 export UTILIZATION_GROWTH := 6
-export DIE_HEIGHT         := 191.7
+export DIE_HEIGHT         := 195.0
 export DIE_WIDTH          :=
 export NOTCH_WIDTH_SHARE  := 0.35
 export NOTCH_HEIGHT_SHARE := 0.40
@@ -52,6 +52,11 @@ export CORE_MARGIN_ROWS   := 2
 # width west of the notch
 export BANK_WEST          := 5.0
 export BANK_BOTTOM        := 2.688
+
+# Stacked banks keep a gap, so that a wire to the lowest pin of one bank
+# clears the obstruction of the bank below. It is a whole number of M4
+# tracks, so that the pins stay on the track grid.
+export BANK_GAP           := 0.96
 export MACRO_HALO         := 1.0
 
 # Taps
@@ -111,6 +116,7 @@ export GRT_ADJUST_UPPER   := 0.25
 # Finish
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS         := $(foreach vt,L,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+# Each threshold flavour needs fill of its own implant.
+export FILL_CELLS         := $(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
                              DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
