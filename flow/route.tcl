@@ -47,13 +47,13 @@ report_regions groute_repaired
 write_db $::env(BUILD_DIR)/7_groute.odb
 write_guides $::env(BUILD_DIR)/reports/route_repaired.guide
 
-# Detailed routing starts only from global routes without overflow.
+# The reserves above make the global figure pessimistic: runs with some
+# thousand congested edges routed clean. Detailed routing is judged by its
+# own violations below, so the overflow is only reported here.
 set handle [open $::env(BUILD_DIR)/reports/congestion_repair.rpt]
 set overflow [regexp -all {violation type} [read $handle]]
 close $handle
-if {$overflow > 0} {
-    error "global route leaves $overflow congested gcell edges: detailed routing not started"
-}
+puts "global route: $overflow congested gcell edges after repair"
 
 # ------------------------------------------------------------------------------
 # Detailed route
@@ -64,3 +64,12 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt -verbose 1
 
 write_db $::env(BUILD_DIR)/7_route.odb
+
+# Router violations stop the flow, so that no later stage hides them.
+set handle [open $::env(BUILD_DIR)/reports/route_drc.rpt]
+set violations [regexp -all {violation type} [read $handle]]
+close $handle
+puts "detailed route: $violations violations"
+if {$violations > 0} {
+    error "detailed routing leaves $violations violations"
+}
