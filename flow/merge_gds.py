@@ -27,6 +27,12 @@ merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.Ove
 for path in cell_gds:
     layout.read(path, merge)
 
+# Library cells that the design does not use end up as extra top cells
+design = os.environ["DESIGN"]
+for cell in list(layout.top_cells()):
+    if cell.name != design:
+        layout.prune_cell(cell.cell_index(), -1)
+
 # The fake SRAMs have no layout; every other cell must have one.
 top = layout.top_cells()
 empty = [cell.name for cell in layout.each_cell()
