@@ -80,11 +80,13 @@ puts [format "outline: W %.3f H %.3f, notch from x %.3f y %.3f" $width $height $
 puts [format "netlist: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
 # ------------------------------------------------------------------------------
-# Register banks: four rows of facing pairs
+# Register banks: two columns facing across the logic
 # ------------------------------------------------------------------------------
 
-# Each pair turns its pin edges to the shared channel: west bank mirrored,
-# east bank as drawn. The two lower gaps are routing corridors to the lanes.
+# The west column is mirrored and the east column as drawn, so that every
+# bank pin faces one wide channel. Selection, operand registers, lanes and
+# write-back all sit in that channel, and no bus crosses a bank on M6. Both
+# columns stand west of the notch line.
 set banks {}
 set queues {}
 foreach inst [$block getInsts] {
@@ -99,13 +101,14 @@ set queues [lsort -dictionary $queues]
 set bank_master [[ord::get_db] findMaster fakeram7_64x256]
 set bank_width  [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set bank_west   [snap $::env(WEST_STRIP) $site_width]
-set bank_east_x [snap [expr {$bank_west + $bank_width + $::env(BANK_CHANNEL)}] $site_width]
+set bank_west   [snap $::env(BANK_WEST) $site_width]
+set bank_east   [expr {floor(($notch_x - $margin_x) / $site_width) * $site_width}]
+set bank_east_x [expr {$bank_east - $bank_width}]
 
 set index 0
 foreach bank $banks {
     set row [expr {$index / 2}]
-    set y [expr {$::env(BANK_BOTTOM) + $row * $bank_height + min($row, 2) * $::env(BANK_CORRIDOR)}]
+    set y [expr {$::env(BANK_BOTTOM) + $row * ($bank_height + $::env(BANK_GAP))}]
     if {$index % 2 == 0} {
         place_macro -macro_name $bank -location [list $bank_west $y] -orientation MY -exact
     } else {
@@ -113,17 +116,27 @@ foreach bank $banks {
     }
     incr index
 }
-set bank_east [expr {$bank_east_x + $bank_width}]
+set bank_top     [expr {$::env(BANK_BOTTOM) + 4 * $bank_height + 3 * $::env(BANK_GAP)}]
+set channel_west [expr {$bank_west + $bank_width}]
+set channel_east $bank_east_x
+if {$bank_top > $height - $margin_y - $::env(MACRO_HALO)} {
+    error [format "bank column up to y %.3f does not fit under H %.3f" $bank_top $height]
+}
+puts [format "banks: columns at x %.3f and %.3f, channel %.3f um, top %.3f" \
+    $bank_west $bank_east_x [expr {$channel_east - $channel_west}] $bank_top]
 
 # ------------------------------------------------------------------------------
-# Queue macros: west edge, between their cores' pin groups
+# Queue macros: in the channel, between their cores' pin groups
 # ------------------------------------------------------------------------------
 
-# Pins face east into the strip. Cores 0 to 3 sit in the north half.
+# The middle of the channel is the only place clear of bank pins. Pins face
+# east, away from the core ports, whose nets reach them over the west banks.
+set queue_width  [microns [[[ord::get_db] findMaster fakeregfile_32x46] getWidth]]
 set queue_height [microns [[[ord::get_db] findMaster fakeregfile_32x46] getHeight]]
-foreach queue $queues center {0.75 0.25} {
-    set y [snap [expr {$center * $height - $queue_height / 2}] 0.048]
-    place_macro -macro_name $queue -location [list $margin_x $y] -orientation MY -exact
+set queue_x [snap [expr {($channel_west + $channel_east - $queue_width) / 2}] $site_width]
+foreach queue $queues share {0.75 0.25} {
+    set y [snap [expr {$share * $height - $queue_height / 2}] 0.048]
+    place_macro -macro_name $queue -location [list $queue_x $y] -orientation MY -exact
 }
 
 foreach inst [$block getInsts] {
@@ -133,94 +146,16 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Channel region
+# Strip east of the banks
 # ------------------------------------------------------------------------------
 
-# The operand registers and the load buffer stay between the bank pairs, with
-# the eight-to-one selection before them and the write-data selection before
-# the banks. Only the selected operands then cross the east banks, not the
-# 2,048 bank outputs. The region keeps other cells out, so the selection
-# logic must be named into it or it is pushed past the banks.
-set channel_x0 [expr {$bank_west + $bank_width + $::env(MACRO_HALO)}]
-set channel_x1 [expr {$bank_east_x - $::env(MACRO_HALO)}]
-set channel [odb::dbRegion_create $block channel]
-$channel setRegionType INCLUSIVE
-odb::dbBox_create $channel [expr {round($channel_x0 * $dbu)}] [expr {round($margin_y * $dbu)}] \
-    [expr {round($channel_x1 * $dbu)}] [expr {round(($height - $margin_y) * $dbu)}]
-
-proc is_logic {inst} {
-    set master [$inst getMaster]
-    expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} [$master getName]]}
-}
-
-proc driver_inst {net} {
-    if {$net eq "NULL"} { return "" }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-# Logic cones, some levels deep, behind the given input pins; wide nets such
-# as selects end a cone.
-proc cone_of {iterms levels} {
-    set found {}
-    set front {}
-    foreach iterm $iterms {
-        set driver [driver_inst [$iterm getNet]]
-        if {$driver ne "" && [is_logic $driver]} { lappend front $driver }
-    }
-    for {set level 0} {$level < $levels && [llength $front]} {incr level} {
-        set next {}
-        foreach inst $front {
-            if {[dict exists $found [$inst getName]]} continue
-            dict set found [$inst getName] $inst
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-                if {[llength [[$iterm getNet] getITerms]] > $::env(CHANNEL_CONE_FANOUT)} continue
-                set driver [driver_inst [$iterm getNet]]
-                if {$driver ne "" && [is_logic $driver]} { lappend next $driver }
-            }
-        }
-        set front $next
-    }
-    dict values $found
-}
-
-set registers {}
-foreach inst [$block getInsts] {
-    foreach pattern $::env(CHANNEL_CELLS) {
-        if {[string match $pattern [$inst getName]]} {
-            lappend registers $inst
-            break
-        }
-    }
-}
-set inputs {}
-foreach inst $registers {
-    set data [$inst findITerm D]
-    if {$data ne "NULL"} { lappend inputs $data }
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-    foreach iterm [$inst getITerms] {
-        foreach pattern $::env(CHANNEL_BANK_PINS) {
-            if {[string match $pattern [[$iterm getMTerm] getName]]} { lappend inputs $iterm }
-        }
-    }
-}
-set logic [cone_of $inputs $::env(CHANNEL_CONE_LEVELS)]
-foreach inst [concat $registers $logic] {
-    $channel addInst $inst
-}
-set members [llength $registers]
-set logic_area 0.0
-foreach inst $logic {
-    set master [$inst getMaster]
-    set logic_area [expr {$logic_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-puts [format "channel region: %d logic cells, %.1f um2" [llength $logic] $logic_area]
-puts [format "channel region: x %.3f to %.3f, %d registers" $channel_x0 $channel_x1 $members]
+# Cells east of the bank column would reach the channel across the east banks,
+# where M6 is the only horizontal layer. The strip is kept free of cells and
+# holds only the scan pins. The blockage is soft, so that its taps stay legal.
+set blockage [odb::dbBlockage_create $block [expr {round(($bank_east + $::env(MACRO_HALO)) * $dbu)}] 0 \
+    [expr {round($width * $dbu)}] [expr {round($notch_y * $dbu)}]]
+$blockage setSoft
+puts [format "placement blockage: x %.3f to %.3f, y 0 to %.3f" [expr {$bank_east + $::env(MACRO_HALO)}] $width $notch_y]
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -235,7 +170,7 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # ------------------------------------------------------------------------------
 
 set marks [dict create die_width $width die_height $height notch_x $notch_x notch_y $notch_y \
-    west_strip $bank_west bank_west $bank_west bank_east $bank_east]
+    bank_west $bank_west bank_east $bank_east channel_west $channel_west channel_east $channel_east]
 
 proc mark_value {text marks} {
     dict for {name value} $marks {

@@ -39,7 +39,7 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # follows from the netlist at the utilization below unless DIE_WIDTH is set.
 export UTILIZATION        := 62
 export UTILIZATION_GROWTH := 6
-export DIE_HEIGHT         := 205.2
+export DIE_HEIGHT         := 195.0
 export DIE_WIDTH          :=
 export NOTCH_WIDTH_SHARE  := 0.35
 export NOTCH_HEIGHT_SHARE := 0.40
@@ -48,18 +48,16 @@ export NOTCH_HEIGHT_SHARE := 0.40
 export CORE_MARGIN_SITES  := 10
 export CORE_MARGIN_ROWS   := 2
 
-# Macro regions (um from the die's origin)
-export WEST_STRIP         := 25.0
-export BANK_CHANNEL       := 16.0
-export BANK_CORRIDOR      := 6.24
+# Bank columns (um from the die's origin); the channel is the rest of the
+# width west of the notch
+export BANK_WEST          := 5.0
 export BANK_BOTTOM        := 2.688
-export MACRO_HALO         := 1.0
 
-# Registers held in the channel between the bank pairs
-export CHANNEL_CELLS      := u_operand.g_operand*.g_slice* u_regfile.g_entry*
-export CHANNEL_BANK_PINS   := wd_in*
-export CHANNEL_CONE_LEVELS := 4
-export CHANNEL_CONE_FANOUT := 16
+# Stacked banks keep a gap, so that a wire to the lowest pin of one bank
+# clears the obstruction of the bank below. It is a whole number of M4
+# tracks, so that the pins stay on the track grid.
+export BANK_GAP           := 0.96
+export MACRO_HALO         := 1.0
 
 # Taps
 export TAP_CELL           := TAPCELL_ASAP7_75t_L
@@ -118,6 +116,7 @@ export GRT_ADJUST_UPPER   := 0.25
 # Finish
 # ------------------------------------------------------------------------------
 
-export FILL_CELLS         := $(foreach vt,L,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
+# Each threshold flavour needs fill of its own implant.
+export FILL_CELLS         := $(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) \
                              DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                              FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
