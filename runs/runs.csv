@@ -1,4 +1,13 @@
 run,date,commit,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+r01_first_place,2026-12-23,24dba0f,place,-73.3,-2873.3,-50.6,,,7840.6,50095
+r02_place_from_scan_start,2026-12-23,8eef06e,place,-483.3,-7508.7,-49.2,,,,
+r03_place_fresh,2026-12-23,295b5e0,place,-79.3,-953.4,-47.4,,,7854.0,50358
+r04_early_signoff_sdc,2026-12-23,295b5e0,early sign-off,,,,,,,
+r05_full_rtl_route,2026-12-23,53e3e4c,global route,-183.3,-15526.9,-22.6,5342,,8429.1,56922
+r06_channel_registers_only,2026-12-23,81478be,probe route,-302.9,-29565.8,8.0,262304,,,
+r07_channel_with_selection,2026-12-23,81478be,probe route,-64.8,-155.0,10.5,75755,,8057.0,53129
+r08_no_channel_region,2026-12-23,81478be,probe route,-29.5,-39.1,9.8,73351,,8043.5,52772
 r11_south_pairs,2026-12-23,5cc6d4c,probe route,-359.7,-3475.3,8.0,37290,,8047.5,53143
 r12_south_pairs_lane_field,2026-12-23,5cc6d4c,probe route,-89.4,-3310.9,8.5,101242,,,
 r13_facing_columns,2026-12-23,575748a,probe route,-216.1,-3473.5,8.6,4318,,7954.5,51229
+r14_facing_columns_routed,2026-12-24,e5faf29,final (extracted),21.9,0.0,-43.8,9673,0,8539.2,57710
