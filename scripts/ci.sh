@@ -25,29 +25,18 @@ step() {
     fi
 }
 
-# Until the design first routes, a route stage that stops at global-route
-# overflow is reported, not failed; any other stop fails.
-route_attempt() {
-    echo "=== route: make route"
-    if make -j1 route; then
-        passed=$((passed + 1))
-        echo "=== route: pass"
-    elif grep -q "detailed routing not started" build/vcp/logs/7_route.log 2>/dev/null; then
-        echo "=== route: stopped at global-route overflow (listed in signoff/pending)"
-        grep -m1 "congested gcell edges" build/vcp/logs/7_route.log
-    else
-        failed=$((failed + 1))
-        failures+=("route")
-        echo "=== route: FAIL"
-    fi
-}
-
 # Sign-off of the function: lock, design description, bench, mutants
 step function signoff run signoff/vcp.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
-# Layout at full size through placement, then routing as far as it goes
-step layout make -j1 place
-route_attempt
+# Layout at full size through detailed routing; the route stage fails on
+# any router violation
+step layout make -j1 route
+
+# Fill and final views, then the layout and timing checks of sign-off; an
+# item that fails and is not listed in signoff/pending fails the run
+step finish make -j1 finish
+step layout-signoff signoff run signoff/vcp.toml -j "$JOBS" \
+    --only placement,macros,grid,routing,slack,constrained --out build/signoff/ci-layout
 
 # Floorplan and scan targets on the placed design
 step floorplan make check-floorplan
