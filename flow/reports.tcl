@@ -69,8 +69,6 @@ proc report_regions {stage} {
     set width  [expr {[$die xMax] / double($dbu)}]
     set height [expr {[$die yMax] / double($dbu)}]
 
-    set bank_west $width
-    set bank_east 0.0
     set notch_x $width
     set notch_y $height
     foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -79,17 +77,31 @@ proc report_regions {stage} {
         if {$x > 0 && $x < $width} { set notch_x $x }
         if {$y > 0 && $y < $height} { set notch_y $y }
     }
+
+    # Bank columns: the west one mirrored, both facing the channel
+    set bank_west    $width
+    set channel_west 0.0
+    set channel_east $width
+    set bank_east    0.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-        set bank_west [expr {min($bank_west, [[$inst getBBox] xMin] / double($dbu))}]
-        set bank_east [expr {max($bank_east, [[$inst getBBox] xMax] / double($dbu))}]
+        set x0 [expr {[[$inst getBBox] xMin] / double($dbu)}]
+        set x1 [expr {[[$inst getBBox] xMax] / double($dbu)}]
+        if {[$inst getOrient] eq "MY"} {
+            set bank_west    [expr {min($bank_west, $x0)}]
+            set channel_west [expr {max($channel_west, $x1)}]
+        } else {
+            set channel_east [expr {min($channel_east, $x0)}]
+            set bank_east    [expr {max($bank_east, $x1)}]
+        }
     }
 
     set regions [list \
-        west_strip    [list 0 0 $bank_west $height] \
-        bank_column   [list $bank_west 0 $bank_east $height] \
-        lane_field    [list $bank_east 0 $width $notch_y] \
-        notch_strip   [list $bank_east $notch_y $notch_x $height]]
+        west_edge     [list 0 0 $bank_west $height] \
+        west_column   [list $bank_west 0 $channel_west $height] \
+        channel       [list $channel_west 0 $channel_east $height] \
+        east_column   [list $channel_east 0 $bank_east $height] \
+        east_strip    [list $bank_east 0 $width $notch_y]]
 
     foreach {name box} $regions {
         lassign $box x0 y0 x1 y1

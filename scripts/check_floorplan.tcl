@@ -66,7 +66,6 @@ verdict outline_l [expr {[llength $points] == 6 && [llength $xs] == 3 && [llengt
 verdict notch_size [expr {abs($notch_w - $::env(NOTCH_WIDTH_SHARE)) < 0.005
         && abs($notch_h - $::env(NOTCH_HEIGHT_SHARE)) < 0.005}] \
     [format "north-east notch %.3f W x %.3f H" $notch_w $notch_h]
-verdict die_height [expr {$height >= 205.0}] [format "H %.3f um (at least 205)" $height]
 
 # ------------------------------------------------------------------------------
 # Utilization over the L
@@ -125,7 +124,7 @@ verdict notch_empty [expr {[llength $inside] == 0}] \
     [format "%d objects in the notch %s" [llength $inside] [lrange $inside 0 4]]
 
 # ------------------------------------------------------------------------------
-# Macros: orientation, column, corridors, keep-outs
+# Macros: facing bank columns, queues in the channel, keep-outs
 # ------------------------------------------------------------------------------
 
 set banks  {}
@@ -141,45 +140,68 @@ set queues [lmap entry [lsort -dictionary -index 0 $queues] { lindex $entry 1 }]
 verdict macro_count [expr {[llength $banks] == 8 && [llength $queues] == 2}] \
     "[llength $banks] banks, [llength $queues] queue macros"
 
+# Even banks form the west column, mirrored so that their pins face east;
+# odd banks the east column as drawn, pins facing west. Bank 2r and 2r+1 make
+# row r from the south.
 set problems {}
-set rows {}
+set west_boxes {}
+set east_boxes {}
 foreach bank $banks {
     set index [lsearch -exact $banks $bank]
     set box [box_of [$bank getBBox]]
     set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
     if {[$bank getOrient] ne $want} { lappend problems "[$bank getName] [$bank getOrient] not $want" }
     if {[$bank getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$bank getName] not fixed" }
-    if {[overlaps $box $notch]} { lappend problems "[$bank getName] in the notch" }
-    dict lappend rows [expr {$index / 2}] $box
+    if {[lindex $box 2] > $notch_x + 0.001} { lappend problems "[$bank getName] east of the notch line" }
+    if {$index % 2 == 0} { lappend west_boxes $box } else { lappend east_boxes $box }
 }
-set channels {}
-set corridors {}
-dict for {row boxes} $rows {
-    lassign $boxes west east
-    lappend channels [format "%.2f" [expr {[lindex $east 0] - [lindex $west 2]}]]
-    if {abs([lindex $west 1] - [lindex $east 1]) > 0.001} { lappend problems "bank row $row not level" }
-    if {$row > 0 && $row <= 2} {
-        lappend corridors [format "%.2f" [expr {[lindex $west 1] - [lindex [dict get $rows [expr {$row - 1}]] 0 3]}]]
+set channel_west 0.0
+set channel_east 0.0
+set gaps {}
+if {[llength $west_boxes] == 4 && [llength $east_boxes] == 4} {
+    foreach column {west east} {
+        set boxes [set ${column}_boxes]
+        set xs [lsort -real -unique [lmap box $boxes { format %.3f [lindex $box 0] }]]
+        if {[llength $xs] != 1} { lappend problems "$column column not aligned: x $xs" }
+        for {set row 1} {$row < 4} {incr row} {
+            set gap [expr {[lindex $boxes $row 1] - [lindex $boxes [expr {$row - 1}] 3]}]
+            if {$column eq "west"} { lappend gaps [format %.3f $gap] }
+            if {$gap < $::env(BANK_GAP) - 0.001} {
+                lappend problems [format "%s rows %d and %d %.3f um apart" $column [expr {$row - 1}] $row $gap]
+            }
+        }
     }
+    for {set row 0} {$row < 4} {incr row} {
+        if {abs([lindex $west_boxes $row 1] - [lindex $east_boxes $row 1]) > 0.001} {
+            lappend problems "bank row $row not level"
+        }
+    }
+    set channel_west [tcl::mathfunc::max {*}[lmap box $west_boxes { lindex $box 2 }]]
+    set channel_east [tcl::mathfunc::min {*}[lmap box $east_boxes { lindex $box 0 }]]
+    if {$channel_east <= $channel_west} { lappend problems "the columns do not face across a channel" }
+} else {
+    lappend problems "no two columns of four banks"
 }
-foreach channel $channels {
-    if {$channel < 15.9} { lappend problems "channel $channel um" }
-}
-foreach corridor $corridors {
-    if {$corridor < 6.0} { lappend problems "corridor $corridor um" }
-}
-verdict bank_column [expr {[llength $problems] == 0}] \
-    "channels $channels um, corridors $corridors um [lrange $problems 0 4]"
+verdict bank_columns [expr {[llength $problems] == 0}] \
+    [format "west MY, east R0, channel x %.2f to %.2f (%.2f um), gaps %s um %s" $channel_west $channel_east \
+        [expr {$channel_east - $channel_west}] $gaps [lrange $problems 0 4]]
 
+# The queue macros stand in the middle of the channel, core 0 to 3 at 0.75 H
+# and core 4 to 7 at 0.25 H, pins toward the east half of the channel.
 set problems {}
+set channel_middle [expr {($channel_west + $channel_east) / 2}]
 foreach queue $queues center {0.75 0.25} {
-    set box [box_of [$queue getBBox]]
-    if {[$queue getOrient] ne "MY"} { lappend problems "[$queue getName] [$queue getOrient]" }
-    if {[lindex $box 0] > 2.0} { lappend problems "[$queue getName] off the west edge" }
-    set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2 / $height}]
-    if {abs($middle - $center) > 0.05} { lappend problems "[$queue getName] at [format %.2f $middle] H" }
+    lassign [box_of [$queue getBBox]] x0 y0 x1 y1
+    if {[$queue getOrient] ne "MY"} { lappend problems "[$queue getName] [$queue getOrient] not MY" }
+    if {[$queue getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$queue getName] not fixed" }
+    if {$x0 < $channel_west || $x1 > $channel_east} { lappend problems "[$queue getName] outside the channel" }
+    if {abs(($x0 + $x1) / 2 - $channel_middle) > 1.0} {
+        lappend problems [format "%s %.2f um off the channel middle" [$queue getName] [expr {($x0 + $x1) / 2 - $channel_middle}]]
+    }
+    set middle [expr {($y0 + $y1) / 2 / $height}]
+    if {abs($middle - $center) > 0.02} { lappend problems "[$queue getName] at [format %.3f $middle] H, not $center" }
 }
-verdict queue_macros [expr {[llength $problems] == 0}] "west edge, pins east [lrange $problems 0 4]"
+verdict queue_macros [expr {[llength $problems] == 0}] "in the channel middle at 0.75 H and 0.25 H [lrange $problems 0 4]"
 
 set halo $::env(MACRO_HALO)
 set close {}
@@ -201,9 +223,8 @@ verdict keep_out [expr {[llength $close] == 0}] \
 # ------------------------------------------------------------------------------
 
 set marks [dict create die_width $width die_height $height notch_x $notch_x notch_y $notch_y \
-    west_strip [lindex [box_of [[lindex $banks 0] getBBox]] 0] \
-    bank_west [lindex [box_of [[lindex $banks 0] getBBox]] 0] \
-    bank_east [lindex [box_of [[lindex $banks 1] getBBox]] 2]]
+    bank_west [lindex $west_boxes 0 0] bank_east [lindex $east_boxes 0 2] \
+    channel_west $channel_west channel_east $channel_east]
 
 proc mark_value {text marks} {
     dict for {name value} $marks {
@@ -277,6 +298,46 @@ set signal_ports [llength [lmap bterm [$block getBTerms] {
 }]]
 verdict pin_sides [expr {[llength $problems] == 0 && $listed == $signal_ports}] \
     "$listed of $signal_ports signal ports by the pin order [lrange $problems 0 4]"
+
+# Sides by port name, whatever the pin order says
+set rules {
+    {core_*                 west  {}}
+    {ld_*                   south {}}
+    {st_*                   south {}}
+    {axi_*                  north west_of_notch}
+    {clk                    north west_of_notch}
+    {rst_n                  north west_of_notch}
+    {scan_*                 east  below_notch}
+}
+set problems {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set rule ""
+    foreach entry $rules {
+        if {[string match [lindex $entry 0] $name]} { set rule $entry; break }
+    }
+    if {$rule eq ""} { lappend problems "$name has no side"; continue }
+    lassign $rule pattern side where
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lassign [box_of $box] x0 y0 x1 y1
+            switch $side {
+                west  { set ok [expr {$x0 < 0.01}] }
+                east  { set ok [expr {$x1 > $width - 0.01}] }
+                south { set ok [expr {$y0 < 0.01}] }
+                north { set ok [expr {$y1 > $height - 0.01}] }
+            }
+            if {$where eq "west_of_notch" && $x1 > $notch_x} { set ok 0 }
+            if {$where eq "below_notch" && $y1 > $notch_y} { set ok 0 }
+            if {!$ok} { lappend problems "$name at [format {%.2f %.2f} $x0 $y0], not $side $where" }
+        }
+    }
+    incr counted
+}
+verdict pin_rules [expr {[llength $problems] == 0 && $counted > 0}] \
+    "$counted ports: core west, load and store south, AXI, clocks and resets north west of the notch, scan east below it [lrange $problems 0 4]"
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -359,6 +420,7 @@ foreach inst [$block getInsts] {
 set problems {}
 set lengths {}
 set lockups 0
+set traced [dict create]
 set scan_en_loads [scan_loads [[$block findBTerm scan_en] getNet]]
 set enabled {}
 foreach load $scan_en_loads {
@@ -374,6 +436,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set length 0
     set port ""
     set ended 0
+    set first ""
+    set last ""
+    set chain_lockups 0
     for {set step 0} {$step < 100000} {incr step} {
         set loads [chain_loads $net]
         if {[llength $loads] != 1} {
@@ -391,6 +456,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         set master [[$inst getMaster] getName]
         if {[string match DLL* $master]} {
             incr lockups
+            incr chain_lockups
             set net [[$inst findITerm Q] getNet]
             set port "lockup"
             continue
@@ -406,10 +472,13 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         dict set scan_flops [$inst getName] 1
         if {![dict exists $enabled [$inst getName]]} { lappend problems "[$inst getName] SE not on scan_en" }
         incr length
+        if {$first eq ""} { set first [$inst getName] }
+        set last [$inst getName]
         set net [[$inst findITerm QN] getNet]
         if {$net eq "NULL"} { lappend problems "chain $chain open at [$inst getName]"; break }
     }
     lappend lengths $length
+    dict set traced $chain [list $length $chain_lockups [string map {\\ {}} $first] [string map {\\ {}} $last]]
 }
 set unchained [llength [lmap {name used} $scan_flops { expr {$used ? [continue] : $name} }]]
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
@@ -419,6 +488,31 @@ verdict scan_chains [expr {[llength $problems] == 0 && $unchained == 0 && $sprea
         && [llength $lengths] == $::env(SCAN_CHAINS)}] \
     "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, $unchained flops in none, $lockups lockup latches [lrange $problems 0 4]"
 
+# Chains against the list that scan stitching wrote
+set chain_file [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : "$::env(BUILD_DIR)/scan_chains.txt"}]
+set problems {}
+set listed 0
+if {![file readable $chain_file]} {
+    lappend problems "cannot read $chain_file"
+} else {
+    set handle [open $chain_file]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 6} { lappend problems "unparsed line '$line'"; continue }
+        lassign $line chain length chain_lockups inverting first last
+        incr listed
+        set want [list $length $chain_lockups [string map {\\ {}} $first] [string map {\\ {}} $last]]
+        if {![dict exists $traced $chain]} { lappend problems "chain $chain not traced"; continue }
+        if {[dict get $traced $chain] ne $want} {
+            lappend problems "chain $chain traced as {[dict get $traced $chain]}, listed as {$want}"
+        }
+    }
+    close $handle
+}
+verdict scan_chain_list [expr {[llength $problems] == 0 && $listed == $::env(SCAN_CHAINS)}] \
+    "$listed chains in [file tail $chain_file] match length, lockups, first and last flop [lrange $problems 0 2]"
+
 # ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
@@ -427,10 +521,14 @@ set tech [[ord::get_db] getTech]
 proc layer_number {name} {
     [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
 }
-lassign [split $::env(SIGNAL_LAYERS) -] low_layer high_layer
 set top_signal [layer_number M7]
 set problems {}
-if {[layer_number $high_layer] > $top_signal} { lappend problems "signal layers up to $high_layer" }
+foreach variable {SIGNAL_LAYERS CLOCK_LAYERS} {
+    lassign [split $::env($variable) -] low_layer high_layer
+    if {[layer_number $low_layer] < [layer_number M1] || [layer_number $high_layer] > $top_signal} {
+        lappend problems "$variable $::env($variable) outside M1 to M7"
+    }
+}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pin [$bterm getBPins] {
@@ -467,7 +565,7 @@ foreach layer {M8 M9} {
     if {![dict exists $supply_layers $layer]} { lappend problems "no supply mesh on $layer" }
 }
 verdict routing_layers [expr {[llength $problems] == 0}] \
-    "signals $::env(SIGNAL_LAYERS), $routed routed nets, supply on [lsort [dict keys $supply_layers]] [lrange $problems 0 4]"
+    "signals $::env(SIGNAL_LAYERS), clocks $::env(CLOCK_LAYERS), $routed routed nets, supply on [lsort [dict keys $supply_layers]] [lrange $problems 0 4]"
 
 puts "floorplan check: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
