@@ -66,6 +66,11 @@ Queue macros            204 um2       2 x 6.08 um x 16.8 um (LEF)
 Area of the L at 62%    34,400 um2    (8,700 + 12,653) / 0.62
 ======================  ============  ========================================
 
+The first layouts measure less. In run r14 the netlist places as 50,997
+cells (7,570.5 um2 with scan flops before placement) and ends with 57,710
+cells after the clock tree and repair. Section 11.1 derives the outline from
+it.
+
 The sign-off run fits one level of up to about 110,000 synthesized cells on
 ASAP7. The estimate leaves a quarter of that as margin. Should the first
 synthesis exceed it, the lane count is the parameter to reduce, although the
@@ -427,9 +432,11 @@ axi_clk    1800 ps  generated from ``clk`` at the ``axi_clk`` port, divided by
 =========  =======  ==========================================================
 
 The cluster divides both from one root and keeps each edge of ``axi_clk`` within
-30 ps of the matching edge of ``clk`` at the ports. The constraints model that
-offset as source latency on ``axi_clk``, early and late, so the paths between
-the domains are timed as synchronous and no synchronizer is used. A signal that
+30 ps of the matching edge of ``clk`` at the ports. The constraints add that
+offset to the clock uncertainty of every path between the two clocks, in both
+directions (57 ps for setup and 38 ps for hold), because a source latency on a
+generated clock would replace its measured tree latency. The paths between the
+domains are timed as synchronous and no synchronizer is used. A signal that
 crosses is registered in the receiving domain before it is used. ENABLE and
 WEIGHT therefore reach the pick from ``clk`` registers.
 
@@ -504,89 +511,201 @@ not on the chains.
 The outline is an L. It is the bounding box W x H with the north-east corner of
 0.35 W by 0.40 H removed for the cluster's DMA engine, so the L has an area of
 0.86 W x H. Utilization is the area of standard cells, taps and macros over the
-area of the L. It is 62% at the start, and the outline is fixed at RTL freeze
-from the frozen netlist with scan flops.
+area of the L, and it is 62%. The core area stays 0.54 um (ten sites, two rows)
+inside the die on every edge.
 
-The bank column sets the height. Four rows of banks take 4 x 46.8 = 187.2 um,
-and the two corridors below the notch line take at least 2 x 6 um. That leaves
-5.8 um of H = 205 um for the edge margins and the upper gap, so H is at least
-205 um. From the first estimate of 34,400 um2, W = 34,400 / (0.86 x 205) =
-195 um. The notch is then 68 um wide (x 127 to 195) and 82 um high (y 123 to
-205). These are estimates until RTL freeze.
+The bank columns set the height. Each column stacks four banks of 46.8 um with
+a gap of 0.96 um between them, 190.08 um in all. The lowest bank starts at
+y 2.688 um, so the column ends at y 192.77 um, and with the macro halo of
+1.0 um and the core margin above it the column needs 194.31 um. H is therefore
+195.0 um. H is kept at this minimum because every micron added to H narrows
+the channel by about 0.65 um (W falls by about one micron and the notch line
+moves west by 0.65 of that, section 11.2).
 
-11.2 Regions
-------------
+The width follows from the netlist. The floorplan stage adds the cell area of
+the netlist with scan flops, the macro area and an estimate of the tap cells,
+divides by 62% and by 0.86 H, and rounds W up to the site grid. Its tap
+estimate counts full rows (7,220 taps) where the macros leave fewer, so the L
+comes out slightly large. The outline of run r14 is derived in the following
+table.
 
-Data flows from the west edge through the register file to the lanes in the
-south-east. The regions for W = 195 um and H = 205 um are given in the following
-table (estimate).
+==================================  ===============  ==============================
+Item                                Value (r14)      Basis
+==================================  ===============  ==============================
+Cells with scan flops               7,570.5 um2      netlist before placement
+Macros                              12,653.1 um2     8 banks and 2 queue macros
+Taps as placed                      146.5 um2        tap cells every 25 um
+Bounding box W x H                  196.56 x 195.0   W from 62%, rounded to sites
+Notch                               x from 127.76,   0.35 W by 0.40 H, on the site
+                                    y from 116.91    and row grids
+Area of the L                       32,956.9 um2     W x H less the notch
+Utilization over the L              61.8%            20,370.1 um2 of 32,956.9 um2
+==================================  ===============  ==============================
 
-====================  ===========  ===========  =================================
-Region                x (um)       y (um)       Contents
-====================  ===========  ===========  =================================
-West strip            0 to 25      0 to 205     core ports, queues and their two
-                                                macros, issue, scoreboard, AXI,
-                                                counters, reset trees
-Register file column  25 to 108    0 to 205     four rows of facing bank pairs,
-                                                16 um channel with operand and
-                                                write-data selection and the
-                                                load buffer
-Lane field            110 to 195   0 to 123     sixteen lanes in element order,
-                                                lane 0 nearest the channel,
-                                                store buffer at the south edge
-Strip by the notch    110 to 127   123 to 205   control that the placer moves
-                                                there
-Notch                 127 to 195   123 to 205   empty, with no cell, pin, wire or
-                                                grid
-====================  ===========  ===========  =================================
+The outline is fixed at RTL freeze. Until then the floorplan stage derives W
+from each new netlist while H stays at 195.0 um. At freeze, W is computed once
+from the frozen netlist with scan flops at 62% and set as a fixed width in the
+layout settings, and the outline joins the locked limits. The clock tree,
+repair and hold buffers that come later are placed inside that outline.
 
-The lanes are about two thirds of the cells, about 5,800 um2 (estimate), so the
-lane field of 10,455 um2 starts near 55% and leaves room for the clock tree and
-repair. The first placement measures utilization per region.
+11.2 Bank columns and channel
+-----------------------------
 
-11.3 Register file column
--------------------------
+The eight banks stand in two columns of four that face each other across one
+channel. The west column holds banks 0, 2, 4 and 6, mirrored (MY), at x 5.02 to
+38.27 um. The east column holds banks 1, 3, 5 and 7 as drawn (R0), at x 93.97
+to 127.22 um. Banks 2k and 2k+1 form row k, counted from the south, at
+y = 2.688 + 47.76 k um. Every bank pin therefore faces the channel and is
+reached on M4 in its preferred direction. The gap of 0.96 um between stacked
+banks is twenty M4 tracks, so that a wire to the lowest pin of a bank clears
+the obstruction of the bank below and every pin stays on the track grid.
 
-Each row of the column holds two banks facing a 16 um channel. The west bank is
-mirrored (MY) and the east bank is placed R0, so that both pin edges face the
-channel and each bank pin is reached on M4 in its preferred direction. Banks
-2k and 2k+1 form row k, counted from the south. The column is 2 x 33.25 + 16 =
-82.5 um wide.
+The east column ends at the notch line. The column is 190.08 um tall, more than
+the 116.91 um below the notch, so it must stand west of the line. Placed with
+its east edge on the line less the core margin (127.76 - 0.54 = 127.22 um), it
+leaves the channel all the width that the L allows. The channel is then
+127.22 - 33.25 - 38.27 = 55.70 um wide, or about 0.65 W - 72 um.
 
-Above M4 the only horizontal signal layer is M6. The operands, the result and
-the operation fields (about 1,060 nets) must cross the east bank column to reach
-the lanes. The two lower gaps between bank rows are therefore corridors at least
-6 um high below the notch line, which add about 580 tracks on M2 and M4 to the
-1,200 usable M6 tracks (estimate). The global-route congestion map of the column
-and corridors is checked at each floorplan change.
+The channel holds the operand selection and registers, the load buffer, the
+sixteen lanes, write-back and the store buffer, the queue macros and heads, the
+issue logic, the scoreboard, the counters and the AXI4-Lite slave. No bus
+crosses a bank. Each operand bit selects among eight bank outputs spread over
+four rows, so the 768 selections run vertically along the channel. Across
+55.70 um the channel offers 1,547 M3, 1,160 M5 and 870 M7 tracks, or 2,683
+after the 25% reserve of the global router, against 675 in the 14 um channel of
+the replaced floorplan (section 11.5).
+
+The west strip, 5.02 um wide between the west edge and the west column, holds
+the core port registers and the buffers of the core pins. The core port nets
+reach the channel over the west banks on M6 as register outputs, so the
+crossing has a full cycle.
+
+No unit is fenced in the channel. The placement of run r14 arranges the units
+as listed in the following table.
+
+==========================  ============================  =======================
+Units                       Place in r14 (um)             Reason
+==========================  ============================  =======================
+core port registers         west strip, within 20 of      core pins on the west
+                            their pins                    edge
+queue heads                 y 40 to 176, beside and       queue macros
+                            above their macros
+issue, scoreboard,          north end of the channel,     AXI pins, queue heads
+counters, AXI               y 100 to 195
+operand registers and       x 46 to 90, y 7 to 177,       bank read data
+selection                   next to the bank rows
+load buffer                 x 39 to 66, y 49 to 164       bank write data
+lanes                       south half, y 0 to 128,       store pins
+                            not in element order
+store buffer                along the south edge          store pins
+==========================  ============================  =======================
+
+11.3 Regions and area
+---------------------
+
+The regions of the L are given in the following table with the cells that
+run r14 placed in each. Free area is the region less its macros.
+
+==========================  ==============  ============  ==========  ===========  ===========
+Region                      x (um)          y (um)        Free (um2)  Placement    After repair
+==========================  ==============  ============  ==========  ===========  ===========
+West strip                  0 to 5.0        0 to 195.0    979         55.6%        66.3%
+Bank columns and channel    5.0 to 127.2    0 to 195.0    11,176      67.2%        71.6%
+Strip east of the banks     127.2 to 196.6  0 to 116.9    8,106       0.5%         0.5%
+Strip by the notch          127.2 to 127.8  116.9 to      42          0            0
+                                            195.0
+Notch                       127.8 to 196.6  116.9 to      none        none         none
+                                            195.0
+==========================  ==============  ============  ==========  ===========  ===========
+
+The strip east of the banks is kept free of cells by a soft placement blockage.
+A cell there would reach the channel across the east banks, where M6 is the
+only horizontal layer, which is the crossing that failed in runs r05 to r09
+and that pulled lanes east of a bank in run r11 (section 11.5). The blockage is
+soft, so that its taps stay legal. The strip holds the scan pins, the buffers
+behind them (50 cells in r14), taps and decoupling fill.
+
+The empty strip costs density in the rest of the L. The macros leave
+20,304 um2 of the L free, and the cells with taps take 7,717 um2 of it at 62%,
+or 38%. The strip is 8,106 um2 of the free area, so the cells are placed in the
+12,198 um2 west of it. There they start at 67% and reach 72% after the clock
+tree and repair in r14, while the L stays at 62%. The hold repair still to come
+adds to the channel alone.
 
 11.4 Macros and pins
 --------------------
 
-The queue macros sit in the west strip beside their cores' pins, the macro of
-cores 0 to 3 in the north half. The pin sides are given below.
+The queue macros stand in the middle of the channel at x 63.07 um, mirrored
+(MY) so that their pins face east. The macro of cores 0 to 3 is centred at
+0.75 H (y 137.86 um) and that of cores 4 to 7 at 0.25 H (y 40.37 um), each
+beside the pin group of its cores. The sides of the requirements are kept. The
+pins are placed from the pin order file of the flow as given below.
 
-=====================================  =====  ========  ========================
+=====================================  =====  ========  ==============================
 Pins                                   Count  Edge      Placement
-=====================================  =====  ========  ========================
-``core_*``                             400    west      M4 and M6, in core
-                                                        order from the north,
-                                                        each core's pins together
-``axi_*``, ``clk``, ``axi_clk``,       110    north     M5 and M7, above the
-``rst_n``, ``axi_rst_n``                                west strip, west of the
-                                                        notch
-``ld_*``                               274    south     M5 and M7, spread under
-                                                        the register file column
-``st_*``                               267    south     M5 and M7, under the lane
-                                                        field
-``scan_*``                             33     east      M4 and M6, below the
-                                                        notch
+=====================================  =====  ========  ==============================
+``core_*``                             400    west      M4 and M6, y 194 down to 1 um,
+                                                        core 0 at the north, each
+                                                        core's pins together
+``axi_*``, ``clk``, ``axi_clk``,       110    north     M5 and M7, over the west half
+``rst_n``, ``axi_rst_n``                                of the channel
+                                                        (x 39.3 to 66.1 um)
+``ld_*``                               274    south     M5 and M7, under the west half
+                                                        of the channel
+                                                        (x 39.3 to 65.1 um)
+``st_*``                               267    south     M5 and M7, under the east half
+                                                        of the channel
+                                                        (x 67.1 to 93.0 um), lane 0
+                                                        to the west
+``scan_*``                             33     east      M4 and M6, below the notch
+                                                        (y 2.0 to 114.9 um), chain 0
+                                                        at the south
 power                                         over L    M9 straps
-=====================================  =====  ========  ========================
+=====================================  =====  ========  ==============================
 
-Signals route on M1 to M7. M8 and M9 carry only power. The notch stays empty.
-The far lanes are up to about 200 um from the operand stage, so the broadcast
-and stall nets are buffered trees planned with the floorplan.
+The load pins take 25.85 um of edge, a pitch of 0.189 um on each of M5 and M7,
+and the store pins the same. Signals route on M1 to M7, and M8 and M9 carry
+only power. The notch stays empty.
+
+The stall and the broadcast of operand b are buffered trees built by repair.
+In r14 the write-back valid register, from which the stall is formed, lies
+202 um (Manhattan) from the farthest lane clock gate, and the broadcast registers lie up to 113 um from a
+lane's operand registers. Their slack is reported by the stall and broadcast
+script (section 15).
+
+11.5 Replaced bank-column floorplan
+-----------------------------------
+
+The first plan placed the banks in one column of four rows of facing pairs with
+a 16 um channel, the lanes in the south-east leg east of the column, and two
+corridors at least 6 um high between bank rows, which set H to at least 205 um.
+Every operand bit selects among eight bank outputs spread over four rows, and
+the operands, the result and the operation fields then had to cross the east
+bank column on M6, the only horizontal layer above the banks. That floorplan
+did not route and was replaced by the facing columns of section 11.2. The runs
+that decided it are listed in the following table.
+
+=====  ==============================================  ==================  =================
+Run    Floorplan                                       Overflow            Outcome
+=====  ==============================================  ==================  =================
+r05    bank column, selection east of the east banks   5,342 (route)       5,006 over the
+                                                                           east banks
+r06    column, operand registers held in the channel   262,304 (probe)     WNS -302.9 ps
+r07    column, selection held in the channel           75,755 (probe)      channel overflows
+r08    column, no region                               73,351 (probe)      east banks
+                                                                           overflow
+r09    r07 with its clock tree                         70,495 (route)      WNS -493.4 ps
+r11    banks along the south, facing pairs             37,290 (probe)      lanes pulled east
+                                                                           of a bank
+r12    r11 with a lane field north of the banks        101,242 (probe)     north field full
+r13    two facing columns, one 57.9 um channel         4,318 (probe)       kept
+r14    facing columns, H 195.0 um, gap 0.96 um         9,673 congested     no router
+                                                       edges (route)       violation
+=====  ==============================================  ==================  =================
+
+Run r14 is the first routed layout. Its extracted timing at SS meets setup with
+21.9 ps, while hold at FF is -43.8 ps before the hold repair of the ECO stage.
+These figures are not signed off.
 
 12 Power grid
 =============
@@ -733,7 +852,8 @@ Clock skew                 the limit of section 8 over register, latch and
 SLVT share                 SLVT cells at most 32% of all cells, LVT unlimited,
                            RVT allowed
 Utilization over the L     the area ratio of section 11.1, and per region
-Floorplan and scan         pin sides, keep-outs, empty notch, macro orientation,
+Floorplan and scan         pin sides, keep-outs, empty notch, empty strip east
+                           of the banks, macro orientation and columns,
                            routing layers, sixteen balanced chains
 Stall and broadcast        worst slack and latest arrival at the farthest lane
                            and at the pick loop, at SS and FF, positive
