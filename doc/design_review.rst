@@ -18,9 +18,17 @@ issue rules of the amended plan, and its cases are numbered R1 to R4. The fixes
 are part of the Samatan-VCP Design Specification and the Samatan-VCP Interface
 Specification.
 
+The floorplan was later changed from the plan's single bank column to two bank
+columns that face one channel (Design Specification, section 11). The change
+was reviewed by working concrete cases through the routed layout of run r14,
+and its cases are numbered F1 to F5. The fixes of B1, B3 and B6 belonged to the
+replaced floorplan and are superseded. Their rows keep the failing case and say
+what took the place of the fix.
+
 Each finding is listed in the following table with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-Testbench runs are named as in the Design Specification, section 14.
+Testbench runs are named as in the Design Specification, section 14, and
+layout runs by their names in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +108,10 @@ Testbench runs are named as in the Design Specification, section 14.
        start the 70 um by 120 um south-east leg at 71% and end near 85% after
        the tree and repair, while the west strip sits near 20%.
      - serious
-     - The west strip narrows to 25 um, the register file column moves to
-       x 25 to 108 um, and the lanes take x 110 um to the east edge below the
-       notch, about 55% at the start.
-     - first placement, with utilization per region
+     - Superseded. The lanes no longer sit in the south-east leg. They are
+       placed in the channel between the two bank columns, and the strip east
+       of the banks is kept empty (F1).
+     - r14, utilization per region
    * - B2
      - The locked cell count of 160,000 is twice the planned 80,000, and the
        size check allows 1.5 times it.
@@ -117,9 +125,11 @@ Testbench runs are named as in the Design Specification, section 14.
        to the lanes, with only M6 above M4 running east, against about 1,200
        usable M6 tracks below the notch.
      - serious
-     - The two lower gaps between bank rows are corridors at least 6 um high,
-       and H is at least 205 um.
-     - global-route congestion map at the first routed floorplan
+     - Superseded. The corridors did not rescue the column, which overflowed
+       by 5,342 to 262,304 tracks in r05 to r09. The facing bank columns carry
+       no bus across a bank, and the limit on H is dropped (H is 195.0 um).
+     - r05 to r09 (failed), r13 probe route (4,318), r14 (no router
+       violation)
    * - B4, M6
      - The queue macros have ``rclk`` and ``wclk``, so there are twelve macro
        clock pins, and a clock gate's pin arrives early by the gate's delay. A
@@ -138,8 +148,10 @@ Testbench runs are named as in the Design Specification, section 14.
      - The load port's pins (274 with the eight ready bits) do not fit along
        the 16 um channel.
      - minor
-     - The load pins spread under the whole register file column on M5 and M7.
-     - floorplan check script, pin sides
+     - Superseded. The load pins take the west half of the 55.70 um channel,
+       25.85 um of edge at 0.189 um on each of M5 and M7, and the store pins
+       the east half.
+     - r14 pin placement, floorplan check of pin sides
    * - B7
      - Hold at the 2,112 bank inputs needs 50 ps at FF in the typical-only
        view, and no budget covers it.
@@ -163,9 +175,9 @@ Testbench runs are named as in the Design Specification, section 14.
    * - M8
      - The offset between the ``clk`` and ``axi_clk`` ports is not budgeted.
      - minor
-     - The cluster keeps it within 30 ps, the constraints model it as source
-       latency on ``axi_clk``, and crossing signals are registered in the
-       receiving domain.
+     - The cluster keeps it within 30 ps. The constraints add it to the clock
+       uncertainty of every path between the two clocks, in both directions,
+       and crossing signals are registered in the receiving domain.
      - timing at SS and FF with the offset applied both ways
    * - R1
      - A load to bank 3 has waited 16 cycles and blocks issue in cycle t. The
@@ -173,27 +185,27 @@ Testbench runs are named as in the Design Specification, section 14.
        t+1, so the bank is not free at the one edge that the block cleared,
        and the load waits again without bound.
      - serious
-     - An aged load takes an issue cycle and reserves the write slot that an
-       operation picked then would use, for the load's bank. It is written at
-       that edge, which no earlier operation can reserve.
+     - Fixed. An aged load takes an issue cycle and reserves the write slot
+       that an operation picked then would use, for the load's bank. It is
+       written at that edge, which no earlier operation can reserve.
      - loads, with the bound of 32 cycles asserted
    * - R2
      - Core 0's head reads bank 2, and the other cores keep picking operations
        whose writes to bank 2 fall on each edge at which it could read.
        Round-robin passes over a head that is not ready, so it does not issue.
      - serious
-     - Each head counts its cycles held by a bank conflict. At 32 it is
-       starved, and while any head is starved only starved heads are picked.
-       The reservations drain within 10 cycles.
+     - Fixed. Each head counts its cycles held by a bank conflict. At 32 it
+       is starved, and while any head is starved only starved heads are
+       picked. The reservations drain within 10 cycles.
      - banks, with the starvation bound asserted and CONFLICT read
    * - R3
      - Core 5 stops returning credits and is disabled, and its queue drains
        with its count at zero. When it is enabled again, its next retire finds
        no credit and the stall holds every core.
      - serious
-     - The count is held at four while the core is disabled, and its credits
-       are ignored. Software enables a core again only after STATUS shows it
-       idle and its retire buffer is empty.
+     - Fixed. The count is held at four while the core is disabled, and its
+       credits are ignored. Software enables a core again only after STATUS
+       shows it idle and its retire buffer is empty.
      - credits
    * - R4
      - The plan's issue section made readiness require the core's enable,
@@ -201,13 +213,213 @@ Testbench runs are named as in the Design Specification, section 14.
        first, core 5's queued LOAD does not issue, STATUS does not show it
        idle, and software cannot enable the core again.
      - serious
-     - Readiness does not look at the enable. Queued operations of a disabled
-       core issue, execute and retire.
+     - Fixed. Readiness does not look at the enable. Queued operations of a
+       disabled core issue, execute and retire.
      - credits
+
+   * - F1
+     - The strip east of the banks (8,106 um2, 40% of the area that the
+       macros leave free) is kept empty, so the cells of the 62% outline fill
+       the columns and channel at 67.2% after placement and 71.6% after
+       repair in r14. The placer warns that its density target of 0.70 is too
+       low for the free area, and 11% of the die asks for more than detailed
+       routing can fill, up to 131% at the read data pins of bank 2 (x 35.3,
+       y 55.9 um). The hold repair for -43.8 ps at FF is still to be placed,
+       in the channel alone.
+     - serious
+     - No change of outline, which the 62% rule fixes. The strip stays empty
+       because a cell there reaches the channel over the east banks (r05,
+       r11). Utilization is reported per region at each stage, and the hold
+       repair must fit the 3,175 um2 that the channel has left after repair.
+     - r14 (no router violation), hold ECO run (not yet made)
+   * - F2
+     - The 400 core port nets reach the channel only over the west banks, on
+       M6. A core's 50 pins share 24.1 um of edge, where M6 has 283 tracks
+       after the reserve. A core port register placed in the channel would
+       put 33 um of M6 wire and the buffers of the west strip into the 423 ps
+       that a core input has inside the block.
+     - minor
+     - The core port registers stand in the west strip. In r14 each
+       ``core_op_data`` bit reaches its first register within 20 um of its
+       pin (median 4.4 um), so the crossing is a register-to-register path.
+     - r14 final timing, core inputs and paths into the queues
+   * - F3
+     - Each queue macro with its halo blocks M1 to M4 over 8.08 um by 18.8 um
+       in the middle of the channel, where the operand selection runs
+       vertically. The probe route of r13 overflowed along x 60 um beside
+       them, and their write data comes from the west strip over the west
+       banks.
+     - minor
+     - None yet. They stand beside their cores' pin groups at 0.25 H and
+       0.75 H with their pins facing east, and r14 routes with them in place.
+       They move to the channel edge if the hold repair cannot route beside
+       them.
+     - r14 detailed route, timing into the queue macros
+   * - F4
+     - The lanes fill the south of the channel (y 0 to 128 um), while the
+       write-back valid register that forms the stall sits at y 172 um. In
+       r14 it lies 202 um (Manhattan) from the clock gate of lane 2 at
+       (28.9, 0.5) um, as far as in the replaced floorplan. Lanes 0, 2 and 5
+       have 49 cells in the west strip, beyond the west banks, and the
+       broadcast registers lie up to 113 um from lane 2's operand registers.
+       The stall must reach every lane gate in the cycle in which it is
+       formed.
+     - serious
+     - No change of floorplan. The stall drives only clock gate enables (48
+       in the lanes) and the pick loop, and repair buffers it. The worst path
+       of r14 at SS (21.9 ps) lies inside lane 9, not on the stall.
+     - stall and broadcast report on r14 (not yet run)
+   * - F5
+     - The load and store data pins lie under the channel beside their
+       registers (``st_data`` a median 8 um away, the load buffer entries a
+       median 77 um). The control registers follow the issue and write-back
+       logic to the north end of the channel instead. In r14 ``ld_ready[3]``
+       lies 183 um from its pin, ``st_valid`` 187 um, the first cell after
+       ``st_ready`` 184 um and ``core_ret_valid[7]`` 147 um, against an inside
+       budget of 513 ps for load and store ports and 423 ps for core ports.
+     - minor
+     - No change while the port paths keep their slack. In r14 every port
+       path meets at SS, with at least 130.4 ps at an input and 134.1 ps at
+       an output. If a later run loses it, the port registers are placed by
+       their pins.
+     - r14 final timing from inputs and to outputs, port budgets of sign-off
 
 2 Status
 ========
 
-No covering test or run has been made at this revision. A finding is closed
-when its run has passed, and the run's record names it. Later changes to the
-architecture are reviewed in the same way and added to the table.
+All twelve testbench runs pass on the RTL in Verilator and in the simulator.
+The workload measures 99.81% of peak in the Verilator run of sign-off (99.88%
+in the simulator), and its random phase 74.91% (74.32%). Over all runs the
+coverage is 99.8% of lines and 99.6% of branches. The one line not reached is
+the default branch of the register read in the counter unit. Of the mutants,
+30 of 30 are caught over the whole design and 19 of 20 in the control logic.
+The surviving control mutant inverts bit 4 of a head's age at its adder in the
+issue unit, and no run detects it. It has not been shown whether the mutant is
+equivalent or the banks run misses the exact age at which a head starves, so it
+stays listed as a weakness. The 8-lane build passes the twelve runs in
+Verilator, with a workload of 49.97%.
+
+The layout figures come from run r14, the first routed layout. They are not
+signed off, and the project's skew, stall and broadcast and floorplan scripts
+have not been run on it. The floorplan check still holds the rules of the
+replaced bank column (H of at least 205 um, corridors), which r11 to r14 do not
+meet.
+
+The state of each finding is given in the following table. A finding is closed
+when its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 42 16
+
+   * - Finding
+     - Testbench run (RTL)
+     - Layout run
+     - State
+   * - O1
+     - loads passes
+     - none
+     - closed
+   * - O2, M1
+     - stall passes
+     - none
+     - closed
+   * - O3
+     - loads passes, with the wait bound asserted
+     - none
+     - closed
+   * - O4, M2
+     - credits and loads pass
+     - none
+     - closed
+   * - O5, M3
+     - banks passes at 16 and at 8 lanes
+     - none
+     - closed
+   * - M4
+     - credits passes
+     - none
+     - closed
+   * - M5
+     - reset_core passes
+     - none
+     - closed
+   * - B1
+     - none
+     - r14, 67.2% and 71.6% in the channel
+     - superseded by F1
+   * - B2
+     - none
+     - r14, 57,710 cells against the estimate of 80,000
+     - closed
+   * - B3
+     - none
+     - r05 to r09 failed, r14 routes with no violation
+     - superseded
+   * - B4, M6
+     - none
+     - skew script not run on r14
+     - open
+   * - B5
+     - none
+     - skew script not run on r14
+     - open
+   * - B6
+     - none
+     - r14 pins as in the pin order, floorplan check not yet updated
+     - open
+   * - B7
+     - none
+     - r14 hold at FF -43.8 ps before the hold ECO, and bank 7 clocked 56 ps after an operand register at SS
+     - open
+   * - O6, B8, M7
+     - workload passes with 99.81% at 16 lanes
+     - none
+     - closed
+   * - B9
+     - none
+     - r14 clock tree, ``axi_clk`` at 260.4 ps against 252.9 ps of ``clk``, skew script not run
+     - open
+   * - M8
+     - none
+     - r14 setup met at SS, hold not yet met
+     - open
+   * - R1
+     - loads passes
+     - none
+     - closed
+   * - R2
+     - banks passes, a starved head retiring 47 cycles after its push
+     - none
+     - closed, with the weakness above
+   * - R3
+     - credits passes
+     - none
+     - closed
+   * - R4
+     - credits passes
+     - none
+     - closed
+   * - F1
+     - none
+     - r14 routes, hold ECO not yet made
+     - open
+   * - F2
+     - none
+     - r14, core inputs 130.4 ps, paths into the queues 179.7 ps
+     - met in r14
+   * - F3
+     - none
+     - r14, paths into the queue macros 174.6 ps
+     - met in r14
+   * - F4
+     - stall passes
+     - stall and broadcast report not run on r14
+     - open
+   * - F5
+     - none
+     - r14, inputs 130.4 ps and outputs 134.1 ps
+     - met in r14
+
+Later changes to the architecture are reviewed in the same way and added to the
+table.
