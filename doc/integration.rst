@@ -23,39 +23,53 @@ Samatan-VCP Design Specification.
 ==================
 
 The outline is an L, a bounding box W x H with its north-east corner of 0.35 W
-by 0.40 H left out for the cluster's DMA engine. The figures below are the
-plan's estimates. The final outline is fixed at RTL freeze from the frozen
-netlist at 62% utilization and is then given by the LEF.
+by 0.40 H left out for the cluster's DMA engine. H is set by the two columns of
+register banks, and W follows from the netlist at 62% utilization over the L
+(Design Specification, section 11.1). The figures below are those of run r14,
+the first routed layout. They are not signed off. The outline is fixed at RTL
+freeze from the frozen netlist and is then given by the LEF.
 
-============================  ===========================  ==================
-Item                          Value                        Status
-============================  ===========================  ==================
-Bounding box W x H            195 um x 205 um              estimate
-Notch                         x 127 to 195 um,             estimate
-                              y 123 to 205 um
-Area of the L                 34,400 um2                   estimate
+============================  ===========================  ======================
+Item                          Value (r14)                  Status
+============================  ===========================  ======================
+Bounding box W x H            196.56 um x 195.0 um         H fixed, W until
+                                                           RTL freeze
+Notch                         x 127.76 to 196.56 um,       follows W
+                              y 116.91 to 195.0 um
+Area of the L                 32,956.9 um2                 follows W
+Utilization over the L        61.8%                        at most 62%
 Signal pins                   1,084                        fixed by the ports
-============================  ===========================  ==================
+============================  ===========================  ======================
 
 The notch holds no cell, pin, wire or power grid of the block, so the DMA
 engine and its wiring may use it on all layers. Over the L the block uses
 all layers from M1 to M9, so the SoC routes no signal across it.
 
-The pins lie on the edges given in the following table. The order of the pins
-along each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
-which the placement of the cluster in the SoC can follow.
+Below the notch, the strip east of the banks (x 128.2 to 196.56 um, y 0 to
+116.91 um in r14) holds no logic. Its cells would reach the rest of the block
+only across the banks, so it is kept free, and it holds the scan pins, the
+buffers behind them, tap cells and decoupling fill under the block's power
+grid. The strip is part of the macro, and the SoC places and routes nothing in
+it.
+
+The pins lie on the edges given in the following table, with the extents of
+r14. The order of the pins along each edge is given in the pin order file of
+the flow (``flow/pin_order.txt``), which the placement of the cluster in the SoC
+can follow.
 
 =====================================  =====  ======================================
 Pins                                   Edge   Layers and extent
 =====================================  =====  ======================================
-``core_*``                             west   M4 and M6, core 0 at the north, each
-                                              core's pins together
-``axi_*``, ``clk``, ``axi_clk``,       north  M5 and M7, west of the notch
-``rst_n``, ``axi_rst_n``
-``ld_*``                               south  M5 and M7, under the register file
-``st_*``                               south  M5 and M7, under the lanes, east of
+``core_*``                             west   M4 and M6, y 194 down to 1 um, core 0
+                                              at the north, each core's pins
+                                              together
+``axi_*``, ``clk``, ``axi_clk``,       north  M5 and M7, x 39.3 to 66.1 um, west of
+``rst_n``, ``axi_rst_n``                      the notch
+``ld_*``                               south  M5 and M7, x 39.3 to 65.1 um
+``st_*``                               south  M5 and M7, x 67.1 to 93.0 um, east of
                                               the load pins
-``scan_*``                             east   M4 and M6, below the notch
+``scan_*``                             east   M4 and M6, y 2.0 to 114.9 um, below
+                                              the notch
 ``VDD``, ``VSS``                       top    M9 straps over the whole L
 =====================================  =====  ======================================
 
@@ -71,8 +85,8 @@ one root, and ``axi_clk`` is divided by two so that it rises with every other
 rising edge of ``clk``. The two domains are timed as synchronous and the block
 has no synchronizer between them. The cluster must therefore keep each edge of
 ``axi_clk`` within 30 ps of the matching edge of ``clk`` at the ports of each
-instance. The block's constraints model that offset as source latency on
-``axi_clk``, both early and late.
+instance. The block's constraints add that offset to the clock uncertainty of
+every path between the two clocks, in both directions.
 
 The clock insertion delays of both clocks are given by the Liberty views. In
 shift mode both clock ports carry the 100 MHz scan clock.
@@ -117,8 +131,9 @@ are not on the chains.
 7 Hand-off views
 ================
 
-The Makefile builds the following views from a clean checkout. None of them has
-been built at this revision.
+The Makefile builds the following views from a clean checkout. Run r14 wrote
+the merged GDS, the DEF and the final netlist of its layout, which are not
+signed off.
 
 =================  ===========================================================
 View               Content
