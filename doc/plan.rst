@@ -511,7 +511,7 @@ not on the chains.
 The outline is an L. It is the bounding box W x H with the north-east corner of
 0.35 W by 0.40 H removed for the cluster's DMA engine, so the L has an area of
 0.86 W x H. Utilization is the area of standard cells, taps and macros over the
-area of the L, and it is 62%. The core area stays 0.54 um (ten sites, two rows)
+area of the L, and it is set to 62%. The core area stays 0.54 um (ten sites, two rows)
 inside the die on every edge.
 
 The bank columns set the height. Each column stacks four banks of 46.8 um with
@@ -572,8 +572,8 @@ issue logic, the scoreboard, the counters and the AXI4-Lite slave. No bus
 crosses a bank. Each operand bit selects among eight bank outputs spread over
 four rows, so the 768 selections run vertically along the channel. Across
 55.70 um the channel offers 1,547 M3, 1,160 M5 and 870 M7 tracks, or 2,683
-after the 25% reserve of the global router, against 675 in the 14 um channel of
-the replaced floorplan (section 11.5).
+after the 25% reserve of the global router, against 675 in the 14 um between
+the bank pairs of the replaced floorplan (section 11.5).
 
 The west strip, 5.02 um wide between the west edge and the west column, holds
 the core port registers and the buffers of the core pins. The core port nets
@@ -584,17 +584,17 @@ No unit is fenced in the channel. The placement of run r14 arranges the units
 as listed in the following table.
 
 ==========================  ============================  =======================
-Units                       Place in r14 (um)             Reason
+Units                       Place in r14 (um)             Near
 ==========================  ============================  =======================
-core port registers         west strip, within 20 of      core pins on the west
-                            their pins                    edge
+core port registers         west strip, within 20 of      core pins
+                            their pins
 queue heads                 y 40 to 176, beside and       queue macros
                             above their macros
 issue, scoreboard,          north end of the channel,     AXI pins, queue heads
 counters, AXI               y 100 to 195
-operand registers and       x 46 to 90, y 7 to 177,       bank read data
-selection                   next to the bank rows
-load buffer                 x 39 to 66, y 49 to 164       bank write data
+operand registers and       x 46 to 90, y 7 to 177        bank read data pins
+selection
+load buffer                 x 39 to 66, y 49 to 164       bank write data pins
 lanes                       south half, y 0 to 128,       store pins
                             not in element order
 store buffer                along the south edge          store pins
@@ -620,9 +620,9 @@ Notch                       127.8 to 196.6  116.9 to      none        none      
 
 The strip east of the banks is kept free of cells by a soft placement blockage.
 A cell there would reach the channel across the east banks, where M6 is the
-only horizontal layer, which is the crossing that failed in runs r05 to r09
-and that pulled lanes east of a bank in run r11 (section 11.5). The blockage is
-soft, so that its taps stay legal. The strip holds the scan pins, the buffers
+only horizontal layer. That crossing made the bank column fail in runs r05 to
+r09, and in run r11 lanes placed east of a bank lost 359.7 ps on their trees
+across it (section 11.5). The blockage is soft, so that its taps stay legal. The strip holds the scan pins, the buffers
 behind them (50 cells in r14), taps and decoupling fill.
 
 The empty strip costs density in the rest of the L. The macros leave
@@ -638,8 +638,9 @@ adds to the channel alone.
 The queue macros stand in the middle of the channel at x 63.07 um, mirrored
 (MY) so that their pins face east. The macro of cores 0 to 3 is centred at
 0.75 H (y 137.86 um) and that of cores 4 to 7 at 0.25 H (y 40.37 um), each
-beside the pin group of its cores. The sides of the requirements are kept. The
-pins are placed from the pin order file of the flow as given below.
+beside the pin group of its cores. The pins keep the edges that the
+requirements give and are placed from the pin order file of the flow, as given
+below.
 
 =====================================  =====  ========  ==============================
 Pins                                   Count  Edge      Placement
@@ -669,9 +670,9 @@ only power. The notch stays empty.
 
 The stall and the broadcast of operand b are buffered trees built by repair.
 In r14 the write-back valid register, from which the stall is formed, lies
-202 um (Manhattan) from the farthest lane clock gate, and the broadcast registers lie up to 113 um from a
-lane's operand registers. Their slack is reported by the stall and broadcast
-script (section 15).
+202 um (Manhattan) from the farthest lane clock gate, and the broadcast
+registers lie up to 113 um from a lane's operand registers. Their slack is
+reported by the stall and broadcast script (section 15).
 
 11.5 Replaced bank-column floorplan
 -----------------------------------
