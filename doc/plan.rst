@@ -621,8 +621,8 @@ Notch                       127.8 to 196.6  116.9 to      none        none      
 The strip east of the banks is kept free of cells by a soft placement blockage.
 A cell there would reach the channel across the east banks, where M6 is the
 only horizontal layer. That crossing made the bank column fail in runs r05 to
-r09, and in run r11 lanes placed east of a bank lost 359.7 ps on their trees
-across it (section 11.5). The blockage is soft, so that its taps stay legal. The strip holds the scan pins, the buffers
+r09. In run r11 the placer pulled lanes 8 to 11 east of the banks, and the lane
+trees that crossed a bank ended at a setup slack of -359.7 ps (section 11.5). The blockage is soft, so that its taps stay legal. The strip holds the scan pins, the buffers
 behind them (50 cells in r14), taps and decoupling fill.
 
 The empty strip costs density in the rest of the L. The macros leave
