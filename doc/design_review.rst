@@ -125,8 +125,8 @@ layout runs by their names in the run records.
        to the lanes, with only M6 above M4 running east, against about 1,200
        usable M6 tracks below the notch.
      - serious
-     - Superseded. The corridors did not rescue the column, which overflowed
-       by 5,342 to 262,304 tracks in r05 to r09. The facing bank columns carry
+     - Superseded. The bank column did not route in r05 to r09, which
+       overflowed by 5,342 to 262,304 tracks. The facing bank columns carry
        no bus across a bank, and the limit on H is dropped (H is 195.0 um).
      - r05 to r09 (failed), r13 probe route (4,318), r14 (no router
        violation)
@@ -223,8 +223,8 @@ layout runs by their names in the run records.
        the columns and channel at 67.2% after placement and 71.6% after
        repair in r14. The placer warns that its density target of 0.70 is too
        low for the free area, and 11% of the die asks for more than detailed
-       routing can fill, up to 131% at the read data pins of bank 2 (x 35.3,
-       y 55.9 um). The hold repair for -43.8 ps at FF is still to be placed,
+       routing can fill, up to 131% over bank 2 beside its read data pins
+       (x 35.3, y 55.9 um). The hold repair for -43.8 ps at FF is still to be placed,
        in the channel alone.
      - serious
      - No change of outline, which the 62% rule fixes. The strip stays empty
