@@ -56,3 +56,8 @@ workload = "test=workload"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from the clk domain to the axi_clk domain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32 bits wide and decoded on address bits 11 to 2, so the byte offset within a word is not read"
