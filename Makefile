@@ -58,7 +58,7 @@ $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl flow/reports.tcl $(LAYO
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/cts.tcl,$(LOGS)/6_cts.log)
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(LAYOUT_DEPS)
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
 
 $(BUILD)/6_final.gds: $(BUILD)/7_route.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)

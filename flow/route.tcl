@@ -9,7 +9,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(LAYOUT_DONT_USE)
 file mkdir $::env(BUILD_DIR)/reports
 
@@ -17,9 +16,7 @@ file mkdir $::env(BUILD_DIR)/reports
 # Global route
 # ------------------------------------------------------------------------------
 
-# M2 loses the most to cell pins and rails, so it keeps the largest reserve.
-set_global_routing_layer_adjustment M2    $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment M3-M7 $::env(GRT_ADJUST_UPPER)
+source flow/route_reserves.tcl
 
 # Without -allow_congestion the router keeps trying while the overflow falls;
 # with it, it gave up at ten times the overflow.
@@ -73,3 +70,19 @@ puts "detailed route: $violations violations"
 if {$violations > 0} {
     error "detailed routing leaves $violations violations"
 }
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the database. The
+# SPEF serves the hold ECO and the figures below. The kit gives M8 and M9 no
+# resistance; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/7_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/7_route.spef
+}
+report_stage routed

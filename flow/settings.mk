@@ -98,7 +98,6 @@ export CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SKEW         := 30
-export CTS_MACRO_BUFFER     := BUFx4_ASAP7_75t_L
 export CTS_DELAY_CELL       := BUFx4_ASAP7_75t_L
 export CTS_AXI_TOLERANCE    := 10
 export HOLD_MARGIN          := 5
@@ -107,10 +106,20 @@ export HOLD_MARGIN          := 5
 # Routing
 # ------------------------------------------------------------------------------
 
-export SIGNAL_LAYERS      := M2-M7
-export CLOCK_LAYERS       := M4-M7
-export GRT_ADJUST_M2      := 0.50
-export GRT_ADJUST_UPPER   := 0.25
+export SIGNAL_LAYERS       := M2-M7
+export CLOCK_LAYERS        := M4-M7
+export GRT_ADJUST_M2       := 0.50
+export GRT_ADJUST_UPPER    := 0.25
+
+# Reserve in a strip along each bank's pin edge (um, share)
+export GRT_PIN_EDGE_WIDTH  := 3.0
+export GRT_PIN_EDGE_ADJUST := 0.60
+
+# ------------------------------------------------------------------------------
+# Hold ECO on extracted wires
+# ------------------------------------------------------------------------------
+
+export ECO_HOLD_MARGIN     := 5
 
 # ------------------------------------------------------------------------------
 # Finish
