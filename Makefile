@@ -61,12 +61,12 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
 
-$(BUILD)/6_final.gds: $(BUILD)/7_route.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)
-	$(call run_layout,flow/finish.tcl,$(LOGS)/8_finish.log)
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/route_reserves.tcl flow/reports.tcl $(LAYOUT_DEPS)
+	$(call run_layout,flow/eco.tcl,$(LOGS)/8_eco.log)
 
-$(BUILD)/8_eco.odb: $(BUILD)/6_final.gds flow/eco.tcl $(LAYOUT_DEPS)
-	$(call run_layout,flow/eco.tcl,$(LOGS)/9_eco.log)
+$(BUILD)/6_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)
+	$(call run_layout,flow/finish.tcl,$(LOGS)/9_finish.log)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS)
 
 # ------------------------------------------------------------------------------
 # Checks

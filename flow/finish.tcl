@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 source flow/reports.tcl
-read_db $::env(BUILD_DIR)/7_route.odb
+read_db $::env(BUILD_DIR)/8_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -34,4 +34,10 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/6_final.spef
+
+# The timer sees extracted wires only through a SPEF, read for each corner.
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+}
 report_stage final
