@@ -48,9 +48,24 @@ The check fails seven items and exits 1:
    floorplan check: 7 passed, 7 failed
 
 With ``SIGNAL_LAYERS=M2-M8`` on the clean DEF, ``routing_layers`` fails
-alone. The damaged copies are not kept. The outline and notch items were not
-tried on a bad input in this run (r10 did not try them either), and wires in
-the notch are only seen on a routed DEF.
+alone.
+
+The wire items had never run on a routed DEF, and on the final DEF of r17
+they stopped the script, since this build's wire object has no list of
+shapes. The script now walks the wire paths. The final DEF passes all
+fourteen items (62,122 routed nets, utilization 64.6 % of the L with the
+hold buffers). A copy with one M8 segment added to net ``_000001_`` at
+x 170 to 180 um, y 180 um fails as it must:
+
+.. code-block:: text
+
+   FAIL notch_empty: 1 objects in the notch {wire _000001_}
+   FAIL routing_layers: signals M2-M7, clocks M4-M7, 62122 routed nets, supply on M1 M2 M3 M5 M6 M8 M9 {net _000001_ on M8}
+   floorplan check: 12 passed, 2 failed
+
+The damaged copies are not kept. The outline and notch size items were not
+tried on a bad input (r10 did not try them either). ``make check-floorplan``
+runs on the placed DEF only.
 
 ``flow/reports.tcl`` names the regions of the new plan: the west edge, the
 west column, the channel, the east column and the strip east of the banks

@@ -36,6 +36,25 @@ proc box_of {box} {
     list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
 
+# Routed shapes of a net as {layer box}, vias by their cut layer's neighbour
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set shapes {}
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $::path_shape]
+            set layer [odb::dbWirePathShape_layer_get $::path_shape]
+            lappend shapes [list [$layer getName] [box_of $shape]]
+        }
+    }
+    return $shapes
+}
+
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
@@ -110,14 +129,8 @@ foreach net [$block getNets] {
             if {[overlaps [box_of $box] $notch]} { lappend inside "supply [$net getName]" }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set bbox [$wire getBBox]
-        if {$bbox ne "NULL" && [overlaps [box_of $bbox] $notch]} {
-            foreach shape [$wire getShapes] {
-                if {[overlaps [box_of $shape] $notch]} { lappend inside "wire [$net getName]"; break }
-            }
-        }
+    foreach shape [wire_shapes $net] {
+        if {[overlaps [lindex $shape 1] $notch]} { lappend inside "wire [$net getName]"; break }
     }
 }
 verdict notch_empty [expr {[llength $inside] == 0}] \
@@ -540,13 +553,12 @@ foreach bterm [$block getBTerms] {
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    set shapes [wire_shapes $net]
+    if {![llength $shapes]} continue
     incr routed
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-            lappend problems "net [$net getName] on [[$shape getTechLayer] getName]"
+    foreach shape $shapes {
+        if {[layer_number [lindex $shape 0]] > $top_signal} {
+            lappend problems "net [$net getName] on [lindex $shape 0]"
             break
         }
     }
