@@ -42,7 +42,14 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Case analysis holds scan_en constant in both modes, so the timer gives its
+# tree no slew and repair passes it by; sign-off measures the slew all the
+# same (51 pins over the limit in r14). The case is lifted for the
+# electrical repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 if {[worst_slack -max] < 0} {
     repair_timing -setup -skip_pin_swap
