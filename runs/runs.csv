@@ -11,3 +11,5 @@ r11_south_pairs,2026-12-23,5cc6d4c,probe route,-359.7,-3475.3,8.0,37290,,8047.5,
 r12_south_pairs_lane_field,2026-12-23,5cc6d4c,probe route,-89.4,-3310.9,8.5,101242,,,
 r13_facing_columns,2026-12-23,575748a,probe route,-216.1,-3473.5,8.6,4318,,7954.5,51229
 r14_facing_columns_routed,2026-12-24,e5faf29,final (extracted),21.9,0.0,-43.8,9673,0,8539.2,57710
+r16_macro_pins_on_tree,2026-12-24,a48ca73,detailed route (violations),40.9,0.0,3.2,,87,8365.1,55384
+r17_hold_eco,2026-12-24,1676627,final (extracted),16.9,0.0,5.4,14167,0,8474.6,56966
