@@ -89,7 +89,20 @@ late derates together) the skew of ``clk`` went from 71.8 to 69.6 ps in its
 one round, but hold fell to -3.8 ps, so the round was undone. It is not in
 the flow.
 
-Not run here: sign-off on r17, the other checks of ``make checks``, and
-eqcheck on the final netlist. The latest registers at SS (287.0 ps) are
+Sign-off was run on the final views for slack and electrical alone
+(``--only slack,electrical``). Slack passes all 36 items, with a setup
+slack of 18.4 ps and a hold slack of 3.6 ps, 1.8 ps under the flow's own
+figure at FF. Every slew item passes, and the electrical group fails only
+because ``signoff/pending`` still lists the slew miss of r14:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 195 s
+           fail pending/slew/*: nothing fails under the pending row vcp:electrical:slew/*: remove the row
+   PASS  slack        36 of 36 items passed, 196 s
+   figures: period_ns=0.9 setup_slack_ns=0.018433 hold_slack_ns=0.003626
+
+Not run here: the other groups of sign-off, the other checks of
+``make checks``, and eqcheck on the final netlist. The latest registers at SS (287.0 ps) are
 gated registers of the queues and core ports, so the window keeps only
 6.6 ps of the limit. Setup at SS keeps 16.9 ps.
