@@ -35,12 +35,13 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline: an L, the bounding box less its north-east corner. The width
-# follows from the netlist at the utilization below unless DIE_WIDTH is set.
+# Outline: an L, the bounding box less its north-east corner. The width was
+# derived once from the frozen netlist (RTL at 99b76ae) with scan flops at the
+# utilization below, and is fixed from RTL freeze on.
 export UTILIZATION        := 62
 export UTILIZATION_GROWTH := 6
 export DIE_HEIGHT         := 195.0
-export DIE_WIDTH          :=
+export DIE_WIDTH          := 196.56
 export NOTCH_WIDTH_SHARE  := 0.35
 export NOTCH_HEIGHT_SHARE := 0.40
 
