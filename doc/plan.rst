@@ -542,10 +542,12 @@ Area of the L                       32,956.9 um2     W x H less the notch
 Utilization over the L              61.8%            20,370.1 um2 of 32,956.9 um2
 ==================================  ===============  ==============================
 
-The outline is fixed at RTL freeze. Until then the floorplan stage derives W
-from each new netlist while H stays at 195.0 um. At freeze, W is computed once
-from the frozen netlist with scan flops at 62% and set as a fixed width in the
-layout settings, and the outline joins the locked limits. The clock tree,
+The outline is fixed at RTL freeze. Until then the floorplan stage derived W
+from each new netlist while H stayed at 195.0 um. RTL freeze is declared at
+commit 99b76ae, the last change under rtl/. Its netlist with scan flops gives
+W = 196.56 um at 62%, so the frozen outline is 196.56 um by 195.0 um, a
+bounding box of 38,329.2 um2 and an L of 32,956.9 um2. That width is now a
+fixed setting of the floorplan stage. The clock tree,
 repair and hold buffers that come later are placed inside that outline.
 
 11.2 Bank columns and channel
