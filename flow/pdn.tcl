@@ -23,16 +23,54 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # landings of the M5 to M8 stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+set strap_pitch $::env(PDN_STRAP_PITCH)
+set mesh_pitch  $::env(PDN_MESH_PITCH)
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 \
-    -pitch $::env(PDN_STRAP_PITCH) -offset 1.404 -extend_to_boundary
+
+# One M5 pair stands on the middle of the channel between the bank columns,
+# in line with the queue macros, and the others follow at the pitch. The outer pairs
+# then stand about 6 um from the bank pins, whose wires need those M5 tracks,
+# and the rail runs at both channel edges stay short.
+set channel_west 0.0
+set channel_east 1e9
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_west [expr {max($channel_west, [$box xMax] / 1000.0)}]
+    } else {
+        set channel_east [expr {min($channel_east, [$box xMin] / 1000.0)}]
+    }
+}
+set core_x0   [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+set m5_pair   [expr {($channel_west + $channel_east) / 2 - 0.144}]
+set m5_offset [expr {fmod($m5_pair - $core_x0, $strap_pitch)}]
+set m5_offset [expr {round($m5_offset / 0.024) * 0.024}]
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 \
+    -pitch $strap_pitch -offset $m5_offset -extend_to_boundary
+
+# The M8 straps stay narrower than the 0.64 um that M6 allows across its
+# direction, because the M6 landing pad of each M5 to M8 stack is as tall
+# as the M8 strap. Nets alternate every half pitch, which keeps the 1 um
+# spacing of long M8 and M9 edges.
+set m8_gap [expr {$mesh_pitch / 2 - 0.544}]
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing $m8_gap \
+    -pitch $mesh_pitch -offset 2.000
+
+# One M9 pair straddles the middle of the channel, so that both nets have a
+# pin strap over the queue macros.
+set m9_offset [expr {fmod(($channel_west + $channel_east) / 2 - $mesh_pitch / 4 - $core_x0, $mesh_pitch)}]
+set m9_offset [expr {round($m9_offset / 0.008) * 0.008}]
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing [expr {$mesh_pitch / 2 - 1.600}] \
+    -pitch $mesh_pitch -offset $m9_offset
+
+# M6 straps lie midway between M8 straps, so that no landing pad merges
+# with them into an M6 shape taller than the rule allows.
+set m6_offset [expr {2.000 + $mesh_pitch / 4 - 0.192}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
-    -pitch [expr {2 * $::env(PDN_STRAP_PITCH)}] -offset 2.700
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 \
-    -pitch $::env(PDN_MESH_PITCH) -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 \
-    -pitch $::env(PDN_MESH_PITCH) -offset 4.000
+    -pitch [expr {2 * $mesh_pitch}] -offset $m6_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -41,22 +79,28 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ------------------------------------------------------------------------------
 
-# The M4 supply pins of each macro are joined by the M5 straps that pass
-# over it. No M6 strap crosses a macro, because M6 is the only horizontal
-# signal layer above the banks.
-set macro_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_cells [[$inst getMaster] getName]
-    }
-}
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells [lsort -unique $macro_cells] -obstructions {M6} -halo {0 0 0 0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# The M4 supply pins of each bank are joined by the M5 straps that pass
+# over it.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeram7_64x256} -halo {0 0 0 0}
+add_pdn_connect -grid banks -layers {M4 M5}
 
-pdngen
+# A queue macro draws its supply through short M4 pins, and the core straps
+# stop at its edges. Its own grid joins every pin to three pairs of M5
+# straps, the middle one where the core pair would run, and lands them on
+# M8 straps every 1.6 um, which meet the M9 pair above.
+define_pdn_grid -name queues -voltage_domains CORE -macro -cells {fakeregfile_32x46} -halo {0 0 0 0}
+add_pdn_stripe -grid queues -layer M5 -width 0.120 -spacing 0.072 -pitch 1.600 -offset 1.344 \
+    -starts_with GROUND
+add_pdn_stripe -grid queues -layer M8 -width 0.544 -spacing 1.056 -pitch 3.200 -offset 0.800 \
+    -starts_with GROUND
+add_pdn_connect -grid queues -layers {M4 M5}
+add_pdn_connect -grid queues -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid queues -layers {M8 M9} -cut_pitch 0.114
+
+file mkdir $::env(BUILD_DIR)/reports
+pdngen -failed_via_report $::env(BUILD_DIR)/reports/pdn_failed_vias.rpt
 
 write_db $::env(BUILD_DIR)/3_pdn.odb
