@@ -13,3 +13,5 @@ r13_facing_columns,2026-12-23,575748a,probe route,-216.1,-3473.5,8.6,4318,,7954.
 r14_facing_columns_routed,2026-12-24,e5faf29,final (extracted),21.9,0.0,-43.8,9673,0,8539.2,57710
 r16_macro_pins_on_tree,2026-12-24,a48ca73,detailed route (violations),40.9,0.0,3.2,,87,8365.1,55384
 r17_hold_eco,2026-12-24,1676627,final (extracted),16.9,0.0,5.4,14167,0,8474.6,56966
+r18_power_grid,2026-12-24,af58b67,route (54 violations),-22.0,-89.8,-3.8,15421,54,8608.9,58710
+r19_frozen_outline_grid,2026-12-24,e0fb332,final (extracted),16.9,0.0,4.1,15482,0,8534.7,57132
