@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: ci signoff all synth floorplan pdn scan place cts route finish eco probe-route \
-        signoff-early check-floorplan eqcheck clean
+        signoff-early check-floorplan equivalence clean
 
 all: finish
 
@@ -38,8 +38,8 @@ scan:      $(BUILD)/4_scan.odb
 place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
 route:     $(BUILD)/7_route.odb
-finish:    $(BUILD)/6_final.gds
 eco:       $(BUILD)/8_eco.odb
+finish:    $(BUILD)/9_final.gds
 
 LAYOUT_DEPS := flow/load.tcl flow/settings.mk tools/tools.mk $(SDC_FILES) | $(LOGS)
 
@@ -64,9 +64,9 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl 
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/route_reserves.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/eco.tcl,$(LOGS)/8_eco.log)
 
-$(BUILD)/6_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)
+$(BUILD)/9_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)
 	$(call run_layout,flow/finish.tcl,$(LOGS)/9_finish.log)
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/9_final.def $@ $(CELL_GDS)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -74,10 +74,10 @@ $(BUILD)/6_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAY
 
 export RTL_FILES
 
-eqcheck: $(BUILD)/1_synth.v tools/eqcheck.sh | $(LOGS)
-	$(call run_equiv,$<,$(BUILD)/synth_stages,$(BUILD)/eqcheck,$(LOGS)/eqcheck.log) || \
-	    { tail -20 $(LOGS)/eqcheck.log; exit 1; }
-	tail -3 $(LOGS)/eqcheck.log
+equivalence: $(BUILD)/1_synth.v tools/eqcheck.sh | $(LOGS)
+	$(call run_equiv,$<,$(BUILD)/synth_stages,$(BUILD)/equivalence,$(LOGS)/equivalence.log) || \
+	    { tail -20 $(LOGS)/equivalence.log; exit 1; }
+	tail -3 $(LOGS)/equivalence.log
 
 check-floorplan: $(BUILD)/5_place.def
 	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
@@ -118,10 +118,10 @@ include scripts/checks.mk
 
 SIGNOFF_JOBS ?= 4
 
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/9_final.gds
 	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
-	    $(MAKE) checks check-floorplan CHECK_DEF=$(BUILD)/6_final.def || status=1; \
+	    $(MAKE) checks check-floorplan CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	    exit $$status
 
 ci:

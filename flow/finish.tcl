@@ -22,9 +22,9 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 # Written before extraction, which drops the router's patches.
-write_db      $::env(BUILD_DIR)/6_final.odb
-write_def     $::env(BUILD_DIR)/6_final.def
-write_verilog $::env(BUILD_DIR)/6_final.v
+write_db      $::env(BUILD_DIR)/9_final.odb
+write_def     $::env(BUILD_DIR)/9_final.def
+write_verilog $::env(BUILD_DIR)/9_final.v
 
 # ------------------------------------------------------------------------------
 # Extracted timing
@@ -34,10 +34,10 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/6_final.spef
+write_spef $::env(BUILD_DIR)/9_final.spef
 
 # The timer sees extracted wires only through a SPEF, read for each corner.
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/6_final.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/9_final.spef
 }
 report_stage final

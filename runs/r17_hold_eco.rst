@@ -103,6 +103,6 @@ because ``signoff/pending`` still lists the slew miss of r14:
    figures: period_ns=0.9 setup_slack_ns=0.018433 hold_slack_ns=0.003626
 
 Not run here: the other groups of sign-off, the other checks of
-``make checks``, and eqcheck on the final netlist. The latest registers at SS (287.0 ps) are
+``make checks``, and the equivalence check of the final netlist. The latest registers at SS (287.0 ps) are
 gated registers of the queues and core ports, so the window keeps only
 6.6 ps of the limit. Setup at SS keeps 16.9 ps.

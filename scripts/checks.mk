@@ -4,7 +4,7 @@
 
 CHECKS          := build/checks
 CASES           := $(CHECKS)/cases
-CHECK_DEF       ?= $(BUILD_DIR)/6_final.def
+CHECK_DEF       ?= $(BUILD_DIR)/9_final.def
 CTS_DEF         ?= $(BUILD_DIR)/6_cts.def
 PLACED_DEF      ?= $(BUILD_DIR)/5_place.def
 CHECK_SPEF      ?=

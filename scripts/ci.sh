@@ -45,7 +45,7 @@ step floorplan make check-floorplan
 step early make signoff-early
 
 # Synthesized netlist against the RTL
-step equivalence make eqcheck
+step equivalence make equivalence
 
 echo
 for name in "${failures[@]}"; do

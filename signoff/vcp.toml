@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/vcp/1_synth.v"
-def   = "build/vcp/6_final.def"
-gds   = "build/vcp/6_final.gds"
+def   = "build/vcp/9_final.def"
+gds   = "build/vcp/9_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
