@@ -193,6 +193,22 @@ Bits     Field      Meaning
 A field that an opcode does not use is ignored. Register numbers are those of
 the pushing core, which owns 64 registers.
 
+4.1 Register allocation
+-----------------------
+
+Register r of a core lies in bank r mod 8, and each bank has one port. An
+operation may name two or three sources in one bank. Such an operation is
+legal and gives the same result, but it reads that bank at successive edges
+and holds issue for one cycle for each extra read (Samatan-VCP Design
+Specification, section 6.3). A register named in two source fields is read
+twice. The sources are ``va``, ``vc`` where the opcode reads it, and ``vb``
+where ``bsrc`` is 0 or 2.
+
+Programs must therefore place the sources of each operation in different
+banks to reach the full rate of one operation per cycle. The rate that the
+workload reaches with and without this rule is given in the Samatan-VCP
+Design Specification, section 1.1.
+
 5 Registers
 ===========
 
@@ -233,6 +249,9 @@ The register fields are defined as follows:
   last stage holds an operation of core c.
 * The counters are 32 bits wide and wrap. They belong to ``clk`` and are reset
   by ``rst_n``.
+* STATUS follows the block through two ``clk`` registers. A push of core c
+  taken at ``clk`` edge E clears bit c at edge E+2, and a core that has become
+  idle shows as idle two edges later in the same way.
 
 6 AXI4-Lite transfers
 =====================
@@ -242,11 +261,12 @@ each other.
 
 A write needs an address transfer (AW) and a data transfer (W), which may come
 in either order or at the same edge. The write is accepted at the edge of the
-later of the two. Once accepted, its value takes effect in the ``clk`` domain,
-and only then is ``axi_bvalid`` raised, within four ``axi_clk`` cycles of the
-acceptance. ``axi_awready`` and ``axi_wready`` stay low for a transfer already
-made until the response has been taken. A read is accepted at its AR transfer,
-and ``axi_rvalid`` rises within four ``axi_clk`` cycles with the data.
+later of the two. The register is written at the next ``axi_clk`` edge, its
+value takes effect in the ``clk`` domain one ``clk`` edge later, and
+``axi_bvalid`` rises at the second ``axi_clk`` edge after the acceptance.
+``axi_awready`` and ``axi_wready`` stay low for a transfer already made until
+the response has been taken. A read is accepted at its AR transfer, and
+``axi_rvalid`` rises with the data at the second ``axi_clk`` edge after it.
 ``axi_arready`` stays low until the read data has been taken.
 
 The responses are OKAY (0b00) and SLVERR (0b10). The following rules apply to
@@ -258,9 +278,11 @@ the access kinds:
 * A write to a read-only register has no effect and returns OKAY.
 * An address outside the map returns SLVERR. A write there has no effect, and a
   read there returns 0.
-* ENABLE and WEIGHT are read as they stand in the ``axi_clk`` domain. STATUS and
-  the counters are sampled at a ``clk`` edge between the read's acceptance and
-  the rise of ``axi_rvalid``.
+* ENABLE and WEIGHT are read as they stand in the ``axi_clk`` domain after the
+  edge of the AR transfer. STATUS and the counters are read as they stand after
+  the second ``clk`` edge after the AR transfer (edge Q+2 for a transfer at
+  ``clk`` edge Q). A STATUS read therefore shows every push taken at or before
+  edge Q.
 
 7 Obligations of the cluster
 ============================
@@ -377,31 +399,112 @@ Credit counts                  set to four, credits ignored        kept
 CONFLICT, STALL, LDERR         cleared                             kept
 ENABLE, WEIGHT                 kept                                set to reset values, and the
                                                                    ``clk`` copies follow
-AXI4-Lite transfer in          completed with its response         dropped, no response
-progress
+AXI4-Lite transfer in          completed with its response         dropped without a response,
+progress                                                           except as given in section 9.3
 Vector registers and queue     not cleared, but a register that    not touched
 macros                         a discarded operation or load
                                would write is unknown
 Other clock domain             runs on                             runs on
 =============================  ==================================  ==================================
 
-No port takes a transfer while the logic behind it is in reset. The ports
-behave as follows:
+No port takes a transfer while the logic behind it is in reset. An access may
+be presented in the first cycle after a reset ends. It is held until its ready
+rises and is then executed normally. The minimum length of each reset is given
+in the Samatan-VCP Design Specification, section 9.
 
-* ``core_op_ready`` and ``ld_ready`` fall within three ``clk`` cycles after the
-  first edge at which ``rst_n`` is low, and stay low until the reset has ended.
-  A push or load beat taken in those cycles is discarded with the rest.
-  ``core_ret_valid`` and ``st_valid`` fall within the same three cycles.
-* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while either
-  reset is in effect. ``axi_bvalid`` and ``axi_rvalid`` are low while
-  ``axi_rst_n`` is in effect.
-* After ``axi_rst_n`` alone, all bits of ENABLE are set, so a core that was
-  disabled is enabled again with a credit count of four.
+9.1 Reset edges
+---------------
 
-An access may be presented in the first cycle after a reset ends. It is held
-until its ready rises and is then executed normally. After ``rst_n``,
-``core_op_ready[c]`` of each enabled core rises within eight ``clk`` cycles of
-the first edge at which ``rst_n`` is high, and ``ld_ready`` stays low until a
-LOAD issues, and STATUS shows all cores idle and no stall. After the later of
-the two resets to end, the AXI4-Lite ready signals rise within four
-``axi_clk`` cycles, and a read returns the values that the table above gives.
+Each reset is counted in edges of its own clock. Edge A is the first ``clk``
+edge that samples ``rst_n`` low, and edge R is the first ``clk`` edge that
+samples it high again. Edges X and Y are defined in the same way for
+``axi_rst_n`` and ``axi_clk``, and X+1 is the next ``axi_clk`` edge. Every
+``axi_clk`` edge is also a ``clk`` edge.
+
+Each reset passes two registers before it reaches the logic. The ``clk``
+domain is therefore held in reset at edges A+2 to R+1, and the ``axi_clk``
+domain at edges X+2 to Y+1. Before edge A+2, or X+2, every port works as in
+normal operation.
+
+In the tables below a signal that falls at edge N is low after N, so a
+transfer can still take place at N. A signal that rises at edge N is high
+after N, so the first transfer can take place at the next edge of its clock.
+
+9.2 Ports at ``rst_n``
+----------------------
+
+The ports change at the edges given in the following table.
+
+======================================  ======================================  =======================================
+Port or register                        Assertion                               Release
+======================================  ======================================  =======================================
+``core_op_ready[c]``                    falls at A+2                            rises at R+2 while ENABLE[c] is set
+``ld_ready[c]``                         falls at A+2                            low until core c has an issued LOAD
+                                                                                without data (section 3.4)
+``core_ret_valid[c]``                   low from A+2                            pulses at the first retire after the
+                                                                                reset
+``st_valid``                            falls at A+2 without a transfer         low until a STORE reaches the last
+                                                                                stage
+``core_ret_credit[c]``                  ignored from A                          counted from R+2, above four ignored
+``axi_awready``, ``axi_wready``,        fall at the first ``axi_clk`` edge      rise at the first ``axi_clk`` edge
+``axi_arready``                         at or after A+2                         at or after R+2, unless
+                                                                                ``axi_rst_n`` is in effect
+``axi_bvalid``, ``axi_rvalid``          not affected                            not affected
+STATUS                                  reads 0 from A+2                        reads 0x0FF from R+2
+CONFLICT, STALL, LDERR                  0 from A+2                              count the events from R+2
+======================================  ======================================  =======================================
+
+Pushes and load beats taken at edges A to A+2 are discarded with the other
+operations, and a retire due at A+2 is discarded too. Operations that leave the
+last stage at A and A+1 retire normally, with their pulses on
+``core_ret_valid``, and a store can still be taken at A, A+1 and A+2. A credit
+returned at A or later leaves no trace, because the count is set to four at A+2
+and stays at four until the first retire after the reset.
+
+An AXI4-Lite transfer that has been made completes with its response. A write
+whose AW or W transfer is still missing waits for it until the ready signals
+rise again. A read of a counter or of STATUS with its AR transfer at ``clk``
+edge Q returns the register as it stands after edge Q+2 (section 6). The read
+data register has no reset and is loaded at every ``clk`` edge, so the outcome
+is fixed as follows:
+
+* Q before A returns the value from before the reset, with the events counted
+  up to edge Q+2.
+* Q from A to R-1 returns 0, for STATUS as for the counters.
+* Q at R or later returns the value after the reset (STATUS 0x0FF while no
+  push has been taken).
+
+Reads and writes of ENABLE and WEIGHT are not affected by ``rst_n``.
+
+9.3 Ports at ``axi_rst_n``
+--------------------------
+
+The ports change at the edges given in the following table.
+
+======================================  ======================================  =======================================
+Port or register                        Assertion                               Release
+======================================  ======================================  =======================================
+``axi_awready``, ``axi_wready``,        fall at X+1                             rise at Y+1, unless ``rst_n`` is in
+``axi_arready``                                                                 effect
+``axi_bvalid``, ``axi_rvalid``          fall at X+2                             as in normal operation
+ENABLE, WEIGHT                          set to their reset values at X+2,       ..
+                                        ``clk`` copies at the next ``clk``
+                                        edge
+``core_op_ready[c]`` of a disabled      rises at the second ``clk`` edge        ..
+core                                    after X+2, if its queue has room
+======================================  ======================================  =======================================
+
+The slave works normally at X and X+1. An AW, W or AR transfer can therefore
+still be taken at X+1, the second ``axi_clk`` edge after ``axi_rst_n`` falls,
+and it is then dropped at X+2. A response that is valid before X+2 can still
+be taken at X+2. In detail:
+
+* A write accepted at edge T writes its register at T+1. When T is X or
+  earlier the register is written, so a CLEAR then clears its counters. Its
+  response is given only when T is X-1 or earlier, and it can be taken up to
+  X+2.
+* A read with its AR transfer at X-1 or earlier gives its response, which can
+  be taken up to X+2. A read taken at X or X+1 is dropped.
+
+After ``axi_rst_n`` alone, all bits of ENABLE are set, so a core that was
+disabled is enabled again with a credit count of four.
