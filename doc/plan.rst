@@ -11,9 +11,10 @@ Samatan-VCP Design Specification
 
 Samatan-VCP is a vector multiply-add coprocessor shared by the eight scalar
 cores of one media cluster. It is a flat hard macro named ``vcp`` in ASAP7,
-closed at 900 ps (1.11 GHz) at SS, 0.63 V and 100 C. It holds about 80,000
-placed cells (estimate) and ten SRAM macros. A camera and video SoC carries one
-instance for each of its four clusters.
+closed at 900 ps (1.11 GHz) at SS, 0.63 V and 100 C. It holds ten SRAM macros
+and, at 16 lanes, 46,714 synthesized and 57,132 placed standard cells (section
+1.2). A camera and video SoC carries one instance for each of its four
+clusters.
 
 Each core pushes 46-bit decoded operations into a queue of eight entries. An
 issue scheduler picks at most one operation per cycle from the eight queue
@@ -38,43 +39,83 @@ must sustain 75%. The block is therefore implemented and signed off with 16
 lanes. The 8-lane build stays buildable and has a short simulation run. It is
 about a third smaller in cells (estimate).
 
-At 16 lanes the workload reaches well above 75% (estimate). Its operations read
-three registers in three different banks, and each cycle at most one bank is
-written by an earlier operation. A head therefore avoids the written bank with
-a probability of 5/8, and with eight heads to choose from the chance that none
-can issue is about (3/8)^8, or 0.04%. Round-robin service gives each core one
-pick in about eight cycles, which is longer than the seven cycles from issue to
-register write, so the scoreboard seldom holds a head. The workload run
-measures the figure.
+The throughput target applies to the workload, which models eight cores that
+run a filter compiled with the register allocation rule of the Samatan-VCP
+Interface Specification, section 4.1. It is defined as follows:
+
+* Each of the eight cores pushes an endless stream of QMADD operations with
+  ``vd`` equal to ``vc``.
+* In each group of eight operations of a core, the fourth takes b from the
+  scalar and the eighth from a random element of ``vb``. The other six take
+  the vector ``vb``.
+* ``va`` is drawn from all 64 registers of the core. ``vc`` is drawn from a bank
+  other than that of ``va``, and ``vb`` from a bank other than those of ``va``
+  and ``vc``, each at a random row. The three sources of each operation
+  therefore lie in three different banks.
+* The store port is always ready, and each core returns a credit four cycles
+  after each retire.
+* The figure is the number of retired operations per cycle, in percent of one
+  operation per cycle, over 10,000 cycles that follow the first 1,000.
+
+A second phase runs the same streams with ``va``, ``vb`` and ``vc`` drawn freely
+from the 64 registers. Its figure is for information and is not a target. The
+results are given in the following table.
+
+==================================  ==========  ==========  ====================
+Run                                 Target      Measured    Source
+==================================  ==========  ==========  ====================
+workload (sources in three banks)   75 %        99.81 %     bench, run r19
+free register choice                none        74.91 %     bench, run r19
+==================================  ==========  ==========  ====================
+
+With free choice the sources often share a bank, and each extra read of one
+bank holds issue for a cycle (section 6.3). Of the seven operations in eight
+that read three sources, 21 in 64 have two in one bank and 1 in 64 all three,
+which costs 23/64 of a cycle on average. The scalar operations read two and
+lose 1/8. The mean cost is 0.33 cycles per operation, which alone limits the
+free choice to about 75.2 %. The measured 74.91 % is within that limit, so the
+single-port banks account for the figure.
+
+Part of that cost could be removed within the present architecture, and it is
+recorded for later work. A register named in two source fields is read twice
+(section 6.3). Reading it once would lower the mean cost to about 0.29 cycles
+and raise the free-choice limit to about 77.7 % (estimate). The workload does
+not gain from it, since its sources never share a bank.
 
 1.2 Size estimate
 -----------------
 
-The cell count and area below are the estimates from which the floorplan
-starts. The first synthesis gives the cell count and the frozen netlist with
-scan flops gives the area that fixes the outline.
+The planned size is that of the design at 16 lanes, the largest lane count,
+with every function of this specification. Synthesis of the frozen RTL gives
+46,714 standard cells with 9,620 registers, and the final layout holds 57,132
+placed standard cells after scan, the clock tree, repair and the hold ECO.
+Nothing is added to reach a size and no function is left out.
 
-The estimate is made up as follows.
+The sizes are given in the following table. The final layout also holds
+141 tie cells, 5,022 tap cells and 60,060 fill and decoupling cells, which
+the count of placed standard cells leaves out. With the tie cells the count is
+57,273, which is the figure that the SLVT check divides by.
 
-======================  ============  ========================================
-Item                    Estimate      Basis
-======================  ============  ========================================
-Placed cells            80,000        plan estimate, lanes about two thirds
-Standard-cell area      8,700 um2     plan estimate, taps included
-Bank macros             12,449 um2    8 x 33.25 um x 46.8 um (LEF)
-Queue macros            204 um2       2 x 6.08 um x 16.8 um (LEF)
-Area of the L at 62%    34,400 um2    (8,700 + 12,653) / 0.62
-======================  ============  ========================================
+=============================  ============  ====================================
+Item                           Size          Source
+=============================  ============  ====================================
+Plan estimate                  80,000        estimate before the RTL existed
+Synthesized standard cells     46,714        synthesis of the frozen RTL, run r19
+Placed standard cells          57,132        final layout, run r19
+Standard-cell area             8,534.7 um2   final layout, run r19
+Bank macros                    12,449 um2    8 x 33.25 um x 46.8 um (LEF)
+Queue macros                   204 um2       2 x 6.08 um x 16.8 um (LEF)
+=============================  ============  ====================================
 
-The first layouts measure less. In run r14 the netlist places as 50,997
-cells (7,570.5 um2 with scan flops before placement) and ends with 57,710
-cells after the clock tree and repair. Section 11.1 derives the outline from
-it.
+The estimate of 80,000 cells and 8,700 um2 was made from the plan before any
+RTL was written, with the lanes at about two thirds of the cells. The
+synthesized design came out smaller, and the estimate is kept only as the
+starting point of the floorplan. The outline is derived from the netlist with
+scan flops (section 11.1), not from the estimate.
 
 The sign-off run fits one level of up to about 110,000 synthesized cells on
-ASAP7. The estimate leaves a quarter of that as margin. Should the first
-synthesis exceed it, the lane count is the parameter to reduce, although the
-throughput target cannot then be met (section 1.1).
+ASAP7, so the design uses less than half of it. Had synthesis exceeded it, the
+lane count would have been the parameter to reduce.
 
 2 Units
 =======
@@ -415,8 +456,44 @@ The stall drives the enables of the stage clock gates (one per lane and stage,
 and one per operand slice) and the pick loop, not the flops themselves, which
 keeps its load to a few hundred pins. Each core starts with four retire
 credits. The stall net and the broadcast of operand b carry no timing exception.
-A project script reports their worst slack and their latest arrival at the
-farthest lane and at the pick loop, at SS and FF.
+
+7.1 Stall and broadcast timing
+------------------------------
+
+The stall reaches every lane in the cycle in which it is formed, and the
+broadcast of b reaches every lane in the BC cycle, so both are timed as
+ordinary single-cycle paths. The project's stall and broadcast report (``make
+checks``) reads the final layout at each corner with extracted parasitics and
+propagated clocks. It confirms that the constraints hold no path exception or
+disabled arc on these nets, and it fails on negative slack or on an endpoint
+that the timer does not reach. It fails on the constraint case
+``tests/cases/stall_false_path.sdc``, which puts a false path on the stall.
+
+In run r19 the stall is one net driven from (51.5, 172.9) um to 760 timed
+endpoints, and the farthest lane is lane 8, 194.6 um away (Manhattan, to the
+centre of its stage clock gates). The broadcast is 16 nets driven from (67.7,
+63.7) um to 640 timed endpoints, the BC registers of the lanes, and the
+farthest lane is lane 2, 74.7 um away. The figures of the final layout are
+given in the following table. Arrivals count from the launching ``clk`` edge at
+the port and include the clock tree, so they can exceed the period.
+
+===========================================  ============  ============
+Figure (run r19)                             SS            FF
+===========================================  ============  ============
+Stall, worst setup slack                     110.2 ps      449.0 ps
+Stall, worst hold slack                      163.6 ps      73.7 ps
+Stall, setup slack at lane 8                 157.3 ps      493.3 ps
+Stall, latest arrival at lane 8              841.9 ps      470.0 ps
+Stall, setup slack at the pick loop          110.2 ps      487.6 ps
+Stall, latest arrival at the pick loop       1,006.3 ps    532.1 ps
+Broadcast, worst setup slack                 115.2 ps      501.9 ps
+Broadcast, worst hold slack                  189.9 ps      83.4 ps
+Broadcast, setup slack at lane 2             115.2 ps      501.9 ps
+Broadcast, latest arrival at lane 2          969.4 ps      503.7 ps
+===========================================  ============  ============
+
+Every figure is positive at both corners. The worst stall path ends in the
+pick loop of the issue unit at SS, not in a lane.
 
 8 Clocks
 ========
@@ -458,25 +535,48 @@ and the channel area.
 ========
 
 Both resets are synchronous, active low and synchronized to their clocks by the
-cluster. Each is registered at its port and fanned out through a small tree of
-reset registers (``vcp_reset_tree``), so that each flop sees a full cycle. The
-minimum lengths are given below.
+cluster. Each passes two registers at its port in ``vcp_reset_tree`` and then
+fans out to four leaves in the ``clk`` domain and one in the ``axi_clk``
+domain. The tree delays both edges of a reset by two cycles of its clock and
+keeps its length, so a reset of L cycles holds every register of its domain in
+reset for L edges. The edges at which each port responds are given in the
+Samatan-VCP Interface Specification, section 9.
 
-=============  =======  ===============  ======================================
-Reset          Clock    Minimum length   Basis
-=============  =======  ===============  ======================================
-``rst_n``      clk      16 clk cycles    reset tree (up to 4 stages) plus the
-                                         pipeline (8 stages at 8 lanes) and
-                                         the store buffer (2), 14 cycles
-``axi_rst_n``  axi_clk  8 axi_clk        reset tree (up to 4 stages) plus the
-                        cycles           write path into the ``clk`` copies
-=============  =======  ===============  ======================================
+The minimum lengths are given in the following table.
 
-The tree depths in the table are the plan's. They are confirmed against the RTL
-at its freeze, and the lengths are raised then if the RTL needs more. A reset of
-one domain alone leaves the other domain running. What each reset clears, and
-how the ports behave during and after it, is specified in the Samatan-VCP
-Interface Specification, section 9. No memory is cleared.
+=============  =======  ================  =====================================
+Reset          Clock    Minimum length    Set by
+=============  =======  ================  =====================================
+``rst_n``      clk      2 ``clk`` cycles  write reservations behind the
+                                          stall-gated clock, ``axi_clk``
+                                          register of the core reset
+``axi_rst_n``  axi_clk  1 ``axi_clk``     one reset edge clears every
+                        cycle             ``axi_clk`` register
+=============  =======  ================  =====================================
+
+The lengths follow from the frozen RTL as follows:
+
+* Every control register of the ``clk`` domain, including the valid flag of
+  each pipeline stage, has a synchronous reset and is cleared at the first
+  reset edge. The discarded operations therefore need no cycles to drain.
+* The counters are clocked through gates that open while the reset is low,
+  and the two registers that turn the ``axi_clk`` CLEAR pulse into one ``clk``
+  cycle are reset directly. Both are cleared at the first edge.
+* The write reservations are clocked through a gate that the global stall
+  closes, so a stall in the cycle before the first reset edge keeps them at
+  that edge. The first edge empties the last stage and ends the stall, and
+  the second edge clears the reservations.
+* The AXI4-Lite slave registers the core reset on ``axi_clk`` before it stops
+  its channels. Only a ``rst_n`` of two ``clk`` cycles is sure to include an
+  ``axi_clk`` edge.
+* Every register of the ``axi_clk`` domain has a synchronous reset on a clock
+  without a gate and is cleared at the first reset edge. The ``clk`` copies of
+  ENABLE, WEIGHT and the read select have no reset and follow the ``axi_clk``
+  registers at the next ``clk`` edge.
+
+A reset of one domain alone leaves the other domain running. What each reset
+clears is specified in the Samatan-VCP Interface Specification, section 9. No
+memory is cleared.
 
 10 Scan
 =======
@@ -671,10 +771,8 @@ and the store pins the same. Signals route on M1 to M7, and M8 and M9 carry
 only power. The notch stays empty.
 
 The stall and the broadcast of operand b are buffered trees built by repair.
-In r14 the write-back valid register, from which the stall is formed, lies
-202 um (Manhattan) from the farthest lane clock gate, and the broadcast
-registers lie up to 113 um from a lane's operand registers. Their slack is
-reported by the stall and broadcast script (section 15).
+Their drivers, their farthest lanes and their slack in the final layout are
+given in section 7.1.
 
 11.5 Replaced bank-column floorplan
 -----------------------------------
@@ -777,14 +875,9 @@ it ends with ``BENCH PASS``. The runs are listed below.
 ================  =============================================================
 Run               Content
 ================  =============================================================
-workload          eight interleaved streams of QMADD with ``vd`` = ``vc``,
-                  three in four with b a vector and the rest broadcast from the
-                  scalar or an element, registers drawn from the core's 64 with
-                  the sources of each operation in different banks, store port
-                  always ready, a credit four cycles after each retire. Prints
-                  ``FIGURE throughput_pct N`` over 10,000 cycles after the first
-                  1,000, then, with registers drawn without the bank rule,
-                  ``FIGURE random_throughput_pct N`` for information
+workload          the workload of section 1.1. Prints ``FIGURE throughput_pct
+                  N``, then, with registers drawn freely, ``FIGURE
+                  random_throughput_pct N`` for information
 arith             all opcodes and ``bsrc`` codes at the rounding and saturation
                   corners of section 3.3, reserved codes, random operands
 banks             two and three sources in one bank between other operations,
