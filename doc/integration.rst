@@ -25,53 +25,52 @@ Samatan-VCP Design Specification.
 The outline is an L, a bounding box W x H with its north-east corner of 0.35 W
 by 0.40 H left out for the cluster's DMA engine. H is set by the two columns of
 register banks, and W follows from the netlist at 62% utilization over the L
-(Design Specification, section 11.1). The figures below are those of run r14,
-the first routed layout. They are not signed off. The outline is fixed at RTL
-freeze from the frozen netlist and is then given by the LEF.
+(Design Specification, section 11.1). The outline is fixed since RTL freeze.
+Its figures are given in the following table.
 
-============================  ===========================  ======================
-Item                          Value (r14)                  Status
-============================  ===========================  ======================
-Bounding box W x H            196.56 um x 195.0 um         H fixed, W until
-                                                           RTL freeze
-Notch                         x 127.76 to 196.56 um,       follows W
+============================  ============================  ======================
+Item                          Value                         Source
+============================  ============================  ======================
+Bounding box W x H            196.56 um x 195.0 um          frozen outline
+Notch                         x 127.764 to 196.56 um,       frozen outline
                               y 116.91 to 195.0 um
-Area of the L                 32,956.9 um2                 follows W
-Utilization over the L        61.8%                        at most 62%
-Signal pins                   1,084                        fixed by the ports
-============================  ===========================  ======================
+Area of the L                 32,956.9 um2                  frozen outline
+Utilization over the L        61.8% from the netlist,       floorplan and
+                              63.0% placed                  floorplan check,
+                                                            run r19
+Signal pins                   1,084                         ports
+============================  ============================  ======================
 
 The notch holds no cell, pin, wire or power grid of the block, so the DMA
 engine and its wiring may use it on all layers. Over the L the block uses
 all layers from M1 to M9, so the SoC routes no signal across it.
 
-Below the notch, the strip east of the banks (x 128.2 to 196.56 um, y 0 to
-116.91 um in r14) holds no logic. Its cells would reach the rest of the block
-only across the banks, so it is kept free, and it holds the scan pins, the
-buffers behind them, tap cells and decoupling fill under the block's power
-grid. The strip is part of the macro, and the SoC places and routes nothing in
-it.
+Below the notch, the strip east of the banks (x 127.22 to 196.56 um, y 0 to
+116.91 um) holds no logic. Its cells would reach the rest of the block only
+across the banks, so it is kept free, and it holds the scan pins, the buffers
+behind them, tap cells and decoupling fill under the block's power grid. The
+strip is part of the macro, and the SoC places and routes nothing in it.
 
-The pins lie on the edges given in the following table, with the extents of
-r14. The order of the pins along each edge is given in the pin order file of
-the flow (``flow/pin_order.txt``), which the placement of the cluster in the SoC
-can follow.
+The pins lie on the edges given in the following table. The extents are those
+of the pin centres in the final layout of run r19. The order of the pins along
+each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
+which the placement of the cluster in the SoC can follow.
 
-=====================================  =====  ======================================
-Pins                                   Edge   Layers and extent
-=====================================  =====  ======================================
-``core_*``                             west   M4 and M6, y 194 down to 1 um, core 0
-                                              at the north, each core's pins
-                                              together
-``axi_*``, ``clk``, ``axi_clk``,       north  M5 and M7, x 39.3 to 66.1 um, west of
-``rst_n``, ``axi_rst_n``                      the notch
-``ld_*``                               south  M5 and M7, x 39.3 to 65.1 um
-``st_*``                               south  M5 and M7, x 67.1 to 93.0 um, east of
-                                              the load pins
-``scan_*``                             east   M4 and M6, y 2.0 to 114.9 um, below
-                                              the notch
-``VDD``, ``VSS``                       top    M9 straps over the whole L
-=====================================  =====  ======================================
+=====================================  =====  =====  ======================================
+Pins                                   Count  Edge   Layers and extent
+=====================================  =====  =====  ======================================
+``core_*``                             400    west   M4 and M6, y 193.74 down to 1.23 um,
+                                                     core 0 at the north, each core's pins
+                                                     together
+``axi_*``, ``clk``, ``axi_clk``,       110    north  M5 and M7, x 39.37 to 66.00 um, west
+``rst_n``, ``axi_rst_n``                             of the notch
+``ld_*``                               274    south  M5 and M7, x 39.32 to 65.10 um
+``st_*``                               267    south  M5 and M7, x 67.16 to 92.94 um, east
+                                                     of the load pins
+``scan_*``                             33     east   M4 and M6, y 3.71 to 113.20 um, below
+                                                     the notch
+``VDD``, ``VSS``                       ..     top    M9 straps over the whole L
+=====================================  =====  =====  ======================================
 
 The cores sit a tile away from the west edge, and the shared memory abuts the
 south edge. The port budgets of the Design Specification, section 13, assume
@@ -85,39 +84,88 @@ one root, and ``axi_clk`` is divided by two so that it rises with every other
 rising edge of ``clk``. The two domains are timed as synchronous and the block
 has no synchronizer between them. The cluster must therefore keep each edge of
 ``axi_clk`` within 30 ps of the matching edge of ``clk`` at the ports of each
-instance. The block's constraints add that offset to the clock uncertainty of
-every path between the two clocks, in both directions.
+instance. The block's constraints (``constraints/vcp_func.sdc``) add that
+offset to the clock uncertainty of every path between the two clocks, in both
+directions, which gives 57 ps for setup and 38 ps for hold.
 
-The clock insertion delays of both clocks are given by the Liberty views. In
-shift mode both clock ports carry the 100 MHz scan clock.
+The insertion delays from each clock port to the sinks of the final layout are
+given in the following table. They were measured with extracted parasitics
+and propagated clocks by the project's skew check. Clock gate pins are left
+out, since they arrive early by design.
+
+=======================================  ==================  ==================
+Sinks (run r19)                          SS                  FF
+=======================================  ==================  ==================
+``clk``, 9,445 register pins             257.4 to 308.7 ps   151.0 to 181.5 ps
+``clk``, 12 macro clock pins             254.8 to 272.5 ps   151.8 to 161.6 ps
+``axi_clk``, 175 register pins           275.0 to 276.3 ps   159.4 to 160.5 ps
+Skew over both clocks, with the two      54.0 ps             30.5 ps
+lockup latches
+=======================================  ==================  ==================
+
+The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree, so
+the 30 ps at the ports is the only offset that the cluster adds to the
+crossings. In shift mode both clock ports carry the 100 MHz scan clock.
 
 4 Resets
 ========
 
 ``rst_n`` belongs to ``clk`` and ``axi_rst_n`` to ``axi_clk``. Both are
 synchronous and active low, and the cluster synchronizes them to their clocks
-before the ports. Each must be held for at least its minimum length, given in
-the Design Specification, section 9, with its clock running.
+before the ports. The reset contract is as follows:
 
-The cluster resets each core's retire buffer, owed credits and outstanding
-operations, and cancels the block's outstanding loads and untaken stores, with
-the same ``rst_n``. ``axi_rst_n`` alone sets the enables of all cores, so it is
-applied alone only when no disabled core still holds entries in its retire
-buffer. The full contract is in the Interface Specification, section 9.
+* ``rst_n`` must be held low for at least 2 ``clk`` cycles, and ``axi_rst_n``
+  for at least 1 ``axi_clk`` cycle, each with its clock running (Design
+  Specification, section 9).
+* Each reset takes effect two cycles of its clock after the port and ends
+  two cycles after its release. The edge at which each port responds is given
+  in the Interface Specification, section 9.
+* The cluster resets each core's retire buffer, owed credits and outstanding
+  operations, and cancels the block's outstanding loads and untaken stores,
+  with the same ``rst_n``.
+* ``axi_rst_n`` alone sets the enables of all cores, so it is applied alone
+  only when no disabled core still holds entries in its retire buffer. The
+  AXI4-Lite master is reset with it.
 
 5 Power
 =======
 
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, over the whole
-L. The SoC connects its grid to them from above. The ten SRAM macros take about
-30 mW at full rate (estimate from typical-only views). The power of the whole
-block comes from the workload's activity after the first placement and is not
-known yet.
+L. The SoC connects its grid to them from above. The final layout of run r19
+has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also marks the
+south ends of the M5 straps as supply pin shapes (0.216 um wide at y 0), which
+the IR drop analysis does not use as sources.
 
-Static IR drop inside the block is held to 3% per rail, measured from its M9
-straps as ideal sources. The drop in the SoC grid down to those straps adds to
-it, so the SoC's budget for the path to the block must leave room for the
-block's share.
+The power figures are given in the following table. The power comes from the
+sign-off run on the final layout, with the activity of the workload at TT in
+functional mode. It leaves out glitch power, since the activity comes from a
+run without cell delays. The ten SRAM macros have typical-only views, so their
+share is counted as what their Liberty views give plus the SRAM estimates,
+3.5 mW for each bank and 1 mW for each queue macro at full rate. Every figure
+that includes them is therefore an estimate.
+
+=================================  ============  ==============================
+Item                               Power         Source
+=================================  ============  ==============================
+Whole block, workload              97.47 mW      sign-off, run r19 (estimate)
+SRAM macros, Liberty and           68.95 mW      sign-off, run r19 (estimate)
+estimates
+Standard cells                     28.52 mW      sign-off, run r19
+SRAM estimates alone               30 mW         8 x 3.5 mW + 2 x 1 mW
+=================================  ============  ==============================
+
+Static IR drop inside the block is held to 3% per rail. It is measured from
+the block's M9 straps, taken as ideal sources, at the workload's power. The
+drop of the SoC grid down to those straps adds to it, so the SoC's budget for
+the path to each instance must leave the block its 3%. The measured drops are
+given in the following table.
+
+======  ==========================  ==========================  ===============
+Rail    Worst drop                  Place (um)                  Source
+======  ==========================  ==========================  ===============
+VDD     18.1 mV, 2.59% of 0.7 V     (50.95, 0.81)               sign-off, r19
+VSS     10.7 mV, 1.53%              (60.72, 1.08)               sign-off, r19
+======  ==========================  ==========================  ===============
 
 6 Test
 ======
@@ -125,8 +173,23 @@ block's share.
 The macro has sixteen scan chains of SDFH flops, stitched by location, with
 ``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. ``scan_en`` selects
 shift and also enables all clock gates, and it must be 0 in functional
-operation. The chain length follows from the first synthesis. The SRAM macros
-are not on the chains.
+operation. In shift mode both clock ports carry the 100 MHz scan clock. The
+SRAM macros are not on the chains.
+
+The chains of run r19 are given in the following table. A lockup latch lies
+where a chain passes from the ``clk`` domain to the ``axi_clk`` domain. An
+inverting chain delivers at ``scan_out[i]`` the complement of the bit shifted
+in at ``scan_in[i]``. The flow writes the chains, with their first and last
+flops, to ``build/vcp/scan_chains.txt``, and the scan shift simulation of the
+final netlist passed on all sixteen (run r19).
+
+==========  ==============  ==============  ==========
+Chains      Flops each      Lockup latches  Inverting
+==========  ==============  ==============  ==========
+0 to 3      602             none            no
+4 to 13     601             none            yes
+14, 15      601             one each        yes
+==========  ==============  ==============  ==========
 
 7 Hand-off views
 ================
