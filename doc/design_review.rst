@@ -117,9 +117,11 @@ layout runs by their names in the run records.
        size check allows 1.5 times it.
      - serious
      - No change. The key stays a ceiling at twice the estimate, because
-       synthesis settings alone move the count by half. The size is steered
-       by the measured count against the 80,000 estimate.
-     - first synthesis, cell count
+       synthesis settings alone move the count by half. The planned size is
+       now the measured one, 46,714 synthesized and 57,132 placed standard
+       cells. The 80,000 cells were estimated before the RTL existed, and
+       nothing was added or left out to meet either figure.
+     - synthesis and final layout, run r19
    * - B3
      - About 1,060 nets must cross the 33 um east bank column from the channel
        to the lanes, with only M6 above M4 running east, against about 1,200
@@ -137,13 +139,13 @@ layout runs by their names in the run records.
      - minor
      - Skew is measured over register, latch and all twelve macro clock pins.
        Clock gate enables are held by the clock-gating checks.
-     - skew script after the tree
+     - skew script on the final layout, run r19
    * - B5
      - The 60 ps skew target is not among the locked limits.
      - minor
      - No change. The sign-off figure counts registers alone, so the project's
        script measures skew with the macro pins.
-     - skew script
+     - skew script on the final layout, run r19
    * - B6
      - The load port's pins (274 with the eight ready bits) do not fit along
        the 16 um channel.
@@ -151,14 +153,14 @@ layout runs by their names in the run records.
      - Superseded. The load pins take the west half of the 55.70 um channel,
        25.85 um of edge at 0.189 um on each of M5 and M7, and the store pins
        the east half.
-     - r14 pin placement, floorplan check of pin sides
+     - floorplan check of pin sides, run r19
    * - B7
      - Hold at the 2,112 bank inputs needs 50 ps at FF in the typical-only
        view, and no budget covers it.
      - minor
      - The banks are clocked early within the skew window, and the remaining
        hold buffers are counted in the cell estimate and channel area.
-     - hold repair at FF after the tree
+     - hold ECO and sign-off hold at FF, run r19
    * - O6, B8, M7
      - At 8 lanes the workload reaches at most 50%, below the 75% target.
      - minor
@@ -171,14 +173,15 @@ layout runs by their names in the run records.
      - minor
      - The ``axi_clk`` tree is built to the insertion delay of the ``clk``
        tree.
-     - skew script across both clocks
+     - skew script across both clocks, run r19
    * - M8
      - The offset between the ``clk`` and ``axi_clk`` ports is not budgeted.
      - minor
      - The cluster keeps it within 30 ps. The constraints add it to the clock
        uncertainty of every path between the two clocks, in both directions,
        and crossing signals are registered in the receiving domain.
-     - timing at SS and FF with the offset applied both ways
+     - sign-off slack at SS and FF with the offset applied both ways, run
+       r19
    * - R1
      - A load to bank 3 has waited 16 cycles and blocks issue in cycle t. The
        operation picked in cycle t-5 writes bank 3 at the edge ending cycle
@@ -231,7 +234,8 @@ layout runs by their names in the run records.
        because a cell there reaches the channel over the east banks (r05,
        r11). Utilization is reported per region at each stage, and the hold
        repair must fit the 3,175 um2 that the channel has left after repair.
-     - r14 (no router violation), hold ECO run (not yet made)
+     - r17 (hold ECO on the routed layout), r19 (routed clean at the frozen
+       outline)
    * - F2
      - The 400 core port nets reach the channel only over the west banks, on
        M6. A core's 50 pins share 24.1 um of edge, where M6 has 283 tracks
@@ -242,7 +246,7 @@ layout runs by their names in the run records.
      - The core port registers stand in the west strip. In r14 each
        ``core_op_data`` bit reaches its first register within 20 um of its
        pin (median 4.4 um), so the crossing is a register-to-register path.
-     - r14 final timing, core inputs and paths into the queues
+     - r14 final timing, sign-off slack of r19
    * - F3
      - Each queue macro with its halo blocks M1 to M4 over 8.08 um by 18.8 um
        in the middle of the channel, where the operand selection runs
@@ -254,7 +258,7 @@ layout runs by their names in the run records.
        0.75 H with their pins facing east, and r14 routes with them in place.
        They move to the channel edge if the hold repair cannot route beside
        them.
-     - r14 detailed route, timing into the queue macros
+     - r14 detailed route, sign-off slack of r19
    * - F4
      - The lanes fill the south of the channel (y 0 to 128 um), while the
        write-back valid register that forms the stall sits at y 172 um. In
@@ -268,7 +272,7 @@ layout runs by their names in the run records.
      - No change of floorplan. The stall drives only clock gate enables (48
        in the lanes) and the pick loop, and repair buffers it. The worst path
        of r14 at SS (21.9 ps) lies inside lane 9, not on the stall.
-     - stall and broadcast report on r14 (not yet run)
+     - stall and broadcast report, run r19
    * - F5
      - The load and store data pins lie under the channel beside their
        registers (``st_data`` a median 8 um away, the load buffer entries a
@@ -282,28 +286,40 @@ layout runs by their names in the run records.
        path meets at SS, with at least 130.4 ps at an input and 134.1 ps at
        an output. If a later run loses it, the port registers are placed by
        their pins.
-     - r14 final timing from inputs and to outputs, port budgets of sign-off
+     - r14 final timing, sign-off slack of r19 from inputs and to outputs
+   * - V1
+     - A mutant that inverts bit 4 of a head's age at the input of its adder
+       in the issue unit survives every testbench run. The age then runs 0,
+       17, 2, 19 and so on, which looked as if a head held by bank conflicts
+       could starve early.
+     - minor
+     - None needed, because the mutant is equivalent. The age is read only
+       through bit 5, which marks the head as starved. Under the mutant the
+       age takes each value from 0 to 31 once (0, 17, 2, 19, ... 31, 16, 1,
+       18, ... 15) and reaches 32 at the 32nd conflict cycle, as without it,
+       and it then holds. All 64 states of the mutated step were enumerated.
+       A directed testbench case that checks the exact starvation age is
+       being added, and it cannot catch this mutant.
+     - enumeration of the mutated age sequence, mutants of the sign-off run
+       on r19
 
 2 Status
 ========
 
-All twelve testbench runs pass on the RTL in Verilator and in the simulator.
-The workload measures 99.81% of peak in the Verilator run of sign-off (99.88%
-in the simulator), and its random phase 74.91% (74.32%). Over all runs the
-coverage is 99.8% of lines and 99.6% of branches. The one line not reached is
-the default branch of the register read in the counter unit. Of the mutants,
-30 of 30 are caught over the whole design and 19 of 20 in the control logic.
-The surviving control mutant inverts bit 4 of a head's age at its adder in the
-issue unit, and no run detects it. It has not been shown whether the mutant is
-equivalent or the banks run misses the exact age at which a head starves, so it
-stays listed as a weakness. The 8-lane build passes the twelve runs in
-Verilator, with a workload of 49.97%.
+All twelve testbench runs pass on the RTL in the sign-off run of r19, in
+Verilator. The workload measures 99.81% of peak and its free-choice phase
+74.91% (Design Specification, section 1.1). Over all runs the coverage is 99.8%
+of lines and 99.6% of branches. The one line not reached is the default branch
+of the register read in the counter unit. Of the mutants, 30 of 30 are caught
+over the whole design and 19 of 20 in the control logic. The survivor is an
+equivalent mutant, as row V1 shows. The short run of the 8-lane build has no record yet, so no
+figure is given for it.
 
-The layout figures come from run r14, the first routed layout. They are not
-signed off, and the project's skew, stall and broadcast and floorplan scripts
-have not been run on it. The floorplan check still holds the rules of the
-replaced bank column (H of at least 205 um, corridors), which r11 to r14 do not
-meet.
+The layout figures come from run r19, the rebuild at the frozen outline, and
+from its full sign-off run. That run is not signed off, and its open items are
+listed in the pending list of the sign-off configuration. The project's skew,
+stall and broadcast, scan and reset X checks ran on the final layout of r19,
+and its floorplan check on the placed layout, and all passed.
 
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
@@ -333,9 +349,9 @@ when its run has passed.
      - none
      - closed
    * - O5, M3
-     - banks passes at 16 and at 8 lanes
+     - banks passes at 16 lanes, the 8-lane run has no record
      - none
-     - closed
+     - closed at 16 lanes
    * - M4
      - credits passes
      - none
@@ -346,44 +362,51 @@ when its run has passed.
      - closed
    * - B1
      - none
-     - r14, 67.2% and 71.6% in the channel
+     - r19, 63.0% of the L after placement
      - superseded by F1
    * - B2
      - none
-     - r14, 57,710 cells against the estimate of 80,000
+     - r19, 46,714 synthesized and 57,132 placed standard cells, against the
+       original estimate of 80,000
      - closed
    * - B3
      - none
-     - r05 to r09 failed, r14 routes with no violation
+     - r05 to r09 failed, r19 routes with no violation
      - superseded
    * - B4, M6
      - none
-     - skew script not run on r14
-     - open
+     - r19 skew 54.0 ps at SS and 30.5 ps at FF over 9,634 sinks, the twelve
+       macro clock pins and two lockup latches included
+     - closed
    * - B5
      - none
-     - skew script not run on r14
-     - open
+     - r19 skew script, as for B4
+     - closed
    * - B6
      - none
-     - r14 pins as in the pin order, floorplan check not yet updated
-     - open
+     - r19 floorplan check, 1,084 of 1,084 pins on their sides by the pin
+       order
+     - closed
    * - B7
      - none
-     - r14 hold at FF -43.8 ps before the hold ECO, and bank 7 clocked 56 ps after an operand register at SS
-     - open
+     - r19 sign-off hold at FF +4.7 ps in func and +3.7 ps in shift, bank
+       clock pins at 254.8 to 272.5 ps against registers at 257.4 to 308.7 ps
+       at SS
+     - closed
    * - O6, B8, M7
      - workload passes with 99.81% at 16 lanes
      - none
      - closed
    * - B9
      - none
-     - r14 clock tree, ``axi_clk`` at 260.4 ps against 252.9 ps of ``clk``, skew script not run
-     - open
+     - r19 ``axi_clk`` sinks at 275.0 to 276.3 ps within the ``clk`` sinks at
+       254.7 to 308.7 ps at SS, skew across both clocks 54.0 ps
+     - closed
    * - M8
      - none
-     - r14 setup met at SS, hold not yet met
-     - open
+     - r19 sign-off slack at SS and FF in both modes, setup +35.4 ps and hold
+       +3.7 ps worst
+     - closed
    * - R1
      - loads passes
      - none
@@ -391,7 +414,7 @@ when its run has passed.
    * - R2
      - banks passes, a starved head retiring 47 cycles after its push
      - none
-     - closed, with the weakness above
+     - closed
    * - R3
      - credits passes
      - none
@@ -402,24 +425,33 @@ when its run has passed.
      - closed
    * - F1
      - none
-     - r14 routes, hold ECO not yet made
-     - open
+     - r17 placed the hold ECO in the channel, and r19 routes clean at the
+       frozen outline with 63.0% of the L after placement
+     - closed
    * - F2
      - none
-     - r14, core inputs 130.4 ps, paths into the queues 179.7 ps
-     - met in r14
+     - r19 sign-off slack passes, worst hold +4.7 ps from
+       ``core_op_data[300]`` into the core port at FF
+     - met in r19
    * - F3
      - none
-     - r14, paths into the queue macros 174.6 ps
-     - met in r14
+     - r19 sign-off slack passes with the queue macros in place
+     - met in r19
    * - F4
      - stall passes
-     - stall and broadcast report not run on r14
-     - open
+     - r19 stall +110.2 ps at SS and +449.0 ps at FF, broadcast +115.2 ps and
+       +501.9 ps
+     - closed
    * - F5
      - none
-     - r14, inputs 130.4 ps and outputs 134.1 ps
-     - met in r14
+     - r19 worst input setup +35.4 ps (``ld_core[1]`` to a load buffer clock
+       gate at SS), worst output setup +129.3 ps, against 130.4 ps at an
+       input in r14
+     - met in r19
+   * - V1
+     - the directed case of the starvation age is not yet run
+     - none
+     - equivalent mutant
 
 Later changes to the architecture are reviewed in the same way and added to the
 table.
