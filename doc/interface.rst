@@ -445,7 +445,7 @@ Port or register                        Assertion                               
                                                                                 reset
 ``st_valid``                            falls at A+2 without a transfer         low until a STORE reaches the last
                                                                                 stage
-``core_ret_credit[c]``                  ignored from A                          counted from R+2, above four ignored
+``core_ret_credit[c]``                  ignored from A+1                        counted from R+2, above four ignored
 ``axi_awready``, ``axi_wready``,        fall at the first ``axi_clk`` edge      rise at the first ``axi_clk`` edge
 ``axi_arready``                         at or after A+2                         at or after R+2, unless
                                                                                 ``axi_rst_n`` is in effect
@@ -458,8 +458,9 @@ Pushes and load beats taken at edges A to A+2 are discarded with the other
 operations, and a retire due at A+2 is discarded too. Operations that leave the
 last stage at A and A+1 retire normally, with their pulses on
 ``core_ret_valid``, and a store can still be taken at A, A+1 and A+2. A credit
-returned at A or later leaves no trace, because the count is set to four at A+2
-and stays at four until the first retire after the reset.
+returned at A still counts at A+1. A credit returned later is lost, and it
+would have no effect anyway, because the count is set to four at A+2 and stays
+at four until the first retire after the reset.
 
 An AXI4-Lite transfer that has been made completes with its response. A write
 whose AW or W transfer is still missing waits for it until the ready signals

@@ -731,8 +731,8 @@ The empty strip costs density in the rest of the L. The macros leave
 20,304 um2 of the L free, and the cells with taps take 7,717 um2 of it at 62%,
 or 38%. The strip is 8,106 um2 of the free area, so the cells are placed in the
 12,198 um2 west of it. There they start at 67% and reach 72% after the clock
-tree and repair in r14, while the L stays at 62%. The hold repair still to come
-adds to the channel alone.
+tree and repair in r14, while the L stays at 62%. The hold repair of the ECO
+stage adds to the channel alone.
 
 11.4 Macros and pins
 --------------------
