@@ -392,8 +392,8 @@ Item                           ``rst_n`` alone                     ``axi_rst_n``
 =============================  ==================================  ==================================
 Queued and in-flight           discarded without retire pulses     kept, and they go on
 operations
-Load buffer, store buffer      emptied, ``st_valid`` falls         kept
-                               without a transfer
+Load buffer, store buffer      emptied, and a store not taken by   kept
+                               edge A+2 (section 9.2) is dropped
 Credit counts                  set to four, credits ignored        kept
                                while low
 CONFLICT, STALL, LDERR         cleared                             kept
@@ -443,7 +443,7 @@ Port or register                        Assertion                               
                                                                                 without data (section 3.4)
 ``core_ret_valid[c]``                   low from A+2                            pulses at the first retire after the
                                                                                 reset
-``st_valid``                            falls at A+2 without a transfer         low until a STORE reaches the last
+``st_valid``                            falls at A+2                            low until a STORE reaches the last
                                                                                 stage
 ``core_ret_credit[c]``                  ignored from A+1                        counted from R+2, above four ignored
 ``axi_awready``, ``axi_wready``,        fall at the first ``axi_clk`` edge      rise at the first ``axi_clk`` edge
