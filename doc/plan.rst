@@ -12,8 +12,8 @@ Samatan-VCP Design Specification
 Samatan-VCP is a vector multiply-add coprocessor shared by the eight scalar
 cores of one media cluster. It is a flat hard macro named ``vcp`` in ASAP7,
 closed at 900 ps (1.11 GHz) at SS, 0.63 V and 100 C. It holds ten SRAM macros
-and, at 16 lanes, 46,714 synthesized and 57,132 placed standard cells (section
-1.2). A camera and video SoC carries one instance for each of its four
+and, at 16 lanes, 46,714 synthesized and 57,132 placed standard cells in run
+r19 (section 1.2). A camera and video SoC carries one instance for each of its four
 clusters.
 
 Each core pushes 46-bit decoded operations into a queue of eight entries. An
