@@ -179,3 +179,30 @@ case-reset-x: tests/cases/vcp_unknown_ready.sv tb/vcp_reset_x_tb.sv | $(CASES)
 	@printf '%s\n' tests/cases/vcp_unknown_ready.sv tb/vcp_reset_x_tb.sv > $(CASES)/reset_x.f
 	@$(call run_sim4,$(CASES)/reset_x.f,vcp_reset_x_tb,$(CASES)/vcp_unknown_ready.log,+view=case); \
 	    $(call expect_failure,case-reset-x,$(CASES)/vcp_unknown_ready.log,reset_x case: FAIL [1-9])
+
+# ------------------------------------------------------------------------------
+# Equivalence of the surviving head age mutant, outside make checks
+# ------------------------------------------------------------------------------
+
+AGE_PROOF := $(CHECKS)/proofs/age_mutant
+
+.PHONY: proof-age-mutant proof-age-mutant-output
+
+proof-age-mutant: tests/proofs/age_mutant/age_mutant.sby tests/proofs/age_mutant/age_mutant.sv
+	@mkdir -p $(AGE_PROOF)
+	@cd tests/proofs/age_mutant && sby -f -d $(abspath $(AGE_PROOF))/planted age_mutant.sby planted \
+	    > $(abspath $(AGE_PROOF))/planted.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(abspath $(AGE_PROOF))/planted.log; then \
+	        echo "proof_age_mutant: PASS starved bit equal under the input mutant, see $(AGE_PROOF)/planted.log"; \
+	    else \
+	        echo "proof_age_mutant: FAIL exit status $$status, see $(AGE_PROOF)/planted.log"; exit 1; \
+	    fi
+
+# The same bit inverted at the adder's output changes the starved bit, so the
+# proof must fail there.
+proof-age-mutant-output: tests/proofs/age_mutant/age_mutant.sby tests/proofs/age_mutant/age_mutant.sv
+	@mkdir -p $(AGE_PROOF)
+	@cd tests/proofs/age_mutant && sby -f -d $(abspath $(AGE_PROOF))/output age_mutant.sby output \
+	    > $(abspath $(AGE_PROOF))/output.log 2>&1; \
+	    $(call expect_failure,proof-age-mutant-output,$(abspath $(AGE_PROOF))/output.log,DONE .FAIL)
