@@ -111,6 +111,77 @@ clean:
 	rm -rf $(BUILD)
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: views compare-views compare-views-case
+
+VIEWS         := $(BUILD)/views
+VIEWS_THREADS ?= 4
+VIEW_LAYOUT   := $(BUILD)/9_final.gds $(LAYOUT_DEPS)
+
+views: $(addprefix $(VIEWS)/,vcp.gds vcp.lef vcp.v vcp_func.sdc vcp_shift.sdc \
+                             vcp_ss.lib vcp_ff.lib vcp_ss.spef vcp_ff.spef pin_order.txt)
+
+$(VIEWS)/vcp.gds: $(BUILD)/9_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/vcp.lef $(VIEWS)/vcp.v &: flow/views.tcl $(VIEW_LAYOUT)
+	VIEWS_DIR=$(VIEWS) THREADS=$(VIEWS_THREADS) $(call run_layout,flow/views.tcl,$(LOGS)/views.log) || \
+	    { tail -5 $(LOGS)/views.log; exit 1; }
+	grep '^views:' $(LOGS)/views.log
+
+$(VIEWS)/vcp_%.sdc: flow/views_sdc.tcl $(VIEW_LAYOUT)
+	VIEWS_DIR=$(VIEWS) VIEW_MODE=$* THREADS=$(VIEWS_THREADS) \
+	    $(call run_layout,flow/views_sdc.tcl,$(LOGS)/views_sdc_$*.log) || \
+	    { tail -5 $(LOGS)/views_sdc_$*.log; exit 1; }
+	grep '^views_sdc:' $(LOGS)/views_sdc_$*.log
+
+# One session for each corner
+$(VIEWS)/vcp_%.lib $(VIEWS)/vcp_%.spef: $(VIEWS)/vcp_func.sdc flow/views_corner.tcl $(VIEW_LAYOUT)
+	VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(if $(filter ss,$*),slow,fast) THREADS=$(VIEWS_THREADS) \
+	    $(call run_layout,flow/views_corner.tcl,$(LOGS)/views_$*.log) || \
+	    { tail -5 $(LOGS)/views_$*.log; exit 1; }
+	grep '^views_corner' $(LOGS)/views_$*.log
+
+# Models against STA of the hand-off netlist and parasitics at a few ports
+COMPARE       := $(BUILD)/views_compare
+COMPARE_PORTS := core_op_valid[0] core_op_data[0] core_op_data[367] core_ret_credit[7] \
+                 ld_valid ld_core[2] ld_data[0] ld_data[255] st_ready \
+                 axi_awvalid axi_wdata[31] axi_araddr[11] axi_rready \
+                 core_op_ready[0] core_ret_valid[7] ld_ready[3] st_valid st_reg[5] st_data[0] st_data[255] \
+                 axi_awready axi_bvalid axi_rvalid axi_rdata[0]
+
+# compare_sta CORNER SDC NO_DRIVERS PORTS LOG
+compare_sta = COMPARE_CORNER=$(1) COMPARE_SDC=$(2) COMPARE_NO_DRIVERS=$(3) COMPARE_PORTS='$(4)' \
+    COMPARE_NETLIST=$(VIEWS)/vcp.v COMPARE_SPEF=$(VIEWS)/vcp_$*.spef COMPARE_SCRATCH=$(COMPARE) \
+    THREADS=$(VIEWS_THREADS) $(call run_layout,scripts/compare_views.tcl,$(5)) || \
+    { tail -5 $(5); exit 1; }
+
+compare-views: compare-views-ss compare-views-ff
+
+compare-views-%: views scripts/compare_views.tcl scripts/compare_views.py
+	mkdir -p $(COMPARE)
+	$(call compare_sta,$(if $(filter ss,$*),slow,fast),$(VIEWS)/vcp_func.sdc,1,$(COMPARE_PORTS),$(COMPARE)/sta_$*.log)
+	$(call compare_sta,$(if $(filter ss,$*),slow,fast),$(SDC_FUNC),0,$(COMPARE_PORTS),$(COMPARE)/sta_signoff_$*.log)
+	$(call compare_sta,$(if $(filter ss,$*),slow,fast),$(VIEWS)/vcp_shift.sdc,0,,$(COMPARE)/sta_shift_$*.log)
+	grep '^compare_views slack' $(COMPARE)/sta_shift_$*.log
+	python3 scripts/compare_views.py --corner $* --lib $(VIEWS)/vcp_$*.lib --sdc $(VIEWS)/vcp_func.sdc \
+	    --sta $(COMPARE)/sta_$*.log --signoff-sta $(COMPARE)/sta_signoff_$*.log --ports '$(COMPARE_PORTS)' \
+	    > $(COMPARE)/compare_$*.log 2>&1; status=$$?; cat $(COMPARE)/compare_$*.log; exit $$status
+
+# Bad input: the FF model against STA at SS must fail
+compare-views-case: compare-views-ss
+	@python3 scripts/compare_views.py --corner ff --lib $(VIEWS)/vcp_ff.lib --sdc $(VIEWS)/vcp_func.sdc \
+	    --sta $(COMPARE)/sta_ss.log --ports '$(COMPARE_PORTS)' > $(COMPARE)/case_ff_against_ss.log 2>&1; \
+	    $(call expect_failure,compare-views-case,$(COMPARE)/case_ff_against_ss.log,compare_views ff: FAIL [0-9]+ differences)
+
+# ------------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ------------------------------------------------------------------------------
 
@@ -118,7 +189,7 @@ include scripts/checks.mk
 
 SIGNOFF_JOBS ?= 4
 
-signoff: $(BUILD)/9_final.gds
+signoff: $(BUILD)/9_final.gds views
 	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) checks check-floorplan CHECK_DEF=$(BUILD)/9_final.def || status=1; \
