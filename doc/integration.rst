@@ -131,27 +131,66 @@ are not on the chains.
 7 Hand-off views
 ================
 
-The Makefile builds the following views from a clean checkout. Run r14 wrote
-the merged GDS, the DEF and the final netlist of its layout, which are not
-signed off.
+``make views`` builds the views below into ``build/vcp/views`` from the final
+database, and ``make signoff`` builds them too. Each view, the make target
+and script that produce it, and the run that checked it are listed in the
+following table.
 
-=================  ===========================================================
-View               Content
-=================  ===========================================================
-GDS                the merged layout of the final database
-LEF                abstract with pins, obstructions over the L and the notch
-                   left open
-Netlist            final Verilog netlist with scan flops and clock tree
-Liberty (SS)       timing model at SS, 0.63 V, 100 C
-Liberty (FF)       timing model at FF
-SPEF               parasitics extracted from the final layout, one per corner
-SDC                constraints of the functional and shift modes
-Pin order          ``flow/pin_order.txt``, the pin order along each edge
-=================  ===========================================================
+==================  ======================  ==============================  =====
+View                File                    Produced by                     Run
+==================  ======================  ==============================  =====
+GDS                 ``vcp.gds``             ``make views``, a copy of the   r21
+                                            merged ``9_final.gds``
+LEF abstract        ``vcp.lef``             ``make views``,                 r21
+                                            ``flow/views.tcl``
+Netlist             ``vcp.v``               ``make views``,                 r21
+                                            ``flow/views.tcl``
+Liberty, SS         ``vcp_ss.lib``          ``make views``,                 r21
+                                            ``flow/views_corner.tcl``
+Liberty, FF         ``vcp_ff.lib``          ``make views``,                 r21
+                                            ``flow/views_corner.tcl``
+SPEF, SS and FF     ``vcp_ss.spef``,        ``make views``,                 r21
+                    ``vcp_ff.spef``         ``flow/views_corner.tcl``
+SDC, func           ``vcp_func.sdc``        ``make views``,                 r21
+                                            ``flow/views_sdc.tcl``
+SDC, shift          ``vcp_shift.sdc``       ``make views``,                 r21
+                                            ``flow/views_sdc.tcl``
+Pin order           ``pin_order.txt``       ``make views``, a copy of       r21
+                                            ``flow/pin_order.txt``
+==================  ======================  ==============================  =====
 
-Each Liberty view is written with only its corner loaded, from
-constraints that set no driving cell, so that no port driver delay is counted
-into its arcs. The kit's SRAM macros have typical-only timing views, so each
-figure of a path through a macro is an estimate taken with a 10% derate. The
-kit has no layout for them either, so the GDS holds them as empty cells under
-their names, and the SoC's GDS merge must accept that.
+``make compare-views`` compares each Liberty model with STA of the hand-off
+netlist and SPEF at that corner, and ``make compare-views-case`` shows that
+the comparison fails on the wrong corner's model. The views are built
+outside the repository and are never committed.
+
+The LEF gives the bounding box as its size and pins on the edges of section
+2. Every layer the block uses, M1 to M9 among them, is blocked over the L,
+and the notch carries no obstruction. The technology LEF defines no overlap
+layer that could state the L, so a placer that takes a macro's whole size as
+occupied must be told that the notch is free. The supply pins are the M9
+straps, and they also hold the ends of the M5 straps at the north and south
+edges. The SoC connects its grid to the M9 straps only.
+
+The netlist holds the scan chains and the clock tree, and leaves out fill,
+decap and tap cells. The SPEF of both corners comes from the kit's single
+set of extraction rules.
+
+Each Liberty model is written with only its corner loaded, in functional
+mode, from the functional constraints without their driving cells, so that
+no port driver delay is counted into its arcs. It gives setup and hold at
+every input and clock-to-output at every output, on ``clk`` or ``axi_clk``,
+with the insertion delays of both clock trees. Seven ports carry no arc:
+the two clock ports, ``scan_en``, held at 0, and the unread byte-offset bits
+``axi_araddr[1:0]`` and ``axi_awaddr[1:0]``. The setup and hold arcs include
+the block's on-chip variation derates. The clock-to-output arcs do not, so
+the top's cell derate applies to them.
+
+Each SDC is written with resolved values and reads with the netlist and the
+kit's libraries alone. Its port budgets refer to the clock pin of one
+register near the mean arrival of its clock at both corners.
+
+The kit's SRAM macros have typical-only timing views, so each figure of a
+path through a macro is an estimate taken with a 10% derate. The kit has no
+layout for them either, so the GDS holds them as empty cells under their
+names, and the SoC's GDS merge must accept that.
