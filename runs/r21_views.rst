@@ -252,8 +252,14 @@ leave the drivers out.
 * The copied GDS was not read again, and ``make signoff`` was not run
   through its ``views`` prerequisite in r21. A sign-off run of the same
   database was started by mistake with ``make -n signoff``, because a dry
-  run of make executes a recipe line that calls make. Its result is not
-  part of this record.
+  run of make executes a recipe line that calls make, and the project's own
+  checks of that target were only listed. It ended as r19 did, with the two
+  slew pins of ``signoff/pending`` as the only open items:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 2 pins over; worst wire11708/A 0.3414 ns (at most 0.32), g_queue[1].u_queue.second[10]$_DFF_P_/QN 0.331 ns (at most 0.32)
+     SIGNOFF OPEN vcp (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 * The SS and FF models were compared at 24 of the 1,084 ports. The other
   ports were checked only for the presence of their arcs.
 * The block's own hold slack at FF depends on the slew at its clock ports:
