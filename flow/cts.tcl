@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/reports.tcl
 read_db $::env(BUILD_DIR)/5_place.odb
+set_mode func
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -77,7 +78,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+# Shift mode is reported from here on, and repaired in the ECO. In a try
+# that timed it in this repair as well, the hold buffers packed the west
+# edge and global routing overflowed.
+add_shift_mode placement
 report_stage cts
 report_regions cts
 foreach corner {slow fast} {

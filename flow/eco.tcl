@@ -5,22 +5,26 @@
 source flow/load.tcl
 source flow/reports.tcl
 read_db $::env(BUILD_DIR)/7_route.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-set_dont_use $::env(LAYOUT_DONT_USE)
-source flow/route_reserves.tcl
 
 # ------------------------------------------------------------------------------
-# Extracted parasitics
+# Extracted parasitics and both modes
 # ------------------------------------------------------------------------------
 
 # The route stage wrote this SPEF after its database. Extracting here would
 # drop the router's patches from the wires that the ECO keeps.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/7_route.spef
-}
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_modes $::env(BUILD_DIR)/7_route.spef
+
+# The rows west of the west bank column are full, so a cell that grows
+# there is legalized across the column (38 um east in a try of run r20) and
+# its nets cross the banks again. The repair keeps every cell's area, and
+# may give a scan flop another threshold voltage, which drives a net across
+# a bank column where the regular one cannot.
+set_opt_config -limit_sizing_area 1.0
+set_dont_use $::env(LAYOUT_DONT_USE)
+unset_dont_use $::env(ECO_FLOP_VARIANTS)
+source flow/route_reserves.tcl
+
 report_stage eco_before
 
 # ------------------------------------------------------------------------------
@@ -48,9 +52,25 @@ global_route -start_incremental
 # same (51 pins over the limit in r14). The case is lifted for the
 # electrical repair alone.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Without -hold_missed_only the repair also pads ends that already meet the
+# margin: in r19 that took 1,702 buffers for 63 ends under it. It grows cells
+# despite the sizing limit, so the cells west of the west bank column are
+# held while it runs.
+set dbu [$block getDbUnitsPerMicron]
+set west_cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getBBox] xMax] <= $::env(BANK_WEST) * $dbu} {
+        $inst setDoNotTouch 1
+        lappend west_cells $inst
+    }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+foreach inst $west_cells {
+    $inst setDoNotTouch 0
+}
 if {[worst_slack -max] < 0} {
     repair_timing -setup -skip_pin_swap
 }

@@ -5,8 +5,6 @@
 source flow/load.tcl
 source flow/reports.tcl
 read_db $::env(BUILD_DIR)/8_eco.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # ------------------------------------------------------------------------------
@@ -36,8 +34,6 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/9_final.spef
 
-# The timer sees extracted wires only through a SPEF, read for each corner.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/9_final.spef
-}
+# The timer sees extracted wires only through a SPEF, read for each scene.
+read_modes $::env(BUILD_DIR)/9_final.spef
 report_stage final

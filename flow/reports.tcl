@@ -6,13 +6,20 @@ proc report_stage {stage} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
 
-    # Slack at both corners
-    foreach corner {slow fast} {
+    # Slack in every scene: functional mode at slow and fast, and behind the
+    # tree shift mode at shift_slow and shift_fast
+    set scenes [lmap scene [get_scenes] { get_name $scene }]
+    foreach scene $scenes {
         puts [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
-            $stage $corner \
-            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+            $stage [string map {_ " "} $scene] \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
+
+    # Slew against the cells' limits in every scene
+    with_output_to_variable slew_report { report_check_types -max_slew -violators -no_line_splits }
+    puts [format "%s: %d pins over the slew limit" $stage [regexp -all {VIOLATED} $slew_report]]
+    report_check_types -max_slew -max_count 5 -digits 1 -no_line_splits
 
     # Worst paths by class
     set banks  [get_cells -filter "ref_name == fakeram7_64x256"]
@@ -42,6 +49,20 @@ proc report_stage {stage} {
         puts "\n== $stage: register to register into $unit"
         report_checks -corner slow -path_delay max -from [all_registers -clock_pins] -to $ends -format end -group_path_count 3
     }
+
+    # Shift mode: the chains and the lockup latches
+    if {"shift_fast" in $scenes} {
+        puts "\n== $stage: shift hold at FF into scan inputs"
+        report_checks -scenes shift_fast -path_delay min -to [get_pins -quiet */SI] -format end -group_path_count 5
+        puts "\n== $stage: shift hold at FF into and out of the lockup latches"
+        report_checks -scenes shift_fast -path_delay min -to [get_pins scan_lockup_*/D] -format end -group_path_count 4
+        report_checks -scenes shift_fast -path_delay min -from [get_cells scan_lockup_*] -format end -group_path_count 4
+        puts "\n== $stage: shift setup at SS"
+        report_checks -scenes shift_slow -path_delay max -format end -group_path_count 5
+        puts "\n== $stage: shift hold at FF"
+        report_checks -scenes shift_fast -path_delay min -format full_clock_expanded
+    }
+
     puts "\n== $stage: worst path"
     report_checks -corner slow -path_delay max -format full_clock_expanded -fields {fanout cap slew}
 

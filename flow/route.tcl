@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/reports.tcl
 read_db $::env(BUILD_DIR)/6_cts.odb
+set_mode func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -38,7 +39,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing
+# Shift mode is reported from here on, and repaired in the ECO. Timed in
+# the repair on global routes as well, it left slow setup at -98 ps after
+# repair, against -37 ps without it: the setup repair undid its moves.
+add_shift_mode global_routing
 report_stage groute_repaired
 report_regions groute_repaired
 write_db $::env(BUILD_DIR)/7_groute.odb
@@ -82,7 +86,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/7_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/7_route.spef
+foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $::env(BUILD_DIR)/7_route.spef
 }
 report_stage routed

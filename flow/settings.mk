@@ -101,6 +101,9 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SKEW         := 30
 export CTS_DELAY_CELL       := BUFx4_ASAP7_75t_L
 export CTS_AXI_TOLERANCE    := 10
+
+# Hold slack kept at the tree and on global routes, with the ends that the
+# estimates miss left to the ECO
 export HOLD_MARGIN          := 5
 
 # ------------------------------------------------------------------------------
@@ -117,10 +120,18 @@ export GRT_PIN_EDGE_WIDTH  := 3.0
 export GRT_PIN_EDGE_ADJUST := 0.60
 
 # ------------------------------------------------------------------------------
-# Hold ECO on extracted wires
+# Repair ECO on extracted wires
 # ------------------------------------------------------------------------------
 
-export ECO_HOLD_MARGIN     := 5
+# On the r19 layout the flow's extraction read hold at FF at most 3.6 ps
+# better than sign-off's at the ends that sign-off put within 10 ps of a
+# miss (276 in func, 343 in shift), and slew at SS at most 4.4 % lower at
+# the pins over 200 ps.
+export ECO_HOLD_MARGIN     := 4
+export SLEW_MARGIN         := 5
+
+# Scan flop variants of the same size that the repair may swap to
+export ECO_FLOP_VARIANTS   := SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
 # Finish
