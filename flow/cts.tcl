@@ -79,8 +79,9 @@ detailed_placement
 check_placement -verbose
 
 # Shift mode is reported from here on, and repaired in the ECO. In a try
-# that timed it in this repair as well, the hold buffers packed the west
-# edge and global routing overflowed.
+# that timed it in this repair as well, with the port references picked on
+# placement estimates, the hold buffers packed the west edge and global
+# routing overflowed.
 add_shift_mode placement
 report_stage cts
 report_regions cts

@@ -39,9 +39,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
 
-# Shift mode is reported from here on, and repaired in the ECO. Timed in
-# the repair on global routes as well, it left slow setup at -98 ps after
-# repair, against -37 ps without it: the setup repair undid its moves.
+# Shift mode is reported from here on, and repaired in the ECO. A try that
+# timed it in the repair on global routes as well, with the port references
+# picked on placement estimates, left slow setup at -98 ps after repair,
+# against -37 ps without both: the setup repair undid its moves.
 add_shift_mode global_routing
 report_stage groute_repaired
 report_regions groute_repaired
