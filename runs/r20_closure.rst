@@ -260,13 +260,13 @@ check on ``9_final.def``:
 - The rows west of the west bank column are full from the clock tree on. Any
   cell that the ECO adds or grows for an end there is placed across the bank
   column, which is what failed the tries above. The cause is the late clock of
-  the core port registers; it was not changed.
+  the core port registers, which was not changed.
 - The repair on global routes now reads -53.3 ps at SS in its report, where
   r19 read -36.9 ps on the same database. A fresh global route of that
   database reads -30.0 ps with and without shift mode, so the difference was
   not explained. The routed and final figures are not affected.
 - The router's extraction and sign-off's differ (22.5 against 20.1 fF on the
-  net of section 1); the margins above cover the measured gap, not its cause.
+  net of section 1). The margins above cover the measured gap, not its cause.
 - The margins were measured on the r19 layout. The sign-off hold of r20
   (+2.74 ps) is 1.1 ps under the flow's worst figure (+3.8 ps), within them.
 - After the run, only comments of the flow scripts were edited before the
