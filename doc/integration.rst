@@ -114,8 +114,8 @@ crossings. In shift mode both clock ports carry the 100 MHz scan clock.
 synchronous and active low, and the cluster synchronizes them to their clocks
 before the ports. The reset contract is as follows:
 
-* ``rst_n`` must be held low for at least 2 ``clk`` cycles, and ``axi_rst_n``
-  for at least 1 ``axi_clk`` cycle, each with its clock running (Design
+* ``rst_n`` must be held low for at least 3 ``clk`` cycles, and ``axi_rst_n``
+  for at least 2 ``axi_clk`` cycles, each with its clock running (Design
   Specification, section 9).
 * Each reset takes effect two cycles of its clock after the port and ends
   two cycles after its release. The edge at which each port responds is given

@@ -547,15 +547,26 @@ The minimum lengths are given in the following table.
 =============  =======  ================  =====================================
 Reset          Clock    Minimum length    Set by
 =============  =======  ================  =====================================
-``rst_n``      clk      2 ``clk`` cycles  write reservations behind the
-                                          stall-gated clock, ``axi_clk``
-                                          register of the core reset
-``axi_rst_n``  axi_clk  1 ``axi_clk``     one reset edge clears every
-                        cycle             ``axi_clk`` register
+``rst_n``      clk      3 ``clk`` cycles  ready of the ``clk`` ports, which
+                                          falls at edge A+2 and must be low
+                                          at edge R
+``axi_rst_n``  axi_clk  2 ``axi_clk``     ready of the AXI4-Lite channels,
+                        cycles            which falls at edge X+1 and must be
+                                          low at edge Y
 =============  =======  ================  =====================================
 
 The lengths follow from the frozen RTL as follows:
 
+* The ready signals of the ports are formed from the reset after the two
+  registers of the tree, so they fall only after edge A+2 (X+1 for the AXI4-Lite
+  channels). An access may be presented at the first edge that samples the
+  reset high again (R or Y). After a ``rst_n`` of two cycles, R is A+2, and a
+  push presented there is taken and then discarded by the reset. After an
+  ``axi_rst_n`` of one cycle, Y is X+1, and a read presented there is taken
+  and cleared at X+2 with no response. One more cycle of each reset keeps the
+  ready signals low at R and Y. The testbench repeats both losses when its
+  reset runs are given ``+release_rst_cycles=2`` and
+  ``+release_axi_rst_cycles=1``.
 * Every control register of the ``clk`` domain, including the valid flag of
   each pipeline stage, has a synchronous reset and is cleared at the first
   reset edge. The discarded operations therefore need no cycles to drain.
