@@ -297,11 +297,15 @@ layout runs by their names in the run records.
        through bit 5, which marks the head as starved. Under the mutant the
        age takes each value from 0 to 31 once (0, 17, 2, 19, ... 31, 16, 1,
        18, ... 15) and reaches 32 at the 32nd conflict cycle, as without it,
-       and it then holds. All 64 states of the mutated step were enumerated.
-       A directed testbench case that checks the exact starvation age is
-       being added, and it cannot catch this mutant.
-     - enumeration of the mutated age sequence, mutants of the sign-off run
-       on r19
+       and it then holds. All 64 states of the mutated step were enumerated,
+       and a proof on a copy of the age update (``make proof-age-mutant``)
+       shows the starved bit equal to the design's in every cycle after a
+       reset. The same bit inverted at the adder's output instead starves a
+       head after 16 cycles: the proof fails on it at step 17
+       (``make proof-age-mutant-output``), and the banks run fails on it.
+       The banks run checks the exact starvation cycle, which cannot catch
+       the mutant at the input.
+     - ``make proof-age-mutant``, banks run, mutants of the sign-off run
 
 2 Status
 ========
@@ -449,9 +453,10 @@ when its run has passed.
        input in r14
      - met in r19
    * - V1
-     - the directed case of the starvation age is not yet run
+     - banks run checks the exact starvation cycle, proof passes outside
+       ``make checks``
      - none
-     - equivalent mutant
+     - equivalent mutant, proved
 
 Later changes to the architecture are reviewed in the same way and added to the
 table.
