@@ -18,8 +18,16 @@ run_synth  = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(RTL_FILES) > $(3) 2>&1
 # run_layout SCRIPT LOG
 run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
 
-# run_equiv NETLIST STAGES WORK LOG
-run_equiv  = tools/eqcheck.sh $(1) $(2) $(3) > $(4) 2>&1
+# run_equiv NETLIST STAGES WORK LOG: ends with the line "equivalence NAME:
+# PASS|FAIL ...", NAME being the last folder of WORK
+EQUIV_SCRIPT  := tools/eqcheck.sh
+EQUIV_THREADS := 4
+run_equiv  = EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_SCRIPT) $(1) $(2) $(3) > $(4) 2>&1
+
+# run_open SCRIPT LOG: OpenROAD stands in for laypnr, which failed the
+# floorplan check (laypnr_floorplan.log) and draws no picture
+# (laypnr_picture.log)
+run_open   = QT_QPA_PLATFORM=offscreen openroad -exit $(1) > $(2) 2>&1
 
 # run_sim4 FILE_LIST TOP LOG PLUSARGS: four-state run of a bench, exit 1 on
 # $error or $fatal
