@@ -11,7 +11,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: ci signoff all synth floorplan pdn scan place cts route finish eco probe-route \
-        signoff-early check-floorplan equivalence clean
+        signoff-early check-floorplan equivalence equivalence-synth equivalence-final \
+        case-equivalence clean
 
 all: finish
 
@@ -74,13 +75,33 @@ $(BUILD)/9_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAY
 
 export RTL_FILES
 
-equivalence: $(BUILD)/1_synth.v tools/eqcheck.sh | $(LOGS)
-	$(call run_equiv,$<,$(BUILD)/synth_stages,$(BUILD)/equivalence,$(LOGS)/equivalence.log) || \
-	    { tail -20 $(LOGS)/equivalence.log; exit 1; }
-	tail -3 $(LOGS)/equivalence.log
+EQUIV := $(BUILD)/equivalence
 
-check-floorplan: $(BUILD)/5_place.def
-	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+equivalence: equivalence-synth equivalence-final
+
+equivalence-synth: $(BUILD)/1_synth.v $(EQUIV_SCRIPT) | $(LOGS)
+	@$(call run_equiv,$<,$(BUILD)/synth_stages,$(EQUIV)/synth,$(LOGS)/equivalence_synth.log); \
+	    $(call check_result,equivalence,$(LOGS)/equivalence_synth.log)
+
+# The routed netlist after the ECO and fill, with scan held off
+equivalence-final: $(BUILD)/9_final.gds $(EQUIV_SCRIPT) | $(LOGS)
+	@$(call run_equiv,$(BUILD)/9_final.v,$(BUILD)/synth_stages,$(EQUIV)/final,$(LOGS)/equivalence_final.log); \
+	    $(call check_result,equivalence,$(LOGS)/equivalence_final.log)
+
+# One gate of the routed netlist changes function, and the proof must find it
+case-equivalence: $(BUILD)/9_final.gds tests/cases/equivalence_gate_swapped.sed $(EQUIV_SCRIPT)
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/equivalence_gate_swapped.sed $(BUILD)/9_final.v > $(CASES)/equivalence_gate_swapped.v
+	@if cmp -s $(BUILD)/9_final.v $(CASES)/equivalence_gate_swapped.v; then \
+	    echo "case-equivalence: FAIL the bad netlist equals the routed one"; exit 1; fi
+	@$(call run_equiv,$(CASES)/equivalence_gate_swapped.v,$(BUILD)/synth_stages,$(EQUIV)/case,$(CASES)/equivalence.log); \
+	    $(call expect_failure,case-equivalence,$(CASES)/equivalence.log,equivalence case: FAIL not equivalent)
+
+# The sign-off target names the final layout on make's command line.
+FLOORPLAN_DEF := $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD)/5_place.def)
+
+check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl | $(LOGS)
+	@CHECK_DEF=$< $(call run_open,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \
 	    status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(LOGS)/check_floorplan.log; \
 	    [ $$status -eq 0 ] || { tail -5 $(LOGS)/check_floorplan.log; exit 1; }
 
@@ -103,7 +124,8 @@ $(BUILD)/%.def: $(BUILD)/%.odb flow/write_def.tcl
 
 $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_POWER=$(PICTURE_POWER) PICTURE_RESOLUTION=0.25 \
-	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl > $(LOGS)/$*_png.log 2>&1
+	    $(call run_open,scripts/layout_picture.tcl,$(LOGS)/$*_png.log)
+	@[ -s $@ ] || { echo "no picture written, see $(LOGS)/$*_png.log"; exit 1; }
 
 PICTURE_POWER ?= false
 
