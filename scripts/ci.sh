@@ -5,51 +5,139 @@
 set -u
 cd "$(dirname "$0")/.."
 
-JOBS=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=()
+# The flow runs on 8 threads (THREADS in flow/settings.mk), and the steps
+# beside it share the rest of the 15 cores. The audit of unconstrained paths
+# on the final layout is the longest step: its run gets 6 cores for the six
+# timing runs that come first, then holds one thread a mode for about 20
+# minutes.
+FUNCTION_JOBS=${CI_FUNCTION_JOBS:-3}
+EARLY_JOBS=${CI_EARLY_JOBS:-2}
+AUDIT_JOBS=${CI_AUDIT_JOBS:-6}
+LAYOUT_JOBS=${CI_LAYOUT_JOBS:-5}
 
+LOGS=build/ci
+STEPS=(function place floorplan early equivalence-synth route finish
+       layout-signoff constrained equivalence-final equivalence-case)
+
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+ci_start=$(date +%s)
+
+elapsed() {
+    local seconds=$(($(date +%s) - ci_start))
+    printf '+%d:%02d' $((seconds / 60)) $((seconds % 60))
+}
+
+# step NAME COMMAND..: runs COMMAND with its output in build/ci/NAME.log and
+# writes its result, time and start to build/ci/NAME.result
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: pass ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s)"
-    fi
+    local start
+    start=$(date +%s)
+    echo "$(elapsed) $name: start $*"
+    local result=PASS
+    "$@" > "$LOGS/$name.log" 2>&1 || result=FAIL
+    local seconds=$(($(date +%s) - start))
+    echo "$result $seconds $((start - ci_start))" > "$LOGS/$name.result"
+    echo "$(elapsed) $name: $result ($seconds s)"
+    [ "$result" = PASS ]
 }
 
-# Sign-off of the function: lock, design description, bench, mutants
-step function signoff run signoff/vcp.toml -j "$JOBS" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+# ------------------------------------------------------------------------------
+# Machine load, sampled every 30 s
+# ------------------------------------------------------------------------------
 
-# Layout at full size through detailed routing; the route stage fails on
-# any router violation
-step layout make -j1 route
+uptime > "$LOGS/load.txt"
+while sleep 30; do
+    echo "$(elapsed) $(cut -d' ' -f1-4 /proc/loadavg) $(free -g | awk '/^Mem/ { print $3 " GB used" }')"
+done >> "$LOGS/load.txt" &
+sampler=$!
 
-# Fill and final views, then the layout and timing checks of sign-off; an
-# item that fails and is not listed in signoff/pending fails the run
-step finish make -j1 finish
-step layout-signoff signoff run signoff/vcp.toml -j "$JOBS" \
-    --only placement,macros,grid,routing,slack,constrained --out build/signoff/ci-layout
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
 
-# Floorplan and scan targets on the placed design
-step floorplan make check-floorplan
+# Sign-off of the function: lock, design description, bench, coverage,
+# mutants
+function_lane() {
+    step function signoff run signoff/vcp.toml -j "$FUNCTION_JOBS" \
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+}
 
-# Constraints and taps before routing
-step early make signoff-early
+# Floorplan and scan targets, constraints and taps, and the synthesized
+# netlist against the RTL, all on the placed design while it routes
+placed_lane() {
+    step floorplan make -j1 check-floorplan
+    step early signoff run signoff/vcp.toml -j "$EARLY_JOBS" \
+        --early build/vcp/5_place.def --out build/signoff/ci-early
+    step equivalence-synth make -j1 equivalence-synth
+}
 
-# Synthesized netlist against the RTL
-step equivalence make equivalence
+# Layout and timing checks of sign-off on the final layout, in two runs so
+# that the audit starts at once; an item that fails and is not listed in
+# signoff/pending fails the run
+final_lane() {
+    step layout-signoff signoff run signoff/vcp.toml -j "$LAYOUT_JOBS" \
+        --only placement,macros,grid,routing,slack --out build/signoff/ci-layout &
+    step constrained signoff run signoff/vcp.toml -j "$AUDIT_JOBS" \
+        --only constrained --out build/signoff/ci-constrained &
+    { step equivalence-final make -j1 equivalence-final; step equivalence-case make -j1 case-equivalence; } &
+    wait
+}
+
+# Layout at full size through detailed routing, which fails on any router
+# violation, then the ECO, fill and final views
+layout_lane() {
+    step place make -j1 place || return 1
+    placed_lane &
+    step route make -j1 route && step finish make -j1 finish && final_lane
+    wait
+}
+
+function_lane &
+function_pid=$!
+layout_lane &
+layout_pid=$!
+wait "$function_pid" "$layout_pid"
+kill "$sampler"
+uptime >> "$LOGS/load.txt"
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+passed=0
+failed=0
+echo
+printf '%-18s %-6s %7s %8s  %s\n' step result seconds start log
+for name in "${STEPS[@]}"; do
+    if [ -f "$LOGS/$name.result" ]; then
+        read -r result seconds start < "$LOGS/$name.result"
+        start=$(printf '+%d:%02d' $((start / 60)) $((start % 60)))
+    else
+        result=FAIL
+        seconds=-
+        start="not run"
+    fi
+    printf '%-18s %-6s %7s %8s  %s\n' "$name" "$result" "$seconds" "$start" "$LOGS/$name.log"
+    if [ "$result" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "wall time $(elapsed), load $(head -1 "$LOGS/load.txt" | sed 's/.*load average: //') at start and" \
+     "$(tail -1 "$LOGS/load.txt" | sed 's/.*load average: //') at the end"
+
+for name in "${STEPS[@]}"; do
+    if [ -f "$LOGS/$name.result" ] && ! grep -q '^PASS' "$LOGS/$name.result"; then
+        echo
+        echo "=== $name: last lines of $LOGS/$name.log"
+        tail -15 "$LOGS/$name.log"
+    fi
+done
 
 echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
-done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
