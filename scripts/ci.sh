@@ -6,18 +6,19 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The flow runs on 8 threads (THREADS in flow/settings.mk), and the steps
-# beside it share the rest of the 15 cores. The audit of unconstrained paths
-# on the final layout is the longest step: its run gets 6 cores for the six
-# timing runs that come first, then holds one thread a mode for about 20
-# minutes.
+# beside it share the rest of the 15 cores. The constrained check on the final
+# layout is the longest step: six timing runs, then one audit thread a mode
+# for about 17 minutes. It starts as soon as the layout is final and gets 6
+# cores, and the layout sign-off follows the equivalence steps, so that their
+# timing runs do not share the cores at once.
 FUNCTION_JOBS=${CI_FUNCTION_JOBS:-3}
 EARLY_JOBS=${CI_EARLY_JOBS:-2}
 AUDIT_JOBS=${CI_AUDIT_JOBS:-6}
-LAYOUT_JOBS=${CI_LAYOUT_JOBS:-5}
+LAYOUT_JOBS=${CI_LAYOUT_JOBS:-7}
 
 LOGS=build/ci
 STEPS=(function place floorplan early equivalence-synth route finish
-       layout-signoff constrained equivalence-final equivalence-case)
+       constrained equivalence-final equivalence-case layout-signoff)
 
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -74,15 +75,15 @@ placed_lane() {
     step equivalence-synth make -j1 equivalence-synth
 }
 
-# Layout and timing checks of sign-off on the final layout, in two runs so
-# that the audit starts at once; an item that fails and is not listed in
-# signoff/pending fails the run
+# Layout and timing checks of sign-off on the final layout, in two runs; an
+# item that fails and is not listed in signoff/pending fails the run
 final_lane() {
-    step layout-signoff signoff run signoff/vcp.toml -j "$LAYOUT_JOBS" \
-        --only placement,macros,grid,routing,slack --out build/signoff/ci-layout &
     step constrained signoff run signoff/vcp.toml -j "$AUDIT_JOBS" \
         --only constrained --out build/signoff/ci-constrained &
-    { step equivalence-final make -j1 equivalence-final; step equivalence-case make -j1 case-equivalence; } &
+    step equivalence-final make -j1 equivalence-final
+    step equivalence-case make -j1 case-equivalence
+    step layout-signoff signoff run signoff/vcp.toml -j "$LAYOUT_JOBS" \
+        --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
     wait
 }
 
