@@ -100,6 +100,6 @@ Failed or unchecked
   lockup latches are not proved, and glitches and clock crossings are not
   looked for, since the checker's control rule is off with two clocks.
 - The floorplan check and the pictures still run on OpenROAD. The router
-  failed both (``tools/README.rst``, section 4).
+  failed both (``tools/README.rst``, section 3).
 - Run 2 met about 30 minutes at a load of 4 to 14. Run 1, at a load of up to
   22, took 34 minutes.
