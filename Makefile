@@ -101,7 +101,7 @@ case-equivalence: $(BUILD)/9_final.gds tests/cases/equivalence_gate_swapped.sed 
 FLOORPLAN_DEF := $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD)/5_place.def)
 
 check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl | $(LOGS)
-	@CHECK_DEF=$< $(call run_open,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \
+	@CHECK_DEF=$< $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \
 	    status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(LOGS)/check_floorplan.log; \
 	    [ $$status -eq 0 ] || { tail -5 $(LOGS)/check_floorplan.log; exit 1; }
 

@@ -59,11 +59,19 @@ proc wire_shapes {net} {
 # Outline
 # ------------------------------------------------------------------------------
 
+# The outline's vertices come as point objects in one database build and as
+# a plain list of coordinate pairs in another; both are read.
 set points {}
 set vertices [[$block getDieAreaPolygon] getPoints]
-for {set index 0} {$index < [$vertices size]} {incr index} {
-    set point [$vertices get $index]
-    lappend points [list [microns [$point getX]] [microns [$point getY]]]
+if {[llength [lindex $vertices 0]] == 2} {
+    foreach point $vertices {
+        lappend points [list [microns [lindex $point 0]] [microns [lindex $point 1]]]
+    }
+} else {
+    for {set index 0} {$index < [$vertices size]} {incr index} {
+        set point [$vertices get $index]
+        lappend points [list [microns [$point getX]] [microns [$point getY]]]
+    }
 }
 if {[lindex $points 0] eq [lindex $points end]} {
     set points [lrange $points 0 end-1]
