@@ -24,8 +24,7 @@ EQUIV_SCRIPT  := tools/eqcheck.sh
 EQUIV_THREADS := 4
 run_equiv  = EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_SCRIPT) $(1) $(2) $(3) > $(4) 2>&1
 
-# run_open SCRIPT LOG: OpenROAD stands in for laypnr, which failed the
-# floorplan check (laypnr_floorplan.log) and draws no picture
+# run_open SCRIPT LOG: OpenROAD stands in for laypnr, which draws no picture
 # (laypnr_picture.log)
 run_open   = QT_QPA_PLATFORM=offscreen openroad -exit $(1) > $(2) 2>&1
 
