@@ -209,12 +209,14 @@ compare-views-case: compare-views-ss
 
 include scripts/checks.mk
 
-SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS takes --record or --release
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/9_final.gds views
-	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff.log 2>&1; \
+	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
-	    $(MAKE) checks check-floorplan CHECK_DEF=$(BUILD)/9_final.def || status=1; \
+	    $(MAKE) checks check-floorplan compare-views CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	    exit $$status
 
 ci:
