@@ -890,7 +890,11 @@ workload          the workload of section 1.1. Prints ``FIGURE throughput_pct
                   N``, then, with registers drawn freely, ``FIGURE
                   random_throughput_pct N`` for information
 arith             all opcodes and ``bsrc`` codes at the rounding and saturation
-                  corners of section 3.3, reserved codes, random operands
+                  corners of section 3.3, reserved codes, random operands,
+                  then an accumulate chain for information, in which each
+                  core streams multiply-adds into one accumulator (vd = vc
+                  across the stream). Prints ``FIGURE
+                  accumulate_throughput_pct N``
 banks             two and three sources in one bank between other operations,
                   a head held by bank writes until it starves (bound of section
                   6.6), CONFLICT counts
