@@ -75,7 +75,7 @@ The table compares it with the r14 layout.
 
    * - Item
      - r14
-     - r15
+     - r18
    * - grid, VSS
      - 2000 pins cut off
      - connected
