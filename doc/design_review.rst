@@ -111,17 +111,17 @@ layout runs by their names in the run records.
      - Superseded. The lanes no longer sit in the south-east leg. They are
        placed in the channel between the two bank columns, and the strip east
        of the banks is kept empty (F1).
-     - r14, utilization per region
+     - r24, utilization per region
    * - B2
      - The locked cell count of 160,000 is twice the planned 80,000, and the
        size check allows 1.5 times it.
      - serious
      - No change. The key stays a ceiling at twice the estimate, because
        synthesis settings alone move the count by half. The planned size is
-       now the measured one, 46,714 synthesized and 57,132 placed standard
-       cells. The 80,000 cells were estimated before the RTL existed, and
+       now the measured one, 46,714 synthesized and 55,470 placed standard
+       cells in run r24. The 80,000 cells were estimated before the RTL existed, and
        nothing was added or left out to meet either figure.
-     - synthesis and final layout, run r19
+     - synthesis and final layout, run r24
    * - B3
      - About 1,060 nets must cross the 33 um east bank column from the channel
        to the lanes, with only M6 above M4 running east, against about 1,200
@@ -139,13 +139,13 @@ layout runs by their names in the run records.
      - minor
      - Skew is measured over register, latch and all twelve macro clock pins.
        Clock gate enables are held by the clock-gating checks.
-     - skew script on the final layout, run r19
+     - skew script on the final layout, run r24
    * - B5
      - The 60 ps skew target is not among the locked limits.
      - minor
      - No change. The sign-off figure counts registers alone, so the project's
        script measures skew with the macro pins.
-     - skew script on the final layout, run r19
+     - skew script on the final layout, run r24
    * - B6
      - The load port's pins (274 with the eight ready bits) do not fit along
        the 16 um channel.
@@ -153,14 +153,14 @@ layout runs by their names in the run records.
      - Superseded. The load pins take the west half of the 55.70 um channel,
        25.85 um of edge at 0.189 um on each of M5 and M7, and the store pins
        the east half.
-     - floorplan check of pin sides, run r19
+     - floorplan check of pin sides, run r24
    * - B7
      - Hold at the 2,112 bank inputs needs 50 ps at FF in the typical-only
        view, and no budget covers it.
      - minor
      - The banks are clocked early within the skew window, and the remaining
        hold buffers are counted in the cell estimate and channel area.
-     - hold ECO and sign-off hold at FF, run r19
+     - hold ECO and sign-off hold at FF, run r24
    * - O6, B8, M7
      - At 8 lanes the workload reaches at most 50%, below the 75% target.
      - minor
@@ -173,7 +173,7 @@ layout runs by their names in the run records.
      - minor
      - The ``axi_clk`` tree is built to the insertion delay of the ``clk``
        tree.
-     - skew script across both clocks, run r19
+     - skew script across both clocks, run r24
    * - M8
      - The offset between the ``clk`` and ``axi_clk`` ports is not budgeted.
      - minor
@@ -181,7 +181,7 @@ layout runs by their names in the run records.
        uncertainty of every path between the two clocks, in both directions,
        and crossing signals are registered in the receiving domain.
      - sign-off slack at SS and FF with the offset applied both ways, run
-       r19
+       r24
    * - R1
      - A load to bank 3 has waited 16 cycles and blocks issue in cycle t. The
        operation picked in cycle t-5 writes bank 3 at the edge ending cycle
@@ -234,7 +234,7 @@ layout runs by their names in the run records.
        because a cell there reaches the channel over the east banks (r05,
        r11). Utilization is reported per region at each stage, and the hold
        repair must fit the 3,175 um2 that the channel has left after repair.
-     - r17 (hold ECO on the routed layout), r19 (routed clean at the frozen
+     - r17 (hold ECO on the routed layout), r24 (routed clean at the frozen
        outline)
    * - F2
      - The 400 core port nets reach the channel only over the west banks, on
@@ -246,7 +246,7 @@ layout runs by their names in the run records.
      - The core port registers stand in the west strip. In r14 each
        ``core_op_data`` bit reaches its first register within 20 um of its
        pin (median 4.4 um), so the crossing is a register-to-register path.
-     - r14 final timing, sign-off slack of r19
+     - r14 final timing, sign-off slack of r24
    * - F3
      - Each queue macro with its halo blocks M1 to M4 over 8.08 um by 18.8 um
        in the middle of the channel, where the operand selection runs
@@ -258,7 +258,7 @@ layout runs by their names in the run records.
        0.75 H with their pins facing east, and r14 routes with them in place.
        They move to the channel edge if the hold repair cannot route beside
        them.
-     - r14 detailed route, sign-off slack of r19
+     - r14 detailed route, sign-off slack of r24
    * - F4
      - The lanes fill the south of the channel (y 0 to 128 um), while the
        write-back valid register that forms the stall sits at y 172 um. In
@@ -272,7 +272,7 @@ layout runs by their names in the run records.
      - No change of floorplan. The stall drives only clock gate enables (48
        in the lanes) and the pick loop, and repair buffers it. The worst path
        of r14 at SS (21.9 ps) lies inside lane 9, not on the stall.
-     - stall and broadcast report, run r19
+     - stall and broadcast report, run r24
    * - F5
      - The load and store data pins lie under the channel beside their
        registers (``st_data`` a median 8 um away, the load buffer entries a
@@ -286,7 +286,7 @@ layout runs by their names in the run records.
        path meets at SS, with at least 130.4 ps at an input and 134.1 ps at
        an output. If a later run loses it, the port registers are placed by
        their pins.
-     - r14 final timing, sign-off slack of r19 from inputs and to outputs
+     - r14 final timing, sign-off slack of r24 from inputs and to outputs
    * - V1
      - A mutant that inverts bit 4 of a head's age at the input of its adder
        in the issue unit survives every testbench run. The age then runs 0,
@@ -310,20 +310,26 @@ layout runs by their names in the run records.
 2 Status
 ========
 
-All twelve testbench runs pass on the RTL in the sign-off run of r19, in
-Verilator. The workload measures 99.81% of peak and its free-choice phase
-74.91% (Design Specification, section 1.1). Over all runs the coverage is 99.8%
-of lines and 99.6% of branches. The one line not reached is the default branch
-of the register read in the counter unit. Of the mutants, 30 of 30 are caught
+All twelve testbench runs pass on the RTL in the sign-off run of r24, in
+Verilator, and on the synthesized and the final netlist from three random
+start states and from all ones. The workload measures 99.86% of peak, its
+free-choice phase 75.00% and the accumulate chain of the arith run 86.92%
+(Design Specification, section 1.1). Over all runs the coverage is 99.8% of
+lines and 99.6% of branches. The one line not reached is the default branch of
+the register read in the counter unit. Of the mutants, 30 of 30 are caught
 over the whole design and 19 of 20 in the control logic. The survivor is an
-equivalent mutant, as row V1 shows. The short run of the 8-lane build has no record yet, so no
-figure is given for it.
+equivalent mutant, as row V1 shows. The short run of the 8-lane build has no
+record yet, so no figure is given for it.
 
-The layout figures come from run r19, the rebuild at the frozen outline, and
-from its full sign-off run. That run is not signed off, and its open items are
-listed in the pending list of the sign-off configuration. The project's skew,
-stall and broadcast, scan and reset X checks ran on the final layout of r19,
-and its floorplan check on the placed layout, and all passed.
+The layout figures come from run r24, a clean ``make signoff`` from an empty
+build at commit eb57e4e, and from its sign-off run. Run r23 ran the same from
+an empty build at commit b09283e and gave the same final layout (the final DEF
+files are identical). The sign-off run of r23 passed every group but the
+record check, which failed because the accumulate figure was not yet in
+``runs/signoff.csv``, so its verdict was SIGNOFF FAIL. Run r24 runs
+sign-off with ``--record``. The project's skew, SLVT, stall and broadcast, scan
+shift and reset X checks passed on the final layout of r23, and its floorplan
+check passed on the placed layout with 63.0% of the L.
 
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
@@ -366,57 +372,58 @@ when its run has passed.
      - closed
    * - B1
      - none
-     - r19, 63.0% of the L after placement
+     - r24, 63.0% of the L after placement
      - superseded by F1
    * - B2
      - none
-     - r19, 46,714 synthesized and 57,132 placed standard cells, against the
+     - r24, 46,714 synthesized and 55,470 placed standard cells, against the
        original estimate of 80,000
      - closed
    * - B3
      - none
-     - r05 to r09 failed, r19 routes with no violation
+     - r05 to r09 failed, r24 routes with no violation
      - superseded
    * - B4, M6
      - none
-     - r19 skew 54.0 ps at SS and 30.5 ps at FF over 9,634 sinks, the twelve
+     - r24 skew 54.1 ps at SS and 30.6 ps at FF over 9,634 sinks, the twelve
        macro clock pins and two lockup latches included
      - closed
    * - B5
      - none
-     - r19 skew script, as for B4
+     - r24 skew script, as for B4
      - closed
    * - B6
      - none
-     - r19 floorplan check, 1,084 of 1,084 pins on their sides by the pin
+     - r24 floorplan check, 1,084 of 1,084 pins on their sides by the pin
        order
      - closed
    * - B7
      - none
-     - r19 sign-off hold at FF +4.7 ps in func and +3.7 ps in shift, bank
-       clock pins at 254.8 to 272.5 ps against registers at 257.4 to 308.7 ps
-       at SS
+     - r24 sign-off hold at FF +3.1 ps in func and +2.7 ps in shift after
+       34 ECO hold buffers, bank clock pins at 254.8 to 271.2 ps against
+       registers at 257.3 to 308.9 ps at SS
      - closed
    * - O6, B8, M7
-     - workload passes with 99.81% at 16 lanes
+     - workload passes with 99.86% at 16 lanes (r24)
      - none
      - closed
    * - B9
      - none
-     - r19 ``axi_clk`` sinks at 275.0 to 276.3 ps within the ``clk`` sinks at
-       254.7 to 308.7 ps at SS, skew across both clocks 54.0 ps
+     - r24 ``axi_clk`` sinks at 275.0 to 276.4 ps within the ``clk`` sinks at
+       254.8 to 308.9 ps at SS, skew across both clocks 54.1 ps
      - closed
    * - M8
      - none
-     - r19 sign-off slack at SS and FF in both modes, setup +35.4 ps and hold
-       +3.7 ps worst
+     - r24 sign-off slack at SS and FF in both modes, setup +38.6 ps and hold
+       +2.7 ps worst
      - closed
    * - R1
      - loads passes
      - none
      - closed
    * - R2
-     - banks passes, a starved head retiring 47 cycles after its push
+     - banks passes, each core's starved head retiring 37 cycles after its
+       free retire slot (r24)
      - none
      - closed
    * - R3
@@ -429,29 +436,29 @@ when its run has passed.
      - closed
    * - F1
      - none
-     - r17 placed the hold ECO in the channel, and r19 routes clean at the
+     - r17 placed the hold ECO in the channel, and r24 routes clean at the
        frozen outline with 63.0% of the L after placement
      - closed
    * - F2
      - none
-     - r19 sign-off slack passes, worst hold +4.7 ps from
-       ``core_op_data[300]`` into the core port at FF
-     - met in r19
+     - r24 sign-off slack passes, worst hold +3.1 ps in func and +2.7 ps in
+       shift from ``core_op_data[280]`` into the core port at FF
+     - met in r24
    * - F3
      - none
-     - r19 sign-off slack passes with the queue macros in place
-     - met in r19
+     - r24 sign-off slack passes with the queue macros in place
+     - met in r24
    * - F4
      - stall passes
-     - r19 stall +110.2 ps at SS and +449.0 ps at FF, broadcast +115.2 ps and
-       +501.9 ps
+     - r24 stall +112.5 ps at SS and +449.1 ps at FF, broadcast +134.0 ps and
+       +510.1 ps
      - closed
    * - F5
      - none
-     - r19 worst input setup +35.4 ps (``ld_core[1]`` to a load buffer clock
-       gate at SS), worst output setup +129.3 ps, against 130.4 ps at an
-       input in r14
-     - met in r19
+     - r24 worst input setup +38.6 ps (``ld_core[2]`` to a load buffer clock
+       gate at SS), worst output setup +132.7 ps (to ``scan_out[14]``),
+       against 130.4 ps at an input in r14
+     - met in r24
    * - V1
      - banks run checks the exact starvation cycle, proof passes outside
        ``make checks``

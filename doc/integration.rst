@@ -35,9 +35,9 @@ Bounding box W x H            196.56 um x 195.0 um          frozen outline
 Notch                         x 127.764 to 196.56 um,       frozen outline
                               y 116.91 to 195.0 um
 Area of the L                 32,956.9 um2                  frozen outline
-Utilization over the L        61.8% from the netlist,       floorplan and
+Utilization over the L        61.8% from the netlist,       floorplan stage and
                               63.0% placed                  floorplan check,
-                                                            run r19
+                                                            run r24
 Signal pins                   1,084                         ports
 ============================  ============================  ======================
 
@@ -52,7 +52,7 @@ behind them, tap cells and decoupling fill under the block's power grid. The
 strip is part of the macro, and the SoC places and routes nothing in it.
 
 The pins lie on the edges given in the following table. The extents are those
-of the pin centres in the final layout of run r19. The order of the pins along
+of the pin centres in the final layout of run r24. The order of the pins along
 each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
 which the placement of the cluster in the SoC can follow.
 
@@ -90,16 +90,17 @@ directions, which gives 57 ps for setup and 38 ps for hold.
 
 The insertion delays from each clock port to the sinks of the final layout are
 given in the following table. They were measured with extracted parasitics
-and propagated clocks by the project's skew check. Clock gate pins are left
-out, since they arrive early by design.
+and propagated clocks by the project's skew check, without the on-chip
+variation derate. Clock gate pins are left out, since they arrive early by
+design.
 
 =======================================  ==================  ==================
-Sinks (run r19)                          SS                  FF
+Sinks (run r24)                          SS                  FF
 =======================================  ==================  ==================
-``clk``, 9,445 register pins             257.4 to 308.7 ps   151.0 to 181.5 ps
-``clk``, 12 macro clock pins             254.8 to 272.5 ps   151.8 to 161.6 ps
-``axi_clk``, 175 register pins           275.0 to 276.3 ps   159.4 to 160.5 ps
-Skew over both clocks, with the two      54.0 ps             30.5 ps
+``clk``, 9,445 register pins             257.3 to 308.9 ps   151.1 to 181.7 ps
+``clk``, 12 macro clock pins             254.8 to 271.2 ps   151.4 to 161.0 ps
+``axi_clk``, 175 register pins           275.0 to 276.4 ps   159.4 to 160.5 ps
+Skew over both clocks, with the two      54.1 ps             30.6 ps
 lockup latches
 =======================================  ==================  ==================
 
@@ -131,10 +132,11 @@ before the ports. The reset contract is as follows:
 =======
 
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, over the whole
-L. The SoC connects its grid to them from above. The final layout of run r19
-has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also marks the
-south ends of the M5 straps as supply pin shapes (0.216 um wide at y 0), which
-the IR drop analysis does not use as sources.
+L. The SoC connects its grid to them from above. The final layout of run r24
+has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also marks the ends
+of the M5 straps as supply pin shapes (0.216 um wide), at the south edge and,
+west of the notch, at the north edge (25 for ``VDD`` and 24 for ``VSS``). The
+IR drop analysis does not use them as sources.
 
 The power figures are given in the following table. The power comes from the
 sign-off run on the final layout, with the activity of the workload at TT in
@@ -147,10 +149,10 @@ that includes them is therefore an estimate.
 =================================  ============  ==============================
 Item                               Power         Source
 =================================  ============  ==============================
-Whole block, workload              97.47 mW      sign-off, run r19 (estimate)
-SRAM macros, Liberty and           68.95 mW      sign-off, run r19 (estimate)
+Whole block, workload              97.26 mW      sign-off, run r24 (estimate)
+SRAM macros, Liberty and           68.95 mW      sign-off, run r24 (estimate)
 estimates
-Standard cells                     28.52 mW      sign-off, run r19
+Standard cells                     28.31 mW      sign-off, run r24
 SRAM estimates alone               30 mW         8 x 3.5 mW + 2 x 1 mW
 =================================  ============  ==============================
 
@@ -163,8 +165,8 @@ given in the following table.
 ======  ==========================  ==========================  ===============
 Rail    Worst drop                  Place (um)                  Source
 ======  ==========================  ==========================  ===============
-VDD     18.1 mV, 2.59% of 0.7 V     (50.95, 0.81)               sign-off, r19
-VSS     10.7 mV, 1.53%              (60.72, 1.08)               sign-off, r19
+VDD     18.0 mV, 2.57% of 0.7 V     (50.95, 0.81)               sign-off, r24
+VSS     10.0 mV, 1.43%              (60.45, 1.08)               sign-off, r24
 ======  ==========================  ==========================  ===============
 
 6 Test
@@ -176,12 +178,12 @@ shift and also enables all clock gates, and it must be 0 in functional
 operation. In shift mode both clock ports carry the 100 MHz scan clock. The
 SRAM macros are not on the chains.
 
-The chains of run r19 are given in the following table. A lockup latch lies
+The chains of run r24 are given in the following table. A lockup latch lies
 where a chain passes from the ``clk`` domain to the ``axi_clk`` domain. An
 inverting chain delivers at ``scan_out[i]`` the complement of the bit shifted
 in at ``scan_in[i]``. The flow writes the chains, with their first and last
 flops, to ``build/vcp/scan_chains.txt``, and the scan shift simulation of the
-final netlist passed on all sixteen (run r19).
+final netlist passed on all sixteen (run r24).
 
 ==========  ==============  ==============  ==========
 Chains      Flops each      Lockup latches  Inverting

@@ -12,9 +12,9 @@ Samatan-VCP Design Specification
 Samatan-VCP is a vector multiply-add coprocessor shared by the eight scalar
 cores of one media cluster. It is a flat hard macro named ``vcp`` in ASAP7,
 closed at 900 ps (1.11 GHz) at SS, 0.63 V and 100 C. It holds ten SRAM macros
-and, at 16 lanes, 46,714 synthesized and 57,132 placed standard cells in run
-r19 (section 1.2). A camera and video SoC carries one instance for each of its four
-clusters.
+and, at 16 lanes, 46,714 synthesized and 55,470 placed standard cells in run
+r24 (section 1.2). A camera and video SoC carries one instance for each of its
+four clusters.
 
 Each core pushes 46-bit decoded operations into a queue of eight entries. An
 issue scheduler picks at most one operation per cycle from the eight queue
@@ -58,14 +58,17 @@ Interface Specification, section 4.1. It is defined as follows:
   operation per cycle, over 10,000 cycles that follow the first 1,000.
 
 A second phase runs the same streams with ``va``, ``vb`` and ``vc`` drawn freely
-from the 64 registers. Its figure is for information and is not a target. The
-results are given in the following table.
+from the 64 registers. The arith run ends with an accumulate chain, in which
+each core streams multiply-adds into one accumulator (``vd`` equal to ``vc``
+across the stream), as a filter would. The figures of both are for information
+and are not targets. The results are given in the following table.
 
 ==================================  ==========  ==========  ====================
 Run                                 Target      Measured    Source
 ==================================  ==========  ==========  ====================
-workload (sources in three banks)   75 %        99.81 %     bench, run r19
-free register choice                none        74.91 %     bench, run r19
+workload (sources in three banks)   75 %        99.86 %     bench, run r24
+free register choice                none        75.00 %     bench, run r24
+accumulate chain                    none        86.92 %     bench, run r24
 ==================================  ==========  ==========  ====================
 
 With free choice the sources often share a bank, and each extra read of one
@@ -73,8 +76,17 @@ bank holds issue for a cycle (section 6.3). Of the seven operations in eight
 that read three sources, 21 in 64 have two in one bank and 1 in 64 all three,
 which costs 23/64 of a cycle on average. The scalar operations read two and
 lose 1/8. The mean cost is 0.33 cycles per operation, which alone limits the
-free choice to about 75.2 %. The measured 74.91 % is within that limit, so the
+free choice to about 75.2 %. The measured 75.00 % is within that limit, so the
 single-port banks account for the figure.
+
+In the accumulate chain each operation of a core reads the accumulator that the
+previous one writes, so it can issue only 7 cycles after it (section 5). The
+eight cores then offer eight operations in every seven cycles, and when a
+reserved bank write holds one of them back, no other core has an
+operation ready and the issue slot is lost. The figure is set by the issue to
+register write time under the scoreboard and by bank write conflicts. Nothing
+in the frozen architecture removes it, since the pipeline has no bypass and the
+banks have one port.
 
 Part of that cost could be removed within the present architecture, and it is
 recorded for later work. A register named in two source fields is read twice
@@ -87,22 +99,24 @@ not gain from it, since its sources never share a bank.
 
 The planned size is that of the design at 16 lanes, the largest lane count,
 with every function of this specification. Synthesis of the frozen RTL gives
-46,714 standard cells with 9,620 registers, and the final layout holds 57,132
-placed standard cells after scan, the clock tree, repair and the hold ECO.
-Nothing is added to reach a size and no function is left out.
+46,714 standard cells with 9,620 registers, and the final layout of run r24
+holds 55,470 placed standard cells after scan, the clock tree, repair and the
+hold ECO. Nothing is added to reach a size and no function is left out.
 
-The sizes are given in the following table. The final layout also holds
-141 tie cells, 5,022 tap cells and 60,060 fill and decoupling cells, which
-the count of placed standard cells leaves out. With the tie cells the count is
-57,273, which is the figure that the SLVT check divides by.
+The sizes are given in the following table. The count of placed standard cells
+is that of the final stage's report, which leaves out the tie, tap, fill and
+decoupling cells. The final DEF of r24 holds 121,182 components: the 10
+macros, 55,470 standard cells, 141 tie cells, 5,022 tap cells and 60,539 fill
+and decoupling cells. With the tie cells the count is 55,611, which is the
+figure that the SLVT check divides by and that sign-off reports as placed.
 
 =============================  ============  ====================================
 Item                           Size          Source
 =============================  ============  ====================================
 Plan estimate                  80,000        estimate before the RTL existed
-Synthesized standard cells     46,714        synthesis of the frozen RTL, run r19
-Placed standard cells          57,132        final layout, run r19
-Standard-cell area             8,534.7 um2   final layout, run r19
+Synthesized standard cells     46,714        synthesis of the frozen RTL, run r24
+Placed standard cells          55,470        final layout, run r24
+Standard-cell area             8,409.4 um2   final layout, run r24
 Bank macros                    12,449 um2    8 x 33.25 um x 46.8 um (LEF)
 Queue macros                   204 um2       2 x 6.08 um x 16.8 um (LEF)
 =============================  ============  ====================================
@@ -469,7 +483,7 @@ disabled arc on these nets, and it fails on negative slack or on an endpoint
 that the timer does not reach. It fails on the constraint case
 ``tests/cases/stall_false_path.sdc``, which puts a false path on the stall.
 
-In run r19 the stall is one net driven from (51.5, 172.9) um to 760 timed
+In run r24 the stall is one net driven from (51.5, 172.9) um to 760 timed
 endpoints, and the farthest lane is lane 8, 194.6 um away (Manhattan, to the
 centre of its stage clock gates). The broadcast is 16 nets driven from (67.7,
 63.7) um to 640 timed endpoints, the BC registers of the lanes, and the
@@ -478,18 +492,18 @@ given in the following table. Arrivals count from the launching ``clk`` edge at
 the port and include the clock tree, so they can exceed the period.
 
 ===========================================  ============  ============
-Figure (run r19)                             SS            FF
+Figure (run r24)                             SS            FF
 ===========================================  ============  ============
-Stall, worst setup slack                     110.2 ps      449.0 ps
-Stall, worst hold slack                      163.6 ps      73.7 ps
-Stall, setup slack at lane 8                 157.3 ps      493.3 ps
-Stall, latest arrival at lane 8              841.9 ps      470.0 ps
-Stall, setup slack at the pick loop          110.2 ps      487.6 ps
-Stall, latest arrival at the pick loop       1,006.3 ps    532.1 ps
-Broadcast, worst setup slack                 115.2 ps      501.9 ps
-Broadcast, worst hold slack                  189.9 ps      83.4 ps
-Broadcast, setup slack at lane 2             115.2 ps      501.9 ps
-Broadcast, latest arrival at lane 2          969.4 ps      503.7 ps
+Stall, worst setup slack                     112.5 ps      449.1 ps
+Stall, worst hold slack                      161.4 ps      74.1 ps
+Stall, setup slack at lane 8                 155.3 ps      493.9 ps
+Stall, latest arrival at lane 8              843.2 ps      469.1 ps
+Stall, setup slack at the pick loop          112.5 ps      487.3 ps
+Stall, latest arrival at the pick loop       1,004.0 ps    531.3 ps
+Broadcast, worst setup slack                 134.0 ps      510.1 ps
+Broadcast, worst hold slack                  187.9 ps      82.7 ps
+Broadcast, setup slack at lane 2             134.0 ps      510.1 ps
+Broadcast, latest arrival at lane 2          950.0 ps      495.1 ps
 ===========================================  ============  ============
 
 Every figure is positive at both corners. The worst stall path ends in the
@@ -637,11 +651,11 @@ The width follows from the netlist. The floorplan stage adds the cell area of
 the netlist with scan flops, the macro area and an estimate of the tap cells,
 divides by 62% and by 0.86 H, and rounds W up to the site grid. Its tap
 estimate counts full rows (7,220 taps) where the macros leave fewer, so the L
-comes out slightly large. The outline of run r14 is derived in the following
-table.
+comes out slightly large. The outline as the floorplan stage of run r24
+derives it is given in the following table.
 
 ==================================  ===============  ==============================
-Item                                Value (r14)      Basis
+Item                                Value (r24)      Basis
 ==================================  ===============  ==============================
 Cells with scan flops               7,570.5 um2      netlist before placement
 Macros                              12,653.1 um2     8 banks and 2 queue macros
@@ -693,40 +707,46 @@ the core port registers and the buffers of the core pins. The core port nets
 reach the channel over the west banks on M6 as register outputs, so the
 crossing has a full cycle.
 
-No unit is fenced in the channel. The placement of run r14 arranges the units
-as listed in the following table.
+No unit is fenced in the channel. The final layout of run r24 arranges the
+units as listed in the following table. Each range holds the middle 90% of the
+unit's registers, found by their instance names, and the full range is given
+where it reaches much further.
 
-==========================  ============================  =======================
-Units                       Place in r14 (um)             Near
-==========================  ============================  =======================
-core port registers         west strip, within 20 of      core pins
-                            their pins
-queue heads                 y 40 to 176, beside and       queue macros
-                            above their macros
-issue, scoreboard,          north end of the channel,     AXI pins, queue heads
-counters, AXI               y 100 to 195
-operand registers and       x 46 to 90, y 7 to 177        bank read data pins
-selection
-load buffer                 x 39 to 66, y 49 to 164       bank write data pins
-lanes                       south half, y 0 to 128,       store pins
-                            not in element order
-store buffer                along the south edge          store pins
-==========================  ============================  =======================
+==========================  ================================  =======================
+Units                       Place in r24 (um)                 Near
+==========================  ================================  =======================
+core port registers         754 of 840 in the west strip      core pins
+                            (x below 5.0), the rest in the
+                            channel up to x 48
+queue heads                 x 40 to 84, y 95 to 170, above    queue macros
+                            and beside their macros
+issue                       x 46 to 67, y 107 to 173          queue heads
+scoreboard                  x 78 to 91, y 130 to 171          queue heads
+counters, AXI               north end of the channel,         AXI pins
+                            y 177 to 194
+operand registers           x 50 to 83, y 23 to 123           bank read data pins
+load buffer                 x 42 to 64, y 60 to 129           bank write data pins
+lanes                       x 40 to 89, y 6 to 122, not in    store pins
+                            element order
+store data registers        y 1 to 64, median y 3.2           store pins
+==========================  ================================  =======================
 
 11.3 Regions and area
 ---------------------
 
-The regions of the L are given in the following table with the cells that
-run r14 placed in each. Free area is the region less its macros.
+The regions of the L are given in the following table with the share of their
+free area that the cells of run r24 take after placement and after the repair
+on global routes, as the flow's region report gives it. Free area is the
+region less its macros.
 
 ==========================  ==============  ============  ==========  ===========  ===========
 Region                      x (um)          y (um)        Free (um2)  Placement    After repair
 ==========================  ==============  ============  ==========  ===========  ===========
-West strip                  0 to 5.0        0 to 195.0    979         55.6%        66.3%
-Bank columns and channel    5.0 to 127.2    0 to 195.0    11,176      67.2%        71.6%
+West strip                  0 to 5.0        0 to 195.0    979         55.6%        68.5%
+Bank columns and channel    5.0 to 127.2    0 to 195.0    11,176      67.2%        70.2%
 Strip east of the banks     127.2 to 196.6  0 to 116.9    8,106       0.5%         0.5%
-Strip by the notch          127.2 to 127.8  116.9 to      42          0            0
-                                            195.0
+Strip by the notch          127.2 to 127.8  116.9 to      42          not          not
+                                            195.0                     reported     reported
 Notch                       127.8 to 196.6  116.9 to      none        none         none
                                             195.0
 ==========================  ==============  ============  ==========  ===========  ===========
@@ -735,23 +755,26 @@ The strip east of the banks is kept free of cells by a soft placement blockage.
 A cell there would reach the channel across the east banks, where M6 is the
 only horizontal layer. That crossing made the bank column fail in runs r05 to
 r09. In run r11 the placer pulled lanes 8 to 11 east of the banks, and the lane
-trees that crossed a bank ended at a setup slack of -359.7 ps (section 11.5). The blockage is soft, so that its taps stay legal. The strip holds the scan pins, the buffers
-behind them (50 cells in r14), taps and decoupling fill.
+trees that crossed a bank ended at a setup slack of -359.7 ps (section 11.5).
+The blockage is soft, so that its taps stay legal. The strip holds the scan
+pins, the buffers and inverters behind them (55 cells in the final layout of
+r24), taps and decoupling fill. The strip by the notch holds no logic cell in
+that layout.
 
 The empty strip costs density in the rest of the L. The macros leave
 20,304 um2 of the L free, and the cells with taps take 7,717 um2 of it at 62%,
 or 38%. The strip is 8,106 um2 of the free area, so the cells are placed in the
-12,198 um2 west of it. There they start at 67% and reach 72% after the clock
-tree and repair in r14, while the L stays at 62%. The hold repair of the ECO
+12,198 um2 west of it. There they start at 67.2% and reach 70.2% after the
+clock tree and the repair on global routes in r24, while the L stays at 62%. The hold repair of the ECO
 stage adds to the channel alone.
 
 11.4 Macros and pins
 --------------------
 
-The queue macros stand in the middle of the channel at x 63.07 um, mirrored
-(MY) so that their pins face east. The macro of cores 0 to 3 is centred at
-0.75 H (y 137.86 um) and that of cores 4 to 7 at 0.25 H (y 40.37 um), each
-beside the pin group of its cores. The pins keep the edges that the
+The queue macros stand in the middle of the channel with their west edge at
+x 63.07 um, mirrored (MY) so that their pins face east. The macro of cores 0
+to 3 is centred at 0.75 H (y 137.86 to 154.66 um) and that of cores 4 to 7 at
+0.25 H (y 40.37 to 57.17 um), each beside the pin group of its cores. The pins keep the edges that the
 requirements give and are placed from the pin order file of the flow, as given
 below.
 
