@@ -76,23 +76,23 @@ bank holds issue for a cycle (section 6.3). Of the seven operations in eight
 that read three sources, 21 in 64 have two in one bank and 1 in 64 all three,
 which costs 23/64 of a cycle on average. The scalar operations read two and
 lose 1/8. The mean cost is 0.33 cycles per operation, which alone limits the
-free choice to about 75.2 %. The measured 75.00 % is within that limit, so the
-single-port banks account for the figure.
-
-In the accumulate chain each operation of a core reads the accumulator that the
-previous one writes, so it can issue only 7 cycles after it (section 5). The
-eight cores then offer eight operations in every seven cycles, and when a
-reserved bank write holds one of them back, no other core has an
-operation ready and the issue slot is lost. The figure is set by the issue to
-register write time under the scoreboard and by bank write conflicts. Nothing
-in the frozen architecture removes it, since the pipeline has no bypass and the
-banks have one port.
+free choice to about 75.2 %. The measured 75.00 % lies just within that limit,
+so the single-port banks account for the figure.
 
 Part of that cost could be removed within the present architecture, and it is
 recorded for later work. A register named in two source fields is read twice
 (section 6.3). Reading it once would lower the mean cost to about 0.29 cycles
 and raise the free-choice limit to about 77.7 % (estimate). The workload does
 not gain from it, since its sources never share a bank.
+
+In the accumulate chain each operation of a core reads the accumulator that the
+previous one writes, so it can issue only 7 cycles after it (section 5). The
+eight cores then offer eight operations in every seven cycles, and when a
+reserved bank write holds one of them back, no other core has an operation
+ready and the issue slot is lost. The figure is set by the issue to register
+write time under the scoreboard and by bank write conflicts. Nothing in the
+frozen architecture removes it, since the pipeline has no bypass and the banks
+have one port.
 
 1.2 Size estimate
 -----------------
