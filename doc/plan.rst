@@ -543,7 +543,10 @@ The banks are clocked at the early end of the window, about 30 ps before the
 mean register arrival (estimate). This eases hold at their 2,112 inputs, which
 need 50 ps at FF in the typical-only view (estimate), and gives the read path
 the same time. The hold buffers that remain are counted in the cell estimate
-and the channel area.
+and the channel area. In the final layout of run r24 the skew check finds the
+twelve macro clock pins at 254.8 to 271.2 ps at SS and the register clock pins
+at 257.3 to 308.9 ps, so the banks sit in the early third of the window
+rather than ahead of it.
 
 9 Resets
 ========
