@@ -326,10 +326,13 @@ build at commit eb57e4e, and from its sign-off run. Run r23 ran the same from
 an empty build at commit b09283e and gave the same final layout (the final DEF
 files are identical). The sign-off run of r23 passed every group but the
 record check, which failed because the accumulate figure was not yet in
-``runs/signoff.csv``, so its verdict was SIGNOFF FAIL. Run r24 runs
-sign-off with ``--record``. The project's skew, SLVT, stall and broadcast, scan
-shift and reset X checks passed on the final layout of r23, and its floorplan
-check passed on the placed layout with 63.0% of the L.
+``runs/signoff.csv``, so its verdict was SIGNOFF FAIL. The sign-off run of
+r24 ran with ``--record``, wrote its 16 figures to ``runs/signoff.csv`` and gave
+SIGNOFF PASS, with all 28 groups passing and the same items and figures as
+r23. The project's skew, SLVT, stall and broadcast, scan shift and reset X
+checks passed on the final layout of r23, and its floorplan check passed on the
+placed layout with 63.0% of the L. In r24 the skew, SLVT, and stall and
+broadcast checks passed with the same figures.
 
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
