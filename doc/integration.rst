@@ -36,8 +36,8 @@ Notch                         x 127.764 to 196.56 um,       frozen outline
                               y 116.91 to 195.0 um
 Area of the L                 32,956.9 um2                  frozen outline
 Utilization over the L        61.8% from the netlist,       floorplan stage and
-                              63.0% placed                  floorplan check,
-                                                            run r24
+                              63.0% placed, 64.4% in the    floorplan check,
+                              final layout                  runs r23 and r24
 Signal pins                   1,084                         ports
 ============================  ============================  ======================
 
@@ -201,28 +201,32 @@ database, and ``make signoff`` builds them too. Each view, the make target
 and script that produce it, and the run that checked it are listed in the
 following table.
 
-==================  ======================  ==============================  =====
+==================  ======================  ==============================  ========
 View                File                    Produced by                     Run
-==================  ======================  ==============================  =====
-GDS                 ``vcp.gds``             ``make views``, a copy of the   r21
+==================  ======================  ==============================  ========
+GDS                 ``vcp.gds``             ``make views``, a copy of the   r21, r24
                                             merged ``9_final.gds``
-LEF abstract        ``vcp.lef``             ``make views``,                 r21
+LEF abstract        ``vcp.lef``             ``make views``,                 r21, r24
                                             ``flow/views.tcl``
-Netlist             ``vcp.v``               ``make views``,                 r21
+Netlist             ``vcp.v``               ``make views``,                 r21, r24
                                             ``flow/views.tcl``
-Liberty, SS         ``vcp_ss.lib``          ``make views``,                 r21
+Liberty, SS         ``vcp_ss.lib``          ``make views``,                 r21, r24
                                             ``flow/views_corner.tcl``
-Liberty, FF         ``vcp_ff.lib``          ``make views``,                 r21
+Liberty, FF         ``vcp_ff.lib``          ``make views``,                 r21, r24
                                             ``flow/views_corner.tcl``
-SPEF, SS and FF     ``vcp_ss.spef``,        ``make views``,                 r21
+SPEF, SS and FF     ``vcp_ss.spef``,        ``make views``,                 r21, r24
                     ``vcp_ff.spef``         ``flow/views_corner.tcl``
-SDC, func           ``vcp_func.sdc``        ``make views``,                 r21
+SDC, func           ``vcp_func.sdc``        ``make views``,                 r21, r24
                                             ``flow/views_sdc.tcl``
-SDC, shift          ``vcp_shift.sdc``       ``make views``,                 r21
+SDC, shift          ``vcp_shift.sdc``       ``make views``,                 r21, r24
                                             ``flow/views_sdc.tcl``
-Pin order           ``pin_order.txt``       ``make views``, a copy of       r21
+Pin order           ``pin_order.txt``       ``make views``, a copy of       r21, r24
                                             ``flow/pin_order.txt``
-==================  ======================  ==============================  =====
+==================  ======================  ==============================  ========
+
+Run r24 built every view in its ``make signoff`` and ran ``make
+compare-views`` on them. Each model came within 1.0 ps of STA at 37 figures
+of its corner, and every port but the seven listed below has arcs.
 
 ``make compare-views`` compares each Liberty model with STA of the hand-off
 netlist and SPEF at that corner, and ``make compare-views-case`` shows that
