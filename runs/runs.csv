@@ -16,3 +16,5 @@ r17_hold_eco,2026-12-24,1676627,final (extracted),16.9,0.0,5.4,14167,0,8474.6,56
 r18_power_grid,2026-12-24,af58b67,route (54 violations),-22.0,-89.8,-3.8,15421,54,8608.9,58710
 r19_frozen_outline_grid,2026-12-24,e0fb332,final (extracted),16.9,0.0,4.1,15482,0,8534.7,57132
 r20_closure,2026-12-24,8e2fdcb,final (extracted),15.5,0.0,3.8,15482,0,8409.4,55470
+r23_clean_signoff,2026-12-24,b09283e,sign-off (FAIL on record only),15.5,0.0,3.8,15482,0,8409.4,55470
+r24_release,2026-12-24,eb57e4e,sign-off (PASS),15.5,0.0,3.8,15482,0,8409.4,55470
