@@ -201,8 +201,8 @@ standard cells.
 ``signoff run signoff/vcp.toml -j 6 --release --out build/signoff/release``
 ran on the r24 build with the ``runs/signoff.csv`` that r24 wrote, and exited
 0 after 1,871 s. Its report.json gives the verdict PASS with the release bars
-applied and no check left out. Its record check passed its 18 items against that file, and every other group
-passed as in r24.
+applied and no check left out. Its record check passed its 18 items against
+that file, and every other group passed as in r24.
 
 .. code-block:: text
 
