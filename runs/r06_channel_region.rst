@@ -29,14 +29,14 @@ channel with 675 vertical tracks after reserves, they overflow it. With the
 clock tree built, r09 (the r07 placement) routed globally to an overflow of
 70,495 tracks, against 5,342 in r05, with a setup WNS of -493 ps.
 
-===========  =========  ==========  ===================  ==================
+===========  =========  ==========  ====================  ==================
 Run          WNS (ps)   TNS (ps)    first routes (probe)  overflow
-===========  =========  ==========  ===================  ==================
-r06          -302.9     -29565.8    not kept             262,304 (probe)
-r07          -64.8      -155.0      317,124              75,755 (probe)
-r08          -29.5      -39.1       190,548              73,351 (probe)
+===========  =========  ==========  ====================  ==================
+r06          -302.9     -29565.8    not kept              262,304 (probe)
+r07          -64.8      -155.0      317,124               75,755 (probe)
+r08          -29.5      -39.1       190,548               73,351 (probe)
 r09 (r07)    -493.4     -94307.1    after the tree        70,495 (route stage)
-===========  =========  ==========  ===================  ==================
+===========  =========  ==========  ====================  ==================
 
 The probe stops after about ten rounds when it sees no progress, and it routes
 the clock nets before their trees, so its final figures rank placements only

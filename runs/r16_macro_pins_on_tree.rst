@@ -26,13 +26,13 @@ the wire and the extra buffer made the banks late. The tree builder, given
 the macro pins as ordinary sinks, balances them with the registers. Tried
 on the placed design with estimated wires at SS (``-max_skew`` 30 ps):
 
-=====================================  ==================  ==================
-Macro clock pins                       registers (ps)      macro pins (ps)
-=====================================  ==================  ==================
-hung by hand beside the nearest leaf   207.2 to 298.6 [1]_ up to 298.6
-on the tree, ``-max_skew`` 30          249.4 to 275.2      248.1 to 256.5
-on the tree, ``-max_skew`` 20          261.9 to 281.8      263.7 to 281.4
-=====================================  ==================  ==================
+=====================================  ====================  ==================
+Macro clock pins                       registers (ps)        macro pins (ps)
+=====================================  ====================  ==================
+hung by hand beside the nearest leaf   207.2 to 298.6 [1]_   up to 298.6
+on the tree, ``-max_skew`` 30          249.4 to 275.2        248.1 to 256.5
+on the tree, ``-max_skew`` 20          261.9 to 281.8        263.7 to 281.4
+=====================================  ====================  ==================
 
 .. [1] From ``report_clock_latency`` in the tree stage of r14, which counts
    the macro pins with the registers.

@@ -56,7 +56,7 @@ Coverage is 99.8 % of lines and 99.6 % of branches, and the mutants score
 ## Release 1.0
 
 Release 1.0 is the design of commit eb57e4e, built and signed off by run r24
-from an empty build folder. Later commits add only documents and run records. Sign-off gave SIGNOFF PASS, every target of the specification
+from an empty build folder. Later commits change only documents, run records and one testbench comment. Sign-off gave SIGNOFF PASS, every target of the specification
 is met, the stall and broadcast report is positive at SS and FF, the workload
 sustains 99.86 % of peak, and the hand-off views come from the same run.
 The release run (`signoff run --release`) on the same build also gave SIGNOFF
