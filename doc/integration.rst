@@ -69,7 +69,8 @@ Pins                                   Count  Edge   Layers and extent
                                                      of the load pins
 ``scan_*``                             33     east   M4 and M6, y 3.71 to 113.20 um, below
                                                      the notch
-``VDD``, ``VSS``                       ..     top    M9 straps over the whole L
+``VDD``, ``VSS``                       35     top    M9 straps over the whole L, 17 of
+                                                     ``VDD`` and 18 of ``VSS``
 =====================================  =====  =====  ======================================
 
 The cores sit a tile away from the west edge, and the shared memory abuts the
