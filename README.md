@@ -56,9 +56,11 @@ Coverage is 99.8 % of lines and 99.6 % of branches, and the mutants score
 ## Release 1.0
 
 Release 1.0 is the design of commit eb57e4e, built and signed off by run r24
-from an empty build folder. Later commits change only documents, run records and one testbench comment. Sign-off gave SIGNOFF PASS, every target of the specification
-is met, the stall and broadcast report is positive at SS and FF, the workload
-sustains 99.86 % of peak, and the hand-off views come from the same run.
+from an empty build folder. Later commits change only documents, run records
+and one testbench comment. Sign-off gave SIGNOFF PASS, every target of the
+specification is met, the stall and broadcast report is positive at SS and FF,
+the workload sustains 99.86 % of peak, and the hand-off views come from the
+same run.
 The release run (`signoff run --release`) on the same build also gave SIGNOFF
 PASS, and its record check passed against the figures that r24 recorded.
 
@@ -79,13 +81,14 @@ weaknesses stay listed:
 
 To rebuild, run `make signoff` in a clean checkout with the tools of
 [tools/README.rst](tools/README.rst); it builds every result, the views in
-`build/vcp/views/` included, and takes about 50 minutes on 8 threads.
+`build/vcp/views/` included. Run r24 took 50 minutes with the flow's 8
+threads and `SIGNOFF_JOBS=6`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) beside the layout flow at full size through detailed routing, ECO and GDS; the floorplan and scan check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist after the ECO and its bad-input case. About 30 minutes (run r22) |
+| `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) beside the layout flow at full size through detailed routing, ECO and GDS; the floorplan and scan check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist after the ECO and its bad-input case. 30 to 33 minutes (runs r22 and r24) |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, hold ECO and GDS in `build/vcp/` |
 | `make views` | the hand-off views in `build/vcp/views/`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, pin order |
 | `make signoff` | the views, the whole sign-off run, the project's own checks, the floorplan check on the final layout and the comparison of the timing models with the block's own timing; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
