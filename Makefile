@@ -53,16 +53,17 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_DEPS)
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan.tcl,$(LOGS)/4_scan.log)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl flow/reports.tcl $(LAYOUT_DEPS)
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_case_ports.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/place.tcl,$(LOGS)/5_place.log)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/reports.tcl $(LAYOUT_DEPS)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl tools/cts_skew.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/cts.tcl,$(LOGS)/6_cts.log)
 
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
 
-$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/route_reserves.tcl flow/reports.tcl $(LAYOUT_DEPS)
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl tools/eco_hold.tcl flow/route_reserves.tcl flow/reports.tcl \
+                    $(LAYOUT_DEPS)
 	$(call run_layout,flow/eco.tcl,$(LOGS)/8_eco.log)
 
 $(BUILD)/9_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)

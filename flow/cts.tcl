@@ -21,9 +21,9 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # The twelve macro clock pins stay on the tree as ordinary sinks. Hung by hand
 # on a buffer beside the nearest leaf, they arrived up to 40 ps after the
 # latest register; balanced by the tree builder, they come at its early edge.
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+source tools/cts_skew.tcl
 
 global_connect
 detailed_placement
@@ -45,7 +45,7 @@ estimate_parasitics -placement
 # whole latency difference on every crossing. Delay cells at its root bring
 # its registers' midpoint to that of clk at the slow corner.
 proc latency_midpoint {clock} {
-    with_output_to_variable text [list report_clock_latency -clock $clock -corner slow -digits 1]
+    with_output_to_variable text [list report_clock_latency -clocks $clock -scenes slow -digits 1]
     if {![regexp {\n\s*([-\d.]+)\s+([-\d.]+) latency} $text -> early late]} {
         error "no latency of $clock in: $text"
     }
@@ -66,7 +66,7 @@ estimate_parasitics -placement
 puts [format "axi_clk: %d delay cells, latency midpoint %.1f ps against %.1f ps of clk" \
     $step [latency_midpoint axi_clk] [latency_midpoint clk]]
 foreach corner {slow fast} {
-    report_clock_latency -corner $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
 }
 
 # ------------------------------------------------------------------------------
@@ -86,7 +86,7 @@ add_shift_mode placement
 report_stage cts
 report_regions cts
 foreach corner {slow fast} {
-    report_clock_latency -corner $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
 }
 
 write_db $::env(BUILD_DIR)/6_cts.odb

@@ -55,10 +55,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
-# Without -hold_missed_only the repair also pads ends that already meet the
-# margin: in r19 that took 1,702 buffers for 63 ends under it. It grows cells
-# despite the sizing limit, so the cells west of the west bank column are
-# held while it runs.
+# The hold repair grows cells despite the sizing limit, so the cells west of
+# the west bank column are held while it runs.
 set dbu [$block getDbUnitsPerMicron]
 set west_cells {}
 foreach inst [$block getInsts] {
@@ -67,7 +65,7 @@ foreach inst [$block getInsts] {
         lappend west_cells $inst
     }
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+source tools/eco_hold.tcl
 foreach inst $west_cells {
     $inst setDoNotTouch 0
 }

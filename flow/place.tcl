@@ -26,7 +26,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # scan_en is constant in both modes and else keeps all its loads on the port.
-repair_design -case_ports
+source tools/place_case_ports.tcl
 
 # ------------------------------------------------------------------------------
 # Legal placement

@@ -25,15 +25,15 @@ proc report_stage {stage} {
     set banks  [get_cells -filter "ref_name == fakeram7_64x256"]
     set queues [get_cells -filter "ref_name == fakeregfile_32x46"]
     puts "\n== $stage: from input ports"
-    report_checks -corner slow -path_delay max -from [all_inputs] -format end -group_path_count 5
+    report_checks -scenes slow -path_delay max -from [all_inputs] -format end -group_path_count 5
     puts "\n== $stage: to output ports"
-    report_checks -corner slow -path_delay max -to [all_outputs] -format end -group_path_count 5
+    report_checks -scenes slow -path_delay max -to [all_outputs] -format end -group_path_count 5
     puts "\n== $stage: bank read"
-    report_checks -corner slow -path_delay max -from $banks -format full_clock_expanded
+    report_checks -scenes slow -path_delay max -from $banks -format full_clock_expanded
     puts "\n== $stage: into the banks"
-    report_checks -corner slow -path_delay max -to $banks -format end -group_path_count 5
+    report_checks -scenes slow -path_delay max -to $banks -format end -group_path_count 5
     puts "\n== $stage: queue macros"
-    report_checks -corner slow -path_delay max -through [get_pins -of_objects $queues] -format end -group_path_count 5
+    report_checks -scenes slow -path_delay max -through [get_pins -of_objects $queues] -format end -group_path_count 5
 
     # Register to register by unit: the first level of the instance name
     set units {}
@@ -47,7 +47,7 @@ proc report_stage {stage} {
         set ends [get_pins -quiet "$unit*/D"]
         if {![llength $ends]} continue
         puts "\n== $stage: register to register into $unit"
-        report_checks -corner slow -path_delay max -from [all_registers -clock_pins] -to $ends -format end -group_path_count 3
+        report_checks -scenes slow -path_delay max -from [all_registers -clock_pins] -to $ends -format end -group_path_count 3
     }
 
     # Shift mode: the chains and the lockup latches
@@ -64,7 +64,7 @@ proc report_stage {stage} {
     }
 
     puts "\n== $stage: worst path"
-    report_checks -corner slow -path_delay max -format full_clock_expanded -fields {fanout cap slew}
+    report_checks -scenes slow -path_delay max -format full_clock_expanded -fields {fanout capacitance slew}
 
     # Area
     set cell_area 0.0
