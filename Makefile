@@ -136,7 +136,7 @@ clean:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: views compare-views compare-views-case
+.PHONY: views compare-views compare-views-case check-lef case-lef
 
 VIEWS         := $(BUILD)/views
 VIEWS_THREADS ?= 4
@@ -170,6 +170,25 @@ $(VIEWS)/vcp_%.lib $(VIEWS)/vcp_%.spef: $(VIEWS)/vcp_func.sdc flow/views_corner.
 	    $(call run_layout,flow/views_corner.tcl,$(LOGS)/views_$*.log) || \
 	    { tail -5 $(LOGS)/views_$*.log; exit 1; }
 	grep '^views_corner' $(LOGS)/views_$*.log
+
+# Top floorplan that reads the abstract and routes a wire to every signal pin
+LEF_CHECK     := $(BUILD)/views_check
+check_lef      = CHECK_LEF=$(1) CHECK_NETLIST=$(VIEWS)/vcp.v CHECK_SCRATCH=$(2) THREADS=$(VIEWS_THREADS) \
+    $(call run_layout,scripts/check_lef_top.tcl,$(2)/check_lef.log)
+
+check-lef: $(VIEWS)/vcp.lef $(VIEWS)/vcp.v scripts/check_lef_top.tcl
+	@mkdir -p $(LEF_CHECK)
+	@$(call check_lef,$(VIEWS)/vcp.lef,$(LEF_CHECK)); \
+	    $(call check_result,lef_top,$(LEF_CHECK)/check_lef.log)
+
+# Bad input: the obstructions of release 1.0 over the pin layers
+case-lef: $(VIEWS)/vcp.lef $(VIEWS)/vcp.v scripts/check_lef_top.tcl tests/cases/lef_pins_blocked.sed
+	@mkdir -p $(LEF_CHECK)/case
+	@sed -f tests/cases/lef_pins_blocked.sed $< > $(LEF_CHECK)/case/vcp.lef
+	@if cmp -s $< $(LEF_CHECK)/case/vcp.lef; then \
+	    echo "case-lef: FAIL the bad abstract equals the hand-off one"; exit 1; fi
+	@$(call check_lef,$(LEF_CHECK)/case/vcp.lef,$(LEF_CHECK)/case); \
+	    $(call expect_failure,case-lef,$(LEF_CHECK)/case/check_lef.log,lef_top: FAIL .*[0-9]+ pins under or beside an obstruction)
 
 # Models against STA of the hand-off netlist and parasitics at a few ports
 COMPARE       := $(BUILD)/views_compare
@@ -216,7 +235,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/9_final.gds views
 	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
-	    $(MAKE) checks check-floorplan compare-views CHECK_DEF=$(BUILD)/9_final.def || status=1; \
+	    $(MAKE) checks check-floorplan compare-views check-lef CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	    exit $$status
 
 ci:
