@@ -137,7 +137,8 @@ L. The SoC connects its grid to them from above. The final layout of run r24
 has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also marks the ends
 of the M5 straps as supply pin shapes (0.216 um wide), at the south edge and,
 west of the notch, at the north edge (25 for ``VDD`` and 24 for ``VSS``). The
-IR drop analysis does not use them as sources.
+IR drop analysis does not use them as sources. The LEF leaves them out
+(section 7).
 
 The power figures are given in the following table. The power comes from the
 sign-off run on the final layout, with the activity of the workload at TT in
@@ -235,12 +236,59 @@ the comparison fails on the wrong corner's model. The views are built
 outside the repository and are never committed.
 
 The LEF gives the bounding box as its size and pins on the edges of section
-2. Every layer the block uses, M1 to M9 among them, is blocked over the L,
-and the notch carries no obstruction. The technology LEF defines no overlap
-layer that could state the L, so a placer that takes a macro's whole size as
-occupied must be told that the notch is free. The supply pins are the M9
-straps, and they also hold the ends of the M5 straps at the north and south
-edges. The SoC connects its grid to the M9 straps only.
+2. Every layer the block uses, M1 to M9 among them, is obstructed over the
+L, and the notch carries no obstruction. The technology LEF defines no
+overlap layer that could state the L, so a placer that takes a macro's whole
+size as occupied must be told that the notch is free.
+
+Each signal pin keeps an access window that is free of obstruction on the
+pin's own layer. The window runs from the die edge to two tracks past the
+inner end of the pin and two tracks to either side of it, so a wire of the
+SoC comes in on the pin's own track. The window is 0.18 um deep on M4 and M5
+and 0.198 um on M6 and M7. The windows of neighbouring pins merge, so the
+load, store and AXI4-Lite pins each lie in one open strip along their edge.
+Block metal inside a window is written as drawn. Wire of the pin's own net
+becomes part of the pin, and metal of any other net stays obstructed. Outside
+the windows M1 to M8 are obstructed over the whole L, and M9 between its
+straps.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps alone, 17 and 18
+shapes. The ends of the M5 straps at the north and south edges are supply
+pin shapes in the block's database and DEF, but the LEF leaves them out, so
+the SoC connects its grid to the M9 straps only.
+
+``make check-lef``, which ``make signoff`` runs after the views, reads the
+LEF in a top floorplan of 215.76 um by 214.2 um with the technology and cell
+LEFs. One instance stands 9.6 um inside the die, and nothing of the top lies
+in the notch. Each signal pin of the block is joined to a top pin on the
+facing edge of the top die, on the same layer and track, and the nets are
+routed globally and in detail on M2 to M7. The check fails on a router
+violation, on a net that does not reach both of its pins, on a pin that is
+missing against the hand-off netlist, on a pin shape under an obstruction of
+its layer or closer to one than the layer's spacing, on a layer from M1 to
+M9 that is open inside the L, on a supply pin off M9, and on anything in the
+notch. The router lands on a pin at the die edge even where an obstruction
+of its layer covers the pin, so the check reads the obstructions itself.
+
+The LEF written by the present ``flow/views.tcl`` from the final database
+of the release 1.0 layout (run r24) gave the result in the following table.
+The check took under 1 s on 4 threads.
+
+=======  ====  ======  ============================  ======
+Edge     Pins  Layers  Blocked by an obstruction     Routed
+=======  ====  ======  ============================  ======
+West     400   M4, M6  0                             400
+North    110   M5, M7  0                             110
+South    541   M5, M7  0                             541
+East     33    M4, M6  0                             33
+=======  ====  ======  ============================  ======
+
+All 1,084 nets were routed with no router violation. The abstract that
+release 1.0 handed off, with the L obstructed over every pin and the M5
+strap ends among the supply pins, fails the check. Its 1,084 pins route with
+no violation, but all of them lie under an obstruction, and both supply pins
+have shapes on M5. ``make case-lef`` puts the obstructions of release 1.0
+back on M4 to M7, and the check must fail there on all 1,084 pins.
 
 The netlist holds the scan chains and the clock tree, and leaves out fill,
 decap and tap cells. The SPEF of both corners comes from the kit's single
