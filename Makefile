@@ -154,7 +154,7 @@ $(VIEWS)/pin_order.txt: flow/pin_order.txt
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/vcp.lef $(VIEWS)/vcp.v &: flow/views.tcl $(VIEW_LAYOUT)
+$(VIEWS)/vcp.lef $(VIEWS)/vcp.v &: flow/views.tcl tools/wire_shapes.tcl $(VIEW_LAYOUT)
 	VIEWS_DIR=$(VIEWS) THREADS=$(VIEWS_THREADS) $(call run_layout,flow/views.tcl,$(LOGS)/views.log) || \
 	    { tail -5 $(LOGS)/views.log; exit 1; }
 	grep '^views:' $(LOGS)/views.log

@@ -34,9 +34,21 @@ set die   [$block getDieArea]
 set width  [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 
+# The vertices come as point objects from OpenROAD and as coordinate pairs
+# from the router.
+set vertices [[$block getDieAreaPolygon] getPoints]
+if {[llength [lindex $vertices 0]] != 2} {
+    set pairs {}
+    for {set index 0} {$index < [$vertices size]} {incr index} {
+        set point [$vertices get $index]
+        lappend pairs [list [$point getX] [$point getY]]
+    }
+    set vertices $pairs
+}
+
 set notch_x $width
 set notch_y $height
-foreach point [[$block getDieAreaPolygon] getPoints] {
+foreach point $vertices {
     set x [expr {[lindex $point 0] / double($dbu)}]
     set y [expr {[lindex $point 1] / double($dbu)}]
     if {$x > 0 && $x < $width}  { set notch_x $x }
@@ -284,28 +296,13 @@ proc sort_into_windows {net layer rect} {
     }
 }
 
-set shape [odb::dbShape]
-set shape_iterator [odb::dbWireShapeItr]
+# Routed wires come from the router's own shape walk, because OpenROAD's
+# path walk leaves out the patches that detailed routing adds.
+source tools/wire_shapes.tcl
 foreach net [$block getNets] {
     set name [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        $shape_iterator begin $wire
-        while {[$shape_iterator next $shape]} {
-            if {![$shape isVia]} {
-                sort_into_windows $name [[$shape getTechLayer] getName] \
-                    [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            lassign [$shape getViaXY] via_x via_y
-            foreach box [$via getBoxes] {
-                sort_into_windows $name [[$box getTechLayer] getName] \
-                    [list [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
-                          [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
-            }
-        }
+    foreach shape [wire_shapes $net] {
+        sort_into_windows $name {*}$shape
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -314,9 +311,13 @@ foreach net [$block getNets] {
                     [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 continue
             }
-            foreach via_box [$box getViaBoxes] {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            lassign [$box getViaXY] via_x via_y
+            foreach via_box [$via getBoxes] {
                 sort_into_windows $name [[$via_box getTechLayer] getName] \
-                    [list [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+                    [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+                          [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
             }
         }
     }
