@@ -2,6 +2,16 @@
 # check_floorplan.tcl: placed layout against the floorplan and scan targets
 # ==============================================================================
 
+# Bank arrangement to judge: the two columns, or the strip with banks 1 and 3
+# east of the notch line. Without the setting the layout is held to the
+# columns.
+set arrangement [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "columns"}]
+if {$arrangement ni {columns strip}} {
+    puts "FAIL floorplan: FLOORPLAN is columns or strip, not '$arrangement'"
+    exit 1
+}
+puts "floorplan check: $arrangement arrangement, [file tail $::env(CHECK_DEF)]"
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
@@ -145,7 +155,7 @@ verdict notch_empty [expr {[llength $inside] == 0}] \
     [format "%d objects in the notch %s" [llength $inside] [lrange $inside 0 4]]
 
 # ------------------------------------------------------------------------------
-# Macros: facing bank columns, queues in the channel, keep-outs
+# Macros: bank columns and strip, queues in the channel, keep-outs
 # ------------------------------------------------------------------------------
 
 set banks  {}
@@ -161,54 +171,161 @@ set queues [lmap entry [lsort -dictionary -index 0 $queues] { lindex $entry 1 }]
 verdict macro_count [expr {[llength $banks] == 8 && [llength $queues] == 2}] \
     "[llength $banks] banks, [llength $queues] queue macros"
 
+# Side of a macro that its signal pins stand on
+proc pin_face {inst} {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    set sides {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lassign [box_of [$iterm getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+        if {$pin_x0 < $x0 + 0.1} {
+            dict set sides west 1
+        } elseif {$pin_x1 > $x1 - 0.1} {
+            dict set sides east 1
+        } else {
+            dict set sides inside 1
+        }
+    }
+    if {![dict size $sides]} { return "no side" }
+    join [lsort [dict keys $sides]] " and "
+}
+
 # Even banks form the west column, mirrored so that their pins face east;
 # odd banks the east column as drawn, pins facing west. Bank 2r and 2r+1 make
-# row r from the south.
+# row r from the south. In the strip arrangement banks 1 and 3 stand as drawn
+# in the strip at its east core edge instead, and face the channel, which
+# widens to them below the notch.
+set column_sizes [expr {$arrangement eq "strip" ? {west 4 east 2 strip 2} : {west 4 east 4 strip 0}}]
+set bank_height  [expr {[llength $banks] ? [microns [[[lindex $banks 0] getMaster] getHeight]] : 0.0}]
+set row_pitch    [expr {$bank_height + $::env(BANK_GAP)}]
 set problems {}
-set west_boxes {}
-set east_boxes {}
+set columns [dict create west {} east {} strip {}]
 foreach bank $banks {
     set index [lsearch -exact $banks $bank]
+    set row [expr {$index / 2}]
+    set name [$bank getName]
     set box [box_of [$bank getBBox]]
     set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    if {[$bank getOrient] ne $want} { lappend problems "[$bank getName] [$bank getOrient] not $want" }
-    if {[$bank getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$bank getName] not fixed" }
-    if {[lindex $box 2] > $notch_x + 0.001} { lappend problems "[$bank getName] east of the notch line" }
-    if {$index % 2 == 0} { lappend west_boxes $box } else { lappend east_boxes $box }
+    set facing [expr {$index % 2 == 0 ? "east" : "west"}]
+    if {[$bank getOrient] ne $want} { lappend problems "$name [$bank getOrient] not $want" }
+    if {[pin_face $bank] ne $facing} { lappend problems "$name pins on the [pin_face $bank], not $facing" }
+    if {[$bank getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "$name not fixed" }
+    if {$index % 2 == 0} {
+        set column west
+    } elseif {$arrangement eq "strip" && $row < 2} {
+        set column strip
+    } else {
+        set column east
+    }
+    if {$column eq "strip"} {
+        if {[lindex $box 0] < $notch_x - 0.001} { lappend problems "$name west of the notch line" }
+        if {[lindex $box 3] > $notch_y + 0.001} { lappend problems "$name above the notch height" }
+    } elseif {[lindex $box 2] > $notch_x + 0.001} {
+        lappend problems "$name east of the notch line"
+    }
+    if {$arrangement eq "strip"} {
+        set bottom [expr {$::env(BANK_BOTTOM) + $row * $row_pitch}]
+        if {abs([lindex $box 1] - $bottom) > 0.001} {
+            lappend problems [format "%s at y %.3f, not row %d at %.3f" $name [lindex $box 1] $row $bottom]
+        }
+        if {[overlaps $box $notch]} { lappend problems "$name in the notch" }
+    }
+    dict lappend columns $column [list $row $name $box]
 }
+set west_boxes [lmap entry [dict get $columns west] { lindex $entry 2 }]
+set east_boxes [lmap entry [dict get $columns east] { lindex $entry 2 }]
+set sized 1
+dict for {column size} $column_sizes {
+    if {[llength [dict get $columns $column]] != $size} { set sized 0 }
+}
+
 set channel_west 0.0
 set channel_east 0.0
+set strip_west   0.0
+set strip_east   0.0
+set core_east    [lindex [box_of [$block getCoreArea]] 2]
 set gaps {}
-if {[llength $west_boxes] == 4 && [llength $east_boxes] == 4} {
-    foreach column {west east} {
-        set boxes [set ${column}_boxes]
-        set xs [lsort -real -unique [lmap box $boxes { format %.3f [lindex $box 0] }]]
+if {$sized} {
+    dict for {column entries} $columns {
+        if {![llength $entries]} continue
+        set xs [lsort -real -unique [lmap entry $entries { format %.3f [lindex $entry 2 0] }]]
         if {[llength $xs] != 1} { lappend problems "$column column not aligned: x $xs" }
-        for {set row 1} {$row < 4} {incr row} {
-            set gap [expr {[lindex $boxes $row 1] - [lindex $boxes [expr {$row - 1}] 3]}]
+        for {set next 1} {$next < [llength $entries]} {incr next} {
+            lassign [lindex $entries [expr {$next - 1}]] lower_row - lower_box
+            lassign [lindex $entries $next] row - box
+            set gap [expr {[lindex $box 1] - [lindex $lower_box 3]}]
             if {$column eq "west"} { lappend gaps [format %.3f $gap] }
             if {$gap < $::env(BANK_GAP) - 0.001} {
-                lappend problems [format "%s rows %d and %d %.3f um apart" $column [expr {$row - 1}] $row $gap]
+                lappend problems [format "%s rows %d and %d %.3f um apart" $column $lower_row $row $gap]
             }
         }
     }
-    for {set row 0} {$row < 4} {incr row} {
-        if {abs([lindex $west_boxes $row 1] - [lindex $east_boxes $row 1]) > 0.001} {
+    foreach entry [concat [dict get $columns east] [dict get $columns strip]] {
+        lassign $entry row name box
+        if {abs([lindex $west_boxes $row 1] - [lindex $box 1]) > 0.001} {
             lappend problems "bank row $row not level"
         }
     }
     set channel_west [tcl::mathfunc::max {*}[lmap box $west_boxes { lindex $box 2 }]]
     set channel_east [tcl::mathfunc::min {*}[lmap box $east_boxes { lindex $box 0 }]]
     if {$channel_east <= $channel_west} { lappend problems "the columns do not face across a channel" }
+} elseif {$arrangement eq "strip"} {
+    lappend problems "no west column of four, east column of two and strip of two banks"
 } else {
     lappend problems "no two columns of four banks"
 }
-verdict bank_columns [expr {[llength $problems] == 0}] \
-    [format "west MY, east R0, channel x %.2f to %.2f (%.2f um), gaps %s um %s" $channel_west $channel_east \
-        [expr {$channel_east - $channel_west}] $gaps [lrange $problems 0 4]]
 
-# The queue macros stand in the middle of the channel, core 0 to 3 at 0.75 H
-# and core 4 to 7 at 0.25 H, pins toward the east half of the channel.
+# Strip banks are judged at the east edge of the strip only.
+if {$arrangement eq "strip" && [info exists ::env(BANK_STRIP_ALIGN)] && $::env(BANK_STRIP_ALIGN) ne "east"} {
+    lappend problems "BANK_STRIP_ALIGN $::env(BANK_STRIP_ALIGN) not judged, only east"
+}
+
+# Strip banks end at the core edge within one site, and no other bank
+# stands between them and the channel
+if {$sized && $arrangement eq "strip"} {
+    set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set strip_boxes [lmap entry [dict get $columns strip] { lindex $entry 2 }]
+    set strip_west [tcl::mathfunc::min {*}[lmap box $strip_boxes { lindex $box 0 }]]
+    set strip_east [tcl::mathfunc::max {*}[lmap box $strip_boxes { lindex $box 2 }]]
+    foreach entry [dict get $columns strip] {
+        lassign $entry row name box
+        lassign $box x0 y0 x1 y1
+        if {$x1 > $core_east + 0.001 || $x1 < $core_east - $site_width + 0.001} {
+            lappend problems [format "%s east edge %.3f, core edge %.3f" $name $x1 $core_east]
+        }
+        foreach other $banks {
+            if {[overlaps [box_of [$other getBBox]] [list $channel_west $y0 $x0 $y1]]} {
+                lappend problems "[$other getName] between the channel and $name"
+            }
+        }
+    }
+
+    # The soft blockage of the columns arrangement must be gone.
+    set bank_east [tcl::mathfunc::max {*}[lmap box $east_boxes { lindex $box 2 }]]
+    foreach blockage [$block getBlockages] {
+        lassign [box_of [$blockage getBBox]] x0 y0 x1 y1
+        if {[overlaps [list $x0 $y0 $x1 $y1] [list $bank_east 0 $width $notch_y]]} {
+            lappend problems [format "blockage x %.2f to %.2f, y %.2f to %.2f in the strip" $x0 $x1 $y0 $y1]
+        }
+    }
+}
+
+if {$arrangement eq "columns"} {
+    verdict bank_columns [expr {[llength $problems] == 0}] \
+        [format "west MY, east R0, channel x %.2f to %.2f (%.2f um), gaps %s um %s" $channel_west $channel_east \
+            [expr {$channel_east - $channel_west}] $gaps [lrange $problems 0 4]]
+} else {
+    verdict bank_strip [expr {[llength $problems] == 0}] \
+        [format "west MY, east R0 rows 2 and 3, strip R0 rows 0 and 1 at x %.2f to %.2f (core edge %.2f),\
+            channel x %.2f to %.2f (%.2f um) and to %.2f below the notch, rows from y %.3f every %.3f um,\
+            no blockage in the strip %s" $strip_west $strip_east $core_east $channel_west $channel_east \
+            [expr {$channel_east - $channel_west}] $strip_west $::env(BANK_BOTTOM) $row_pitch \
+            [lrange $problems 0 4]]
+}
+
+# The queue macros stand in the middle of the channel between the columns,
+# core 0 to 3 at 0.75 H and core 4 to 7 at 0.25 H, pins toward the east half
+# of the channel.
 set problems {}
 set channel_middle [expr {($channel_west + $channel_east) / 2}]
 foreach queue $queues center {0.75 0.25} {
@@ -222,7 +339,8 @@ foreach queue $queues center {0.75 0.25} {
     set middle [expr {($y0 + $y1) / 2 / $height}]
     if {abs($middle - $center) > 0.02} { lappend problems "[$queue getName] at [format %.3f $middle] H, not $center" }
 }
-verdict queue_macros [expr {[llength $problems] == 0}] "in the channel middle at 0.75 H and 0.25 H [lrange $problems 0 4]"
+set placement [expr {$arrangement eq "strip" ? "in the channel middle between the columns" : "in the channel middle"}]
+verdict queue_macros [expr {[llength $problems] == 0}] "$placement at 0.75 H and 0.25 H [lrange $problems 0 4]"
 
 set halo $::env(MACRO_HALO)
 set close {}
@@ -330,6 +448,18 @@ set rules {
     {rst_n                  north west_of_notch}
     {scan_*                 east  below_notch}
 }
+
+# East pins stay off the stretch beside each strip bank and its halo, since
+# the bank blocks M1 to M4 out to the core edge.
+set beside_strip {}
+if {$arrangement eq "strip"} {
+    foreach entry [dict get $columns strip] {
+        lassign $entry row name box
+        lassign $box x0 y0 x1 y1
+        lappend beside_strip [list $name [expr {$y0 - $halo + 0.001}] [expr {$y1 + $halo - 0.001}]]
+    }
+}
+
 set problems {}
 set counted 0
 foreach bterm [$block getBTerms] {
@@ -353,12 +483,21 @@ foreach bterm [$block getBTerms] {
             if {$where eq "west_of_notch" && $x1 > $notch_x} { set ok 0 }
             if {$where eq "below_notch" && $y1 > $notch_y} { set ok 0 }
             if {!$ok} { lappend problems "$name at [format {%.2f %.2f} $x0 $y0], not $side $where" }
+            if {$side eq "east"} {
+                foreach entry $beside_strip {
+                    lassign $entry bank low high
+                    if {$y1 > $low && $y0 < $high} {
+                        lappend problems "$name at [format {%.2f %.2f} $x0 $y0], beside $bank"
+                    }
+                }
+            }
         }
     }
     incr counted
 }
-verdict pin_rules [expr {[llength $problems] == 0 && $counted > 0}] \
-    "$counted ports: core west, load and store south, AXI, clocks and resets north west of the notch, scan east below it [lrange $problems 0 4]"
+set scan_side [expr {$arrangement eq "strip" ? "scan east below it and clear of the strip banks" : "scan east below it"}]
+verdict pin_rules [expr {[llength $problems] == 0 && $counted > 0}] "$counted ports: core west, load and store south,\
+    AXI, clocks and resets north west of the notch, $scan_side [lrange $problems 0 4]"
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -387,7 +526,8 @@ proc clock_port {net} {
 }
 
 # Loads of a net through buffers and inverters, as {iterm ITERM} or {bterm
-# BTERM}, since a repaired net may hold them
+# BTERM}, since a repaired net may hold them. Repair also puts clock
+# inverters (CKINVDC) on data nets.
 proc scan_loads {net} {
     set loads {}
     set queue [list $net]
@@ -398,7 +538,7 @@ proc scan_loads {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
                 }
