@@ -56,9 +56,6 @@ foreach port {clk axi_clk} {
     set port_sinks($port) $sinks
 }
 
-set ::clock_tree_built $tree_built
-read_sdc $::env(SDC_FUNC)
-
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
@@ -90,6 +87,15 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The port delays take their reference register from the clock arrivals at
+# the time the SDC is read, so the parasitics come first, as in sign-off.
+set ::clock_tree_built $tree_built
+read_sdc $::env(SDC_FUNC)
 
 puts [format "read %s at the %s corner: %d instances, clock tree %s, parasitics %s" \
     $::env(CHECK_DEF) $corner [llength [$block getInsts]] \
