@@ -20,7 +20,8 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
 .PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
         check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x
 
-checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew
+checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
+        check-port-clocks
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -72,6 +73,48 @@ check-stall-%: $(CHECK_DEF) scripts/stall_broadcast.tcl scripts/load_corner.tcl 
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/stall \
 	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CHECKS)/stall_broadcast_$*.log 2>&1; \
 	    $(call check_result,stall_broadcast,$(CHECKS)/stall_broadcast_$*.log)
+
+# ------------------------------------------------------------------------------
+# Clock arrival for the cluster and scan_en settling, SS and FF
+# ------------------------------------------------------------------------------
+
+PORT_CLOCKS      := $(CHECKS)/port_clocks
+PORT_CLOCK_RUNS  := func-slow func-fast shift-slow shift-fast
+PORT_CLOCK_LOGS  := $(foreach run,$(PORT_CLOCK_RUNS),$(PORT_CLOCKS)/$(run).log)
+
+.PHONY: check-port-clocks integration-figures case-port-clocks
+
+check-port-clocks: $(addprefix port-clocks-,$(PORT_CLOCK_RUNS)) scripts/port_clocks_table.py
+	@python3 scripts/port_clocks_table.py $(PORT_CLOCK_LOGS) --output $(PORT_CLOCKS)/tables.rst \
+	    > $(PORT_CLOCKS)/tables.log 2>&1; \
+	    $(call check_result,port_clocks,$(PORT_CLOCKS)/tables.log)
+
+# The parasitics are those of the hand-off views of each corner, which the
+# cluster times with. The extraction of load_corner.tcl has no via
+# resistance, and its clock arrivals came out up to 8 ps earlier than
+# sign-off's on the r24 layout. make views must have run.
+port_clock_spef = $(if $(CHECK_SPEF),$(CHECK_SPEF),$(BUILD_DIR)/views/vcp_$(if $(filter %-slow,$(1)),ss,ff).spef)
+
+port-clocks-%: $(CHECK_DEF) scripts/port_clocks.tcl scripts/load_corner.tcl | $(CHECKS)
+	@mkdir -p $(PORT_CLOCKS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(call port_clock_spef,$*) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	    CHECK_CORNER=$(word 2,$(subst -, ,$*)) CHECK_SCRATCH=$(PORT_CLOCKS) \
+	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(PORT_CLOCKS)/$*.log 2>&1; \
+	    $(call check_result,$(if $(filter func-%,$*),port_clocks,scan_enable),$(PORT_CLOCKS)/$*.log)
+
+# The tables of the integration notes, named after the run whose final layout
+# was checked: make integration-figures FIGURES_RUN=rNN
+integration-figures: check-port-clocks
+	@[ -n "$(FIGURES_RUN)" ] || { echo "integration-figures: FAIL name the run in FIGURES_RUN"; exit 1; }
+	@python3 scripts/port_clocks_table.py $(PORT_CLOCK_LOGS) --run $(FIGURES_RUN) --doc doc/integration.rst \
+	    > $(PORT_CLOCKS)/doc.log 2>&1; \
+	    $(call check_result,port_clocks,$(PORT_CLOCKS)/doc.log)
+
+# Bad input: the placed layout has no clock tree, so there is no reference
+case-port-clocks: $(PLACED_DEF) | $(CASES)
+	@CHECK_DEF=$(PLACED_DEF) CHECK_MODE=func CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(CASES)/port_clocks_placed.log 2>&1; \
+	    $(call expect_failure,case-port-clocks,$(CASES)/port_clocks_placed.log,port_clocks slow: FAIL no clock tree)
 
 # ------------------------------------------------------------------------------
 # Clock-path slew
@@ -151,7 +194,7 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x
+check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
