@@ -109,6 +109,87 @@ The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree, so
 the 30 ps at the ports is the only offset that the cluster adds to the
 crossings. In shift mode both clock ports carry the 100 MHz scan clock.
 
+3.1 Clock arrival at the cluster's registers
+--------------------------------------------
+
+The port budgets of the Design Specification, section 13, count from the
+clock arrival at the block's registers. The constraints take the mean arrival
+of each clock over its registers, each register midway between its early and
+late arrival, with macros and clock gates left out. Every input and output
+delay of that clock then refers to the register nearest the mean, whose late
+arrival the timer uses on setup paths and whose early arrival it uses on hold
+paths. The cluster gets the budgets of section 13 in full only if it clocks
+its own registers on these paths near that reference. The times below count
+from the clock's edge at the block's port, ``clk`` for the core, load and
+store ports and ``axi_clk`` for the AXI4-Lite ports.
+
+The references of the final layout are given in the following table.
+
+.. begin generated table clock-reference: scripts/port_clocks_table.py, run r24
+
+==================  ======  ================  ==========================
+Clock (run r24)     Corner  Mean arrival      Reference register, early
+                            (ps)              and late (ps)
+==================  ======  ================  ==========================
+``clk``             SS      262.8             241.4 to 284.2
+                    FF      160.1             148.5 to 171.7
+``axi_clk``         SS      261.6             244.6 to 278.7
+                    FF      153.1             143.6 to 162.7
+==================  ======  ================  ==========================
+
+.. end generated table clock-reference
+
+The cluster should clock its launching and capturing registers on these paths
+at the mean arrival. They may depart from it only by the block's own slack on
+the paths of their port group, timed with the constraints' maximum and minimum
+port delays: the launching register of an input lies between the reference's
+early arrival less the group's worst hold slack and its late arrival plus the
+group's worst setup slack, and the capturing register of an output lies
+between the late arrival less the worst setup slack and the early arrival plus
+the worst hold slack. The lower bound holds the cluster register's early
+arrival and the upper bound its late arrival, at each corner. These windows
+are given in the following table, beside the range of clock arrival at the
+block's registers behind each group.
+
+.. begin generated table port-clocks: scripts/port_clocks_table.py, run r24
+
+==================  ======  ===============  =============  ================
+Ports (run r24)     Corner  Port registers   Slack, setup   Cluster
+                            (ps)             and hold (ps)  register (ps)
+==================  ======  ===============  =============  ================
+``core_*`` inputs   SS      248.2 to 295.1   58.7, 25.3     216.1 to 342.8
+                    FF      152.8 to 178.2   220.7, 4.5     143.9 to 392.4
+``core_*`` outputs  SS      248.6 to 270.6   135.1, 139.0   149.1 to 380.4
+                    FF      153.2 to 163.0   278.8, 61.0    -107.1 to 209.5
+``ld_*`` inputs     SS      249.0 to 279.9   40.5, 11.9     229.5 to 324.7
+                    FF      151.7 to 172.7   222.6, 5.4     143.1 to 394.3
+``ld_*`` outputs    SS      266.6 to 267.1   151.6, 278.1   132.6 to 519.5
+                    FF      161.8 to 162.3   317.3, 146.2   -145.6 to 294.6
+``st_*`` inputs     SS      266.6 to 266.7   71.9, 70.5     170.9 to 356.0
+                    FF      161.9 to 162.0   247.4, 46.7    101.8 to 419.2
+``st_*`` outputs    SS      254.3 to 273.9   137.5, 112.1   146.7 to 353.5
+                    FF      156.6 to 164.7   319.4, 49.0    -147.6 to 197.4
+``axi_*`` inputs    SS      260.8 to 262.3   594.5, 31.4    213.2 to 873.2
+                    FF      152.5 to 153.6   785.0, 5.9     137.7 to 947.7
+``axi_*`` outputs   SS      261.0 to 262.1   660.7, 123.2   -382.0 to 367.8
+                    FF      152.5 to 153.5   824.4, 54.8    -661.7 to 198.4
+==================  ======  ===============  =============  ================
+
+.. end generated table port-clocks
+
+The narrowest sides are the lower bounds of the core and load inputs at FF,
+16 and 17 ps below the mean. The core port registers are clocked late, behind
+their port clock gates at the west edge, which leaves 4.5 ps of hold slack on
+the core inputs and 5.4 ps on the load inputs. Note that these figures use the
+hand-off SPEF of each corner, with which the cluster times the block. With the
+parasitics of sign-off's own extraction of run r24, the same layout gives
+windows up to 3.6 ps narrower on one side, and the core inputs keep 3.1 ps of
+hold slack at FF, which moves their lower bound to 144.9 ps.
+
+``make check-port-clocks`` measures these figures on the final layout at SS
+and FF, and ``make integration-figures FIGURES_RUN=rNN`` writes them into this
+document.
+
 4 Resets
 ========
 
@@ -193,6 +274,40 @@ Chains      Flops each      Lockup latches  Inverting
 4 to 13     601             none            yes
 14, 15      601             one each        yes
 ==========  ==============  ==============  ==========
+
+6.1 Settling of ``scan_en``
+---------------------------
+
+Case analysis holds ``scan_en`` in both modes, at 1 in shift and at 0 in
+functional operation, so sign-off does not time its net. It was therefore
+timed on the final layout in shift mode with the case analysis lifted, from a
+change at its port to the SE pin of each of the 9,620 scan flops and the test
+enable of each of the 128 clock gates. The lockup latches have no test
+enable. The figures below count from the change at the port, driven as the
+constraints assume, to the tester's clock edge at the ``clk`` or ``axi_clk``
+port. They include the 27 ps setup and 8 ps hold uncertainty and the 5%
+derate.
+
+.. begin generated table scan-enable: scripts/port_clocks_table.py, run r24
+
+========================================  ==========  ==========
+Figure, run r24 (ps)                      SS          FF
+========================================  ==========  ==========
+Port to SE pin, latest                    1619.1      804.1
+Port to SE pin, earliest                  61.0        32.6
+SE setup time at the limiting pin         56.7        31.2
+Settling before the capture edge          1539.8      769.6
+Hold after the capture edge               237.9       156.5
+========================================  ==========  ==========
+
+.. end generated table scan-enable
+
+The tester must therefore change ``scan_en`` no sooner than 238 ps after the
+preceding clock edge and at least 1,540 ps before the next capture edge, the
+SS figures being the larger on both sides. The latest pin is the test enable of a port
+clock gate at the west edge, farthest from the pin on the east edge. The
+settling time exceeds the 900 ps period of ``clk``, so a capture at the
+functional rate must follow the change of ``scan_en`` by two cycles or more.
 
 7 Hand-off views
 ================
