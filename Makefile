@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: ci signoff all synth floorplan pdn scan place cts route finish eco probe-route \
-        signoff-early check-floorplan equivalence equivalence-synth equivalence-final \
+        signoff-early check-floorplan groute equivalence equivalence-synth equivalence-final \
         case-equivalence clean
 
 all: finish
@@ -56,13 +56,14 @@ $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_case_ports.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/place.tcl,$(LOGS)/5_place.log)
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl tools/cts_skew.tcl flow/reports.tcl $(LAYOUT_DEPS)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/scan_order.tcl tools/cts_skew.tcl flow/hold.tcl tools/hold_repair.tcl \
+                    flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/cts.tcl,$(LOGS)/6_cts.log)
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl $(LAYOUT_DEPS)
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl flow/hold.tcl tools/hold_repair.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
 
-$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl tools/eco_hold.tcl flow/route_reserves.tcl flow/reports.tcl \
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/hold.tcl tools/hold_repair.tcl flow/route_reserves.tcl flow/reports.tcl \
                     $(LAYOUT_DEPS)
 	$(call run_layout,flow/eco.tcl,$(LOGS)/8_eco.log)
 
@@ -108,6 +109,13 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl | $(LOGS)
 
 signoff-early: $(BUILD)/5_place.def
 	signoff run signoff/vcp.toml --early $<
+
+# Global route and its repair from the tree, judged before detailed routing
+groute: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl scripts/congestion_map.py $(BUILD)/6_cts.def
+	ROUTE_GLOBAL_ONLY=1 $(call run_layout,flow/route.tcl,$(LOGS)/7_groute.log)
+	grep -A12 'GRT-0096' $(LOGS)/7_groute.log
+	python3 scripts/congestion_map.py $(BUILD)/reports/route.guide $(BUILD)/6_cts.def \
+	    $(BUILD)/reports/groute_congestion.png
 
 # Global route of the placed design, judged before the tree is built
 probe-route: $(BUILD)/5_place.odb $(BUILD)/5_place.def flow/probe_route.tcl scripts/congestion_map.py

@@ -4,6 +4,8 @@
 
 source flow/load.tcl
 source flow/reports.tcl
+source flow/hold.tcl
+source flow/scan_order.tcl
 read_db $::env(BUILD_DIR)/5_place.odb
 set_mode func
 read_sdc $::env(SDC_FUNC)
@@ -23,6 +25,16 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 # latest register; balanced by the tree builder, they come at its early edge.
 set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+
+# Tree plan: the banks are clocked ahead of the registers. A bank clocked
+# early gains hold at its inputs, which need 50 ps at FF from its typical
+# view, and time on its read path. The input registers stay with the rest:
+# the data inputs reach them through delay cells (place stage).
+if {$::env(TREE_PLAN)} {
+    set banks [get_cells -filter "ref_name == fakeram7_64x256"]
+    set_clock_latency $::env(TREE_BANK_LATENCY) [get_pins -of_objects $banks -filter "name == clk"]
+    puts [format "tree plan: %d banks at %s ps" [llength $banks] $::env(TREE_BANK_LATENCY)]
+}
 source tools/cts_skew.tcl
 
 global_connect
@@ -70,11 +82,21 @@ foreach corner {slow fast} {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains in the order of the tree
+# ------------------------------------------------------------------------------
+
+if {$::env(SCAN_ORDER_BY_TREE)} {
+    order_chains
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair at both corners
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(HOLD_MISSED_ONLY)
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 source flow/reports.tcl
+source flow/hold.tcl
 read_db $::env(BUILD_DIR)/7_route.odb
 
 # ------------------------------------------------------------------------------
@@ -65,7 +66,7 @@ foreach inst [$block getInsts] {
         lappend west_cells $inst
     }
 }
-source tools/eco_hold.tcl
+repair_hold $::env(ECO_HOLD_MARGIN) 1
 foreach inst $west_cells {
     $inst setDoNotTouch 0
 }

@@ -105,16 +105,31 @@ set bank_west   [snap $::env(BANK_WEST) $site_width]
 set bank_east   [expr {floor(($notch_x - $margin_x) / $site_width) * $site_width}]
 set bank_east_x [expr {$bank_east - $bank_width}]
 
+# In the strip arrangement the lower two banks of the east column stand in
+# the strip east of the banks instead, as drawn, so that their pins face the
+# channel, which then widens to them below the notch.
+set strip_east [expr {floor(($width - $margin_x) / $site_width) * $site_width}]
+switch $::env(BANK_STRIP_ALIGN) {
+    east  { set strip_x [expr {$strip_east - $bank_width}] }
+    notch { set strip_x [expr {ceil(($notch_x + $::env(MACRO_HALO)) / $site_width) * $site_width}] }
+    default { error "BANK_STRIP_ALIGN is east or notch, not $::env(BANK_STRIP_ALIGN)" }
+}
+
 set index 0
 foreach bank $banks {
     set row [expr {$index / 2}]
     set y [expr {$::env(BANK_BOTTOM) + $row * ($bank_height + $::env(BANK_GAP))}]
     if {$index % 2 == 0} {
         place_macro -macro_name $bank -location [list $bank_west $y] -orientation MY -exact
+    } elseif {$::env(FLOORPLAN) eq "strip" && $row < 2} {
+        place_macro -macro_name $bank -location [list $strip_x $y] -orientation R0 -exact
     } else {
         place_macro -macro_name $bank -location [list $bank_east_x $y] -orientation R0 -exact
     }
     incr index
+}
+if {$::env(FLOORPLAN) ni {columns strip}} {
+    error "FLOORPLAN is columns or strip, not $::env(FLOORPLAN)"
 }
 set bank_top     [expr {$::env(BANK_BOTTOM) + 4 * $bank_height + 3 * $::env(BANK_GAP)}]
 set channel_west [expr {$bank_west + $bank_width}]
@@ -136,7 +151,11 @@ set queue_height [microns [[[ord::get_db] findMaster fakeregfile_32x46] getHeigh
 set queue_x [snap [expr {($channel_west + $channel_east - $queue_width) / 2}] $site_width]
 foreach queue $queues share {0.75 0.25} {
     set y [snap [expr {$share * $height - $queue_height / 2}] 0.048]
-    place_macro -macro_name $queue -location [list $queue_x $y] -orientation MY -exact
+    set x $queue_x
+    if {$share < 0.5 && $::env(FLOORPLAN) eq "strip" && $::env(QUEUE_SOUTH_WIDE)} {
+        set x [snap [expr {($channel_west + $strip_x - $queue_width) / 2}] $site_width]
+    }
+    place_macro -macro_name $queue -location [list $x $y] -orientation MY -exact
 }
 
 foreach inst [$block getInsts] {
@@ -152,10 +171,20 @@ foreach inst [$block getInsts] {
 # Cells east of the bank column would reach the channel across the east banks,
 # where M6 is the only horizontal layer. The strip is kept free of cells and
 # holds only the scan pins. The blockage is soft, so that its taps stay legal.
-set blockage [odb::dbBlockage_create $block [expr {round(($bank_east + $::env(MACRO_HALO)) * $dbu)}] 0 \
-    [expr {round($width * $dbu)}] [expr {round($notch_y * $dbu)}]]
-$blockage setSoft
-puts [format "placement blockage: x %.3f to %.3f, y 0 to %.3f" [expr {$bank_east + $::env(MACRO_HALO)}] $width $notch_y]
+# In the strip arrangement only the rows behind banks that stand at the
+# notch line are kept free.
+set blocked_west [expr {$bank_east + $::env(MACRO_HALO)}]
+set blocked_top  $notch_y
+if {$::env(FLOORPLAN) eq "strip"} {
+    set blocked_west [expr {$strip_x + $bank_width + $::env(MACRO_HALO)}]
+    set blocked_top  [expr {min($notch_y, $::env(BANK_BOTTOM) + 2 * $bank_height + $::env(BANK_GAP) + $::env(MACRO_HALO))}]
+}
+if {$blocked_west < $width - $margin_x - 1.0} {
+    set blockage [odb::dbBlockage_create $block [expr {round($blocked_west * $dbu)}] 0 \
+        [expr {round($width * $dbu)}] [expr {round($blocked_top * $dbu)}]]
+    $blockage setSoft
+    puts [format "placement blockage: x %.3f to %.3f, y 0 to %.3f" $blocked_west $width $blocked_top]
+}
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -205,6 +234,11 @@ proc edge_blocks {side halo} {
         set y1 [microns [$box yMax]]
         switch $side {
             west  { if {$x0 < 4 * $halo} { lappend blocks [list [expr {$y0 - $halo}] [expr {$y1 + $halo}]] } }
+            east  {
+                if {$x1 > [microns [$die xMax]] - 4 * $halo} {
+                    lappend blocks [list [expr {$y0 - $halo}] [expr {$y1 + $halo}]]
+                }
+            }
         }
     }
     return $blocks

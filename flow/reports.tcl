@@ -111,16 +111,19 @@ proc report_regions {stage} {
         if {[$inst getOrient] eq "MY"} {
             set bank_west    [expr {min($bank_west, $x0)}]
             set channel_west [expr {max($channel_west, $x1)}]
-        } else {
+        } elseif {$x1 <= $notch_x} {
             set channel_east [expr {min($channel_east, $x0)}]
             set bank_east    [expr {max($bank_east, $x1)}]
         }
     }
 
+    # The channel is split at the notch height, below which the strip
+    # arrangement widens it.
     set regions [list \
         west_edge     [list 0 0 $bank_west $height] \
         west_column   [list $bank_west 0 $channel_west $height] \
-        channel       [list $channel_west 0 $channel_east $height] \
+        channel_south [list $channel_west 0 $channel_east $notch_y] \
+        channel_north [list $channel_west $notch_y $channel_east $height] \
         east_column   [list $channel_east 0 $bank_east $height] \
         east_strip    [list $bank_east 0 $width $notch_y]]
 
@@ -143,7 +146,7 @@ proc report_regions {stage} {
                 set cells [expr {$cells + $overlap}]
             }
         }
-        puts [format "%s region %-12s x %6.1f-%6.1f y %6.1f-%6.1f: %7.1f um2 of cells in %7.1f um2 free, %5.1f %%" \
+        puts [format "%s region %-13s x %6.1f-%6.1f y %6.1f-%6.1f: %7.1f um2 of cells in %7.1f um2 free, %5.1f %%" \
             $stage $name $x0 $x1 $y0 $y1 $cells $area [expr {100.0 * $cells / max($area, 1.0)}]]
     }
 }

@@ -4,6 +4,7 @@
 
 source flow/load.tcl
 source flow/reports.tcl
+source flow/hold.tcl
 read_db $::env(BUILD_DIR)/6_cts.odb
 set_mode func
 set ::clock_tree_built 1
@@ -34,7 +35,7 @@ report_stage groute
 
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(HOLD_MISSED_ONLY)
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt
@@ -56,6 +57,11 @@ set handle [open $::env(BUILD_DIR)/reports/congestion_repair.rpt]
 set overflow [regexp -all {violation type} [read $handle]]
 close $handle
 puts "global route: $overflow congested gcell edges after repair"
+
+# A floorplan or tree is judged at global route, before the detailed route.
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    exit
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route

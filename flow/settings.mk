@@ -31,6 +31,18 @@ export LIBS_FAST     := $(foreach vt,LVT SLVT RVT,$(call lib_groups,$(vt),FF)) $
 export SDC_FUNC      := constraints/vcp_func.sdc
 export SDC_SHIFT     := constraints/vcp_shift.sdc
 
+# Release 1.0 keeps the bank columns, the balanced tree and the hold repair
+# of that layout. Release 1.1 uses the strip east of the banks, clocks the
+# banks early and buffers the data inputs with delay cells.
+export RELEASE       ?= 1.0
+ifeq ($(RELEASE),1.0)
+release = $(1)
+else ifeq ($(RELEASE),1.1)
+release = $(2)
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -49,15 +61,22 @@ export NOTCH_HEIGHT_SHARE := 0.40
 export CORE_MARGIN_SITES  := 10
 export CORE_MARGIN_ROWS   := 2
 
+# Bank arrangement: columns (release 1.0), or strip, with the lower two
+# banks of the east column in the strip east of the banks, at its east edge
+# or at the notch line
+export FLOORPLAN          ?= $(call release,columns,strip)
+export BANK_STRIP_ALIGN   ?= east
+
 # Bank columns (um from the die's origin); the channel is the rest of the
 # width west of the notch
-export BANK_WEST          := 5.0
+export BANK_WEST          ?= 5.0
 export BANK_BOTTOM        := 2.688
 
 # Stacked banks keep a gap, so that a wire to the lowest pin of one bank
 # clears the obstruction of the bank below. It is a whole number of M4
 # tracks, so that the pins stay on the track grid.
 export BANK_GAP           := 0.96
+export QUEUE_SOUTH_WIDE   ?= $(call release,0,1)
 export MACRO_HALO         := 1.0
 
 # Taps
@@ -81,11 +100,20 @@ export PDN_MESH_PITCH     := 10.8
 export SCAN_CHAINS        := 16
 export SCAN_LOCKUP_CELL   := DLLx1_ASAP7_75t_L
 
+# Chains visit their flops again in bands of clock arrival (ps) once the
+# tree stands
+export SCAN_ORDER_BY_TREE ?= $(call release,0,1)
+export SCAN_ORDER_BIN     ?= 4
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY      := 0.70
+export PLACE_DENSITY      ?= $(call release,0.70,0.60)
+
+# Data inputs whose port buffer is a delay cell
+export DELAY_INPUTS       ?= $(call release,,core_op_data* ld_data* axi_wdata*)
+export DELAY_INPUT_CELL   := HB4xp67_ASAP7_75t_R
 
 # Repair adds no sequential cells and none of the weakest sizes.
 export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
@@ -102,9 +130,18 @@ export CTS_MAX_SKEW         := 30
 export CTS_DELAY_CELL       := BUFx4_ASAP7_75t_L
 export CTS_AXI_TOLERANCE    := 10
 
+# Tree plan: latency on purpose of the bank clock pins against the
+# registers (ps)
+export TREE_PLAN            ?= $(call release,0,1)
+export TREE_BANK_LATENCY    ?= -15
+
 # Hold slack kept at the tree and on global routes, with the ends that the
 # estimates miss left to the ECO
 export HOLD_MARGIN          := 5
+export HOLD_MISSED_ONLY     ?= $(call release,0,1)
+
+# Delay cells freed for hold repair
+export HOLD_CELLS           ?= $(call release,,$(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt))))
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -126,8 +163,9 @@ export GRT_PIN_EDGE_ADJUST := 0.60
 # On the r19 layout the flow's extraction read hold at FF at most 3.6 ps
 # better than sign-off's at the ends that sign-off put within 10 ps of a
 # miss (276 in func, 343 in shift), and slew at SS at most 4.4 % lower at
-# the pins over 200 ps.
-export ECO_HOLD_MARGIN     := 4
+# the pins over 200 ps. Release 1.1 keeps 12 ps, so that sign-off reads at
+# least 8 ps.
+export ECO_HOLD_MARGIN     ?= $(call release,4,12)
 export SLEW_MARGIN         := 5
 
 # Scan flop variants of the same size that the repair may swap to
