@@ -325,14 +325,17 @@ if {$arrangement eq "columns"} {
 
 # The queue macros stand in the middle of the channel between the columns,
 # core 0 to 3 at 0.75 H and core 4 to 7 at 0.25 H, pins toward the east half
-# of the channel.
+# of the channel. With QUEUE_SOUTH_WIDE in the strip arrangement the south
+# one stands in the middle of the channel widened below the notch.
 set problems {}
-set channel_middle [expr {($channel_west + $channel_east) / 2}]
+set south_wide [expr {$arrangement eq "strip" && [info exists ::env(QUEUE_SOUTH_WIDE)] && $::env(QUEUE_SOUTH_WIDE)}]
 foreach queue $queues center {0.75 0.25} {
+    set east [expr {$south_wide && $center < 0.5 ? $strip_west : $channel_east}]
+    set channel_middle [expr {($channel_west + $east) / 2}]
     lassign [box_of [$queue getBBox]] x0 y0 x1 y1
     if {[$queue getOrient] ne "MY"} { lappend problems "[$queue getName] [$queue getOrient] not MY" }
     if {[$queue getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$queue getName] not fixed" }
-    if {$x0 < $channel_west || $x1 > $channel_east} { lappend problems "[$queue getName] outside the channel" }
+    if {$x0 < $channel_west || $x1 > $east} { lappend problems "[$queue getName] outside the channel" }
     if {abs(($x0 + $x1) / 2 - $channel_middle) > 1.0} {
         lappend problems [format "%s %.2f um off the channel middle" [$queue getName] [expr {($x0 + $x1) / 2 - $channel_middle}]]
     }
@@ -340,6 +343,9 @@ foreach queue $queues center {0.75 0.25} {
     if {abs($middle - $center) > 0.02} { lappend problems "[$queue getName] at [format %.3f $middle] H, not $center" }
 }
 set placement [expr {$arrangement eq "strip" ? "in the channel middle between the columns" : "in the channel middle"}]
+if {$south_wide} {
+    set placement "in the channel middle, the south one in the middle of the widened south channel,"
+}
 verdict queue_macros [expr {[llength $problems] == 0}] "$placement at 0.75 H and 0.25 H [lrange $problems 0 4]"
 
 set halo $::env(MACRO_HALO)
