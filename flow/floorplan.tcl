@@ -110,7 +110,7 @@ set bank_east_x [expr {$bank_east - $bank_width}]
 # channel, which then widens to them below the notch.
 set strip_east [expr {floor(($width - $margin_x) / $site_width) * $site_width}]
 switch $::env(BANK_STRIP_ALIGN) {
-    east  { set strip_x [expr {$strip_east - $bank_width}] }
+    east  { set strip_x [expr {$strip_east - $bank_width - $::env(BANK_STRIP_INSET)}] }
     notch { set strip_x [expr {ceil(($notch_x + $::env(MACRO_HALO)) / $site_width) * $site_width}] }
     default { error "BANK_STRIP_ALIGN is east or notch, not $::env(BANK_STRIP_ALIGN)" }
 }

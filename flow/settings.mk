@@ -67,6 +67,11 @@ export CORE_MARGIN_ROWS   := 2
 export FLOORPLAN          ?= $(call release,columns,strip)
 export BANK_STRIP_ALIGN   ?= east
 
+# Strip banks at the east edge stand this far inside the core, within their
+# halo. Flush with the core edge, the router's grid generator dropped the M4
+# to M5 vias of both queue macros (tools/README.rst, section 3).
+export BANK_STRIP_INSET   ?= 0.54
+
 # Bank columns (um from the die's origin); the channel is the rest of the
 # width west of the notch
 export BANK_WEST          ?= 5.0
