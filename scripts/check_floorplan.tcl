@@ -280,8 +280,8 @@ if {$arrangement eq "strip" && [info exists ::env(BANK_STRIP_ALIGN)] && $::env(B
     lappend problems "BANK_STRIP_ALIGN $::env(BANK_STRIP_ALIGN) not judged, only east"
 }
 
-# Strip banks end at the core edge within one site, and no other bank
-# stands between them and the channel
+# Strip banks end BANK_STRIP_INSET inside the core edge, within one site,
+# and no other bank stands between them and the channel
 if {$sized && $arrangement eq "strip"} {
     set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
     set strip_boxes [lmap entry [dict get $columns strip] { lindex $entry 2 }]
@@ -290,8 +290,10 @@ if {$sized && $arrangement eq "strip"} {
     foreach entry [dict get $columns strip] {
         lassign $entry row name box
         lassign $box x0 y0 x1 y1
-        if {$x1 > $core_east + 0.001 || $x1 < $core_east - $site_width + 0.001} {
-            lappend problems [format "%s east edge %.3f, core edge %.3f" $name $x1 $core_east]
+        set inset [expr {[info exists ::env(BANK_STRIP_INSET)] ? $::env(BANK_STRIP_INSET) : 0.0}]
+        set edge [expr {$core_east - $inset}]
+        if {$x1 > $edge + 0.001 || $x1 < $edge - $site_width + 0.001} {
+            lappend problems [format "%s east edge %.3f, core edge %.3f less %.3f" $name $x1 $core_east $inset]
         }
         foreach other $banks {
             if {[overlaps [box_of [$other getBBox]] [list $channel_west $y0 $x0 $y1]]} {

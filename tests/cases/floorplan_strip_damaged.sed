@@ -6,7 +6,7 @@
 s/^\(    - u_regfile\.g_bank\\\[1\\\]\.u_bank\.u_macro fakeram7_64x256 + FIXED ( [0-9]* [0-9]* )\) N ;/\1 FN ;/
 
 # Bank 3 one site west of the core edge
-s/^\(    - u_regfile\.g_bank\\\[3\\\]\.u_bank\.u_macro fakeram7_64x256 + FIXED ( \)162770 /\1162716 /
+s/^\(    - u_regfile\.g_bank\\\[3\\\]\.u_bank\.u_macro fakeram7_64x256 + FIXED ( \)162230 /\1162176 /
 
 # scan_en inside the halo of bank 3, still first of its group
 /^    - scan_en + NET/,/FIXED/s/FIXED ( \([0-9]*\) [0-9]* )/FIXED ( \1 98100 )/
