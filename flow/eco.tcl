@@ -56,6 +56,12 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup at SS is brought up to the floor before the hold padding, which then
+# keeps it there.
+if {$::env(ECO_SETUP_FLOOR) > 0 && [worst_slack -max] < $::env(ECO_SETUP_FLOOR)} {
+    repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_FLOOR)
+}
+
 # The hold repair grows cells despite the sizing limit, so the cells west of
 # the west bank column are held while it runs.
 set dbu [$block getDbUnitsPerMicron]
@@ -66,7 +72,7 @@ foreach inst [$block getInsts] {
         lappend west_cells $inst
     }
 }
-repair_hold $::env(ECO_HOLD_MARGIN) 1
+repair_hold $::env(ECO_HOLD_MARGIN) 1 $::env(ECO_SETUP_FLOOR)
 foreach inst $west_cells {
     $inst setDoNotTouch 0
 }

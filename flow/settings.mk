@@ -173,6 +173,9 @@ export GRT_PIN_EDGE_ADJUST := 0.60
 export ECO_HOLD_MARGIN     ?= $(call release,4,12)
 export SLEW_MARGIN         := 5
 
+# Setup slack that the ECO's hold padding leaves at SS (ps)
+export ECO_SETUP_FLOOR     ?= $(call release,0,18)
+
 # Scan flop variants of the same size that the repair may swap to
 export ECO_FLOP_VARIANTS   := SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL
 
