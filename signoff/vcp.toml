@@ -42,7 +42,7 @@ model = ["models/fakeregfile_32x46.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched by location after the first global placement"
+reason = "scan flops are swapped in and chains stitched by location after the first global placement, then ordered by clock arrival once the tree stands (release 1.1)"
 
 [power]
 mode     = "func"
