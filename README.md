@@ -75,11 +75,32 @@ weaknesses stay listed:
 - Power, IR drop and the paths into the SRAMs rest on estimates, since the
   SRAM views are typical only and their power is the specification's
   estimate.
-- The LEF has not been read by a top-level floorplan or router.
 - The equivalence proofs hold scan off. The chains are checked by the scan
   shift simulation instead.
 
-To rebuild, run `make signoff` in a clean checkout with the tools of
+The hand-off LEF now opens an access window at every signal pin and carries
+its supply pins on M9 only; `make check-lef` routes a top floorplan to all
+1,084 signal pins of the r24 layout with no router violation. The integration
+notes give the clock arrival that the cluster's registers need on each port
+group and the settling time of `scan_en`, from the r24 layout
+(`make check-port-clocks`). The layout scripts keep to OpenROAD's commands;
+the router's own options stand in [tools/](tools/README.rst).
+
+## Towards release 1.1
+
+Release 1.1 is built with `make RELEASE=1.1` and is not signed off yet, so the
+default stays 1.0. It moves the lower two east banks into the strip east of
+the banks, clocks the banks 15 ps early, buffers the data inputs with delay
+cells, orders the scan chains by clock arrival after the tree and pads only
+the ends that miss hold. Against r24, the candidate of this commit measures
+1,521 tracks of global-route overflow (25,703), 882 hold buffers (3,304),
++12.1 ps flow hold at FF (+3.8) and 47.2 ps skew at SS (54.1), with clean
+detailed routing ([runs/r25_strip.rst](runs/r25_strip.rst)). Open for 1.1: a
+clean `make signoff`, an overflow of 0 (missed by three attempts), and the
+72 ps clock-path transition limit with its own check, which changes the 1.0
+tree and so enters with the 1.1 default.
+
+To rebuild release 1.0 exactly, check out commit eb57e4e. To rebuild, run `make signoff` in a clean checkout with the tools of
 [tools/README.rst](tools/README.rst); it builds every result, the views in
 `build/vcp/views/` included. Run r24 took 50 minutes with the flow's 8
 threads and `SIGNOFF_JOBS=6`.
@@ -89,10 +110,11 @@ threads and `SIGNOFF_JOBS=6`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) beside the layout flow at full size through detailed routing, ECO and GDS; the floorplan and scan check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist after the ECO and its bad-input case. 30 to 33 minutes (runs r22 and r24) |
+| `make RELEASE=1.1` | the same flow with the floorplan, tree and repair of release 1.1; `make groute RELEASE=1.1` stops before detailed routing |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, hold ECO and GDS in `build/vcp/` |
 | `make views` | the hand-off views in `build/vcp/views/`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, pin order |
-| `make signoff` | the views, the whole sign-off run, the project's own checks, the floorplan check on the final layout and the comparison of the timing models with the block's own timing; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make checks` | the project's own checks: clock skew, SLVT share, stall and broadcast report, scan shift, reset X check |
+| `make signoff` | the views, the whole sign-off run, the project's own checks, the floorplan check on the final layout, the comparison of the timing models with the block's own timing and the LEF check; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make checks` | the project's own checks: clock skew, SLVT share, stall and broadcast report, scan shift, reset X check, clock arrival at the ports and scan_en settling |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
 | `make proof-age-mutant` | the proof that the surviving control mutant is equivalent (design review V1) |
 
