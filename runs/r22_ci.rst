@@ -72,7 +72,7 @@ load at start       7.5                     4.4
 highest load        22.1                    13.8
 ==================  ==========  ==========  ==========  ==========
 
-Other sessions shared the machine in both runs, so the load above is not
+Other jobs shared the machine in both runs, so the load above is not
 CI's alone. Memory in use on the machine peaked at 32 GB in run 1 and 21 GB
 in run 2.
 

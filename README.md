@@ -35,7 +35,7 @@ The table compares the specification's targets with the figures of run r24.
 | Throughput, workload (sources of each operation in three banks) | >= 75 % | 99.86 % | bench run workload in sign-off |
 | Stall and broadcast, no timing exception | slack > 0 at SS and FF | stall +112.5 ps SS, +449.1 ps FF (latest arrival at the farthest lane 843.2 and 469.1 ps); broadcast +134.0 ps SS, +510.1 ps FF (950.0 and 495.1 ps) | own stall and broadcast report |
 | Outline | L in 196.56 x 195.0 um, die area <= 38,330 um2 | 38,329 um2 | sign-off goals |
-| Utilization over the L | 62 % at RTL freeze, placement may add 6 | 63.0 % placed, 64.4 % final | own floorplan check |
+| Utilization over the L | 62 % at RTL freeze, placement may add 6 | 64.4 % final (63.0 % placed in r23, which has no record) | own floorplan check |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over, worst 304.1 ps of 320 ps at SS | sign-off |
 | Router, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond stock blocks, LVS pass | sign-off |
 | Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC, pin order | built by `make signoff`; each model within 1.0 ps of STA at 37 figures | own view comparison |
