@@ -1,6 +1,14 @@
 # ==============================================================================
-# vcp_common.sdc: derates, drivers and loads of every mode
+# vcp_common.sdc: clock slew, derates, drivers and loads of every mode
 # ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock transition
+# ------------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at TT. The tree's cells are at least 1.42
+# times slower at SS, and 72 ps (1.2 times 60) leaves the wire its share.
+set_max_transition -clock_path 72 [all_clocks]
 
 # ------------------------------------------------------------------------------
 # On-chip variation

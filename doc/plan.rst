@@ -548,6 +548,46 @@ twelve macro clock pins at 254.8 to 271.2 ps at SS and the register clock pins
 at 257.3 to 308.9 ps, so the banks sit in the early third of the window
 rather than ahead of it.
 
+8.1 Clock transition
+--------------------
+
+The sign-off command holds every register and latch clock pin to a transition
+of 60 ps at TT, while the layout is built and timed at SS and FF. The
+constraints therefore limit the transition on every clock path at every corner,
+at a value taken from the output transition of the tree's cells in the kit's
+NLDM Liberty at TT and SS. The following table gives the rise transition, which
+is the larger of the two at every point, for an input transition of 40 ps at TT
+and 60 ps at SS. The loads stand for a leaf of about a dozen flop clock pins
+(0.48 fF each) with its wire, a branch or the root of the tree, and a clock
+gate on a short net.
+
+=========  ===========  ========  ========  ========  ======
+Cell       Use          Load      TT        SS        SS/TT
+=========  ===========  ========  ========  ========  ======
+BUFx4      leaf         23.0 fF   49.1 ps   74.8 ps   1.52
+BUFx8      leaf         46.1 fF   51.7 ps   77.3 ps   1.49
+BUFx12f    branch       46.1 fF   37.4 ps   54.5 ps   1.46
+BUFx16f    branch       23.0 fF   19.1 ps   27.3 ps   1.43
+BUFx16f    root         92.2 fF   59.0 ps   83.9 ps   1.42
+ICGx1      clock gate   5.8 fF    45.7 ps   71.0 ps   1.55
+=========  ===========  ========  ========  ========  ======
+
+The cells are 1.42 to 1.55 times slower at SS than at TT. A clock pin at the
+end of a wire gets part of its transition from the wire itself, which the kit's
+single set of RC rules gives alike at every corner, so the ratio at a pin lies
+between 1 and that of its driver. The limit is set at 1.2 times the sign-off
+figure, 60 ps x 1.2 = 72 ps. A pin within 72 ps at SS is then within 60 ps at
+TT as long as its own ratio is at least 1.2. With driver and wire transitions
+added in quadrature (estimate), that holds behind the slowest-scaling cell while
+the driver gives at least two thirds of the transition at the pin.
+
+The limit of 72 ps applies at SS and FF alike. The cells reach only 0.71 to
+0.79 times their TT transition at FF, so the limit is looser there in effect.
+The clock slew script (section 15) reads the limit from the constraints and
+measures it, in both modes, at the clock ports, at the inputs and outputs of
+every buffer, inverter, clock gate and other cell on the clock network, and at
+every register, latch and macro clock pin.
+
 9 Resets
 ========
 
@@ -986,6 +1026,8 @@ Script                     Check
 =========================  ====================================================
 Clock skew                 the limit of section 8 over register, latch and
                            macro clock pins of both clocks, at SS and FF
+Clock slew                 the limit of section 8.1 at every pin of the clock
+                           network, in both modes, at SS and FF
 SLVT share                 SLVT cells at most 32% of all cells, LVT unlimited,
                            RVT allowed
 Utilization over the L     the area ratio of section 11.1, and per region

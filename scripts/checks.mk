@@ -18,7 +18,7 @@ MACRO_MODELS    := models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
 CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_SLOW))
 
 .PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
-        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x
+        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew
 
@@ -74,17 +74,19 @@ check-stall-%: $(CHECK_DEF) scripts/stall_broadcast.tcl scripts/load_corner.tcl 
 	    $(call check_result,stall_broadcast,$(CHECKS)/stall_broadcast_$*.log)
 
 # ------------------------------------------------------------------------------
-# Clock-path slew
+# Clock network slew, SS and FF, both modes
 # ------------------------------------------------------------------------------
 
-# No script measures clock-path slew, so a limit on it in the constraints
-# fails here until one does.
-check-clock-slew:
-	@if grep -n -- '-clock_path' constraints/*.sdc; then \
-	    echo "clock_slew: FAIL the constraints limit clock-path slew, which no check measures"; exit 1; \
-	else \
-	    echo "clock_slew: PASS no set_max_transition -clock_path in constraints/*.sdc, so nothing to measure"; \
-	fi
+check-clock-slew: check-clock-slew-slow-func check-clock-slew-slow-shift \
+                  check-clock-slew-fast-func check-clock-slew-fast-shift
+
+# check-clock-slew-CORNER-MODE
+check-clock-slew-%: $(CHECK_DEF) scripts/clock_slew.tcl scripts/load_corner.tcl | $(CHECKS)
+	@corner=$(word 1,$(subst -, ,$*)); mode=$(word 2,$(subst -, ,$*)); \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    SDC_FUNC=$(if $(filter %-shift,$*),$(SDC_SHIFT),$(SDC_FUNC)) CHECK_SCRATCH=$(CHECKS)/clock_slew/$$mode \
+	    $(CHECK_TIMER) scripts/clock_slew.tcl > $(CHECKS)/clock_slew_$*.log 2>&1; \
+	    $(call check_result,clock_slew,$(CHECKS)/clock_slew_$*.log)
 
 # ------------------------------------------------------------------------------
 # Cell models from Liberty
@@ -151,7 +153,7 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x
+check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
@@ -169,6 +171,13 @@ case-skew: $(CTS_DEF) | $(CASES)
 	@CHECK_DEF=$(CASES)/skew_bank_on_root.def CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_bank_on_root.log 2>&1; \
 	    $(call expect_failure,case-skew,$(CASES)/skew_bank_on_root.log,earliest u_regfile.g_bank\[0\].u_bank.u_macro/clk)
+
+# The final layout against a 40 ps clock-path limit at SS
+case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)
+	@SDC_FUNC=tests/cases/clock_slew_tight.sdc CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow \
+	    CHECK_MODE=func CHECK_SCRATCH=$(CASES)/clock_slew $(CHECK_TIMER) scripts/clock_slew.tcl \
+	    > $(CASES)/clock_slew_tight.log 2>&1; \
+	    $(call expect_failure,case-clock-slew,$(CASES)/clock_slew_tight.log,clock_slew: FAIL slow func.*limit 40 ps.. [1-9][0-9]* of)
 
 case-scan: $(SCAN)/obj/vcp_scan_tb | $(CASES)
 	@$(SCAN)/obj/vcp_scan_tb +chains=tests/cases/scan_chains_wrong.txt +verilator+rand+reset+2 \
