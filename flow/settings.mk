@@ -31,10 +31,12 @@ export LIBS_FAST     := $(foreach vt,LVT SLVT RVT,$(call lib_groups,$(vt),FF)) $
 export SDC_FUNC      := constraints/vcp_func.sdc
 export SDC_SHIFT     := constraints/vcp_shift.sdc
 
-# Release 1.0 keeps the bank columns, the balanced tree and the hold repair
-# of that layout. Release 1.1 uses the strip east of the banks, clocks the
-# banks early and buffers the data inputs with delay cells.
-export RELEASE       ?= 1.0
+# Release 1.1 (the default) uses the strip east of the banks, clocks the
+# banks early and buffers the data inputs with delay cells. RELEASE=1.0 keeps
+# the bank columns, the balanced tree and the hold repair of release 1.0, but
+# under this commit's constraints, whose clock-path transition limit changes
+# its tree: the signed-off release 1.0 is built from its own commit.
+export RELEASE       ?= 1.1
 ifeq ($(RELEASE),1.0)
 release = $(1)
 else ifeq ($(RELEASE),1.1)
