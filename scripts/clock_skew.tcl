@@ -53,9 +53,15 @@ if {[dict get $counts macro] != 12} {
 # Insertion delay at each sink
 # ------------------------------------------------------------------------------
 
-# Arrivals are late, rising, and counted from the first pin behind each
-# clock's own port, so the cluster's port offset on axi_clk stays out of the
-# tree's skew.
+# Arrivals are late and rising, and count from the clock's edge at its own
+# port, where the cluster aligns the two clocks and where the timer starts
+# them; the cluster's 30 ps offset between the ports is a clock uncertainty
+# of the constraints and not part of any arrival. The first pin behind each
+# port is printed too: the wire from the clk port to its root buffer took
+# 7.1 ps at SS on the 1.0 layout and 19.9 ps on the 1.1 layout, against
+# 1.2 ps on axi_clk, and counting each clock from that pin, as this script
+# did up to release 1.0, shifted the axi_clk registers against clk by the
+# difference.
 foreach port {clk axi_clk} {
     set root($port) ""
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -67,6 +73,7 @@ foreach port {clk axi_clk} {
     if {$root($port) eq ""} {
         check_fail $check_name "no clock arrival behind the $port port"
     }
+    puts [format "%-16s first pin behind the port at %.1f ps" $port $root($port)]
 }
 
 set insertion [dict create clk {} axi_clk {}]
@@ -82,7 +89,7 @@ foreach sink $sinks {
     if {![string is double -strict $arrival]} {
         check_fail $check_name "no clock arrival at $name"
     }
-    dict lappend insertion $clock [list [expr {$arrival - $root($clock)}] $kind [string map {\\ {}} $name]]
+    dict lappend insertion $clock [list $arrival $kind [string map {\\ {}} $name]]
 }
 
 # ------------------------------------------------------------------------------
@@ -121,6 +128,25 @@ foreach kind {register macro} {
     puts [format "%-16s %5d %s pins alone: insertion %.1f to %.1f ps" "" [llength $entries] $kind [lindex $early 0] [lindex $late 0]]
 }
 puts "left out: [dict get $counts gate] clock gate CLK pins, which arrive early by design and are held by the clock-gating checks"
+
+# Sink groups: the unit that a sink belongs to, by its instance's top-level
+# name, and its kind, for the insertion delay of each group in the notes
+set groups [dict create]
+foreach clock {clk axi_clk} {
+    foreach entry [dict get $insertion $clock] {
+        lassign $entry delay kind name
+        if {![regexp {^([A-Za-z]+(?:_[A-Za-z]+)*)} $name -> unit]} {
+            check_fail $check_name "no unit in the sink name $name"
+        }
+        dict lappend groups [list $clock $unit $kind] $delay
+    }
+}
+foreach key [lsort -index 0 -decreasing [lsort -index 1 [lsort -index 2 [dict keys $groups]]]] {
+    set delays [lsort -real [dict get $groups $key]]
+    puts [format "group %-8s %-14s %-9s %5d sinks: insertion %6.1f to %6.1f ps, mean %6.1f ps" {*}$key \
+        [llength $delays] [lindex $delays 0] [lindex $delays end] \
+        [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]]
+}
 
 # ------------------------------------------------------------------------------
 # Result
