@@ -138,6 +138,13 @@ $(BUILD)/%.png: $(BUILD)/%.def scripts/layout_picture.tcl
 
 PICTURE_POWER ?= false
 
+# Hold buffers of the final layout by the sink that they delay (a report)
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/8_eco.odb scripts/hold_buffers.tcl
+	HOLD_DB=$(BUILD)/8_eco.odb $(call run_layout,scripts/hold_buffers.tcl,$(LOGS)/hold_buffers.log) || \
+	    { tail -3 $(LOGS)/hold_buffers.log; exit 1; }
+	grep -E '^(  |hold_buffers:)' $(LOGS)/hold_buffers.log
+
 clean:
 	rm -rf $(BUILD)
 
