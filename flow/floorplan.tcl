@@ -153,7 +153,18 @@ foreach queue $queues share {0.75 0.25} {
     set y [snap [expr {$share * $height - $queue_height / 2}] 0.048]
     set x $queue_x
     if {$share < 0.5 && $::env(FLOORPLAN) eq "strip" && $::env(QUEUE_SOUTH_WIDE)} {
-        set x [snap [expr {($channel_west + $strip_x - $queue_width) / 2}] $site_width]
+        # In the middle of the widened south channel, but centred between
+        # two neighbouring M9 straps, so that the macro's M8 straps reach
+        # both supply nets: in the middle alone the macro lay under one VDD
+        # strap only, and sign-off read 36 % of drop on its VSS.
+        set middle [expr {($channel_west + $strip_x) / 2}]
+        set pair [expr {[microns [[$block getCoreArea] xMin]] + [m9_strap_offset $::env(PDN_MESH_PITCH)] \
+            + $::env(PDN_MESH_PITCH) / 4}]
+        set half [expr {$::env(PDN_MESH_PITCH) / 2}]
+        set center [expr {$pair + round(($middle - $pair) / $half) * $half}]
+        set x [snap [expr {$center - $queue_width / 2}] $site_width]
+        puts [format "queue south: centre %.3f um between M9 straps, %.3f um from the channel middle" \
+            [expr {$x + $queue_width / 2}] [expr {$x + $queue_width / 2 - $middle}]]
     }
     place_macro -macro_name $queue -location [list $x $y] -orientation MY -exact
 }

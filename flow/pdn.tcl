@@ -61,8 +61,7 @@ add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing $m8_gap \
 
 # One M9 pair straddles the middle of the channel, so that both nets have a
 # pin strap over the queue macros.
-set m9_offset [expr {fmod(($channel_west + $channel_east) / 2 - $mesh_pitch / 4 - $core_x0, $mesh_pitch)}]
-set m9_offset [expr {round($m9_offset / 0.008) * 0.008}]
+set m9_offset [m9_strap_offset $mesh_pitch]
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing [expr {$mesh_pitch / 2 - 1.600}] \
     -pitch $mesh_pitch -offset $m9_offset
 
