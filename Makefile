@@ -50,8 +50,11 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_order.t
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/pdn.tcl,$(LOGS)/3_pdn.log)
 
+# The chain list of the stitched chains is kept, because the tree stage of
+# release 1.1 orders the chains again and rewrites scan_chains.txt.
 $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan.tcl,$(LOGS)/4_scan.log)
+	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_chains_placed.txt
 
 $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_case_ports.tcl flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/place.tcl,$(LOGS)/5_place.log)
@@ -99,11 +102,14 @@ case-equivalence: $(BUILD)/9_final.gds tests/cases/equivalence_gate_swapped.sed 
 	@$(call run_equiv,$(CASES)/equivalence_gate_swapped.v,$(BUILD)/synth_stages,$(EQUIV)/case,$(CASES)/equivalence.log); \
 	    $(call expect_failure,case-equivalence,$(CASES)/equivalence.log,equivalence case: FAIL not equivalent)
 
-# The sign-off target names the final layout on make's command line.
-FLOORPLAN_DEF := $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD)/5_place.def)
+# The sign-off target names the final layout on make's command line; the
+# placed layout is judged against the chains as stitched.
+FLOORPLAN_DEF    := $(if $(filter command line,$(origin CHECK_DEF)),$(CHECK_DEF),$(BUILD)/5_place.def)
+FLOORPLAN_CHAINS := $(if $(filter command line,$(origin CHECK_DEF)),$(BUILD)/scan_chains.txt,$(BUILD)/scan_chains_placed.txt)
 
 check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl | $(LOGS)
-	@CHECK_DEF=$< $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \
+	@CHECK_DEF=$< SCAN_CHAIN_FILE=$(FLOORPLAN_CHAINS) \
+	    $(call run_layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \
 	    status=$$?; grep -E '^(PASS|FAIL|floorplan check)' $(LOGS)/check_floorplan.log; \
 	    [ $$status -eq 0 ] || { tail -5 $(LOGS)/check_floorplan.log; exit 1; }
 
