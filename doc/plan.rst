@@ -543,10 +543,11 @@ The banks are clocked at the early end of the window, about 30 ps before the
 mean register arrival (estimate). This eases hold at their 2,112 inputs, which
 need 50 ps at FF in the typical-only view (estimate), and gives the read path
 the same time. The hold buffers that remain are counted in the cell estimate
-and the channel area. In the final layout of run r24 the skew check finds the
-twelve macro clock pins at 254.8 to 271.2 ps at SS and the register clock pins
-at 257.3 to 308.9 ps, so the banks sit in the early third of the window
-rather than ahead of it.
+and the channel area. In the final layout of release 1.0 (run r24) the skew
+check found the twelve macro clock pins at 254.8 to 271.2 ps at SS and the
+register clock pins at 257.3 to 308.9 ps, so the banks sat in the early third
+of the window rather than ahead of it. Release 1.1 plans the tree as section
+8.2 gives.
 
 8.1 Clock transition
 --------------------
@@ -587,6 +588,153 @@ The clock slew script (section 15) reads the limit from the constraints and
 measures it, in both modes, at the clock ports, at the inputs and outputs of
 every buffer, inverter, clock gate and other cell on the clock network, and at
 every register, latch and macro clock pin.
+
+8.2 Tree plan
+-------------
+
+Release 1.0 built the ``clk`` tree in one call of the tree builder, bounded
+only in skew. The core port registers came last in its window (up to
+308.9 ps at SS), behind their port clock gates at the west edge, while their
+inputs arrive from the mean register arrival with a minimum delay of 0. Hold
+repair paid for that: 1,271 of the 4,972 hold buffer cells of the r24 layout
+delay a core port register's D input. Release 1.1 plans the tree from the
+data flow, as follows (``TREE_PLAN``).
+
+* Banks. The eight bank clock pins get a latency of -15 ps
+  (``TREE_BANK_LATENCY``), which the tree builder builds as skew, so the
+  banks are clocked ahead of the registers. At -25 ps the skew at SS rose
+  from 43.4 to 52.9 ps in run r25.
+* Queue macros. Their ``rclk`` and ``wclk`` pins are balanced with the
+  registers, with no latency of their own.
+* Core port registers and port clock gates. They get no latency on purpose.
+  With the channel widened below the notch, the placer puts 534 of the 840
+  port registers in the channel and the gates of cores 0, 1, 6 and 7 with
+  them (x 39 to 45 um). Those of cores 2 to 5 stay at the west edge. Input
+  registers clocked 15 to 25 ps early were tried in run r25 and dropped: the
+  tree builder delayed the rest of the tree instead, and the skew at SS
+  reached 53.5 to 62.0 ps, where sign-off allows 45 ps of port skew at the
+  port registers. Hold at the inputs is met at the ports instead. The 656
+  data inputs (``core_op_data``, ``ld_data``, ``axi_wdata``), which keep at
+  least 153 ps of setup slack at SS, pass a delay cell (``HB4xp67``) behind
+  the port.
+* ``axi_clk``. Its tree is delayed by delay cells at its root until the
+  midpoint of its register latencies is within 10 ps of that of ``clk`` at
+  the tree stage.
+* Scan chains. After the tree they are stitched again in bands of 4 ps of
+  clock arrival, latest first, so that a shift path mostly joins flops of
+  one arrival (``SCAN_ORDER_BY_TREE``). The scan-input hold buffers fell from
+  about 1,000 to under 200 in run r25.
+* The rest is balanced by the tree builder within the skew bound.
+
+The insertion delay of each sink group of ``clk`` and ``axi_clk`` is given
+below for both releases, from the clock skew check on the final layouts of
+runs r24 and r26 (extracted parasitics, late rising arrival counted from the
+clock's port, no derate). Each range is from the earliest to the latest
+sink of the group, with its mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink group
+     - Sinks
+     - SS, r24 (ps)
+     - SS, r26 (ps)
+     - FF, r24 (ps)
+     - FF, r26 (ps)
+   * - banks (``clk``)
+     - 8
+     - 261.9 to 279.6, 269.4
+     - 271.9 to 287.9, 280.3
+     - 155.8 to 165.6, 160.7
+     - 163.4 to 175.6, 169.9
+   * - queue macros, ``rclk`` and ``wclk``
+     - 4
+     - 265.8 to 271.1, 268.9
+     - 290.4 to 293.2, 291.7
+     - 162.2 to 163.3, 162.7
+     - 176.4 to 179.3, 177.4
+   * - core port registers
+     - 840
+     - 265.8 to 315.8, 287.2
+     - 293.4 to 305.7, 300.2
+     - 159.6 to 185.5, 170.0
+     - 174.5 to 185.4, 180.5
+   * - queue registers
+     - 2,280
+     - 272.4 to 306.0, 283.6
+     - 296.1 to 308.8, 304.3
+     - 157.7 to 182.0, 167.1
+     - 177.4 to 187.1, 182.7
+   * - issue
+     - 225
+     - 266.8 to 291.6, 282.4
+     - 294.1 to 308.3, 303.7
+     - 156.8 to 170.6, 166.9
+     - 176.9 to 186.7, 183.7
+   * - scoreboard
+     - 512
+     - 264.5 to 287.4, 279.1
+     - 299.5 to 305.6, 302.2
+     - 155.1 to 168.4, 164.7
+     - 182.0 to 187.8, 184.5
+   * - register file (load buffer, entries)
+     - 1,049
+     - 266.1 to 299.2, 280.4
+     - 298.4 to 309.3, 302.8
+     - 156.4 to 180.8, 165.7
+     - 179.5 to 186.4, 182.2
+   * - operand registers
+     - 984
+     - 264.9 to 293.3, 285.2
+     - 302.4 to 309.7, 305.6
+     - 155.4 to 176.0, 169.8
+     - 182.3 to 188.8, 185.3
+   * - lanes
+     - 2,272
+     - 273.1 to 290.5, 282.7
+     - 299.9 to 310.8, 304.2
+     - 159.7 to 175.0, 169.9
+     - 179.5 to 189.0, 184.6
+   * - write-back and store
+     - 630
+     - 270.2 to 294.8, 282.7
+     - 300.4 to 309.0, 304.5
+     - 160.8 to 176.5, 170.4
+     - 181.5 to 187.2, 184.1
+   * - counters
+     - 648
+     - 267.5 to 287.0, 280.3
+     - 293.6 to 305.4, 299.3
+     - 158.1 to 170.1, 166.7
+     - 175.4 to 182.7, 179.2
+   * - reset tree (``clk``)
+     - 5
+     - 269.1 to 283.9, 275.6
+     - 294.6 to 303.9, 300.1
+     - 159.4 to 168.5, 163.7
+     - 177.0 to 182.8, 180.9
+   * - lockup latches
+     - 2, 1
+     - 261.8 to 262.0, 261.9
+     - 296.7
+     - 155.6 to 155.8, 155.7
+     - 178.5
+   * - AXI4-Lite and its reset (``axi_clk``)
+     - 175
+     - 276.2 to 277.6, 276.9
+     - 313.7 to 314.8, 314.2
+     - 160.1 to 161.2, 160.6
+     - 182.4 to 183.3, 182.8
+
+In r26 the banks are clocked 5.5 ps before the earliest register at SS and
+about 23 ps before the mean, against the 30 ps planned, and the core port
+registers lie inside the register window. The window of the registers of
+``clk`` narrowed from 51.3 to 17.4 ps at SS, while the whole tree is about
+20 ps later than in r24. The ``axi_clk`` registers come 2.9 to 4.0 ps after
+the latest ``clk`` register at SS: the tree stage balanced them on placement
+estimates, which price the long wires of the ``clk`` tree but hardly the
+delay cells at the ``axi_clk`` root. They stay within the skew bound and
+inside the crossing's clock uncertainty.
 
 9 Resets
 ========
@@ -730,6 +878,17 @@ reached on M4 in its preferred direction. The gap of 0.96 um between stacked
 banks is twenty M4 tracks, so that a wire to the lowest pin of a bank clears
 the obstruction of the bank below and every pin stays on the track grid.
 
+In release 1.1 (``FLOORPLAN=strip``) banks 1 and 3, the lower two of the east
+column, stand in the strip east of the banks instead, as drawn (R0) at
+x 162.23 to 195.48 um, with their pins facing west across the widened
+channel. They end 0.54 um inside the core's east edge (``BANK_STRIP_INSET``),
+within their halo: flush with the edge, the router's grid generator removed
+all M4 to M5 vias of both queue macros (run r25). Banks 5 and 7 keep their
+place. The channel is then 55.70 um wide above y 98.21 um (rows 2 and 3) and
+123.96 um wide (x 38.27 to 162.23 um) below, where the lanes and the store
+path sit. Runs r25 and r26 compare this arrangement with two others and
+with release 1.0.
+
 The east column ends at the notch line. The column is 190.08 um tall, more than
 the 116.91 um below the notch, so it must stand west of the line. Placed with
 its east edge on the line less the core margin (127.76 - 0.54 = 127.22 um), it
@@ -804,7 +963,25 @@ pins, the buffers and inverters behind them (55 cells in the final layout of
 r24), taps and decoupling fill. The strip by the notch holds no logic cell in
 that layout.
 
-The empty strip costs density in the rest of the L. The macros leave
+In release 1.1 the strip holds banks 1 and 3 and no placement blockage, and
+the cells spread over the widened channel. The flow's region report of run
+r26 gives the following densities (share of the free area taken by cells,
+after placement and after the repair on global routes). Its channel and east
+column regions are split at the notch height, and the east column region
+below row 2 is part of the widened channel.
+
+==============================  ============================  ===========  ============
+Region of the report            x and y (um)                  Placement    After repair
+==============================  ============================  ===========  ============
+West edge                       0 to 5.0, 0 to 195.0          23.5%        26.5%
+West column                     5.0 to 38.3, 0 to 195.0       0.0%         0.0%
+Channel, south                  38.3 to 94.0, 0 to 116.9      47.7%        49.9%
+Channel, north                  38.3 to 94.0, 116.9 to 195.0  44.9%        47.4%
+East column                     94.0 to 127.2, 0 to 195.0     45.0%        46.0%
+East strip                      127.2 to 196.6, 0 to 116.9    28.7%        29.3%
+==============================  ============================  ===========  ============
+
+In release 1.0 the empty strip cost density in the rest of the L. The macros leave
 20,304 um2 of the L free, and the cells with taps take 7,717 um2 of it at 62%,
 or 38%. The strip is 8,106 um2 of the free area, so the cells are placed in the
 12,198 um2 west of it. There they start at 67.2% and reach 70.2% after the
@@ -817,7 +994,13 @@ stage adds to the channel alone.
 The queue macros stand in the middle of the channel with their west edge at
 x 63.07 um, mirrored (MY) so that their pins face east. The macro of cores 0
 to 3 is centred at 0.75 H (y 137.86 to 154.66 um) and that of cores 4 to 7 at
-0.25 H (y 40.37 to 57.17 um), each beside the pin group of its cores. The pins keep the edges that the
+0.25 H (y 40.37 to 57.17 um), each beside the pin group of its cores. Each
+lies under one ``VDD`` and one ``VSS`` M9 strap, which its own M8 straps
+reach. In release 1.1 (``QUEUE_SOUTH_WIDE``) the macro of cores 4 to 7
+stands in the widened south channel at x 95.47 to 101.55 um, centred between
+two neighbouring M9 straps nearest the channel's middle (1.74 um west of
+it). Centred on the middle, it lay under a ``VDD`` strap alone, and
+sign-off read 36.5% of static drop on its ``VSS`` (run r26). The pins keep the edges that the
 requirements give and are placed from the pin order file of the flow, as given
 below.
 
@@ -838,7 +1021,9 @@ Pins                                   Count  Edge      Placement
                                                         (x 67.1 to 93.0 um), lane 0
                                                         to the west
 ``scan_*``                             33     east      M4 and M6, below the notch
-                                                        (y 2.0 to 114.9 um), chain 0
+                                                        (y 2.0 to 114.9 um in 1.0,
+                                                        98.5 to 114.6 um above the
+                                                        strip banks in 1.1), chain 0
                                                         at the south
 power                                         over L    M9 straps
 =====================================  =====  ========  ==============================
