@@ -70,7 +70,8 @@ def kind(instance):
         return "lockup"
     if re.match(r"(BUF|HB)", master):
         return "buffer"
-    if re.match(r"INV", master):
+    # Repair may use the kit's clock inverters (CKINVDC) on a chain too
+    if re.match(r"(CK)?INV", master):
         return "inverter"
     return "other"
 
