@@ -628,9 +628,12 @@ data flow, as follows (``TREE_PLAN``).
 
 The insertion delay of each sink group of ``clk`` and ``axi_clk`` is given
 below for both releases, from the clock skew check on the final layouts of
-runs r24 and r26 (extracted parasitics, late rising arrival counted from the
-clock's port, no derate). Each range is from the earliest to the latest
-sink of the group, with its mean.
+runs r24 and r26 (the check's own extraction of the routed wires, late
+rising arrival counted from the clock's port, with the constraints' late
+derate of 1.05). Each range is from the earliest to the latest sink of the
+group, with its mean. Section 3.1 of the Samatan-VCP Integration Notes gives
+the mean arrivals that the port budgets use, from the hand-off parasitics
+and midway between early and late arrival, which lie 8 to 22 ps earlier.
 
 .. list-table::
    :header-rows: 1
