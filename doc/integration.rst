@@ -36,8 +36,8 @@ Notch                         x 127.764 to 196.56 um,       frozen outline
                               y 116.91 to 195.0 um
 Area of the L                 32,956.9 um2                  frozen outline
 Utilization over the L        61.8% from the netlist,       floorplan stage and
-                              63.0% placed, 64.4% in the    floorplan check,
-                              final layout                  runs r23 and r24
+                              63.1% placed, 64.3% in the    floorplan check,
+                              final layout                  run r26
 Signal pins                   1,084                         ports
 ============================  ============================  ======================
 
@@ -46,13 +46,13 @@ engine and its wiring may use it on all layers. Over the L the block uses
 all layers from M1 to M9, so the SoC routes no signal across it.
 
 Below the notch, the strip east of the banks (x 127.22 to 196.56 um, y 0 to
-116.91 um) holds no logic. Its cells would reach the rest of the block only
-across the banks, so it is kept free, and it holds the scan pins, the buffers
-behind them, tap cells and decoupling fill under the block's power grid. The
-strip is part of the macro, and the SoC places and routes nothing in it.
+116.91 um) holds two of the eight register banks at its east edge (x 162.23
+to 195.48 um) and logic of the widened channel west of them, under the
+block's power grid. The strip is part of the macro, and the SoC places and
+routes nothing in it.
 
 The pins lie on the edges given in the following table. The extents are those
-of the pin centres in the final layout of run r24. The order of the pins along
+of the pin centres in the final layout of run r26. The order of the pins along
 each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
 which the placement of the cluster in the SoC can follow.
 
@@ -67,8 +67,8 @@ Pins                                   Count  Edge   Layers and extent
 ``ld_*``                               274    south  M5 and M7, x 39.32 to 65.10 um
 ``st_*``                               267    south  M5 and M7, x 67.16 to 92.94 um, east
                                                      of the load pins
-``scan_*``                             33     east   M4 and M6, y 3.71 to 113.20 um, below
-                                                     the notch
+``scan_*``                             33     east   M4 and M6, y 98.51 to 114.64 um, below
+                                                     the notch and above the banks there
 ``VDD``, ``VSS``                       35     top    M9 straps over the whole L, 17 of
                                                      ``VDD`` and 18 of ``VSS``
 =====================================  =====  =====  ======================================
@@ -89,25 +89,71 @@ instance. The block's constraints (``constraints/vcp_func.sdc``) add that
 offset to the clock uncertainty of every path between the two clocks, in both
 directions, which gives 57 ps for setup and 38 ps for hold.
 
-The insertion delays from each clock port to the sinks of the final layout are
-given in the following table. They were measured with extracted parasitics
-and propagated clocks by the project's skew check, without the on-chip
-variation derate. Clock gate pins are left out, since they arrive early by
-design.
+The insertion delays from each clock port to the sinks of the final layout
+are given in the following table, by sink group, with those of release 1.0
+for comparison. They were measured by the project's clock skew check on the
+final layouts of runs r24 (release 1.0) and r26 (release 1.1), with the
+check's own extraction of the routed wires and propagated clocks, late
+rising arrivals counted from the clock's port, and the constraints' late
+derate of 1.05. Release 1.0's notes gave this table without the derate
+named. Each range runs
+from the earliest to the latest sink, and the mean follows. Clock gate pins
+are left out, since they arrive early by design.
 
-=======================================  ==================  ==================
-Sinks (run r24)                          SS                  FF
-=======================================  ==================  ==================
-``clk``, 9,445 register pins             257.3 to 308.9 ps   151.1 to 181.7 ps
-``clk``, 12 macro clock pins             254.8 to 271.2 ps   151.4 to 161.0 ps
-``axi_clk``, 175 register pins           275.0 to 276.4 ps   159.4 to 160.5 ps
-Skew over both clocks, with the two      54.1 ps             30.6 ps
-lockup latches
-=======================================  ==================  ==================
+.. list-table::
+   :header-rows: 1
 
-The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree, so
-the 30 ps at the ports is the only offset that the cluster adds to the
-crossings. In shift mode both clock ports carry the 100 MHz scan clock.
+   * - Sinks
+     - SS, r26 (ps)
+     - FF, r26 (ps)
+     - SS, r24 (ps)
+     - FF, r24 (ps)
+   * - ``clk``, 8 bank clock pins
+     - 271.9 to 287.9, 280.3
+     - 163.4 to 175.6, 169.9
+     - 261.9 to 279.6, 269.4
+     - 155.8 to 165.6, 160.7
+   * - ``clk``, 4 queue macro clock pins
+     - 290.4 to 293.2, 291.7
+     - 176.4 to 179.3, 177.4
+     - 265.8 to 271.1, 268.9
+     - 162.2 to 163.3, 162.7
+   * - ``clk``, 840 core port registers
+     - 293.4 to 305.7, 300.2
+     - 174.5 to 185.4, 180.5
+     - 265.8 to 315.8, 287.2
+     - 159.6 to 185.5, 170.0
+   * - ``clk``, 8,605 other registers
+     - 293.6 to 310.8
+     - 175.4 to 189.0
+     - 264.5 to 306.0
+     - 155.1 to 182.0
+   * - ``clk``, lockup latches (1 in r26, 2 in r24)
+     - 296.7
+     - 178.5
+     - 261.8 to 262.0
+     - 155.6 to 155.8
+   * - ``axi_clk``, 175 registers
+     - 313.7 to 314.8, 314.2
+     - 182.4 to 183.3, 182.8
+     - 276.2 to 277.6, 276.9
+     - 160.1 to 161.2, 160.6
+   * - Skew over both clocks
+     - 42.9
+     - 25.6
+     - 54.0
+     - 30.5
+
+Release 1.1 clocks the banks about 15 ps ahead of the registers on purpose,
+and the core port registers no longer come last. The Design Specification,
+section 8.2, gives the plan and the figures of each register group.
+
+The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree on
+placement estimates. In the final layout its registers come 2.9 to 4.0 ps
+after the latest ``clk`` register at SS and inside the ``clk`` window at FF,
+and the block's timing of the crossings includes that offset. The cluster's
+30 ps at the ports comes on top of it, within the clock uncertainty of the
+constraints. In shift mode both clock ports carry the 100 MHz scan clock.
 
 3.1 Clock arrival at the cluster's registers
 --------------------------------------------
@@ -125,16 +171,16 @@ store ports and ``axi_clk`` for the AXI4-Lite ports.
 
 The references of the final layout are given in the following table.
 
-.. begin generated table clock-reference: scripts/port_clocks_table.py, run r24
+.. begin generated table clock-reference: scripts/port_clocks_table.py, run r26
 
 ==================  ======  ================  ==========================
-Clock (run r24)     Corner  Mean arrival      Reference register, early
+Clock (run r26)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
-``clk``             SS      262.8             241.4 to 284.2
-                    FF      160.1             148.5 to 171.7
-``axi_clk``         SS      261.6             244.6 to 278.7
-                    FF      153.1             143.6 to 162.7
+``clk``             SS      281.4             257.5 to 305.3
+                    FF      173.5             160.1 to 187.0
+``axi_clk``         SS      297.1             278.1 to 316.1
+                    FF      174.3             163.6 to 184.9
 ==================  ======  ================  ==========================
 
 .. end generated table clock-reference
@@ -151,40 +197,41 @@ arrival and the upper bound its late arrival, at each corner. These windows
 are given in the following table, beside the range of clock arrival at the
 block's registers behind each group.
 
-.. begin generated table port-clocks: scripts/port_clocks_table.py, run r24
+.. begin generated table port-clocks: scripts/port_clocks_table.py, run r26
 
 ==================  ======  ===============  =============  ================
-Ports (run r24)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r26)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
-``core_*`` inputs   SS      248.2 to 295.1   58.7, 25.3     216.1 to 342.8
-                    FF      152.8 to 178.2   220.7, 4.5     143.9 to 392.4
-``core_*`` outputs  SS      248.6 to 270.6   135.1, 139.0   149.1 to 380.4
-                    FF      153.2 to 163.0   278.8, 61.0    -107.1 to 209.5
-``ld_*`` inputs     SS      249.0 to 279.9   40.5, 11.9     229.5 to 324.7
-                    FF      151.7 to 172.7   222.6, 5.4     143.1 to 394.3
-``ld_*`` outputs    SS      266.6 to 267.1   151.6, 278.1   132.6 to 519.5
-                    FF      161.8 to 162.3   317.3, 146.2   -145.6 to 294.6
-``st_*`` inputs     SS      266.6 to 266.7   71.9, 70.5     170.9 to 356.0
-                    FF      161.9 to 162.0   247.4, 46.7    101.8 to 419.2
-``st_*`` outputs    SS      254.3 to 273.9   137.5, 112.1   146.7 to 353.5
-                    FF      156.6 to 164.7   319.4, 49.0    -147.6 to 197.4
-``axi_*`` inputs    SS      260.8 to 262.3   594.5, 31.4    213.2 to 873.2
-                    FF      152.5 to 153.6   785.0, 5.9     137.7 to 947.7
-``axi_*`` outputs   SS      261.0 to 262.1   660.7, 123.2   -382.0 to 367.8
-                    FF      152.5 to 153.5   824.4, 54.8    -661.7 to 198.4
+``core_*`` inputs   SS      270.5 to 285.0   80.2, 33.2     224.3 to 385.5
+                    FF      164.0 to 177.5   237.5, 12.3    147.8 to 424.5
+``core_*`` outputs  SS      272.8 to 284.6   150.3, 163.8   155.0 to 421.3
+                    FF      167.0 to 177.0   298.3, 70.4    -111.3 to 230.5
+``ld_*`` inputs     SS      278.9 to 289.5   35.3, 32.9     224.6 to 340.6
+                    FF      171.3 to 178.2   242.4, 12.5    147.6 to 429.4
+``ld_*`` outputs    SS      284.3 to 285.4   154.7, 184.8   150.6 to 442.4
+                    FF      177.2 to 178.2   343.0, 90.6    -155.9 to 250.7
+``st_*`` inputs     SS      282.1 to 283.1   113.3, 86.4    171.2 to 418.6
+                    FF      173.9 to 176.2   288.5, 36.3    123.8 to 475.5
+``st_*`` outputs    SS      280.9 to 288.0   160.4, 116.3   144.9 to 373.9
+                    FF      173.6 to 178.2   352.7, 51.6    -165.7 to 211.7
+``axi_*`` inputs    SS      296.4 to 297.6   541.2, 42.3    235.8 to 857.2
+                    FF      173.8 to 174.8   759.4, 12.1    151.5 to 944.3
+``axi_*`` outputs   SS      296.5 to 297.4   644.1, 123.3   -328.0 to 401.4
+                    FF      173.8 to 174.8   810.9, 54.8    -625.9 to 218.3
 ==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks
 
-The narrowest sides are the lower bounds of the core and load inputs at FF,
-16 and 17 ps below the mean. The core port registers are clocked late, behind
-their port clock gates at the west edge, which leaves 4.5 ps of hold slack on
-the core inputs and 5.4 ps on the load inputs. Note that these figures use the
-hand-off SPEF of each corner, with which the cluster times the block. With the
-parasitics of sign-off's own extraction of run r24, the same layout gives
-windows up to 3.6 ps narrower on one side, and the core inputs keep 3.1 ps of
-hold slack at FF, which moves their lower bound to 144.9 ps.
+The narrowest window is that of the load inputs at SS, 116.0 ps (224.6 to
+340.6 ps), where the block keeps 35.3 ps of setup slack. At FF the lower
+bounds of the core and load inputs lie 26 ps below the mean, where the block
+keeps 12.3 and 12.5 ps of hold slack. In release 1.0 these were 4.5 and
+5.4 ps, because its core port registers were clocked late, behind their port
+clock gates at the west edge. These figures use the hand-off SPEF of each
+corner, with which the cluster times the block. On the release 1.0 layout,
+sign-off's own extraction gave windows up to 3.6 ps narrower on one side;
+that comparison was not repeated on the release 1.1 layout.
 
 ``make check-port-clocks`` measures these figures on the final layout at SS
 and FF, and ``make integration-figures FIGURES_RUN=rNN`` writes them into this
@@ -214,7 +261,7 @@ before the ports. The reset contract is as follows:
 =======
 
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, over the whole
-L. The SoC connects its grid to them from above. The final layout of run r24
+L. The SoC connects its grid to them from above. The final layout of run r26
 has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also marks the ends
 of the M5 straps as supply pin shapes (0.216 um wide), at the south edge and,
 west of the notch, at the north edge (25 for ``VDD`` and 24 for ``VSS``). The
@@ -232,10 +279,10 @@ that includes them is therefore an estimate.
 =================================  ============  ==============================
 Item                               Power         Source
 =================================  ============  ==============================
-Whole block, workload              97.26 mW      sign-off, run r24 (estimate)
-SRAM macros, Liberty and           68.95 mW      sign-off, run r24 (estimate)
+Whole block, workload              98.41 mW      sign-off, run r26 (estimate)
+SRAM macros, Liberty and           69.12 mW      sign-off, run r26 (estimate)
 estimates
-Standard cells                     28.31 mW      sign-off, run r24
+Standard cells                     29.29 mW      sign-off, run r26
 SRAM estimates alone               30 mW         8 x 3.5 mW + 2 x 1 mW
 =================================  ============  ==============================
 
@@ -248,8 +295,10 @@ given in the following table.
 ======  ==========================  ==========================  ===============
 Rail    Worst drop                  Place (um)                  Source
 ======  ==========================  ==========================  ===============
-VDD     18.0 mV, 2.57% of 0.7 V     (50.95, 0.81)               sign-off, r24
-VSS     10.0 mV, 1.43%              (60.45, 1.08)               sign-off, r24
+VDD     8.6 mV, 1.23% of 0.7 V      (98.51, 48.91), south       sign-off, r26
+                                    queue macro
+VSS     8.5 mV, 1.22%               (98.51, 48.14), south       sign-off, r26
+                                    queue macro
 ======  ==========================  ==========================  ===============
 
 6 Test
@@ -261,19 +310,21 @@ shift and also enables all clock gates, and it must be 0 in functional
 operation. In shift mode both clock ports carry the 100 MHz scan clock. The
 SRAM macros are not on the chains.
 
-The chains of run r24 are given in the following table. A lockup latch lies
-where a chain passes from the ``clk`` domain to the ``axi_clk`` domain. An
+The chains of run r26 are given in the following table. After the clock
+tree the chains are stitched again in the order of their flops' clock
+arrival, and one lockup latch remains, in chain 15. A lockup latch lies where
+a chain passes from the ``clk`` domain to the ``axi_clk`` domain. An
 inverting chain delivers at ``scan_out[i]`` the complement of the bit shifted
 in at ``scan_in[i]``. The flow writes the chains, with their first and last
-flops, to ``build/vcp/scan_chains.txt``, and the scan shift simulation of the
-final netlist passed on all sixteen (run r24).
+flops, to ``build/vcp/scan_chains.txt``, and the scan shift simulation of
+the final netlist passed on all sixteen (run r26).
 
 ==========  ==============  ==============  ==========
 Chains      Flops each      Lockup latches  Inverting
 ==========  ==============  ==============  ==========
 0 to 3      602             none            no
-4 to 13     601             none            yes
-14, 15      601             one each        yes
+4 to 14     601             none            yes
+15          601             one             yes
 ==========  ==============  ==============  ==========
 
 6.1 Settling of ``scan_en``
@@ -289,26 +340,27 @@ constraints assume, to the tester's clock edge at the ``clk`` or ``axi_clk``
 port. They include the 27 ps setup and 8 ps hold uncertainty and the 5%
 derate.
 
-.. begin generated table scan-enable: scripts/port_clocks_table.py, run r24
+.. begin generated table scan-enable: scripts/port_clocks_table.py, run r26
 
 ========================================  ==========  ==========
-Figure, run r24 (ps)                      SS          FF
+Figure, run r26 (ps)                      SS          FF
 ========================================  ==========  ==========
-Port to SE pin, latest                    1619.1      804.1
-Port to SE pin, earliest                  61.0        32.6
-SE setup time at the limiting pin         56.7        31.2
-Settling before the capture edge          1539.8      769.6
-Hold after the capture edge               237.9       156.5
+Port to SE pin, latest                    1330.6      670.3
+Port to SE pin, earliest                  97.1        49.3
+SE setup time at the limiting pin         64.0        39.1
+Settling before the capture edge          1169.4      579.9
+Hold after the capture edge               215.9       147.5
 ========================================  ==========  ==========
 
 .. end generated table scan-enable
 
-The tester must therefore change ``scan_en`` no sooner than 238 ps after the
-preceding clock edge and at least 1,540 ps before the next capture edge, the
-SS figures being the larger on both sides. The latest pin is the test enable of a port
-clock gate at the west edge, farthest from the pin on the east edge. The
-settling time exceeds the 900 ps period of ``clk``, so a capture at the
-functional rate must follow the change of ``scan_en`` by two cycles or more.
+The tester must therefore change ``scan_en`` no sooner than 216 ps after the
+preceding clock edge and at least 1,170 ps before the next capture edge, the
+SS figures being the larger on both sides. The latest pin is the SE pin of a
+core 4 port register at the west edge, farthest from the pin on the east
+edge. The settling time exceeds the 900 ps period of ``clk``, so a capture at
+the functional rate must follow the change of ``scan_en`` by two cycles or
+more.
 
 7 Hand-off views
 ================
@@ -321,29 +373,39 @@ following table.
 ==================  ======================  ==============================  ========
 View                File                    Produced by                     Run
 ==================  ======================  ==============================  ========
-GDS                 ``vcp.gds``             ``make views``, a copy of the   r21, r24
+GDS                 ``vcp.gds``             ``make views``, a copy of the   r21, r26
                                             merged ``9_final.gds``
-LEF abstract        ``vcp.lef``             ``make views``,                 r21, r24
+LEF abstract        ``vcp.lef``             ``make views``,                 r21, r26
                                             ``flow/views.tcl``
-Netlist             ``vcp.v``               ``make views``,                 r21, r24
+Netlist             ``vcp.v``               ``make views``,                 r21, r26
                                             ``flow/views.tcl``
-Liberty, SS         ``vcp_ss.lib``          ``make views``,                 r21, r24
+Liberty, SS         ``vcp_ss.lib``          ``make views``,                 r21, r26
                                             ``flow/views_corner.tcl``
-Liberty, FF         ``vcp_ff.lib``          ``make views``,                 r21, r24
+Liberty, FF         ``vcp_ff.lib``          ``make views``,                 r21, r26
                                             ``flow/views_corner.tcl``
-SPEF, SS and FF     ``vcp_ss.spef``,        ``make views``,                 r21, r24
+SPEF, SS and FF     ``vcp_ss.spef``,        ``make views``,                 r21, r26
                     ``vcp_ff.spef``         ``flow/views_corner.tcl``
-SDC, func           ``vcp_func.sdc``        ``make views``,                 r21, r24
+SDC, func           ``vcp_func.sdc``        ``make views``,                 r21, r26
                                             ``flow/views_sdc.tcl``
-SDC, shift          ``vcp_shift.sdc``       ``make views``,                 r21, r24
+SDC, shift          ``vcp_shift.sdc``       ``make views``,                 r21, r26
                                             ``flow/views_sdc.tcl``
-Pin order           ``pin_order.txt``       ``make views``, a copy of       r21, r24
+Pin order           ``pin_order.txt``       ``make views``, a copy of       r21, r26
                                             ``flow/pin_order.txt``
 ==================  ======================  ==============================  ========
 
-Run r24 built every view in its ``make signoff`` and ran ``make
-compare-views`` on them. Each model came within 1.0 ps of STA at 37 figures
-of its corner, and every port but the seven listed below has arcs.
+Run r26 built every view in its ``make signoff`` and ran ``make
+compare-views`` on them, and the comparison failed: of 37 figures a corner,
+33 at SS and 36 at FF came within its 1.0 ps of STA, and every port but the
+seven listed below has arcs. The misses are clock-to-output arcs on ``clk``,
+where the model gives less than STA of the block: ``ld_ready[3]`` by 2.52 ps,
+``core_op_ready[0]`` by 1.58 ps, ``st_data[0]`` by 1.54 ps and
+``st_data[255]`` by 1.08 ps at SS, and ``ld_ready[3]`` by 1.04 ps at FF. The
+model writer tabulates these arcs at few output loads (for ``ld_ready[3]``
+0.87, 5.76, 46.08 and 92.16 fF), and between them the delay is not linear in
+the load, so a timer that interpolates at the constraints' 4 fF reads it
+short. The release 1.0 models came within 0.4 ps on the same ports. Until
+the models are mended, the cluster should time the block's ``clk`` outputs
+with 3 ps of extra margin at SS, or with the hand-off netlist and SPEF.
 
 ``make compare-views`` compares each Liberty model with STA of the hand-off
 netlist and SPEF at that corner, and ``make compare-views-case`` shows that
@@ -385,9 +447,9 @@ M9 that is open inside the L, on a supply pin off M9, and on anything in the
 notch. The router lands on a pin at the die edge even where an obstruction
 of its layer covers the pin, so the check reads the obstructions itself.
 
-The LEF written by the present ``flow/views.tcl`` from the final database
-of the release 1.0 layout (run r24) gave the result in the following table.
-The check took under 1 s on 4 threads.
+The LEF of release 1.1 (run r26) gave the result in the following table, as
+the LEF written by the same script from the release 1.0 layout had. The
+check took under 1 s on 4 threads.
 
 =======  ====  ======  ============================  ======
 Edge     Pins  Layers  Blocked by an obstruction     Routed
