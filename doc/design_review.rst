@@ -25,6 +25,11 @@ and its cases are numbered F1 to F5. The fixes of B1, B3 and B6 belonged to the
 replaced floorplan and are superseded. Their rows keep the failing case and say
 what took the place of the fix.
 
+Release 1.1 moved two banks into the strip east of the banks and planned the
+clock tree (Design Specification, sections 8.2 and 11). The faults that its
+runs r25 and r26 and the continuous integration of its flow found are
+numbered S1 to S4, each with the run that found it.
+
 Each finding is listed in the following table with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named as in the Design Specification, section 14, and
@@ -287,6 +292,48 @@ layout runs by their names in the run records.
        an output. If a later run loses it, the port registers are placed by
        their pins.
      - r14 final timing, sign-off slack of r24 from inputs and to outputs
+   * - S1
+     - With banks 1 and 3 flush with the core's east edge, the router's grid
+       generator removed all 132 M4 to M5 vias of both queue macros, far from
+       the strip, and sign-off's grid, macros, LVS and IR checks failed on
+       their supply pins (run r25, build L1).
+     - serious
+     - The strip banks end 0.54 um inside the core edge, within their halo
+       (``BANK_STRIP_INSET``), and the grid keeps every via. The floorplan
+       check requires the inset.
+     - floorplan check, sign-off grid, macros, LVS and IR of run r26
+   * - S2
+     - In the middle of the widened south channel, the south queue macro lay
+       under one M9 strap, of ``VDD``. Its ``VSS`` reached the grid only the
+       long way round, and sign-off read 255 mV (36.5%) of static drop there
+       (clean run at commit 733030a, record r26).
+     - serious
+     - The macro is centred between two neighbouring M9 straps, 1.74 um west
+       of the middle. The floorplan check requires each queue macro under at
+       least 0.5 um of an M9 strap of each supply, and fails the earlier
+       layout.
+     - floorplan check on both layouts, sign-off IR of run r26
+   * - S3
+     - The clock skew check counted each clock from the first pin behind its
+       port. On the 1.1 layout the wire from the ``clk`` port to its root
+       buffer takes 19.9 ps at SS and that of ``axi_clk`` 1.2 ps, so the
+       check put the ``axi_clk`` registers 18 ps late against ``clk`` and
+       read 50.9 ps across both clocks, where the timer, counting from the
+       ports, has them 3 to 4 ps after the latest ``clk`` register.
+     - minor
+     - The check counts every arrival from its clock's port, where the
+       cluster aligns the clocks, and prints the first-pin arrivals. The 1.0
+       layout reads 54.0 ps as before.
+     - skew check on the final layouts of r24 and r26
+   * - S4
+     - The tree stage of release 1.1 stitches the chains again and rewrites
+       the chain list, so the floorplan check of the placed layout, which
+       continuous integration runs, found the list at odds with the placed
+       chains.
+     - minor
+     - The list of the chains as stitched is kept beside the final one, and
+       the placed layout is judged against it.
+     - floorplan check of the placed layout in continuous integration
    * - V1
      - A mutant that inverts bit 4 of a head's age at the input of its adder
        in the issue unit survives every testbench run. The age then runs 0,
@@ -335,6 +382,12 @@ placed layout with 63.0% of the L. In r24 the same checks passed with the same
 figures, the floorplan check ran on the final layout and passed with 64.4% of
 the L, and both timing models came within 1.0 ps of STA.
 
+Release 1.1 was signed off by run r26, a clean ``make signoff`` with
+``--record`` from an empty build at commit 1966432, and its release run on
+the same build (record ``runs/r26_release.rst``). All testbench, coverage and
+mutant figures are those of r24. The layout rows below give the figures of
+r26, and those of r24 where the row was closed on release 1.0.
+
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
 
@@ -381,8 +434,8 @@ when its run has passed.
      - superseded by F1
    * - B2
      - none
-     - r24, 46,714 synthesized and 55,470 placed standard cells, against the
-       original estimate of 80,000
+     - r24, 46,714 synthesized and 55,470 placed standard cells (r26,
+       55,144), against the original estimate of 80,000
      - closed
    * - B3
      - none
@@ -391,7 +444,8 @@ when its run has passed.
    * - B4, M6
      - none
      - r24 skew 54.1 ps at SS and 30.6 ps at FF over 9,634 sinks, the twelve
-       macro clock pins and two lockup latches included
+       macro clock pins and two lockup latches included; r26 42.9 and
+       25.6 ps over 9,633 sinks
      - closed
    * - B5
      - none
@@ -406,7 +460,9 @@ when its run has passed.
      - none
      - r24 sign-off hold at FF +3.1 ps in func and +2.7 ps in shift after
        34 ECO hold buffers, bank clock pins at 254.8 to 271.2 ps against
-       registers at 257.3 to 308.9 ps at SS
+       registers at 257.3 to 308.9 ps at SS; r26 +10.5 ps in both modes,
+       the banks clocked ahead of every register (Design Specification,
+       section 8.2)
      - closed
    * - O6, B8, M7
      - workload passes with 99.86% at 16 lanes (r24)
@@ -415,12 +471,14 @@ when its run has passed.
    * - B9
      - none
      - r24 ``axi_clk`` sinks at 275.0 to 276.4 ps within the ``clk`` sinks at
-       254.8 to 308.9 ps at SS, skew across both clocks 54.1 ps
+       254.8 to 308.9 ps at SS, skew across both clocks 54.1 ps; r26
+       ``axi_clk`` registers 2.9 to 4.0 ps after the latest ``clk`` register
+       at SS, skew across both clocks 42.9 ps
      - closed
    * - M8
      - none
      - r24 sign-off slack at SS and FF in both modes, setup +38.6 ps and hold
-       +2.7 ps worst
+       +2.7 ps worst; r26 +37.5 ps and +10.5 ps
      - closed
    * - R1
      - loads passes
@@ -443,28 +501,53 @@ when its run has passed.
      - none
      - r17 placed the hold ECO in the channel, and r24 routes clean at the
        frozen outline with 63.0% of the L after placement (r23 check) and
-       64.4% in the final layout
+       64.4% in the final layout. Release 1.1 uses the strip (S1, S2), and
+       r26 routes clean with 63.1% and 64.3%
      - closed
    * - F2
      - none
      - r24 sign-off slack passes, worst hold +3.1 ps in func and +2.7 ps in
-       shift from ``core_op_data[280]`` into the core port at FF
-     - met in r24
+       shift from ``core_op_data[280]`` into the core port at FF. In r26, 534
+       of the 840 core port registers stand in the channel, and sign-off
+       slack passes with +37.5 ps setup and +10.5 ps hold, neither at a core
+       port
+     - met in r24 and r26
    * - F3
      - none
-     - r24 sign-off slack passes with the queue macros in place
-     - met in r24
+     - r24 sign-off slack passes with the queue macros in place; r26 with
+       the south one in the widened south channel
+     - met in r24 and r26
    * - F4
      - stall passes
      - r24 stall +112.5 ps at SS and +449.1 ps at FF, broadcast +134.0 ps and
-       +510.1 ps
+       +510.1 ps; r26 +140.1, +464.7, +194.4 and +535.8 ps
      - closed
    * - F5
      - none
      - r24 worst input setup +38.6 ps (``ld_core[2]`` to a load buffer clock
        gate at SS), worst output setup +132.7 ps (to ``scan_out[14]``),
-       against 130.4 ps at an input in r14
-     - met in r24
+       against 130.4 ps at an input in r14; r26 worst setup +37.5 ps, from
+       ``ld_core[1]`` to a load buffer clock gate (its worst output path was
+       not read)
+     - met in r24 and r26
+   * - S1
+     - none
+     - r26 sign-off grid, macros, LVS and IR pass; floorplan check passes
+     - closed
+   * - S2
+     - none
+     - r26 IR drop 1.22% on ``VSS`` and 1.23% on ``VDD``; the floorplan check
+       passes on r26 and fails the layout of commit 733030a
+     - closed
+   * - S3
+     - none
+     - skew check on r24 (54.0 ps, as before) and r26 (42.9 ps)
+     - closed
+   * - S4
+     - none
+     - floorplan check of the placed layout passes in the run of ``.ci/run``
+       at commit b26522f
+     - closed
    * - V1
      - banks run checks the exact starvation cycle, proof passes outside
        ``make checks``
