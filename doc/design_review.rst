@@ -315,11 +315,12 @@ layout runs by their names in the run records.
      - floorplan check on both layouts, sign-off IR of run r26
    * - S3
      - The clock skew check counted each clock from the first pin behind its
-       port. On the 1.1 layout the wire from the ``clk`` port to its root
-       buffer takes 19.9 ps at SS and that of ``axi_clk`` 1.2 ps, so the
-       check put the ``axi_clk`` registers 18 ps late against ``clk`` and
-       read 50.9 ps across both clocks, where the timer, counting from the
-       ports, has them 3 to 4 ps after the latest ``clk`` register.
+       port. On the 1.1 candidate of run r25 the wire from the ``clk`` port
+       to its root buffer takes 19.9 ps at SS and that of ``axi_clk``
+       1.2 ps, so the check put the ``axi_clk`` registers 18 ps late against
+       ``clk`` and read 50.9 ps across both clocks, where the timer, counting
+       from the ports, has them inside the ``clk`` window. On r26 (8.9 ps)
+       it would read 50.6 ps, against 42.9 ps from the ports.
      - minor
      - The check counts every arrival from its clock's port, where the
        cluster aligns the clocks, and prints the first-pin arrivals. The 1.0

@@ -58,10 +58,10 @@ if {[dict get $counts macro] != 12} {
 # them; the cluster's 30 ps offset between the ports is a clock uncertainty
 # of the constraints and not part of any arrival. The first pin behind each
 # port is printed too: the wire from the clk port to its root buffer took
-# 7.1 ps at SS on the 1.0 layout and 19.9 ps on the 1.1 layout, against
-# 1.2 ps on axi_clk, and counting each clock from that pin, as this script
-# did up to release 1.0, shifted the axi_clk registers against clk by the
-# difference.
+# 7.1 ps at SS on the 1.0 layout, 19.9 ps on the 1.1 candidate of run r25
+# and 8.9 ps on release 1.1, against 1.2 ps on axi_clk, and counting each
+# clock from that pin, as this script did up to release 1.0, shifted the
+# axi_clk registers against clk by the difference.
 foreach port {clk axi_clk} {
     set root($port) ""
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
