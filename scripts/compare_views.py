@@ -141,7 +141,10 @@ def model_figures(pin, templates, load):
         elif kind == 'rising_edge' and late:
             tables = [table for table in timing.groups if table.kind in ('cell_rise', 'cell_fall')]
             name = 'clock_to_output'
-            point = {'total_output_net_capacitance': load}
+            # The timer adds the output pin's own capacitance to the load that
+            # it drives, and the model's tables start at that capacitance.
+            own = float(pin.attrs.get('capacitance', 0.0))
+            point = {'total_output_net_capacitance': load + own}
         else:
             continue
         for table in tables:
