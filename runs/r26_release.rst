@@ -6,17 +6,17 @@ r26: release 1.1, the strip arrangement and the tree plan
 =========================================================
 
 r26 is ``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on a fresh
-clone at commit 1966432 with an empty build folder and no ``HOME``
+clone at commit 6e8dc54 with an empty build folder and no ``HOME``
 settings. Release 1.1 is the default build from that commit on. The command
 rebuilt synthesis, the layout, the ECO, the final views and the hand-off
-views, ran the whole sign-off (SIGNOFF PASS after 1,366 s), the project's
-own checks and the floorplan check on the final layout, and then the
-comparison of the timing models, which failed (section 3). The command
-therefore exited with an error after 2,877 s. The release run, ``signoff run
-signoff/vcp.toml -j 8 --release``, then ran on the same build.
+views, ran the whole sign-off (SIGNOFF PASS after 1,330 s), the project's
+own checks, the floorplan check on the final layout, the comparison of the
+timing models and the LEF check, and exited 0 after 3,166 s. The release
+run, ``signoff run signoff/vcp.toml -j 8 --release``, ran on the same build
+once sign-off had ended, beside the last own checks.
 
-Two earlier clean runs of release 1.1 did not pass, and the faults that they
-found were fixed before r26:
+Three earlier clean runs of release 1.1 did not pass, and the faults that
+they found were fixed before r26:
 
 - At commit 733030a, sign-off failed the IR check: 255 mV (36.5%) of static
   drop on ``VSS`` at the south queue macro, which stood in the middle of the
@@ -28,8 +28,18 @@ found were fixed before r26:
   scan chain check then failed: the repair had put a clock inverter
   (``CKINVDCx20``) on the path from the last flop of chain 11 to
   ``scan_out[11]``, and the check's trace took only cells named ``INV`` for
-  inverters. The trace now takes both. The layout of that run is the one of
-  r26: the final DEF files are identical.
+  inverters. The trace now takes both.
+- At commit 1966432, sign-off passed (28 groups) and the view comparison
+  then failed; a release run on the same build passed (29 groups, record 18
+  of 18). The comparison had read the models' clock-to-output at the
+  constraints' external load of 4 fF, while the timer adds the output pin's
+  own capacitance (0.873 fF on ``ld_ready[3]``), at which the model's tables
+  start. It found four arcs at SS up to 2.52 ps short of STA and one at FF
+  1.04 ps short. Read as the timer reads them, the same models come within
+  0.90 ps (design review S5).
+
+The final DEF files of the last two runs and of r26 are identical (SHA-256
+``b04b0d43...``).
 
 The comparison runs of the strip arrangements and the trials of the tree
 plan are recorded in r25. Every figure below comes from r26 unless another
@@ -98,36 +108,36 @@ The report of r26 follows, one line per group.
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 28 s
-   PASS  size         2 of 2 items passed, 36 s
-   PASS  grid         7 of 7 items passed, 40 s
-   PASS  structure    7 of 7 items passed, 44 s
-   PASS  design       14 of 14 items passed, 66 s
-   PASS  crossings    2 of 2 items passed, 90 s
-   PASS  macros       11 of 11 items passed, 190 s
-   PASS  lvs          7 of 7 items passed, 220 s
-   PASS  electrical   13 of 13 items passed, 261 s
-   PASS  parasitics   3 of 3 items passed, 262 s
-   PASS  slack        36 of 36 items passed, 262 s
-   PASS  corners      11 of 11 items passed, 262 s
-   PASS  rtl          6 of 6 items passed, 336 s
-   PASS  bench        16 of 16 items passed, 356 s
-   PASS  coverage     3 of 3 items passed, 420 s
-   PASS  equiv        6 of 6 items passed, 426 s
-   PASS  routing      6 of 6 items passed, 629 s
-   PASS  power        4 of 4 items passed, 653 s
-   PASS  gatesim      24 of 24 items passed, 719 s
-   PASS  ir           2 of 2 items passed, 736 s
-   PASS  drc          3 of 3 items passed, 938 s
-   PASS  mutants      2 of 2 items passed, 990 s
-   PASS  exceptions   3 of 3 items passed, 1365 s
-   PASS  clocks       13 of 13 items passed, 1366 s
-   PASS  constrained  19 of 19 items passed, 1366 s
-   PASS  sdc          21 of 21 items passed, 1366 s
+   PASS  placement    4 of 4 items passed, 30 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  grid         7 of 7 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 45 s
+   PASS  design       14 of 14 items passed, 75 s
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  crossings    2 of 2 items passed, 107 s
+   PASS  equiv        6 of 6 items passed, 212 s
+   PASS  lvs          7 of 7 items passed, 244 s
+   PASS  rtl          6 of 6 items passed, 257 s
+   PASS  parasitics   3 of 3 items passed, 264 s
+   PASS  electrical   13 of 13 items passed, 265 s
+   PASS  slack        36 of 36 items passed, 266 s
+   PASS  corners      11 of 11 items passed, 266 s
+   PASS  macros       11 of 11 items passed, 289 s
+   PASS  routing      6 of 6 items passed, 583 s
+   PASS  coverage     3 of 3 items passed, 592 s
+   PASS  power        4 of 4 items passed, 705 s
+   PASS  gatesim      24 of 24 items passed, 860 s
+   PASS  ir           2 of 2 items passed, 866 s
+   PASS  drc          3 of 3 items passed, 1042 s
+   PASS  mutants      2 of 2 items passed, 1095 s
+   PASS  exceptions   3 of 3 items passed, 1329 s
+   PASS  clocks       13 of 13 items passed, 1329 s
+   PASS  constrained  19 of 19 items passed, 1329 s
+   PASS  sdc          21 of 21 items passed, 1330 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -167,11 +177,7 @@ while the own clock slew check found 25 clock pins over it at SS (up to
 ------------
 
 ``make signoff`` ran the project's checks on the final layout after
-sign-off. Their summary lines follow. The view comparison at SS failed, and
-make stopped there, so the comparison at FF and the LEF check did not run in
-r26. Both ran on the final layout of the b26522f run, whose DEF is identical
-(``compare_views ff: FAIL 1 differences``, ``ld_ready[3]`` 1.04 ps short;
-``lef_top: PASS 1084 pins routed, 0 violations``).
+sign-off. Their summary lines follow.
 
 .. code-block:: text
 
@@ -191,7 +197,9 @@ r26. Both ran on the final layout of the b26522f run, whose DEF is identical
    port_clocks: PASS 8 port groups at SS and FF, narrowest window 116.0 ps (ld_in, SS); scan_en settles in 1169.4 ps and holds 215.9 ps
    PASS utilization: 64.3 % of the L (target 62 %, placement may add 6)
    floorplan check: 14 passed, 0 failed
-   compare_views ss: FAIL 4 differences, first: core_op_ready[0] clock_to_output on clk: model 522.55 ps, STA 524.13 ps
+   compare_views ss: PASS 37 figures within 1.0 ps of STA, every port but 7 has arcs
+   compare_views ff: PASS 37 figures within 1.0 ps of STA, every port but 7 has arcs
+   lef_top: PASS 1084 pins routed, 0 violations
 
 The stall and broadcast report carries no timing exception on those nets.
 Its figures at the farthest lane are given in the following table, with
@@ -262,7 +270,7 @@ west edge (754 in r24).
 -------------
 
 ``signoff run signoff/vcp.toml -j 8 --release`` on the same build took
-1,517 s and ended as follows.
+2,321 s and ended as follows.
 
 .. code-block:: text
 
@@ -271,26 +279,22 @@ west edge (754 in r24).
 
 Every group that passed in the record run passed again, and the record
 check found the figures within 2% of those that r26 wrote to
-``runs/signoff.csv``.
+``runs/signoff.csv``, which equal those of the run at 1966432. The items
+closest to their limits, quoted in section 2, read the same in its
+report.json.
 
 7 Continuous integration
 ------------------------
 
-``.ci/run`` on a fresh clone of b26522f with an empty ``HOME`` passed in
-29 minutes, with the constrained check the longest step (1,528 s), while a
-clean ``make signoff`` shared the machine for its last 15 minutes.
+``.ci/run`` on a fresh clone with an empty ``HOME`` passed at b26522f in
+29 minutes, while a clean ``make signoff`` shared the machine for its last
+15 minutes, and at f4df734, whose only difference from r26's commit is the
+view comparison that CI does not run, in 25 minutes (24:42), with the
+constrained check the longest step (1,305 s).
 
 8 Not done
 ----------
 
-- The view comparison fails: the Liberty models give four clock-to-output
-  arcs on ``clk`` at SS 1.08 to 2.52 ps less than STA of the block, and one
-  at FF 1.04 ps less, against the comparison's 1.0 ps. The model writer
-  tabulates these arcs at few output loads (0.87, 5.76, 46.08 and 92.16 fF
-  for ``ld_ready[3]``), and the delay is not linear between them at the
-  constraints' 4 fF. The release 1.0 models came within 0.4 ps on the same
-  ports. The integration notes tell the cluster to keep 3 ps of margin on
-  the ``clk`` outputs at SS until the models are mended.
 - Global-route overflow of 0, missed as section 1 gives.
 - The ``axi_clk`` tree is balanced on placement estimates, and its registers
   end 2.9 to 4.0 ps after the latest ``clk`` register at SS.
