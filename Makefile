@@ -249,6 +249,7 @@ compare-views-case: compare-views-ss
 # ------------------------------------------------------------------------------
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # SIGNOFF_FLAGS takes --record or --release
 SIGNOFF_JOBS  ?= 4
