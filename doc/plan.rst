@@ -613,10 +613,14 @@ data flow, as follows (``TREE_PLAN``).
   registers clocked 15 to 25 ps early were tried in run r25 and dropped: the
   tree builder delayed the rest of the tree instead, and the skew at SS
   reached 53.5 to 62.0 ps, where sign-off allows 45 ps of port skew at the
-  port registers. Hold at the inputs is met at the ports instead. The 656
-  data inputs (``core_op_data``, ``ld_data``, ``axi_wdata``), which keep at
-  least 153 ps of setup slack at SS, pass a delay cell (``HB4xp67``) behind
-  the port.
+  port registers. Hold at the inputs is met at the ports instead. At
+  placement the port buffer of each of the 656 data inputs
+  (``core_op_data``, ``ld_data``, ``axi_wdata``, named in ``DELAY_INPUTS``)
+  is replaced by a delay cell (``HB4xp67``). These inputs had at least
+  153 ps of setup slack at SS in run r25. The electrical repair that follows
+  at placement resized 98 of the cells to buffers in r26 (36 of
+  ``core_op_data`` and 62 of ``ld_data``), so 558 delay cells remain in the
+  final layout, and the hold repair pads those 98 bits where they miss.
 * ``axi_clk``. Its tree is delayed by delay cells at its root until the
   midpoint of its register latencies is within 10 ps of that of ``clk`` at
   the tree stage.

@@ -75,9 +75,12 @@ Clock slew                             59.2 ps of 60 at TT     within the   57.0
                                                                             at TT (sign-off)
 =====================================  ======================  ===========  ======================  =======
 
-r24's hold buffers are the insertions that its stage logs count. Its
-repair built chains of buffers, so its final layout holds 4,972 cells named
-as hold buffers for 3,304 insertions. Release 1.1 repairs with the kit's
+The goal counts hold buffers alone. The delay cells that stand in place
+of the port buffers of 558 data inputs also serve hold, and with them the
+cells for hold number 1,828 (section 8). r24's hold buffers are the
+insertions that its stage logs count. Its repair built chains of buffers,
+so its final layout holds 4,972 cells named as hold buffers for 3,304
+insertions. Release 1.1 repairs with the kit's
 delay cells, one cell an insertion, and ``make hold-buffers`` counts 1,270
 cells, as its stage logs do. The skew of r24 was 54.1 ps in its own run and
 reads 54.0 ps with the present check on the same layout. The present check
@@ -292,7 +295,58 @@ report.json.
 view comparison that CI does not run, in 25 minutes (24:42), with the
 constrained check the longest step (1,305 s).
 
-8 Not done
+8 Figures read from the build
+-----------------------------
+
+The figures of this section were read after the run from its build folder,
+whose final DEF, SPEF, databases, logs and reports the run left unchanged.
+Timing was read with OpenROAD 26Q2 on the final DEF and the functional
+constraints at 2 threads, and the hold buffer report ran on the router as
+``make hold-buffers`` does. Arrivals and slacks use the clock skew check's
+own extraction unless the hand-off parasitics are named. The skew check,
+run again on the same layout (``make check-skew`` with ``CHECK_DEF`` on the
+r26 DEF), printed the lines of section 3 and every group figure of the
+Design Specification, section 8.2, to the digit.
+
+Hold buffers and port delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-buffers`` on the ECO database of r26 counts 1,270 hold buffers,
+149 of them at core port registers and none on a bank input net. The stage
+logs give 315 at the tree (4 and 311), 367 on global routes and 588 in the
+ECO. The placement stage replaced the port buffer of each of the 656 data
+inputs with a delay cell. Its electrical repair, in the same stage, then
+resized 108 cells, among them 98 of the port delay cells, which became
+buffers. The placed, tree, routed, ECO and final databases each hold 558
+delay cells at the ports, as the following table gives by port group.
+
+==================  ======  ===========================  ======================
+Port group          Bits    Delay cell at the port       Resized at placement
+==================  ======  ===========================  ======================
+``core_op_data``    368     332                          36
+``ld_data``         256     194                          62
+``axi_wdata``       32      32                           0
+All                 656     558                          98
+==================  ======  ===========================  ======================
+
+The delay cells take the place of port buffers, so they add no cell to the
+55,003. The hold repair pads the 98 resized bits where they miss. The
+lines behind these counts follow.
+
+.. code-block:: text
+
+   5_place.log   place: 656 data inputs buffered by HB4xp67_ASAP7_75t_R
+   5_place.log   [INFO RSZ-0039] Resized 108 instances.
+   6_cts.log     [INFO RSZ-0032] Inserted 4 hold buffers.
+   6_cts.log     [INFO RSZ-0032] Inserted 311 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 38 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 21 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 116 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 192 hold buffers.
+   8_eco.log     [INFO RSZ-0032] Inserted 588 hold buffers.
+   hold_buffers.log  hold_buffers: 1270 hold buffers, 149 of them at core port registers
+
+9 Not done
 ----------
 
 - Global-route overflow of 0, missed as section 1 gives.

@@ -66,9 +66,9 @@ and changes the floorplan, the clock tree and the hold repair:
 - Banks 1 and 3 stand in the strip east of the banks, 0.54 um inside the
   core edge, and the channel widens below the notch to them. The south queue
   macro stands in the widened channel between two M9 straps.
-- The banks are clocked 15 ps ahead by a planned latency, the data inputs
-  pass a delay cell at the port, the scan chains are ordered by clock
-  arrival after the tree, and hold repair pads only the ends that miss.
+- The banks are clocked 15 ps ahead by a planned latency. Of the 656 data
+  inputs, 558 pass a delay cell at the port. The scan chains are ordered by
+  clock arrival after the tree, and hold repair pads only the ends that miss.
 - The constraints limit the clock-network transition to 72 ps (Design
   Specification, section 8.1), and the tree meets it at SS and FF.
 - The LEF opens an access window at every signal pin, with supply pins on
@@ -83,7 +83,7 @@ The goals of the release against release 1.0 (r24) are given below.
 | Figure | r24 | Goal | r26 | Result |
 |---|---|---|---|---|
 | Overflow of the final congestion report of global routing, at r24's layer reserves | 25,703 tracks | 0 | 1,883 tracks | missed |
-| Hold buffers, tree, route and ECO | 3,304 (1,099 at core port registers) | at most 2,000 | 1,270 (149 at core port registers) | met |
+| Hold buffers, tree, route and ECO | 3,304 (1,099 at core port registers), no port delay cells | at most 2,000 | 1,270 hold buffers (315, 367 and 588; 149 at core port registers) and 558 delay cells at data input ports, 1,828 in all | met |
 | Sign-off hold at FF, both modes | +2.7 ps | at least +8 ps | +10.5 ps | met |
 | Skew at SS, both clocks | 54.1 ps | at most 50 ps | 42.9 ps counted from the clock ports (50.6 ps counted from the first pin behind each port, as r24's check did; r24 reads 54.0 ps both ways) | met |
 | Sign-off setup at SS, both modes | +38.6 ps | at least +20 ps | +37.5 ps | met |
