@@ -144,16 +144,24 @@ are left out, since they arrive early by design.
      - 54.0
      - 30.5
 
-Release 1.1 clocks the banks about 15 ps ahead of the registers on purpose,
-and the core port registers no longer come last. The Design Specification,
-section 8.2, gives the plan and the figures of each register group.
+Release 1.1 clocks the banks ahead of the registers on purpose, by 23.1 ps
+at SS and 13.2 ps at FF on the mean arrival of the ``clk`` registers, and
+the core port registers no longer come last. The Design Specification,
+section 8.2, gives the plan, the figures of each register group and the
+hold slack at the bank inputs.
 
 The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree on
-placement estimates. In the final layout its registers come 2.9 to 4.0 ps
-after the latest ``clk`` register at SS and inside the ``clk`` window at FF,
-and the block's timing of the crossings includes that offset. The cluster's
-30 ps at the ports comes on top of it, within the clock uncertainty of the
-constraints. In shift mode both clock ports carry the 100 MHz scan clock.
+placement estimates, within 10 ps (Design Specification, section 8.2). In
+the final layout of r26 the ``axi_clk`` registers come 10.8 ps after the
+mean arrival of the ``clk`` registers at SS (10.3 to 11.4 ps), beyond that
+bound, and 0.3 ps before it at FF (0.8 ps before to 0.2 ps after), with the
+arrivals of the table above. The block's timing of the crossings includes
+that offset. The cluster's 30 ps at the ports comes on top of it, within the
+clock uncertainty of the constraints. The mean arrivals of section 3.1 count
+each clock from the first pin behind its own port (8.3 ps after the ``clk``
+port and 1.0 ps after the ``axi_clk`` port at SS), so their difference is not
+the offset between the trees. In shift mode both clock ports carry the
+100 MHz scan clock.
 
 3.1 Clock arrival at the cluster's registers
 --------------------------------------------

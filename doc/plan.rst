@@ -600,10 +600,11 @@ repair paid for that: 1,271 of the 4,972 hold buffer cells of the r24 layout
 delay a core port register's D input. Release 1.1 plans the tree from the
 data flow, as follows (``TREE_PLAN``).
 
-* Banks. The eight bank clock pins get a latency of -15 ps
-  (``TREE_BANK_LATENCY``), which the tree builder builds as skew, so the
-  banks are clocked ahead of the registers. At -25 ps the skew at SS rose
-  from 43.4 to 52.9 ps in run r25.
+* Banks. The eight bank clock pins are given a latency of -15 ps
+  (``TREE_BANK_LATENCY``), which the tree builder builds as skew and then
+  removes, so the banks are clocked ahead of the registers. The setting is
+  not the lead that results, which is given at the end of this section. At
+  -25 ps the skew at SS rose from 43.4 to 52.9 ps in run r25.
 * Queue macros. Their ``rclk`` and ``wclk`` pins are balanced with the
   registers, with no latency of their own.
 * Core port registers and port clock gates. They get no latency on purpose.
@@ -621,9 +622,14 @@ data flow, as follows (``TREE_PLAN``).
   at placement resized 98 of the cells to buffers in r26 (36 of
   ``core_op_data`` and 62 of ``ld_data``), so 558 delay cells remain in the
   final layout, and the hold repair pads those 98 bits where they miss.
-* ``axi_clk``. Its tree is delayed by delay cells at its root until the
-  midpoint of its register latencies is within 10 ps of that of ``clk`` at
-  the tree stage.
+* ``axi_clk``. The midpoint of its latencies must lie within 10 ps of that
+  of ``clk`` (``CTS_AXI_TOLERANCE``). The tree stage adds delay cells at the
+  ``axi_clk`` root, one at a time, while ``axi_clk`` is 10 ps or more early
+  on placement estimates, and stops on the first gap under 10 ps, a late gap
+  of any size included. It can therefore stop with ``axi_clk`` late by more
+  than 10 ps. In
+  r26 the ninth cell left it 10.3 ps late on those estimates (301.4 against
+  291.1 ps).
 * Scan chains. After the tree they are stitched again in bands of 4 ps of
   clock arrival, latest first, so that a shift path mostly joins flops of
   one arrival (``SCAN_ORDER_BY_TREE``). The scan-input hold buffers fell from
@@ -733,15 +739,47 @@ and midway between early and late arrival, which lie 8 to 22 ps earlier.
      - 160.1 to 161.2, 160.6
      - 182.4 to 183.3, 182.8
 
-In r26 the banks are clocked 5.5 ps before the earliest register at SS and
-about 23 ps before the mean, against the 30 ps planned, and the core port
-registers lie inside the register window. The window of the registers of
-``clk`` narrowed from 51.3 to 17.4 ps at SS, while the whole tree is about
-20 ps later than in r24. The ``axi_clk`` registers come 2.9 to 4.0 ps after
-the latest ``clk`` register at SS: the tree stage balanced them on placement
-estimates, which price the long wires of the ``clk`` tree but hardly the
-delay cells at the ``axi_clk`` root. They stay within the skew bound and
-inside the crossing's clock uncertainty.
+In r26 the core port registers lie inside the register window. The window
+of the registers of ``clk`` narrowed from 51.3 to 17.4 ps at SS, while the
+whole tree is about 20 ps later than in r24.
+
+The lead of the banks and the offset of ``axi_clk`` in the final layout of
+r26 are given in the following table, from the same arrivals as the table
+above. A lead counts from a bank clock pin to the mean arrival of the 9,445
+registers of ``clk``, and an offset from that mean to a register of
+``axi_clk``. The hold slack is that of the functional constraints at FF,
+with the same extraction, at the 2,112 bank inputs.
+
+========================================  =====================  =====================
+Figure, run r26 (ps)                      SS                     FF
+========================================  =====================  =====================
+``clk`` registers, range and mean         293.4 to 310.8, 303.4  174.5 to 189.0, 183.2
+Bank lead, mean                           23.1                   13.2
+Bank lead, latest to earliest bank        15.5 to 31.6           7.5 to 19.8
+Earliest register after the latest bank   5.5                    -1.1
+``axi_clk`` offset, mean                  +10.8                  -0.3
+``axi_clk`` offset, registers             +10.3 to +11.4         -0.8 to +0.2
+Worst hold slack at a bank input          95.9                   21.2
+========================================  =====================  =====================
+
+The banks lead by 23.1 ps at SS and 13.2 ps at FF, short of the lead
+planned in section 8, and at FF the latest bank (175.6 ps) is clocked
+1.1 ps after the earliest register. The worst bank input at FF is the write
+enable of bank 2 (``we_in``), against the macro's hold time of 50 ps, 55 ps
+with the 10% derate. None of the 1,270 hold buffers stands on a bank input
+net (``make hold-buffers``). The ``axi_clk`` offset is bounded by the 10 ps of
+the tree plan above. At SS its mean and every register lie beyond that
+bound, by up to 1.4 ps, and at FF within it. The tree stage balanced the
+trees on placement estimates, which price the long wires of the ``clk``
+tree but hardly the delay cells at the ``axi_clk`` root, and its loop ends
+on a late gap of any size. Both clocks stay within the 60 ps skew bound, and
+the crossings are timed with the offset included.
+
+The hand-off parasitics of each corner include the via resistance that the
+check's extraction leaves out, and they put the ``clk`` tree later. With
+them the lead is 24.3 ps at SS and 13.9 ps at FF, the ``axi_clk`` offset
++4.2 ps at SS (+3.5 to +4.9) and -6.3 ps at FF (-7.2 to -5.7), and the worst
+hold slack at a bank input 25.1 ps at FF.
 
 9 Resets
 ========

@@ -242,13 +242,13 @@ all 9,445 registers of ``clk``     264.5 to 315.8          293.4 to 310.8
 175 registers of ``axi_clk``       276.2 to 277.6, 276.9   313.7 to 314.8, 314.2
 =================================  ======================  ======================
 
-The banks now come ahead of every register, about 23 ps before the mean
+At SS the banks come ahead of every register, 23.1 ps before the mean
 register arrival against the 30 ps planned. The core port registers no longer
 come last, and the register window narrowed from 51.3 to 17.4 ps. The
-``axi_clk`` registers come 2.9 to 4.0 ps after the latest ``clk`` register
-at SS; the tree stage balances the two trees on placement estimates, which
-price the ``clk`` tree's wires but hardly the delay cells at the ``axi_clk``
-root.
+``axi_clk`` registers come 10.3 to 11.4 ps after the mean ``clk`` register
+arrival at SS; the tree stage balances the two trees on placement estimates,
+which price the ``clk`` tree's wires but hardly the delay cells at the
+``axi_clk`` root. Section 8 gives both figures at FF.
 
 5 Layout
 --------
@@ -346,14 +346,30 @@ lines behind these counts follow.
    8_eco.log     [INFO RSZ-0032] Inserted 588 hold buffers.
    hold_buffers.log  hold_buffers: 1270 hold buffers, 149 of them at core port registers
 
+Bank lead and ``axi_clk`` offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead of the banks, the ``axi_clk`` offset and the hold slack at the bank
+inputs are given in the Design Specification, section 8.2. On the means of
+the check's arrivals, the banks lead the ``clk`` registers by 23.1 ps at SS
+and 13.2 ps at FF, and the ``axi_clk`` registers lie 10.8 ps after them at
+SS and 0.3 ps before them at FF. The worst hold slack at a bank input is
+21.2 ps at FF. The tree stage's loop ended after nine delay cells on the
+``axi_clk`` root with ``axi_clk`` late on its own estimates:
+
+.. code-block:: text
+
+   6_cts.log     axi_clk: 9 delay cells, latency midpoint 301.4 ps against 291.1 ps of clk
+
 9 Not done
 ----------
 
 - Global-route overflow of 0, missed as section 1 gives.
-- The ``axi_clk`` tree is balanced on placement estimates, and its registers
-  end 2.9 to 4.0 ps after the latest ``clk`` register at SS.
-- The banks are clocked about 23 ps before the mean register arrival, not
-  the 30 ps planned.
+- The ``axi_clk`` registers lie 10.3 to 11.4 ps after the mean ``clk``
+  register arrival at SS, beyond the 10 ps of the tree plan, because the
+  tree stage's loop stops on a late gap of any size.
+- The banks lead the mean register arrival by 23.1 ps at SS and 13.2 ps at
+  FF, short of the planned lead.
 - Sign-off does not judge the clock-path slew limit; the own check does.
 - The comparison of the port clock windows with sign-off's own extraction,
   made on the 1.0 layout, was not repeated.

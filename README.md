@@ -66,9 +66,11 @@ and changes the floorplan, the clock tree and the hold repair:
 - Banks 1 and 3 stand in the strip east of the banks, 0.54 um inside the
   core edge, and the channel widens below the notch to them. The south queue
   macro stands in the widened channel between two M9 straps.
-- The banks are clocked 15 ps ahead by a planned latency. Of the 656 data
-  inputs, 558 pass a delay cell at the port. The scan chains are ordered by
-  clock arrival after the tree, and hold repair pads only the ends that miss.
+- The banks are clocked ahead of the registers by a latency that the tree
+  builds as skew, 23.1 ps at SS and 13.2 ps at FF on the mean register
+  arrival. Of the 656 data inputs, 558 pass a delay cell at the port. The
+  scan chains are ordered by clock arrival after the tree, and hold repair
+  pads only the ends that miss.
 - The constraints limit the clock-network transition to 72 ps (Design
   Specification, section 8.1), and the tree meets it at SS and FF.
 - The LEF opens an access window at every signal pin, with supply pins on
@@ -105,10 +107,17 @@ weaknesses stay listed:
   limit of the constraints: on the r24 layout, with the limit in its
   constraints, it passed where the own clock slew check found 25 clock pins
   over 72 ps at SS. The own check stands in (`make check-clock-slew`).
-- The `axi_clk` tree is balanced to `clk` on placement estimates, and its
-  registers end 2.9 to 4.0 ps after the latest `clk` register at SS.
-- The banks are clocked about 23 ps before the mean register arrival, not
-  the 30 ps that the specification plans.
+- The `axi_clk` registers lie 10.3 to 11.4 ps after the mean arrival of
+  the `clk` registers at SS (mean 10.8 ps), beyond the 10 ps that
+  the tree plan allows (Design Specification, section 8.2), and -0.8 to
+  +0.2 ps from it at FF. The tree stage balances the trees on placement
+  estimates, and its loop adds delay cells only while `axi_clk` is early,
+  so it stops on a late gap of any size (10.3 ps on its estimates in r26).
+  A loop that stops within 10 ps on either side is left for a later release.
+- The banks lead the mean register arrival by 23.1 ps at SS and 13.2 ps at
+  FF, short of the 30 ps that the specification plans, and at FF the latest
+  bank is clocked 1.1 ps after the earliest register. The bank inputs keep
+  21.2 ps of hold slack at FF, with no hold buffer on a bank input net.
 - Power, IR drop and the paths into the SRAMs rest on estimates, since the
   SRAM views are typical only and their power is the specification's
   estimate.
