@@ -361,6 +361,39 @@ SS and 0.3 ps before them at FF. The worst hold slack at a bank input is
 
    6_cts.log     axi_clk: 9 delay cells, latency midpoint 301.4 ps against 291.1 ps of clk
 
+Row of ``runs.csv``
+~~~~~~~~~~~~~~~~~~~
+
+The r26 row of ``runs/runs.csv`` is read from the logs and reports of the
+build, as follows. Its values are those that the row held before.
+
+==============  ==========  =================================================
+Column          Value       Source in ``build/vcp``
+==============  ==========  =================================================
+``wns_ps``      35.5        ``logs/9_finish.log``, final slow setup WNS
+``tns_ps``      0.0         ``logs/9_finish.log``, final slow setup TNS
+``hold_ps``     12.1        ``logs/9_finish.log``, final fast and final shift
+                            fast hold WNS
+``overflow``    1114        ``logs/7_route.log``, congested gcell edges after
+                            the repair, the entries of
+                            ``reports/congestion_repair.rpt``
+``drc``         0           ``logs/7_route.log`` and ``logs/8_eco.log``,
+                            detailed route violations; ``reports/route_drc.rpt``
+                            and ``reports/eco_drc.rpt`` are empty
+``area_um2``    8387.9      ``logs/9_finish.log``, final standard cell area
+``cells``       55003       ``logs/9_finish.log``, final standard cells
+==============  ==========  =================================================
+
+.. code-block:: text
+
+   9_finish.log  final slow: setup WNS 35.5 ps TNS 0.0 ps, hold WNS 28.9 ps TNS 0.0 ps
+   9_finish.log  final fast: setup WNS 236.9 ps TNS 0.0 ps, hold WNS 12.1 ps TNS 0.0 ps
+   9_finish.log  final shift fast: setup WNS 4702.4 ps TNS 0.0 ps, hold WNS 12.1 ps TNS 0.0 ps
+   9_finish.log  final: 55003 standard cells, 8387.9 um2, SLVT 4.8 %
+   7_route.log   global route: 1114 congested gcell edges after repair
+   7_route.log   detailed route: 0 violations
+   8_eco.log     eco detailed route: 0 violations
+
 9 Not done
 ----------
 
