@@ -346,6 +346,29 @@ lines behind these counts follow.
    8_eco.log     [INFO RSZ-0032] Inserted 588 hold buffers.
    hold_buffers.log  hold_buffers: 1270 hold buffers, 149 of them at core port registers
 
+Data inputs
+~~~~~~~~~~~
+
+The worst slack from each group of inputs, with the hand-off parasitics of
+each corner, is given in the following table.
+
+==================  ==============  ==============
+Inputs              Setup, SS (ps)  Hold, FF (ps)
+==================  ==============  ==============
+``core_op_data``    101.7           12.3
+``ld_data``         216.7           12.5
+``axi_wdata``       714.7           28.9
+``ld_core``         35.3            13.7
+==================  ==============  ==============
+
+A delay cell on ``ld_data`` takes 103 to 176 ps at SS (mean 135 ps, late
+arrival from its input to its output) and 46 to 79 ps at FF, and its bit
+gives up that much setup slack. The window of the load inputs at SS,
+116.0 ps (Integration Notes, section 3.1), is bounded on both sides by
+``ld_core``, which has no delay cell: 35.3 ps of setup into the clock gate
+of a load buffer entry and 32.9 ps of hold into ``fresh_core``. The worst
+``ld_data`` hold at FF is that of ``ld_data[127]``, one of the resized bits.
+
 Bank lead and ``axi_clk`` offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

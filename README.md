@@ -118,6 +118,21 @@ weaknesses stay listed:
   FF, short of the 30 ps that the specification plans, and at FF the latest
   bank is clocked 1.1 ps after the earliest register. The bank inputs keep
   21.2 ps of hold slack at FF, with no hold buffer on a bank input net.
+- The bank lead is built by an option that only the router has.
+  [tools/README.rst](tools/README.rst) (section 4) lists it and gives no
+  equivalent in OpenROAD's commands, so the tree plan depends on the router.
+- Each of the 656 data input bits gets a delay cell at placement, chosen by
+  port name and not by its hold slack at FF. The electrical repair resized
+  98 of them to buffers, and 558 remain. Each costs its bit the delay of
+  the cell in setup slack, which the cluster's input window gives up:
+  103 to 176 ps at SS on `ld_data`. The `ld_data` bits keep 216.7 ps at SS,
+  and the 116.0 ps window of the load inputs at SS is set by `ld_core`,
+  which has no delay cell (record r26, section 8).
+- The south queue macro stands 1.74 um west of the middle of the widened
+  south channel, between two M9 straps, so that it lies under both
+  supplies. The move raised the global-route overflow from 1,521 tracks
+  (r25 candidate) to 1,883. A macro grid that reaches both supplies at any
+  place would let the macro stay in the middle.
 - Power, IR drop and the paths into the SRAMs rest on estimates, since the
   SRAM views are typical only and their power is the specification's
   estimate.
