@@ -248,10 +248,15 @@ layout runs by their names in the run records.
        put 33 um of M6 wire and the buffers of the west strip into the 423 ps
        that a core input has inside the block.
      - minor
-     - The core port registers stand in the west strip. In r14 each
-       ``core_op_data`` bit reaches its first register within 20 um of its
-       pin (median 4.4 um), so the crossing is a register-to-register path.
-     - r14 final timing, sign-off slack of r24
+     - Release 1.0 keeps the core port registers in the west strip. In r14
+       each ``core_op_data`` bit reaches its first register within 20 um of
+       its pin (median 4.4 um), so the crossing is a register-to-register
+       path. Release 1.1 leaves them to the placer, which puts 534 of the 840
+       in the channel (x 38.3 to 70.6 um) and 306 at the west edge in r26.
+       The 534 take the crossing on the port path, and the core inputs keep
+       80.2 ps of setup slack at SS (Integration Notes, section 3.1).
+     - r14 final timing, sign-off slack of r24 and r26, port clock check of
+       r26
    * - F3
      - Each queue macro with its halo blocks M1 to M4 over 8.08 um by 18.8 um
        in the middle of the channel, where the operand selection runs

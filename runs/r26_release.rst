@@ -384,6 +384,27 @@ SS and 0.3 ps before them at FF. The worst hold slack at a bank input is
 
    6_cts.log     axi_clk: 9 delay cells, latency midpoint 301.4 ps against 291.1 ps of clk
 
+Core port registers
+~~~~~~~~~~~~~~~~~~~
+
+Of the 840 core port registers, 306 stand at the west edge, west of the
+west bank column (x below 5.02 um), and 534 in the channel (x 38.3 to
+70.6 um), by the centre of each cell in the final DEF. They are given by
+core in the following table.
+
+======  ===========  ==========
+Core    West edge    Channel
+======  ===========  ==========
+0       0            105
+1       8            97
+2       69           36
+3       60           45
+4       77           28
+5       92           13
+6       0            105
+7       0            105
+======  ===========  ==========
+
 Row of ``runs.csv``
 ~~~~~~~~~~~~~~~~~~~
 
