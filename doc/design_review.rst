@@ -477,8 +477,9 @@ when its run has passed.
      - r24 sign-off hold at FF +3.1 ps in func and +2.7 ps in shift after
        34 ECO hold buffers, bank clock pins at 254.8 to 271.2 ps against
        registers at 257.3 to 308.9 ps at SS; r26 +10.5 ps in both modes,
-       the banks clocked ahead of every register (Design Specification,
-       section 8.2)
+       the banks 23.1 ps ahead of the mean register arrival at SS and
+       13.2 ps at FF, and at least 21.2 ps of hold at the bank inputs at FF
+       with no hold buffer there (Design Specification, section 8.2)
      - closed
    * - O6, B8, M7
      - workload passes with 99.86% at 16 lanes (r24)
@@ -488,8 +489,9 @@ when its run has passed.
      - none
      - r24 ``axi_clk`` sinks at 275.0 to 276.4 ps within the ``clk`` sinks at
        254.8 to 308.9 ps at SS, skew across both clocks 54.1 ps; r26
-       ``axi_clk`` registers 2.9 to 4.0 ps after the latest ``clk`` register
-       at SS, skew across both clocks 42.9 ps
+       ``axi_clk`` registers 10.3 to 11.4 ps after the mean ``clk`` register
+       arrival at SS and -0.8 to +0.2 ps from it at FF, against the 10 ps of
+       the tree plan, skew across both clocks 42.9 ps
      - closed
    * - M8
      - none
