@@ -248,10 +248,15 @@ layout runs by their names in the run records.
        put 33 um of M6 wire and the buffers of the west strip into the 423 ps
        that a core input has inside the block.
      - minor
-     - The core port registers stand in the west strip. In r14 each
-       ``core_op_data`` bit reaches its first register within 20 um of its
-       pin (median 4.4 um), so the crossing is a register-to-register path.
-     - r14 final timing, sign-off slack of r24
+     - Release 1.0 keeps the core port registers in the west strip. In r14
+       each ``core_op_data`` bit reaches its first register within 20 um of
+       its pin (median 4.4 um), so the crossing is a register-to-register
+       path. Release 1.1 leaves them to the placer, which puts 534 of the 840
+       in the channel (x 38.3 to 70.6 um) and 306 at the west edge in r26.
+       The 534 take the crossing on the port path, and the core inputs keep
+       80.2 ps of setup slack at SS (Integration Notes, section 3.1).
+     - r14 final timing, sign-off slack of r24 and r26, port clock check of
+       r26
    * - F3
      - Each queue macro with its halo blocks M1 to M4 over 8.08 um by 18.8 um
        in the middle of the channel, where the operand selection runs
@@ -472,8 +477,9 @@ when its run has passed.
      - r24 sign-off hold at FF +3.1 ps in func and +2.7 ps in shift after
        34 ECO hold buffers, bank clock pins at 254.8 to 271.2 ps against
        registers at 257.3 to 308.9 ps at SS; r26 +10.5 ps in both modes,
-       the banks clocked ahead of every register (Design Specification,
-       section 8.2)
+       the banks 23.1 ps ahead of the mean register arrival at SS and
+       13.2 ps at FF, and at least 21.2 ps of hold at the bank inputs at FF
+       with no hold buffer there (Design Specification, section 8.2)
      - closed
    * - O6, B8, M7
      - workload passes with 99.86% at 16 lanes (r24)
@@ -483,8 +489,9 @@ when its run has passed.
      - none
      - r24 ``axi_clk`` sinks at 275.0 to 276.4 ps within the ``clk`` sinks at
        254.8 to 308.9 ps at SS, skew across both clocks 54.1 ps; r26
-       ``axi_clk`` registers 2.9 to 4.0 ps after the latest ``clk`` register
-       at SS, skew across both clocks 42.9 ps
+       ``axi_clk`` registers 10.3 to 11.4 ps after the mean ``clk`` register
+       arrival at SS and -0.8 to +0.2 ps from it at FF, against the 10 ps of
+       the tree plan, skew across both clocks 42.9 ps
      - closed
    * - M8
      - none

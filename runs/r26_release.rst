@@ -75,9 +75,12 @@ Clock slew                             59.2 ps of 60 at TT     within the   57.0
                                                                             at TT (sign-off)
 =====================================  ======================  ===========  ======================  =======
 
-r24's hold buffers are the insertions that its stage logs count. Its
-repair built chains of buffers, so its final layout holds 4,972 cells named
-as hold buffers for 3,304 insertions. Release 1.1 repairs with the kit's
+The goal counts hold buffers alone. The delay cells that stand in place
+of the port buffers of 558 data inputs also serve hold, and with them the
+cells for hold number 1,828 (section 8). r24's hold buffers are the
+insertions that its stage logs count. Its repair built chains of buffers,
+so its final layout holds 4,972 cells named as hold buffers for 3,304
+insertions. Release 1.1 repairs with the kit's
 delay cells, one cell an insertion, and ``make hold-buffers`` counts 1,270
 cells, as its stage logs do. The skew of r24 was 54.1 ps in its own run and
 reads 54.0 ps with the present check on the same layout. The present check
@@ -239,13 +242,13 @@ all 9,445 registers of ``clk``     264.5 to 315.8          293.4 to 310.8
 175 registers of ``axi_clk``       276.2 to 277.6, 276.9   313.7 to 314.8, 314.2
 =================================  ======================  ======================
 
-The banks now come ahead of every register, about 23 ps before the mean
+At SS the banks come ahead of every register, 23.1 ps before the mean
 register arrival against the 30 ps planned. The core port registers no longer
 come last, and the register window narrowed from 51.3 to 17.4 ps. The
-``axi_clk`` registers come 2.9 to 4.0 ps after the latest ``clk`` register
-at SS; the tree stage balances the two trees on placement estimates, which
-price the ``clk`` tree's wires but hardly the delay cells at the ``axi_clk``
-root.
+``axi_clk`` registers come 10.3 to 11.4 ps after the mean ``clk`` register
+arrival at SS; the tree stage balances the two trees on placement estimates,
+which price the ``clk`` tree's wires but hardly the delay cells at the
+``axi_clk`` root. Section 8 gives both figures at FF.
 
 5 Layout
 --------
@@ -292,14 +295,158 @@ report.json.
 view comparison that CI does not run, in 25 minutes (24:42), with the
 constrained check the longest step (1,305 s).
 
-8 Not done
+8 Figures read from the build
+-----------------------------
+
+The figures of this section were read after the run from its build folder,
+whose final DEF, SPEF, databases, logs and reports the run left unchanged.
+Timing was read with OpenROAD 26Q2 on the final DEF and the functional
+constraints at 2 threads, and the hold buffer report ran on the router as
+``make hold-buffers`` does. Arrivals and slacks use the clock skew check's
+own extraction unless the hand-off parasitics are named. The skew check,
+run again on the same layout (``make check-skew`` with ``CHECK_DEF`` on the
+r26 DEF), printed the lines of section 3 and every group figure of the
+Design Specification, section 8.2, to the digit.
+
+Hold buffers and port delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-buffers`` on the ECO database of r26 counts 1,270 hold buffers,
+149 of them at core port registers and none on a bank input net. The stage
+logs give 315 at the tree (4 and 311), 367 on global routes and 588 in the
+ECO. The placement stage replaced the port buffer of each of the 656 data
+inputs with a delay cell. Its electrical repair, in the same stage, then
+resized 108 cells, among them 98 of the port delay cells, which became
+buffers. The placed, tree, routed, ECO and final databases each hold 558
+delay cells at the ports, as the following table gives by port group.
+
+==================  ======  ===========================  ======================
+Port group          Bits    Delay cell at the port       Resized at placement
+==================  ======  ===========================  ======================
+``core_op_data``    368     332                          36
+``ld_data``         256     194                          62
+``axi_wdata``       32      32                           0
+All                 656     558                          98
+==================  ======  ===========================  ======================
+
+The delay cells take the place of port buffers, so they add no cell to the
+55,003. The hold repair pads the 98 resized bits where they miss. The
+lines behind these counts follow.
+
+.. code-block:: text
+
+   5_place.log   place: 656 data inputs buffered by HB4xp67_ASAP7_75t_R
+   5_place.log   [INFO RSZ-0039] Resized 108 instances.
+   6_cts.log     [INFO RSZ-0032] Inserted 4 hold buffers.
+   6_cts.log     [INFO RSZ-0032] Inserted 311 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 38 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 21 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 116 hold buffers.
+   7_route.log   [INFO RSZ-0032] Inserted 192 hold buffers.
+   8_eco.log     [INFO RSZ-0032] Inserted 588 hold buffers.
+   hold_buffers.log  hold_buffers: 1270 hold buffers, 149 of them at core port registers
+
+Data inputs
+~~~~~~~~~~~
+
+The worst slack from each group of inputs, with the hand-off parasitics of
+each corner, is given in the following table.
+
+==================  ==============  ==============
+Inputs              Setup, SS (ps)  Hold, FF (ps)
+==================  ==============  ==============
+``core_op_data``    101.7           12.3
+``ld_data``         216.7           12.5
+``axi_wdata``       714.7           28.9
+``ld_core``         35.3            13.7
+==================  ==============  ==============
+
+A delay cell on ``ld_data`` takes 103 to 176 ps at SS (mean 135 ps, late
+arrival from its input to its output) and 46 to 79 ps at FF, and its bit
+gives up that much setup slack. The window of the load inputs at SS,
+116.0 ps (Integration Notes, section 3.1), is bounded on both sides by
+``ld_core``, which has no delay cell: 35.3 ps of setup into the clock gate
+of a load buffer entry and 32.9 ps of hold into ``fresh_core``. The worst
+``ld_data`` hold at FF is that of ``ld_data[127]``, one of the resized bits.
+
+Bank lead and ``axi_clk`` offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead of the banks, the ``axi_clk`` offset and the hold slack at the bank
+inputs are given in the Design Specification, section 8.2. On the means of
+the check's arrivals, the banks lead the ``clk`` registers by 23.1 ps at SS
+and 13.2 ps at FF, and the ``axi_clk`` registers lie 10.8 ps after them at
+SS and 0.3 ps before them at FF. The worst hold slack at a bank input is
+21.2 ps at FF. The tree stage's loop ended after nine delay cells on the
+``axi_clk`` root with ``axi_clk`` late on its own estimates:
+
+.. code-block:: text
+
+   6_cts.log     axi_clk: 9 delay cells, latency midpoint 301.4 ps against 291.1 ps of clk
+
+Core port registers
+~~~~~~~~~~~~~~~~~~~
+
+Of the 840 core port registers, 306 stand at the west edge, west of the
+west bank column (x below 5.02 um), and 534 in the channel (x 38.3 to
+70.6 um), by the centre of each cell in the final DEF. They are given by
+core in the following table.
+
+======  ===========  ==========
+Core    West edge    Channel
+======  ===========  ==========
+0       0            105
+1       8            97
+2       69           36
+3       60           45
+4       77           28
+5       92           13
+6       0            105
+7       0            105
+======  ===========  ==========
+
+Row of ``runs.csv``
+~~~~~~~~~~~~~~~~~~~
+
+The r26 row of ``runs/runs.csv`` is read from the logs and reports of the
+build, as follows. Its values are those that the row held before.
+
+==============  ==========  =================================================
+Column          Value       Source in ``build/vcp``
+==============  ==========  =================================================
+``wns_ps``      35.5        ``logs/9_finish.log``, final slow setup WNS
+``tns_ps``      0.0         ``logs/9_finish.log``, final slow setup TNS
+``hold_ps``     12.1        ``logs/9_finish.log``, final fast and final shift
+                            fast hold WNS
+``overflow``    1114        ``logs/7_route.log``, congested gcell edges after
+                            the repair, the entries of
+                            ``reports/congestion_repair.rpt``
+``drc``         0           ``logs/7_route.log`` and ``logs/8_eco.log``,
+                            detailed route violations; ``reports/route_drc.rpt``
+                            and ``reports/eco_drc.rpt`` are empty
+``area_um2``    8387.9      ``logs/9_finish.log``, final standard cell area
+``cells``       55003       ``logs/9_finish.log``, final standard cells
+==============  ==========  =================================================
+
+.. code-block:: text
+
+   9_finish.log  final slow: setup WNS 35.5 ps TNS 0.0 ps, hold WNS 28.9 ps TNS 0.0 ps
+   9_finish.log  final fast: setup WNS 236.9 ps TNS 0.0 ps, hold WNS 12.1 ps TNS 0.0 ps
+   9_finish.log  final shift fast: setup WNS 4702.4 ps TNS 0.0 ps, hold WNS 12.1 ps TNS 0.0 ps
+   9_finish.log  final: 55003 standard cells, 8387.9 um2, SLVT 4.8 %
+   7_route.log   global route: 1114 congested gcell edges after repair
+   7_route.log   detailed route: 0 violations
+   8_eco.log     eco detailed route: 0 violations
+
+9 Not done
 ----------
 
 - Global-route overflow of 0, missed as section 1 gives.
-- The ``axi_clk`` tree is balanced on placement estimates, and its registers
-  end 2.9 to 4.0 ps after the latest ``clk`` register at SS.
-- The banks are clocked about 23 ps before the mean register arrival, not
-  the 30 ps planned.
+- The ``axi_clk`` registers lie 10.3 to 11.4 ps after the mean ``clk``
+  register arrival at SS, beyond the 10 ps of the tree plan, because the
+  tree stage's loop stops on a late gap of any size.
+- The banks lead the mean register arrival by 23.1 ps at SS and 13.2 ps at
+  FF, short of the planned lead.
 - Sign-off does not judge the clock-path slew limit; the own check does.
 - The comparison of the port clock windows with sign-off's own extraction,
   made on the 1.0 layout, was not repeated.

@@ -66,9 +66,11 @@ and changes the floorplan, the clock tree and the hold repair:
 - Banks 1 and 3 stand in the strip east of the banks, 0.54 um inside the
   core edge, and the channel widens below the notch to them. The south queue
   macro stands in the widened channel between two M9 straps.
-- The banks are clocked 15 ps ahead by a planned latency, the data inputs
-  pass a delay cell at the port, the scan chains are ordered by clock
-  arrival after the tree, and hold repair pads only the ends that miss.
+- The banks are clocked ahead of the registers by a latency that the tree
+  builds as skew, 23.1 ps at SS and 13.2 ps at FF on the mean register
+  arrival. Of the 656 data inputs, 558 pass a delay cell at the port. The
+  scan chains are ordered by clock arrival after the tree, and hold repair
+  pads only the ends that miss.
 - The constraints limit the clock-network transition to 72 ps (Design
   Specification, section 8.1), and the tree meets it at SS and FF.
 - The LEF opens an access window at every signal pin, with supply pins on
@@ -83,7 +85,7 @@ The goals of the release against release 1.0 (r24) are given below.
 | Figure | r24 | Goal | r26 | Result |
 |---|---|---|---|---|
 | Overflow of the final congestion report of global routing, at r24's layer reserves | 25,703 tracks | 0 | 1,883 tracks | missed |
-| Hold buffers, tree, route and ECO | 3,304 (1,099 at core port registers) | at most 2,000 | 1,270 (149 at core port registers) | met |
+| Hold buffers, tree, route and ECO | 3,304 (1,099 at core port registers), no port delay cells | at most 2,000 | 1,270 hold buffers (315, 367 and 588; 149 at core port registers) and 558 delay cells at data input ports, 1,828 in all | met |
 | Sign-off hold at FF, both modes | +2.7 ps | at least +8 ps | +10.5 ps | met |
 | Skew at SS, both clocks | 54.1 ps | at most 50 ps | 42.9 ps counted from the clock ports (50.6 ps counted from the first pin behind each port, as r24's check did; r24 reads 54.0 ps both ways) | met |
 | Sign-off setup at SS, both modes | +38.6 ps | at least +20 ps | +37.5 ps | met |
@@ -105,10 +107,32 @@ weaknesses stay listed:
   limit of the constraints: on the r24 layout, with the limit in its
   constraints, it passed where the own clock slew check found 25 clock pins
   over 72 ps at SS. The own check stands in (`make check-clock-slew`).
-- The `axi_clk` tree is balanced to `clk` on placement estimates, and its
-  registers end 2.9 to 4.0 ps after the latest `clk` register at SS.
-- The banks are clocked about 23 ps before the mean register arrival, not
-  the 30 ps that the specification plans.
+- The `axi_clk` registers lie 10.3 to 11.4 ps after the mean arrival of
+  the `clk` registers at SS (mean 10.8 ps), beyond the 10 ps that
+  the tree plan allows (Design Specification, section 8.2), and -0.8 to
+  +0.2 ps from it at FF. The tree stage balances the trees on placement
+  estimates, and its loop adds delay cells only while `axi_clk` is early,
+  so it stops on a late gap of any size (10.3 ps on its estimates in r26).
+  A loop that stops within 10 ps on either side is left for a later release.
+- The banks lead the mean register arrival by 23.1 ps at SS and 13.2 ps at
+  FF, short of the 30 ps that the specification plans, and at FF the latest
+  bank is clocked 1.1 ps after the earliest register. The bank inputs keep
+  21.2 ps of hold slack at FF, with no hold buffer on a bank input net.
+- The bank lead is built by an option that only the router has.
+  [tools/README.rst](tools/README.rst) (section 4) lists it and gives no
+  equivalent in OpenROAD's commands, so the tree plan depends on the router.
+- Each of the 656 data input bits gets a delay cell at placement, chosen by
+  port name and not by its hold slack at FF. The electrical repair resized
+  98 of them to buffers, and 558 remain. Each costs its bit the delay of
+  the cell in setup slack, which the cluster's input window gives up:
+  103 to 176 ps at SS on `ld_data`. The `ld_data` bits keep 216.7 ps at SS,
+  and the 116.0 ps window of the load inputs at SS is set by `ld_core`,
+  which has no delay cell (record r26, section 8).
+- The south queue macro stands 1.74 um west of the middle of the widened
+  south channel, between two M9 straps, so that it lies under both
+  supplies. The move raised the global-route overflow from 1,521 tracks
+  (r25 candidate) to 1,883. A macro grid that reaches both supplies at any
+  place would let the macro stay in the middle.
 - Power, IR drop and the paths into the SRAMs rest on estimates, since the
   SRAM views are typical only and their power is the specification's
   estimate.
