@@ -362,6 +362,23 @@ edge. The settling time exceeds the 900 ps period of ``clk``, so a capture at
 the functional rate must follow the change of ``scan_en`` by two cycles or
 more.
 
+The tester changes ``scan_en`` at the middle of the shift cycle, 5,000 ps
+after a rising edge of the scan clock at the block's clock ports, as it
+changes every other input in shift mode. The shift constraints give each
+input 5 ns of the 10 ns period outside the block, and the middle of the cycle
+keeps the change half a period away from the capture edges on both sides.
+With the shift period T of 10,000 ps, ``scan_en`` must therefore settle
+within T - T/2 = 5,000 ps before the next capture edge, and its hold after
+the preceding capture edge may not exceed T/2 = 5,000 ps.
+
+The settling time of run r26 (1,169 ps at SS) leaves 3,831 ps of the limit
+for the skew between ``scan_en`` and the scan clock that the SoC adds on the
+way from the tester to the ports. ``make check-port-clocks`` fails where
+either figure exceeds half the period of the shift clock in the constraints,
+at SS or FF, and ``make case-scan-enable`` shows it failing on shift
+constraints with a 2 ns period, whose limit of 1,000 ps is below the
+settling time at SS.
+
 7 Hand-off views
 ================
 

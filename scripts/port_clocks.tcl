@@ -257,6 +257,11 @@ if {[llength $clock] != 1} { check_fail "$check_name $corner" "no shift_clk in $
 set period [get_property $clock period]
 unset_case_analysis [get_ports scan_en]
 
+# The tester changes scan_en at the middle of the shift cycle, so it has half
+# the period to settle before the next capture edge and may be held for up
+# to half the period after the last one.
+set change_limit [expr {$period / 2.0}]
+
 set scan_flops 0
 set gates 0
 foreach inst [$block getInsts] {
@@ -343,8 +348,20 @@ foreach delay {max min} {
 dict for {name value} $figures {
     figure $name $value
 }
+
+# Limit of half the shift period on both sides
+set settling [dict get $figures scan_en_settling_ps_$suffix]
+set hold     [dict get $figures scan_en_hold_ps_$suffix]
+puts [format "  limit %.1f ps on each side, half the %.1f ps period of %s" $change_limit $period [get_name $clock]]
+if {$settling > $change_limit} {
+    lappend failures [format "settling %.1f ps over the limit of %.1f ps" $settling $change_limit]
+}
+if {$hold > $change_limit} {
+    lappend failures [format "hold %.1f ps over the limit of %.1f ps" $hold $change_limit]
+}
+
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "scan_enable %s: %s settling %.1f ps before the capture edge, held %.1f ps after it, %d scan flop and %d clock gate SE pins%s" \
-    $corner $verdict [dict get $figures scan_en_settling_ps_$suffix] [dict get $figures scan_en_hold_ps_$suffix] \
-    $scan_flops $gates [expr {[llength $failures] ? " ([join $failures {; }])" : ""}]]
+puts [format "scan_enable %s: %s settling %.1f ps before the capture edge, held %.1f ps after it, limit %.1f ps each, %d scan flop and %d clock gate SE pins%s" \
+    $corner $verdict $settling $hold $change_limit $scan_flops $gates \
+    [expr {[llength $failures] ? " ([join $failures {; }])" : ""}]]
 exit [expr {[llength $failures] ? 1 : 0}]
