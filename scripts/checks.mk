@@ -82,7 +82,7 @@ PORT_CLOCKS      := $(CHECKS)/port_clocks
 PORT_CLOCK_RUNS  := func-slow func-fast shift-slow shift-fast
 PORT_CLOCK_LOGS  := $(foreach run,$(PORT_CLOCK_RUNS),$(PORT_CLOCKS)/$(run).log)
 
-.PHONY: check-port-clocks integration-figures case-port-clocks
+.PHONY: check-port-clocks integration-figures case-port-clocks case-scan-enable
 
 check-port-clocks: $(addprefix port-clocks-,$(PORT_CLOCK_RUNS)) scripts/port_clocks_table.py
 	@python3 scripts/port_clocks_table.py $(PORT_CLOCK_LOGS) --output $(PORT_CLOCKS)/tables.rst \
@@ -115,6 +115,14 @@ case-port-clocks: $(PLACED_DEF) | $(CASES)
 	@CHECK_DEF=$(PLACED_DEF) CHECK_MODE=func CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
 	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(CASES)/port_clocks_placed.log 2>&1; \
 	    $(call expect_failure,case-port-clocks,$(CASES)/port_clocks_placed.log,port_clocks slow: FAIL no clock tree)
+
+# Bad input: a 500 MHz shift clock, whose half period is shorter than the
+# settling of scan_en at SS
+case-scan-enable: $(CHECK_DEF) scripts/port_clocks.tcl tests/cases/scan_en_fast_shift.sdc | $(CASES)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(call port_clock_spef,shift-slow) CHECK_MODE=shift CHECK_CORNER=slow \
+	    SDC_SHIFT=tests/cases/scan_en_fast_shift.sdc CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(CASES)/scan_en_fast_shift.log 2>&1; \
+	    $(call expect_failure,case-scan-enable,$(CASES)/scan_en_fast_shift.log,scan_enable slow: FAIL .*settling [0-9.]+ ps over the limit of 1000.0 ps)
 
 # ------------------------------------------------------------------------------
 # Clock network slew, SS and FF, both modes
@@ -196,7 +204,7 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-clock-slew
+check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
