@@ -18,7 +18,8 @@ MACRO_MODELS    := models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
 CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_SLOW))
 
 .PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
-        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew
+        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew \
+        case-floorplan
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
         check-port-clocks
@@ -204,7 +205,8 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew
+check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew \
+             case-floorplan
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
@@ -229,6 +231,31 @@ case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)
 	    CHECK_MODE=func CHECK_SCRATCH=$(CASES)/clock_slew $(CHECK_TIMER) scripts/clock_slew.tcl \
 	    > $(CASES)/clock_slew_tight.log 2>&1; \
 	    $(call expect_failure,case-clock-slew,$(CASES)/clock_slew_tight.log,clock_slew: FAIL slow func.*limit 40 ps.. [1-9][0-9]* of)
+
+# The placed layout with the strip banks, a scan pin, a blockage and the
+# south queue macro misplaced. Each damage must show in its own item.
+FLOORPLAN_CASE := $(CASES)/floorplan_strip_damaged
+FLOORPLAN_CASE_MESSAGES := \
+    'FAIL bank_strip: .*g_bank..1...u_bank.u_macro MY not R0' \
+    'FAIL bank_strip: .*g_bank..3...u_bank.u_macro east edge [0-9.]+, core edge [0-9.]+ less 0.540' \
+    'FAIL bank_strip: .*blockage x 170.00 to 196.56, y 100.00 to 116.91 in the strip' \
+    'FAIL pin_rules: .*scan_en at [0-9. ]+, beside u_regfile.g_bank..3...u_bank.u_macro' \
+    'FAIL queue_macros: .*g_queue..1...u_queue.u_body.u_macro under 0.00 um of VSS M9 strap'
+
+case-floorplan: $(PLACED_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_strip_damaged.sed | $(CASES)
+	@sed -f tests/cases/floorplan_strip_damaged.sed $< > $(FLOORPLAN_CASE).def
+	@if cmp -s $< $(FLOORPLAN_CASE).def; then \
+	    echo "case-floorplan: FAIL the bad layout equals the placed one"; exit 1; fi
+	@CHECK_DEF=$(FLOORPLAN_CASE).def SCAN_CHAIN_FILE=$(BUILD_DIR)/scan_chains_placed.txt \
+	    $(call run_layout,scripts/check_floorplan.tcl,$(FLOORPLAN_CASE).log); \
+	    status=$$?; \
+	    for message in $(FLOORPLAN_CASE_MESSAGES); do \
+	        grep -qE "$$message" $(FLOORPLAN_CASE).log || \
+	            { echo "case-floorplan: FAIL no '$$message' in $(FLOORPLAN_CASE).log"; exit 1; }; \
+	    done; \
+	    (exit $$status); \
+	    $(call expect_failure,case-floorplan,$(FLOORPLAN_CASE).log,^floorplan check: [0-9]+ passed, [1-9][0-9]* failed); \
+	    grep -E '^FAIL' $(FLOORPLAN_CASE).log
 
 case-scan: $(SCAN)/obj/vcp_scan_tb | $(CASES)
 	@$(SCAN)/obj/vcp_scan_tb +chains=tests/cases/scan_chains_wrong.txt +verilator+rand+reset+2 \
