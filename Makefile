@@ -47,7 +47,10 @@ LAYOUT_DEPS := flow/load.tcl flow/settings.mk tools/tools.mk $(SDC_FILES) | $(LO
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_DEPS)
 	$(call run_layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
 
+# The failed-via report is written only when a via fails, so an old one is
+# removed first. make check-power-grid reads it.
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(LAYOUT_DEPS)
+	rm -f $(BUILD)/reports/pdn_failed_vias.rpt
 	$(call run_layout,flow/pdn.tcl,$(LOGS)/3_pdn.log)
 
 # The chain list of the stitched chains is kept, because the tree stage of

@@ -22,7 +22,7 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
         case-floorplan
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
-        check-port-clocks
+        check-port-clocks check-power-grid
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -124,6 +124,20 @@ case-scan-enable: $(CHECK_DEF) scripts/port_clocks.tcl tests/cases/scan_en_fast_
 	    SDC_SHIFT=tests/cases/scan_en_fast_shift.sdc CHECK_SCRATCH=$(CASES) \
 	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(CASES)/scan_en_fast_shift.log 2>&1; \
 	    $(call expect_failure,case-scan-enable,$(CASES)/scan_en_fast_shift.log,scan_enable slow: FAIL .*settling [0-9.]+ ps over the limit of 1000.0 ps)
+
+# ------------------------------------------------------------------------------
+# Power grid after its stage
+# ------------------------------------------------------------------------------
+
+GRID_DB         ?= $(BUILD_DIR)/3_pdn.odb
+GRID_VIA_REPORT ?= $(BUILD_DIR)/reports/pdn_failed_vias.rpt
+
+.PHONY: check-power-grid
+
+check-power-grid: $(GRID_DB) scripts/check_power_grid.tcl | $(CHECKS)
+	@GRID_DB=$(GRID_DB) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(CHECKS)/power_grid.log); \
+	    $(call check_result,power_grid,$(CHECKS)/power_grid.log)
 
 # ------------------------------------------------------------------------------
 # Clock network slew, SS and FF, both modes

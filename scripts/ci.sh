@@ -17,7 +17,7 @@ AUDIT_JOBS=${CI_AUDIT_JOBS:-6}
 LAYOUT_JOBS=${CI_LAYOUT_JOBS:-7}
 
 LOGS=build/ci
-STEPS=(function place floorplan early equivalence-synth route finish
+STEPS=(function place floorplan power-grid early equivalence-synth route finish
        constrained equivalence-final equivalence-case layout-signoff)
 
 rm -rf "$LOGS"
@@ -66,10 +66,12 @@ function_lane() {
         --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 }
 
-# Floorplan and scan targets, constraints and taps, and the synthesized
-# netlist against the RTL, all on the placed design while it routes
+# Floorplan and scan targets, the power grid, constraints and taps, and the
+# synthesized netlist against the RTL, all on the placed design while it
+# routes
 placed_lane() {
     step floorplan make -j1 check-floorplan
+    step power-grid make -j1 check-power-grid
     step early signoff run signoff/vcp.toml -j "$EARLY_JOBS" \
         --early build/vcp/5_place.def --out build/signoff/ci-early
     step equivalence-synth make -j1 equivalence-synth
