@@ -131,13 +131,44 @@ case-scan-enable: $(CHECK_DEF) scripts/port_clocks.tcl tests/cases/scan_en_fast_
 
 GRID_DB         ?= $(BUILD_DIR)/3_pdn.odb
 GRID_VIA_REPORT ?= $(BUILD_DIR)/reports/pdn_failed_vias.rpt
+GRID_CASES      := $(CASES)/power_grid
 
-.PHONY: check-power-grid
+.PHONY: check-power-grid case-power-grid-vias case-power-grid-reach
 
 check-power-grid: $(GRID_DB) scripts/check_power_grid.tcl | $(CHECKS)
 	@GRID_DB=$(GRID_DB) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(CHECKS)/power_grid.log); \
 	    $(call check_result,power_grid,$(CHECKS)/power_grid.log)
+
+# Bad input: floorplan and grid again with the strip banks flush with the core
+# edge, where the grid generator drops every M4 to M5 via of both queue
+# macros (design review S1)
+case-power-grid-vias: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl scripts/check_power_grid.tcl | $(CASES)
+	@rm -rf $(GRID_CASES)/flush
+	@mkdir -p $(GRID_CASES)/flush
+	@cp $(BUILD_DIR)/1_synth.v $(GRID_CASES)/flush/
+	@BUILD_DIR=$(GRID_CASES)/flush BANK_STRIP_INSET=0 \
+	    $(call run_layout,flow/floorplan.tcl,$(GRID_CASES)/flush/floorplan.log) && \
+	    BUILD_DIR=$(GRID_CASES)/flush $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/flush/pdn.log) || \
+	    { echo "case-power-grid-vias: FAIL the bad grid was not built, see $(GRID_CASES)/flush"; exit 1; }
+	@GRID_DB=$(GRID_CASES)/flush/3_pdn.odb GRID_VIA_REPORT=$(GRID_CASES)/flush/reports/pdn_failed_vias.rpt \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/flush/power_grid.log); \
+	    $(call expect_failure,case-power-grid-vias,$(GRID_CASES)/flush/power_grid.log,power_grid: FAIL VDD not connected, VSS not connected, [1-9][0-9]* failed vias)
+
+# Bad input: the grid built over the south queue macro in the middle of its
+# channel, under no VSS strap. Both nets stay connected the long way round
+# and no via fails, so only the macro rule can find it (design review S2).
+case-power-grid-reach: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl scripts/check_power_grid.tcl \
+                       tests/cases/power_grid_queue_middle.tcl | $(CASES)
+	@rm -rf $(GRID_CASES)/middle
+	@mkdir -p $(GRID_CASES)/middle
+	@CASE_FLOORPLAN=$(BUILD_DIR)/2_floorplan.odb CASE_OUT=$(GRID_CASES)/middle/2_floorplan.odb \
+	    $(call run_layout,tests/cases/power_grid_queue_middle.tcl,$(GRID_CASES)/middle/floorplan.log) && \
+	    BUILD_DIR=$(GRID_CASES)/middle $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/middle/pdn.log) || \
+	    { echo "case-power-grid-reach: FAIL the bad grid was not built, see $(GRID_CASES)/middle"; exit 1; }
+	@GRID_DB=$(GRID_CASES)/middle/3_pdn.odb GRID_VIA_REPORT=$(GRID_CASES)/middle/reports/pdn_failed_vias.rpt \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/middle/power_grid.log); \
+	    $(call expect_failure,case-power-grid-reach,$(GRID_CASES)/middle/power_grid.log,power_grid: FAIL VDD connected, VSS connected, 0 failed vias, 19 of 20 .*g_queue..1...u_queue.u_body.u_macro VSS: 11 of 11 pin shapes reach no M9 strap)
 
 # ------------------------------------------------------------------------------
 # Clock network slew, SS and FF, both modes
@@ -220,7 +251,7 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # ------------------------------------------------------------------------------
 
 check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew \
-             case-floorplan
+             case-floorplan case-power-grid-vias case-power-grid-reach
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
