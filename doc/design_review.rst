@@ -300,8 +300,11 @@ layout runs by their names in the run records.
      - serious
      - The strip banks end 0.54 um inside the core edge, within their halo
        (``BANK_STRIP_INSET``), and the grid keeps every via. The floorplan
-       check requires the inset.
-     - floorplan check, sign-off grid, macros, LVS and IR of run r26
+       check requires the inset, and the power grid check after the grid
+       stage requires both nets connected, an empty failed-via report and a
+       via on every macro supply pin.
+     - floorplan check, power grid check, sign-off grid, macros, LVS and IR
+       of run r26
    * - S2
      - In the middle of the widened south channel, the south queue macro lay
        under one M9 strap, of ``VDD``. Its ``VSS`` reached the grid only the
@@ -311,8 +314,11 @@ layout runs by their names in the run records.
      - The macro is centred between two neighbouring M9 straps, 1.74 um west
        of the middle. The floorplan check requires each queue macro under at
        least 0.5 um of an M9 strap of each supply, and fails the earlier
-       layout.
-     - floorplan check on both layouts, sign-off IR of run r26
+       layout. The power grid check requires every supply pin of each bank
+       and queue macro to reach an M9 strap of its net within the macro's
+       outline.
+     - floorplan check on both layouts, power grid check, sign-off IR of run
+       r26
    * - S3
      - The clock skew check counted each clock from the first pin behind its
        port. On the 1.1 candidate of run r25 the wire from the ``clk`` port
@@ -543,12 +549,16 @@ when its run has passed.
      - met in r24 and r26
    * - S1
      - none
-     - r26 sign-off grid, macros, LVS and IR pass; floorplan check passes
+     - r26 sign-off grid, macros, LVS and IR pass; floorplan check passes;
+       power grid check passes on the grid of r26 and fails on that grid
+       rebuilt with the strip banks flush (132 failed vias)
      - closed
    * - S2
      - none
      - r26 IR drop 1.22% on ``VSS`` and 1.23% on ``VDD``; the floorplan check
-       passes on r26 and fails the layout of commit 733030a
+       passes on r26 and fails the layout of commit 733030a; the power grid
+       check passes on r26 and fails on its grid rebuilt with the south
+       queue macro in the middle of its channel
      - closed
    * - S3
      - none

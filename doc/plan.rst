@@ -1222,6 +1222,10 @@ Utilization over the L     the area ratio of section 11.1, and per region
 Floorplan and scan         pin sides, keep-outs, empty notch, empty strip east
                            of the banks, macro orientation and columns,
                            routing layers, sixteen balanced chains
+Power grid                 after the grid stage: ``VDD`` and ``VSS`` connected,
+                           no failed via, and every supply pin of each bank
+                           and queue macro with a via to M5 and joined to an
+                           M9 strap of its net within the macro's outline
 Stall and broadcast        worst slack and latest arrival at the farthest lane
                            and at the pick loop, at SS and FF, positive
 Scan shift                 the simulation of section 14.2

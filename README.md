@@ -131,14 +131,15 @@ it is not the signed-off 1.0.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) beside the layout flow at full size through detailed routing, ECO and GDS; the floorplan and scan check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist after the ECO and its bad-input case. 25 to 33 minutes (runs r22, r24 and r26) |
+| `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) beside the layout flow at full size through detailed routing, ECO and GDS; the floorplan and scan check, the power grid check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist after the ECO and its bad-input case. 25 to 33 minutes (runs r22, r24 and r26) |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, hold ECO and GDS of release 1.1 in `build/vcp/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map, before detailed routing |
 | `make RELEASE=1.0` | the flow with the bank columns, tree and hold repair of release 1.0, under this commit's constraints (not the signed-off 1.0, which is built from commit eb57e4e) |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/vcp/views/`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, pin order |
 | `make signoff` | the views, the whole sign-off run, the project's own checks, the floorplan check on the final layout, the comparison of the timing models with the block's own timing and the LEF check; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make checks` | the project's own checks: clock skew, SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports and scan_en settling |
+| `make checks` | the project's own checks: clock skew, SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports, scan_en settling against half the shift period, and the power grid after its stage |
+| `make check-cases` | each of the project's own checks on its bad input, which it must fail |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
 | `make proof-age-mutant` | the proof that the surviving control mutant is equivalent (design review V1) |
 
