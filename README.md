@@ -114,6 +114,10 @@ weaknesses stay listed:
   estimate.
 - The equivalence proofs hold scan off. The chains are checked by the scan
   shift simulation instead.
+- The power grid check judges the grid's connections after its stage and
+  computes no drop, which only sign-off measures. It reads a missing
+  failed-via report as no failed via, because the grid generator writes the
+  report only when a via fails.
 
 ## Rebuilding
 
