@@ -18,10 +18,11 @@ MACRO_MODELS    := models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
 CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_SLOW))
 
 .PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
-        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew
+        check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew \
+        case-floorplan
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
-        check-port-clocks
+        check-port-clocks check-power-grid
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -82,7 +83,7 @@ PORT_CLOCKS      := $(CHECKS)/port_clocks
 PORT_CLOCK_RUNS  := func-slow func-fast shift-slow shift-fast
 PORT_CLOCK_LOGS  := $(foreach run,$(PORT_CLOCK_RUNS),$(PORT_CLOCKS)/$(run).log)
 
-.PHONY: check-port-clocks integration-figures case-port-clocks
+.PHONY: check-port-clocks integration-figures case-port-clocks case-scan-enable
 
 check-port-clocks: $(addprefix port-clocks-,$(PORT_CLOCK_RUNS)) scripts/port_clocks_table.py
 	@python3 scripts/port_clocks_table.py $(PORT_CLOCK_LOGS) --output $(PORT_CLOCKS)/tables.rst \
@@ -115,6 +116,59 @@ case-port-clocks: $(PLACED_DEF) | $(CASES)
 	@CHECK_DEF=$(PLACED_DEF) CHECK_MODE=func CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
 	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(CASES)/port_clocks_placed.log 2>&1; \
 	    $(call expect_failure,case-port-clocks,$(CASES)/port_clocks_placed.log,port_clocks slow: FAIL no clock tree)
+
+# Bad input: a 500 MHz shift clock, whose half period is shorter than the
+# settling of scan_en at SS
+case-scan-enable: $(CHECK_DEF) scripts/port_clocks.tcl tests/cases/scan_en_fast_shift.sdc | $(CASES)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(call port_clock_spef,shift-slow) CHECK_MODE=shift CHECK_CORNER=slow \
+	    SDC_SHIFT=tests/cases/scan_en_fast_shift.sdc CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/port_clocks.tcl > $(CASES)/scan_en_fast_shift.log 2>&1; \
+	    $(call expect_failure,case-scan-enable,$(CASES)/scan_en_fast_shift.log,scan_enable slow: FAIL .*settling [0-9.]+ ps over the limit of 1000.0 ps)
+
+# ------------------------------------------------------------------------------
+# Power grid after its stage
+# ------------------------------------------------------------------------------
+
+GRID_DB         ?= $(BUILD_DIR)/3_pdn.odb
+GRID_VIA_REPORT ?= $(BUILD_DIR)/reports/pdn_failed_vias.rpt
+GRID_CASES      := $(CASES)/power_grid
+
+.PHONY: check-power-grid case-power-grid-vias case-power-grid-reach
+
+check-power-grid: $(GRID_DB) scripts/check_power_grid.tcl | $(CHECKS)
+	@GRID_DB=$(GRID_DB) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(CHECKS)/power_grid.log); \
+	    $(call check_result,power_grid,$(CHECKS)/power_grid.log)
+
+# Bad input: floorplan and grid again with the strip banks flush with the core
+# edge, where the grid generator drops every M4 to M5 via of both queue
+# macros (design review S1)
+case-power-grid-vias: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/pdn.tcl scripts/check_power_grid.tcl | $(CASES)
+	@rm -rf $(GRID_CASES)/flush
+	@mkdir -p $(GRID_CASES)/flush
+	@cp $(BUILD_DIR)/1_synth.v $(GRID_CASES)/flush/
+	@BUILD_DIR=$(GRID_CASES)/flush BANK_STRIP_INSET=0 \
+	    $(call run_layout,flow/floorplan.tcl,$(GRID_CASES)/flush/floorplan.log) && \
+	    BUILD_DIR=$(GRID_CASES)/flush $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/flush/pdn.log) || \
+	    { echo "case-power-grid-vias: FAIL the bad grid was not built, see $(GRID_CASES)/flush"; exit 1; }
+	@GRID_DB=$(GRID_CASES)/flush/3_pdn.odb GRID_VIA_REPORT=$(GRID_CASES)/flush/reports/pdn_failed_vias.rpt \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/flush/power_grid.log); \
+	    $(call expect_failure,case-power-grid-vias,$(GRID_CASES)/flush/power_grid.log,power_grid: FAIL VDD not connected, VSS not connected, [1-9][0-9]* failed vias)
+
+# Bad input: the grid built over the south queue macro in the middle of its
+# channel, under no VSS strap. Both nets stay connected the long way round
+# and no via fails, so only the macro rule can find it (design review S2).
+case-power-grid-reach: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl scripts/check_power_grid.tcl \
+                       tests/cases/power_grid_queue_middle.tcl | $(CASES)
+	@rm -rf $(GRID_CASES)/middle
+	@mkdir -p $(GRID_CASES)/middle
+	@CASE_FLOORPLAN=$(BUILD_DIR)/2_floorplan.odb CASE_OUT=$(GRID_CASES)/middle/2_floorplan.odb \
+	    $(call run_layout,tests/cases/power_grid_queue_middle.tcl,$(GRID_CASES)/middle/floorplan.log) && \
+	    BUILD_DIR=$(GRID_CASES)/middle $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/middle/pdn.log) || \
+	    { echo "case-power-grid-reach: FAIL the bad grid was not built, see $(GRID_CASES)/middle"; exit 1; }
+	@GRID_DB=$(GRID_CASES)/middle/3_pdn.odb GRID_VIA_REPORT=$(GRID_CASES)/middle/reports/pdn_failed_vias.rpt \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/middle/power_grid.log); \
+	    $(call expect_failure,case-power-grid-reach,$(GRID_CASES)/middle/power_grid.log,power_grid: FAIL VDD connected, VSS connected, 0 failed vias, 19 of 20 .*g_queue..1...u_queue.u_body.u_macro VSS: 11 of 11 pin shapes reach no M9 strap)
 
 # ------------------------------------------------------------------------------
 # Clock network slew, SS and FF, both modes
@@ -196,7 +250,8 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-clock-slew
+check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew \
+             case-floorplan case-power-grid-vias case-power-grid-reach
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
@@ -221,6 +276,31 @@ case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)
 	    CHECK_MODE=func CHECK_SCRATCH=$(CASES)/clock_slew $(CHECK_TIMER) scripts/clock_slew.tcl \
 	    > $(CASES)/clock_slew_tight.log 2>&1; \
 	    $(call expect_failure,case-clock-slew,$(CASES)/clock_slew_tight.log,clock_slew: FAIL slow func.*limit 40 ps.. [1-9][0-9]* of)
+
+# The placed layout with the strip banks, a scan pin, a blockage and the
+# south queue macro misplaced. Each damage must show in its own item.
+FLOORPLAN_CASE := $(CASES)/floorplan_strip_damaged
+FLOORPLAN_CASE_MESSAGES := \
+    'FAIL bank_strip: .*g_bank..1...u_bank.u_macro MY not R0' \
+    'FAIL bank_strip: .*g_bank..3...u_bank.u_macro east edge [0-9.]+, core edge [0-9.]+ less 0.540' \
+    'FAIL bank_strip: .*blockage x 170.00 to 196.56, y 100.00 to 116.91 in the strip' \
+    'FAIL pin_rules: .*scan_en at [0-9. ]+, beside u_regfile.g_bank..3...u_bank.u_macro' \
+    'FAIL queue_macros: .*g_queue..1...u_queue.u_body.u_macro under 0.00 um of VSS M9 strap'
+
+case-floorplan: $(PLACED_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_strip_damaged.sed | $(CASES)
+	@sed -f tests/cases/floorplan_strip_damaged.sed $< > $(FLOORPLAN_CASE).def
+	@if cmp -s $< $(FLOORPLAN_CASE).def; then \
+	    echo "case-floorplan: FAIL the bad layout equals the placed one"; exit 1; fi
+	@CHECK_DEF=$(FLOORPLAN_CASE).def SCAN_CHAIN_FILE=$(BUILD_DIR)/scan_chains_placed.txt \
+	    $(call run_layout,scripts/check_floorplan.tcl,$(FLOORPLAN_CASE).log); \
+	    status=$$?; \
+	    for message in $(FLOORPLAN_CASE_MESSAGES); do \
+	        grep -qE "$$message" $(FLOORPLAN_CASE).log || \
+	            { echo "case-floorplan: FAIL no '$$message' in $(FLOORPLAN_CASE).log"; exit 1; }; \
+	    done; \
+	    (exit $$status); \
+	    $(call expect_failure,case-floorplan,$(FLOORPLAN_CASE).log,^floorplan check: [0-9]+ passed, [1-9][0-9]* failed); \
+	    grep -E '^FAIL' $(FLOORPLAN_CASE).log
 
 case-scan: $(SCAN)/obj/vcp_scan_tb | $(CASES)
 	@$(SCAN)/obj/vcp_scan_tb +chains=tests/cases/scan_chains_wrong.txt +verilator+rand+reset+2 \
