@@ -30,6 +30,13 @@ clock tree (Design Specification, sections 8.2 and 11). The faults that its
 runs r25 and r26 and the continuous integration of its flow found are
 numbered S1 to S5, each with the run that found it.
 
+Release 1.2 reads a register once however many source fields name it, as a
+functional ECO on the layout of release 1.1 (Design Specification,
+section 16). Before the RTL patch, its plan and the plans of release 1.1
+(strip arrangement, tree plan, hold repair and port delay cells) were
+reviewed by a reviewer who had no part in either and got only the
+requirements and the plans. Its cases are numbered E1 to E10.
+
 Each finding is listed in the following table with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named as in the Design Specification, section 14, and
@@ -356,6 +363,116 @@ layout runs by their names in the run records.
      - The comparison reads the tables at the load plus the pin's own
        capacitance. The same views then come within 0.90 ps.
      - view comparison of run r26
+   * - E1
+     - The plan finds the changed registers, and the nets of the layout that the
+       new logic may reuse, by random simulation. ``read_third`` of bank k
+       differs between the releases only when all three fields are read, lie
+       in bank k and two of them name one register (QMADD with ``va`` r8,
+       ``vb`` r16, ``vc`` r8), on 704 of the 2^24 decoded inputs. On 65,536
+       uniform words all 64 such registers are found in 1.5% of draws, and
+       the old and new D nets of the rest look equal.
+     - serious
+     - The words are drawn in segments in which a bit is 1 with probability
+       1/32 to 7/8, so that register fields often agree. A nearly constant
+       net is never reused. Three seeds are compared, and a change point that
+       the first seed misses joins the next round. Equal words remain
+       evidence only: the ECO netlist is proved equal to the patched RTL.
+     - edit list generator (three rounds, 187, 191 and 192 change points),
+       ECO equivalence, sign-off equiv and rtl of run r27
+   * - E2
+     - The bench checks data, and the data of release 1.1 and 1.2 are equal
+       in every case. Core 0 issues QMADD ``va`` r0, ``vb`` r0, ``vc`` r1 in
+       cycle t with core 1 ready: release 1.1 blocks core 1 in t+1 and writes
+       r2 at the edge ending t+7, release 1.2 issues core 1 in t+1 and writes
+       at t+6. A mutant that restores the 1.1 rule survives a data-only
+       bench, and the specification still describes 1.1.
+     - serious
+     - The banks run adds 136 directed cases (every pattern of repeated and
+       same-bank sources with ``bsrc`` 0 to 3, STORE and LOAD), each checking
+       retire times and the change of CONFLICT against a prediction, and the
+       results against the reference model. On the RTL of release 1.1 46 of
+       them fail. Interface Specification section 4.1 and Design
+       Specification sections 1.1, 5, 6.3 and 6.4 describe release 1.2.
+     - banks run of the patched copy; the same run on the 1.1 RTL fails
+   * - E3
+     - Sections 11.2 and 13 say that each core port is registered within a
+       few cells of its pin and that the nets over the west banks are
+       register outputs. In the release 1.1 layout of r26, 534 of the 840 core
+       port registers stand in the channel, so at least 430 input registers
+       sit behind 33 um of M6 over the banks, inside the 423 ps that a core
+       input has in the block.
+     - minor
+     - No layout change, since the core inputs keep 80.2 ps of setup slack at
+       SS in r26. The sections state where the registers stand in each
+       release.
+     - sign-off port budgets of r26 and r27
+   * - E4
+     - At 8 lanes an operation with three distinct registers in one bank
+       writes at the edge that ends cycle t+9, 10 cycles after issue, above
+       the bound of 9 cycles that section 5 gave without saying it holds only
+       without contention. Section 6.4 gave 10 reservation edges where the
+       RTL keeps 8 (9 at 8 lanes).
+     - minor
+     - The bound of requirement 10 holds without contention (7 cycles at 16
+       lanes, 8 at 8). Section 5 gives the latency with same-bank
+       serialization, and that the scoreboard clears a busy bit at the write
+       itself and holds at any latency. Section 6.4 gives the depth of the
+       RTL. Release 1.2 lowers n for some operations and raises it for none.
+     - banks run at 16 and 8 lanes
+   * - E5
+     - The ECO steps place new cells at free sites of a layout that fill
+       covers, and the detailed router of an ECO can move neighbouring wires,
+       clock wires among them, which the frozen keep list of the clock tree
+       does not compare.
+     - minor
+     - The ECO stage removes fill before placement and fills again at the
+       end. Skew and clock slew are measured again on the ECO layout by the
+       own checks.
+     - ECO stage and own checks of run r27
+   * - E6
+     - Interface Specification section 5 said that CONFLICT[c] counts the
+       cycles that add to the head's age. The age stops at 32 while CONFLICT
+       goes on counting, so a head held for 40 cycles adds 32 to its age and
+       40 to CONFLICT.
+     - minor
+     - The sections say that the counter goes on counting once the age has
+       reached 32.
+     - banks run (starvation probe)
+   * - E7
+     - The ECO plan said that CONFLICT counts unstalled cycles. At 8 lanes
+       the RTL counts only the cycles in which the spacing allows a pick.
+     - minor
+     - Interface Specification section 5 states the 8-lane rule.
+     - banks run at 8 lanes
+   * - E8
+     - Section 8.1 derives the clock-path limit from two thirds of a
+       transition without saying at which corner. Read at SS, a pin at 72 ps
+       at SS would be 63.4 ps at TT, over the sign-off limit of 60 ps.
+     - minor
+     - The derivation reads the share at TT, where sign-off checks it.
+       Sign-off measured 26.5 ps at TT in r26.
+     - sign-off clock slew of r26 and r27
+   * - E9
+     - The bank lead was given as 30 ps (plan), 15 ps (setting) and 23 ps
+       (built at SS). At FF the latest bank is 1.3 ps ahead of the earliest
+       issue register only, and at SS the early clock takes up to 38.9 ps
+       from the setup of the paths into the banks. Section 8's r24 figures
+       disagreed with the table of section 8.2.
+     - minor
+     - The plan gives the planned lead once and the built lead at SS and FF
+       with the hold slack at the bank inputs at FF (21.2 ps in r26). The
+       bank input paths met setup with the worst slack of the design at
+       +37.5 ps in r26.
+     - sign-off slack of r26 and r27
+   * - E10
+     - Section 11.4 gave the 36.5% drop of the clean run at commit 733030a
+       as run r26's, section 15 still named an empty strip east of the banks,
+       sections 10 and the Integration Notes section 6 said the chains are
+       stitched by location, where release 1.1 stitches them again by clock
+       arrival, and section 7.1 gave the figures of r24.
+     - minor
+     - The sections are corrected.
+     - none needed (documents)
    * - V1
      - A mutant that inverts bit 4 of a head's age at the input of its adder
        in the issue unit survives every testbench run. The age then runs 0,

@@ -196,18 +196,58 @@ the pushing core, which owns 64 registers.
 4.1 Register allocation
 -----------------------
 
-Register r of a core lies in bank r mod 8, and each bank has one port. An
-operation may name two or three sources in one bank. Such an operation is
-legal and gives the same result, but it reads that bank at successive edges
-and holds issue for one cycle for each extra read (Samatan-VCP Design
-Specification, section 6.3). A register named in two source fields is read
-twice. The sources are ``va``, ``vc`` where the opcode reads it, and ``vb``
-where ``bsrc`` is 0 or 2.
+Register r of a core lies in bank r mod 8, and each bank has one port. The
+sources of an operation are ``va``, ``vc`` where the opcode reads it, and
+``vb`` where ``bsrc`` is 0 or 2. A source register is read once, however many
+of these fields name it, and the one read feeds every operand that names it.
+An operation may have two or three distinct source registers in one bank. Such
+an operation is legal and gives the same result, but it reads that bank at
+successive edges and holds issue for one cycle for each extra register
+(Samatan-VCP Design Specification, section 6.3). Release 1.1 read a register
+once for each field that named it, so a register named twice held issue as
+two registers of one bank do.
 
-Programs must therefore place the sources of each operation in different
-banks to reach the full rate of one operation per cycle. The rate that the
-workload reaches with and without this rule is given in the Samatan-VCP
-Design Specification, section 1.1.
+The outcome of each pattern of sources is given in the following table for
+release 1.2 and, for comparison, release 1.1. X, Y and V are distinct
+registers of one bank, and Z and W registers of two other banks. The extra
+cycles are those by which the operation holds issue beyond the spacing of the
+build, and its write slot moves by the same number (Samatan-VCP Design
+Specification, section 6.4). Where ``vb`` is not read (``bsrc`` 1 or 3), the
+row holds for any value of ``vb``.
+
+=================  =====  ======  ======  ========  ==========  ==========
+Opcode             bsrc   va      vb      vc        Extra 1.2   Extra 1.1
+=================  =====  ======  ======  ========  ==========  ==========
+QMADD, MADDW       0, 2   X       X       Z         0           1
+QMADD, MADDW       0, 2   X       Z       X         0           1
+QMADD, MADDW       0, 2   Z       X       X         0           1
+QMADD, MADDW       0, 2   X       X       X         0           2
+QMADD, MADDW       0, 2   X       X       Y         1           2
+QMADD, MADDW       0, 2   X       Y       X         1           2
+QMADD, MADDW       0, 2   Y       X       X         1           2
+QMADD, MADDW       0, 2   X       Y       Z         1           1
+QMADD, MADDW       0, 2   X       Y       V         2           2
+QMADD, MADDW       0, 2   X       Z       W         0           0
+QMADD, MADDW       1, 3   X       any     X         0           1
+QMADD, MADDW       1, 3   X       any     Y         1           1
+QMADD, MADDW       1, 3   X       any     Z         0           0
+QMUL, ADDS, SUBS   0, 2   X       X       unread    0           1
+QMUL, ADDS, SUBS   0, 2   X       Y       unread    1           1
+QMUL, ADDS, SUBS   1, 3   X       any     unread    0           0
+STORE              any    X       any     unread    0           0
+LOAD               any    none    none    none      0           0
+=================  =====  ======  ======  ========  ==========  ==========
+
+In the row with ``va`` equal to ``vc`` and ``vb`` another register of their
+bank, ``vc`` is read with ``va`` at the first edge and ``vb`` at the second.
+Where ``vb`` equals ``vc`` and ``va`` is another register of their bank, ``va``
+is read first and ``vb`` and ``vc`` together at the second edge.
+
+Programs must place the distinct sources of each operation in different banks
+to reach the full rate of one operation per cycle. Naming one register in
+several fields costs nothing. The rate that the workload reaches with and
+without this rule is given in the Samatan-VCP Design Specification,
+section 1.1.
 
 5 Registers
 ===========
@@ -242,9 +282,13 @@ The register fields are defined as follows:
 * Core c is idle when all accepted operations of core c have retired, all its
   stores have been taken by the store port, and all its LOADs have had their
   data written.
-* CONFLICT[c] counts the unstalled cycles that add to the age of core c's head,
-  in which its scoreboard check passed but a bank that it reads or its write
-  slot was not free (Samatan-VCP Design Specification, section 6.6).
+* CONFLICT[c] counts the unstalled cycles in which the head of core c was
+  valid and its scoreboard check passed, but a bank that it reads was not free
+  at one of its read edges or its write slot was taken. At 8 lanes only the
+  cycles in which the spacing allows a pick count. These are the cycles that
+  add to the head's age, and the counter goes on counting after the age has
+  reached 32 (Samatan-VCP Design Specification, section 6.6). A register named
+  in two or three fields adds no read edge, so it causes no such cycle.
 * STALL[c] counts the cycles in which the global stall is asserted while the
   last stage holds an operation of core c.
 * The counters are 32 bits wide and wrap. They belong to ``clk`` and are reset

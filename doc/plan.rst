@@ -71,19 +71,16 @@ free register choice                none        75.00 %     bench, run r24
 accumulate chain                    none        86.92 %     bench, run r24
 ==================================  ==========  ==========  ====================
 
-With free choice the sources often share a bank, and each extra read of one
-bank holds issue for a cycle (section 6.3). Of the seven operations in eight
-that read three sources, 21 in 64 have two in one bank and 1 in 64 all three,
-which costs 23/64 of a cycle on average. The scalar operations read two and
-lose 1/8. The mean cost is 0.33 cycles per operation, which alone limits the
-free choice to about 75.2 %. The measured 75.00 % lies just within that limit,
-so the single-port banks account for the figure.
-
-Part of that cost could be removed within the present architecture, and it is
-recorded for later work. A register named in two source fields is read twice
-(section 6.3). Reading it once would lower the mean cost to about 0.29 cycles
-and raise the free-choice limit to about 77.7 % (estimate). The workload does
-not gain from it, since its sources never share a bank.
+With free choice the sources often share a bank, and each extra register
+read from one bank holds issue for a cycle (section 6.3). A register is read
+once however many fields name it. The seven operations in eight that read
+three sources then lose 0.31 of a cycle on average (two distinct registers in
+one bank in 147 of 512, three in one bank in 1 of 64), and the scalar
+operations, which read two, lose 7/64. The mean cost is 0.29 cycles per
+operation, which alone limits the free choice to about 77.7 % (estimate). Release 1.1 read a register once for each field that named it,
+which cost 0.33 cycles and limited the free choice to 75.2 % (75.00 %
+measured in run r26). The workload does not gain from the change, since its
+sources never share a bank.
 
 In the accumulate chain each operation of a core reads the accumulator that the
 previous one writes, so it can issue only 7 cycles after it (section 5). The
@@ -319,12 +316,18 @@ An operation picked in cycle t reads its banks at the edge that ends cycle t+1
 and writes ``vd`` at the edge that ends cycle t+6. Its busy bit clears at that
 edge, so an operation that reads ``vd`` can be picked in cycle t+7. Issue to
 register write therefore takes 7 cycles at 16 lanes, within the bound of 9
-cycles without contention on which the scoreboard relies. There is no bypass.
+cycles without contention. There is no bypass.
 
 At 8 lanes the low eight elements pass BC to EX2 one cycle ahead of the high
 eight, and the scheduler picks at most every other cycle. The bank has no write
 mask, so the write waits for both halves, and issue to register write takes 8
 cycles.
+
+Same-bank serialization (section 6.3) moves the write n - 1 cycles later, so
+with three distinct source registers in one bank issue to register write takes
+9 cycles at 16 lanes and 10 at 8 lanes. The scoreboard clears a busy bit at
+the register write itself, so it holds at any of these latencies, and the
+change of release 1.2 lowers n for some operations and raises it for none.
 
 6 Issue
 =======
@@ -366,20 +369,26 @@ starved heads alone.
 6.3 Same-bank serialization
 ---------------------------
 
-An operation whose read operands include n operands in one bank (n = 2 or 3)
-reads that bank at n successive edges. It blocks issue for n - 1 cycles beyond
-the normal spacing of the build (one cycle at 16 lanes, two at 8), and its
-write slot moves n - 1 cycles later. Operands are counted by their fields, so a
-register named twice is read twice. The reservations therefore reach 10 cycles
-ahead (8 + 2 at 8 lanes with three operands in one bank).
+A source register is read once, however many fields name it, and every operand
+that names it is captured from that read. An operation whose sources include
+n distinct registers in one bank (n = 2 or 3) reads that bank at n successive
+edges, each register at the edge of the first field that names it, in the
+order ``va``, ``vb``, ``vc``. It blocks issue for n - 1 cycles beyond the normal
+spacing of the build (one cycle at 16 lanes, two at 8), and its write slot
+moves n - 1 cycles later. Release 1.1 counted the fields, so a register named
+twice was read twice. The outcome of every pattern of sources is given in the
+Samatan-VCP Interface Specification, section 4.1. The write reservations
+therefore reach 8 edges ahead at 16 lanes and 9 at 8 lanes (the write slot
+with three registers in one bank).
 
 6.4 Write reservations
 ----------------------
 
 The write reservations are a shift register of one-hot bank masks, one for each
-of the next 10 edges. An operation issued in cycle t reserves the bank of
-``vd`` at the edge that ends cycle t+6+(n-1), or t+7+(n-1) at 8 lanes, where n
-is the largest number of its operands in one bank (1 when none share). Loads
+of the next 8 edges (9 at 8 lanes). An operation issued in cycle t reserves the
+bank of ``vd`` at the edge that ends cycle t+6+(n-1), or t+7+(n-1) at 8 lanes,
+where n is the largest number of its distinct source registers in one bank (1
+when none share). Loads
 and stores reserve no slot. A later head whose read edge meets a reserved write
 to the same bank, or whose write slot is already reserved, is not ready.
 
@@ -424,8 +433,9 @@ for the reservations to drain and one for its pick, and with aged loads taking
 one cycle in 16, a starved head issues within 100 unstalled cycles at 16
 lanes. At 8 lanes, where picks fall at most every other cycle, the bound is 200.
 
-The CONFLICT counter of core c counts the same cycles that add to the age of
-core c's head (Samatan-VCP Interface Specification, section 5).
+The CONFLICT counter of core c counts the same cycles as the age of core c's
+head, and goes on counting once the age has reached 32 (Samatan-VCP Interface
+Specification, section 5).
 
 6.7 Core enable
 ---------------

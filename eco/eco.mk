@@ -11,6 +11,10 @@ ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 .PHONY: eco-source eco-synth eco-edits eco-equivalence eco-function
 
+# The views and checks of the ECO call make again with the ECO build as the
+# build folder, and these rules are left out there.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+
 $(ECO_LOGS):
 	mkdir -p $@
 
@@ -88,3 +92,12 @@ eco-equivalence: $(ECO_BUILD)/9_final.gds $(EQUIV_SCRIPT) | $(ECO_LOGS)
 eco-function: $(ECO_SRC)/design.json
 	signoff run signoff/vcp_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/eco-function
+
+endif
+
+# ------------------------------------------------------------------------------
+# Layout, views and own checks of the ECO
+# ------------------------------------------------------------------------------
+
+ECO_DIR := $(ECO_BUILD)
+include eco/layout.mk

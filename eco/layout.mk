@@ -83,6 +83,6 @@ $(ECO_DIR)/scan_chains.txt: $(ECO_BASE)/scan_chains.txt
 eco-checks: eco-views $(ECO_DIR)/scan_chains.txt
 	$(ECO_MAKE) -o $(ECO_SYNTH_NETLIST) checks check-floorplan compare-views check-lef \
 	    CHECKS=$(ECO_DIR)/checks CHECK_DEF=$(ECO_DIR)/9_final.def \
-	    RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$(ECO_SYNTH_NETLIST)
+	    RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) GRID_DB=$(ECO_BASE)/3_pdn.odb
 
 endif
