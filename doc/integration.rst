@@ -312,16 +312,17 @@ VSS     8.5 mV, 1.22%               (98.51, 48.14), south       sign-off, r26
 6 Test
 ======
 
-The macro has sixteen scan chains of SDFH flops, stitched by location, with
-``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. ``scan_en`` selects
-shift and also enables all clock gates, and it must be 0 in functional
-operation. In shift mode both clock ports carry the 100 MHz scan clock. The
-SRAM macros are not on the chains.
+The macro has sixteen scan chains of SDFH flops, with ``scan_in[i]`` and
+``scan_out[i]`` at the ends of chain i. The chains are stitched by location
+after placement. Once the clock tree stands, each chain keeps its flops and is
+stitched again in bands of 4 ps of clock arrival, the latest band first.
+``scan_en`` selects shift and also enables all clock gates, and it must be 0 in
+functional operation. In shift mode both clock ports carry the 100 MHz scan
+clock. The SRAM macros are not on the chains.
 
-The chains of run r26 are given in the following table. After the clock
-tree the chains are stitched again in the order of their flops' clock
-arrival, and one lockup latch remains, in chain 15. A lockup latch lies where
-a chain passes from the ``clk`` domain to the ``axi_clk`` domain. An
+The chains of run r26 are given in the following table. Chain 15 holds the
+one lockup latch of that run. A lockup latch lies where a chain passes from
+the ``clk`` domain to the ``axi_clk`` domain. An
 inverting chain delivers at ``scan_out[i]`` the complement of the bit shifted
 in at ``scan_in[i]``. The flow writes the chains, with their first and last
 flops, to ``build/vcp/scan_chains.txt``, and the scan shift simulation of

@@ -493,31 +493,33 @@ disabled arc on these nets, and it fails on negative slack or on an endpoint
 that the timer does not reach. It fails on the constraint case
 ``tests/cases/stall_false_path.sdc``, which puts a false path on the stall.
 
-In run r24 the stall is one net driven from (51.5, 172.9) um to 760 timed
-endpoints, and the farthest lane is lane 8, 194.6 um away (Manhattan, to the
-centre of its stage clock gates). The broadcast is 16 nets driven from (67.7,
-63.7) um to 640 timed endpoints, the BC registers of the lanes, and the
-farthest lane is lane 2, 74.7 um away. The figures of the final layout are
-given in the following table. Arrivals count from the launching ``clk`` edge at
-the port and include the clock tree, so they can exceed the period.
+In run r26 (release 1.1) the stall is one net driven from (67.9, 87.9) um to
+864 timed endpoints, and the farthest lane is lane 4, 122.4 um away
+(Manhattan, to the centre of its stage clock gates). The broadcast is 16 nets
+driven from (105.7, 47.5) um to 640 timed endpoints, the BC registers of the
+lanes, and the farthest lane is lane 14, 85.6 um away. The figures of the
+final layout are given in the following table. Arrivals count from the
+launching ``clk`` edge at the port and include the clock tree, so they can
+exceed the period.
 
 ===========================================  ============  ============
-Figure (run r24)                             SS            FF
+Figure (run r26)                             SS            FF
 ===========================================  ============  ============
-Stall, worst setup slack                     112.5 ps      449.1 ps
-Stall, worst hold slack                      161.4 ps      74.1 ps
-Stall, setup slack at lane 8                 155.3 ps      493.9 ps
-Stall, latest arrival at lane 8              843.2 ps      469.1 ps
-Stall, setup slack at the pick loop          112.5 ps      487.3 ps
-Stall, latest arrival at the pick loop       1,004.0 ps    531.3 ps
-Broadcast, worst setup slack                 134.0 ps      510.1 ps
-Broadcast, worst hold slack                  187.9 ps      82.7 ps
-Broadcast, setup slack at lane 2             134.0 ps      510.1 ps
-Broadcast, latest arrival at lane 2          950.0 ps      495.1 ps
+Stall, worst setup slack                     140.1 ps      464.7 ps
+Stall, worst hold slack                      147.4 ps      49.0 ps
+Stall, setup slack at lane 4                 182.9 ps      512.6 ps
+Stall, latest arrival at lane 4              860.4 ps      477.3 ps
+Stall, setup slack at the pick loop          140.1 ps      473.6 ps
+Stall, latest arrival at the pick loop       985.4 ps      559.0 ps
+Broadcast, worst setup slack                 194.4 ps      535.8 ps
+Broadcast, worst hold slack                  182.7 ps      86.6 ps
+Broadcast, setup slack at lane 14            205.0 ps      540.4 ps
+Broadcast, latest arrival at lane 14         905.9 ps      483.8 ps
 ===========================================  ============  ============
 
 Every figure is positive at both corners. The worst stall path ends in the
-pick loop of the issue unit at SS, not in a lane.
+pick loop of the issue unit at SS, not in a lane. The figures of release 1.0
+are those of run r24, in its run record.
 
 8 Clocks
 ========
@@ -549,15 +551,21 @@ The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree within
 that window. Clock gate pins arrive early by the delay of the gate and are held
 by the clock-gating checks on their enables instead.
 
-The banks are clocked at the early end of the window, about 30 ps before the
-mean register arrival (estimate). This eases hold at their 2,112 inputs, which
-need 50 ps at FF in the typical-only view (estimate), and gives the read path
-the same time. The hold buffers that remain are counted in the cell estimate
-and the channel area. In the final layout of release 1.0 (run r24) the skew
-check found the twelve macro clock pins at 254.8 to 271.2 ps at SS and the
-register clock pins at 257.3 to 308.9 ps, so the banks sat in the early third
-of the window rather than ahead of it. Release 1.1 plans the tree as section
-8.2 gives.
+The banks are planned at the early end of the window, 30 ps before the mean
+register arrival. This eases hold at their 2,112 inputs, which need 50 ps at
+FF in the typical-only view (estimate), and gives the read path the time that
+it takes from the paths into the banks. The hold buffers that remain are
+counted in the cell estimate and the channel area.
+
+In the final layout of release 1.0 (run r24) the twelve macro clock pins
+arrived at 261.9 to 279.6 ps at SS and the 9,445 registers of ``clk`` at
+264.5 to 315.8 ps, counted from the ``clk`` port as in section 8.2, so the
+banks sat in the early third of the window rather than ahead of it. The skew
+check of r24 itself counted from the first pin behind the port and read the
+window as 254.8 to 308.9 ps. Release 1.1 plans the tree as section 8.2
+gives. In run r26 the banks lead the mean register arrival by 23.1 ps at SS
+and 13.2 ps at FF, and the worst bank input keeps 21.2 ps of hold slack at
+FF.
 
 8.1 Clock transition
 --------------------
@@ -590,7 +598,11 @@ between 1 and that of its driver. The limit is set at 1.2 times the sign-off
 figure, 60 ps x 1.2 = 72 ps. A pin within 72 ps at SS is then within 60 ps at
 TT as long as its own ratio is at least 1.2. With driver and wire transitions
 added in quadrature (estimate), that holds behind the slowest-scaling cell while
-the driver gives at least two thirds of the transition at the pin.
+the driver gives at least two thirds of the pin's transition at TT, the corner
+at which sign-off checks the pin. The ratio is then at least 1.205. The
+driver's share of the same pin is larger at SS (0.79), so two thirds read at
+SS would not be enough: a pin at 72 ps at SS would then reach 63.4 ps at TT.
+In run r26 sign-off measured at most 26.5 ps at TT.
 
 The limit of 72 ps applies at SS and FF alike. The cells reach only 0.71 to
 0.79 times their TT transition at FF, so the limit is looser there in effect.
@@ -854,8 +866,10 @@ memory is cleared.
 
 All flops are scan flops (ASAP7 SDFH). The RTL ties ``scan_out`` to zero and
 leaves ``scan_in`` unread. The layout flow swaps the flops after the floorplan
-and stitches sixteen chains by location after the first global placement. The
-chains differ in length by one flop at most. Their length follows from the
+and stitches sixteen chains by location after the first global placement. In
+release 1.1 each chain keeps its flops and is stitched again once the clock
+tree stands, in bands of clock arrival (section 8.2). The chains differ in
+length by one flop at most. Their length follows from the
 first synthesis. A lockup latch is placed where a chain passes from the ``clk``
 domain to the ``axi_clk`` domain.
 
@@ -960,9 +974,16 @@ after the 25% reserve of the global router, against 675 in the 14 um between
 the bank pairs of the replaced floorplan (section 11.5).
 
 The west strip, 5.02 um wide between the west edge and the west column, holds
-the core port registers and the buffers of the core pins. The core port nets
-reach the channel over the west banks on M6 as register outputs, so the
-crossing has a full cycle.
+the port buffers of the core pins, and in release 1.1 their delay cells. In
+release 1.0 it also holds the core port registers (754 of the 840 in run r24),
+so the core port nets reach the channel over the west banks on M6 as register
+outputs and the crossing has a full cycle. Release 1.1 leaves these registers
+to the placer, which in run r26 puts 534 of them in the channel (x 38.3 to 70.6
+um) and 306 at the west edge. At least 430 input registers (``back`` and
+``ingress_data``) then sit behind 33 um of M6 over the west banks, and the
+crossing falls within the 423 ps that a core input has inside the block
+(section 13). The core inputs keep 80.2 ps of setup slack at SS in r26
+(Integration Notes, section 3.1).
 
 No unit is fenced in the channel. The final layout of run r24 arranges the
 units as listed in the following table. Each range holds the middle 90% of the
@@ -1054,10 +1075,12 @@ lies under one ``VDD`` and one ``VSS`` M9 strap, which its own M8 straps
 reach. In release 1.1 (``QUEUE_SOUTH_WIDE``) the macro of cores 4 to 7
 stands in the widened south channel at x 95.47 to 101.55 um, centred between
 two neighbouring M9 straps nearest the channel's middle (1.74 um west of
-it). Centred on the middle, it lay under a ``VDD`` strap alone, and
-sign-off read 36.5% of static drop on its ``VSS`` (run r26). The pins keep the edges that the
-requirements give and are placed from the pin order file of the flow, as given
-below.
+it). Centred on the middle, it lay under a ``VDD`` strap alone, and sign-off
+read 36.5% of static drop on its ``VSS`` in the clean run at commit 733030a,
+before r26. On the final layout of r26 sign-off reads 1.22% on ``VSS`` and
+1.23% on ``VDD`` (estimates, from the SRAM power of section 12). The pins
+keep the edges that the requirements give and are placed from the pin order
+file of the flow, as given below.
 
 =====================================  =====  ========  ==============================
 Pins                                   Count  Edge      Placement
@@ -1162,10 +1185,12 @@ Ports          Clock       Outside     Inside     Driver           Load
 ``axi_*``      axi_clk     810 ps      963 ps     BUFx4 (LVT)      4 fF
 =============  ==========  ==========  =========  ===============  =====
 
-Each port is registered within a few cells of its pin. The budgets count from
-the mean clock arrival at the registers. Setup uncertainty is 27 ps and hold
-uncertainty 8 ps. The on-chip variation derate is 5% on cells and nets, early
-and late, and 10% on the SRAM macros, whose views are typical only.
+Each port is registered within a few cells of its pin, except that in release
+1.1 most core inputs cross the west banks before their register (section 11.2).
+The budgets count from the mean clock arrival at the registers. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps. The on-chip variation derate is
+5% on cells and nets, early and late, and 10% on the SRAM macros, whose views
+are typical only.
 
 The bank read path is the tightest macro path. The typical clock-to-output of
 218 ps becomes 240 ps with the derate (estimate), which leaves 900 - 27 - 240 =
@@ -1271,9 +1296,11 @@ Clock slew                 the limit of section 8.1 at every pin of the clock
 SLVT share                 SLVT cells at most 32% of all cells, LVT unlimited,
                            RVT allowed
 Utilization over the L     the area ratio of section 11.1, and per region
-Floorplan and scan         pin sides, keep-outs, empty notch, empty strip east
-                           of the banks, macro orientation and columns,
-                           routing layers, sixteen balanced chains
+Floorplan and scan         pin sides, keep-outs, empty notch, macro orientation
+                           and columns (in release 1.1 banks 1 and 3 at the
+                           strip's east edge, with no placement blockage in
+                           the strip), queue macros under both supplies' M9
+                           straps, routing layers, sixteen balanced chains
 Power grid                 after the grid stage: ``VDD`` and ``VSS`` connected,
                            no failed via, and every supply pin of each bank
                            and queue macro with a via to M5 and joined to an
