@@ -20,6 +20,7 @@ netlist is proved against the patched RTL afterwards.
 
 import argparse
 import gzip
+import os
 import hashlib
 import re
 import sys
@@ -100,47 +101,80 @@ def compile_function(text):
     return result
 
 
+def groups(text, start, end):
+    """Groups (kind, name, body) directly inside text[start:end]."""
+    header = re.compile(r"([A-Za-z_]+)\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{")
+    index = start
+    while True:
+        match = header.search(text, index, end)
+        if not match:
+            return
+        depth = 1
+        position = match.end()
+        while depth:
+            brace = text.find("{", position, end)
+            close = text.find("}", position, end)
+            if close == -1:
+                raise ValueError("unbalanced Liberty group " + match.group(2))
+            if brace != -1 and brace < close:
+                depth += 1
+                position = brace + 1
+            else:
+                depth -= 1
+                position = close + 1
+        yield match.group(1), match.group(2).strip(), text[match.end():position - 1]
+        index = position
+
+
 def read_liberty(paths):
-    """Cell name to (sequential, {output: function}, [inputs])."""
+    """Cell name to (sequential, {output: function}, [inputs], [outputs])."""
     cells = {}
     for path in paths:
         text = liberty_text(path)
-        for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", text):
-            name = match.group(1)
-            start = match.end()
-            depth = 1
-            index = start
-            while depth:
-                brace = text.find("{", index)
-                close = text.find("}", index)
-                if brace != -1 and brace < close:
-                    depth += 1
-                    index = brace + 1
-                else:
-                    depth -= 1
-                    index = close + 1
-            body = text[start:index]
-            sequential = bool(re.search(r"\b(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", body))
+        library = next(groups(text, 0, len(text)))
+        bus_types = {}
+        for kind, name, body in groups(library[2], 0, len(library[2])):
+            if kind == "type":
+                width = int(re.search(r"bit_width\s*:\s*(\d+)", body).group(1))
+                high = int(re.search(r"bit_from\s*:\s*(\d+)", body).group(1))
+                low = int(re.search(r"bit_to\s*:\s*(\d+)", body).group(1))
+                bus_types[name] = (max(high, low), min(high, low), width)
+        for kind, name, body in groups(library[2], 0, len(library[2])):
+            if kind != "cell" or name in cells:
+                continue
+            sequential = False
             outputs = {}
             inputs = []
-            for pin in re.finditer(r"\bpin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)\s*\{", body):
-                pin_start = pin.end()
-                following = body.find("\n    pin", pin_start)
-                pin_body = body[pin_start:following if following != -1 else len(body)]
-                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+            for pin_kind, pin_name, pin_body in groups(body, 0, len(body)):
+                if pin_kind in ("ff", "latch", "statetable", "memory"):
+                    sequential = True
+                    continue
+                if pin_kind not in ("pin", "bus"):
+                    continue
+                direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
                 direction = direction.group(1) if direction else "input"
-                function = re.search(r"\n\s*function\s*:\s*\"([^\"]*)\"", pin_body)
-                if direction == "output":
-                    outputs[pin.group(1)] = function.group(1) if function else None
-                elif direction == "input":
-                    inputs.append(pin.group(1))
+                function = re.search(r"(?:^|\n)\s*function\s*:\s*\"([^\"]*)\"", pin_body)
+                if pin_kind == "bus":
+                    bus_type = re.search(r"bus_type\s*:\s*\"?(\w+)", pin_body).group(1)
+                    high, low, width = bus_types[bus_type]
+                    names = ["%s[%d]" % (pin_name, bit) for bit in range(low, high + 1)]
+                    function = None
+                else:
+                    names = [pin_name]
+                for pin in names:
+                    if direction == "output":
+                        outputs[pin] = function.group(1) if function else None
+                    elif direction == "input":
+                        inputs.append(pin)
+            if "clock_gating_integrated_cell" in body:
+                sequential = True
             if any(function is None for function in outputs.values()):
                 sequential = True
             compiled = {}
             if not sequential:
                 for output, function in outputs.items():
                     compiled[output] = eval("lambda p, M: " + compile_function(function))
-            cells.setdefault(name, (sequential, compiled, inputs, sorted(outputs)))
+            cells[name] = (sequential, compiled, inputs, sorted(outputs))
     return cells
 
 
@@ -191,7 +225,15 @@ def read_verilog(path):
             continue
         name = odb_name(name)
         netlist.masters[name] = master
-        netlist.pins[name] = {pin: net_name(net) for pin, net in connection.findall(connections) if net}
+        pins = {}
+        for pin, net in connection.findall(connections):
+            if net.startswith("{"):
+                bits = [bit.strip() for bit in net.strip("{} ").split(",")]
+                for index, bit in enumerate(bits):
+                    pins["%s[%d]" % (pin, len(bits) - 1 - index)] = net_name(bit)
+            elif net:
+                pins[pin] = net_name(net)
+        netlist.pins[name] = pins
     if re.search(r"\n\s*assign\s", body):
         raise SystemExit("derive_patch: FAIL the synthesized netlist holds assign statements, which are not read")
     return netlist
@@ -256,6 +298,7 @@ class Simulation:
         self.seed = seed
         self.driver = {}
         self.words = {}
+        self.levels = defaultdict(int)
         for net in netlist.inputs:
             self.words[net] = word("port:" + net, seed)
         for name, master in netlist.masters.items():
@@ -296,9 +339,11 @@ class Simulation:
                 stack.extend(missing)
                 continue
             values = {input_pin: self.words.get(pins.get(input_pin), 0) for input_pin in inputs}
+            level = 1 + max([self.levels[pins[input_pin]] for input_pin in inputs if input_pin in pins], default=-1)
             for output in outputs:
                 if output in pins:
                     self.words[pins[output]] = functions[output](values, MASK)
+                    self.levels[pins[output]] = level
             stack.pop()
         return self.words[net]
 
@@ -319,6 +364,12 @@ INSERTED_PORTS = re.compile(r"^scan_out\[")
 # condition (three register fields equal, say) can hide in its few ones; its
 # gate is copied instead, down to nets that are matched safely.
 RARE = 256
+
+
+# Gate levels by which a reused net of the layout may lie deeper than the
+# net of the new synthesis that it stands for. The layout's nets carry
+# repair buffers that synthesis does not have.
+LEVEL_ALLOWANCE = int(os.environ.get("ECO_LEVEL_ALLOWANCE", "2"))
 
 
 def informative(value):
@@ -372,13 +423,20 @@ def derive(new, final, cells, seed, log, extra):
     log.append("change points: %d pins of %d registers or macros"
                % (len(changes), len({name for name, pin, net in changes})))
 
-    # Nets of the final netlist by word, the driving gate's output first
+    # Nets of the final netlist by word, the one fewest gates from the leaves
+    # first. A net is reused only where the layout has it in no more gate
+    # levels than the new synthesis, so that no path through the change grows
+    # longer than synthesis made it.
     final_sim.evaluate_all()
     by_word = {}
-    for net in sorted(final_sim.words, key=lambda n: (BUFFER_MASTER.match(
+    for net in sorted(final_sim.words, key=lambda n: (final_sim.levels[n], BUFFER_MASTER.match(
             final.masters.get(final_sim.driver.get(n, ("", ""))[0], "")) is not None, n)):
         if net in final_sim.driver or net in final.inputs:
             by_word.setdefault(final_sim.words[net], net)
+
+    def reusable(value, level, extra=0):
+        return (informative(value) and value in by_word
+                and final_sim.levels[by_word[value]] + extra <= level + LEVEL_ALLOWANCE)
 
     edits_cells = []
     edits_nets = []
@@ -410,11 +468,12 @@ def derive(new, final, cells, seed, log, extra):
                 stack.pop()
                 continue
             value = new_sim.value(current)
-            if informative(value) and value in by_word:
+            level = new_sim.levels[current]
+            if reusable(value, level):
                 mapped[current] = by_word[value]
                 stack.pop()
                 continue
-            if informative(value) and (MASK ^ value) in by_word:
+            if reusable(MASK ^ value, level, 1):
                 instance = new_instance(inverter)
                 output = new_net()
                 edits_connect.append((instance, "A", by_word[MASK ^ value]))
@@ -477,6 +536,7 @@ def derive(new, final, cells, seed, log, extra):
         net = final.pins[name][pin]
         loads[net] -= 1
         work.append(net)
+    # Removed in the order found, each gate after the gates that it drove
     removed = []
     removed_set = set()
     while work:
@@ -498,7 +558,7 @@ def derive(new, final, cells, seed, log, extra):
                 loads[source] -= 1
                 work.append(source)
 
-    return changes, edits_cells, edits_nets, disconnects, edits_connect, sorted(removed)
+    return changes, edits_cells, edits_nets, disconnects, edits_connect, removed
 
 
 def apply_edits(final, cells, edits_cells, disconnects, edits_connect, removed):

@@ -15,6 +15,7 @@ ECO_LOGS  := $(ECO_DIR)/logs
 # (35.5 against 37.5 ps), and the release target is 20 ps.
 export ECO_SETUP_TARGET  ?= 25
 export ECO_REPAIR_PASSES ?= 4
+export ECO_TIMER_PASSES  ?= 10
 
 # Patched RTL and its synthesized netlist, for the reset check
 ECO_RTL_DIR       ?= $(ECO_DIR)/rtl
@@ -49,7 +50,7 @@ $(ECO_DIR)/eco_2_route.odb: $(ECO_DIR)/eco_1_place.odb eco/route.tcl flow/route_
 	$(call run_eco,eco/route.tcl,$(ECO_LOGS)/eco_2_route.log)
 	grep '^reroute' $(ECO_LOGS)/eco_2_route.log
 
-$(ECO_DIR)/eco_3_repair.odb: $(ECO_DIR)/eco_2_route.odb eco/repair.tcl flow/route_reserves.tcl $(ECO_DEPS)
+$(ECO_DIR)/eco_3_repair.odb: $(ECO_DIR)/eco_2_route.odb eco/repair.tcl tools/eco_setup_repair.tcl flow/route_reserves.tcl $(ECO_DEPS)
 	$(call run_eco,eco/repair.tcl,$(ECO_LOGS)/eco_3_repair.log)
 	grep -E '^(eco |reroute)' $(ECO_LOGS)/eco_3_repair.log
 
@@ -83,6 +84,6 @@ $(ECO_DIR)/scan_chains.txt: $(ECO_BASE)/scan_chains.txt
 eco-checks: eco-views $(ECO_DIR)/scan_chains.txt
 	$(ECO_MAKE) -o $(ECO_SYNTH_NETLIST) checks check-floorplan compare-views check-lef \
 	    CHECKS=$(ECO_DIR)/checks CHECK_DEF=$(ECO_DIR)/9_final.def \
-	    RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) GRID_DB=$(ECO_BASE)/3_pdn.odb
+	    RTL_FILES='$(ECO_RTL_FILES)' SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) GRID_DB=$(ECO_BASE)/3_pdn.odb SKEW_LIMIT=50
 
 endif

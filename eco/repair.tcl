@@ -121,6 +121,46 @@ for {set pass 1} {$pass <= $::env(ECO_REPAIR_PASSES)} {incr pass} {
     if {!$gained} break
 }
 
+# Ends still under the target get the timer's setup repair, which also
+# buffers and clones. Its new and resized cells join the changed cells.
+set left [find_timing_paths -through $nets -path_delay max -slack_max $setup_target -sort_by_slack \
+    -group_path_count 10000 -endpoint_path_count 1]
+set eco_setup_passes $::env(ECO_TIMER_PASSES)
+set timer_added 0
+set timer_resized 0
+if {[llength $left]} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    source tools/eco_setup_repair.tcl
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            dict set changed_cells $name ""
+            incr timer_added
+        } elseif {[dict get $masters $name] ne $master} {
+            if {![dict exists $changed_cells $name]} {
+                dict set changed_cells $name [dict get $masters $name]
+            }
+            incr timer_resized
+        }
+    }
+    set timer_names {}
+    dict for {name -} $changed_cells {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend timer_names [$net getName]
+            }
+        }
+    }
+    set nets [get_nets [lsort -unique [concat $names $timer_names]]]
+}
+puts "eco repair: [llength $left] ends under $setup_target ps after resizing, timer repair added $timer_added cells\
+and resized $timer_resized"
+
 # ------------------------------------------------------------------------------
 # Hold: delay cells in front of the failing endpoints
 # ------------------------------------------------------------------------------
