@@ -1315,3 +1315,80 @@ There is one flat level, so no script for flat timing across a hierarchy is
 needed. Until sign-off passes, each miss is listed with its figure in the
 pending list of the sign-off configuration. The tools that run each step are
 named in the tools folder's README.
+
+16 Release 1.2
+==============
+
+Release 1.2 reads a source register once, however many fields name it
+(section 6.3). It is built as a functional ECO on the signed-off layout of
+release 1.1, whose RTL, scripts and database stay as they are, so that the
+same build makes both releases.
+
+16.1 Change
+-----------
+
+The change lies in the decode of a queue head, which is evaluated when an
+operation becomes head and held in the head register. Two fields that name
+one register share its read cycle, and only distinct registers of one bank
+take further cycles. The read cycles of the three operands, the bank masks of
+each read edge and the number of read edges change, for 192 head register bits
+of the eight cores. The register file already forms a bank's row from the
+fields read at an edge, and the operand stage captures each operand on its own
+read cycle, so both serve shared reads unchanged. The RTL and testbench change
+is one patch in ``eco/``, which the build applies to a copy of the sources.
+
+16.2 Gate-level change
+----------------------
+
+No tool computes a functional patch, so the edit list is derived. The
+patched copy is synthesized with the script of release 1.1. Both netlists,
+the synthesized one and the final one of release 1.1, are simulated on the
+same random words, in which every register, latch, clock gate, macro output
+and input port is a leaf with a word drawn from its name. A register or macro
+input whose word differs is a change point. Each change point is driven from
+a copy of the new logic behind it, cut at every net that the final netlist
+already carries with the same word, or its complement behind an inverter,
+unless that net lies more than two gate levels deeper than in synthesis.
+Gates of the final netlist that then drive nothing are removed. The words
+favour equal register fields (design review E1), nearly constant nets are
+never reused, and a change point that the first seed misses shows on the
+seeds of the check and joins the next round. The edited netlist must carry
+the new word at every register and macro input on three seeds, and it is
+then proved equal to the patched RTL by the equivalence checker.
+
+The list is committed, and the build derives it again and stops when the two
+differ.
+
+16.3 Layout
+-----------
+
+The ECO stage starts from the final database of release 1.1 and removes its
+fill. New cells are placed at the centre of their connected pins and
+legalized with every other cell locked. The nets with changed pins are routed
+again incrementally. Setup is repaired on the paths through the changed nets
+to 25 ps at SS, first by sizing, then by the timer's repair with no cell
+moved and the clock tree untouched. Hold is repaired to 12 ps at FF by delay
+cells at the failing ends. The layout is then filled, extracted and written
+with its hand-off views. Clock tree, pins, outline, power grid and scan
+chains are those of release 1.1.
+
+16.4 Targets
+------------
+
+Release 1.2 keeps every target of the specification, and adds the following
+ones, held as goals in its sign-off configuration ``vcp-eco`` or by the own
+checks. The release 1.1 figures come from run r26.
+
+=============================================  =============  ==================
+Figure                                         Release 1.1    Release 1.2 target
+=============================================  =============  ==================
+Free choice (``bench_random_throughput_pct``)  75.00 %        at least 77.0 %
+Workload (``bench_throughput_pct``)            99.86 %        no lower
+Accumulate chain                               86.92 %        no lower
+Setup at SS, both modes                        +37.5 ps       at least +20 ps
+Hold at FF, both modes                         +10.5 ps       at least +8 ps
+Skew at SS, both clocks, from the ports        42.9 ps        at most 50 ps
+Clock slew, own check, SS and FF               57.0, 47.6 ps  at most 72 ps
+Frozen ports, pins, pin order, outline, tree   none           pass
+Router violations                              0              0
+=============================================  =============  ==================

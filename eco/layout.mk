@@ -41,7 +41,7 @@ run_eco   = ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR) ECO_EDITS=$(ECO_EDITS) $(cal
 
 eco-layout: $(ECO_DIR)/9_final.gds
 
-$(ECO_DIR)/eco_1_place.odb: $(ECO_BASE)/9_final.odb $(ECO_EDITS) eco/place.tcl $(ECO_DEPS)
+$(ECO_DIR)/eco_1_place.odb: $(ECO_BASE)/9_final.gds $(ECO_EDITS) eco/place.tcl $(ECO_DEPS)
 	mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
 	$(call run_eco,eco/place.tcl,$(ECO_LOGS)/eco_1_place.log)
 	grep '^eco ' $(ECO_LOGS)/eco_1_place.log
