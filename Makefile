@@ -274,7 +274,7 @@ signoff-1.1: $(BUILD)/9_final.gds views
 signoff-1.2: eco-edits eco-layout eco-views
 	signoff run signoff/vcp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(ECO_LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(ECO_LOGS)/signoff.log; \
-	    $(MAKE) eco-equivalence eco-checks || status=1; \
+	    $(MAKE) eco-equivalence eco-lanes8 eco-checks || status=1; \
 	    exit $$status
 
 ci:

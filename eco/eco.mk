@@ -101,3 +101,41 @@ endif
 
 ECO_DIR := $(ECO_BUILD)
 include eco/layout.mk
+
+# ------------------------------------------------------------------------------
+# Picture of the ECO's layout with its new cells marked
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_BUILD)/9_final_eco.png
+
+$(ECO_BUILD)/9_final_eco.png: $(ECO_BUILD)/9_final.gds scripts/layout_picture.tcl scripts/mark_cells.py
+	PICTURE_DEF=$(abspath $(ECO_BUILD)/9_final.def) PICTURE_PNG=$(abspath $(ECO_BUILD)/9_final.png) PICTURE_POWER=false \
+	    PICTURE_RESOLUTION=0.25 $(call run_open,scripts/layout_picture.tcl,$(ECO_LOGS)/9_final_png.log)
+	python3 scripts/mark_cells.py $(ECO_BUILD)/9_final.png $(ECO_BUILD)/9_final.def 'eco_*' $@
+
+# ------------------------------------------------------------------------------
+# Short run of the 8-lane build of the patched copy
+# ------------------------------------------------------------------------------
+
+LANES8      := $(ECO_BUILD)/lanes8
+LANES8_RUNS := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
+
+.PHONY: eco-lanes8
+
+$(LANES8)/obj/vcp_tb: $(ECO_SRC)/design.json | $(ECO_LOGS)
+	mkdir -p $(LANES8)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
+	    --top-module vcp_tb -Mdir $(LANES8)/obj -o vcp_tb \
+	    $$(python3 -c 'import json; design = json.load(open("$(ECO_SRC)/design.json")); \
+	        print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))') \
+	    > $(LANES8)/build.log 2>&1 || { tail -20 $(LANES8)/build.log; exit 1; }
+
+eco-lanes8: $(LANES8)/obj/vcp_tb
+	@status=0; for run in $(LANES8_RUNS); do \
+	    log=$(LANES8)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
+	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=0.9 > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+	        echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
+	done; exit $$status

@@ -19,7 +19,7 @@ LAYOUT_JOBS=${CI_LAYOUT_JOBS:-7}
 LOGS=build/ci
 STEPS=(function place floorplan power-grid early equivalence-synth route finish
        constrained equivalence-final equivalence-case layout-signoff
-       eco-function eco-edits eco-layout eco-equivalence eco-layout-signoff)
+       eco-function eco-lanes8 eco-edits eco-layout eco-equivalence eco-layout-signoff)
 
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -66,6 +66,7 @@ function_lane() {
     step function signoff run signoff/vcp.toml -j "$FUNCTION_JOBS" \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
     step eco-function make -j1 eco-function SIGNOFF_JOBS="$FUNCTION_JOBS"
+    step eco-lanes8 make -j1 eco-lanes8
 }
 
 # Floorplan and scan targets, the power grid, constraints and taps, and the
