@@ -1366,8 +1366,10 @@ The ECO stage starts from the final database of release 1.1 and removes its
 fill. New cells are placed at the centre of their connected pins and
 legalized with every other cell locked. The nets with changed pins are routed
 again incrementally. Setup is repaired on the paths through the changed nets
-to 25 ps at SS, first by sizing, then by the timer's repair with no cell
-moved and the clock tree untouched. Hold is repaired to 12 ps at FF by delay
+to 25 ps at SS, first by sizing, then by the timer's repair with the
+registers and the clock network kept from sizing. Every cell that the timer's
+repair moved without changing it is put back, and only new and resized cells
+are legalized. Hold is repaired to 12 ps at FF by delay
 cells at the failing ends. The layout is then filled, extracted and written
 with its hand-off views. Clock tree, pins, outline, power grid and scan
 chains are those of release 1.1.

@@ -133,7 +133,42 @@ if {[llength $left]} {
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+
+    # Registers and the clock network are kept from sizing. The repair
+    # legalizes its own changes by moving neighbours, clock buffers among
+    # them: every cell that it did not change goes back to its place, and the
+    # legalization below moves the changed cells instead.
+    set places [dict create]
+    set kept {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+        set clock_cell [expr {[[$inst getMaster] isSequential]}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {$clock_cell && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
     source tools/eco_setup_repair.tcl
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $places $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        lassign [dict get $places $name] x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr restored
+        }
+    }
+    puts "eco repair: $restored cells that the timer's repair moved are put back"
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
