@@ -48,9 +48,11 @@ proc arrivals {pin} {
     list $early $late [expr {($early + $late) / 2}]
 }
 
-# The edge at each clock port is taken at the first pin behind it, as the
-# skew check counts. It holds the delay of the driving cell that the
-# constraints give the port.
+# The edge at each clock port is taken at the first pin behind it, which
+# holds the delay of the driving cell that the constraints give the port.
+# The skew check counts from the port itself since release 1.1, so the
+# windows here start later by the wire from the port to that pin (8.9 ps on
+# clk at SS in release 1.1).
 set port_edge [dict create]
 foreach port {clk axi_clk} {
     set first ""
