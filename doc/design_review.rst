@@ -521,6 +521,15 @@ placed layout with 63.0% of the L. In r24 the same checks passed with the same
 figures, the floorplan check ran on the final layout and passed with 64.4% of
 the L, and both timing models came within 1.0 ps of STA.
 
+Release 1.2, the functional ECO of section 16 of the Design Specification,
+was signed off by run r27 (record ``runs/r27_release.rst``), which rebuilt
+release 1.1 with its r26 layout and sign-off figures. On the patched copy all
+twelve testbench runs pass in the sign-off run of ``vcp-eco``, with 99.8% of
+lines and 99.6% of branches and the mutants at 30 of 30 and 19 of 20, the
+survivor again being V1's. The workload measures 99.86%, the free choice
+77.31% and the accumulate chain 92.99%, and the 8-lane build's arith, banks
+and stall runs pass.
+
 Release 1.1 was signed off by run r26, a clean ``make signoff`` with
 ``--record`` from an empty build at commit 6e8dc54, and its release run on
 the same build (record ``runs/r26_release.rst``). All testbench, coverage and
@@ -696,6 +705,34 @@ when its run has passed.
    * - S5
      - none
      - r26 view comparison, 37 figures a corner within 1.0 ps
+     - closed
+   * - E1
+     - none
+     - the edit list derived in three rounds (187, 191, 192 change points)
+       and proved equal to the patched RTL; sign-off equiv and rtl of
+       ``vcp-eco`` pass in r27
+     - closed
+   * - E2
+     - banks run passes on the patched copy at 16 and 8 lanes; its directed
+       cases fail on the RTL of release 1.1 (46 of 136)
+     - none
+     - closed
+   * - E3, E8, E9, E10
+     - none
+     - documents corrected; r27 sign-off of both releases passes
+     - closed
+   * - E4
+     - banks run at 16 and 8 lanes passes on the patched copy
+     - none
+     - closed
+   * - E5
+     - none
+     - the ECO stage removes fill first; frozen clock tree, skew (43.0 ps)
+       and clock slew (56.9 ps) pass on the r27 ECO layout
+     - closed
+   * - E6, E7
+     - banks run (starvation probe) passes at 16 and 8 lanes
+     - none
      - closed
    * - V1
      - banks run checks the exact starvation cycle, proof passes outside

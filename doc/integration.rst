@@ -391,8 +391,18 @@ settling time at SS.
 7 Hand-off views
 ================
 
-``make views`` builds the views below into ``build/vcp/views`` from the final
-database, and ``make signoff`` builds them too. Each view, the make target
+The hand-off views of release 1.2 come from the layout of its ECO, and
+``make eco-views`` (and ``make signoff``) builds them into
+``build/vcp_eco/views``. Those of release 1.1 are built by ``make views``
+into ``build/vcp/views``. The ECO keeps the pins, the outline, the clock
+tree and the power grid of release 1.1, and on the r27 layouts the port
+clock figures of this section moved by at most 0.5 ps (the narrowest
+window is 115.5 ps at SS in release 1.2, against 116.0 ps), so the tables
+of section 3.1, from release 1.1's run r26, serve both releases within
+that.
+
+``make views`` builds the views below from the final database, and
+``make signoff`` builds them too. Each view, the make target
 and script that produce it, and the run that checked it are listed in the
 following table.
 

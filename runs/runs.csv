@@ -20,3 +20,5 @@ r23_clean_signoff,2026-12-24,b09283e,sign-off (FAIL on record only),15.5,0.0,3.8
 r24_release,2026-12-24,eb57e4e,sign-off (PASS),15.5,0.0,3.8,15482,0,8409.4,55470
 r25_strip,2026-12-24,98184b3,final (flow, RELEASE=1.1),18.3,0.0,12.1,979,0,8302.3,53965
 r26_release,2026-12-24,6e8dc54,sign-off (PASS),35.5,0.0,12.1,1114,0,8387.9,55003
+r27_release_1.1,2026-12-25,e3dd170,sign-off (PASS),35.5,0.0,12.1,1114,0,8387.9,55003
+r27_release_1.2,2026-12-25,e3dd170,sign-off (PASS),26.3,0.0,11.6,,0,8421.9,55274

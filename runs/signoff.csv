@@ -15,3 +15,19 @@ vcp,setup_slack_ns,0.037543
 vcp,synth_cells,46714
 vcp,timed_endpoints,43790
 vcp,wire_length_um,803938
+vcp-eco,bench_accumulate_throughput_pct,92.99
+vcp-eco,bench_cycles,24159
+vcp-eco,bench_random_throughput_pct,77.31
+vcp-eco,bench_throughput_pct,99.86
+vcp-eco,cell_area_um2,8428.1
+vcp-eco,core_area_um2,37895.8
+vcp-eco,die_area_um2,38329.2
+vcp-eco,excepted_endpoints,0
+vcp-eco,exceptions,2
+vcp-eco,hold_slack_ns,0.010203
+vcp-eco,period_ns,0.9
+vcp-eco,power_mw,98.7322
+vcp-eco,setup_slack_ns,0.036509
+vcp-eco,synth_cells,47045
+vcp-eco,timed_endpoints,43790
+vcp-eco,wire_length_um,810472

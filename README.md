@@ -10,51 +10,116 @@ held in eight single-port SRAM banks. It is delivered as one flat hard macro,
 and an L-shaped outline that leaves the north-east corner to the cluster's DMA
 engine.
 
-<img src="runs/r26_final.png" alt="vcp layout, run r26" width="360">
+<img src="runs/r27_final_eco.png" alt="vcp layout of release 1.2, run r27, with the ECO cells marked" width="360">
 
 The west bank column and the upper two banks of the east column face each
 other across one channel that holds the operand selection, the lanes and
 write-back. Below the notch the channel widens east to the other two banks,
-which stand at the east edge of the strip east of the banks.
+which stand at the east edge of the strip east of the banks. The white
+squares mark the 483 cells that the ECO of release 1.2 added, next to the
+queue heads in the channel.
 
-**Status: signed off, release 1.1.** The figures below come from run r26, a
-clean `make signoff` from an empty build at commit 6e8dc54, and from the
-release run on the same build (record [runs/r26_release.rst](runs/r26_release.rst)).
-Release 1.0 (run r24, commit eb57e4e) is the earlier signed-off layout. The
-RTL is frozen at 99b76ae, and the outline at 196.56 um by 195.0 um.
+**Status: signed off, release 1.2.** Release 1.2 is a functional ECO on the
+signed-off layout of release 1.1. The figures below come from run r27, a
+clean `make signoff` from an empty build at commit e3dd170, which rebuilt
+release 1.1 (its final DEF equals r26's), applied the ECO, and ran sign-off
+and the own checks on both layouts, and from the release runs of both
+sign-off configurations on the same build (record
+[runs/r27_release.rst](runs/r27_release.rst)). Later commits change only
+documents, comments and the recorded figures. The RTL of release 1.1 stays
+frozen at 99b76ae, and release 1.2's change to it is the patch in
+[eco/](eco/). The outline is 196.56 um by 195.0 um.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run r26.
+The table compares the specification's targets with the figures of release
+1.2 in run r27.
 
-| Target | Specification | Measured (run r26) | Source |
+| Target | Specification | Measured (release 1.2, run r27) | Source |
 |---|---|---|---|
-| Setup, both modes, SS and FF | slack >= 0 | +37.5 ps worst (functional, SS); shift mode +4,497 ps | sign-off |
-| Hold, both modes, SS and FF | slack >= 0 | +10.5 ps worst (functional and shift, FF) | sign-off |
-| Clock skew, register, latch and macro clock pins of both clocks | <= 60 ps | 42.9 ps SS, 25.6 ps FF across clk and axi_clk (38.9 ps SS within clk) | own skew check |
-| Clock transition on the clock network | <= 72 ps at SS and FF (constraints), <= 60 ps at TT at clock pins (sign-off) | 57.0 ps SS, 47.6 ps FF, both modes; 26.5 ps at TT | own clock slew check; sign-off |
-| SLVT share of cells | <= 32 % | 4.8 % of 55,144 | own SLVT check |
+| Setup, both modes, SS and FF | slack >= 0 | +36.5 ps worst (functional, SS); shift mode +4,497 ps | sign-off |
+| Hold, both modes, SS and FF | slack >= 0 | +10.2 ps worst (functional and shift, FF) | sign-off |
+| Clock skew, register, latch and macro clock pins of both clocks | <= 60 ps | 43.0 ps SS, 25.6 ps FF across clk and axi_clk (38.9 ps SS within clk) | own skew check |
+| Clock transition on the clock network | <= 72 ps at SS and FF (constraints), <= 60 ps at TT at clock pins (sign-off) | 56.9 ps SS, 47.7 ps FF, both modes; 26.8 ps at TT | own clock slew check; sign-off |
+| SLVT share of cells | <= 32 % | 5.0 % of 55,415 | own SLVT check |
 | Static IR drop per rail | <= 3 % | VDD 1.23 % (8.6 mV), VSS 1.22 % (8.5 mV), on the SRAM power estimates | sign-off |
 | Throughput, workload (sources of each operation in three banks) | >= 75 % | 99.86 % | bench run workload in sign-off |
-| Stall and broadcast, no timing exception | slack > 0 at SS and FF | stall +140.1 ps SS, +464.7 ps FF (latest arrival at the farthest lane 860.4 and 477.3 ps); broadcast +194.4 ps SS, +535.8 ps FF (905.9 and 483.8 ps) | own stall and broadcast report |
+| Stall and broadcast, no timing exception | slack > 0 at SS and FF | stall +132.6 ps SS, +460.3 ps FF (latest arrival at the farthest lane 863.5 and 479.1 ps); broadcast +194.4 ps SS, +535.8 ps FF (905.9 and 484.0 ps) | own stall and broadcast report |
 | Outline | L in 196.56 x 195.0 um, die area <= 38,330 um2 | 38,329 um2 | sign-off goals |
-| Utilization over the L | 62 % at RTL freeze, placement may add 6 | 63.1 % placed, 64.3 % final | own floorplan check |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst 286.7 ps of 320 ps at SS | sign-off |
+| Utilization over the L | 62 % at RTL freeze, placement may add 6 | 63.1 % placed (release 1.1), 64.4 % final | own floorplan check |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over, worst 285.4 ps of 320 ps at SS | sign-off |
 | Router, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond stock blocks, LVS pass | sign-off |
-| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC, pin order | built by `make signoff`; each timing model within 1.0 ps of STA at 37 figures of its corner (worst 0.90 ps); the LEF routes to all 1,084 signal pins | own view comparison and LEF check |
+| Hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC, pin order | built by `make signoff` from the ECO's layout in `build/vcp_eco/views/`; each timing model within 1.0 ps of STA at 37 figures of its corner (worst 0.90 ps); the LEF routes to all 1,084 signal pins | own view comparison and LEF check |
 
 For information, with no target: with registers drawn freely the same
-streams measure 75.00 %, and an accumulate chain (each core streams
-multiply-adds into one register, vd = vc) measures 86.92 %. Full rate needs
-each operation's sources in different banks, which the interface
-specification states as a register allocation rule. The size was planned at
-about 80,000 placed cells before the RTL existed. At 16 lanes, the largest
-lane count, synthesis gives 46,714 standard cells and the final layout
-55,003 (55,144 with tie cells), with nothing added and no function cut. Power on the
-workload is 98.41 mW at TT, of which 69.12 mW is the SRAM estimates.
-Coverage is 99.8 % of lines and 99.6 % of branches, and the mutants score
-30 of 30 and 19 of 20 in the control logic. The survivor is equivalent, as
-`make proof-age-mutant` proves (design review V1).
+streams measure 77.31 % (75.00 % in release 1.1), and an accumulate chain
+(each core streams multiply-adds into one register, vd = vc) measures
+92.99 %. Full rate needs the distinct sources of each operation in different
+banks, which the interface specification states as a register allocation
+rule. The size was planned at about 80,000 placed cells before the RTL
+existed. At 16 lanes, the largest lane count, synthesis of release 1.2 gives
+47,045 standard cells and its final layout 55,274 (55,415 with tie cells),
+with nothing added and no function cut. Power on the workload is 98.73 mW at
+TT, of which 69.15 mW is the SRAM estimates. Coverage is 99.8 % of lines and
+99.6 % of branches, and the mutants score 30 of 30 and 19 of 20 in the
+control logic. The survivor is equivalent, as `make proof-age-mutant` proves
+(design review V1).
+
+## Release 1.2
+
+Release 1.2 reads a source register once, however many of the fields `va`,
+`vb` and `vc` name it, and only distinct registers in one bank serialize.
+Release 1.1 read a register once for each field that named it, so an
+operation that named one register twice held issue for a cycle that it did
+not need. The interface specification (section 4.1) gives the outcome of
+every pattern of sources in both releases, and the design specification
+(section 16) describes the ECO.
+
+- The change lies in the decode of a queue head. The patch in
+  [eco/release_1_2.patch](eco/release_1_2.patch) changes it and the
+  testbench, which adds 136 directed cases to the banks run, each checking
+  retire times and the CONFLICT counter. The directed run fails on the RTL
+  of release 1.1 (46 of the cases), as it must.
+- The build applies the patch to a copy and synthesizes it. A generator
+  ([eco/derive_patch.py](eco/derive_patch.py)) compares that netlist with
+  the final netlist of release 1.1 by simulation on random words and writes
+  the edit list [eco/release_1_2.eco](eco/release_1_2.eco): 192 head
+  register inputs change, 483 cells are added and 212 removed. The list is
+  committed, and the build stops when a list derived again differs.
+- The ECO stage places the new cells next to their loads with every other
+  cell locked, routes the 978 changed nets again, repairs setup and hold on
+  the changed paths, fills and extracts. The ECO netlist is proved equal to
+  the patched RTL, and sign-off's equiv and rtl checks pass against the
+  patched copy's synthesis.
+- The sign-off configuration [signoff/vcp_eco.toml](signoff/vcp_eco.toml)
+  includes the locked limits, freezes ports, pins, pin order, outline and
+  clock tree against the final layout of release 1.1, and holds the ECO's
+  targets as goals.
+
+The targets of the ECO against release 1.1 are given below.
+
+| Figure | Release 1.1 (r26) | Target | Release 1.2 (r27) | Result |
+|---|---|---|---|---|
+| Free choice, `bench_random_throughput_pct` | 75.00 % | at least 77.0 % | 77.31 % | met |
+| Workload, `bench_throughput_pct` | 99.86 % | no lower | 99.86 % | met |
+| Accumulate chain | 86.92 % | no lower | 92.99 % | met |
+| Sign-off setup at SS, both modes | +37.5 ps | at least +20 ps | +36.5 ps | met |
+| Sign-off hold at FF, both modes | +10.5 ps | at least +8 ps | +10.2 ps | met |
+| Skew at SS, both clocks, from the ports | 42.9 ps | at most 50 ps | 43.0 ps | met |
+| Clock slew, own check | 57.0 / 47.6 ps | within 72 ps at SS and FF | 56.9 / 47.7 ps | met |
+| Frozen items | none | pass | 5 of 5 (ports, pins, pin order, outline, clock tree) | met |
+| ECO size | none | reported | 483 cells added, 212 removed, 101 resized, 28 moved; 1,959 nets routed again by the stage's count, 2,171 by sign-off's | reported |
+| Router | 0 violations | 0 violations | 0 violations | met |
+
+The ECO took 7 minutes 49 seconds of layout in r27 (derivation of the edit
+list 2 minutes 43 seconds beside it). Each added cell is logic of the
+change, since the ECO's repair resized cells and added no buffer or delay
+cell. The accumulate figure rose because the earlier phases of the arith run
+issue differently and so leave other accumulators. In bench runs outside
+sign-off with seeds 1 to 6, it ranged from 86.9 to 94.1 % in release 1.2 and
+from 86.9 to 92.8 % in release 1.1, and seed 5 gave 86.87 % in release 1.2,
+under the 86.92 % of release 1.1, so the target holds at the configured seed
+only.
 
 ## Release 1.1
 
@@ -100,8 +165,28 @@ widened south channel, at 106 % of what detailed routing can fill; 0.6 % of
 the die is above 100 %. Detailed routing ends with no violation (runs r25
 and r26).
 
-Nothing is open in [signoff/pending](signoff/pending). The following
-weaknesses stay listed:
+Nothing is open in [signoff/pending](signoff/pending) for either release.
+The following weaknesses stay listed. Those of release 1.1's layout hold for
+release 1.2, whose layout keeps it but for the ECO's cells:
+
+- The edit list of the ECO rests on simulation with random words: a change
+  point that no word shows, or a net reused on a chance match of words,
+  would be found only by the proof of the ECO netlist against the patched
+  RTL, which then fails. The generator's early versions missed up to 16 of
+  the 192 changed registers on one seed (design review E1).
+- The ECO's setup repair sizes one cell at a time, on one thread, and takes
+  about 6 of the stage's 8 minutes.
+- The accumulate figure depends on the bench's random draw, and one of six
+  seeds gave 86.87 % in release 1.2, under release 1.1's 86.92 %.
+- On release 1.1's testbench the 8-lane banks run fails 16 checks of its
+  starvation probe, which expected one retire in each cycle. The patch of
+  release 1.2 mends the probe, and release 1.2's 8-lane short run passes
+  (`make eco-lanes8`). No 8-lane run of release 1.1 passed.
+- The port clock check, and with it the clock windows of the integration
+  notes, counts each clock from the first pin behind its port, where the
+  skew check counts from the port. The windows therefore start later by the
+  wire from the port (8.9 ps on `clk` at SS). Which reference the cluster
+  should use is not settled.
 
 - Sign-off's electrical check does not apply the clock-path transition
   limit of the constraints: on the r24 layout, with the limit in its
@@ -145,15 +230,16 @@ weaknesses stay listed:
 
 ## Rebuilding
 
-Run `make signoff` in a clean checkout with the tools of
-[tools/README.rst](tools/README.rst); it builds every result of release 1.1,
-the views in `build/vcp/views/` included. Run r26 took 53 minutes with
-the flow's 8 threads and `SIGNOFF_JOBS=8`. To rebuild release 1.0
-exactly, check out commit eb57e4e and run the same command (run r24 took 50
-minutes).
-`make RELEASE=1.0` at this commit builds release 1.0's floorplan and tree
-under this commit's constraints, whose clock-path limit changes its tree, so
-it is not the signed-off 1.0.
+Run `make -j3 signoff` in a clean checkout with the tools of
+[tools/README.rst](tools/README.rst). It builds and signs off release 1.1 in
+`build/vcp/` and then release 1.2, the ECO on it, in `build/vcp_eco/`, each
+with its views. Run r27 took 85 minutes with `-j3` with the flow's 8 threads and
+`SIGNOFF_JOBS=8`. `make signoff-1.1` alone rebuilds release 1.1, whose
+layout equals that of its sign-off commit 6e8dc54 (8edfefb holds its last
+records). To rebuild release 1.0 exactly, check out commit eb57e4e and run
+`make signoff` (run r24 took 50 minutes). `make RELEASE=1.0` at this commit
+builds release 1.0's floorplan and tree under this commit's constraints,
+whose clock-path limit changes its tree, so it is not the signed-off 1.0.
 
 ## Using the repository
 
@@ -165,7 +251,11 @@ it is not the signed-off 1.0.
 | `make RELEASE=1.0` | the flow with the bank columns, tree and hold repair of release 1.0, under this commit's constraints (not the signed-off 1.0, which is built from commit eb57e4e) |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/vcp/views/`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, pin order |
-| `make signoff` | the views, the whole sign-off run, the project's own checks, the floorplan check on the final layout, the comparison of the timing models with the block's own timing and the LEF check; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make signoff` | for release 1.1 and then release 1.2: the views, the whole sign-off run, the project's own checks, the floorplan check on the final layout, the comparison of the timing models with the block's own timing and the LEF check; for release 1.2 also the ECO netlist's proof against the patched RTL and the 8-lane short run; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make eco-edits` | the patched copy, its synthesis and the edit list derived again and compared with the committed one |
+| `make eco-layout`, `make eco-views` | the ECO of release 1.2 on the final layout of release 1.1, and its hand-off views in `build/vcp_eco/views/` |
+| `make eco-checks`, `make eco-equivalence`, `make eco-lanes8` | the own checks on the ECO's layout (skew held to 50 ps), its netlist proved against the patched RTL, and the 8-lane short run of the patched copy |
+| `make eco-picture` | the ECO's layout with its cells marked |
 | `make checks` | the project's own checks: clock skew, SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports, scan_en settling against half the shift period, and the power grid after its stage |
 | `make check-cases` | each of the project's own checks on its bad input, which it must fail |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
