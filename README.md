@@ -124,8 +124,9 @@ only.
 ## Release 1.1
 
 Release 1.1 is the design of commit 6e8dc54, built and signed off by run
-r26 from an empty build folder; later commits change only documents and the
-recorded sign-off figures. It keeps the RTL and the outline of release 1.0
+r26 from an empty build folder. Its RTL and layout scripts are unchanged
+since, and run r27 rebuilt it at commit e3dd170 with the same final layout
+and sign-off figures. It keeps the RTL and the outline of release 1.0
 and changes the floorplan, the clock tree and the hold repair:
 
 - Banks 1 and 3 stand in the strip east of the banks, 0.54 um inside the
