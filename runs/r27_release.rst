@@ -204,7 +204,10 @@ The worst setup path is the same as release 1.1's, 1.0 ps closer, and the
 paths through the ECO's logic are not the worst in either mode. The sign-off
 run of release 1.1 in r27 (``vcp``, SIGNOFF PASS, 28 groups, record written)
 gave r26's figures to the last digit, and its release run gave SIGNOFF PASS
-with 29 groups. @@RELEASE12@@
+with 29 groups and the record check 18 of 18 (30 minutes, beside the ECO's
+part of ``make signoff``). The release run of ``vcp-eco`` on the same build
+gave SIGNOFF PASS with 30 groups, the record check 18 of 18 against the
+figures that r27 wrote (25 minutes).
 
 5 Own checks
 ------------

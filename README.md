@@ -24,7 +24,8 @@ signed-off layout of release 1.1. The figures below come from run r27, a
 clean `make signoff` from an empty build at commit e3dd170, which rebuilt
 release 1.1 (its final DEF equals r26's), applied the ECO, and ran sign-off
 and the own checks on both layouts, and from the release runs of both
-sign-off configurations on the same build (record
+sign-off configurations on the same build, SIGNOFF PASS with 29 and 30
+groups and the record check 18 of 18 each (record
 [runs/r27_release.rst](runs/r27_release.rst)). Later commits change only
 documents, comments and the recorded figures. The RTL of release 1.1 stays
 frozen at 99b76ae, and release 1.2's change to it is the patch in
