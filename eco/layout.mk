@@ -10,9 +10,9 @@ ECO_LOGS  := $(ECO_DIR)/logs
 # Settings
 # ------------------------------------------------------------------------------
 
-# Setup slack at SS that the repair keeps on the changed paths (ps). The
-# flow's extraction read the final setup of run r26 2 ps under sign-off's
-# (35.5 against 37.5 ps), and the release target is 20 ps.
+# Setup slack at SS that the repair keeps on the changed paths (ps): the
+# release target of 20 ps and 5 ps for the difference between the flow's
+# extraction and sign-off's (2 ps on the final layout of run r26).
 export ECO_SETUP_TARGET  ?= 25
 export ECO_REPAIR_PASSES ?= 4
 
@@ -21,7 +21,7 @@ ECO_RTL_DIR       ?= $(ECO_DIR)/rtl
 ECO_RTL_FILES     ?= $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(RTL_FILES))
 ECO_SYNTH_NETLIST ?= $(ECO_DIR)/1_synth.v
 
-.PHONY: eco-layout eco-views eco-checks
+.PHONY: eco-layout eco-views eco-checks case-eco-edits
 
 # The views and checks below call make again on the ECO build, so its rules
 # are left out there.
@@ -62,6 +62,13 @@ $(ECO_DIR)/9_final.gds: $(ECO_DIR)/eco_3_repair.odb eco/finish.tcl eco/eco_size.
 	python3 eco/eco_size.py $(ECO_BASE)/9_final.def $(ECO_DIR)/9_final.def > $(ECO_DIR)/reports/eco_size.txt
 	cat $(ECO_DIR)/reports/eco_size.txt
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/9_final.def $@ $(CELL_GDS)
+
+# Bad input: a pin that is connected again without a disconnect
+case-eco-edits: $(ECO_BASE)/9_final.odb tests/cases/eco_edits_connected.eco eco/place.tcl
+	@mkdir -p $(ECO_DIR)/cases
+	@ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR)/cases ECO_EDITS=tests/cases/eco_edits_connected.eco \
+	    $(call run_layout,eco/place.tcl,$(ECO_DIR)/cases/eco_edits_connected.log); \
+	    $(call expect_failure,case-eco-edits,$(ECO_DIR)/cases/eco_edits_connected.log,line 7: .*D is already on net)
 
 # ------------------------------------------------------------------------------
 # Views and own checks on the ECO build
