@@ -79,6 +79,16 @@ eco-edits: $(ECO_BUILD)/edits.eco
 	    exit 1; \
 	fi
 
+# Bad input: a committed list that lacks its last removal must not pass
+.PHONY: case-eco-list
+
+case-eco-list: $(ECO_BUILD)/edits.eco
+	@mkdir -p $(ECO_BUILD)/cases
+	@sed '$$d' $(ECO_EDITS) > $(ECO_BUILD)/cases/edits_short.eco
+	@$(MAKE) --no-print-directory eco-edits ECO_EDITS=$(ECO_BUILD)/cases/edits_short.eco \
+	    > $(ECO_BUILD)/cases/eco_list.log 2>&1; \
+	    $(call expect_failure,case-eco-list,$(ECO_BUILD)/cases/eco_list.log,eco_edits: FAIL the derived edit list differs)
+
 # ------------------------------------------------------------------------------
 # Checks of the patched copy
 # ------------------------------------------------------------------------------

@@ -65,7 +65,7 @@ $(ECO_DIR)/9_final.gds: $(ECO_DIR)/eco_3_repair.odb eco/finish.tcl eco/eco_size.
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/9_final.def $@ $(CELL_GDS)
 
 # Bad input: a pin that is connected again without a disconnect
-case-eco-edits: $(ECO_BASE)/9_final.odb tests/cases/eco_edits_connected.eco eco/place.tcl
+case-eco-edits: $(ECO_BASE)/9_final.gds tests/cases/eco_edits_connected.eco eco/place.tcl
 	@mkdir -p $(ECO_DIR)/cases
 	@ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_DIR)/cases ECO_EDITS=tests/cases/eco_edits_connected.eco \
 	    $(call run_layout,eco/place.tcl,$(ECO_DIR)/cases/eco_edits_connected.log); \

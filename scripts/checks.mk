@@ -251,7 +251,7 @@ check-reset-x-netlist: $(SYNTH_NETLIST) $(CHECKS)/cells.v tb/vcp_reset_x_tb.sv |
 # ------------------------------------------------------------------------------
 
 check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew \
-             case-floorplan case-power-grid-vias case-power-grid-reach
+             case-floorplan case-power-grid-vias case-power-grid-reach case-eco-edits case-eco-list
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
