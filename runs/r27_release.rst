@@ -252,6 +252,11 @@ the patch: its first miss reads ``va=vb QMADD bsrc 0: retires at 0 1 2 3 4 8
 9 10 ..., expected 0 1 2 3 4 5 6 7`` with ``CONFLICT[0] rose by 2, expected
 0``, and 46 of the 136 cases fail there at both lane counts.
 
+``.ci/run`` at commit bd9c288 (r27's layout, later records) with an empty
+``HOME`` passed all 18 steps in 24 minutes 35 seconds, the ECO lane
+included (edit list 143 s, layout 431 s, proof 15 s, sign-off's frozen,
+layout and slack checks 322 s), so the ECO runs in CI as well.
+
 6 Not checked
 -------------
 

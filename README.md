@@ -247,7 +247,7 @@ whose clock-path limit changes its tree, so it is not the signed-off 1.0.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) beside the layout flow at full size through detailed routing, ECO and GDS; the floorplan and scan check, the power grid check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist after the ECO and its bad-input case. 25 to 33 minutes (runs r22, r24 and r26) |
+| `make ci` | the test command (`.ci/run`): function sign-off (lock, design, bench, coverage, mutants) of release 1.1 and of the patched copy, and the 8-lane short run, beside the layout flow at full size through detailed routing, hold ECO and GDS; the floorplan and scan check, the power grid check, the early sign-off and the proof of the synthesized netlist beside routing; then the constrained check, the layout and slack checks of sign-off, the proof of the routed netlist and its bad-input case, and the ECO of release 1.2 (edit list derived again, layout, proof against the patched RTL, sign-off's frozen, layout and slack checks). 25 minutes at bd9c288, all 18 steps passing |
 | `make` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, hold ECO and GDS of release 1.1 in `build/vcp/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map, before detailed routing |
 | `make RELEASE=1.0` | the flow with the bank columns, tree and hold repair of release 1.0, under this commit's constraints (not the signed-off 1.0, which is built from commit eb57e4e) |
