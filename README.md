@@ -27,7 +27,8 @@ and the own checks on both layouts, and from the release runs of both
 sign-off configurations on the same build, SIGNOFF PASS with 29 and 30
 groups and the record check 18 of 18 each (record
 [runs/r27_release.rst](runs/r27_release.rst)). Later commits change only
-documents, comments and the recorded figures. The RTL of release 1.1 stays
+documents, comments, the recorded figures and two bad-input cases of the
+ECO (`make check-cases`). The RTL of release 1.1 stays
 frozen at 99b76ae, and release 1.2's change to it is the patch in
 [eco/](eco/). The outline is 196.56 um by 195.0 um.
 
