@@ -3,10 +3,24 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# Each grade gives the clk period and the core, load and store, and AXI4-Lite
+# budgets outside the block (ps). Every budget keeps its share of the cycle.
+# GRADE comes from the flow's settings or the sign-off configuration.
+set grades {
+    vcp       {900 450 360 810}
+    vcp_1g25  {800 400 320 720}
+}
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "vcp"}]
+lassign [dict get $grades $grade] clk_period core_budget memory_budget axi_budget
+
+# ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 900 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The AXI clock is divided from the same root as clk outside the block, so it
 # is declared as generated from clk and every crossing is timed as synchronous.
@@ -39,7 +53,7 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] vcp_common.sdc]
 
 # ------------------------------------------------------------------------------
-# Core ports, 450 ps outside
+# Core ports
 # ------------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
@@ -48,39 +62,39 @@ set outside_axi [at_mean_arrival axi_clk]
 
 set core_inputs  [get_ports core_* -filter "direction == input"]
 set core_outputs [get_ports core_* -filter "direction == output"]
-set_input_delay  {*}$outside_clk -max 450 $core_inputs
+set_input_delay  {*}$outside_clk -max $core_budget $core_inputs
 set_input_delay  {*}$outside_clk -min   0 $core_inputs
-set_output_delay {*}$outside_clk -max 450 $core_outputs
+set_output_delay {*}$outside_clk -max $core_budget $core_outputs
 set_output_delay {*}$outside_clk -min   0 $core_outputs
 
 # ------------------------------------------------------------------------------
-# Load and store ports, 360 ps outside
+# Load and store ports
 # ------------------------------------------------------------------------------
 
 set memory_inputs  [get_ports {ld_* st_*} -filter "direction == input"]
 set memory_outputs [get_ports {ld_* st_*} -filter "direction == output"]
-set_input_delay  {*}$outside_clk -max 360 $memory_inputs
+set_input_delay  {*}$outside_clk -max $memory_budget $memory_inputs
 set_input_delay  {*}$outside_clk -min   0 $memory_inputs
-set_output_delay {*}$outside_clk -max 360 $memory_outputs
+set_output_delay {*}$outside_clk -max $memory_budget $memory_outputs
 set_output_delay {*}$outside_clk -min   0 $memory_outputs
 
 # ------------------------------------------------------------------------------
-# AXI4-Lite ports on axi_clk, 810 ps of 1800 outside
+# AXI4-Lite ports on axi_clk
 # ------------------------------------------------------------------------------
 
 set axi_inputs  [get_ports axi_* -filter "direction == input && name != axi_clk"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay  {*}$outside_axi -max 810 $axi_inputs
+set_input_delay  {*}$outside_axi -max $axi_budget $axi_inputs
 set_input_delay  {*}$outside_axi -min   0 $axi_inputs
-set_output_delay {*}$outside_axi -max 810 $axi_outputs
+set_output_delay {*}$outside_axi -max $axi_budget $axi_outputs
 set_output_delay {*}$outside_axi -min   0 $axi_outputs
 
 # ------------------------------------------------------------------------------
-# Reset and scan ports, 450 ps outside
+# Reset and scan ports, at the core budget
 # ------------------------------------------------------------------------------
 
 set other_inputs [get_ports {rst_n scan_en scan_in*}]
-set_input_delay  {*}$outside_clk -max 450 $other_inputs
+set_input_delay  {*}$outside_clk -max $core_budget $other_inputs
 set_input_delay  {*}$outside_clk -min   0 $other_inputs
-set_output_delay {*}$outside_clk -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside_clk -max $core_budget [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min   0 [get_ports scan_out*]

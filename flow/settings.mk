@@ -10,7 +10,11 @@ export DESIGN        := vcp
 export FLOW_HOME     ?= /opt/orfs/flow
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export THREADS       := 8
-export BUILD_DIR     := build/vcp
+
+# Speed grade: vcp at 1.11 GHz or vcp_1g25 at 1.25 GHz, from one RTL and
+# one floorplan; the constraints take their period and budgets from it.
+export GRADE         ?= vcp
+export BUILD_DIR     := build/$(GRADE)
 
 export MACROS        := fakeram7_64x256 fakeregfile_32x46
 export TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
