@@ -1,0 +1,90 @@
+# ==============================================================================
+# vcp_1g25.toml: sign-off configuration of the 1.25 GHz grade
+# ==============================================================================
+
+include = "signoff/vcp_1g25.limits.toml"
+design  = "designs/vcp_1g25.json"
+
+[files]
+synth = "build/vcp_1g25/1_synth.v"
+def   = "build/vcp_1g25/9_final.def"
+gds   = "build/vcp_1g25/9_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vcp_func.sdc"]
+vars = { GRADE = "vcp_1g25" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vcp_shift.sdc"]
+vars = { GRADE = "vcp_1g25" }
+
+# ------------------------------------------------------------------------------
+# Macros: the kit ships no usable model of either
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan, added by the layout flow
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after the first global placement, then ordered by the clock tree once it stands"
+
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the clk domain to the axi_clk domain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32 bits wide and decoded on address bits 11 to 2, so the byte offset within a word is not read"
+
+# ------------------------------------------------------------------------------
+# Goals of release 1.4 for this grade, against release 1.3 at 1.11 GHz (run r33)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "standard_cell_power_mw"            # workload at TT: 25.36 mW at 1.11 GHz, at most 1.25 times that
+value  = "power_mw - macro_power_mw"
+max    = 31.70
+
+[[goal]]
+figure = "bench_random_throughput_pct"       # registers drawn freely: 77.31 % in release 1.3
+min    = 77.31
+
+[[goal]]
+figure = "bench_throughput_pct"              # workload: 99.86 % in release 1.3
+min    = 99.86
+
+[[goal]]
+figure = "router_violations"
+max    = 0
+
+[[goal]]
+figure = "clock_skew_ns"                     # sign-off's skew figure; the own check from the ports is held to 50 ps
+max    = 0.050
