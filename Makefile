@@ -118,7 +118,7 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl | $(LOGS)
 	    [ $$status -eq 0 ] || { tail -5 $(LOGS)/check_floorplan.log; exit 1; }
 
 signoff-early: $(BUILD)/5_place.def
-	signoff run signoff/vcp.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Global route and its repair from the tree, judged before detailed routing
 groute: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl scripts/congestion_map.py $(BUILD)/6_cts.def
@@ -256,12 +256,29 @@ include scripts/checks.mk
 include scripts/power.mk
 
 # SIGNOFF_FLAGS takes --record or --release
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+GRADES         := vcp vcp_1g25
 
-# Sign-off, then the own checks of the final layout
-signoff: $(BUILD)/9_final.gds views
-	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
+.PHONY: signoff-grade layouts $(addprefix layout-,$(GRADES))
+
+# Both grades: their layouts and views side by side, then one sign-off run
+# at a time, since each takes up to 30 GB, and the footprint comparison
+signoff: layouts
+	@status=0; \
+	    for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; \
+	    $(MAKE) -k compare-footprints check-designs || status=1; \
+	    echo "signoff: both grades done, exit $$status"; exit $$status
+
+layouts: $(addprefix layout-,$(GRADES))
+
+$(addprefix layout-,$(GRADES)): layout-%:
+	$(MAKE) GRADE=$* views
+
+# One grade: sign-off, then the own checks of its final layout
+signoff-grade: $(BUILD)/9_final.gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) -k checks check-floorplan compare-views check-lef power-breakdown power-leakage-ss CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	    exit $$status

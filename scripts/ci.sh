@@ -5,20 +5,28 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The flow runs on 8 threads (THREADS in flow/settings.mk), and the steps
-# beside it share the rest of the 15 cores. The constrained check on the final
-# layout is the longest step: six timing runs, then one audit thread a mode
-# for about 17 minutes. It starts as soon as the layout is final and gets 6
-# cores, and the layout sign-off follows the equivalence steps, so that their
-# timing runs do not share the cores at once.
-FUNCTION_JOBS=${CI_FUNCTION_JOBS:-3}
+# Both speed grades are laid out side by side, each flow on 8 threads
+# (THREADS in flow/settings.mk), and the steps beside them share the rest of
+# the 15 cores. The constrained check on each final layout is the longest
+# step: six timing runs, then one audit thread a mode for about 17 minutes.
+# It starts as soon as its layout is final, and the layout sign-off follows
+# the equivalence steps, so that their timing runs do not share the cores at
+# once.
+FUNCTION_JOBS=${CI_FUNCTION_JOBS:-2}
 EARLY_JOBS=${CI_EARLY_JOBS:-2}
-AUDIT_JOBS=${CI_AUDIT_JOBS:-6}
-LAYOUT_JOBS=${CI_LAYOUT_JOBS:-7}
+AUDIT_JOBS=${CI_AUDIT_JOBS:-3}
+LAYOUT_JOBS=${CI_LAYOUT_JOBS:-4}
 
 LOGS=build/ci
-STEPS=(function place floorplan power-grid early equivalence-synth route finish
-       constrained equivalence-final equivalence-case layout-signoff lanes8)
+GRADES=(vcp vcp_1g25)
+LAYOUT_STEPS=(place floorplan power-grid early equivalence-synth route finish
+              constrained equivalence-final layout-signoff)
+STEPS=(function function-vcp_1g25 lanes8 equivalence-case)
+for grade in "${GRADES[@]}"; do
+    for name in "${LAYOUT_STEPS[@]}"; do
+        STEPS+=("$name-$grade")
+    done
+done
 
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
@@ -60,10 +68,12 @@ sampler=$!
 # ------------------------------------------------------------------------------
 
 # Sign-off of the function: lock, design description, bench, coverage,
-# mutants
+# mutants; the 1.25 GHz grade's design description and bench at its period
 function_lane() {
     step function signoff run signoff/vcp.toml -j "$FUNCTION_JOBS" \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+    step function-vcp_1g25 signoff run signoff/vcp_1g25.toml -j "$FUNCTION_JOBS" \
+        --only design,bench --out build/signoff/ci-function-vcp_1g25
     step lanes8 make -j1 check-lanes8
 }
 
@@ -71,41 +81,50 @@ function_lane() {
 # synthesized netlist against the RTL, all on the placed design while it
 # routes
 placed_lane() {
-    step floorplan make -j1 check-floorplan
-    step power-grid make -j1 check-power-grid
-    step early signoff run signoff/vcp.toml -j "$EARLY_JOBS" \
-        --early build/vcp/5_place.def --out build/signoff/ci-early
-    step equivalence-synth make -j1 equivalence-synth
+    local grade=$1
+    step "floorplan-$grade" make -j1 GRADE="$grade" check-floorplan
+    step "power-grid-$grade" make -j1 GRADE="$grade" check-power-grid
+    step "early-$grade" signoff run "signoff/$grade.toml" -j "$EARLY_JOBS" \
+        --early "build/$grade/5_place.def" --out "build/signoff/ci-early-$grade"
+    step "equivalence-synth-$grade" make -j1 GRADE="$grade" equivalence-synth
 }
 
 # Layout and timing checks of sign-off on the final layout, in two runs; an
-# item that fails and is not listed in signoff/pending fails the run
+# item that fails and is not listed in signoff/pending fails the run. The
+# bad-input case of the proof runs on the vcp grade alone.
 final_lane() {
-    step constrained signoff run signoff/vcp.toml -j "$AUDIT_JOBS" \
-        --only constrained --out build/signoff/ci-constrained &
-    step equivalence-final make -j1 equivalence-final
-    step equivalence-case make -j1 case-equivalence
-    step layout-signoff signoff run signoff/vcp.toml -j "$LAYOUT_JOBS" \
-        --only placement,macros,grid,routing,slack --out build/signoff/ci-layout
+    local grade=$1
+    step "constrained-$grade" signoff run "signoff/$grade.toml" -j "$AUDIT_JOBS" \
+        --only constrained --out "build/signoff/ci-constrained-$grade" &
+    step "equivalence-final-$grade" make -j1 GRADE="$grade" equivalence-final
+    if [ "$grade" = vcp ]; then
+        step equivalence-case make -j1 GRADE="$grade" case-equivalence
+    fi
+    step "layout-signoff-$grade" signoff run "signoff/$grade.toml" -j "$LAYOUT_JOBS" \
+        --only placement,macros,grid,routing,slack --out "build/signoff/ci-layout-$grade"
     wait
 }
 
 # Layout at full size through detailed routing, which fails on any router
 # violation, then the hold ECO, fill and final views
 layout_lane() {
-    step place make -j1 place || return 1
-    placed_lane &
-    if step route make -j1 route && step finish make -j1 finish; then
-        final_lane
+    local grade=$1
+    step "place-$grade" make -j1 GRADE="$grade" place || return 1
+    placed_lane "$grade" &
+    if step "route-$grade" make -j1 GRADE="$grade" route && step "finish-$grade" make -j1 GRADE="$grade" finish; then
+        final_lane "$grade"
     fi
     wait
 }
 
+pids=()
 function_lane &
-function_pid=$!
-layout_lane &
-layout_pid=$!
-wait "$function_pid" "$layout_pid"
+pids+=($!)
+for grade in "${GRADES[@]}"; do
+    layout_lane "$grade" &
+    pids+=($!)
+done
+wait "${pids[@]}"
 kill "$sampler"
 uptime >> "$LOGS/load.txt"
 
@@ -116,7 +135,7 @@ uptime >> "$LOGS/load.txt"
 passed=0
 failed=0
 echo
-printf '%-18s %-6s %7s %8s  %s\n' step result seconds start log
+printf '%-28s %-6s %7s %8s  %s\n' step result seconds start log
 for name in "${STEPS[@]}"; do
     if [ -f "$LOGS/$name.result" ]; then
         read -r result seconds start < "$LOGS/$name.result"
@@ -126,7 +145,7 @@ for name in "${STEPS[@]}"; do
         seconds=-
         start="not run"
     fi
-    printf '%-18s %-6s %7s %8s  %s\n' "$name" "$result" "$seconds" "$start" "$LOGS/$name.log"
+    printf '%-28s %-6s %7s %8s  %s\n' "$name" "$result" "$seconds" "$start" "$LOGS/$name.log"
     if [ "$result" = PASS ]; then
         passed=$((passed + 1))
     else
