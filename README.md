@@ -5,10 +5,12 @@ cores of a media-processor cluster. Each core pushes 46-bit decoded vector
 operations into its own queue, an issue scheduler picks one operation per
 cycle, and sixteen 16-bit lanes compute Q15 multiply-add, Q15 multiply,
 saturating add and subtract, and wrapping multiply-add on 256-bit registers
-held in eight single-port SRAM banks. It is delivered as one flat hard macro,
-`vcp`, in ASAP7 at 1.11 GHz (900 ps at SS, 0.63 V, 100 C), with ten SRAM
-macros and an L-shaped outline of 196.56 um by 195.0 um that leaves the
-north-east corner to the cluster's DMA engine.
+held in eight single-port SRAM banks. It is delivered as one flat hard macro
+in ASAP7, with ten SRAM macros and an L-shaped outline of 196.56 um by
+195.0 um that leaves the north-east corner to the cluster's DMA engine. Two
+speed grades are built from one checkout and one RTL, `vcp` at 1.11 GHz and
+`vcp_1g25` at 1.25 GHz. They have the same function, cycle behaviour,
+outline, pin order and LEF footprint.
 
 <img src="runs/r33_final.png" alt="vcp layout of release 1.3, run r33" width="360">
 
@@ -16,28 +18,54 @@ The west bank column and the upper two banks of the east column face each
 other across one channel that holds the operand selection, the lanes and
 write-back. Below the notch the channel widens east to the other two banks,
 which stand at the east edge of the strip east of the banks, and the south
-queue macro stands in the middle of the widened channel.
+queue macro stands in the middle of the widened channel. The picture shows
+`vcp` in run r33.
 
 ## Status
 
-**Release 1.3: the sign-off command passes with every target of the
+The grades differ in their clock periods, port budgets and SRAM power
+estimates, as the following table gives, and each has its own build folder
+and sign-off configuration.
+
+| Figure | `vcp` | `vcp_1g25` |
+|---|---|---|
+| `clk` period at SS, 0.63 V, 100 C | 900 ps (1.11 GHz) | 800 ps (1.25 GHz) |
+| `axi_clk` period | 1.8 ns | 1.6 ns |
+| Port budgets outside the block (core, load and store, AXI4-Lite) | 450, 360 and 810 ps | 400, 320 and 720 ps |
+| Port budget in scan shift (100 MHz) | 5 ns | 5 ns |
+| SRAM power estimates at full rate (bank, queue macro) | 3.5 and 1.0 mW | 3.94 and 1.13 mW |
+| Workload at 99.86 % of one operation per cycle (r33) | 1.110 G operations/s | 1.248 G operations/s |
+| Build folder | `build/vcp/` | `build/vcp_1g25/` |
+| Sign-off configuration | `signoff/vcp.toml` | `signoff/vcp_1g25.toml` |
+| Status | release 1.3, run r33, not signed off at the overflow goal | not yet built or signed off |
+
+**`vcp`, release 1.3: the sign-off command passes with every target of the
 specification met. One goal of the release, the global-route overflow, is
 missed and listed, so release 1.3 is not signed off at that goal.**
 
-The figures come from run r33, a clean `make signoff SIGNOFF_FLAGS=--record`
-from an empty build at commit b84d099, and from `signoff run --release` on
-the same build (record [runs/r33_release.rst](runs/r33_release.rst)).
-Sign-off gave SIGNOFF PASS with 28 groups and all ten goals of the release,
-and the release run SIGNOFF PASS with 29 groups and the record check 19 of
-19. Every own check passed but the global-route overflow, 2,098 tracks
-against a goal below 1,521 (best trial 1,773). Three attempts missed it, and
-[signoff/pending](signoff/pending) lists it with its cause, so `make signoff`
-exits 2 on that check.
+Run r33 is a clean `make signoff SIGNOFF_FLAGS=--record` at commit b84d099
+with `signoff run --release` on the same build (record
+[runs/r33_release.rst](runs/r33_release.rst)). Sign-off gave SIGNOFF PASS
+with 28 groups and all ten goals, and the release run 29 groups with the
+record check 19 of 19. Every own check passed but the overflow, 2,098
+tracks against a goal below 1,521 (best trial 1,773), which three attempts
+missed. [signoff/pending](signoff/pending) lists it with its cause, and
+`make signoff` exits 2 on it. Later commits add the second grade and leave
+the constraints of `vcp` unchanged, but no run has rebuilt `vcp` since.
+
+**`vcp_1g25`, release 1.4: not yet built or signed off, and no figure of it
+exists.** Its configuration holds the specification's targets at 800 ps and
+the grade's goals: standard-cell power on the workload at TT at most
+31.70 mW (1.25 times r33's 25.36 mW), both throughputs no lower than in r33,
+no router violation and sign-off skew within 50 ps. At this commit
+`make signoff`, `make signoff-early` and CI run `signoff/vcp.toml` whatever
+`GRADE` is set to, so they cover `vcp` alone.
 
 ## Targets and results
 
 The following table compares the specification's targets with the figures of
-release 1.3 in run r33.
+`vcp` in run r33. The targets of `vcp_1g25` are the same at its own period,
+port budgets and SRAM estimates, and it has no figures yet.
 
 | Target | Specification | Measured (run r33) | Source |
 |---|---|---|---|
@@ -53,53 +81,47 @@ release 1.3 in run r33.
 | Outline | L in 196.56 x 195.0 um, at most 38,330 um2 | 38,329 um2 | sign-off goals |
 | Utilization over the L | 62 % at RTL freeze, placement may add 6 | 63.8 % final | own floorplan check |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over | sign-off |
-| Router, DRC, LVS | clean | 0 violations, no DRC beyond stock blocks, LVS pass | sign-off |
+| Router, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond stock blocks, LVS pass | sign-off |
 | Hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC, pin order | models within 1.0 ps of STA at 37 figures, LEF routes all 1,084 pins | own view and LEF checks |
 
-For information, with no target: with registers drawn freely the same
-streams measure 77.31 %, and an accumulate chain (vd = vc) measures 92.99 %
-at the bench's seed (86.87 to 94.12 % over seeds 1 to 6). Full rate needs
-the distinct sources of each operation in different banks, which the
-interface specification states as a register allocation rule. The size was
-planned at about 80,000 placed cells before the RTL existed. Synthesis gives
-47,076 standard cells and the final layout 54,212 at 16 lanes, with nothing
-added and no function cut. Power on the workload is 94.50 mW at TT, of which
-69.14 mW is the SRAM estimates. Coverage leaves one point uncovered (99.81 %
-of lines, 99.59 % of branches). The mutants score 30 of 30 and 19 of 20 in
-the control logic, and `make proof-age-mutant` proves the survivor
-equivalent (design review V1).
+Full rate needs the distinct sources of each operation in different banks,
+as the register allocation rule of the interface specification asks. With
+registers drawn freely the streams measure 77.31 %, and an accumulate chain
+(vd = vc) 92.99 % (86.87 to 94.12 % over seeds 1 to 6). Planned at about
+80,000 placed cells, the block has 47,076 standard cells after synthesis and
+54,212 in the final layout. Power on the workload is 94.50 mW at TT, 69.14 mW
+of it the SRAM estimates. Coverage is 99.81 % of lines and 99.59 % of
+branches, and the mutants score 30 of 30 and 19 of 20 in the control logic,
+whose survivor `make proof-age-mutant` proves equivalent.
 
 ## Closed and open
 
-Release 1.3 closed the weaknesses of release 1.1's layout on the `axi_clk`
-offset, the bank lead and its router-only option, the delay cells chosen by
-port name, the south queue macro off the channel's middle and the port clock
-reference, and the power analysis and recovery plan. The overflow goal stays
-open, listed in [signoff/pending](signoff/pending).
+Release 1.3 closed the power analysis and recovery plan and the weaknesses
+of release 1.1's layout on the `axi_clk` offset, the router-only bank lead,
+the delay cells chosen by port name, the south queue macro's place and the
+port clock reference. Open are the overflow goal, listed in
+[signoff/pending](signoff/pending), and the build and sign-off of `vcp_1g25`.
 
 ## Weaknesses
 
 The following weaknesses still hold. The full lists of each release are in
 [doc/releases.rst](doc/releases.rst).
 
-- The clock network's power follows the placement (881 to 990 tree buffers
-  at the same settings in the trials of release 1.3).
-- The power recovery is judged in the flow's timer, with margins that rest
-  on the flow's correlation with sign-off in r27 and r30.
-- The timer cannot see `scan_en` under its case analysis, so the ECO
-  upsizes the drivers of its large leaves by count.
+- The clock network's power follows the placement, which no option of the
+  tree builder steadied.
+- The power recovery is judged in the flow's timer, on margins that rest on
+  its correlation with sign-off in r27 and r30.
+- The timer does not time `scan_en`, so the ECO sizes its leaf drivers by count.
 - The placement trials use the router's own seed option.
-- The causes of the lower stall slack at SS and the lower setup slack of
-  `core_op_data` and `ld_data` against r26 were not traced.
-- The north queue macro is fed through one VDD M8 strap, which sets the
-  static IR drop on VDD.
+- The stall slack at SS and the setup slack of `core_op_data` and `ld_data`
+  fell against r26, for causes not traced.
+- The north queue macro is fed through one VDD M8 strap, which raised the
+  static IR drop on VDD to 2.41 %.
 - The accumulate figure depends on the bench's random draw.
 - Sign-off's electrical check does not apply the clock-path transition
   limit, and the own clock slew check stands in.
-- Power, IR drop and the paths into the SRAMs rest on estimates, because
-  the SRAM views are typical only.
-- The equivalence proofs hold scan off, and the scan shift simulation
-  checks the chains.
+- Power, IR drop and the paths into the SRAMs rest on estimates.
+- The equivalence proofs hold scan off.
 - The power grid check computes no drop and reads a missing failed-via
   report as no failed via.
 - The locked testbench checks the 8-lane starvation probe and CONFLICT
@@ -107,12 +129,13 @@ The following weaknesses still hold. The full lists of each release are in
 
 ## Rebuilding
 
-A release is rebuilt in a clean checkout of its commit with the tools of
-[tools/README.rst](tools/README.rst): release 1.3 from commit 243f4d3 with
-`make -j3 signoff SIGNOFF_FLAGS=--record` (43 minutes in r33), releases 1.2
-and 1.1 from commit e7b415a and release 1.0 from commit eb57e4e.
-[doc/releases.rst](doc/releases.rst) (section 5) gives the commands and
-build folders of each.
+Both grades are built from one checkout, each in `build/GRADE/`, and
+`make GRADE=vcp_1g25 ...` selects the 1.25 GHz grade (`GRADE` defaults to
+`vcp`). `build/` may be a link to a cache folder, and the flow starts from
+an empty one. A release is rebuilt in a clean checkout of its commit:
+release 1.3 from commit 243f4d3 with `make -j3 signoff SIGNOFF_FLAGS=--record`
+(43 minutes in r33), releases 1.2 and 1.1 from commit e7b415a and release
+1.0 from commit eb57e4e (commands in doc/releases.rst, section 5).
 
 ## Using the repository
 
@@ -120,21 +143,17 @@ The make targets are listed in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`) in 13 steps, from function sign-off and the layout flow to the proofs of both netlists |
-| `make` | the layout flow from synthesis to the final GDS in `build/vcp/` |
+| `make ci` | the test command (`.ci/run`), 13 steps from function sign-off and the layout flow to the proofs of both netlists (doc/releases.rst, section 2.5) |
+| `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
-| `make views` | the hand-off views in `build/vcp/views/` |
-| `make signoff` | the views, sign-off and every own check of the final layout, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
+| `make views` | the hand-off views in `build/GRADE/views/` |
+| `make signoff` | the views, sign-off of `signoff/vcp.toml` and every own check of the final layout, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
 | `make checks` | the project's own checks of clocks, SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate |
 | `make check-cases` | each own check on its bad input, which it must fail |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
 | `make proof-age-mutant` | the proof that the surviving control mutant is equivalent |
-
-Section 2.5 of [doc/releases.rst](doc/releases.rst) gives the steps of
-`make ci` and the limits of the own checks. `build/` may be a link to a cache
-folder, and the flow starts from an empty one.
 
 ## Documents
 
@@ -152,11 +171,9 @@ The documents of the block are listed in the following table.
 
 ## Tools
 
-The flow needs the installed tools listed in
-[tools/README.rst](tools/README.rst), which gives their versions and the
-step that each runs. Synthesis, the router, the simulator and the
-equivalence checker are called through the make include there. The flow
-also needs OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` and the
-sign-off command `signoff`. The block is signed off when one run of that
-command gives SIGNOFF PASS and the project's own checks pass on the same
-build.
+[tools/README.rst](tools/README.rst) gives the installed tools (synthesis,
+the router, the simulator and the equivalence checker), their versions and
+the step that each runs. The flow also needs OpenROAD-flow-scripts' ASAP7
+platform in `$FLOW_HOME` and the sign-off command `signoff`. A grade is
+signed off when one run of that command gives SIGNOFF PASS and the own
+checks pass on the same build.
