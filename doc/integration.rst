@@ -10,10 +10,14 @@ Samatan-VCP Integration Notes
 ========
 
 Samatan-VCP is the vector multiply-add coprocessor of one media cluster, shared
-by its eight scalar cores. It is delivered as a flat hard macro named ``vcp`` in
-ASAP7, closed at 900 ps at SS, 0.63 V and 100 C. The camera and video SoC has
-four clusters, so it carries four instances of the same macro. Each instance
-connects to one cluster only and shares nothing with the others.
+by its eight scalar cores. It is delivered as a flat hard macro in ASAP7 in two
+speed grades, ``vcp`` closed at 900 ps (1.11 GHz) and ``vcp_1g25`` at 800 ps
+(1.25 GHz), both at SS, 0.63 V and 100 C. The grades are built from one RTL and
+have equal footprints, with the same outline, pin order and LEF abstract. The
+figures of these notes are those of ``vcp``, since ``vcp_1g25`` is not yet
+built. The camera and video SoC has four clusters, so it carries four instances
+of the same macro. Each instance connects to one cluster only and shares
+nothing with the others.
 
 The ports, transfers, registers and the cluster's obligations are given in the
 Samatan-VCP Interface Specification. The floorplan and clocking are given in the
