@@ -84,6 +84,54 @@ check-stall-%: $(CHECK_DEF) scripts/stall_broadcast.tcl scripts/load_corner.tcl 
 	    $(call check_result,stall_broadcast,$(CHECKS)/stall_broadcast_$*.log)
 
 # ------------------------------------------------------------------------------
+# Slack by path group, both modes, SS and FF
+# ------------------------------------------------------------------------------
+
+# A report, not a check: every endpoint's worst path on the hand-off
+# parasitics, with views across the groups, the bank lead and the worst
+# path classes. SIGNOFF_TIMING names a sign-off run's timing folder to set
+# beside it. make views must have run.
+TIMING_GROUPS   := $(CHECKS)/timing_groups
+TIMING_RUNS     := func-slow func-fast shift-slow shift-fast
+TIMING_THREADS  ?= 4
+SIGNOFF_TIMING  ?=
+
+.PHONY: timing-groups
+
+timing-groups: $(addprefix timing-groups-,$(TIMING_RUNS)) scripts/timing_groups.py
+	@python3 scripts/timing_groups.py $(TIMING_GROUPS) $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) \
+	    > $(TIMING_GROUPS)/tables.log 2>&1; \
+	    $(call check_result,timing_groups,$(TIMING_GROUPS)/tables.log)
+
+timing-groups-%: $(CHECK_DEF) scripts/timing_groups.tcl scripts/load_corner.tcl | $(CHECKS)
+	@mkdir -p $(TIMING_GROUPS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(call port_clock_spef,$*) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	    CHECK_CORNER=$(word 2,$(subst -, ,$*)) CHECK_SCRATCH=$(TIMING_GROUPS) THREADS=$(TIMING_THREADS) \
+	    SDC_FUNC=$(if $(filter shift-%,$*),$(SDC_SHIFT),$(SDC_FUNC)) \
+	    $(call run_layout,scripts/timing_groups.tcl,$(TIMING_GROUPS)/$*.log); \
+	    status=$$?; grep -E '^timing_groups ' $(TIMING_GROUPS)/$*.log; \
+	    [ $$status -eq 0 ] && grep -q '^timing_groups .*: done' $(TIMING_GROUPS)/$*.log || \
+	    { echo "timing_groups $*: FAIL see $(TIMING_GROUPS)/$*.log"; exit 1; }
+
+# Threshold voltage trials on the final layout, in the timer alone, each
+# step with its slack by group
+TIMING_WHATIF   := $(CHECKS)/timing_whatif
+WHATIF_STEPS    := layout lvt slvt slvt_floor
+
+.PHONY: timing-whatif
+
+timing-whatif: $(BUILD_DIR)/9_final.odb scripts/timing_whatif.tcl scripts/timing_groups.py | $(CHECKS)
+	@mkdir -p $(TIMING_WHATIF)
+	@WHATIF_DB=$(BUILD_DIR)/9_final.odb WHATIF_SPEF=$(call port_clock_spef,func-slow) WHATIF_SCRATCH=$(TIMING_WHATIF) \
+	    THREADS=$(TIMING_THREADS) $(call run_layout,scripts/timing_whatif.tcl,$(TIMING_WHATIF)/whatif.log); \
+	    status=$$?; grep -E '^whatif ' $(TIMING_WHATIF)/whatif.log; \
+	    [ $$status -eq 0 ] && grep -q '^timing_whatif: done' $(TIMING_WHATIF)/whatif.log || \
+	    { echo "timing_whatif: FAIL see $(TIMING_WHATIF)/whatif.log"; exit 1; }
+	@for step in $(WHATIF_STEPS); do \
+	    python3 scripts/timing_groups.py $(TIMING_WHATIF)/$$step --runs 1 > $(TIMING_WHATIF)/$$step/tables.log 2>&1 || \
+	    { echo "timing_whatif: FAIL no table of $$step"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
 # Clock arrival for the cluster and scan_en settling, SS and FF
 # ------------------------------------------------------------------------------
 
