@@ -1891,3 +1891,261 @@ Clock network (``clock_power_mw``)       7.25 mW     4.81 mW
 Registers (``sequential_power_mw``)      10.03 mW    8.96 mW
 Logic (``combinational_power_mw``)       12.31 mW    12.04 mW
 =======================================  ==========  ==============
+
+18 Speed grade of 1.25 GHz
+==========================
+
+Release 1.4 adds a second speed grade, ``vcp_1g25``, with ``clk`` at 800 ps
+and ``axi_clk`` at 1.6 ns at SS. The RTL, the outline, the pins and the LEF
+footprint are those of the 900 ps grade. The port budgets keep their share
+of the cycle, 400 ps on the core ports, 320 ps on the load and store ports
+and 720 ps on the AXI4-Lite ports, each way. The constraints take the grade
+from ``GRADE``, and each grade is built in a folder of its own. This section
+plans the layout of the grade from the timing of release 1.3's final
+layout at 800 ps (run r34), before any layout of the grade is changed.
+
+18.1 Starting point
+-------------------
+
+At 800 ps release 1.3's layout fails setup at SS in functional mode alone.
+Sign-off reads -68.5 ps over 1,453 endpoints, which is its +31.5 ps at
+900 ps less the 100 ps taken from the cycle. Hold is unchanged at +10.0 ps,
+because no hold check depends on the period, and shift mode passes. The
+flow's timer on the hand-off parasitics reads 7.0 ps lower on average and
+-81.5 ps at the worst, so the flow's own figures are the safer side to
+close on. The classes of failing path are given in the following table,
+with their worst slack at SS in ps and what limits them.
+
+================================  ====  =====  ========  ===============================
+Class                             Ends  Flow   Sign-off  Limited by
+================================  ====  =====  ========  ===============================
+Lanes, EX1 and EX2                779   -81.5  -68.5     RVT cells, 8 to 10 a path
+Queue macro reads into the heads  381   -67.2  -61.7     wire, 61 % of the load
+Counters, increment               40    -66.3  -60.7     32-bit carry, LVT and SLVT
+Issue registers, pick loop        147   -66.0  -54.3     heads to pick, 39 % wire load
+Queue writes and gate enables     92    -62.1  -49.6     wire, 39 to 44 % of the load
+Load buffer entries               27    -58.7  -48.6     wire, 58 % of the load
+Into the banks                    106   -55.8  -40.0     write data to the strip banks
+Core ports and their gates        32    -58.9  -43.2     queue counts across the channel
+Scoreboard and its gates          128   -52.6  -41.5     pick to row gates
+Load inputs to the entry gates    3     -28.2  -28.4     hold cell, early gate clock
+Stall at the lane gates           10    -19.9  -5.7      early gate clock
+Stall at the pick loop                  -29.0  not run   stall into the head ages
+``scan_out`` in functional mode   3     -17.2  +15.4     output buffer and wire
+================================  ====  =====  ========  ===============================
+
+The lanes are logic alone, with wires of 0.2 to 0.6 % of the path's delay,
+so only faster cells help there. The queue, pick and load buffer paths cross
+the channel and carry most of their load in wire. Several classes end at a
+clock gate, whose clock pin is reached early by the depth of the gated tree
+below it, 99.9 ps before the launching register at the lane gates and
+158.0 ps before the register mean at the load buffer entry gates. The issue
+loop as a whole (issue, scoreboard and queue head registers into the issue
+and scoreboard registers and gates) misses at 275 endpoints by up to
+66.0 ps.
+
+18.2 Threshold voltage
+----------------------
+
+Release 1.3 leaves 85.7 % of its cells RVT and 2.5 % SLVT, from a repair
+that aimed at 900 ps. The specification limits SLVT to 32 % of the cells and
+leaves LVT free. For this grade LVT is the first choice of the layout's
+repair on every path that misses, SLVT is used where LVT does not close a
+path, and the power recovery of the ECO stage takes back to RVT only cells
+with more than 30 ps of setup slack at SS. The delay cells of the inputs and
+the hold cells keep their threshold voltage.
+
+The gain was measured by swapping threshold voltages on r33's layout in the
+timer, with footprints, pins and parasitics unchanged. The results are
+given in the following table, each step on the one before.
+
+===========================  =========  ==========  =====  ========  =====
+Step                         Setup, SS  TNS         Ends   Hold, FF  SLVT
+===========================  =========  ==========  =====  ========  =====
+r33 at 800 ps                -81.5 ps   -55,252 ps  1,785  +11.0 ps  2.5 %
+Every RVT cell to LVT        -61.8 ps   -10,196 ps  500    -0.2 ps   2.5 %
+SLVT on the failing paths    -11.8 ps   -28.5 ps    3      -3.3 ps   5.9 %
+SLVT up to a slack of 24 ps  -11.8 ps   -22.2 ps    2      -3.7 ps   7.2 %
+===========================  =========  ==========  =====  ========  =====
+
+LVT alone removes 82 % of the sum of negative slack but only 19.7 ps of
+the worst path, because the counters, the queue gates and the stall are LVT
+and SLVT already. SLVT on the failing paths then closes every class but the
+load inputs of section 18.5 with 5.9 % SLVT, and 7.2 % keeps every path but
+those two above the ECO's setup floor of 24 ps. The swaps cost 3.7 ps of
+hold at FF, which the hold repair after them mends.
+
+The leakage of the standard cells grows with the swaps. At the leakage per
+cell of section 17.5 (1.47 nW for LVT, 9.56 nW for SLVT and 0.13 nW for RVT
+at TT), the last step leaks about 110 uW at TT against 24.51 uW in r33
+(estimate). The workload's standard-cell power at 1.11 GHz (25.36 mW in
+r33) scales to 28.5 mW at 1.25 GHz, and LVT cells take about 6 % more
+internal energy than RVT ones, about 0.7 mW on the logic. About 29.3 mW is
+then expected, under the grade's goal of 31.70 mW.
+
+18.3 Sizing and placement
+-------------------------
+
+Sizing and buffering serve the classes whose load is mostly wire: the queue
+macro reads into the heads, the queue writes and their gate enables, the
+load buffer entries and the write data into the banks. After the threshold
+voltage steps the queue gates keep +3.1 ps and the reads out of the queue
+macros +15.9 ps, short of the 24 ps floor by 21 and 8 ps. The heads, the
+body counters and their gates are to stand beside their queue macro, in a
+placement region if the placer does not put them there, and the repair sizes
+and buffers their nets on the placement and on the global routes. The first trial layout of the grade (section 18.7) reads
++40.7 ps out of the queue macros, so at least 21 ps are expected from these
+steps.
+
+The far lanes and the operand stage keep their placement. The lanes' own
+paths gain nothing from placement, and the broadcast of b reaches the
+farthest lane (lane 14, 77.5 um from its drivers) with +6.4 ps at SS on
+r33's layout. The lane group, which holds every register that the broadcast
+reaches, reads +24.8 ps after the threshold voltage steps. The stall reaches
+the farthest lane (lane 9, 150.9 um) with +31.3 ps.
+
+18.4 Bank lead
+--------------
+
+Section 8.2 derives a lead of 15 ps at SS at 900 ps from hold into the banks
+at FF, with the read path needing none. At 800 ps the read path keeps at
+least 167.1 ps of setup at SS with no lead and 199.4 ps of hold at FF, so it
+bounds nothing. Hold into the banks does not depend on the period and still
+sets the least lead. Setup into the banks, 100 ps shorter, now sets the
+most.
+
+With h the worst hold slack at a bank's inputs at FF and s its worst setup
+slack at SS, both with the bank's own lead taken out, the lead L must meet
+the ECO's hold margin of 12 ps and its setup floor of 24 ps, so
+12 - h <= L(FF) and L(SS) <= s - 24. A lead built in the tree is 0.6 times
+as long at FF as at SS on r33 (10.7 and 18.4 ps on average), which converts
+one corner into the other. The bounds per bank on r33's layout at 800 ps
+are given in ps in the following table.
+
+====  ========  ==========  ==========  =========  =========  =========  ========
+Bank  Hold in,  Least lead  Least lead  Setup in,  Most lead  Most lead  Short of
+      FF        at FF       at SS       SS         at SS      at FF      44 ps
+====  ========  ==========  ==========  =========  =========  =========  ========
+0     15.0      -3.0        -5.0        -3.6       -27.6      -16.6      47.6
+1     30.9      -18.9       -31.5       -41.7      -65.7      -39.4      85.7
+2     18.0      -6.0        -10.0       24.8       0.8        0.5        19.2
+3     33.9      -21.9       -36.5       -11.3      -35.3      -21.2      55.3
+4     25.9      -13.9       -23.2       6.4        -17.6      -10.6      37.6
+5     25.1      -13.1       -21.8       3.3        -20.7      -12.4      40.7
+6     44.0      -32.0       -53.3       -7.2       -31.2      -18.7      51.2
+7     29.5      -17.5       -29.2       -17.0      -41.0      -24.6      61.0
+====  ========  ==========  ==========  =========  =========  =========  ========
+
+On r33's layout no lead meets both bounds for banks 0, 1 and 7, and the
+other banks would have to lag the registers. The paths into the banks
+therefore must be repaired, not the lead moved. Their worst paths are the
+write data from ``u_writeback`` to the strip banks 1 and 3 and the chip
+enables, with an RVT ``AO332x1`` and two inverters driving the wire to the
+far bank.
+
+The least lead at SS is 9.3 ps when hold into a bank at zero lead falls to
+the 6.4 ps of r27, the lowest of the layouts built so far (r30 8.2 ps, r33
+15.0 ps), and -5.0 ps on r33 itself. The grade therefore keeps the aim of
+15 ps at SS (``TREE_BANK_LEAD``), which lands at 10 to 20 ps. Each bank's
+input paths must then keep at least 44 ps of setup at SS with the lead
+taken out, 24 ps at the largest lead of 20 ps. On r33 they fall short of
+that by 19.2 to 85.7 ps, which the threshold voltage steps (+75.2 ps on the
+bank group) and the repair of section 18.3 must give. The first trial
+layout of the grade keeps at least 59.2 ps into the banks with leads of
+7.2 to 17.1 ps, so at least 71 ps at zero lead.
+
+18.5 Stall enable and clock gates
+---------------------------------
+
+The stall is formed from ``u_writeback.wb`` and the credit counters and
+reaches 48 lane stage gates and the pick loop. At SS it misses by 19.9 ps at
+the gates of lane 1 and by 29.0 ps at the head ages of the pick loop. Its
+cells are LVT and SLVT already, and the lane gates' clock pins are reached
+99.9 ps before the launching register. SLVT on the cells that form the stall
+and on its buffer tree brings both above +24.9 ps in the r34 trials, about
+45 ps of gain, and no other change is planned. Clocking the lane gates
+later would need more gates with shallower trees below them, and stays a
+reserve.
+
+The load inputs reach the enables of the load buffer entry gates 320 ps
+after the register mean. Their paths are SLVT already and keep -11.8 ps
+after every swap, because they pass a hold cell of 41.5 ps (``HB1xp67``)
+that the hold repair put on ``ld_core`` for the registers behind it, and
+end at a gate reached 158.0 ps before the register mean. The hold cell is
+placed on the register branches alone, so that the gate branch runs from
+the port buffer, which gives +29.7 ps after the threshold voltage steps
+(estimate, from the cell's delay).
+
+18.6 RTL
+--------
+
+No RTL change is planned. Every class closes in the r34 trials or in the
+first trial layout by threshold voltage, sizing, buffering and placement,
+and the load inputs close by placing a hold cell. The changes that would
+shorten the worst classes in RTL change the cycle behaviour, which one RTL
+for both grades and the locked testbench do not allow. A register inside
+the EX2 addition would make issue to register write 8 cycles. A carry
+register in the counters would let an AXI4-Lite read see the halves of a
+count one cycle apart. A registered stall would act two cycles after
+``st_ready`` is sampled, which the store buffer of two entries does not
+cover.
+
+18.7 First trial layout
+-----------------------
+
+The first trial layout of the 1.25 GHz grade was built from synthesis to
+the final layout with ``GRADE=vcp_1g25`` and the layout settings of release
+1.3, among them the bank lead of 15 ps and the ECO's setup floor of 24 ps.
+Synthesis gave 47,170 cells, 9,620 of them registers. The flow's own reports
+of each stage give the following slack, worst over both modes, in the
+flow's timer.
+
+========================  =========  ========  ==================================================
+Stage                     Setup, SS  Hold, FF  Note
+========================  =========  ========  ==================================================
+Synthesis                 -104.0 ps            by ideal clocks, met by its own estimate with 2 ps
+Clock tree, after repair  +17.6 ps   +3.4 ps   18,509 threshold swaps, 2,170 cells sized up
+Global route              -26.7 ps   -14.7 ps  first overflow 2,071 tracks
+Global route, repaired    +9.9 ps    +4.6 ps   SLVT 7.3 %
+Detailed route            +9.7 ps    -5.7 ps   0 router violations
+Final, after the ECO      +23.9 ps   +12.2 ps  54,437 cells, 8,292.4 um2
+========================  =========  ========  ==================================================
+
+The repair of the tree stage gave 18,509 cells another threshold voltage,
+as section 18.2 plans, and the final layout meets the ECO's floor of 24 ps
+within 0.1 ps, with the lanes (+23.9 ps) the tightest. The counters read
++26.1 ps, the issue registers +37.1 ps, the queue macro reads +40.7 ps and
+the paths into the banks +59.2 ps. The banks lead by 7.2 to 17.1 ps at SS in the tree
+stage's estimate. The first overflow of global routing, 2,071 tracks, is
+about that of r33 (2,098). The trial is not signed off, and its stall and
+broadcast report, skew and clock slew were not read.
+
+18.8 Expected result
+--------------------
+
+The fixes and the slack expected from each are given in the following
+table, in ps at SS in the flow's timer, which reads lower than sign-off.
+
+================================  =========  ======================================  ===============  ===============================
+Class                             r34, flow  Fix                                     Expected         Basis
+================================  =========  ======================================  ===============  ===============================
+Lanes, EX1 and EX2                -81.5      LVT, then SLVT                          +24.8            r34 trials; first trial +23.9
+Queue macro reads into the heads  -67.2      SLVT, heads beside the macro, repair    +15.9, then +40  r34 trials; first trial +40.7
+Counters, increment               -66.3      SLVT                                    +24.9            r34 trials; first trial +26.1
+Issue registers, pick loop        -66.0      LVT, then SLVT                          +33.4            r34 trials; first trial +37.1
+Queue writes and gate enables     -62.1      SLVT, placement, repair                 +3.1, then +24   r34 trials
+Load buffer entries               -58.7      LVT                                     +47.2            r34 trials
+Into the banks                    -55.8      LVT, then repair to 44 ps at zero lead  +24 at the lead  section 18.4; first trial +59.2
+Core ports and their gates        -58.9      LVT, then SLVT                          +32.8            r34 trials
+Scoreboard and its gates          -52.6      LVT, then SLVT                          +27.6            r34 trials
+Load inputs to the entry gates    -28.2      no hold cell on the gate branch         +29.7            41.5 ps of the hold cell
+Stall at the lane gates           -19.9      SLVT on the stall and its tree          +24.9            r34 trials
+Stall at the pick loop            -29.0      SLVT on the stall and its tree          +33.4            issue group in r34 trials
+``scan_out`` in functional mode   -17.2      LVT                                     +35.6            r34 trials
+================================  =========  ======================================  ===============  ===============================
+
+Every class is expected at or above the ECO's floor of 24 ps but the queue
+gates and the reads out of the queue macros, which rest on the repair and
+placement of section 18.3, and the paths into the banks, which must reach
+the 44 ps of section 18.4. The SLVT share is expected at 6 to 8 % of the
+cells, against the limit of 32 %.
