@@ -148,9 +148,11 @@ The make targets are listed in the following table.
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/GRADE/views/` |
-| `make signoff` | the views, sign-off of `signoff/vcp.toml` and every own check of the final layout, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
+| `make signoff` | both grades' layouts and views, sign-off of `signoff/vcp.toml` and `signoff/vcp_1g25.toml` one after the other, every own check of each final layout and the footprint comparison, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
 | `make checks` | the project's own checks of clocks, SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate |
+| `make timing-groups` | every endpoint's worst path on the hand-off parasitics, summed by group, with the worst path classes (a report) |
+| `make timing-whatif` | threshold voltage trials on the final layout in the timer alone (a report) |
 | `make check-cases` | each own check on its bad input, which it must fail |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
 | `make proof-age-mutant` | the proof that the surviving control mutant is equivalent |
