@@ -163,7 +163,7 @@ port-clocks-%: $(CHECK_DEF) scripts/port_clocks.tcl scripts/load_corner.tcl | $(
 # was checked: make integration-figures FIGURES_RUN=rNN
 integration-figures: check-port-clocks
 	@[ -n "$(FIGURES_RUN)" ] || { echo "integration-figures: FAIL name the run in FIGURES_RUN"; exit 1; }
-	@python3 scripts/port_clocks_table.py $(PORT_CLOCK_LOGS) --run $(FIGURES_RUN) --doc doc/integration.rst \
+	@python3 scripts/port_clocks_table.py $(PORT_CLOCK_LOGS) --run $(FIGURES_RUN) --grade $(GRADE) --doc doc/integration.rst \
 	    > $(PORT_CLOCKS)/doc.log 2>&1; \
 	    $(call check_result,port_clocks,$(PORT_CLOCKS)/doc.log)
 

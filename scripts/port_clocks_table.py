@@ -32,6 +32,7 @@ parser.add_argument("logs", nargs="+", help="logs of port_clocks.tcl, both modes
 parser.add_argument("--output", help="file for the three tables")
 parser.add_argument("--doc", help="document whose generated tables are replaced")
 parser.add_argument("--run", default="this build", help="run named in the tables")
+parser.add_argument("--grade", default="vcp", help="speed grade; its tables carry its name unless it is vcp")
 args = parser.parse_args()
 
 
@@ -183,10 +184,15 @@ tables["scan-enable"] = table(
 # Output
 # ------------------------------------------------------------------------------
 
+# Each grade has its own copy of the tables in the document
+def table_name(name):
+    return name if args.grade == "vcp" else f"{name}-{args.grade}"
+
+
 generated = {}
 for name in TABLES:
-    generated[name] = ([f".. begin generated table {name}: scripts/port_clocks_table.py, run {args.run}", ""]
-                       + tables[name] + ["", f".. end generated table {name}"])
+    generated[name] = ([f".. begin generated table {table_name(name)}: scripts/port_clocks_table.py, run {args.run}", ""]
+                       + tables[name] + ["", f".. end generated table {table_name(name)}"])
 
 if args.output:
     with open(args.output, "w") as handle:
@@ -197,10 +203,10 @@ if args.doc:
     with open(args.doc) as handle:
         text = handle.read()
     for name in TABLES:
-        block = re.compile(rf"^\.\. begin generated table {re.escape(name)}:.*?^\.\. end generated table {re.escape(name)}$",
-                           re.M | re.S)
+        block = re.compile(rf"^\.\. begin generated table {re.escape(table_name(name))}:.*?"
+                           rf"^\.\. end generated table {re.escape(table_name(name))}$", re.M | re.S)
         if len(block.findall(text)) != 1:
-            fail(f"{args.doc} holds no single generated table {name}")
+            fail(f"{args.doc} holds no single generated table {table_name(name)}")
         text = block.sub(lambda _: "\n".join(generated[name]), text)
     with open(args.doc, "w") as handle:
         handle.write(text)
