@@ -51,16 +51,23 @@ expect_failure = status=$$?; \
 
 check-skew: check-skew-slow check-skew-fast
 
-# Release 1.3 holds skew to 50 ps (the specification allows 60), the bank
-# lead at SS to 15 +- 5 ps (design specification, section 8.2) and the
-# axi_clk registers to 10 ps of the clk mean
-SKEW_GOAL        := 50
-BANK_LEAD_RANGE  := 10 20
-AXI_OFFSET_LIMIT := 10
+# Clock goals of release 1.4: skew (the specification allows 60 ps), every
+# axi_clk register within 10 ps of the clk register mean, and the lead of
+# every bank on that mean at SS and at FF (least and most, ps). A bank needs
+# 5.6 ps of lead at FF for hold at its inputs, which is about 10 ps at SS;
+# the tree aims at 15 ps at SS and lands each bank within about 5 ps of it,
+# and the skew goal leaves at most about 35 ps. vcp_1g25 takes vcp's bounds
+# until its own are derived for the 800 ps period.
+SKEW_GOAL               := 50
+AXI_OFFSET_LIMIT        := 10
+BANK_LEAD_slow.vcp      := 10 20
+BANK_LEAD_fast.vcp      := 5.6 35
+BANK_LEAD_slow.vcp_1g25 := 10 20
+BANK_LEAD_fast.vcp_1g25 := 5.6 35
 
 check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/skew \
-	    SKEW_LIMIT=$(SKEW_GOAL) BANK_LEAD_RANGE="$(BANK_LEAD_RANGE)" AXI_OFFSET_LIMIT=$(AXI_OFFSET_LIMIT) \
+	    SKEW_LIMIT=$(SKEW_GOAL) BANK_LEAD_RANGE="$(BANK_LEAD_$*.$(GRADE))" AXI_OFFSET_LIMIT=$(AXI_OFFSET_LIMIT) \
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CHECKS)/clock_skew_$*.log 2>&1; \
 	    $(call check_result,clock_skew,$(CHECKS)/clock_skew_$*.log)
 
@@ -317,13 +324,13 @@ case-skew: $(CTS_DEF) | $(CASES)
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_bank_on_root.log 2>&1; \
 	    $(call expect_failure,case-skew,$(CASES)/skew_bank_on_root.log,earliest u_regfile.g_bank\[0\].u_bank.u_macro/clk)
 
-# The final layout against a 40 ps clock-path limit at SS
 # Bad input: the same layout against a bank lead range of 30 to 40 ps must fail
 case-bank-lead: $(CHECK_DEF) scripts/clock_skew.tcl | $(CASES)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew \
 	    BANK_LEAD_RANGE="30 40" $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/bank_lead.log 2>&1; \
-	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead [0-9.]+ ps outside 30 to 40 ps)
+	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead outside 30 to 40 ps at 8 of 8 banks)
 
+# The final layout against a 40 ps clock-path limit at SS
 case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)
 	@SDC_FUNC=tests/cases/clock_slew_tight.sdc CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow \
 	    CHECK_MODE=func CHECK_SCRATCH=$(CASES)/clock_slew $(CHECK_TIMER) scripts/clock_slew.tcl \

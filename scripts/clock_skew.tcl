@@ -129,9 +129,11 @@ foreach kind {register macro} {
 # Bank lead and axi_clk offset on the mean arrival of the clk registers
 set clk_registers [lmap entry [dict get $insertion clk] { expr {[lindex $entry 1] eq "register" ? [lindex $entry 0] : [continue]} }]
 set clk_mean [expr {[tcl::mathop::+ {*}$clk_registers] / [llength $clk_registers]}]
-set leads [lmap entry [dict get $insertion clk] {
-    expr {[lindex $entry 1] eq "macro" && [string match */clk [lindex $entry 2]] ? $clk_mean - [lindex $entry 0] : [continue]}
-}]
+set bank_leads [lsort -index 0 [lmap entry [dict get $insertion clk] {
+    expr {[lindex $entry 1] eq "macro" && [string match */clk [lindex $entry 2]] ? \
+        [list [lindex $entry 2] [expr {$clk_mean - [lindex $entry 0]}]] : [continue]}
+}]]
+set leads [lmap bank $bank_leads { lindex $bank 1 }]
 set offsets [lmap entry [dict get $insertion axi_clk] { expr {[lindex $entry 1] eq "register" ? [lindex $entry 0] - $clk_mean : [continue]} }]
 if {[llength $leads] != 8 || ![llength $offsets]} {
     check_fail $check_name "[llength $leads] bank clock pins and [llength $offsets] axi_clk registers found, 8 banks expected"
@@ -141,18 +143,31 @@ set offset_mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 puts [format "%-16s %5d clk registers alone: mean insertion %.1f ps" "" [llength $clk_registers] $clk_mean]
 puts [format "bank lead        %5d bank clock pins ahead of that mean: %.1f to %.1f ps, mean %.1f ps" \
     [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $lead_mean]
+foreach bank $bank_leads {
+    puts [format "bank lead        %-40s %6.1f ps" {*}$bank]
+}
 puts [format "axi_clk offset   %5d axi_clk registers after that mean: %+.1f to %+.1f ps, mean %+.1f ps" \
     [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset_mean]
 puts "left out: [dict get $counts gate] clock gate CLK pins, which arrive early by design and are held by the clock-gating checks"
 
-# Goals of the release: the mean bank lead at SS within the range derived
-# from the bank paths, and every axi_clk register within the tree plan's
-# bound of the clk mean
-if {[info exists ::env(BANK_LEAD_RANGE)] && $corner eq "slow"} {
-    lassign $::env(BANK_LEAD_RANGE) lead_min lead_max
-    if {$lead_mean < $lead_min || $lead_mean > $lead_max} {
-        lappend failures [format "bank lead %.1f ps outside %g to %g ps" $lead_mean $lead_min $lead_max]
+# Goals of the release: the lead of every bank within the bounds given for
+# this corner, and every axi_clk register within the tree plan's bound of
+# the clk mean
+if {[info exists ::env(BANK_LEAD_RANGE)]} {
+    if {[llength $::env(BANK_LEAD_RANGE)] != 2 || ![string is double -strict [lindex $::env(BANK_LEAD_RANGE) 0]] \
+            || ![string is double -strict [lindex $::env(BANK_LEAD_RANGE) 1]]} {
+        check_fail $check_name "BANK_LEAD_RANGE '$::env(BANK_LEAD_RANGE)' is not a least and a most lead in ps"
     }
+    lassign $::env(BANK_LEAD_RANGE) lead_min lead_max
+    set outside [lmap bank $bank_leads {
+        lassign $bank name lead
+        expr {$lead < $lead_min || $lead > $lead_max ? [format "%s %.1f ps" [regsub {\.u_bank\.u_macro/clk$} $name ""] $lead] : [continue]}
+    }]
+    if {[llength $outside]} {
+        lappend failures [format "bank lead outside %g to %g ps at %d of 8 banks (%s)" $lead_min $lead_max \
+            [llength $outside] [join $outside {, }]]
+    }
+    puts [format "bank lead        bounds %g to %g ps: %d of 8 banks within" $lead_min $lead_max [expr {8 - [llength $outside]}]]
 }
 if {[info exists ::env(AXI_OFFSET_LIMIT)]} {
     set worst_offset [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
@@ -192,5 +207,7 @@ puts [format "clock_skew %s: %s %.1f ps in clk, %.1f ps across clk and axi_clk (
 puts [format "FIGURE skew_ps_%s %.1f" $corner [dict get $results clk]]
 puts [format "FIGURE skew_cross_ps_%s %.1f" $corner [dict get $results {clk and axi_clk}]]
 puts [format "FIGURE bank_lead_ps_%s %.1f" $corner $lead_mean]
+puts [format "FIGURE bank_lead_min_ps_%s %.1f" $corner [tcl::mathfunc::min {*}$leads]]
+puts [format "FIGURE bank_lead_max_ps_%s %.1f" $corner [tcl::mathfunc::max {*}$leads]]
 puts [format "FIGURE axi_offset_ps_%s %.1f" $corner $offset_mean]
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -119,7 +119,7 @@ are own checks (`make checks`, `make power-breakdown`).
 | Standard-cell leakage at TT | 42.93 uW | at least 30 % lower (30.05 uW) | 24.51 uW, 42.9 % lower; SS 229.4 uW against 350.1 uW | met |
 | Hold cells, buffers and delay cells | 1,828 (release 1.1) | at most 1,000 | 936: 280 hold buffers and 656 delay cells | met |
 | Global-route overflow | 1,883 tracks (release 1.1) | below 1,521 tracks | 2,098 tracks | missed, listed |
-| Bank lead at SS | 23.1 ps, router-only option | within 5 ps of the derived 15 ps, by OpenROAD's commands | 17.3 ps (14.2 to 20.3), bank clock pins hung on the tree | met |
+| Bank lead at SS | 23.1 ps, router-only option | mean within 5 ps of the derived 15 ps, by OpenROAD's commands | mean 17.3 ps, bank clock pins hung on the tree; banks 3 and 7 lead by 20.3 and 20.2 ps, outside 10 to 20 ps | mean met, two banks outside |
 | `axi_clk` offset from the `clk` mean | +10.3 to +11.4 ps SS | within 10 ps, SS and FF | +0.3 to +1.2 ps SS, +0.5 to +1.2 ps FF | met |
 | Sign-off setup at SS, both modes | +36.5 ps | at least +20 ps | +31.5 ps | met |
 | Sign-off hold at FF, both modes | +10.2 ps | at least +8 ps | +10.0 ps | met |
@@ -424,7 +424,7 @@ commit eb57e4e and run `make signoff` (50 minutes in r24).
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/vcp/views/`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, pin order |
 | `make signoff` | the views, the whole sign-off run, the project's own checks (kept going past a failure), the floorplan check on the final layout, the comparison of the timing models with the block's own timing, the LEF check, and the power breakdown and leakage at SS of sign-off's power run; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make checks` | the project's own checks: clock skew with the release's goals (50 ps, bank lead at SS 10 to 20 ps, `axi_clk` within 10 ps of the `clk` mean), SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports, scan_en settling against half the shift period, the power grid after its stage, the 8-lane short run of the arith, banks and stall runs (`make check-lanes8`) and the global-route overflow against 1,521 tracks (`make check-overflow`) |
+| `make checks` | the project's own checks: clock skew with the release's goals (50 ps, the lead of every bank within 10 to 20 ps at SS and 5.6 to 35 ps at FF, `axi_clk` within 10 ps of the `clk` mean), SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports, scan_en settling against half the shift period, the power grid after its stage, the 8-lane short run of the arith, banks and stall runs (`make check-lanes8`) and the global-route overflow against 1,521 tracks (`make check-overflow`) |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate, held to at most 30.05 uW of standard-cell leakage and 1,000 hold cells; `make power-leakage-ss` gives the leakage at SS |
 | `make check-cases` | each of the project's own checks on its bad input, which it must fail |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
