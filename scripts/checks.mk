@@ -19,7 +19,7 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
 
 .PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
         check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew \
-        case-floorplan check-lanes8
+        case-floorplan check-lanes8 case-skew-goal case-bank-lead case-bank-lead-one case-axi-offset
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
         check-port-clocks check-power-grid check-lanes8 check-overflow
@@ -303,9 +303,22 @@ check-lanes8: $(LANES8)/obj/vcp_tb
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew \
-             case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
-             case-power-limits case-overflow case-bank-lead
+CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
+               case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
+               case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset
+
+# Every case runs, and a case counts as passed only where it printed its
+# PASS line, so that one that stopped early counts as failed
+check-cases: | $(CASES)
+	@$(MAKE) --no-print-directory -k $(CHECK_CASES) 2>&1 | tee $(CASES)/check_cases.log; \
+	    passed=0; failed=0; missed=""; \
+	    for case in $(CHECK_CASES); do \
+	        if grep -q "^$$case: PASS" $(CASES)/check_cases.log; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); missed="$$missed $$case"; fi; \
+	    done; \
+	    [ -z "$$missed" ] || echo "cases failed:$$missed"; \
+	    echo "check-cases: $$passed passed, $$failed failed"; \
+	    [ $$failed -eq 0 ]
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
@@ -329,6 +342,56 @@ case-bank-lead: $(CHECK_DEF) scripts/clock_skew.tcl | $(CASES)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew \
 	    BANK_LEAD_RANGE="30 40" $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/bank_lead.log 2>&1; \
 	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead outside 30 to 40 ps at 8 of 8 banks)
+
+# Bad inputs of the clock goals, each the final layout with one clock cell
+# given a slower master and checked against that goal alone:
+# swap_clock_cell CASE NAME SELECTION CELL writes $(CASES)/NAME.def
+swap_clock_cell = CASE_DEF=$(CHECK_DEF) CASE_OUT=$(CASES)/$(2).def $(3) CASE_CELL=$(4) \
+    $(CHECK_TIMER) tests/cases/clock_cell_swapped.tcl > $(CASES)/$(2)_def.log 2>&1 \
+    || { echo "$(1): FAIL the bad layout was not written, see $(CASES)/$(2)_def.log"; exit 1; }
+
+# The bad layouts are timed with the parasitics of the final layout. The
+# extractor leaves a net without its pins where a new master's pin misses
+# the routed wire, and its SPEF then cannot be read. The kit has one set of
+# RC rules, so the parasitics extracted for SS serve FF as well.
+CASE_SPEF := $(CASES)/final/clock_skew_slow.spef
+
+$(CASE_SPEF): $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CASES)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/final \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/final_parasitics.log 2>&1; \
+	    grep -q 'parasitics extracted from the routed wires' $(CASES)/final_parasitics.log && [ -s $@ ] || \
+	    { echo "case parasitics: FAIL the final layout was not extracted, see $(CASES)/final_parasitics.log"; exit 1; }
+
+# The leaf buffer of the latest register at SS in r33 as a BUFx2 of RVT,
+# which puts the skew at 55.1 ps: over the goal, within the specification's
+# 60 ps, so that only the goal can fail it
+LATEST_REGISTER_CLOCK := u_operand.g_operand\[2\].g_slice\[3\].select\[7\]$$_DFF_P_/CLK
+
+case-skew-goal: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
+	@$(call swap_clock_cell,case-skew-goal,skew_leaf_weak,CASE_PIN='$(LATEST_REGISTER_CLOCK)',BUFx2_ASAP7_75t_R)
+	@CHECK_DEF=$(CASES)/skew_leaf_weak.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew_leaf_weak \
+	    SKEW_LIMIT=$(SKEW_GOAL) \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_leaf_weak.log 2>&1; \
+	    $(call expect_failure,case-skew-goal,$(CASES)/skew_leaf_weak.log,clock_skew slow: FAIL 5[0-9]\.[0-9] ps in clk.*limit $(SKEW_GOAL) ps.*over: clk skew)
+
+# Bank 0 clocked through a BUFx4 of RVT instead of its own buffer, about
+# 9 ps later at FF (a lead of 0.1 ps in r33), while the mean stays inside
+# the bounds (9.3 ps)
+case-bank-lead-one: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
+	@$(call swap_clock_cell,case-bank-lead-one,bank_buffer_weak,CASE_PIN='u_regfile.g_bank\[0\].u_bank.u_macro/clk',BUFx4_ASAP7_75t_R)
+	@CHECK_DEF=$(CASES)/bank_buffer_weak.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=fast CHECK_SCRATCH=$(CASES)/bank_buffer_weak \
+	    BANK_LEAD_RANGE="$(BANK_LEAD_fast.$(GRADE))" $(CHECK_TIMER) scripts/clock_skew.tcl \
+	    > $(CASES)/bank_buffer_weak.log 2>&1; \
+	    $(call expect_failure,case-bank-lead-one,$(CASES)/bank_buffer_weak.log,clock_skew fast: FAIL .*bank lead outside $(subst $() ,$() to ,$(BANK_LEAD_fast.$(GRADE))) ps at 1 of 8 banks .u_regfile.g_bank.0.)
+
+# The first cell of the axi_clk delay chain as an HB2xp67, about 13 ps
+# later at FF than the BUFx2 of SLVT that the balance chose
+case-axi-offset: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
+	@$(call swap_clock_cell,case-axi-offset,axi_chain_slow,CASE_PORT=axi_clk,HB2xp67_ASAP7_75t_R)
+	@CHECK_DEF=$(CASES)/axi_chain_slow.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=fast CHECK_SCRATCH=$(CASES)/axi_chain_slow \
+	    AXI_OFFSET_LIMIT=$(AXI_OFFSET_LIMIT) \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/axi_chain_slow.log 2>&1; \
+	    $(call expect_failure,case-axi-offset,$(CASES)/axi_chain_slow.log,clock_skew fast: FAIL .*over: axi_clk offset [0-9.]+ ps over $(AXI_OFFSET_LIMIT) ps)
 
 # The final layout against a 40 ps clock-path limit at SS
 case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)

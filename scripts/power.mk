@@ -37,7 +37,8 @@ LEAKAGE_LIMIT_UW := 30.05
 HOLD_CELL_LIMIT  := 1000
 limits    = --max-leakage-uw $(LEAKAGE_LIMIT_UW) --max-hold-cells $(HOLD_CELL_LIMIT)
 
-.PHONY: power-breakdown power-vt-swap power-leakage-ss power-leakage-tt case-power-breakdown case-power-limits
+.PHONY: power-breakdown power-vt-swap power-leakage-ss power-leakage-tt case-power-breakdown case-power-limits \
+        case-power-leakage
 
 $(POWER_OUT) $(POWER_CASES):
 	mkdir -p $@
@@ -54,6 +55,21 @@ power-breakdown: scripts/power_breakdown.py | $(POWER_OUT)
 case-power-limits: scripts/power_breakdown.py | $(POWER_CASES)
 	@$(call breakdown,$(POWER_SIGNOFF)) --max-hold-cells 100 > $(POWER_CASES)/hold_limit.log 2>&1; \
 	    $(call expect_failure,case-power-limits,$(POWER_CASES)/hold_limit.log,power_breakdown: FAIL [0-9]+ hold cells over 100)
+
+# Bad input: sign-off's power table with one cell leaking 10 uW, beside the
+# run's own report, script and activity, against the leakage limit
+LEAKY_CASE := $(POWER_CASES)/leaky_cell
+
+case-power-leakage: scripts/power_breakdown.py tests/cases/power_leaky_cell.sed | $(POWER_CASES)
+	@rm -rf $(LEAKY_CASE)
+	@mkdir -p $(LEAKY_CASE)/power
+	@sed -f tests/cases/power_leaky_cell.sed $(POWER_SIGNOFF)/power/instances.tsv > $(LEAKY_CASE)/power/instances.tsv
+	@if cmp -s $(POWER_SIGNOFF)/power/instances.tsv $(LEAKY_CASE)/power/instances.tsv; then \
+	    echo "case-power-leakage: FAIL the bad table equals sign-off's"; exit 1; fi
+	@ln -s $(abspath $(POWER_SIGNOFF))/report.json $(abspath $(POWER_SIGNOFF))/activity $(LEAKY_CASE)/
+	@ln -s $(abspath $(POWER_SIGNOFF))/power/power.tcl $(LEAKY_CASE)/power/
+	@$(call breakdown,$(LEAKY_CASE)) --max-leakage-uw $(LEAKAGE_LIMIT_UW) > $(LEAKY_CASE).log 2>&1; \
+	    $(call expect_failure,case-power-leakage,$(LEAKY_CASE).log,power_breakdown: FAIL standard-cell leakage [0-9.]+ uW over $(LEAKAGE_LIMIT_UW) uW)
 
 # ------------------------------------------------------------------------------
 # Standard-cell leakage at SS and TT
