@@ -22,7 +22,7 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
         case-floorplan check-lanes8 case-skew-goal case-bank-lead case-bank-lead-one case-axi-offset
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
-        check-port-clocks check-power-grid check-lanes8 check-overflow
+        check-port-clocks check-power-grid check-lanes8 check-overflow check-designs
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -277,6 +277,49 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 	    $(call expect_failure,case-overflow,$(CASES)/route_overflow.log,route_overflow: FAIL 1600 tracks)
 
 # ------------------------------------------------------------------------------
+# Both grades: LEF footprint and design files
+# ------------------------------------------------------------------------------
+
+# The cluster places either grade in one floorplan, so the two abstracts
+# must agree in outline, origin and every pin. Obstructions are reported.
+GRADE_CHECKS   := build/checks/grades
+FOOTPRINT_LEFS ?= build/vcp/views/vcp.lef build/vcp_1g25/views/vcp.lef
+DESIGN_FILES   := design.json designs/vcp_1g25.json
+
+.PHONY: compare-footprints case-footprints check-designs case-designs
+
+$(GRADE_CHECKS):
+	mkdir -p $@
+
+compare-footprints: scripts/compare_footprints.py | $(GRADE_CHECKS)
+	@python3 scripts/compare_footprints.py $(FOOTPRINT_LEFS) > $(GRADE_CHECKS)/footprints.log 2>&1; \
+	    $(call check_result,compare_footprints,$(GRADE_CHECKS)/footprints.log)
+
+# Bad input: this grade's abstract with one pin moved along its edge
+case-footprints: scripts/compare_footprints.py tests/cases/lef_pin_moved.sed | $(GRADE_CHECKS)
+	@sed -f tests/cases/lef_pin_moved.sed $(BUILD_DIR)/views/vcp.lef > $(GRADE_CHECKS)/lef_pin_moved.lef || \
+	    { echo "case-footprints: FAIL cannot read $(BUILD_DIR)/views/vcp.lef"; exit 1; }
+	@if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef; then \
+	    echo "case-footprints: FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
+	@python3 scripts/compare_footprints.py $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef \
+	    > $(GRADE_CHECKS)/lef_pin_moved.log 2>&1; \
+	    $(call expect_failure,case-footprints,$(GRADE_CHECKS)/lef_pin_moved.log,compare_footprints: FAIL .*: 1 of [0-9]+ pins differ \(axi_araddr\[0\]\))
+
+# The grades share RTL, bench and flow, and differ in their clock periods
+check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
+	@python3 scripts/compare_designs.py $(DESIGN_FILES) --sdc $(SDC_FUNC) > $(GRADE_CHECKS)/designs.log 2>&1; \
+	    $(call check_result,compare_designs,$(GRADE_CHECKS)/designs.log)
+
+# Bad input: the 1.25 GHz design file with another seed for one bench run
+case-designs: scripts/compare_designs.py tests/cases/design_grade_bench_changed.sed | $(GRADE_CHECKS)
+	@sed -f tests/cases/design_grade_bench_changed.sed $(word 2,$(DESIGN_FILES)) > $(GRADE_CHECKS)/design_bench_changed.json
+	@if cmp -s $(word 2,$(DESIGN_FILES)) $(GRADE_CHECKS)/design_bench_changed.json; then \
+	    echo "case-designs: FAIL the bad design file equals $(word 2,$(DESIGN_FILES))"; exit 1; fi
+	@python3 scripts/compare_designs.py $(word 1,$(DESIGN_FILES)) $(GRADE_CHECKS)/design_bench_changed.json \
+	    --sdc $(SDC_FUNC) > $(GRADE_CHECKS)/design_bench_changed.log 2>&1; \
+	    $(call expect_failure,case-designs,$(GRADE_CHECKS)/design_bench_changed.log,compare_designs: FAIL .*bench.plusargs.1. is "\+test=arith \+seed=2" against "\+test=arith \+seed=3")
+
+# ------------------------------------------------------------------------------
 # Short run of the 8-lane build
 # ------------------------------------------------------------------------------
 
@@ -305,7 +348,8 @@ check-lanes8: $(LANES8)/obj/vcp_tb
 
 CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
                case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
-               case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset
+               case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
+               case-footprints case-designs
 
 # Every case runs, and a case counts as passed only where it printed its
 # PASS line, so that one that stopped early counts as failed
