@@ -118,7 +118,7 @@ check-floorplan: $(FLOORPLAN_DEF) scripts/check_floorplan.tcl | $(LOGS)
 	    [ $$status -eq 0 ] || { tail -5 $(LOGS)/check_floorplan.log; exit 1; }
 
 signoff-early: $(BUILD)/5_place.def
-	signoff run signoff/vcp.toml --early $<
+	signoff run signoff/$(GRADE).toml --early $<
 
 # Global route and its repair from the tree, judged before detailed routing
 groute: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl scripts/congestion_map.py $(BUILD)/6_cts.def
@@ -261,7 +261,7 @@ SIGNOFF_FLAGS ?=
 
 # Sign-off, then the own checks of the final layout
 signoff: $(BUILD)/9_final.gds views
-	signoff run signoff/vcp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) -k checks check-floorplan compare-views check-lef power-breakdown power-leakage-ss CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	    exit $$status

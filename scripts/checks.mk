@@ -2,7 +2,19 @@
 # checks.mk: the project's own checks beside sign-off
 # ==============================================================================
 
-CHECKS          := build/checks
+# Speed grades and the design file of each; the checks of a grade read its
+# own build, limits and clock period
+GRADES               := vcp vcp_1g25
+DESIGN_FILE.vcp      := design.json
+DESIGN_FILE.vcp_1g25 := designs/vcp_1g25.json
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE '$(GRADE)' is none of the grades $(GRADES))
+endif
+DESIGN_FILE     := $(DESIGN_FILE.$(GRADE))
+CLK_PERIOD_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
+                       json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "clk"))')
+
+CHECKS          := build/checks/$(GRADE)
 CASES           := $(CHECKS)/cases
 CHECK_DEF       ?= $(BUILD_DIR)/9_final.def
 CTS_DEF         ?= $(BUILD_DIR)/6_cts.def
@@ -11,7 +23,7 @@ CHECK_SPEF      ?=
 CHECK_THREADS   ?= 2
 SCAN_CHAIN_FILE ?= $(BUILD_DIR)/scan_chains.txt
 SYNTH_NETLIST   ?= $(BUILD_DIR)/1_synth.v
-RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 CHECK_TIMER     := openroad -threads $(CHECK_THREADS) -exit
 MACRO_MODELS    := models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
@@ -326,18 +338,20 @@ case-designs: scripts/compare_designs.py tests/cases/design_grade_bench_changed.
 LANES8      := $(CHECKS)/lanes8
 LANES8_RUNS := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
 
-$(LANES8)/obj/vcp_tb: $(RTL_FILES) design.json tb/vcp_tb.sv tb/vcp_ref.sv | $(CHECKS)
+$(LANES8)/obj/vcp_tb: $(RTL_FILES) $(DESIGN_FILE) tb/vcp_tb.sv tb/vcp_ref.sv | $(CHECKS)
 	mkdir -p $(LANES8)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
 	    --top-module vcp_tb -Mdir $(LANES8)/obj -o vcp_tb \
-	    $$(python3 -c 'import json; design = json.load(open("design.json")); \
+	    $$(python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); \
 	        print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))') \
 	    > $(LANES8)/build.log 2>&1 || { tail -20 $(LANES8)/build.log; exit 1; }
 
+# The bench runs at the grade's clk period from its design file
 check-lanes8: $(LANES8)/obj/vcp_tb
+	@[ -n "$(CLK_PERIOD_NS)" ] || { echo "lanes8: FAIL no clk period in $(DESIGN_FILE)"; exit 1; }
 	@status=0; for run in $(LANES8_RUNS); do \
 	    log=$(LANES8)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
-	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=0.9 > $$log 2>&1; \
+	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
 	        echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
 	done; exit $$status

@@ -2,12 +2,12 @@
 # power.mk: power breakdown, leakage and VT swap estimate
 # ==============================================================================
 
-POWER_SIGNOFF ?= build/signoff/vcp
+POWER_SIGNOFF ?= build/signoff/$(GRADE)
 POWER_NETLIST ?= $(BUILD_DIR)/9_final.v
 POWER_DEF     ?= $(BUILD_DIR)/9_final.def
 POWER_RUN     ?=
 POWER_THREADS ?= 4
-POWER_OUT     := build/power
+POWER_OUT     := build/power/$(GRADE)
 POWER_CASES   := $(POWER_OUT)/cases
 POWER_TIMER   := openroad -no_splash -threads $(POWER_THREADS) -exit
 
@@ -31,11 +31,14 @@ power_result = status=$$?; grep -vE '^\[(INFO|WARNING) ' $(2); \
 breakdown = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(POWER_NETLIST) \
     --delay-inputs '$(DELAY_INPUTS)' $(if $(POWER_RUN),--run $(POWER_RUN))
 
-# Limits of release 1.3: standard-cell leakage at TT 30 % under release
-# 1.2's 42.93 uW, and at most 1,000 hold buffers and port delay cells
-LEAKAGE_LIMIT_UW := 30.05
-HOLD_CELL_LIMIT  := 1000
-limits    = --max-leakage-uw $(LEAKAGE_LIMIT_UW) --max-hold-cells $(HOLD_CELL_LIMIT)
+# Limits by grade: standard-cell leakage at TT 30 % under release 1.2's
+# 42.93 uW for vcp and only reported for vcp_1g25, and at most 1,000 hold
+# buffers and port delay cells for both
+LEAKAGE_LIMIT_UW.vcp      := 30.05
+LEAKAGE_LIMIT_UW.vcp_1g25 :=
+LEAKAGE_LIMIT_UW          := $(LEAKAGE_LIMIT_UW.$(GRADE))
+HOLD_CELL_LIMIT           := 1000
+limits = $(if $(LEAKAGE_LIMIT_UW),--max-leakage-uw $(LEAKAGE_LIMIT_UW)) --max-hold-cells $(HOLD_CELL_LIMIT)
 
 .PHONY: power-breakdown power-vt-swap power-leakage-ss power-leakage-tt case-power-breakdown case-power-limits \
         case-power-leakage
@@ -57,8 +60,11 @@ case-power-limits: scripts/power_breakdown.py | $(POWER_CASES)
 	    $(call expect_failure,case-power-limits,$(POWER_CASES)/hold_limit.log,power_breakdown: FAIL [0-9]+ hold cells over 100)
 
 # Bad input: sign-off's power table with one cell leaking 10 uW, beside the
-# run's own report, script and activity, against the leakage limit
-LEAKY_CASE := $(POWER_CASES)/leaky_cell
+# run's own report, script and activity, against the leakage limit. A grade
+# whose leakage is only reported is held to vcp's limit here, so that the
+# limit's check still runs.
+LEAKY_CASE  := $(POWER_CASES)/leaky_cell
+LEAKY_LIMIT := $(or $(LEAKAGE_LIMIT_UW),$(LEAKAGE_LIMIT_UW.vcp))
 
 case-power-leakage: scripts/power_breakdown.py tests/cases/power_leaky_cell.sed | $(POWER_CASES)
 	@rm -rf $(LEAKY_CASE)
@@ -68,8 +74,8 @@ case-power-leakage: scripts/power_breakdown.py tests/cases/power_leaky_cell.sed 
 	    echo "case-power-leakage: FAIL the bad table equals sign-off's"; exit 1; fi
 	@ln -s $(abspath $(POWER_SIGNOFF))/report.json $(abspath $(POWER_SIGNOFF))/activity $(LEAKY_CASE)/
 	@ln -s $(abspath $(POWER_SIGNOFF))/power/power.tcl $(LEAKY_CASE)/power/
-	@$(call breakdown,$(LEAKY_CASE)) --max-leakage-uw $(LEAKAGE_LIMIT_UW) > $(LEAKY_CASE).log 2>&1; \
-	    $(call expect_failure,case-power-leakage,$(LEAKY_CASE).log,power_breakdown: FAIL standard-cell leakage [0-9.]+ uW over $(LEAKAGE_LIMIT_UW) uW)
+	@$(call breakdown,$(LEAKY_CASE)) --max-leakage-uw $(LEAKY_LIMIT) > $(LEAKY_CASE).log 2>&1; \
+	    $(call expect_failure,case-power-leakage,$(LEAKY_CASE).log,power_breakdown: FAIL standard-cell leakage [0-9.]+ uW over $(LEAKY_LIMIT) uW)
 
 # ------------------------------------------------------------------------------
 # Standard-cell leakage at SS and TT

@@ -43,8 +43,8 @@ REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|wire|split|input|output)\d+$")
 DELAY_CELL = re.compile(r"^HB\d+xp67_")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--signoff", default="build/signoff/vcp", help="sign-off output folder")
-parser.add_argument("--netlist", default="build/vcp/9_final.v", help="final netlist")
+parser.add_argument("--signoff", required=True, help="sign-off output folder of the grade")
+parser.add_argument("--netlist", required=True, help="final netlist of the grade")
 parser.add_argument("--delay-inputs", default="core_op_data* ld_data* axi_wdata*",
                     help="port patterns whose port buffers are delay cells (DELAY_INPUTS)")
 parser.add_argument("--clocks", default="clk axi_clk", help="clock ports")
@@ -863,5 +863,7 @@ if args.max_hold_cells is not None and len(hold_cells) > args.max_hold_cells:
 print()
 if misses:
     fail("; ".join(misses))
-print(f"power_breakdown: {mw(std_total):.3f} mW of standard cells, {mw(std_leakage):.4f} mW leakage, "
-      f"{len(unattributed)} cells unattributed")
+leakage_limit = f"limit {args.max_leakage_uw:.2f} uW" if args.max_leakage_uw is not None else "no limit, reported"
+hold_limit = f"limit {args.max_hold_cells}" if args.max_hold_cells is not None else "no limit"
+print(f"power_breakdown: {mw(std_total):.3f} mW of standard cells, {mw(std_leakage):.4f} mW leakage "
+      f"({leakage_limit}), {len(hold_cells)} hold cells ({hold_limit}), {len(unattributed)} cells unattributed")

@@ -11,7 +11,7 @@ STANDARD = re.compile(r"_ASAP7_75t_(L|SL|R)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file", nargs="?", default="build/vcp/9_final.def")
+parser.add_argument("def_file", help="final DEF of the grade")
 parser.add_argument("--limit", type=float, default=32.0, help="percent")
 parser.add_argument("--macros", default="fakeram7_64x256,fakeregfile_32x46")
 args = parser.parse_args()

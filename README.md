@@ -424,8 +424,8 @@ commit eb57e4e and run `make signoff` (50 minutes in r24).
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/vcp/views/`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC of both modes, pin order |
 | `make signoff` | the views, the whole sign-off run, the project's own checks (kept going past a failure), the floorplan check on the final layout, the comparison of the timing models with the block's own timing, the LEF check, and the power breakdown and leakage at SS of sign-off's power run; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make checks` | the project's own checks: clock skew with the release's goals (50 ps, the lead of every bank within 10 to 20 ps at SS and 5.6 to 35 ps at FF, `axi_clk` within 10 ps of the `clk` mean), SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports, scan_en settling against half the shift period, the power grid after its stage, the 8-lane short run of the arith, banks and stall runs (`make check-lanes8`) and the global-route overflow against 1,521 tracks (`make check-overflow`) |
-| `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate, held to at most 30.05 uW of standard-cell leakage and 1,000 hold cells; `make power-leakage-ss` gives the leakage at SS |
+| `make checks` | the project's own checks of the grade in `GRADE` (`vcp` by default, or `vcp_1g25`), on its build folder, limits and clock period, with logs in `build/checks/GRADE/`: clock skew with the release's goals (50 ps, the lead of every bank within 10 to 20 ps at SS and 5.6 to 35 ps at FF, `axi_clk` within 10 ps of the `clk` mean), SLVT share, stall and broadcast report, scan shift, reset X check, clock slew against the constraints' clock-path limit, clock arrival at the ports, scan_en settling against half the shift period, the power grid after its stage, the 8-lane short run of the arith, banks and stall runs (`make check-lanes8`) and the global-route overflow against 1,521 tracks (`make check-overflow`) |
+| `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate, held to at most 1,000 hold cells and, for `vcp`, 30.05 uW of standard-cell leakage, which `vcp_1g25` only reports; it reads `build/signoff/GRADE`, and `make power-leakage-ss` gives the leakage at SS |
 | `make compare-footprints` | the hand-off LEFs of both grades (`build/vcp/views/vcp.lef` and `build/vcp_1g25/views/vcp.lef`, or `FOOTPRINT_LEFS`) compared: SIZE, FOREIGN, ORIGIN, CLASS and every pin's direction, use, layers and shapes must be equal, so that the cluster places either grade in one floorplan; obstructions that differ are reported |
 | `make check-designs` | `designs/vcp_1g25.json` against `design.json`: equal but for the clock periods, which must match each grade's period in the functional constraints (also part of `make checks`) |
 | `make check-cases` | each of the project's own checks on its bad input, which it must fail, ending with the line `check-cases: N passed, N failed` |
