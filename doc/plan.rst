@@ -1853,8 +1853,8 @@ measured on the release run r33 and given in its run record.
   options of slew, load and leaf buffer were tried and did not lower the
   clock power reliably (record r31), so the tree keeps leaves of up to 24
   sinks within 40 um. The number of tree buffers follows the placement: 881
-  to 935 in the trials of release 1.3 against 1,440 in r27, at the same
-  settings.
+  to 935 in the trials of release 1.3 at the same settings, against 1,468
+  clock buffers in the final layout of r27 (1,440 of them on ``clk``).
 * Power recovery. In the ECO stage, after the repair, ``repair_timing
   -recover_power`` gives the setup slack beyond 30 ps at SS
   (``RECOVER_SETUP_MARGIN``) to smaller cells and higher threshold voltages.

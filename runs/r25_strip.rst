@@ -12,9 +12,9 @@ Run r24 left the strip east of the banks below the notch empty (55 cells in
 8,106 um2), packed the core port registers into the 5 um of rows west of the
 west bank column, and went into detailed routing with 25,703 tracks of
 overflow in the final congestion report of global routing (the first global
-route after the tree; the ``overflow`` column of ``runs.csv`` counts the
-congested gcell edges of ``congestion_repair.rpt``, after the repair on global
-routes, 15,482 for r24). The tree and route stages inserted 3,270 hold buffers,
+route after the tree; the ``congested_edges`` column of ``runs.csv`` counts
+the congested gcell edges of ``congestion_repair.rpt``, after the repair on
+global routes, 15,482 for r24). The tree and route stages inserted 3,270 hold buffers,
 1,099 of them at core port registers, and hold at FF ended at +2.7 ps.
 
 Release 1.1 is developed behind ``RELEASE=1.1``; the default stays 1.0 until

@@ -101,7 +101,7 @@ of bank 5, where the wires of the upper channel turn into the widened south
 channel. The horizontal layers carry most of it (M2 549, M4 513 and M6 480
 tracks). Detailed routing ends with no violation, after the route stage and
 after the ECO. After the repair on global routes 1,114 gcell edges stay
-congested (15,482 in r24), the figure of the ``overflow`` column of
+congested (15,482 in r24), the figure of the ``congested_edges`` column of
 ``runs.csv``.
 
 2 Sign-off
@@ -409,24 +409,27 @@ Row of ``runs.csv``
 ~~~~~~~~~~~~~~~~~~~
 
 The r26 row of ``runs/runs.csv`` is read from the logs and reports of the
-build, as follows. Its values are those that the row held before.
+build, as follows. Its values are those that the row held before, and
+``overflow_tracks`` is the figure of section 1.
 
-==============  ==========  =================================================
-Column          Value       Source in ``build/vcp``
-==============  ==========  =================================================
-``wns_ps``      35.5        ``logs/9_finish.log``, final slow setup WNS
-``tns_ps``      0.0         ``logs/9_finish.log``, final slow setup TNS
-``hold_ps``     12.1        ``logs/9_finish.log``, final fast and final shift
-                            fast hold WNS
-``overflow``    1114        ``logs/7_route.log``, congested gcell edges after
-                            the repair, the entries of
-                            ``reports/congestion_repair.rpt``
-``drc``         0           ``logs/7_route.log`` and ``logs/8_eco.log``,
-                            detailed route violations; ``reports/route_drc.rpt``
-                            and ``reports/eco_drc.rpt`` are empty
-``area_um2``    8387.9      ``logs/9_finish.log``, final standard cell area
-``cells``       55003       ``logs/9_finish.log``, final standard cells
-==============  ==========  =================================================
+===================  ==========  ====================================================
+Column               Value       Source in ``build/vcp``
+===================  ==========  ====================================================
+``wns_ps``           35.5        ``logs/9_finish.log``, final slow setup WNS
+``tns_ps``           0.0         ``logs/9_finish.log``, final slow setup TNS
+``hold_ps``          12.1        ``logs/9_finish.log``, final fast and final shift
+                                 fast hold WNS
+``overflow_tracks``  1883        ``logs/7_route.log``, total overflow of the
+                                 first global route, before its repair
+``congested_edges``  1114        ``logs/7_route.log``, congested gcell edges after
+                                 the repair, the entries of
+                                 ``reports/congestion_repair.rpt``
+``drc``              0           ``logs/7_route.log`` and ``logs/8_eco.log``,
+                                 detailed route violations; ``reports/route_drc.rpt``
+                                 and ``reports/eco_drc.rpt`` are empty
+``area_um2``         8387.9      ``logs/9_finish.log``, final standard cell area
+``cells``            55003       ``logs/9_finish.log``, final standard cells
+===================  ==========  ====================================================
 
 .. code-block:: text
 

@@ -59,17 +59,17 @@ r31, gated RTL with the r30 tree                       25.09 mW
 
 The clock network alone took 7.25 mW in r27, 5.76 and 6.67 mW on two trial
 layouts of one RTL whose trees the tree builder made of 365 and 625
-``BUFx12f`` leaves, and 4.81 mW on the gated trial. The number of tree
-buffers moved from 1,440 (r27) to 881 to 935 with the placement alone, at
-the same settings, so the saving of the tree is not a step that the flow
-controls. Tree options of the router tried on one placement (``-max_slew``
-50 and 60, ``-max_sink_slew`` 55, ``-sink_buffer_max_cap_derate`` 0.1 to
-1.0, a ``BUFx4``, ``BUFx6f`` or ``BUFx8`` leaf buffer, clusters of 16 and
-40) changed the clock power estimate at SS by -21 to +19 %, and the one
-that saved most left 85.3 ps of slew at a register. Sizing the leaf buffers
-down after the tree saved up to 18 % of the estimate but widened the
-arrival spread from 32.3 to 49.7 ps, and held to the latest arrival it saved
-1.3 %. None of these is used.
+``BUFx12f`` leaves, and 4.81 mW on the gated trial. The number of tree buffers
+moved from 1,468 in r27's final layout (1,440 of them on ``clk``) to 881 to
+935 with the placement alone, at the same settings, so the saving of the tree
+is not a step that the flow controls. Tree options of the router tried on one
+placement (``-max_slew`` 50 and 60, ``-max_sink_slew`` 55,
+``-sink_buffer_max_cap_derate`` 0.1 to 1.0, a ``BUFx4``, ``BUFx6f`` or
+``BUFx8`` leaf buffer, clusters of 16 and 40) changed the clock power estimate
+at SS by -21 to +19 %, and the one that saved most left 85.3 ps of slew at a
+register. Sizing the leaf buffers down after the tree saved up to 18 % of the
+estimate but widened the arrival spread from 32.3 to 49.7 ps, and held to the
+latest arrival it saved 1.3 %. None of these is used.
 
 3 Hold cells
 ------------

@@ -39,15 +39,48 @@ them, and recorded 17 figures in ``runs/signoff.csv``.
    SIGNOFF PASS vcp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``make signoff`` exited 2, on the overflow check alone, which
-``signoff/pending`` lists:
+``signoff/pending`` lists. The result line of every own check that it ran
+follows, from the build's logs (``build/checks``, ``build/power``, and the
+floorplan check, view comparison and LEF check in ``build/vcp``) and, for
+the 8-lane runs, from the output of make.
 
 .. code-block:: text
 
-   route_overflow: FAIL 2098 tracks of overflow, limit below 1521
-   compare_views ss: PASS 37 figures within 1.0 ps of STA, every port but 7 has arcs
    clock_skew slow: PASS 32.7 ps in clk, 32.7 ps across clk and axi_clk (limit 50 ps, 9633 sinks, 144 clock gate pins left out)
+   clock_skew fast: PASS 22.1 ps in clk, 22.1 ps across clk and axi_clk (limit 50 ps, 9633 sinks, 144 clock gate pins left out)
+   slvt_share: PASS 2.5 % SLVT of 54212 standard cells (limit 32 %)
+   stall_broadcast slow: PASS stall setup slack 90.6 ps, broadcast setup slack 121.6 ps, hold 186.2 and 180.8 ps
+   stall_broadcast fast: PASS stall setup slack 454.8 ps, broadcast setup slack 493.6 ps, hold 66.0 and 80.7 ps
+   scan_chains: PASS 16 chains traced in build/checks/scan/vcp.v, 601 to 602 flops, 1 lockup latches, 12 inverting, as in build/vcp/scan_chains.txt
+   scan_shift: PASS 16 chains of 601 to 602 flops shift 730 bits each, in order and with the traced inversion
+   reset_x rtl: PASS 0 of 416 cycles after both resets with an unknown control output (4 retires, 1 stores, 1 load beats, AXI write and read done)
+   reset_x netlist: PASS 0 of 416 cycles after both resets with an unknown control output (4 retires, 1 stores, 1 load beats, AXI write and read done)
+   clock_slew: PASS slow func, worst 58.6 ps at clkbuf_0__011767_/A (buffer, limit 72 ps), 0 of 11903 clock pins over
+   clock_slew: PASS slow shift, worst 58.6 ps at clkbuf_0__011767_/A (buffer, limit 72 ps), 0 of 11903 clock pins over
+   clock_slew: PASS fast func, worst 36.8 ps at clkbuf_1_0_0_clk/A (buffer, limit 72 ps), 0 of 11903 clock pins over
+   clock_slew: PASS fast shift, worst 36.8 ps at clkbuf_1_0_0_clk/A (buffer, limit 72 ps), 0 of 11903 clock pins over
+   port_clocks slow: PASS 8 port groups, reference clk 280.8 ps, axi_clk 281.0 ps after the port edge
+   port_clocks fast: PASS 8 port groups, reference clk 167.5 ps, axi_clk 166.7 ps after the port edge
+   scan_enable slow: PASS settling 1467.8 ps before the capture edge, held 156.8 ps after it, limit 5000.0 ps each, 9620 scan flop and 144 clock gate SE pins
+   scan_enable fast: PASS settling 726.6 ps before the capture edge, held 118.9 ps after it, limit 5000.0 ps each, 9620 scan flop and 144 clock gate SE pins
+   port_clocks: PASS 8 port groups at SS and FF, narrowest window 98.0 ps (ld_in, SS); scan_en settles in 1467.8 ps and holds 156.8 ps
+   power_grid: PASS VDD connected, VSS connected, 0 failed vias, 20 of 20 macro supplies reached (8 banks, 2 queue macros)
+   lanes8 +test=arith+seed=2: PASS
+   lanes8 +test=banks+seed=3: PASS
+   lanes8 +test=stall+seed=7: PASS
+   route_overflow: FAIL 2098 tracks of overflow, limit below 1521
+   floorplan check: 14 passed, 0 failed
+   compare_views ss: PASS 37 figures within 1.0 ps of STA, every port but 7 has arcs
+   compare_views ff: PASS 37 figures within 1.0 ps of STA, every port but 7 has arcs
+   lef_top: PASS 1084 pins routed, 0 violations
    power_breakdown: 25.362 mW of standard cells, 0.0245 mW leakage, 0 cells unattributed
    power_leakage: SS corner, 0.2294 mW over 54212 standard cells
+
+The skew check of release 1.3 held the mean bank lead alone. Held bank by bank
+to the bounds of the design specification, section 8.2 (10 to 20 ps at SS, 5.6
+to 35 ps at FF), as the check of release 1.4 does on the same layout, banks 3
+and 7 lead by 20.3 and 20.2 ps at SS and lie outside, while all eight pass at
+FF.
 
 The targets of release 1.3 are given below against release 1.2 (r27).
 
@@ -139,13 +172,13 @@ Port delay cells       0.141      0.168
 All                    29.587     25.362
 =====================  =========  =========
 
-The clock network of r33 has 990 buffers and 144 clock gates, against 1,468
-and 128. By threshold voltage the cells are 6,400 LVT (6.49 mW, 8.94 uW of
-leakage), 46,481 RVT (18.20 mW, 6.00 uW) and 1,331 SLVT (0.67 mW, 9.57 uW),
-against 7,185, 45,458 and 2,772 in r27 (26.51 uW of SLVT leakage). The
-registers behind a clock gate are 92.2 % of 9,621, against 82.9 %, and the
-gates of the scoreboard rows and load order entries open in 19.3 and 0.3 %
-of the workload's cycles.
+The clock network of r33 has 990 buffers (963 on ``clk``) and 144 clock gates,
+against 1,468 (1,440 on ``clk``) and 128 in r27. By threshold voltage the
+cells are 6,400 LVT (6.49 mW, 8.94 uW of leakage), 46,481 RVT (18.20 mW,
+6.00 uW) and 1,331 SLVT (0.67 mW, 9.57 uW), against 7,185, 45,458 and 2,772 in
+r27 (26.51 uW of SLVT leakage). The registers behind a clock gate are 92.2 %
+of 9,621, against 82.9 %, and the gates of the scoreboard rows and load order
+entries open in 19.3 and 0.3 % of the workload's cycles.
 
 The steps of the recovery plan (Design Specification, section 17.7) could not
 be measured one at a time on one placement, because the clock tree of each
@@ -165,21 +198,26 @@ r33, release                                                    25.36         4.
 ==============================================================  ============  ======================
 
 The recovery cut the logic's power from 12.15 to 12.01 mW and the SLVT cells
-from 2.2 to 1.8 % on one placement. The gated trial took 2.18 mW less than
-the first ungated trial, whose flow differed also in the scan order and the
-density: 1.11 mW in the registers (10.07 to 8.96 mW), 0.95 mW in the clock
-network and 0.11 mW in the logic. The clock network moved by up to 0.9 mW between placements of one
-netlist at the same settings, which is as large as any step of the layout.
+from 2.2 to 1.8 % on one placement. The trial of the clock gates took 2.18 mW
+less than the first trial without them (25.80 against 27.98 mW): 1.11 mW in
+the registers (10.07 to 8.96 mW), 0.95 mW in the clock network and 0.11 mW in
+the logic. The two trials also differed in the scan order and the placement
+density, so the 2.18 mW is not the saving of the clock gates alone, and no
+build measured the gates by themselves. The clock network moved by up to
+0.9 mW between placements of one netlist at the same settings, which is as
+large as any step of the layout.
 
 3 Layout
 --------
 
 Every one of the 656 data inputs had under 40 ps of hold slack at FF on the
 tree without a delay cell, so each got one (413 HB4xp67, 148 HB3xp67, 68
-HB2xp67, 27 HB1xp67). The hold repair then added 280 buffers, 6 of them at
-scan inputs and 254 at register D pins, against 1,270 in release 1.1 (845 at
-scan inputs). The worst slack of each input group, with the hand-off
-parasitics of each corner, is given below beside r26's.
+HB2xp67, 27 HB1xp67). The hold repair then added 280 buffers: 254 at register
+D pins, 6 at scan inputs, 19 at the inputs of other cells (8 of them port
+buffers) and 1 at a write data input of a queue macro (``make hold-buffers``
+on ``8_eco.odb``), against 1,270 in release 1.1 (845 at scan inputs). The
+worst slack of each input group, with the hand-off parasitics of each corner,
+is given below beside r26's.
 
 ==================  ==============  ==============  ==============  ==============
 Inputs              Setup, SS, r26  Setup, SS, r33  Hold, FF, r26   Hold, FF, r33
