@@ -113,9 +113,10 @@ power-breakdown``).
      - missed, listed
    * - Bank lead at SS
      - 23.1 ps, router-only option
-     - within 5 ps of the derived 15 ps, by OpenROAD's commands
-     - 17.3 ps (14.2 to 20.3), bank clock pins hung on the tree
-     - met
+     - mean within 5 ps of the derived 15 ps, by OpenROAD's commands
+     - mean 17.3 ps, bank clock pins hung on the tree; banks 3 and 7 lead by
+       20.3 and 20.2 ps, outside 10 to 20 ps
+     - mean met, two banks outside
    * - ``axi_clk`` offset from the ``clk`` mean
      - +10.3 to +11.4 ps SS
      - within 10 ps, SS and FF
@@ -184,9 +185,11 @@ The standard-cell power fell by 4.23 mW: the clock network from 7.25 to
 4.45 mW, the registers from 10.03 to 8.95 mW and the logic from 12.31 to
 11.96 mW. The steps could not be measured one at a time on one placement,
 because the clock tree follows each placement. On one netlist at the same
-settings the tree took 5.76 and 6.67 mW. The clock gates took about 2.2 mW
-off a trial of the flow, and the recovery 0.14 mW of logic on one placement
-(record r33, section 2).
+settings the tree took 5.76 and 6.67 mW. The trial with the clock gates
+took 2.18 mW less than the first trial without them, but the two trials
+also differed in scan order and placement density, so the saving of the
+gates alone was not measured. The recovery took 0.14 mW of logic on one
+placement (record r33, section 2).
 
 2.4 Global-route overflow
 -------------------------
@@ -257,10 +260,11 @@ and the port clock reference (section 4.4), and the power analysis and
 recovery plan. The overflow goal stays open, listed in ``signoff/pending``.
 The following weaknesses of release 1.3 are listed:
 
-* The clock network's power depends on the placement: the tree builder made
-  881 to 990 buffers at the same settings in the trials of this release,
-  against 1,440 in r27, and none of its options lowered the clock power
-  reliably (record r31, section 2).
+* The clock network's power depends on the placement: the trials of this
+  release had 881 to 935 tree buffers at the same settings (record r31,
+  section 2) and r33 has 990 clock buffers, against 1,468 in r27 (1,440 of
+  them on ``clk``), and none of the tree builder's options lowered the clock
+  power reliably.
 * The power recovery is judged in the flow's timer. Its margins (30 ps of
   setup, a setup floor of 24 ps, 12 ps of hold) rest on the correlation of
   the flow with sign-off in r27 and r30 (design review P5). The crossing

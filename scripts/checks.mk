@@ -2,7 +2,19 @@
 # checks.mk: the project's own checks beside sign-off
 # ==============================================================================
 
-CHECKS          := build/checks
+# Speed grades and the design file of each; the checks of a grade read its
+# own build, limits and clock period
+GRADES               := vcp vcp_1g25
+DESIGN_FILE.vcp      := design.json
+DESIGN_FILE.vcp_1g25 := designs/vcp_1g25.json
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE '$(GRADE)' is none of the grades $(GRADES))
+endif
+DESIGN_FILE     := $(DESIGN_FILE.$(GRADE))
+CLK_PERIOD_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
+                       json.load(open("$(DESIGN_FILE)"))["clocks"] if clock["port"] == "clk"))')
+
+CHECKS          := build/checks/$(GRADE)
 CASES           := $(CHECKS)/cases
 CHECK_DEF       ?= $(BUILD_DIR)/9_final.def
 CTS_DEF         ?= $(BUILD_DIR)/6_cts.def
@@ -11,7 +23,7 @@ CHECK_SPEF      ?=
 CHECK_THREADS   ?= 2
 SCAN_CHAIN_FILE ?= $(BUILD_DIR)/scan_chains.txt
 SYNTH_NETLIST   ?= $(BUILD_DIR)/1_synth.v
-RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 CHECK_TIMER     := openroad -threads $(CHECK_THREADS) -exit
 MACRO_MODELS    := models/fakeram7_64x256.sv models/fakeregfile_32x46.sv
@@ -19,10 +31,10 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
 
 .PHONY: checks check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist \
         check-clock-slew check-cases case-slvt case-stall case-skew case-scan case-reset-x case-clock-slew \
-        case-floorplan check-lanes8
+        case-floorplan check-lanes8 case-skew-goal case-bank-lead case-bank-lead-one case-axi-offset
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
-        check-port-clocks check-power-grid check-lanes8 check-overflow
+        check-port-clocks check-power-grid check-lanes8 check-overflow check-designs
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -51,16 +63,23 @@ expect_failure = status=$$?; \
 
 check-skew: check-skew-slow check-skew-fast
 
-# Release 1.3 holds skew to 50 ps (the specification allows 60), the bank
-# lead at SS to 15 +- 5 ps (design specification, section 8.2) and the
-# axi_clk registers to 10 ps of the clk mean
-SKEW_GOAL        := 50
-BANK_LEAD_RANGE  := 10 20
-AXI_OFFSET_LIMIT := 10
+# Clock goals of release 1.4: skew (the specification allows 60 ps), every
+# axi_clk register within 10 ps of the clk register mean, and the lead of
+# every bank on that mean at SS and at FF (least and most, ps). A bank needs
+# 5.6 ps of lead at FF for hold at its inputs, which is about 10 ps at SS;
+# the tree aims at 15 ps at SS and lands each bank within about 5 ps of it,
+# and the skew goal leaves at most about 35 ps. vcp_1g25 takes vcp's bounds
+# until its own are derived for the 800 ps period.
+SKEW_GOAL               := 50
+AXI_OFFSET_LIMIT        := 10
+BANK_LEAD_slow.vcp      := 10 20
+BANK_LEAD_fast.vcp      := 5.6 35
+BANK_LEAD_slow.vcp_1g25 := 10 20
+BANK_LEAD_fast.vcp_1g25 := 5.6 35
 
 check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/skew \
-	    SKEW_LIMIT=$(SKEW_GOAL) BANK_LEAD_RANGE="$(BANK_LEAD_RANGE)" AXI_OFFSET_LIMIT=$(AXI_OFFSET_LIMIT) \
+	    SKEW_LIMIT=$(SKEW_GOAL) BANK_LEAD_RANGE="$(BANK_LEAD_$*.$(GRADE))" AXI_OFFSET_LIMIT=$(AXI_OFFSET_LIMIT) \
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CHECKS)/clock_skew_$*.log 2>&1; \
 	    $(call check_result,clock_skew,$(CHECKS)/clock_skew_$*.log)
 
@@ -318,24 +337,69 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 	    $(call expect_failure,case-overflow,$(CASES)/route_overflow.log,route_overflow: FAIL 1600 tracks)
 
 # ------------------------------------------------------------------------------
+# Both grades: LEF footprint and design files
+# ------------------------------------------------------------------------------
+
+# The cluster places either grade in one floorplan, so the two abstracts
+# must agree in outline, origin and every pin. Obstructions are reported.
+GRADE_CHECKS   := build/checks/grades
+FOOTPRINT_LEFS ?= build/vcp/views/vcp.lef build/vcp_1g25/views/vcp.lef
+DESIGN_FILES   := design.json designs/vcp_1g25.json
+
+.PHONY: compare-footprints case-footprints check-designs case-designs
+
+$(GRADE_CHECKS):
+	mkdir -p $@
+
+compare-footprints: scripts/compare_footprints.py | $(GRADE_CHECKS)
+	@python3 scripts/compare_footprints.py $(FOOTPRINT_LEFS) > $(GRADE_CHECKS)/footprints.log 2>&1; \
+	    $(call check_result,compare_footprints,$(GRADE_CHECKS)/footprints.log)
+
+# Bad input: this grade's abstract with one pin moved along its edge
+case-footprints: scripts/compare_footprints.py tests/cases/lef_pin_moved.sed | $(GRADE_CHECKS)
+	@sed -f tests/cases/lef_pin_moved.sed $(BUILD_DIR)/views/vcp.lef > $(GRADE_CHECKS)/lef_pin_moved.lef || \
+	    { echo "case-footprints: FAIL cannot read $(BUILD_DIR)/views/vcp.lef"; exit 1; }
+	@if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef; then \
+	    echo "case-footprints: FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
+	@python3 scripts/compare_footprints.py $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef \
+	    > $(GRADE_CHECKS)/lef_pin_moved.log 2>&1; \
+	    $(call expect_failure,case-footprints,$(GRADE_CHECKS)/lef_pin_moved.log,compare_footprints: FAIL .*: 1 of [0-9]+ pins differ \(axi_araddr\[0\]\))
+
+# The grades share RTL, bench and flow, and differ in their clock periods
+check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
+	@python3 scripts/compare_designs.py $(DESIGN_FILES) --sdc $(SDC_FUNC) > $(GRADE_CHECKS)/designs.log 2>&1; \
+	    $(call check_result,compare_designs,$(GRADE_CHECKS)/designs.log)
+
+# Bad input: the 1.25 GHz design file with another seed for one bench run
+case-designs: scripts/compare_designs.py tests/cases/design_grade_bench_changed.sed | $(GRADE_CHECKS)
+	@sed -f tests/cases/design_grade_bench_changed.sed $(word 2,$(DESIGN_FILES)) > $(GRADE_CHECKS)/design_bench_changed.json
+	@if cmp -s $(word 2,$(DESIGN_FILES)) $(GRADE_CHECKS)/design_bench_changed.json; then \
+	    echo "case-designs: FAIL the bad design file equals $(word 2,$(DESIGN_FILES))"; exit 1; fi
+	@python3 scripts/compare_designs.py $(word 1,$(DESIGN_FILES)) $(GRADE_CHECKS)/design_bench_changed.json \
+	    --sdc $(SDC_FUNC) > $(GRADE_CHECKS)/design_bench_changed.log 2>&1; \
+	    $(call expect_failure,case-designs,$(GRADE_CHECKS)/design_bench_changed.log,compare_designs: FAIL .*bench.plusargs.1. is "\+test=arith \+seed=2" against "\+test=arith \+seed=3")
+
+# ------------------------------------------------------------------------------
 # Short run of the 8-lane build
 # ------------------------------------------------------------------------------
 
 LANES8      := $(CHECKS)/lanes8
 LANES8_RUNS := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
 
-$(LANES8)/obj/vcp_tb: $(RTL_FILES) design.json tb/vcp_tb.sv tb/vcp_ref.sv | $(CHECKS)
+$(LANES8)/obj/vcp_tb: $(RTL_FILES) $(DESIGN_FILE) tb/vcp_tb.sv tb/vcp_ref.sv | $(CHECKS)
 	mkdir -p $(LANES8)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
 	    --top-module vcp_tb -Mdir $(LANES8)/obj -o vcp_tb \
-	    $$(python3 -c 'import json; design = json.load(open("design.json")); \
+	    $$(python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); \
 	        print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))') \
 	    > $(LANES8)/build.log 2>&1 || { tail -20 $(LANES8)/build.log; exit 1; }
 
+# The bench runs at the grade's clk period from its design file
 check-lanes8: $(LANES8)/obj/vcp_tb
+	@[ -n "$(CLK_PERIOD_NS)" ] || { echo "lanes8: FAIL no clk period in $(DESIGN_FILE)"; exit 1; }
 	@status=0; for run in $(LANES8_RUNS); do \
 	    log=$(LANES8)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
-	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=0.9 > $$log 2>&1; \
+	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
 	        echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
 	done; exit $$status
@@ -344,9 +408,23 @@ check-lanes8: $(LANES8)/obj/vcp_tb
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
-check-cases: case-slvt case-stall case-skew case-scan case-reset-x case-port-clocks case-scan-enable case-clock-slew \
-             case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
-             case-power-limits case-overflow case-bank-lead
+CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
+               case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
+               case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
+               case-footprints case-designs
+
+# Every case runs, and a case counts as passed only where it printed its
+# PASS line, so that one that stopped early counts as failed
+check-cases: | $(CASES)
+	@$(MAKE) --no-print-directory -k $(CHECK_CASES) 2>&1 | tee $(CASES)/check_cases.log; \
+	    passed=0; failed=0; missed=""; \
+	    for case in $(CHECK_CASES); do \
+	        if grep -q "^$$case: PASS" $(CASES)/check_cases.log; then passed=$$((passed + 1)); \
+	        else failed=$$((failed + 1)); missed="$$missed $$case"; fi; \
+	    done; \
+	    [ -z "$$missed" ] || echo "cases failed:$$missed"; \
+	    echo "check-cases: $$passed passed, $$failed failed"; \
+	    [ $$failed -eq 0 ]
 
 case-slvt: | $(CASES)
 	@python3 scripts/slvt_share.py tests/cases/slvt_over.def > $(CASES)/slvt_over.log 2>&1; \
@@ -365,13 +443,63 @@ case-skew: $(CTS_DEF) | $(CASES)
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_bank_on_root.log 2>&1; \
 	    $(call expect_failure,case-skew,$(CASES)/skew_bank_on_root.log,earliest u_regfile.g_bank\[0\].u_bank.u_macro/clk)
 
-# The final layout against a 40 ps clock-path limit at SS
 # Bad input: the same layout against a bank lead range of 30 to 40 ps must fail
 case-bank-lead: $(CHECK_DEF) scripts/clock_skew.tcl | $(CASES)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew \
 	    BANK_LEAD_RANGE="30 40" $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/bank_lead.log 2>&1; \
-	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead [0-9.]+ ps outside 30 to 40 ps)
+	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead outside 30 to 40 ps at 8 of 8 banks)
 
+# Bad inputs of the clock goals, each the final layout with one clock cell
+# given a slower master and checked against that goal alone:
+# swap_clock_cell CASE NAME SELECTION CELL writes $(CASES)/NAME.def
+swap_clock_cell = CASE_DEF=$(CHECK_DEF) CASE_OUT=$(CASES)/$(2).def $(3) CASE_CELL=$(4) \
+    $(CHECK_TIMER) tests/cases/clock_cell_swapped.tcl > $(CASES)/$(2)_def.log 2>&1 \
+    || { echo "$(1): FAIL the bad layout was not written, see $(CASES)/$(2)_def.log"; exit 1; }
+
+# The bad layouts are timed with the parasitics of the final layout. The
+# extractor leaves a net without its pins where a new master's pin misses
+# the routed wire, and its SPEF then cannot be read. The kit has one set of
+# RC rules, so the parasitics extracted for SS serve FF as well.
+CASE_SPEF := $(CASES)/final/clock_skew_slow.spef
+
+$(CASE_SPEF): $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CASES)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/final \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/final_parasitics.log 2>&1; \
+	    grep -q 'parasitics extracted from the routed wires' $(CASES)/final_parasitics.log && [ -s $@ ] || \
+	    { echo "case parasitics: FAIL the final layout was not extracted, see $(CASES)/final_parasitics.log"; exit 1; }
+
+# The leaf buffer of the latest register at SS in r33 as a BUFx2 of RVT,
+# which puts the skew at 55.1 ps: over the goal, within the specification's
+# 60 ps, so that only the goal can fail it
+LATEST_REGISTER_CLOCK := u_operand.g_operand\[2\].g_slice\[3\].select\[7\]$$_DFF_P_/CLK
+
+case-skew-goal: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
+	@$(call swap_clock_cell,case-skew-goal,skew_leaf_weak,CASE_PIN='$(LATEST_REGISTER_CLOCK)',BUFx2_ASAP7_75t_R)
+	@CHECK_DEF=$(CASES)/skew_leaf_weak.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew_leaf_weak \
+	    SKEW_LIMIT=$(SKEW_GOAL) \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_leaf_weak.log 2>&1; \
+	    $(call expect_failure,case-skew-goal,$(CASES)/skew_leaf_weak.log,clock_skew slow: FAIL 5[0-9]\.[0-9] ps in clk.*limit $(SKEW_GOAL) ps.*over: clk skew)
+
+# Bank 0 clocked through a BUFx4 of RVT instead of its own buffer, about
+# 9 ps later at FF (a lead of 0.1 ps in r33), while the mean stays inside
+# the bounds (9.3 ps)
+case-bank-lead-one: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
+	@$(call swap_clock_cell,case-bank-lead-one,bank_buffer_weak,CASE_PIN='u_regfile.g_bank\[0\].u_bank.u_macro/clk',BUFx4_ASAP7_75t_R)
+	@CHECK_DEF=$(CASES)/bank_buffer_weak.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=fast CHECK_SCRATCH=$(CASES)/bank_buffer_weak \
+	    BANK_LEAD_RANGE="$(BANK_LEAD_fast.$(GRADE))" $(CHECK_TIMER) scripts/clock_skew.tcl \
+	    > $(CASES)/bank_buffer_weak.log 2>&1; \
+	    $(call expect_failure,case-bank-lead-one,$(CASES)/bank_buffer_weak.log,clock_skew fast: FAIL .*bank lead outside $(subst $() ,$() to ,$(BANK_LEAD_fast.$(GRADE))) ps at 1 of 8 banks .u_regfile.g_bank.0.)
+
+# The first cell of the axi_clk delay chain as an HB2xp67, about 13 ps
+# later at FF than the BUFx2 of SLVT that the balance chose
+case-axi-offset: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
+	@$(call swap_clock_cell,case-axi-offset,axi_chain_slow,CASE_PORT=axi_clk,HB2xp67_ASAP7_75t_R)
+	@CHECK_DEF=$(CASES)/axi_chain_slow.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=fast CHECK_SCRATCH=$(CASES)/axi_chain_slow \
+	    AXI_OFFSET_LIMIT=$(AXI_OFFSET_LIMIT) \
+	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/axi_chain_slow.log 2>&1; \
+	    $(call expect_failure,case-axi-offset,$(CASES)/axi_chain_slow.log,clock_skew fast: FAIL .*over: axi_clk offset [0-9.]+ ps over $(AXI_OFFSET_LIMIT) ps)
+
+# The final layout against a 40 ps clock-path limit at SS
 case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)
 	@SDC_FUNC=tests/cases/clock_slew_tight.sdc CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow \
 	    CHECK_MODE=func CHECK_SCRATCH=$(CASES)/clock_slew $(CHECK_TIMER) scripts/clock_slew.tcl \

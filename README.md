@@ -149,10 +149,12 @@ The make targets are listed in the following table.
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/GRADE/views/` |
 | `make signoff` | both grades' layouts and views, sign-off of `signoff/vcp.toml` and `signoff/vcp_1g25.toml` one after the other, every own check of each final layout and the footprint comparison, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
-| `make checks` | the project's own checks of clocks, SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
+| `make checks` | the project's own checks of the grade in `GRADE`: clocks (skew, the lead of every bank, `axi_clk` offset, slew, port arrivals), SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate |
 | `make timing-groups` | every endpoint's worst path on the hand-off parasitics, summed by group, with the worst path classes (a report) |
 | `make timing-whatif` | threshold voltage trials on the final layout in the timer alone (a report) |
+| `make compare-footprints` | the hand-off LEFs of both grades compared: size, origin and every pin's layers and shapes must be equal |
+| `make check-designs` | `designs/vcp_1g25.json` against `design.json`: equal but for the clock periods |
 | `make check-cases` | each own check on its bad input, which it must fail |
 | `make equivalence` | the synthesized and the routed netlist proved equal to the RTL, with scan held off |
 | `make proof-age-mutant` | the proof that the surviving control mutant is equivalent |
