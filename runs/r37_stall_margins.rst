@@ -1,0 +1,270 @@
+.. ==========================================================================
+.. r37_stall_margins.rst: stall and broadcast timing, ECO margins
+.. ==========================================================================
+
+r37: stall and broadcast timing, and the ECO margins
+====================================================
+
+r37 traces two findings of the review of release 1.3 on layouts of this
+release. Two trial layouts of ``vcp`` were built at commit 65d0120. The
+first is ``make THREADS=4 GRADE=vcp finish`` from an empty build folder
+(9 minutes 51 seconds), and its final DEF is identical to r33's (SHA-256
+``2ce17804...``), so its figures are those of release 1.3. For the second,
+the stages up to routing were copied from the first and the ECO and finish
+stages ran again with ``RECOVER_POWER=0``. The two layouts therefore share
+placement, clock tree and routes, and differ only in what the ECO did. The
+800 ps trial of ``vcp_1g25``, built at the same commit in the main checkout,
+and its sign-off slack reports (t1) were read as they stand.
+
+On each layout the stall and broadcast report (``scripts/stall_broadcast.tcl``)
+ran at SS and FF, with a trace on top of it that reads the clock arrival of
+every clock gate that the stall reaches, the worst end of each lane and of
+the pick loop, and the full paths. Sign-off ran ``--only slack`` on each
+900 ps trial. Its reports of the default layout equal r33's line for line.
+The final database and SPEF of each layout were timed with ``read_modes``
+of ``flow/load.tcl``, and the worst setup and hold slack of every end was
+compared with sign-off's.
+
+1 Stall and broadcast
+---------------------
+
+1.1 Figures
+~~~~~~~~~~~
+
+The report's figures at SS are given in the following table, with r26
+(release 1.1) for reference. The 800 ps trial stands for both columns of
+its grade, because its ECO's recovery resized no cell (section 1.7).
+Arrivals count from the launching ``clk`` edge at the port and include the
+clock tree.
+
+==========================================  ===========  ===========  ===========  ===========
+Figure at SS (ps)                           r26          900 ps, no   900 ps,      800 ps
+                                                         recovery     recovery     trial
+==========================================  ===========  ===========  ===========  ===========
+Stall, worst setup slack                    +140.1       +95.8        +90.6        +83.6
+Stall, worst end                            pick loop    pick loop    pick loop    credits of
+                                                                                   core 7
+Stall, pick loop slack                      +140.1       +95.8        +90.6        +104.6
+Stall, pick loop latest arrival             985.4        1005.7       1011.1       892.5
+Stall, worst slack at a lane gate           not read     +147.7       +104.2       +110.2
+Stall, farthest lane and distance           4, 122.4 um  9, 150.9 um  9, 150.9 um  6, 187.5 um
+Stall, slack at the farthest lane           +182.9       +196.2       +155.9       +125.0
+Stall, latest arrival, farthest lane        860.4        816.5        855.6        770.9
+Stall, worst hold slack                     +147.4       +187.6       +186.2       +160.8
+Broadcast, worst setup slack                +194.4       +139.0       +121.6       +107.5
+Broadcast, farthest lane and distance       14, 85.6 um  14, 77.5 um  14, 77.5 um  4, 76.0 um
+Broadcast, slack at the farthest lane       +205.0       +141.0       +131.1       +123.7
+Broadcast, latest arrival, farthest lane    905.9        973.1        982.4        885.9
+Broadcast, worst hold slack                 +182.7       +167.8       +180.8       +144.0
+==========================================  ===========  ===========  ===========  ===========
+
+The figures at FF follow.
+
+==========================================  ===========  ===========  ===========  ===========
+Figure at FF (ps)                           r26          900 ps, no   900 ps,      800 ps
+                                                         recovery     recovery     trial
+==========================================  ===========  ===========  ===========  ===========
+Stall, worst setup slack                    +464.7       +467.4       +454.8       +403.2
+Stall, pick loop slack                      +473.6       +467.4       +465.1       +415.3
+Stall, worst slack at a lane gate           not read     +473.0       +454.8       +404.5
+Stall, slack at the farthest lane           +512.6       +501.1       +485.0       +417.1
+Stall, latest arrival, farthest lane        477.3        464.2        481.6        440.3
+Stall, worst hold slack                     +49.0        +68.9        +66.0        +61.4
+Broadcast, worst setup slack                +535.8       +509.1       +493.6       +411.8
+Broadcast, slack at the farthest lane       +540.4       +509.1       +493.6       +426.9
+Broadcast, latest arrival, farthest lane    483.8        503.4        519.0        479.3
+Broadcast, worst hold slack                 +86.6        +77.6        +80.7        +60.1
+==========================================  ===========  ===========  ===========  ===========
+
+Every figure is positive, and the report found no timing exception on the
+nets in any layout.
+
+1.2 Where the stall ends
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 900 ps the worst stall end at SS is the pick loop register
+``u_issue.age[19]``, as the pick loop was in r26. The r33 record lists
++132.6 and +90.6 ps as the stall slack at the farthest lane, but both are
+the worst stall slack at the pick loop, the first of r27, and r33's
+farthest lane reads +155.9 ps. The broadcast row of that table likewise
+holds the worst broadcast slack. The drop from r26 to r33 at the pick loop
+is therefore 49.5 ps (+140.1 to +90.6 ps).
+
+The farthest lane of r33 is lane 9, not r26's lane 4, because the stall's
+driver moved from (67.9, 87.9) to (56.5, 103.5) um. The two far-lane
+arrivals of 860.4 and 855.6 ps therefore belong to different lanes. At
+lane 4 the stall now arrives at 929.7 ps with the recovery and 871.6 ps
+without, against 860.4 ps in r26. At 800 ps the worst stall end is the
+credit counter of core 7 (``g_core[7].u_port.credits[2]``), 21.0 ps under
+the pick loop.
+
+1.3 Clock arrival at the lane gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall is captured at the ENA pin of each stage clock gate of the lanes,
+checked against the gate's own CLK pin. A gate stands above the leaf
+buffers of its stage, so its clock comes early, and the skew check leaves
+the 144 gate pins out. The late rising arrivals at the gates are given in
+the following table against the mean late arrival of the 9,445 ``clk``
+registers, with the report's own extraction. Each lane has three stage
+gates, of which the first two come at the same level of the tree.
+
+============================  ==========  ==================  ==================  ==========  ==========
+Layout and corner             Register    Stage gates 0, 1    Stage gates 2       Issue       EX1
+                              mean (ps)   (32), from mean     (16), from mean     gate        gate
+============================  ==========  ==================  ==================  ==========  ==========
+900 ps, recovery, SS          297.1       -97.8 to -84.8      -69.0 to -51.1      -93.1       -93.3
+900 ps, no recovery, SS       296.6       -97.7 to -85.0      -68.6 to -51.4      -93.5       -93.7
+800 ps trial, SS              283.2       -102.1 to -88.9     -60.0 to -47.6      -105.9      -103.5
+900 ps, recovery, FF          174.4       -53.9 to -44.7      -38.0 to -25.7      -51.8       -52.0
+900 ps, no recovery, FF       174.0       -53.9 to -44.8      -37.8 to -25.9      -52.0       -52.2
+800 ps trial, FF              169.4       -57.5 to -45.7      -34.3 to -23.8      -61.2       -59.2
+============================  ==========  ==================  ==================  ==========  ==========
+
+At SS the gates of the first two stages capture 85 to 98 ps ahead of the
+register mean and those of the third stage 51 to 69 ps ahead. The ENA setup
+of the ICGx1 is 49 to 60 ps at SS, against 17 to 42 ps at the registers
+that the stall reaches, so a lane end needs its data about 115 ps (first
+two stages) or 85 ps (third stage) before a register clocked at the mean
+would. This follows from where a clock gate stands in the tree, and the
+recovery does not move it. The recovery leaves the clock network alone,
+and the arrivals with and without it agree within 1.2 ps. The capture side at the gates therefore
+accounts for none of the change that the recovery made. r26 recorded no
+gate arrivals, so the gates could not be compared with release 1.1.
+
+1.4 Recovery
+~~~~~~~~~~~~
+
+The recovery of the default layout gave 3,306 cells a smaller size or
+another threshold voltage (1,599 down, 1,707 by threshold voltage) on
+paths with more than 30 ps of setup slack in the flow. The same ends and
+paths at SS with and without it are given in the following table.
+
+==================================================  ==========  ==========  ==========
+End or path at SS (ps)                              No          Recovery    Change
+                                                    recovery
+==================================================  ==========  ==========  ==========
+Stall, pick loop ``u_issue.age[19]``, slack         +95.8       +90.6       -5.2
+Stall, pick loop, arrival                           1005.7      1011.1      +5.4
+Stall, pick loop, required time                     1101.5      1101.8      +0.3
+Stall, worst lane gate, slack                       +147.7      +104.2      -43.5
+Stall, lane 1 stage gate 2, arrival                 869.1       927.2       +58.1
+Stall, lane 9, arrival                              816.5       855.6       +39.1
+Stall, lane 9, required time                        1012.7      1011.5      -1.2
+Broadcast, worst slack                              +139.0      +121.6      -17.4
+Broadcast, lane 14, latest arrival                  973.1       982.4       +9.3
+Broadcast, path B to lane 14 (section 1.6)          869.4       982.4       +113.0
+Broadcast, path A to lane 14 (section 1.6)          973.1       967.9       -5.2
+==================================================  ==========  ==========  ==========
+
+The recovery slows a path until its slack nears the 30 ps margin, so the
+paths furthest from the worst lost the most. The stall's lane ends lost
+40 to 58 ps, all of it in arrival, and one broadcast path lost 113 ps,
+while the pick loop lost 5.2 ps and the broadcast's worst end 17.4 ps.
+The recovery thus explains the far-lane figures of the stall, but only
+5.2 ps of its worst slack.
+
+1.5 Against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the recovery the layout of release 1.3 already reads the pick loop
+at +95.8 ps (r26: +140.1 ps) and the broadcast at lane 14 at 973.1 ps
+(r26: 905.9 ps). Of the 49.5 ps that the stall lost at the pick loop, the
+recovery took 5.2 ps, and of the 76.5 ps that the broadcast gained at
+lane 14 it added 9.3 ps. The rest belongs to the layout of release 1.3, its
+netlist of the folded and gated RTL, its placement and its tree. At the
+pick loop the arrival is 20.3 ps later than in r26 and the required time
+24.0 ps earlier. The capture register ``u_issue.age[19]`` is clocked at
+289.5 ps, 7.6 ps ahead of the register mean, while the launching
+``u_writeback.wb[15]`` is clocked at 299.0 ps, and as an RVT scan flop it
+needs 31.6 ps of setup. The layout of r26 is not kept, so these paths could
+not be traced stage by stage against it.
+
+1.6 Broadcast drop
+~~~~~~~~~~~~~~~~~~
+
+The latest broadcast path at lane 14 runs from an operand slice register
+through the element select into the broadcast driver, which drives eight
+lanes and a buffer for the other eight, and on into the Booth recoding of
+lane 14. Path B (``u_operand.g_operand[1].g_slice[3].value[45]`` to
+``g_lane[14].u_lane.bc_one[7]``) is the latest with the recovery. Its
+stages at SS are given in the following table without and with the
+recovery. Wire is the delay of the net into the cell's input, cell the
+delay through the cell, and load the fanout and capacitance that the cell
+drives without the recovery (within 0.8 fF with it).
+
+===============================  ======================  ====================  =====  =====  ==========  ======  ======
+Stage (path B)                   Cell without recovery   Cell with recovery    Wire   Wire   Load        Cell    Cell
+                                                                               no     with   (pins, fF)  no      with
+===============================  ======================  ====================  =====  =====  ==========  ======  ======
+Operand slice register           SDFHx1 RVT              SDFHx1 RVT            0.4    0.4    3, 8.5      142.4   145.6
+Element select                   OA332x1 SLVT            OA332x1 RVT           3.2    3.0    1, 1.2      54.0    89.5
+Element select                   AND4x2 SLVT             AND4x1 RVT            0.1    0.2    1, 3.7      41.8    72.8
+Element select                   AO32x1 SLVT             AO32x1 LVT            0.7    0.6    1, 0.6      22.3    30.7
+Broadcast driver                 OA21x2 SLVT             OA21x2 LVT            0.0    0.0    9, 16.4     56.3    67.8
+Buffer for lanes 8 to 15         BUFx2 SLVT              BUFx2 LVT             1.3    1.2    8, 15.2     56.6    70.9
+Lane 14 recoding                 OA21x2 RVT              OA21x2 RVT            8.3    7.2    5, 6.2      70.0    70.3
+Lane 14 recoding                 INVx1 RVT               INVx1 RVT             2.1    2.0    3, 1.7      29.9    29.4
+Lane 14 recoding                 AND2x2 LVT              AND2x2 RVT            0.0    0.0    3, 2.1      32.3    41.5
+Lane 14 recoding                 AO32x1 RVT              AO32x1 RVT            0.0    0.0    1, 0.6      48.3    49.6
+Arrival at ``bc_one[7]``                                                                                 869.4   982.4
+===============================  ======================  ====================  =====  =====  ==========  ======  ======
+
+The recovery took the element select and the broadcast driver from SLVT to
+LVT and RVT and the AND4 down to x1, which added 113.0 ps. Without the
+recovery the latest path at lane 14 is path A (``value[60]`` to
+``bc_one[6]``, 973.1 ps), whose element select was already RVT and LVT.
+The recovery changed one of its cells (AND4x2 RVT to AND4x1 LVT) and left it
+5.2 ps faster. Wires take at most 14 ps a stage on either path. The
+broadcast driver and its buffer are x2 cells that drive eight or nine lane
+loads with 87 to 119 ps of slew, and the first recoding cell of the lane
+then takes 70 to 75 ps.
+
+At 800 ps the worst broadcast path at the farthest lane (lane 4, +123.7 ps)
+starts at the element index register and reaches the select through a
+BUFx2 LVT that drives 17 pins. Its stages at SS are given below.
+
+===============================  ======================  =====  ==========  ======
+Stage (800 ps, lane 4)           Cell                    Wire   Load        Cell
+                                                                (pins, fF)
+===============================  ======================  =====  ==========  ======
+``u_operand.bc_element[14]``     SDFHx1 RVT              0.5    1, 0.5      80.6
+Index buffer                     BUFx2 LVT               0.0    17, 15.4    62.8
+Element select                   OA332x1 RVT             2.8    1, 5.8      104.7
+Element select                   AND4x1 SLVT             2.1    1, 1.6      41.3
+Element select                   AO32x1 SLVT             0.2    1, 0.6      23.3
+Broadcast driver                 OA21x2 SLVT             0.0    6, 5.8      33.0
+Lane 4 recoding                  OA21x2 RVT              1.1    5, 13.8     83.1
+Lane 4 recoding                  INVx1 RVT               7.7    3, 1.9      43.9
+Lane 4 recoding                  AND2x2 RVT              0.1    2, 1.2      45.7
+Lane 4 recoding                  OR3x1 RVT               0.0    1, 0.7      44.3
+Lane 4 recoding                  INVx1 RVT               0.0    1, 0.7      15.5
+Arrival at ``bc_one[3]``                                                    874.9
+===============================  ======================  =====  ==========  ======
+
+The clock reaches the launching register at 282.7 ps. The latest arrival at
+lane 4, 885.9 ps, ends at another of its recoding registers.
+
+1.7 At 800 ps
+~~~~~~~~~~~~~
+
+The recovery of the 800 ps trial resized no cell. Its own table starts at
++24.1 ps, under its 30 ps margin, and ends with no change, so the trial's
+figures are those of its grade with and without recovery. The stall reads
++83.6 ps at SS and +403.2 ps at FF, and the broadcast +107.5 and +411.8 ps.
+Neither is among the first paths to close at 800 ps. At sign-off
+1,083 ends read less setup slack at SS than the stall's worst end does in
+the report, and 2,239 less than the broadcast's, and the worst reads
++29.9 ps.
+
+3 Not checked
+-------------
+
+- The layout of r26 is not kept, so its gate arrivals and its stall and
+  broadcast paths could not be traced. The comparison with release 1.1
+  rests on the end figures of its record.
+- No 800 ps layout without the recovery was built. The recovery changed no
+  cell of the 800 ps trial, so that trial stands for both cases.
+- The trace uses the report's own extraction, which leaves out the via
+  resistance of sign-off's parasitics. Sign-off gives no stall or broadcast
+  figure of its own.
