@@ -16,14 +16,14 @@ placement, clock tree and routes, and differ only in what the ECO did. The
 800 ps trial of ``vcp_1g25``, built at the same commit in the main checkout,
 and its sign-off slack reports (t1) were read as they stand.
 
-On each layout the stall and broadcast report (``scripts/stall_broadcast.tcl``)
-ran at SS and FF, with a trace on top of it that reads the clock arrival of
-every clock gate that the stall reaches, the worst end of each lane and of
-the pick loop, and the full paths. Sign-off ran ``--only slack`` on each
-900 ps trial. Its reports of the default layout equal r33's line for line.
-The final database and SPEF of each layout were timed with ``read_modes``
-of ``flow/load.tcl``, and the worst setup and hold slack of every end was
-compared with sign-off's.
+On each layout the stall and broadcast report
+(``scripts/stall_broadcast.tcl``) ran at SS and FF, with a trace on top of
+it that reads the clock arrival of every clock gate that the stall reaches,
+the worst end of each lane and of the pick loop, and the full paths.
+Sign-off ran ``--only slack`` on each 900 ps trial. Its reports of the
+default layout equal r33's line for line. The final database and SPEF of
+each layout were timed with ``read_modes`` of ``flow/load.tcl``, and the
+worst setup and hold slack of every end was compared with sign-off's.
 
 1 Stall and broadcast
 ---------------------
@@ -123,14 +123,15 @@ Layout and corner             Register    Stage gates 0, 1    Stage gates 2     
 
 At SS the gates of the first two stages capture 85 to 98 ps ahead of the
 register mean and those of the third stage 51 to 69 ps ahead. The ENA setup
-of the ICGx1 is 49 to 60 ps at SS, against 17 to 42 ps at the registers
-that the stall reaches, so a lane end needs its data about 115 ps (first
-two stages) or 85 ps (third stage) before a register clocked at the mean
-would. This follows from where a clock gate stands in the tree, and the
-recovery does not move it. The recovery leaves the clock network alone,
-and the arrivals with and without it agree within 1.2 ps. The capture side at the gates therefore
-accounts for none of the change that the recovery made. r26 recorded no
-gate arrivals, so the gates could not be compared with release 1.1.
+of the ICGx1 is 49 to 60 ps at SS, against 17 to 42 ps at the registers that
+the stall reaches, so a lane end needs its data about 115 ps (first two
+stages) or 85 ps (third stage) before a register clocked at the mean would.
+This follows from where a clock gate stands in the tree, and the recovery
+does not move it. The recovery leaves the clock network alone, and the
+arrivals with and without it agree within 1.2 ps. The capture side at the
+gates therefore accounts for none of the change that the recovery made.
+Run r26 recorded no gate arrivals, so the gates could not be compared with
+release 1.1.
 
 1.4 Recovery
 ~~~~~~~~~~~~
@@ -257,6 +258,165 @@ Neither is among the first paths to close at 800 ps. At sign-off
 the report, and 2,239 less than the broadcast's, and the worst reads
 +29.9 ps.
 
+2 Crossing paths and ECO margins
+--------------------------------
+
+2.1 Crossing paths
+~~~~~~~~~~~~~~~~~~
+
+The 34 ends from ``clk`` to ``axi_clk`` are the AXI read data and
+``u_axi.core_running``. The 55 ends from ``axi_clk`` to ``clk`` are the
+``clk`` copies of ENABLE and WEIGHT, the sampled clear and select bits of
+the counters, and ``scan_out[15]``. Each crossing end's worst path in each
+direction was timed in the flow and compared with sign-off's worst path at
+the same end, which runs from the other clock at every end but 9 setup ends
+of ``axi_clk`` to ``clk``. The worst sign-off slack and the per-end
+difference (flow less sign-off, positive where the flow is optimistic) are
+given in the following table for the three layouts.
+
+================  =========  ======  ======================  ======================  ======================
+Crossing          Check,     Ends    900 ps, recovery        900 ps, no recovery     800 ps trial
+                  corner             sign-off, difference    sign-off, difference    sign-off, difference
+================  =========  ======  ======================  ======================  ======================
+clk to axi_clk    setup SS   34      +97.2, -12.2 to +0.5    +147.4, -12.4 to +2.8   +193.2, -6.0 to +10.8
+clk to axi_clk    setup FF   34      +231.3, -3.7 to +1.5    +250.3, -3.8 to +3.8    +251.0, +0.0 to +7.3
+clk to axi_clk    hold SS    34      +98.2, -20.9 to +0.8    +87.3, -20.9 to -0.5    +63.9, -25.2 to -4.5
+clk to axi_clk    hold FF    34      +27.6, -11.9 to -0.9    +24.5, -11.8 to -1.3    +20.1, -17.4 to -4.0
+axi_clk to clk    setup SS   46      +98.7, -49.3 to -4.1    +96.7, -50.3 to -3.9    +97.2, -52.6 to -7.4
+axi_clk to clk    setup FF   46      +248.4, -27.6 to -2.9   +246.5, -27.3 to -2.7   +215.6, -30.0 to -5.5
+axi_clk to clk    hold SS    55      +104.3, -40.9 to +9.2   +104.0, -41.5 to +8.3   +100.4, -35.5 to +13.1
+axi_clk to clk    hold FF    55      +21.5, -22.3 to +5.2    +21.6, -22.0 to +4.9    +18.6, -19.8 to +8.3
+================  =========  ======  ======================  ======================  ======================
+
+Hold from ``axi_clk`` to ``clk`` at FF is the case that design review P5
+raised. The flow reads it up to 5.2 ps (900 ps) and 8.3 ps (800 ps) better
+than sign-off, at the ``clk`` copies of ENABLE and WEIGHT
+(``u_counters.enable[7]`` at +21.5 ps and ``u_counters.weight[25]`` at
++18.6 ps at sign-off, +25.1 and +25.6 ps in the flow). A path of this
+class repaired to +12.0 ps in the flow would read +6.8 and +3.7 ps at
+sign-off, as P5 estimated (+6.0 ps), under the release's +8 ps hold goal.
+None failed, because no crossing end came near the margin in these
+layouts. From ``clk`` to ``axi_clk`` the flow reads hold 0.9 to 17.4 ps
+worse than sign-off. Setup is read worse in the flow at most crossing ends,
+and at most 3.8 ps better at 900 ps and 10.8 ps better at 800 ps, at ends
+with more than 95 ps to spare.
+
+The difference comes from the parasitics. Timed on sign-off's own SPEF, the
+flow's timer reads every ``axi_clk`` to ``clk`` end at FF within 0.1 ps of
+sign-off. The skew check, run on both SPEFs at FF, puts the ``clk``
+registers' mean 1.6 ps (900 ps) and 3.4 ps (800 ps) later with sign-off's
+parasitics and the ``axi_clk`` registers 2.1 and 4.0 ps earlier against that
+mean (offset -2.4 against -4.5 ps, and -4.0 against -8.0 ps). The ``clk`` to
+``axi_clk`` hold ends stay up to 10 ps worse at FF and 20 ps at SS in the
+flow even on sign-off's SPEF. A session of the FF corner alone on the same
+SPEF reads ``u_axi.axi_rdata[8]`` at +27.6 ps, as sign-off does, where the
+flow's session of both corners and modes reads +17.8 ps, with the AO332x1 in
+front of the register 9.7 ps faster. That error lies on the safe side and
+was not traced further.
+
+2.2 Ends near the margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 21,911 timed ends of each mode, corner and check were found in both
+timers on each layout. The margins were judged at the ends that either
+timer puts near them, under 20 ps of hold at FF and under 50 ps of setup at
+SS. The largest amount by which the flow read an end better than sign-off
+is given in the following table, with the 99th percentile and the median
+of the difference over those ends.
+
+==================================  ======  =========  =======  =======  ================================================
+Layout, mode and check              Ends    Largest    99th     Median   End of the largest difference
+==================================  ======  =========  =======  =======  ================================================
+900 ps, recovery, func hold FF      416     +4.6       +4.1     +0.7     queue 1 macro ``wdata_in[42]``
+900 ps, recovery, shift hold FF     405     +4.6       +4.1     +0.7     queue 1 macro ``wdata_in[42]``
+900 ps, no recovery, func hold FF   414     +4.0       +3.7     +0.5     queue 1 macro ``wdata_in[44]``
+900 ps, no recovery, shift hold FF  413     +4.0       +3.7     +0.6     queue 1 macro ``wdata_in[44]``
+800 ps trial, func hold FF          384     +7.0       +4.9     +0.5     ``u_counters.weight[25]``, from ``axi_clk``
+800 ps trial, shift hold FF         370     +4.8       +4.5     +0.5     ``g_core[3].u_port.back[11]``
+900 ps, recovery, func setup SS     378     +0.6       -2.2     -10.1    ``u_regfile.g_entry[0]`` gate enable
+900 ps, no recovery, func setup SS  137     +1.1       +1.1     -9.5     ``u_regfile.g_entry[0]`` gate enable
+800 ps trial, func setup SS         341     -1.0       -3.0     -9.7     ``u_regfile.g_entry[1]`` gate enable
+==================================  ======  =========  =======  =======  ================================================
+
+Over the three layouts 2,402 hold ends and 856 setup ends were compared.
+Within one clock the largest hold difference was +5.3 ps (800 ps, func).
+Timed on sign-off's SPEF, the flow's timer read no near-critical end more
+than 0.8 ps better than sign-off, on the default 900 ps layout and at
+800 ps, so the flow's own extraction accounts for the difference.
+
+2.3 Hold after the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO repairs hold to its margin and, with the recovery, again after the
+recovery. Its last lines on the default layout follow, with the finish
+stage's report on its extraction of the final wires.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 57 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   [INFO RSZ-0051] Resized 3306 instances: 0 up, 0 up match, 1599 down, 1707 VT
+   [INFO RSZ-0033] No hold violations found.
+   eco: 166 scan_en leaf drivers taken to BUFx6f
+   eco: 3403 new or resized cells, 8557 nets routed again
+   eco detailed route: 0 violations
+   final fast: setup WNS 220.6 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+   final shift fast: setup WNS 4698.4 ps TNS 0.0 ps, hold WNS 11.0 ps TNS 0.0 ps
+
+The ECO reports no timing after its last hold repair. The electrical repair
+with the case on ``scan_en`` lifted, the BUFx6f drivers, the legalization
+and the new routes that follow it took the worst end from the margin of
+12 ps to 11.0 ps in the flow (``u_regfile.g_entry[0].data[170]`` from
+``ld_data[170]``, +10.1 ps at sign-off). The hold at FF at each step is
+given in the following table.
+
+==================================  ============  ============  ============
+Hold at FF (ps)                     900 ps,       900 ps, no    800 ps
+                                    recovery      recovery      trial
+==================================  ============  ============  ============
+End of the ECO's last repair        12.0 or more  +12.2         12.0 or more
+Nets routed again after it          8,557         351           316
+Flow, after the ECO's last change   +11.0         +12.2         +12.2
+Sign-off                            +10.0         +11.0         +10.6
+==================================  ============  ============  ============
+
+2.4 Derived margins
+~~~~~~~~~~~~~~~~~~~
+
+The hold margin of the ECO must cover the sign-off goal, the largest amount
+by which the flow reads a near-critical end better than sign-off, and what
+the ECO's own changes after its last hold repair take: 8 + 7.0 + 1.0 = 16.0
+ps. The 7.0 ps was read on the 800 ps layout, at a crossing from ``axi_clk``
+to ``clk``, and the vcp layouts read 4.6 and 4.0 ps at the near-critical
+ends and up to 5.2 ps at crossing ends further from the margin. Hold at FF
+does not depend on the clock period, and the grades share the netlist, the
+floorplan and the flow, so the margin need not differ between them. The
+configuration of ``vcp_1g25`` sets no hold goal beyond the specification's 0
+ps, for which 8 ps would do, but 16 ps in both grades keeps release 1.3's +8
+ps at sign-off for both. In the flow 72, 78 and 88 ends at FF in functional
+mode of the three layouts lie under 16 ps today (41, 48 and 59 under 15 ps),
+which bounds the added repair.
+
+The setup floor and the recovery margin must cover the +20 ps setup goal
+of ``vcp`` and the flow's largest optimism at a near-critical setup end,
+1.1 ps, so at least 21.1 ps. The present 24 and 30 ps lie above it. Sign-off
+read +31.5 ps with the recovery and +32.7 ps without it, and at 800 ps the
+recovery did not act. The recommended values are given in the following
+table. The settings themselves were not changed.
+
+========================  =======  ==============  ==============  ==============================
+Setting                   Now      ``vcp``         ``vcp_1g25``    Basis
+========================  =======  ==============  ==============  ==============================
+``ECO_HOLD_MARGIN``       12       16              16              8 + 7.0 + 1.0 ps
+``ECO_SETUP_FLOOR``       24       24              24              at least 20 + 1.1 ps
+``RECOVER_SETUP_MARGIN``  30       30              30              at least 20 + 1.1 ps
+========================  =======  ==============  ==============  ==============================
+
+An ECO timed on sign-off's parasitics would need only 8 + 0.8 + 1.0 ps,
+about 10 ps. The bank lead of the Design Specification,
+section 8.2, rests on the 12 ps margin. With 16 ps the banks need 9.6 ps
+of lead at FF instead of 5.6 ps, where r33's banks led by 6.3 to 13.3 ps.
+
 3 Not checked
 -------------
 
@@ -268,3 +428,10 @@ the report, and 2,239 less than the broadcast's, and the worst reads
 - The trace uses the report's own extraction, which leaves out the via
   resistance of sign-off's parasitics. Sign-off gives no stall or broadcast
   figure of its own.
+- The margins rest on three layouts, one of them at 800 ps, and the ECO's
+  loss after its last hold repair was seen on one of them.
+- No layout was built with the recommended margins, so their cost in hold
+  cells and setup is bounded only by the count of ends under them.
+- The pessimism of the flow's session on ``clk`` to ``axi_clk`` hold was
+  traced to one cell's delay and no further.
+- Sign-off ran its slack group alone.
