@@ -763,6 +763,21 @@ bank meets the need. More lead would cost setup into the banks, 61.1 ps at zero 
 in r30, and skew: the latest register comes 12.2 ps after the mean in r30,
 and the 50 ps skew goal of the release leaves at most about 35 ps of lead.
 
+The ECO's margins were derived again in run r37 on three layouts of release
+1.4, the ``vcp`` trial with and without the power recovery and a trial of
+``vcp_1g25``, at the 2,402 hold ends that the flow or sign-off puts under 20 ps
+at FF and the 856 setup ends under 50 ps at SS. The flow read hold at most 7.0
+ps better than sign-off, at a crossing from ``axi_clk`` to ``clk`` at 800 ps,
+and setup at most 1.1 ps better. Timed on sign-off's parasitics the flow's
+timer agrees within 0.8 ps, so the difference lies in the flow's extraction.
+The ECO's changes after its last hold repair took 1.0 ps more. Sign-off's +8 ps
+of hold therefore needs a hold margin of 8 + 7.0 + 1.0 = 16 ps in both grades,
+since hold at FF does not depend on the period, and the setup floor
+(``ECO_SETUP_FLOOR``, 24 ps) and the recovery margin (30 ps) need at least 21.1
+ps for +20 ps of setup, which they have. With a hold margin of 16 ps the banks
+need 9.6 ps of lead at FF instead of 5.6 ps, and the lead above is to be
+derived again.
+
 The insertion delay of each sink group of ``clk`` and ``axi_clk`` is given
 below for both releases, from the clock skew check on the final layouts of
 runs r24 and r26 (the check's own extraction of the routed wires, late
