@@ -551,7 +551,7 @@ end is still the pick loop, at +90.6 ps at SS, and the farthest lane is lane 9,
 150.9 um from the driver, at +155.9 ps. The lane ends are captured at the stage
 clock gates, whose clock pins come 51 to 98 ps ahead of the register mean at SS
 and whose enables need 49 to 60 ps of setup, with or without the power
-recovery. The recovery costs the pick loop 5.2 ps, the lane ends 40 to 58 ps
+recovery. The recovery costs the pick loop 5.2 ps, the lane ends 39 to 58 ps
 and the broadcast's worst end 17.4 ps. Without it the layout of release 1.3
 already reads the pick loop 44.3 ps under r26 and the broadcast 67.2 ps later
 at lane 14, so most of the change against release 1.1 comes from the layout. In

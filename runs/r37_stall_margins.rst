@@ -20,8 +20,9 @@ On each layout the stall and broadcast report
 (``scripts/stall_broadcast.tcl``) ran at SS and FF, with a trace on top of
 it that reads the clock arrival of every clock gate that the stall reaches,
 the worst end of each lane and of the pick loop, and the full paths.
-Sign-off ran ``--only slack`` on each 900 ps trial. Its reports of the
-default layout equal r33's line for line. The final database and SPEF of
+Sign-off ran ``--only slack`` on each 900 ps trial, with the build folder
+of ``vcp`` pointing at each in turn. Its reports of the default layout
+equal r33's line for line. The final database and SPEF of
 each layout were timed with ``read_modes`` of ``flow/load.tcl``, and the
 worst setup and hold slack of every end was compared with sign-off's.
 
@@ -84,9 +85,9 @@ nets in any layout.
 
 At 900 ps the worst stall end at SS is the pick loop register
 ``u_issue.age[19]``, as the pick loop was in r26. The r33 record lists
-+132.6 and +90.6 ps as the stall slack at the farthest lane, but both are
-the worst stall slack at the pick loop, the first of r27, and r33's
-farthest lane reads +155.9 ps. The broadcast row of that table likewise
++132.6 ps (r27) and +90.6 ps as the stall slack at the farthest lane, but
+both are the worst stall slack, at the pick loop, and r33's farthest lane
+reads +155.9 ps. The broadcast row of that table likewise
 holds the worst broadcast slack. The drop from r26 to r33 at the pick loop
 is therefore 49.5 ps (+140.1 to +90.6 ps).
 
@@ -110,7 +111,7 @@ registers, with the report's own extraction. Each lane has three stage
 gates, of which the first two come at the same level of the tree.
 
 ============================  ==========  ==================  ==================  ==========  ==========
-Layout and corner             Register    Stage gates 0, 1    Stage gates 2       Issue       EX1
+Layout and corner             Register    Stage gates 0, 1    Stage gate 2        Issue       EX1
                               mean (ps)   (32), from mean     (16), from mean     gate        gate
 ============================  ==========  ==================  ==================  ==========  ==========
 900 ps, recovery, SS          297.1       -97.8 to -84.8      -69.0 to -51.1      -93.1       -93.3
@@ -158,9 +159,9 @@ Broadcast, path B to lane 14 (section 1.6)          869.4       982.4       +113
 Broadcast, path A to lane 14 (section 1.6)          973.1       967.9       -5.2
 ==================================================  ==========  ==========  ==========
 
-The recovery slows a path until its slack nears the 30 ps margin, so the
-paths furthest from the worst lost the most. The stall's lane ends lost
-40 to 58 ps, all of it in arrival, and one broadcast path lost 113 ps,
+The recovery may slow any path that keeps more than 30 ps, so paths with
+much slack could lose the most. The stall's lane ends lost 39 to 58 ps, all
+of it in arrival, and one broadcast path lost 113 ps,
 while the pick loop lost 5.2 ps and the broadcast's worst end 17.4 ps.
 The recovery thus explains the far-lane figures of the stall, but only
 5.2 ps of its worst slack.
@@ -175,10 +176,9 @@ recovery took 5.2 ps, and of the 76.5 ps that the broadcast gained at
 lane 14 it added 9.3 ps. The rest belongs to the layout of release 1.3, its
 netlist of the folded and gated RTL, its placement and its tree. At the
 pick loop the arrival is 20.3 ps later than in r26 and the required time
-24.0 ps earlier. The capture register ``u_issue.age[19]`` is clocked at
-289.5 ps, 7.6 ps ahead of the register mean, while the launching
-``u_writeback.wb[15]`` is clocked at 299.0 ps, and as an RVT scan flop it
-needs 31.6 ps of setup. The layout of r26 is not kept, so these paths could
+24.0 ps earlier. The capture register ``u_issue.age[19]``, an RVT scan
+flop with 31.6 ps of setup, is clocked at 289.5 ps, 7.6 ps ahead of the
+register mean, and the launching ``u_writeback.wb[15]`` at 299.0 ps. The layout of r26 is not kept, so these paths could
 not be traced stage by stage against it.
 
 1.6 Broadcast drop
@@ -425,9 +425,8 @@ of lead at FF instead of 5.6 ps, where r33's banks led by 6.3 to 13.3 ps.
   rests on the end figures of its record.
 - No 800 ps layout without the recovery was built. The recovery changed no
   cell of the 800 ps trial, so that trial stands for both cases.
-- The trace uses the report's own extraction, which leaves out the via
-  resistance of sign-off's parasitics. Sign-off gives no stall or broadcast
-  figure of its own.
+- The trace uses the report's own extraction, not sign-off's parasitics.
+  Sign-off gives no stall or broadcast figure of its own.
 - The margins rest on three layouts, one of them at 800 ps, and the ECO's
   loss after its last hold repair was seen on one of them.
 - No layout was built with the recommended margins, so their cost in hold
