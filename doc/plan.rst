@@ -546,6 +546,19 @@ Every figure is positive at both corners. The worst stall path ends in the
 pick loop of the issue unit at SS, not in a lane. The figures of release 1.0
 are those of run r24, in its run record.
 
+In release 1.3 (run r37, on a layout identical to that of r33) the worst stall
+end is still the pick loop, at +90.6 ps at SS, and the farthest lane is lane 9,
+150.9 um from the driver, at +155.9 ps. The lane ends are captured at the stage
+clock gates, whose clock pins come 51 to 98 ps ahead of the register mean at SS
+and whose enables need 49 to 60 ps of setup, with or without the power
+recovery. The recovery costs the pick loop 5.2 ps, the lane ends 39 to 58 ps
+and the broadcast's worst end 17.4 ps. Without it the layout of release 1.3
+already reads the pick loop 44.3 ps under r26 and the broadcast 67.2 ps later
+at lane 14, so most of the change against release 1.1 comes from the layout. In
+the 800 ps trial of ``vcp_1g25`` the stall reads +83.6 ps at SS and +403.2 ps
+at FF and the broadcast +107.5 and +411.8 ps, and more than 1,000 ends have
+less setup slack at SS.
+
 8 Clocks
 ========
 
@@ -749,6 +762,21 @@ nets near a bank, and the lead is set 5 ps higher, at 15 ps, so that every
 bank meets the need. More lead would cost setup into the banks, 61.1 ps at zero lead
 in r30, and skew: the latest register comes 12.2 ps after the mean in r30,
 and the 50 ps skew goal of the release leaves at most about 35 ps of lead.
+
+The ECO's margins were derived again in run r37 on three layouts of release
+1.4, the ``vcp`` trial with and without the power recovery and a trial of
+``vcp_1g25``, at the 2,402 hold ends that the flow or sign-off puts under 20 ps
+at FF and the 856 setup ends under 50 ps at SS. The flow read hold at most 7.0
+ps better than sign-off, at a crossing from ``axi_clk`` to ``clk`` at 800 ps,
+and setup at most 1.1 ps better. Timed on sign-off's parasitics the flow's
+timer agrees within 0.8 ps, so the difference lies in the flow's extraction.
+The ECO's changes after its last hold repair took 1.0 ps more. Sign-off's +8 ps
+of hold therefore needs a hold margin of 8 + 7.0 + 1.0 = 16 ps in both grades,
+since hold at FF does not depend on the period, and the setup floor
+(``ECO_SETUP_FLOOR``, 24 ps) and the recovery margin (30 ps) need at least 21.1
+ps for +20 ps of setup, which they have. With a hold margin of 16 ps the banks
+need 9.6 ps of lead at FF instead of 5.6 ps, and the lead above is to be
+derived again.
 
 The insertion delay of each sink group of ``clk`` and ``axi_clk`` is given
 below for both releases, from the clock skew check on the final layouts of
