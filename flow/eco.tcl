@@ -53,6 +53,12 @@ global_route -start_incremental
 source flow/axi_balance.tcl
 balance_axi_clock spef $::env(CTS_AXI_AIM)
 
+# The bank leads likewise, each by its own clock buffer
+if {$::env(TREE_PLAN)} {
+    source flow/bank_lead.tcl
+    trim_bank_leads $::env(TREE_BANK_LEAD)
+}
+
 # Case analysis holds scan_en constant in both modes, so the timer gives its
 # tree no slew and repair passes it by; sign-off measures the slew all the
 # same (51 pins over the limit in r14). The case is lifted for the

@@ -135,11 +135,14 @@ export CTS_DELAY_CELLS      := BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_7
 # Tree plan: lead of the bank clock pins on the mean arrival of the clk
 # registers at SS (ps), the sizes of each bank's own clock buffer, and the
 # reach (um) within which it taps the tree. A BUFx6f of RVT gave the bank
-# pin net 69.9 ps of transition at SS in a try, so 8 is the least size.
+# pin net 69.9 ps of transition at SS in a try, so 8 is the least size. The
+# sizes between 8 and 16 in all three threshold voltages give steps of 2 to
+# 8 ps at the bank pin, so that the ECO can trim each lead on the extracted
+# wires; with x8, x12f and x16f alone one bank of a 1.25 GHz trial had
+# nothing between 6.7 and 23.5 ps.
 export TREE_PLAN            ?= 1
 export TREE_BANK_LEAD       ?= 15
-export CTS_BANK_BUFFERS     := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-                               BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 export CTS_BANK_REACH       := 40
 
 # Data inputs whose port buffer becomes a delay cell, the smallest that

@@ -66,15 +66,16 @@ check-skew: check-skew-slow check-skew-fast
 # Clock goals of release 1.4: skew (the specification allows 60 ps), every
 # axi_clk register within 10 ps of the clk register mean, and the lead of
 # every bank on that mean at SS and at FF (least and most, ps). A bank needs
-# 5.6 ps of lead at FF for hold at its inputs, which is about 10 ps at SS;
-# the tree aims at 15 ps at SS and lands each bank within about 5 ps of it,
-# and the skew goal leaves at most about 35 ps. vcp_1g25 takes vcp's bounds
-# until its own are derived for the 800 ps period.
+# 5.6 ps of lead at FF for hold at its inputs, which is about 10 ps at SS.
+# At 800 ps setup into the banks leaves at most 33.5 ps at SS (57.5 ps at
+# zero lead on the first trial, less the ECO's floor of 24 ps), and the
+# skew goal about 35 ps, so 30 ps is the most at SS for both grades. The
+# tree aims at 15 ps at SS (design specification, sections 8.2 and 18.4).
 SKEW_GOAL               := 50
 AXI_OFFSET_LIMIT        := 10
-BANK_LEAD_slow.vcp      := 10 20
+BANK_LEAD_slow.vcp      := 10 30
 BANK_LEAD_fast.vcp      := 5.6 35
-BANK_LEAD_slow.vcp_1g25 := 10 20
+BANK_LEAD_slow.vcp_1g25 := 10 30
 BANK_LEAD_fast.vcp_1g25 := 5.6 35
 
 check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)

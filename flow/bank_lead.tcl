@@ -1,0 +1,61 @@
+# ==============================================================================
+# bank_lead.tcl: bank clock leads trimmed on extracted wires
+# ==============================================================================
+
+# The tree stage hangs each bank clock pin on the tree through a buffer of its
+# own, chosen on placement estimates. Routing then moved single banks by up to
+# 6 ps (bank 2 from 12.2 to 5.9 ps at SS in a trial of the 1.25 GHz grade), so
+# each buffer takes again the size and threshold voltage that bring its bank
+# nearest to the lead at SS and to the same share of the register mean at FF.
+# Only the buffer's master changes; its wires are routed again with the ECO's
+# other changes.
+proc bank_clock_buffer {bank} {
+    set net [[$bank findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no driver of [$bank getName]/clk"
+}
+
+proc trim_bank_leads {lead} {
+    set clk_pins [register_clock_pins clk]
+    set mean_slow [mean_arrival $clk_pins slow]
+    set mean_fast [mean_arrival $clk_pins fast]
+    set lead_fast [expr {$mean_fast * $lead / $mean_slow}]
+
+    set banks [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]}
+    }]
+    set changed 0
+    foreach bank $banks {
+        set buffer [bank_clock_buffer $bank]
+        set name [$buffer getName]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            error "[$bank getName]/clk is driven by $name, not by its own buffer"
+        }
+        set bank_pin [get_pins [$bank getName]/clk]
+        set before [[$buffer getMaster] getName]
+        unset_dont_touch [get_cells $name]
+
+        set best {}
+        foreach cell $::env(CTS_BANK_BUFFERS) {
+            replace_cell [get_cells $name] $cell
+            set bank_slow [expr {$mean_slow - [clock_pin_arrival $bank_pin slow]}]
+            set bank_fast [expr {$mean_fast - [clock_pin_arrival $bank_pin fast]}]
+            set miss [expr {max(abs($bank_slow - $lead), abs($bank_fast - $lead_fast))}]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                set best [list $miss $cell $bank_slow $bank_fast]
+            }
+        }
+        lassign $best miss cell bank_slow bank_fast
+        replace_cell [get_cells $name] $cell
+        set_dont_touch [get_cells $name]
+        if {$cell ne $before} { incr changed }
+        puts [format "bank lead: %s through %s (%s, was %s), %.1f ps at SS and %.1f ps at FF" \
+            [$bank getName] $name $cell $before $bank_slow $bank_fast]
+    }
+    puts [format "bank lead: %d of %d bank clock buffers resized, aim %.1f ps at SS and %.1f ps at FF" \
+        $changed [llength $banks] $lead $lead_fast]
+}
