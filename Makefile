@@ -71,7 +71,7 @@ $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl 
 	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
 
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/axi_balance.tcl flow/hold.tcl tools/hold_repair.tcl flow/route_reserves.tcl flow/reports.tcl \
-                    $(LAYOUT_DEPS)
+                    flow/scan_en.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/eco.tcl,$(LOGS)/8_eco.log)
 
 $(BUILD)/9_final.gds: $(BUILD)/8_eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_DEPS)

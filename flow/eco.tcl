@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/reports.tcl
 source flow/hold.tcl
+source flow/scan_en.tcl
 read_db $::env(BUILD_DIR)/7_route.odb
 
 # ------------------------------------------------------------------------------
@@ -188,4 +189,22 @@ close $handle
 puts "eco detailed route: $violations violations"
 if {$violations > 0} {
     error "the ECO route leaves $violations violations"
+}
+
+# ------------------------------------------------------------------------------
+# scan_en slew on the routed wires
+# ------------------------------------------------------------------------------
+
+# The tree is judged again on wires extracted after the last edit, since the
+# repairs above time a net whose wires they removed as a net without wire.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/8_eco.spef
+foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $::env(BUILD_DIR)/8_eco.spef
+}
+set over [report_scan_en_slew eco_extracted]
+if {$over > 0} {
+    error "$over scan_en load pins over the slew limit on the extracted wires"
 }
