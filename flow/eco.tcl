@@ -56,11 +56,20 @@ balance_axi_clock spef $::env(CTS_AXI_AIM)
 
 # Case analysis holds scan_en constant in both modes, so the timer gives its
 # tree no slew and repair passes it by; sign-off measures the slew all the
-# same (51 pins over the limit in r14). The case is lifted for the
+# same (51 pins over the limit in r14). The case is lifted for this
 # electrical repair alone.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+
+# The scan_en tree is sized here on the extracted wires and kept from the
+# repairs below, which see no path through it. In r29 and r31 the recovery
+# and the hold repair shrank its buffers, and the nets whose cells they
+# changed lost their wires, so that a later repair read them with none
+# (record r36).
+set scan_en_cells [dict get [scan_en_tree] cells]
+set_dont_touch $scan_en_cells
+report_scan_en_slew eco_scan_en
 
 # Setup at SS is brought up to the floor before the hold padding, which then
 # keeps it there.
@@ -69,11 +78,12 @@ if {$::env(ECO_SETUP_FLOOR) > 0 && [worst_slack -max] < $::env(ECO_SETUP_FLOOR)}
 }
 
 # The hold repair grows cells despite the sizing limit, so the cells west of
-# the west bank column are held while it runs.
+# the west bank column are held while it runs. Cells held before, such as
+# the port delay cells and the scan_en tree, stay held after it.
 set dbu [$block getDbUnitsPerMicron]
 set west_cells {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [[$inst getBBox] xMax] <= $::env(BANK_WEST) * $dbu} {
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && [[$inst getBBox] xMax] <= $::env(BANK_WEST) * $dbu} {
         $inst setDoNotTouch 1
         lappend west_cells $inst
     }
@@ -95,34 +105,8 @@ if {$::env(RECOVER_POWER)} {
     repair_hold $::env(ECO_HOLD_MARGIN) 1 $::env(ECO_SETUP_FLOOR)
 }
 
-# The timer sees no path through scan_en under its case analysis, so the
-# recovery and the hold repair shrink its buffers as well (39 clock gate SE
-# pins over the slew limit in r29, 26 in r31 with this repair ahead of the
-# hold repair); its electrical repair is run last, with the case lifted and
-# a wider margin, because sign-off's extraction of the routed net read 2 SE
-# pins 0.6 % over the limit after a repair to the 5 % of SLEW_MARGIN.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(ECO_LAST_SLEW_MARGIN)
-report_check_types -max_slew -max_count 5 -digits 1 -no_line_splits
-set_case_analysis 0 [get_ports scan_en]
-
-# Even so, a leaf of the scan_en tree with 28 SE pins spread over four units
-# read 321.9 ps at sign-off where the flow read under 272 ps. The drivers of
-# the leaves with more than SCAN_EN_LEAF_LOADS pins are taken to BUFx6f.
-set upsized 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^BUFx(2|3|4)_ASAP7_75t_([A-Z]+)$} $master -> size vt]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] <= $::env(SCAN_EN_LEAF_LOADS)} continue
-    if {[llength [lmap iterm $loads { expr {[[$iterm getMTerm] getName] eq "SE" ? [continue] : $iterm} }]]} continue
-    replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] BUFx6f_ASAP7_75t_$vt
-    incr upsized
-}
-puts "eco: $upsized scan_en leaf drivers taken to BUFx6f"
+# Electrical repair after the recovery, with scan_en held
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Only new and resized cells are legalized; the rest stay where they are
 # routed.

@@ -180,8 +180,11 @@ export GRT_PIN_EDGE_ADJUST := 0.60
 # least 8 ps.
 export ECO_HOLD_MARGIN     ?= 12
 export SLEW_MARGIN         := 5
-export ECO_LAST_SLEW_MARGIN := 15
-export SCAN_EN_LEAF_LOADS  := 16
+
+# The repair with the case on scan_en lifted sizes the scan_en tree, which
+# later repair then leaves alone, so it keeps a wider margin for the
+# rerouted wires and for sign-off's extraction (record r36).
+export ECO_SLEW_MARGIN     := 15
 
 # Setup slack that the ECO's hold padding leaves at SS (ps)
 export ECO_SETUP_FLOOR     ?= 24
