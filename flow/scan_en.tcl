@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Buffers and inverters fed from the scan_en port, the nets that they drive
-# and the load pins at the ends. Case analysis holds scan_en in both modes,
-# so the timer sees none of it unless the case is lifted.
+# and every load pin of those nets, the tree's own inputs included. Case
+# analysis holds scan_en in both modes, so the timer sees none of it unless
+# the case is lifted.
 proc scan_en_tree {} {
     set cells {}
     set nets  {}
@@ -15,13 +16,12 @@ proc scan_en_tree {} {
         set queue [lrange $queue 1 end]
         lappend nets $net
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            lappend loads $pin
             set cell   [get_cells -of_objects $pin]
             set master [get_lib_cells -of_objects $cell]
             if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
                 lappend cells $cell
                 lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } else {
-                lappend loads $pin
             }
         }
     }
