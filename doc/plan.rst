@@ -989,7 +989,11 @@ shift    both ports carry the 100 MHz   1, by case analysis
 =======  =============================  =========================================
 
 ``scan_en`` also drives the test enable of all clock gates. The macros are
-not on the chains.
+not on the chains. Its buffer tree is built by the electrical repair of
+placement and sized again in the ECO on the extracted wires, with the case
+analysis lifted and a 15 % slew margin, and later repair leaves it alone.
+The ECO then reads the slew at every pin of the tree on wires extracted
+after its last edit and stops if one is over its limit (record r36).
 
 11 Floorplan
 ============
