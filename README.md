@@ -172,10 +172,17 @@ following weaknesses of release 1.3 are listed:
   setup, a setup floor of 24 ps, 12 ps of hold) rest on the correlation of
   the flow with sign-off in r27 and r30 (design review P5); the crossing
   paths were not compared on their own.
-- The timer cannot see `scan_en` under its case analysis, so the ECO takes
-  the drivers of the `scan_en` leaves with more than 16 pins to BUFx6f by
-  count (166 in r33), after a trial read 321.9 ps of slew there at sign-off
-  where the flow read under 272 ps.
+- The timer cannot see `scan_en` under its case analysis. In r33 the ECO
+  took the drivers of the `scan_en` leaves with more than 16 pins to BUFx6f
+  by count (166), after a trial read 321.9 ps of slew there at sign-off
+  where the flow read under 272 ps. Record
+  [runs/r36_scan_en.rst](runs/r36_scan_en.rst) traces such a gap on a new
+  trial layout (207.1 ps in the flow, 309.8 ps at sign-off) to tree nets
+  that the flow's last repair timed without their wires. The flow now sizes
+  the tree once with the case lifted, keeps it from later repair and checks
+  every pin of it on the wires extracted after the ECO. The tree is not
+  repaired after routing, so a pin that the reroute takes over the limit
+  stops the flow.
 - The placement trials use the router's own seed option
   ([tools/README.rst](tools/README.rst), section 4).
 - The stall slack at SS fell from +132.6 to +90.6 ps and the setup of the
