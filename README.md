@@ -111,7 +111,12 @@ The following weaknesses still hold. The full lists of each release are in
   tree builder steadied.
 - The power recovery is judged in the flow's timer, on margins that rest on
   its correlation with sign-off in r27 and r30.
-- The timer does not time `scan_en`, so the ECO sizes its leaf drivers by count.
+- The timer does not time `scan_en` under its case analysis. The ECO sizes
+  its tree once with the case lifted, keeps it from later repair and checks
+  every pin on the wires extracted after its last edit (record
+  [runs/r36_scan_en.rst](runs/r36_scan_en.rst)); the tree is not repaired
+  after routing, so a pin that the reroute takes over the limit stops the
+  flow.
 - The placement trials use the router's own seed option.
 - The stall slack at SS and the setup slack of `core_op_data` and `ld_data`
   fell against r26, for causes not traced.
