@@ -52,6 +52,22 @@ the macro grid, the IR figures, the load bound or the throughput figures.
 The plan's statement that the VT swap cannot lower hold slack was found not
 exact, with no failing case, and section 17.7 now says how it can.
 
+Release 1.4 adds the speed grade ``vcp_1g25`` at 800 ps (Design
+Specification, section 18). Its plan was written from run r34, which timed
+the final layout of release 1.3 at 800 ps, and was reviewed as committed at
+137e3cc by a reviewer who had no part in it and got only the requirements
+and the plan. Its cases are numbered G1 to G8, and the section numbers in
+their failing cases are those of that plan, which the revised section 18
+keeps. The reviewer found no fault in the port budgets of the grade, which
+keep the shares of the 900 ps grade and leave 373 ps inside the block on
+the core ports, 453 ps on the load and store ports and 853 ps on the
+AXI4-Lite ports, in the core inputs (80.2 ps of setup slack in r26 become
+about 30.2 ps), in the arithmetic of sections 18.1 and 18.2, or in section
+18.6 against section 7. The first trial layout of the grade (run r38),
+built with the flow of release 1.3 unchanged and given in section 18.7 by
+the flow's figures alone, was later timed by sign-off and checked by the
+project's checks, and these cover most rows.
+
 Each finding is listed in the following table with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named as in the Design Specification, section 14, and
@@ -611,6 +627,148 @@ layout runs by their names in the run records.
        between the two timers on their own.
      - sign-off setup and hold goals (+20 and +8 ps, both modes), release
        run r33
+   * - G1
+     - On r33's layout at 800 ps the stall misses by 29.0 ps at the head
+       ages of the pick loop (r34). Section 18.5 expects about 45 ps from
+       SLVT on the stall and its tree, which gives -29.0 + 45 = +16.0 ps,
+       under the ECO's setup floor of 24 ps, yet it says that both stall
+       paths end above +24.9 ps, and table 18.8 expects +33.4 ps from the
+       issue group, which is not this path. The trials measured the stall
+       at the lane gates alone, sign-off's figure for the pick loop was
+       not read, and the first trial did not run the stall and broadcast
+       report.
+     - serious
+     - Sections 18.5 and 18.8 give the pick loop its own figure, +16.0 ps
+       expected from the stall tree on r33's layout, below the floor. The
+       stall steps become a reserve, together with placing the stall's
+       sources nearer the far lanes (r33's farthest lane lies 150.9 um
+       from them against 122.4 um in r26). The stall and broadcast report
+       was run on the first trial at SS and FF.
+     - stall and broadcast report of r38, with no stall step taken: pick
+       loop +104.6 ps at SS and +415.3 ps at FF, farthest lane (lane 6,
+       187.5 um) +125.0 ps and +417.1 ps, broadcast +107.5 ps and
+       +411.8 ps
+   * - G2
+     - In table 18.2 hold at FF goes from +11.0 to -0.2, -3.3 and
+       -3.7 ps, a loss of 14.7 ps, where the text gives 3.7 ps. The hold
+       repair must then add 15.7 ps at the worst endpoint to reach the
+       ECO's 12 ps, and the plan counts neither the endpoints concerned nor
+       the cells, nor states release 1.3's goal of at most 1,000 hold cells
+       (r27 had 1,270 hold buffers and 561 port delay cells). An
+       ``HB1xp67`` takes 41.5 ps of setup at SS, so an endpoint repaired
+       with less than 24 + 41.5 = 65.5 ps of setup falls under the floor,
+       as the load inputs of section 18.5 did.
+     - serious
+     - Section 18.2 gives the loss as 14.7 ps and the repair needed as
+       15.7 ps, and states release 1.3's goal and count (936 cells, 280
+       hold buffers and 656 delay cells, r33). Release 1.4 sets the grade
+       no goal on hold cells, so the count is reported beside release
+       1.3's. The endpoints under 12 ps at FF after the swaps of r34 were
+       not counted, because the trial layout gives the count that the
+       grade needs.
+     - r38, 411 hold buffers in the final netlist against 280 in r33, and
+       667 port buffers that are delay cells, about 1,070 hold cells in
+       all, over release 1.3's 1,000. Sign-off of r38 reads hold +10.6 ps
+       at FF and setup +29.9 ps at SS
+   * - G3
+     - Section 18.4 says that the aim of 15 ps lands at 10 to 20 ps, while
+       the first trial built 7.2 to 17.1 ps. At 7.2 ps the lead at FF is
+       7.2 x 0.58 = 4.2 ps, which leaves 6.4 + 4.2 = 10.6 ps of hold at
+       r27's zero-lead figure, short of 12 ps. The ratio of 0.6 is r33's
+       0.58 rounded up, and with r30's 0.53 the least lead at SS is
+       5.6 / 0.53 = 10.6 ps, not 9.3 ps. The trial's figures give at least
+       59.2 + 7.2 = 66.4 ps into the banks at zero lead, not 71 ps. Bank 2
+       may lead by up to 0.8 ps, so not every other bank must lag.
+     - minor
+     - Section 18.4 states the least lead at FF (5.6 ps at r27's hold),
+       converts it with the worst ratio measured, 0.47 (bank 1 in r38's
+       tree stage), to 11.9 ps at SS, and gives the band that r38 built.
+       The ratio spreads from 0.47 to 0.89 over the banks, so no aim at SS
+       secures every bank, and each bank's hold at FF and setup at SS are
+       read on the layout, built and with the lead taken out.
+     - skew check of r38, bank lead 5.8 to 21.3 ps at SS and 3.8 to
+       12.2 ps at FF. Sign-off of r38 at the bank inputs, hold 17.2 to
+       36.5 ps at FF, setup 69.4 to 93.8 ps at SS, 81.5 to 107.2 ps with
+       the tree stage's lead taken out
+   * - G4
+     - Section 18.2 says that with 7.2 % SLVT every path but the two load
+       input endpoints stays above the floor of 24 ps, while sections 18.3
+       and 18.8 give +3.1 ps for the queue gates and +15.9 ps for the reads
+       out of the queue macros after the same steps.
+     - minor
+     - Section 18.2 names the four classes that stay under the floor
+       after the trials: the queue gates, the reads out of the queue
+       macros, the paths into the banks (+19.4 ps) and the load inputs.
+     - none needed (document)
+   * - G5
+     - The load inputs end at the enables of the load buffer entry gates,
+       not at a port register as section 13 says. The gates' clock pins
+       are reached 158.0 ps before the register mean, so the path has
+       800 - 320 - 158.0 - 27 = 295 ps inside the block, less the gate's
+       setup and the derate. The fix of section 18.5 (-11.8 + 41.5 =
+       +29.7 ps) holds only while no later hold repair puts a cell back on
+       the shared stem, which nothing enforces. The flow read this class
+       0.2 ps higher than sign-off (-28.2 against -28.4 ps), against
+       section 18.1's statement that the flow's figures are the safer
+       side.
+     - minor
+     - Section 13 lists the inputs that end at gate enables (``ld_core``,
+       ``core_op_valid`` and ``st_ready``) and gives the time inside at the
+       load buffer entry gates at both grades (355 ps and 295 ps at r33's
+       early gate clock). Section 18.1 says that the flow reads lower on
+       average and at the worst but not on every class. The branch split
+       is not needed on r38 and stays in reserve, with the gate branch set
+       dont_touch when it is taken.
+     - sign-off of r38 at SS, with no step taken: ``ld_core[2]`` to the
+       load buffer entry gates +46.6 ps, ``core_op_valid`` to the core
+       port gates +48.4 ps, ``st_ready`` to the write-back gates +62.2 ps
+   * - G6
+     - No budget of the scan ports is stated: section 13 has no scan row,
+       and the 5 ns of shift mode appears nowhere. On ``scan_out`` in
+       functional mode the flow and sign-off differ by 32.6 ps in r34
+       (-17.2 against +15.4 ps), against 7.0 ps on average. Table 18.8
+       expects 52.8 ps from LVT, but LVT saves about 23 % of an RVT cell's
+       delay (RVT is 1.3 times as slow), so that gain needs at least
+       229 ps of RVT cell delay, on a path that section 18.1 says the
+       output buffer and wire limit.
+     - minor
+     - Section 13 gives the scan and reset ports a row at both grades: the
+       core budget in functional mode (450 ps at 900 ps and 400 ps at
+       800 ps) and 5 ns in shift mode. Both timers read one constraint on
+       ``scan_out`` (400 ps, 4 fF, from a register at the mean arrival, in
+       r38's hand-off SDC and in sign-off's), so the gap does not come
+       from the SDC, and it stays untraced. Table 18.8 no longer expects a
+       gain from LVT alone. It gives the trials' figure (+35.6 ps after
+       LVT and SLVT) and r38's.
+     - sign-off of r38, ``scan_out`` in functional mode +97.2 ps at SS
+       (``scan_out[15]``)
+   * - G7
+     - With 7.2 % SLVT the standard cells leak about 110 uW at TT
+       (estimate), against 24.51 uW in r33 and release 1.3's goal of
+       30.05 uW, and about 110 x 8.2 = 0.9 mW at SS. The plan sets the
+       grade no leakage goal and measures none.
+     - minor
+     - Release 1.4 sets the grade no leakage goal. Section 18.9 says so,
+       reports the leakage at TT and SS as figures, and estimates r38's at
+       47 to 57 uW at TT from its cells by threshold voltage.
+     - release run of release 1.4 (sign-off power at TT, ``make
+       power-leakage-ss``)
+   * - G8
+     - With every current 1.125 times higher, the drop of section 12
+       becomes 2.42 x 1.125 = 2.72 % (19.0 mV) on VDD and 1.90 x 1.125 =
+       2.14 % on VSS, so 3 % holds unless the current at the north queue
+       macro grows by more than 3 / 2.42 = 1.24 times. The estimate of
+       29.3 mW of standard cells may be low: the LVT penalty is applied to
+       the logic alone (the registers would add about 8.96 x 1.125 x 0.06
+       = 0.6 mW), SLVT cells take 20 % more internal energy than RVT, and
+       the trial sized up 2,170 cells. Sign-off's Liberty gives 69.15 mW
+       for the macros, where the drop assumes 30 mW.
+     - minor
+     - Section 18.9 gives the scaled drop and the macro power of the
+       grade's limits (3.94 mW a bank, 1.13 mW a queue macro) and says
+       what the power estimate leaves out. Sign-off's IR and power checks
+       measure both.
+     - release run of release 1.4 (sign-off IR drop and power at 800 ps)
 
 2 Status
 ========
@@ -658,6 +816,13 @@ r26, and those of r24 where the row was closed on release 1.0.
 
 Release 1.3 was signed off by the release run r33 (record
 ``runs/r33_release.rst``), which closes its findings P1 to P5.
+
+The findings G1 to G8 of the 1.25 GHz grade's plan are covered, where a
+trial can show them, by the first trial layout r38 (record
+``runs/r38_trial_1g25.rst``), which ran sign-off's slack, electrical and
+clock groups and the project's checks. Power, leakage and IR drop need
+sign-off's power and IR groups, which only the release run of release 1.4
+will give for the grade, so G7 and G8 stay open until it exists.
 
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
@@ -890,6 +1055,43 @@ when its run has passed.
      - r33, sign-off setup +31.5 ps and hold +10.0 ps against the flow's
        final report of +18.5 and +11.0 ps
      - closed
+   * - G1
+     - none
+     - r38 stall and broadcast report, pick loop +104.6 ps at SS and
+       +415.3 ps at FF, every stall and broadcast endpoint positive at
+       both corners
+     - met in r38
+   * - G2
+     - none
+     - r38, 411 hold buffers and about 1,070 hold cells with the port
+       delay cells, over release 1.3's 1,000 (no goal for the grade);
+       sign-off hold +10.6 ps at FF and setup +29.9 ps at SS
+     - counted in r38
+   * - G3
+     - none
+     - r38 skew check, lead 5.8 to 21.3 ps at SS and 3.8 to 12.2 ps at
+       FF; sign-off hold at the bank inputs at least 17.2 ps at FF
+     - met in r38
+   * - G4
+     - none
+     - none needed (document)
+     - closed
+   * - G5
+     - none
+     - r38 sign-off, ``ld_core`` to the entry gates +46.6 ps at SS
+     - met in r38
+   * - G6
+     - none
+     - r38 sign-off, ``scan_out`` in functional mode +97.2 ps at SS
+     - met in r38
+   * - G7
+     - none
+     - release run of release 1.4
+     - open
+   * - G8
+     - none
+     - release run of release 1.4
+     - open
 
 Later changes to the architecture are reviewed in the same way and added to the
 table.
