@@ -1339,19 +1339,34 @@ under the M9 strap above it.
 
 The timing limits are the specification's. The port budgets outside the block,
 each way, and what they leave inside after the setup uncertainty are given in
-the following table.
+ps in the following table for both speed grades in functional mode.
 
-=============  ==========  ==========  =========  ===============  =====
-Ports          Clock       Outside     Inside     Driver           Load
-=============  ==========  ==========  =========  ===============  =====
-``core_*``     clk         450 ps      423 ps     BUFx4 (LVT)      10 fF
-``ld_*``,      clk         360 ps      513 ps     BUFx4 (LVT)      4 fF
-``st_*``
-``axi_*``      axi_clk     810 ps      963 ps     BUFx4 (LVT)      4 fF
-=============  ==========  ==========  =========  ===============  =====
+========================  =======  ========  ========  ========  ========  ===========  =====
+Ports                     Clock    Outside,  Inside,   Outside,  Inside,   Driver       Load
+                                   900 ps    900 ps    800 ps    800 ps
+========================  =======  ========  ========  ========  ========  ===========  =====
+``core_*``                clk      450       423       400       373       BUFx4 (LVT)  10 fF
+``ld_*``, ``st_*``        clk      360       513       320       453       BUFx4 (LVT)  4 fF
+``axi_*``                 axi_clk  810       963       720       853       BUFx4 (LVT)  4 fF
+``rst_n``, ``scan_*``     clk      450       423       400       373       BUFx4 (LVT)  4 fF
+========================  =======  ========  ========  ========  ========  ===========  =====
 
-Each port is registered within a few cells of its pin, except that in release
-1.1 most core inputs cross the west banks before their register (section 11.2).
+The reset and scan ports take the core budget in functional mode. In scan
+shift mode every port but the clocks has 5 ns outside the block on the 10 ns
+shift clock, which leaves 4,973 ps inside at both grades.
+
+Each port is registered within a few cells of its pin, with two exceptions.
+In release 1.1 most core inputs cross the west banks before their register
+(section 11.2). Three control inputs end at clock gate enables in the cycle
+in which they arrive: ``ld_core`` at the load buffer entry gates,
+``core_op_valid`` at the core port gates and ``st_ready`` at the write-back
+gates. A gate's clock pin is reached early by the depth of the gated tree
+below it, and that time comes off the time inside. At the load buffer entry
+gates it was 158.0 ps before the register mean in r33, which leaves
+900 - 360 - 158.0 - 27 = 355 ps at 900 ps and 800 - 320 - 158.0 - 27 =
+295 ps at 800 ps, less the gate's setup and the derate. These paths carry no
+timing exception.
+
 The budgets count from the mean clock arrival at the registers. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps. The on-chip variation derate is
 5% on cells and nets, early and late, and 10% on the SRAM macros, whose views
@@ -1359,9 +1374,9 @@ are typical only.
 
 The bank read path is the tightest macro path. The typical clock-to-output of
 218 ps becomes 240 ps with the derate (estimate), which leaves 900 - 27 - 240 =
-633 ps for the wire into the channel, the eight-to-one selection and the flop
-setup. Bank outputs therefore feed only the operand selection in the read
-cycle. Bank inputs need 55 ps of setup with the derate (estimate).
+633 ps at 900 ps and 533 ps at 800 ps for the wire into the channel, the
+eight-to-one selection and the flop setup. Bank outputs therefore feed only
+the operand selection in the read cycle. Bank inputs need 55 ps of setup with the derate (estimate).
 
 14 Verification
 ===============
@@ -1898,11 +1913,20 @@ Logic (``combinational_power_mw``)       12.31 mW    12.04 mW
 Release 1.4 adds a second speed grade, ``vcp_1g25``, with ``clk`` at 800 ps
 and ``axi_clk`` at 1.6 ns at SS. The RTL, the outline, the pins and the LEF
 footprint are those of the 900 ps grade. The port budgets keep their share
-of the cycle, 400 ps on the core ports, 320 ps on the load and store ports
-and 720 ps on the AXI4-Lite ports, each way. The constraints take the grade
-from ``GRADE``, and each grade is built in a folder of its own. This section
-plans the layout of the grade from the timing of release 1.3's final
-layout at 800 ps (run r34), before any layout of the grade is changed.
+of the cycle (section 13). The constraints take the grade from ``GRADE``,
+and each grade is built in a folder of its own.
+
+The grade is built with the synthesis, layout flow and settings of release
+1.3 unchanged. Its first trial layout, run r38, meets setup and hold at
+sign-off at 800 ps in both modes (section 18.7). Synthesis at 800 ps
+already puts LVT and SLVT cells on the critical paths, and the repair of
+the layout, aimed at 800 ps from placement on, takes the rest, so r38
+ends with 17.1 % LVT and 7.3 % SLVT, where release 1.3's layout,
+synthesized and repaired at 900 ps, has 85.7 % RVT. The plan of this
+section was made from release 1.3's layout timed at 800 ps (run r34). Its
+sizing, placement, stall and hold cell steps (sections 18.3 and 18.5) are
+not needed on r38 and are kept as a reserve for a layout of the grade
+that misses.
 
 18.1 Starting point
 -------------------
@@ -1911,10 +1935,11 @@ At 800 ps release 1.3's layout fails setup at SS in functional mode alone.
 Sign-off reads -68.5 ps over 1,453 endpoints, which is its +31.5 ps at
 900 ps less the 100 ps taken from the cycle. Hold is unchanged at +10.0 ps,
 because no hold check depends on the period, and shift mode passes. The
-flow's timer on the hand-off parasitics reads 7.0 ps lower on average and
--81.5 ps at the worst, so the flow's own figures are the safer side to
-close on. The classes of failing path are given in the following table,
-with their worst slack at SS in ps and what limits them.
+flow's timer on the hand-off parasitics reads 7.0 ps lower than sign-off
+on average and 13.0 ps lower at the worst (-81.5 ps), but not on every
+class, so its figures are the safer side on most classes only. The classes
+of failing path are given in the following table, with their worst slack
+at SS in ps and what limits them.
 
 ================================  ====  =====  ========  ===============================
 Class                             Ends  Flow   Sign-off  Limited by
@@ -1930,8 +1955,8 @@ Core ports and their gates        32    -58.9  -43.2     queue counts across the
 Scoreboard and its gates          128   -52.6  -41.5     pick to row gates
 Load inputs to the entry gates    3     -28.2  -28.4     hold cell, early gate clock
 Stall at the lane gates           10    -19.9  -5.7      early gate clock
-Stall at the pick loop                  -29.0  not run   stall into the head ages
-``scan_out`` in functional mode   3     -17.2  +15.4     output buffer and wire
+Stall at the pick loop                  -29.0  not read  stall into the head ages
+``scan_out`` in functional mode   3     -17.2  +15.4     not traced
 ================================  ====  =====  ========  ===============================
 
 The lanes are logic alone, with wires of 0.2 to 0.6 % of the path's delay,
@@ -1942,22 +1967,24 @@ below it, 99.9 ps before the launching register at the lane gates and
 158.0 ps before the register mean at the load buffer entry gates. The issue
 loop as a whole (issue, scoreboard and queue head registers into the issue
 and scoreboard registers and gates) misses at 275 endpoints by up to
-66.0 ps.
+66.0 ps. The load inputs read 0.2 ps higher in the flow than at sign-off,
+and ``scan_out`` 32.6 ps lower, a gap that was not traced (section 13).
 
 18.2 Threshold voltage
 ----------------------
 
-Release 1.3 leaves 85.7 % of its cells RVT and 2.5 % SLVT, from a repair
-that aimed at 900 ps. The specification limits SLVT to 32 % of the cells and
-leaves LVT free. For this grade LVT is the first choice of the layout's
-repair on every path that misses, SLVT is used where LVT does not close a
-path, and the power recovery of the ECO stage takes back to RVT only cells
-with more than 30 ps of setup slack at SS. The delay cells of the inputs and
-the hold cells keep their threshold voltage.
+The specification limits SLVT to 32 % of the cells and leaves LVT free.
+Synthesis maps to LVT, SLVT and RVT, the repair of the layout swaps
+threshold voltages on the paths that miss, and the power recovery of the
+ECO stage takes back only the setup slack beyond 30 ps at SS (section
+17.8). Release 1.3's layout, with synthesis and repair aimed at 900 ps,
+leaves 85.7 % of its cells RVT.
 
-The gain was measured by swapping threshold voltages on r33's layout in the
-timer, with footprints, pins and parasitics unchanged. The results are
-given in the following table, each step on the one before.
+The gain of a swap alone was measured on r33's layout in the timer (r34),
+with footprints, pins and parasitics unchanged and no legalization,
+routing or hold repair after it. Its figures are therefore an upper bound
+of what swapping alone gives on that layout. The results are given in the
+following table, each step on the one before.
 
 ===========================  =========  ==========  =====  ========  =====
 Step                         Setup, SS  TNS         Ends   Hold, FF  SLVT
@@ -1970,135 +1997,210 @@ SLVT up to a slack of 24 ps  -11.8 ps   -22.2 ps    2      -3.7 ps   7.2 %
 
 LVT alone removes 82 % of the sum of negative slack but only 19.7 ps of
 the worst path, because the counters, the queue gates and the stall are LVT
-and SLVT already. SLVT on the failing paths then closes every class but the
-load inputs of section 18.5 with 5.9 % SLVT, and 7.2 % keeps every path but
-those two above the ECO's setup floor of 24 ps. The swaps cost 3.7 ps of
-hold at FF, which the hold repair after them mends.
+and SLVT already. SLVT on the failing paths leaves three endpoints failing,
+the two load inputs of section 18.5 and one queue gate enable. SLVT on
+every path under the ECO's setup floor of 24 ps brings every class but the
+load inputs above zero, while four classes stay under the floor: the queue
+gate enables (+3.1 ps), the reads out of the queue macros (+15.9 ps), the
+paths into the banks (+19.4 ps) and the load inputs (-11.8 ps).
 
-The leakage of the standard cells grows with the swaps. At the leakage per
-cell of section 17.5 (1.47 nW for LVT, 9.56 nW for SLVT and 0.13 nW for RVT
-at TT), the last step leaks about 110 uW at TT against 24.51 uW in r33
-(estimate). The workload's standard-cell power at 1.11 GHz (25.36 mW in
-r33) scales to 28.5 mW at 1.25 GHz, and LVT cells take about 6 % more
-internal energy than RVT ones, about 0.7 mW on the logic. About 29.3 mW is
-then expected, under the grade's goal of 31.70 mW.
+The swaps cost 14.7 ps of hold at FF (+11.0 to -3.7 ps), so the hold
+repair after them must add 15.7 ps at the worst endpoint to reach the ECO's
+hold margin of 12 ps. The endpoints under 12 ps after the swaps were not
+counted. Every hold cell costs setup, 41.5 ps at SS for an ``HB1xp67``, so
+an endpoint repaired with less than 24 + 41.5 = 65.5 ps of setup falls
+under the floor. Release 1.3 held its hold cells to at most 1,000 and used
+936 (280 hold buffers and 656 port delay cells, r33). Release 1.4 sets the
+grade no goal on hold cells, and their count is reported beside release
+1.3's.
+
+The threshold voltages of both layouts are given in the following table,
+counted over the standard cells of each netlist.
+
+=============================  ======  =====  ======  ======  =====
+Netlist                        Cells   LVT    SLVT    RVT     RVT
+=============================  ======  =====  ======  ======  =====
+r33, synthesized at 900 ps     47,076  1,691  746     44,639  94.8 %
+r33, final layout              54,212  6,400  1,331   46,481  85.7 %
+r38, synthesized at 800 ps     47,160  3,639  1,430   42,091  89.3 %
+r38, final layout              54,578  9,337  3,963   41,278  75.6 %
+=============================  ======  =====  ======  ======  =====
+
+Synthesis at 800 ps about doubles the LVT and SLVT cells of synthesis at
+900 ps and places them on the critical paths. The worst EX2 path of r38 at
+sign-off (lane 14, ``ex1_carry[1]`` to ``result[0]``, +34.8 ps) counts
+17 cells with its register. It left synthesis with 7 SLVT and 2 LVT cells
+and ends with 7 LVT, 3 SLVT and 7 RVT, where r33's worst EX2 path has 4
+LVT, 4 SLVT and 10 RVT cells (r34). The repair of the
+tree stage gave 18,509 cells another threshold voltage and sized 2,170 up.
+The final layout of r38 holds 411 hold buffers and 667 port buffers that
+are delay cells (666 in r33, where the power breakdown counted 656 port
+delay cells), so about 1,070 hold cells in all, above release 1.3's 1,000.
 
 18.3 Sizing and placement
 -------------------------
 
-Sizing and buffering serve the classes whose load is mostly wire: the queue
-macro reads into the heads, the queue writes and their gate enables, the
-load buffer entries and the write data into the banks. After the threshold
-voltage steps the queue gates keep +3.1 ps and the reads out of the queue
-macros +15.9 ps, short of the 24 ps floor by 21 and 8 ps. The heads, the
-body counters and their gates are to stand beside their queue macro, in a
-placement region if the placer does not put them there, and the repair sizes
-and buffers their nets on the placement and on the global routes. The first trial layout of the grade (section 18.7) reads
-+40.7 ps out of the queue macros, so at least 21 ps are expected from these
-steps.
+This step is a reserve, not used on r38. It serves the classes whose load
+is mostly wire: the queue macro reads into the heads, the queue writes and
+their gate enables, the load buffer entries and the write data into the
+banks. After the swaps of r34 the queue gates keep +3.1 ps and the reads
+out of the queue macros +15.9 ps, short of the floor by 20.9 and 8.1 ps.
+The heads, the body counters and their gates would stand beside their
+queue macro, in a placement region if the placer does not put them there,
+and the repair would size and buffer their nets on the placement and on
+the global routes. On r38 sign-off reads +45.7 ps out of the queue macros
+and +65.2 ps at the queue gates without it.
 
 The far lanes and the operand stage keep their placement. The lanes' own
-paths gain nothing from placement, and the broadcast of b reaches the
-farthest lane (lane 14, 77.5 um from its drivers) with +6.4 ps at SS on
-r33's layout. The lane group, which holds every register that the broadcast
-reaches, reads +24.8 ps after the threshold voltage steps. The stall reaches
-the farthest lane (lane 9, 150.9 um) with +31.3 ps.
+paths gain nothing from placement. On r33's layout at 800 ps the broadcast
+of b reaches the farthest lane (lane 14, 77.5 um from its drivers) with
++6.4 ps at SS, and on r38 (lane 4, 76.0 um) with +123.7 ps.
 
 18.4 Bank lead
 --------------
 
 Section 8.2 derives a lead of 15 ps at SS at 900 ps from hold into the banks
 at FF, with the read path needing none. At 800 ps the read path keeps at
-least 167.1 ps of setup at SS with no lead and 199.4 ps of hold at FF, so it
-bounds nothing. Hold into the banks does not depend on the period and still
-sets the least lead. Setup into the banks, 100 ps shorter, now sets the
-most.
+least 167.1 ps of setup at SS with no lead and 199.4 ps of hold at FF on
+r33's layout, so it bounds nothing. Hold into the banks does not depend on
+the period and still sets the least lead. Setup into the banks, 100 ps
+shorter, now sets the most.
 
 With h the worst hold slack at a bank's inputs at FF and s its worst setup
 slack at SS, both with the bank's own lead taken out, the lead L must meet
 the ECO's hold margin of 12 ps and its setup floor of 24 ps, so
-12 - h <= L(FF) and L(SS) <= s - 24. A lead built in the tree is 0.6 times
-as long at FF as at SS on r33 (10.7 and 18.4 ps on average), which converts
-one corner into the other. The bounds per bank on r33's layout at 800 ps
-are given in ps in the following table.
+12 - h <= L(FF) and L(SS) <= s - 24. The bounds per bank on r33's layout at
+800 ps are given in ps in the following table.
 
-====  ========  ==========  ==========  =========  =========  =========  ========
-Bank  Hold in,  Least lead  Least lead  Setup in,  Most lead  Most lead  Short of
-      FF        at FF       at SS       SS         at SS      at FF      44 ps
-====  ========  ==========  ==========  =========  =========  =========  ========
-0     15.0      -3.0        -5.0        -3.6       -27.6      -16.6      47.6
-1     30.9      -18.9       -31.5       -41.7      -65.7      -39.4      85.7
-2     18.0      -6.0        -10.0       24.8       0.8        0.5        19.2
-3     33.9      -21.9       -36.5       -11.3      -35.3      -21.2      55.3
-4     25.9      -13.9       -23.2       6.4        -17.6      -10.6      37.6
-5     25.1      -13.1       -21.8       3.3        -20.7      -12.4      40.7
-6     44.0      -32.0       -53.3       -7.2       -31.2      -18.7      51.2
-7     29.5      -17.5       -29.2       -17.0      -41.0      -24.6      61.0
-====  ========  ==========  ==========  =========  =========  =========  ========
+====  =========  ==========  =========  ==========
+Bank  Hold in,   Least lead  Setup in,  Most lead
+      FF         at FF       SS         at SS
+====  =========  ==========  =========  ==========
+0     15.0       -3.0        -3.6       -27.6
+1     30.9       -18.9       -41.7      -65.7
+2     18.0       -6.0        24.8       0.8
+3     33.9       -21.9       -11.3      -35.3
+4     25.9       -13.9       6.4        -17.6
+5     25.1       -13.1       3.3        -20.7
+6     44.0       -32.0       -7.2       -31.2
+7     29.5       -17.5       -17.0      -41.0
+====  =========  ==========  =========  ==========
 
-On r33's layout no lead meets both bounds for banks 0, 1 and 7, and the
-other banks would have to lag the registers. The paths into the banks
-therefore must be repaired, not the lead moved. Their worst paths are the
-write data from ``u_writeback`` to the strip banks 1 and 3 and the chip
-enables, with an RVT ``AO332x1`` and two inverters driving the wire to the
-far bank.
+A lead built in the tree is shorter at FF than at SS. The ratio was 0.53 to
+0.58 on average on r26, r30 and r33, and 0.47 to 0.89 on the eight banks of
+r38 in the tree stage's estimate. At ratios of 0.47 to 0.6 no lead meets
+both bounds for banks 0, 1 and 7 on r33's layout, and higher ratios rule
+out more banks. Bank 2 may lead by at most 0.8 ps, and the others would
+have to lag the registers. On that layout the paths into the banks had to
+be repaired, not the lead moved. Their worst paths were the write data from
+``u_writeback`` to the strip banks 1 and 3 and the chip enables, with an
+RVT ``AO332x1`` and two inverters driving the wire to the far bank.
 
-The least lead at SS is 9.3 ps when hold into a bank at zero lead falls to
-the 6.4 ps of r27, the lowest of the layouts built so far (r30 8.2 ps, r33
-15.0 ps), and -5.0 ps on r33 itself. The grade therefore keeps the aim of
-15 ps at SS (``TREE_BANK_LEAD``), which lands at 10 to 20 ps. Each bank's
-input paths must then keep at least 44 ps of setup at SS with the lead
-taken out, 24 ps at the largest lead of 20 ps. On r33 they fall short of
-that by 19.2 to 85.7 ps, which the threshold voltage steps (+75.2 ps on the
-bank group) and the repair of section 18.3 must give. The first trial
-layout of the grade keeps at least 59.2 ps into the banks with leads of
-7.2 to 17.1 ps, so at least 71 ps at zero lead.
+The least lead at FF is 5.6 ps when hold into a bank at zero lead falls to
+the 6.4 ps of r27, the lowest of the layouts built before the grade. With
+the worst ratio measured (0.47) this is 11.9 ps at SS. The grade keeps the
+aim of 15 ps at SS (``TREE_BANK_LEAD``). Because the ratio differs from bank
+to bank, no aim at SS secures the least lead on every bank, so the hold of
+each bank's inputs at FF is read on every layout. On r38 the tree stage
+estimated leads of 7.2 to 17.1 ps at SS and 3.8 to 11.9 ps at FF, and the
+skew check reads 5.8 to 21.3 ps and 3.8 to 12.2 ps on the final layout
+(mean 14.3 and 9.5 ps). The slack of each bank's inputs on r38 is given in
+ps in the following table, from sign-off, as built and with the tree
+stage's estimate of the bank's lead taken out, since the skew check gives
+the range of the final leads and not each bank's.
+
+====  ========  ========  ========  =========  =========  =========
+Bank  Lead, SS  Lead, FF  Hold in,  Hold in,   Setup in,  Setup in,
+                          FF        FF, no     SS         SS, no
+                                    lead                  lead
+====  ========  ========  ========  =========  =========  =========
+0     13.5      8.1       20.6      12.5       71.8       85.3
+1     17.1      8.0       36.5      28.5       73.1       90.2
+2     12.2      7.0       24.3      17.3       70.3       82.5
+3     7.2       3.8       23.7      19.9       92.8       100.0
+4     15.2      10.5      27.0      16.5       86.1       101.3
+5     13.4      11.9      17.2      5.3        93.8       107.2
+6     12.1      8.9       34.2      25.3       69.4       81.5
+7     10.8      7.4       30.6      23.2       73.3       84.1
+====  ========  ========  ========  =========  =========  =========
+
+Every bank of r38 meets both bounds. The least lead at FF is at most
+6.7 ps (bank 5, whose hold at zero lead, 5.3 ps, is under r27's), and the
+most lead at SS at least 57.5 ps (bank 6), so the leads built lie well
+inside them.
 
 18.5 Stall enable and clock gates
 ---------------------------------
 
 The stall is formed from ``u_writeback.wb`` and the credit counters and
-reaches 48 lane stage gates and the pick loop. At SS it misses by 19.9 ps at
-the gates of lane 1 and by 29.0 ps at the head ages of the pick loop. Its
-cells are LVT and SLVT already, and the lane gates' clock pins are reached
-99.9 ps before the launching register. SLVT on the cells that form the stall
-and on its buffer tree brings both above +24.9 ps in the r34 trials, about
-45 ps of gain, and no other change is planned. Clocking the lane gates
-later would need more gates with shallower trees below them, and stays a
-reserve.
+reaches 48 lane stage gates and the pick loop. On r33's layout at 800 ps it
+misses by 19.9 ps at the gates of lane 1 and by 29.0 ps at the head ages of
+the pick loop (r34). Its cells are LVT and SLVT already, and the lane
+gates' clock pins are reached 99.9 ps before the launching register. SLVT
+on the cells that form the stall and on its buffer tree gained about 45 ps
+at the lane gates in the r34 trials (-19.9 to +24.9 ps). The trials did
+not time the pick loop, where the same gain would give -29.0 + 45 =
++16.0 ps, under the floor of 24 ps.
 
-The load inputs reach the enables of the load buffer entry gates 320 ps
-after the register mean. Their paths are SLVT already and keep -11.8 ps
-after every swap, because they pass a hold cell of 41.5 ps (``HB1xp67``)
-that the hold repair put on ``ld_core`` for the registers behind it, and
-end at a gate reached 158.0 ps before the register mean. The hold cell is
-placed on the register branches alone, so that the gate branch runs from
-the port buffer, which gives +29.7 ps after the threshold voltage steps
-(estimate, from the cell's delay).
+On r38 the stall meets with margin and none of these steps is taken. The
+stall and broadcast report (section 7.1) reads the figures of the
+following table on the final layout with its own extraction.
+
+==============================================  ============  ============
+Figure (run r38)                                SS            FF
+==============================================  ============  ============
+Stall, worst setup slack                        83.6 ps       403.2 ps
+Stall, worst hold slack                         160.8 ps      61.4 ps
+Stall, setup slack at the pick loop             104.6 ps      415.3 ps
+Stall, latest arrival at the pick loop          892.5 ps      488.1 ps
+Stall, setup slack at lane 6 (187.5 um)         125.0 ps      417.1 ps
+Stall, latest arrival at lane 6                 770.9 ps      440.3 ps
+Broadcast, worst setup slack                    107.5 ps      411.8 ps
+Broadcast, worst hold slack                     144.0 ps      60.1 ps
+Broadcast, setup slack at lane 4 (76.0 um)      123.7 ps      426.9 ps
+Broadcast, latest arrival at lane 4             885.9 ps      479.3 ps
+==============================================  ============  ============
+
+The stall is one net driven from (75.0, 151.1) um to 937 timed endpoints,
+and its farthest lane lies further away than on r33 (150.9 um), so the
+distance alone does not limit it. Should a layout of the grade miss here,
+the reserve is SLVT on the stall and its tree, then its sources placed
+nearer the far lanes, then lane gates with shallower trees below them,
+which take more gates.
+
+The load inputs (``ld_core``) reach the enables of the load buffer entry
+gates, an exception to the port registers of section 13. On r33's layout
+their paths are SLVT already and keep -11.8 ps after every swap, because
+they pass a hold cell of 41.5 ps (``HB1xp67``) that the hold repair put on
+``ld_core`` for the registers behind it, and end at a gate reached
+158.0 ps before the register mean. The reserve places the hold cell on the
+register branches alone and sets the gate branch, driven from the port
+buffer, dont_touch, so that no later repair loads it again. That gives
+about -11.8 + 41.5 = +29.7 ps (estimate, from the cell's delay). On r38
+the path meets with +46.6 ps at sign-off (``ld_core[2]``) without it.
 
 18.6 RTL
 --------
 
-No RTL change is planned. Every class closes in the r34 trials or in the
-first trial layout by threshold voltage, sizing, buffering and placement,
-and the load inputs close by placing a hold cell. The changes that would
-shorten the worst classes in RTL change the cycle behaviour, which one RTL
-for both grades and the locked testbench do not allow. A register inside
-the EX2 addition would make issue to register write 8 cycles. A carry
-register in the counters would let an AXI4-Lite read see the halves of a
-count one cycle apart. A registered stall would act two cycles after
-``st_ready`` is sampled, which the store buffer of two entries does not
-cover.
+No RTL change is made. Every class closes on r38 with the RTL and the flow
+of release 1.3. The changes that would shorten the worst classes in RTL
+change the cycle behaviour, which one RTL for both grades and the locked
+testbench do not allow. A register inside the EX2 addition would make
+issue to register write 8 cycles. A carry register in the counters would
+let an AXI4-Lite read see the halves of a count one cycle apart. A
+registered stall would act two cycles after ``st_ready`` is sampled, which
+the store buffer of two entries does not cover.
 
 18.7 First trial layout
 -----------------------
 
-The first trial layout of the 1.25 GHz grade was built from synthesis to
-the final layout with ``GRADE=vcp_1g25`` and the layout settings of release
-1.3, among them the bank lead of 15 ps and the ECO's setup floor of 24 ps.
-Synthesis gave 47,170 cells, 9,620 of them registers. The flow's own reports
-of each stage give the following slack, worst over both modes, in the
-flow's timer.
+The first trial layout of the grade, run r38, was built from synthesis to
+the final layout with ``GRADE=vcp_1g25`` and the flow and constraints of
+commit 3957f28, which are release 1.3's with the constraints of the grade,
+among them the bank lead of 15 ps and the ECO's setup floor of 24 ps.
+Synthesis at 800 ps gave 47,170 cells, 9,620 of them registers. The flow's
+own reports of each stage give the following slack, worst over both modes,
+in the flow's timer.
 
 ========================  =========  ========  ==================================================
 Stage                     Setup, SS  Hold, FF  Note
@@ -2111,41 +2213,91 @@ Detailed route            +9.7 ps    -5.7 ps   0 router violations
 Final, after the ECO      +23.9 ps   +12.2 ps  54,437 cells, 8,292.4 um2
 ========================  =========  ========  ==================================================
 
-The repair of the tree stage gave 18,509 cells another threshold voltage,
-as section 18.2 plans, and the final layout meets the ECO's floor of 24 ps
-within 0.1 ps, with the lanes (+23.9 ps) the tightest. The counters read
-+26.1 ps, the issue registers +37.1 ps, the queue macro reads +40.7 ps and
-the paths into the banks +59.2 ps. The banks lead by 7.2 to 17.1 ps at SS in the tree
-stage's estimate. The first overflow of global routing, 2,071 tracks, is
-about that of r33 (2,098). The trial is not signed off, and its stall and
-broadcast report, skew and clock slew were not read.
+The final layout meets the ECO's floor of 24 ps within 0.1 ps in the flow,
+with the lanes (+23.9 ps) the tightest. The counters read +26.1 ps, the
+issue registers +37.1 ps, the queue macro reads +40.7 ps and the paths
+into the banks +59.2 ps. The first overflow of global routing, 2,071 tracks
+(M2 576, M4 494, M6 593), is about that of r33 (2,098).
 
-18.8 Expected result
+Sign-off's slack, electrical and clock groups pass on r38 at 800 ps (36,
+13 and 13 items). Its worst slack in each mode and corner is given beside
+the flow's in the following table.
+
+=====================  ===========  ===========
+Check                  Flow         Sign-off
+=====================  ===========  ===========
+func, SS setup         +23.9 ps     +29.9 ps
+func, FF setup         +183.9 ps    +185.4 ps
+func, SS hold          +31.5 ps     +31.0 ps
+func, FF hold          +12.2 ps     +10.6 ps
+shift, SS setup        +4,534.2 ps  +4,538.9 ps
+shift, FF hold         +12.2 ps     +10.6 ps
+=====================  ===========  ===========
+
+Sign-off's clock skew is 30.9 ps, within the grade's goal of 50 ps, its
+clock slew 40.4 ps at TT and its port clock skew 13.0 ps at SS. The
+project's checks on the final layout read a skew of 37.1 ps at SS and
+22.0 ps at FF with the macro clock pins, the ``axi_clk`` registers 1.5 ps
+before the ``clk`` mean at SS, 7.3 % SLVT, at most 64.3 ps of clock slew
+against 72 ps, and a scan shift through all 16 chains. The record of r38
+lists what was not run, among it sign-off's power, IR drop, DRC and LVS.
+
+18.8 Result by class
 --------------------
 
-The fixes and the slack expected from each are given in the following
-table, in ps at SS in the flow's timer, which reads lower than sign-off.
+The worst setup slack at SS of each class is given in the following table,
+in ps, for r33's layout at 800 ps (r34) in the flow, after the swaps of the
+r34 trials, and on r38 at sign-off, with the endpoints grouped by name.
 
-================================  =========  ======================================  ===============  ===============================
-Class                             r34, flow  Fix                                     Expected         Basis
-================================  =========  ======================================  ===============  ===============================
-Lanes, EX1 and EX2                -81.5      LVT, then SLVT                          +24.8            r34 trials; first trial +23.9
-Queue macro reads into the heads  -67.2      SLVT, heads beside the macro, repair    +15.9, then +40  r34 trials; first trial +40.7
-Counters, increment               -66.3      SLVT                                    +24.9            r34 trials; first trial +26.1
-Issue registers, pick loop        -66.0      LVT, then SLVT                          +33.4            r34 trials; first trial +37.1
-Queue writes and gate enables     -62.1      SLVT, placement, repair                 +3.1, then +24   r34 trials
-Load buffer entries               -58.7      LVT                                     +47.2            r34 trials
-Into the banks                    -55.8      LVT, then repair to 44 ps at zero lead  +24 at the lead  section 18.4; first trial +59.2
-Core ports and their gates        -58.9      LVT, then SLVT                          +32.8            r34 trials
-Scoreboard and its gates          -52.6      LVT, then SLVT                          +27.6            r34 trials
-Load inputs to the entry gates    -28.2      no hold cell on the gate branch         +29.7            41.5 ps of the hold cell
-Stall at the lane gates           -19.9      SLVT on the stall and its tree          +24.9            r34 trials
-Stall at the pick loop            -29.0      SLVT on the stall and its tree          +33.4            issue group in r34 trials
-``scan_out`` in functional mode   -17.2      LVT                                     +35.6            r34 trials
-================================  =========  ======================================  ===============  ===============================
+================================  =========  ===========  =============
+Class                             r34, flow  r34 trials   r38, sign-off
+================================  =========  ===========  =============
+Lanes, EX1 and EX2                -81.5      +24.8        +33.5
+Queue macro reads into the heads  -67.2      +15.9        +45.7
+Counters, increment               -66.3      +24.9        +29.9
+Issue registers, pick loop        -66.0      +33.4        +44.5
+Queue writes and gate enables     -62.1      +3.1         +65.2
+Load buffer entries               -58.7      +47.2        +53.7
+Into the banks                    -55.8      +19.4        +69.4
+Core ports and their gates        -58.9      +32.8        +60.0
+Core inputs                       +34.1      not listed   +38.7
+Scoreboard and its gates          -52.6      +27.6        +55.2
+Load inputs to the entry gates    -28.2      -11.8        +46.6
+Stall at the lane gates           -19.9      +24.9        +100.8
+Stall at the pick loop            -29.0      not timed    +104.6
+``scan_out`` in functional mode   -17.2      +35.6        +97.2
+================================  =========  ===========  =============
 
-Every class is expected at or above the ECO's floor of 24 ps but the queue
-gates and the reads out of the queue macros, which rest on the repair and
-placement of section 18.3, and the paths into the banks, which must reach
-the 44 ps of section 18.4. The SLVT share is expected at 6 to 8 % of the
+Every class of r38 meets the floor of 24 ps at sign-off, the counters
+(+29.9 ps) and the lanes (+33.5 ps) the nearest. The figure of the lane
+gates is that of every path to their enables, and that of the pick loop
+comes from the stall and broadcast report. The SLVT share is 7.3 % of the
 cells, against the limit of 32 %.
+
+18.9 Power, leakage and IR drop
+-------------------------------
+
+Release 1.4 sets the grade a goal on the standard-cell power on the
+workload at TT, at most 31.70 mW, 1.25 times the 25.36 mW of r33, and none
+on leakage. The power of r33 scales to 28.5 mW at 1.25 GHz, and LVT cells
+take about 6 % more internal energy than RVT ones, about 0.7 mW on the
+logic, so about 29.3 mW is expected (estimate). The estimate leaves out
+the same penalty on registers that are swapped (about 8.96 x 1.125 x 0.06
+= 0.6 mW if all were), the 20 % more internal energy of SLVT cells than
+RVT ones, and the cells that the repair sized up (2,170 in r38).
+
+The leakage of the standard cells is reported with no goal, at TT by
+sign-off and at SS by ``make power-leakage-ss``. At the leakage per cell of
+section 17.5 (1.47 nW for LVT, 9.56 nW for SLVT and 0.13 nW for RVT at
+TT), the cells of r38 leak about 57 uW at TT, and about 47 uW at r33's
+leakage per cell (estimates), against 24.51 uW in r33. The last step of
+the r34 trials would have leaked about 110 uW.
+
+Static IR drop must stay within 3 % on each rail. The grade's limits
+assume 3.94 mW per bank and 1.13 mW per queue macro, 33.8 mW for the ten
+macros against the 30 mW of section 12. With every current 1.125 times
+that of r28's release 1.3 grid, the drop becomes about 2.42 x 1.125 =
+2.72 % (19.0 mV) on VDD and 1.90 x 1.125 = 2.14 % (15.0 mV) on VSS
+(estimates), so 3 % holds unless the current at the north queue macro
+grows by more than 3 / 2.42 = 1.24 times. Sign-off's IR and power checks
+measure the drop and the power of the grade, with the workload at 800 ps.
