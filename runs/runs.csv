@@ -29,3 +29,4 @@ r31_integration,2026-12-25,7de5042,sign-off (FAIL electrical),31.4,0.0,11.0,1661
 r32_candidate,2026-12-25,4e8b435,sign-off (PASS; branch coverage 99.19 %),26.8,0.0,10.1,1293,0,8220.9,54223
 r33_release,2026-12-25,b84d099,sign-off (PASS),31.5,0.0,10.0,1305,0,8235.6,54212
 r34_timing_800,2026-12-25,88601f9,sign-off (slack alone at 800 ps on r33's layout; FAIL setup),-68.5,-37589.9,10.0,,,8235.6,54212
+r38_trial_1g25,2026-12-25,3957f28,sign-off (slack electrical clocks at 800 ps; PASS),29.9,0.0,10.6,2071,0,8292.4,54437
