@@ -33,3 +33,4 @@ r37_trial,2026-12-25,65d0120,sign-off (slack),31.5,0.0,10.0,2098,1305,0,8229.5,5
 r37_no_recovery,2026-12-25,65d0120,sign-off (slack),32.7,0.0,11.0,2098,1305,0,8267.1,54071
 r36_scan_en,2026-12-25,8757d39,finish; sign-off electrical PASS (slack from the flow),23.6,0.0,11.6,2098,1305,0,8227.6,54072
 r36_scan_en_1g25,2026-12-25,8757d39,finish; sign-off electrical PASS (slack from the flow),23.9,0.0,12.2,2071,1264,0,8288.8,54437
+r38_trial_1g25,2026-12-25,3957f28,sign-off (slack electrical clocks at 800 ps; PASS),29.9,0.0,10.6,2071,1264,0,8292.4,54437
