@@ -821,8 +821,8 @@ The findings G1 to G8 of the 1.25 GHz grade's plan are covered, where a
 trial can show them, by the first trial layout r38 (record
 ``runs/r38_trial_1g25.rst``), which ran sign-off's slack, electrical and
 clock groups and the project's checks. Power, leakage and IR drop need
-sign-off's power and IR groups, which only the release run of release 1.4
-will give for the grade, so G7 and G8 stay open until it exists.
+sign-off's power and IR groups, which were not read on r38, so G7 and G8
+stay open until the release run of release 1.4 exists.
 
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
