@@ -8,7 +8,16 @@
 # each buffer takes again the size and threshold voltage that bring its bank
 # nearest to the lead at SS and to the same share of the register mean at FF.
 # Only the buffer's master changes; its wires are routed again with the ECO's
-# other changes.
+# other changes. A larger buffer loads the tree net above it, so a size is
+# passed by where it takes the slew at its own input, or at the bank pin,
+# over the clock path's limit less the ECO's slew margin and over what the
+# buffer had before (a BUFx16f took its input to 73.2 ps against 72 ps in a
+# trial, once the wires were extracted again).
+proc clock_slew_fits {name bank_pin limit before} {
+    set input [get_property [get_pins $name/A] slew_max]
+    set output [get_property $bank_pin slew_max]
+    expr {$input <= max($limit, $before) && $output <= $limit}
+}
 proc bank_clock_buffer {bank} {
     set net [[$bank findITerm clk] getNet]
     foreach iterm [$net getITerms] {
@@ -28,6 +37,7 @@ proc trim_bank_leads {lead} {
     set banks [lmap inst [[ord::get_db_block] getInsts] {
         expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]}
     }]
+    set limit [expr {$::env(CLOCK_SLEW_LIMIT) * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
     set changed 0
     foreach bank $banks {
         set buffer [bank_clock_buffer $bank]
@@ -37,11 +47,13 @@ proc trim_bank_leads {lead} {
         }
         set bank_pin [get_pins [$bank getName]/clk]
         set before [[$buffer getMaster] getName]
+        set before_slew [get_property [get_pins $name/A] slew_max]
         unset_dont_touch [get_cells $name]
 
         set best {}
         foreach cell $::env(CTS_BANK_BUFFERS) {
             replace_cell [get_cells $name] $cell
+            if {$cell ne $before && ![clock_slew_fits $name $bank_pin $limit $before_slew]} continue
             set bank_slow [expr {$mean_slow - [clock_pin_arrival $bank_pin slow]}]
             set bank_fast [expr {$mean_fast - [clock_pin_arrival $bank_pin fast]}]
             set miss [expr {max(abs($bank_slow - $lead), abs($bank_fast - $lead_fast))}]

@@ -98,6 +98,10 @@ if {$::env(TREE_PLAN)} {
     puts [format "tree plan: clk registers at %.1f ps at SS and %.1f ps at FF, banks aimed at %.1f and %.1f ps, %d upright tree nets" \
         $clk_mean $clk_mean_fast $target $target_fast [llength $tree_nets]]
 
+    # Each tree net takes one bank buffer: with three on one leaf net the
+    # routed net reached 73.2 ps of slew at a buffer input in a trial of
+    # release 1.4, over the clock path's 72 ps.
+    set tapped [dict create]
     foreach bank $banks {
         set iterm [$bank findITerm clk]
         lassign [$iterm getAvgXY] found pin_x pin_y
@@ -110,6 +114,7 @@ if {$::env(TREE_PLAN)} {
         set near {}
         foreach net $tree_nets {
             if {[net_driver_arrival $net] >= $target} continue
+            if {[dict exists $tapped [$net getName]]} continue
             set distance 1e12
             foreach other [$net getITerms] {
                 lassign [$other getAvgXY] found other_x other_y
@@ -141,6 +146,7 @@ if {$::env(TREE_PLAN)} {
             }
         }
         lassign $best miss net cell
+        dict set tapped [$net getName] [$bank getName]
         replace_cell [get_cells [$buffer getName]] $cell
         lassign [bank_arrival_at $buffer $net $bank_pin] arrival arrival_fast
         set_dont_touch [get_cells [$buffer getName]]

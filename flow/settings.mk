@@ -145,6 +145,10 @@ export TREE_BANK_LEAD       ?= 15
 export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 export CTS_BANK_REACH       := 40
 
+# Transition limit of the clock paths in the constraints (ps), which the
+# ECO's trim of the bank clock buffers keeps with its slew margin
+export CLOCK_SLEW_LIMIT     := 72
+
 # Data inputs whose port buffer becomes a delay cell, the smallest that
 # serves, where their hold slack at FF on the tree is under the target (ps)
 export DELAY_INPUTS         ?= core_op_data* ld_data* axi_wdata*
