@@ -24,23 +24,25 @@ on a buffer of their own, fed from the net that feeds the nearest leaf
 buffer. In the facing columns that leaf lay up to 74 um away (bank 1), so
 the wire and the extra buffer made the banks late. The tree builder, given
 the macro pins as ordinary sinks, balances them with the registers. Tried
-on the placed design with estimated wires at SS (``-max_skew`` 30 ps):
+on the placed design with estimated wires at SS (skew bound 30 ps, an
+option of the router, tools/README.rst section 4):
 
 =====================================  ====================  ==================
 Macro clock pins                       registers (ps)        macro pins (ps)
 =====================================  ====================  ==================
 hung by hand beside the nearest leaf   207.2 to 298.6 [1]_   up to 298.6
-on the tree, ``-max_skew`` 30          249.4 to 275.2        248.1 to 256.5
-on the tree, ``-max_skew`` 20          261.9 to 281.8        263.7 to 281.4
+on the tree, skew bound 30 ps          249.4 to 275.2        248.1 to 256.5
+on the tree, skew bound 20 ps          261.9 to 281.8        263.7 to 281.4
 =====================================  ====================  ==================
 
 .. [1] From ``report_clock_latency`` in the tree stage of r14, which counts
    the macro pins with the registers.
 
-``flow/cts.tcl`` now leaves the macro pins on the tree at ``-max_skew`` 30.
+``flow/cts.tcl`` now leaves the macro pins on the tree at a skew bound of
+30 ps.
 The delay cells at the ``axi_clk`` root are set dont_touch once wired, so
-that no later repair removes them. ``repair_clock_tree`` on the placed tree
-was tried too and changed nothing (clk 39.4 to 39.2 ps by its own measure).
+that no later repair removes them. The router's own tree repair on the
+placed tree was tried too and changed nothing (clk 39.4 to 39.2 ps by its own measure).
 
 After routing, the registers of ``clk`` spread from 239.7 to 295.5 ps and
 the macro pins from 245.4 to 266.7 ps at SS (extracted, late arrivals with

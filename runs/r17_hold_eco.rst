@@ -83,8 +83,9 @@ standard cells              57,710      55,384      55,451      56,966      -
 The final layout passes the floorplan check (14 items, utilization 64.6 %
 of the L with the hold buffers) and is shown in ``r17_final.png``.
 
-``repair_clock_tree -max_skew 40`` on the routed tree was tried at the
-start of the ECO, on a copy of this build. By its own measure (early and
+The router's own tree repair (tools/README.rst, section 4), aimed at 40 ps
+of skew, was tried on the routed tree at the start of the ECO, on a copy of
+this build. By its own measure (early and
 late derates together) the skew of ``clk`` went from 71.8 to 69.6 ps in its
 one round, but hold fell to -3.8 ps, so the round was undone. It is not in
 the flow.

@@ -80,7 +80,8 @@ Each buffer was traced to the first end it reaches, and that end's hold
 slack at FF before the ECO was read from the routed SPEF. The repair's
 default pads ends that already meet the margin as well, and 1,622 of the
 buffers went to ends that met it by 5 to 30 ps, most of them scan inputs.
-With ``-hold_missed_only`` it pads only the ends under the margin. The count
+With the router's option for missed ends alone (tools/README.rst, section
+4) it pads only the ends under the margin. The count
 by path class follows.
 
 =============================  ==========  ==============  ==========

@@ -20,8 +20,9 @@ Every figure comes from r30's final layout unless r30a is named.
 -----------
 
 Release 1.1 set a latency of -15 ps on the bank clock pins and built it
-with ``clock_tree_synthesis -latency_as_skew``, an option of the router
-alone. The tree builder ignores a latency on a pin, so the tree stage now
+with an option of the router's tree builder that OpenROAD lacks
+(tools/README.rst, section 4). The tree builder ignores a latency on a pin
+without it, so the tree stage now
 takes the eight bank clock pins off ``clk`` before the tree is built and
 hangs each afterwards through a buffer of its own. Of the upright tree nets
 within 40 um and six buffer sizes, it keeps the pair that comes nearest to

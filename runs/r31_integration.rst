@@ -62,8 +62,9 @@ layouts of one RTL whose trees the tree builder made of 365 and 625
 ``BUFx12f`` leaves, and 4.81 mW on the gated trial. The number of tree
 buffers moved from 1,440 (r27) to 881 to 935 with the placement alone, at
 the same settings, so the saving of the tree is not a step that the flow
-controls. Tree options of the router tried on one placement (``-max_slew``
-50 and 60, ``-max_sink_slew`` 55, ``-sink_buffer_max_cap_derate`` 0.1 to
+controls. Tree settings tried on one placement (the router's own slew
+limits of the tree at 50 and 60 ps and of its sinks at 55 ps, which
+tools/README.rst lists in section 4, ``-sink_buffer_max_cap_derate`` 0.1 to
 1.0, a ``BUFx4``, ``BUFx6f`` or ``BUFx8`` leaf buffer, clusters of 16 and
 40) changed the clock power estimate at SS by -21 to +19 %, and the one
 that saved most left 85.3 ps of slew at a register. Sizing the leaf buffers
