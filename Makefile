@@ -60,7 +60,8 @@ $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_chains_placed.txt
 
 $(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_case_ports.tcl tools/place_seed.tcl \
-                      tools/pick_placement.py flow/reports.tcl $(LAYOUT_DEPS)
+                      tools/pick_placement.py flow/probe_route.tcl flow/route_reserves.tcl flow/reports.tcl \
+                      $(LAYOUT_DEPS)
 	$(call run_place_trials,$(LOGS))
 
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/axi_balance.tcl flow/scan_order.tcl tools/cts_skew.tcl flow/hold.tcl tools/hold_repair.tcl \
@@ -128,7 +129,7 @@ groute: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl scripts/conges
 	    $(BUILD)/reports/groute_congestion.png
 
 # Global route of the placed design, judged before the tree is built
-probe-route: $(BUILD)/5_place.odb $(BUILD)/5_place.def flow/probe_route.tcl scripts/congestion_map.py
+probe-route: $(BUILD)/5_place.odb $(BUILD)/5_place.def flow/probe_route.tcl flow/route_reserves.tcl scripts/congestion_map.py
 	$(call run_layout,flow/probe_route.tcl,$(LOGS)/probe_route.log)
 	grep -A12 'GRT-0096' $(LOGS)/probe_route.log
 	python3 scripts/congestion_map.py $(BUILD)/reports/probe.guide $(BUILD)/5_place.def \

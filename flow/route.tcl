@@ -20,9 +20,9 @@ file mkdir $::env(BUILD_DIR)/reports
 
 source flow/route_reserves.tcl
 
-# Without -allow_congestion the router keeps trying while the overflow falls;
-# with it, it gave up at ten times the overflow.
-global_route -congestion_iterations 100 -verbose \
+# The flow carries on past an overflow that stays, since make check-overflow
+# judges it, so the route must not stop on it.
+global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt
 write_guides $::env(BUILD_DIR)/reports/route.guide
 
