@@ -1,28 +1,32 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# pick_placement.py: placement trial with the lowest routing estimate
+# pick_placement.py: placement trial with the lowest probe overflow
 # ==============================================================================
 #
 # python3 tools/pick_placement.py LOG..
-# Each log is a placement stage of one seed (5_place_seed<N>.log). The last
-# routing estimate of laypnr's placer (GPL-0047) gives the demand of the top
-# 5 % of gcells over their capacity, horizontal and vertical; the trial with
-# the lowest sum is printed by its seed. A log without the estimate fails.
+# Each log is the probe global route of one placement trial
+# (probe_seed<N>.log). The total overflow of its final congestion report
+# (GRT-0096) is read, and the seed of the lowest is printed; a tie keeps the
+# first seed. A log without the report, or with a total that cannot be read,
+# fails the pick.
 
 import re
 import sys
 
 best = None
 for log in sys.argv[1:]:
-    seed = re.search(r"seed(\d+)\.log$", log)
-    estimates = re.findall(r"GPL-0047\] Routing estimate: .*?top 5% ([\d.]+) horizontal, ([\d.]+) vertical",
-                           open(log).read())
-    if not seed or not estimates:
-        print(f"pick_placement: FAIL no routing estimate in {log}", file=sys.stderr)
+    seed = re.search(r"probe_seed(\d+)\.log$", log)
+    text = open(log).read()
+    report = text.find("Final congestion report")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)\s*$", text[report:], re.M)
+    if not seed or report < 0 or not total:
+        print(f"pick_placement: FAIL no congestion total in {log}", file=sys.stderr)
         sys.exit(1)
-    horizontal, vertical = (float(value) for value in estimates[-1])
-    print(f"pick_placement: seed {seed.group(1)} top 5 % {horizontal:.3f} horizontal, {vertical:.3f} vertical",
-          file=sys.stderr)
-    if best is None or horizontal + vertical < best[0]:
-        best = (horizontal + vertical, seed.group(1))
+    overflow = int(total.group(1))
+    print(f"pick_placement: seed {seed.group(1)} probe overflow {overflow} tracks", file=sys.stderr)
+    if best is None or overflow < best[0]:
+        best = (overflow, seed.group(1))
+if best is None:
+    print("pick_placement: FAIL no trial log given", file=sys.stderr)
+    sys.exit(1)
 print(best[1])

@@ -18,17 +18,30 @@ run_synth  = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(RTL_FILES) > $(3) 2>&1
 # run_layout SCRIPT LOG
 run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
 
-# run_place_trials LOG_DIR: the place stage from each seed of PLACE_SEEDS,
-# side by side, each writing its own database; the trial with the lowest
-# routing estimate of the placer becomes 5_place.odb, and its log 5_place.log
-run_place_trials = rm -f $(BUILD_DIR)/5_place_seed*.odb $(1)/5_place_seed*.log; \
+# ------------------------------------------------------------------------------
+# Placement trials
+# ------------------------------------------------------------------------------
+
+# Global placement runs from each seed of the placer side by side, on a fixed
+# thread count so that each trial repeats exactly. Each trial is then routed
+# globally on the route stage's reserves, and the one of lowest overflow is
+# kept.
+PLACE_SEEDS         ?= 1 2 3 4
+PLACE_TRIAL_THREADS := 2
+
+# run_place_trials LOG_DIR: the place stage and its probe route from each
+# seed, each writing its own database and logs; the trial of lowest probe
+# overflow becomes 5_place.odb, and its log 5_place.log
+run_place_trials = rm -f $(BUILD_DIR)/5_place_seed*.odb $(1)/5_place_seed*.log $(1)/probe_seed*.log; \
     pids=""; for seed in $(PLACE_SEEDS); do \
-        PLACE_SEED=$$seed PLACE_DB=$(BUILD_DIR)/5_place_seed$$seed.odb THREADS=$(PLACE_TRIAL_THREADS) \
-            $(LAYOUT) -exit flow/place.tcl > $(1)/5_place_seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+        ( PLACE_SEED=$$seed PLACE_DB=$(BUILD_DIR)/5_place_seed$$seed.odb THREADS=$(PLACE_TRIAL_THREADS) \
+              $(LAYOUT) -exit flow/place.tcl > $(1)/5_place_seed$$seed.log 2>&1 && \
+          PROBE_DB=$(BUILD_DIR)/5_place_seed$$seed.odb PROBE_NAME=probe_seed$$seed THREADS=$(PLACE_TRIAL_THREADS) \
+              $(LAYOUT) -exit flow/probe_route.tcl > $(1)/probe_seed$$seed.log 2>&1 ) & pids="$$pids $$!"; \
     done; \
     status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-    [ $$status -eq 0 ] || { echo "place: a trial failed, see $(1)/5_place_seed*.log"; exit 1; }; \
-    best=$$(python3 tools/pick_placement.py $(1)/5_place_seed*.log) || exit 1; \
+    [ $$status -eq 0 ] || { echo "place: a trial failed, see $(1)/5_place_seed*.log and probe_seed*.log"; exit 1; }; \
+    best=$$(python3 tools/pick_placement.py $(1)/probe_seed*.log) || exit 1; \
     echo "place: seed $$best kept"; \
     cp $(BUILD_DIR)/5_place_seed$$best.odb $(BUILD_DIR)/5_place.odb; \
     cp $(1)/5_place_seed$$best.log $(1)/5_place.log
@@ -46,6 +59,13 @@ run_open   = QT_QPA_PLATFORM=offscreen openroad -exit $(1) > $(2) 2>&1
 # run_sim4 FILE_LIST TOP LOG PLUSARGS: four-state run of a bench, exit 1 on
 # $error or $fatal
 run_sim4   = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 $(4) > $(3) 2>&1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Skew bound of the tree builder (ps), passed by cts_skew.tcl
+export CTS_MAX_SKEW := 30
 
 # ------------------------------------------------------------------------------
 # Cells barred in synthesis
