@@ -107,12 +107,6 @@ export SCAN_ORDER_BY_TREE ?= 1
 
 export PLACE_DENSITY      ?= 0.60
 
-# Global placement runs from each seed side by side, on a fixed thread count
-# so that each trial repeats exactly, and the one with the lowest routing
-# estimate is kept.
-export PLACE_SEEDS        ?= 1 2 3 4
-export PLACE_TRIAL_THREADS := 2
-
 # Repair adds no sequential cells and none of the weakest sizes.
 export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
 
@@ -124,7 +118,6 @@ export CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 export CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 40
-export CTS_MAX_SKEW         := 30
 export CTS_AXI_TOLERANCE    := 10
 
 # axi_clk offset from the clk registers aimed at on placement estimates
