@@ -72,7 +72,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
     -pitch [expr {2 * $mesh_pitch}] -offset $m6_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The M4 pad of each rail-to-strap stack stands on the rail and takes two
+# M4 tracks from every gcell column of an M5 strap, which all horizontal
+# wires across the channel must pass. On the routing grid it takes one.
+set rail_via_options {}
+if {$::env(PDN_RAIL_VIA_ONGRID) ne ""} {
+    set rail_via_options [list -ongrid $::env(PDN_RAIL_VIA_ONGRID)]
+}
+add_pdn_connect -grid core -layers {M2 M5} {*}$rail_via_options
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

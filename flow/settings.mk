@@ -91,6 +91,9 @@ export PIN_ORDER          := flow/pin_order.txt
 export PDN_STRAP_PITCH    := 10.8
 export PDN_MESH_PITCH     := 10.8
 
+# Layers of the rail-to-strap stacks whose pads stand on routing tracks
+export PDN_RAIL_VIA_ONGRID ?=
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
