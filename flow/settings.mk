@@ -110,6 +110,17 @@ export SCAN_ORDER_BY_TREE ?= 1
 
 export PLACE_DENSITY      ?= 0.60
 
+# Partial blockage of global placement west of the lower corner of bank 5's
+# pin edge: the highest cell density in percent (0 for none), and its width
+# and half height (um)
+export NECK_DENSITY       ?= 0
+export NECK_WIDTH         := 10.0
+export NECK_HEIGHT        := 6.0
+
+# Routability-driven global placement swells cells where the placer's own
+# global routes need more than this share of the capacity (empty for none)
+export PLACE_ROUTABILITY  ?=
+
 # Repair adds no sequential cells and none of the weakest sizes.
 export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
 
