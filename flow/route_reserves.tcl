@@ -5,8 +5,10 @@
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # M2 loses the most to cell pins and rails, so it keeps the largest reserve.
+# M6 and M7 keep their own.
 set_global_routing_layer_adjustment M2    $::env(GRT_ADJUST_M2)
-set_global_routing_layer_adjustment M3-M7 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment M3-M5 $::env(GRT_ADJUST_UPPER)
+set_global_routing_layer_adjustment M6-M7 $::env(GRT_ADJUST_TOP)
 
 # Bank pin edges
 # A bank's pins stand on every M4 track of its pin edge and leave through M3

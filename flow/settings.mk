@@ -171,6 +171,7 @@ export SIGNAL_LAYERS       := M2-M7
 export CLOCK_LAYERS        := M4-M7
 export GRT_ADJUST_M2       := 0.50
 export GRT_ADJUST_UPPER    := 0.25
+export GRT_ADJUST_TOP      ?= 0.25
 
 # Reserve in a strip along each bank's pin edge (um, share)
 export GRT_PIN_EDGE_WIDTH  := 3.0

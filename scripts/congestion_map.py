@@ -18,7 +18,8 @@ import numpy
 
 guide_file, def_file, png_file = sys.argv[1:4]
 upper = float(os.environ["GRT_ADJUST_UPPER"])
-reserve = {"M2": float(os.environ["GRT_ADJUST_M2"]), "M3": upper, "M4": upper, "M5": upper, "M6": upper, "M7": upper}
+top = float(os.environ["GRT_ADJUST_TOP"])
+reserve = {"M2": float(os.environ["GRT_ADJUST_M2"]), "M3": upper, "M4": upper, "M5": upper, "M6": top, "M7": top}
 pitch = {"M2": 0.036, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 horizontal = ("M2", "M4", "M6")
 vertical = ("M3", "M5", "M7")
