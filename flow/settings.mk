@@ -91,8 +91,9 @@ export PIN_ORDER          := flow/pin_order.txt
 export PDN_STRAP_PITCH    := 10.8
 export PDN_MESH_PITCH     := 10.8
 
-# Layers of the rail-to-strap stacks whose pads stand on routing tracks
-export PDN_RAIL_VIA_ONGRID ?=
+# Layers of the rail-to-strap stacks whose pads stand on routing tracks. On
+# M4 they free a track at each rail in every gcell column of an M5 strap.
+export PDN_RAIL_VIA_ONGRID ?= M4
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -118,8 +119,9 @@ export NECK_WIDTH         := 10.0
 export NECK_HEIGHT        := 6.0
 
 # Routability-driven global placement swells cells where the placer's own
-# global routes need more than this share of the capacity (empty for none)
-export PLACE_ROUTABILITY  ?=
+# global routes need more than this share of the capacity (empty for none).
+# At the placer's default of 1.0 it left the placement unchanged.
+export PLACE_ROUTABILITY  ?= 0.8
 
 # Repair adds no sequential cells and none of the weakest sizes.
 export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
