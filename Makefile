@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: ci signoff all synth floorplan pdn scan place cts route finish eco probe-route \
-        signoff-early check-floorplan groute equivalence equivalence-synth equivalence-final \
+        signoff-early check-floorplan groute route-demand equivalence equivalence-synth equivalence-final \
         case-equivalence clean
 
 all: finish
@@ -127,6 +127,16 @@ groute: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl scripts/conges
 	grep -A12 'GRT-0096' $(LOGS)/7_groute.log
 	python3 scripts/congestion_map.py $(BUILD)/reports/route.guide $(BUILD)/6_cts.def \
 	    $(BUILD)/reports/groute_congestion.png
+
+# Demand and capacity of the route stage's first global route by layer and
+# net group, at the neck below bank 5 and in the widened south channel (a
+# report); run after make groute or make route
+route-demand: $(BUILD)/6_cts.odb scripts/route_demand.tcl scripts/route_demand.py flow/route_reserves.tcl
+	DEMAND_DB=$(BUILD)/6_cts.odb DEMAND_OUT=$(BUILD)/reports/route_demand.txt \
+	    $(call run_layout,scripts/route_demand.tcl,$(LOGS)/route_demand.log)
+	python3 scripts/route_demand.py $(BUILD)/reports/route_demand.txt $(BUILD)/reports/route.guide \
+	    $(BUILD)/reports/congestion.rpt $(LOGS)/route_demand.log > $(LOGS)/route_demand_table.log; \
+	    status=$$?; cat $(LOGS)/route_demand_table.log; exit $$status
 
 # Global route of the placed design, judged before the tree is built
 probe-route: $(BUILD)/5_place.odb $(BUILD)/5_place.def flow/probe_route.tcl flow/route_reserves.tcl scripts/congestion_map.py
