@@ -91,6 +91,10 @@ export PIN_ORDER          := flow/pin_order.txt
 export PDN_STRAP_PITCH    := 10.8
 export PDN_MESH_PITCH     := 10.8
 
+# Layers of the rail-to-strap stacks whose pads stand on routing tracks. On
+# M4 they free a track at each rail in every gcell column of an M5 strap.
+export PDN_RAIL_VIA_ONGRID ?= M4
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -107,11 +111,17 @@ export SCAN_ORDER_BY_TREE ?= 1
 
 export PLACE_DENSITY      ?= 0.60
 
-# Global placement runs from each seed side by side, on a fixed thread count
-# so that each trial repeats exactly, and the one with the lowest routing
-# estimate is kept.
-export PLACE_SEEDS        ?= 1 2 3 4
-export PLACE_TRIAL_THREADS := 2
+# Partial blockage of global placement west of the lower corner of bank 5's
+# pin edge: the highest cell density in percent (0 for none), and its width
+# and half height (um)
+export NECK_DENSITY       ?= 0
+export NECK_WIDTH         := 10.0
+export NECK_HEIGHT        := 6.0
+
+# Routability-driven global placement swells cells where the placer's own
+# global routes need more than this share of the capacity (empty for none).
+# At the placer's default of 1.0 it left the placement unchanged.
+export PLACE_ROUTABILITY  ?= 0.8
 
 # Repair adds no sequential cells and none of the weakest sizes.
 export LAYOUT_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*
@@ -124,7 +134,6 @@ export CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 export CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 40
-export CTS_MAX_SKEW         := 30
 export CTS_AXI_TOLERANCE    := 10
 
 # axi_clk offset from the clk registers aimed at on placement estimates
@@ -171,6 +180,7 @@ export SIGNAL_LAYERS       := M2-M7
 export CLOCK_LAYERS        := M4-M7
 export GRT_ADJUST_M2       := 0.50
 export GRT_ADJUST_UPPER    := 0.25
+export GRT_ADJUST_TOP      ?= 0.25
 
 # Reserve in a strip along each bank's pin edge (um, share)
 export GRT_PIN_EDGE_WIDTH  := 3.0
