@@ -274,11 +274,17 @@ GRADES         := vcp vcp_1g25
 
 .PHONY: signoff-grade layouts $(addprefix layout-,$(GRADES))
 
-# Both grades: their layouts and views side by side, then one sign-off run
-# at a time, since each takes up to 30 GB, and the footprint comparison
+# Both grades: their layouts and views, then their sign-off runs and own
+# checks, each pair side by side, and the footprint comparison. One sign-off
+# run at 4 jobs peaked at about 25 GB with other work beside it, so two fit
+# the machine's 48 GB.
 signoff: layouts
-	@status=0; \
-	    for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; \
+	@status=0; pids=""; \
+	    for grade in $(GRADES); do \
+	        $(MAKE) GRADE=$$grade signoff-grade > build/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || status=1; done; \
+	    for grade in $(GRADES); do echo "== $$grade"; grep -E '^SIGNOFF|^[a-z_]+( [a-z]+)?: (PASS|FAIL)|Error' build/signoff_$$grade.log; done; \
 	    $(MAKE) -k compare-footprints check-designs || status=1; \
 	    echo "signoff: both grades done, exit $$status"; exit $$status
 
