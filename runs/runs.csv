@@ -28,3 +28,5 @@ r29_integration,2026-12-25,3058c8b,sign-off (FAIL electrical),30.3,0.0,9.8,,0,82
 r31_integration,2026-12-25,7de5042,sign-off (FAIL electrical),31.4,0.0,11.0,1661,0,8212.8,54152
 r32_candidate,2026-12-25,4e8b435,sign-off (PASS; branch coverage 99.19 %),26.8,0.0,10.1,1293,0,8220.9,54223
 r33_release,2026-12-25,b84d099,sign-off (PASS),31.5,0.0,10.0,1305,0,8235.6,54212
+r35_overflow,2026-12-25,430a738,final (flow),22.4,0.0,11.8,538,0,8199.2,54033
+r35_overflow_1g25,2026-12-25,430a738,final (flow),21.3,0.0,11.4,602,0,8357.0,54876
