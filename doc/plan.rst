@@ -1277,6 +1277,12 @@ M9         1.6 um straps every 5.4 um, the nets alternating, the block's power
            pins
 =========  ===================================================================
 
+Each rail meets every M5 strap of its net through a stack of vias, one every
+0.54 um along a strap. The stacks' M4 pads stand on the M4 routing tracks,
+because every horizontal wire across the widened south channel passes the
+gcell columns of the M5 straps. Off the tracks they left those columns 57 %
+of the M4 capacity of the columns between them (record r35).
+
 Each macro has a grid of its own that joins its M4 supply pins to the core
 mesh. The grid script picks it by the macro's width, read from the design,
 so that a macro's supply does not depend on where it stands. The macro grids
