@@ -10,13 +10,14 @@ r35 traces the overflow of the route stage's first global route in release
 tracks on both speed grades. The analysis ran ``make route-demand`` on a copy
 of r33's tree database, route guides and congestion report. The trials ran
 from the synthesized netlists of both grades at commit d732305 (vcp's equals
-r33's netlist byte for byte), each placer seed alone on two threads, through
-the tree stage and the route stage's global route and its repair (``make
-groute``), in folders of their own. Trials of the routing reserves ran the
-route stage again on a trial's tree database, since the reserves act only
-there. The final layouts are ``make finish GRADE=vcp`` and ``GRADE=vcp_1g25``
-at commit 430a738 from empty build folders, with ``PLACE_SEEDS="1 2 3"`` and
-``THREADS=4``, one after the other.
+r33's netlist byte for byte), with the switches of commits 6afa6e2, d69c55b
+and a8c376e set on make's command line, each placer seed alone on two
+threads, through the tree stage and the route stage's global route and its
+repair (``make groute``), in folders of their own. Trials of the routing
+reserves ran the route stage again on a trial's tree database, since the
+reserves act only there. The final layouts are ``make finish GRADE=vcp`` and
+``GRADE=vcp_1g25`` at commit 430a738 from empty build folders, with
+``PLACE_SEEDS="1 2 3"`` and ``THREADS=4``, one after the other.
 
 1 Cause
 -------
