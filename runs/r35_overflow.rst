@@ -132,6 +132,7 @@ Route of r33's tree database                   Total  M2    M3    M4    M5    M6
 =============================================  =====  ====  ====  ====  ====  ====  ====
 Release 1.3 grid (r33)                         2,098  660   163   541   141   472   121
 Release 1.3 grid, laid again on the tree       2,098  660   163   541   141   472   121
+Release 1.3 grid, with ``-allow_congestion``   2,098  660   163   541   141   472   121
 Release 1.1 queue macro grid                   1,949  631   144   499   107   500   68
 Release 1.3 grid with 0.120 um M5 pairs        2,398  717   208   604   147   605   117
 Reserve of M5 0.26 instead of 0.25             2,736  793   282   674   228   584   175
