@@ -34,3 +34,5 @@ r37_no_recovery,2026-12-25,65d0120,sign-off (slack),32.7,0.0,11.0,2098,1305,0,82
 r36_scan_en,2026-12-25,8757d39,finish; sign-off electrical PASS (slack from the flow),23.6,0.0,11.6,2098,1305,0,8227.6,54072
 r36_scan_en_1g25,2026-12-25,8757d39,finish; sign-off electrical PASS (slack from the flow),23.9,0.0,12.2,2071,1264,0,8288.8,54437
 r38_trial_1g25,2026-12-25,3957f28,sign-off (slack electrical clocks at 800 ps; PASS),29.9,0.0,10.6,2071,1264,0,8292.4,54437
+r35_overflow,2026-12-25,430a738,final (flow),22.4,0.0,11.8,734,538,0,8199.2,54033
+r35_overflow_1g25,2026-12-25,430a738,final (flow),21.3,0.0,11.4,919,602,0,8357.0,54876
