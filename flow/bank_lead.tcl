@@ -28,6 +28,14 @@ proc bank_clock_buffer {bank} {
     error "no driver of [$bank getName]/clk"
 }
 
+# A size that leaves the bank outside the skew check's bounds less the guard
+# is taken only where no size keeps it inside.
+proc bank_lead_within {value bounds} {
+    lassign $bounds least most
+    set guard $::env(BANK_LEAD_GUARD)
+    expr {$value >= $least + $guard && $value <= $most - $guard}
+}
+
 proc trim_bank_leads {lead} {
     set clk_pins [register_clock_pins clk]
     set mean_slow [mean_arrival $clk_pins slow]
@@ -57,6 +65,9 @@ proc trim_bank_leads {lead} {
             set bank_slow [expr {$mean_slow - [clock_pin_arrival $bank_pin slow]}]
             set bank_fast [expr {$mean_fast - [clock_pin_arrival $bank_pin fast]}]
             set miss [expr {max(abs($bank_slow - $lead), abs($bank_fast - $lead_fast))}]
+            if {!([bank_lead_within $bank_slow $::env(BANK_LEAD_SLOW)] && [bank_lead_within $bank_fast $::env(BANK_LEAD_FAST)])} {
+                set miss [expr {$miss + 1000.0}]
+            }
             if {![llength $best] || $miss < [lindex $best 0]} {
                 set best [list $miss $cell $bank_slow $bank_fast]
             }

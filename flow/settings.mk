@@ -151,6 +151,15 @@ export CTS_DELAY_CELLS      := BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_7
 # nothing between 6.7 and 23.5 ps.
 export TREE_PLAN            ?= 1
 export TREE_BANK_LEAD       ?= 15
+
+# Least and most lead of each bank at SS and at FF (ps), which the skew
+# check holds for both grades (design specification, sections 8.2 and
+# 18.4), and the guard within which the ECO's trim keeps each bank, because
+# the check's parasitics read up to 1.8 ps less lead than the ECO's did in a
+# 1.25 GHz trial
+export BANK_LEAD_SLOW       := 10 30
+export BANK_LEAD_FAST       := 5.6 35
+export BANK_LEAD_GUARD      := 2
 export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 export CTS_BANK_REACH       := 40
 

@@ -65,18 +65,18 @@ check-skew: check-skew-slow check-skew-fast
 
 # Clock goals of release 1.4: skew (the specification allows 60 ps), every
 # axi_clk register within 10 ps of the clk register mean, and the lead of
-# every bank on that mean at SS and at FF (least and most, ps). A bank needs
-# 5.6 ps of lead at FF for hold at its inputs, which is about 10 ps at SS.
-# At 800 ps setup into the banks leaves at most 33.5 ps at SS (57.5 ps at
-# zero lead on the first trial, less the ECO's floor of 24 ps), and the
-# skew goal about 35 ps, so 30 ps is the most at SS for both grades. The
-# tree aims at 15 ps at SS (design specification, sections 8.2 and 18.4).
+# every bank on that mean at SS and at FF, whose bounds stand in
+# flow/settings.mk. A bank needs 5.6 ps of lead at FF for hold at its
+# inputs, which is about 10 ps at SS. At 800 ps setup into the banks leaves
+# at most 33.5 ps at SS (57.5 ps at zero lead on the first trial, less the
+# ECO's floor of 24 ps), and the skew goal about 35 ps, so 30 ps is the most
+# at SS for both grades. The tree aims at 15 ps at SS.
 SKEW_GOAL               := 50
 AXI_OFFSET_LIMIT        := 10
-BANK_LEAD_slow.vcp      := 10 30
-BANK_LEAD_fast.vcp      := 5.6 35
-BANK_LEAD_slow.vcp_1g25 := 10 30
-BANK_LEAD_fast.vcp_1g25 := 5.6 35
+BANK_LEAD_slow.vcp      := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp      := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp_1g25 := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp_1g25 := $(BANK_LEAD_FAST)
 
 check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/skew \
