@@ -778,6 +778,32 @@ ps for +20 ps of setup, which they have. With a hold margin of 16 ps the banks
 need 9.6 ps of lead at FF instead of 5.6 ps, and the lead above is to be
 derived again.
 
+Release 1.4 keeps the hold margin at 12 ps. The derived 16 ps holds for the
+worst flow optimism seen at any near-critical end, while sign-off read hold
+of +10.0 to +11.0 ps on the same three layouts with the 12 ps margin, and
+sign-off's own hold figure is a goal of the ``vcp`` configuration, so a
+layout that falls under +8 ps fails there and is not released. A 16 ps
+margin would add the repair of the 72 to 88 ends per layout that lie under
+16 ps, against the 1,000 hold cells of release 1.3's goals with 936 used,
+and the lead above would move to 9.6 ps at FF. This is listed as a weakness.
+
+In release 1.4 the lead is built in two steps. The tree stage hangs each bank
+on a tree net of its own through its own buffer, as above, because three bank
+buffers on one leaf net took the routed net to 73.2 ps of slew at a buffer
+input in a trial of ``vcp_1g25``, over the 72 ps of the clock paths. The ECO
+then trims each lead on the extracted wires by the size and threshold voltage
+of the bank's buffer (x8, x10, x12, x12f and x16f in LVT, RVT and SLVT), as it
+balances ``axi_clk``, because routing moved single banks by up to 6 ps from
+the tree's estimate. The trim keeps each bank 2 ps inside the bounds that the
+skew check holds, which are the following for both grades:
+
+* at FF at least 5.6 ps, the need above, and at most 35 ps, which the 50 ps
+  skew goal leaves;
+* at SS at least 10 ps, the need at FF at the ratio of the tree, and at most
+  30 ps, below the 33.5 ps that setup into the banks leaves at 800 ps (57.5 ps
+  at zero lead on trial r38, less the setup floor of 24 ps) and below the skew
+  bound.
+
 The insertion delay of each sink group of ``clk`` and ``axi_clk`` is given
 below for both releases, from the clock skew check on the final layouts of
 runs r24 and r26 (the check's own extraction of the routed wires, late
