@@ -13,11 +13,32 @@ Samatan-VCP is the vector multiply-add coprocessor of one media cluster, shared
 by its eight scalar cores. It is delivered as a flat hard macro in ASAP7 in two
 speed grades, ``vcp`` closed at 900 ps (1.11 GHz) and ``vcp_1g25`` at 800 ps
 (1.25 GHz), both at SS, 0.63 V and 100 C. The grades are built from one RTL and
-have equal footprints, with the same outline, pin order and LEF abstract. The
-figures of these notes are those of ``vcp``, since ``vcp_1g25`` is not yet
-built. The camera and video SoC has four clusters, so it carries four instances
-of the same macro. Each instance connects to one cluster only and shares
-nothing with the others.
+have equal footprints, with the same outline, pin order and LEF abstract, and
+one floorplan of the cluster takes either of them. The camera and video SoC has
+four clusters, so it carries four instances of the same macro. Each instance
+connects to one cluster only and shares nothing with the others.
+
+The clock periods of each grade and its port budgets outside the block, each
+way, are given in the following table (Design Specification, sections 13 and
+18). The reset and scan ports take the core budget in functional mode.
+
+==========================================  ===============  ===================
+Figure                                      ``vcp``          ``vcp_1g25``
+==========================================  ===============  ===================
+``clk`` period at SS                        900 ps           800 ps
+``axi_clk`` period at SS                    1,800 ps         1,600 ps
+Core ports (``core_*``)                     450 ps           400 ps
+Load and store ports (``ld_*``, ``st_*``)   360 ps           320 ps
+AXI4-Lite ports (``axi_*``)                 810 ps           720 ps
+Every port in scan shift, 100 MHz           5,000 ps         5,000 ps
+Build folder                                ``build/vcp/``   ``build/vcp_1g25/``
+==========================================  ===============  ===================
+
+The measured figures of ``vcp`` in these notes come from the layouts of
+release 1.3 and earlier, and each names its run. For ``vcp_1g25`` the notes
+give the generated tables of sections 3.1 and 6.1. The other measured
+figures of that grade are given in the record of run r39, the release run
+of release 1.4, and in the repository's README.
 
 The ports, transfers, registers and the cluster's obligations are given in the
 Samatan-VCP Interface Specification. The floorplan and clocking are given in the
@@ -39,11 +60,13 @@ Bounding box W x H            196.56 um x 195.0 um          frozen outline
 Notch                         x 127.764 to 196.56 um,       frozen outline
                               y 116.91 to 195.0 um
 Area of the L                 32,956.9 um2                  frozen outline
-Utilization over the L        61.8% from the netlist,       floorplan stage and
-                              63.1% placed, 64.3% in the    floorplan check,
+Utilization over the L,       61.8% from the netlist,       floorplan stage and
+``vcp``                       63.1% placed, 64.3% in the    floorplan check,
                               final layout                  run r26
 Signal pins                   1,084                         ports
 ============================  ============================  ======================
+
+The utilization of ``vcp_1g25`` is given in the record of run r39.
 
 The notch holds no cell, pin, wire or power grid of the block, so the DMA
 engine and its wiring may use it on all layers. Over the L the block uses
@@ -56,9 +79,11 @@ block's power grid. The strip is part of the macro, and the SoC places and
 routes nothing in it.
 
 The pins lie on the edges given in the following table. The extents are those
-of the pin centres in the final layout of run r26. The order of the pins along
-each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
-which the placement of the cluster in the SoC can follow.
+of the pin centres in the final layout of ``vcp`` in run r26. The order of the
+pins along each edge is given in the pin order file of the flow
+(``flow/pin_order.txt``), which both grades are built with and the placement
+of the cluster in the SoC can follow. Section 7 gives the check that compares
+the pins of the two grades.
 
 =====================================  =====  =====  ======================================
 Pins                                   Count  Edge   Layers and extent
@@ -84,25 +109,24 @@ these distances.
 3 Clocks
 ========
 
-``clk`` has a period of 900 ps and ``axi_clk`` one of 1800 ps. Both come from
-one root, and ``axi_clk`` is divided by two so that it rises with every other
-rising edge of ``clk``. The two domains are timed as synchronous and the block
-has no synchronizer between them. The cluster must therefore keep each edge of
+``clk`` has the period of the grade (section 1), and ``axi_clk`` twice that
+period. Both come from one root, and ``axi_clk`` is divided by two so that it
+rises with every other rising edge of ``clk``. The two domains are timed as
+synchronous and the block has no synchronizer between them. The cluster must therefore keep each edge of
 ``axi_clk`` within 30 ps of the matching edge of ``clk`` at the ports of each
 instance. The block's constraints (``constraints/vcp_func.sdc``) add that
 offset to the clock uncertainty of every path between the two clocks, in both
-directions, which gives 57 ps for setup and 38 ps for hold.
+directions, which gives 57 ps for setup and 38 ps for hold at both grades.
 
 The insertion delays from each clock port to the sinks of the final layout
 are given in the following table, by sink group, with those of release 1.0
 for comparison. They were measured by the project's clock skew check on the
-final layouts of runs r24 (release 1.0) and r26 (release 1.1), with the
-check's own extraction of the routed wires and propagated clocks, late
-rising arrivals counted from the clock's port, and the constraints' late
-derate of 1.05. Release 1.0's notes gave this table without the derate
-named. Each range runs
-from the earliest to the latest sink, and the mean follows. Clock gate pins
-are left out, since they arrive early by design.
+final layouts of ``vcp`` in runs r24 (release 1.0) and r26 (release 1.1),
+with the check's own extraction of the routed wires and propagated clocks,
+late rising arrivals counted from the clock's port, and the constraints'
+late derate of 1.05. Release 1.0's notes gave this table without the derate
+named. Each range runs from the earliest to the latest sink, and the mean
+follows. Clock gate pins are left out, since they arrive early by design.
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +176,17 @@ Release 1.1 clocks the banks ahead of the registers on purpose, by 23.1 ps
 at SS and 13.2 ps at FF on the mean arrival of the ``clk`` registers, and
 the core port registers no longer come last. The Design Specification,
 section 8.2, gives the plan, the figures of each register group and the
-hold slack at the bank inputs.
+hold slack at the bank inputs. The insertion delays and bank leads of
+``vcp_1g25`` are given in the record of run r39.
 
 The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree
 within 10 ps at SS and FF (Design Specification, section 8.2). In the final
 layout of r26 the ``axi_clk`` registers came 10.8 ps after the mean arrival
 of the ``clk`` registers at SS (10.3 to 11.4 ps), beyond that bound, and
 0.3 ps before it at FF, with the arrivals of the table above. In the layout
-of run r33 for release 1.3 they come 0.8 ps after it at SS (0.3 to 1.2 ps)
-and 0.8 ps after it at FF (0.5 to 1.2 ps). The block's timing of the
+of ``vcp`` in run r33 for release 1.3 they come 0.8 ps after it at SS (0.3
+to 1.2 ps) and 0.8 ps after it at FF (0.5 to 1.2 ps). The offset of
+``vcp_1g25`` is given in the record of run r39. The block's timing of the
 crossings includes that offset. The cluster's 30 ps at the ports comes on
 top of it, within the clock uncertainty of the constraints. In shift mode
 both clock ports carry the 100 MHz scan clock.
@@ -169,26 +195,27 @@ Every clock arrival in this document counts from the clock's edge at the
 block's own port of that clock, where the cluster aligns the two clocks. The
 port's driving cell and the wire up to the first pin behind the port lie
 inside the arrivals (6.2 ps on ``clk`` and 3.8 ps on ``axi_clk`` at SS in
-r33). The project's skew check and port clock check count from the same
-edge. Up to release 1.2 the figures of section 3.1 counted from the first
-pin behind each port instead, 8.3 ps after the ``clk`` port and 1.0 ps after
-the ``axi_clk`` port at SS in r26.
+``vcp``, run r33). The project's skew check and port clock check count from
+the same edge. Up to release 1.2 the figures of section 3.1 counted from the
+first pin behind each port instead, 8.3 ps after the ``clk`` port and 1.0 ps
+after the ``axi_clk`` port at SS in r26.
 
 3.1 Clock arrival at the cluster's registers
 --------------------------------------------
 
-The port budgets of the Design Specification, section 13, count from the
-clock arrival at the block's registers. The constraints take the mean arrival
-of each clock over its registers, each register midway between its early and
-late arrival, with macros and clock gates left out. Every input and output
-delay of that clock then refers to the register nearest the mean, whose late
-arrival the timer uses on setup paths and whose early arrival it uses on hold
-paths. The cluster gets the budgets of section 13 in full only if it clocks
-its own registers on these paths near that reference. The times below count
-from the clock's edge at the block's port, ``clk`` for the core, load and
-store ports and ``axi_clk`` for the AXI4-Lite ports.
+The port budgets of each grade (section 1) count from the clock arrival at
+the block's registers. The constraints take the mean arrival of each clock
+over its registers, each register midway between its early and late arrival,
+with macros and clock gates left out. Every input and output delay of that
+clock then refers to the register nearest the mean, whose late arrival the
+timer uses on setup paths and whose early arrival it uses on hold paths. The
+cluster gets the budgets in full only if it clocks its own registers on these
+paths near that reference. The times below count from the clock's edge at
+the block's port, ``clk`` for the core, load and store ports and ``axi_clk``
+for the AXI4-Lite ports.
 
-The references of the final layout are given in the following table.
+The references of the final layout of ``vcp`` are given in the following
+table.
 
 .. begin generated table clock-reference: scripts/port_clocks_table.py, run r33
 
@@ -204,17 +231,28 @@ Clock (run r33)     Corner  Mean arrival      Reference register, early
 
 .. end generated table clock-reference
 
+The references of the final layout of ``vcp_1g25`` are given in the
+following table.
+
+.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run rNN
+
+This table is written by ``make integration-figures FIGURES_RUN=rNN
+GRADE=vcp_1g25``.
+
+.. end generated table clock-reference-vcp_1g25
+
 The cluster should clock its launching and capturing registers on these paths
 at the mean arrival. They may depart from it only by the block's own slack on
 the paths of their port group, timed with the constraints' maximum and minimum
-port delays: the launching register of an input lies between the reference's
+port delays. The launching register of an input lies between the reference's
 early arrival less the group's worst hold slack and its late arrival plus the
-group's worst setup slack, and the capturing register of an output lies
-between the late arrival less the worst setup slack and the early arrival plus
-the worst hold slack. The lower bound holds the cluster register's early
-arrival and the upper bound its late arrival, at each corner. These windows
-are given in the following table, beside the range of clock arrival at the
-block's registers behind each group.
+group's worst setup slack. The capturing register of an output lies between
+the late arrival less the worst setup slack and the early arrival plus the
+worst hold slack. The lower bound holds the cluster register's early arrival
+and the upper bound its late arrival, at each corner.
+
+The windows of ``vcp`` are given in the following table, beside the range of
+clock arrival at the block's registers behind each group.
 
 .. begin generated table port-clocks: scripts/port_clocks_table.py, run r33
 
@@ -242,19 +280,36 @@ Ports (run r33)     Corner  Port registers   Slack, setup   Cluster
 
 .. end generated table port-clocks
 
-The narrowest window is that of the core inputs at SS, 103.6 ps (194.6 to
-298.2 ps), where the block keeps 28.3 ps of setup slack. At FF the lower
-bounds of the core and load inputs lie 25 ps below the mean, where the block
-keeps 12.7 and 12.5 ps of hold slack. In release 1.0 these were 4.5 and
-5.4 ps, because its core port registers were clocked late, behind their port
-clock gates at the west edge. These figures use the hand-off SPEF of each
-corner, with which the cluster times the block. On the release 1.0 layout,
-sign-off's own extraction gave windows up to 3.6 ps narrower on one side;
-that comparison was not repeated on the release 1.1 layout.
+The windows of ``vcp_1g25`` are given in the following table, in the same
+form.
 
-``make check-port-clocks`` measures these figures on the final layout at SS
-and FF, and ``make integration-figures FIGURES_RUN=rNN`` writes them into this
-document.
+.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run rNN
+
+This table is written by ``make integration-figures FIGURES_RUN=rNN
+GRADE=vcp_1g25``.
+
+.. end generated table port-clocks-vcp_1g25
+
+In ``vcp`` (run r33) the narrowest window is that of the load inputs at SS,
+98.0 ps (237.3 to 335.3 ps), where the block keeps 31.4 ps of setup slack
+and 20.5 ps of hold slack. At FF the lower bounds of the core and load inputs
+lie 29.0 and 23.4 ps below the mean, where the block keeps 16.4 and 10.8 ps
+of hold slack. In release 1.0 (run r24) these hold slacks were 4.5 and
+5.4 ps, because its core port registers were clocked late, behind their port
+clock gates at the west edge. The narrowest window of ``vcp_1g25`` is the
+shortest range in the last column of its table, and the record of run r39
+names it.
+
+These figures use the hand-off SPEF of each corner, with which the cluster
+times the block. On the release 1.0 layout, sign-off's own extraction gave
+windows up to 3.6 ps narrower on one side. That comparison was not repeated
+on the release 1.1 layout.
+
+``make check-port-clocks GRADE=G`` measures these figures on the final
+layout of grade G at SS and FF. ``make integration-figures FIGURES_RUN=rNN
+GRADE=G`` writes that grade's tables into this document, those of ``vcp``
+into the tables without a suffix and those of ``vcp_1g25`` into the tables
+whose names end in ``-vcp_1g25``. Each table names the run that made it.
 
 4 Resets
 ========
@@ -280,45 +335,57 @@ before the ports. The reset contract is as follows:
 =======
 
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, over the whole
-L. The SoC connects its grid to them from above. The final layout of run r26
-has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also marks the ends
-of the M5 straps as supply pin shapes (0.216 um wide), at the south edge and,
-west of the notch, at the north edge (25 for ``VDD`` and 24 for ``VSS``). The
-IR drop analysis does not use them as sources. The LEF leaves them out
-(section 7).
+L. The SoC connects its grid to them from above. The final layout of ``vcp``
+in run r26 has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also
+marks the ends of the M5 straps as supply pin shapes (0.216 um wide), at the
+south edge and, west of the notch, at the north edge (25 for ``VDD`` and 24
+for ``VSS``). The IR drop analysis does not use them as sources. The LEF
+leaves them out (section 7).
 
-The power figures are given in the following table. The power comes from the
-sign-off run on the final layout, with the activity of the workload at TT in
-functional mode. It leaves out glitch power, since the activity comes from a
-run without cell delays. The ten SRAM macros have typical-only views, so their
-share is counted as what their Liberty views give plus the SRAM estimates,
-3.5 mW for each bank and 1 mW for each queue macro at full rate. Every figure
-that includes them is therefore an estimate.
+The power figures of each grade are given in the following table. The power
+comes from the sign-off run on the final layout, with the activity of the
+workload at TT in functional mode at the grade's clock. It leaves out glitch
+power, since the activity comes from a run without cell delays. The ten SRAM
+macros have typical-only views, so their share is counted as what their
+Liberty views give plus the SRAM estimates of the grade at full rate. Every
+figure that includes them is therefore an estimate.
 
-=================================  ============  ==============================
-Item                               Power         Source
-=================================  ============  ==============================
-Whole block, workload              98.41 mW      sign-off, run r26 (estimate)
-SRAM macros, Liberty and           69.12 mW      sign-off, run r26 (estimate)
-estimates
-Standard cells                     29.29 mW      sign-off, run r26
-SRAM estimates alone               30 mW         8 x 3.5 mW + 2 x 1 mW
-=================================  ============  ==============================
+================================  ========================  ========================
+Item                              ``vcp``                   ``vcp_1g25``
+================================  ========================  ========================
+SRAM estimate, each bank          3.5 mW                    3.94 mW
+SRAM estimate, each queue macro   1.0 mW                    1.13 mW
+SRAM estimates alone              30.0 mW                   33.78 mW
+                                  (8 x 3.5 + 2 x 1.0)       (8 x 3.94 + 2 x 1.13)
+Whole block, workload             94.50 mW (estimate),      record of run r39
+                                  sign-off, run r33
+SRAM macros, Liberty and          69.14 mW (estimate),      record of run r39
+estimates                         sign-off, run r33
+Standard cells                    25.36 mW, sign-off,       record of run r39
+                                  run r33
+================================  ========================  ========================
 
-Static IR drop inside the block is held to 3% per rail. It is measured from
-the block's M9 straps, taken as ideal sources, at the workload's power. The
-drop of the SoC grid down to those straps adds to it, so the SoC's budget for
-the path to each instance must leave the block its 3%. The measured drops are
-given in the following table.
+Static IR drop inside the block is held to 3% per rail at both grades. It is
+measured from the block's M9 straps, taken as ideal sources, at the
+workload's power. The drop of the SoC grid down to those straps adds to it,
+so the SoC's budget for the path to each instance must leave the block its
+3%. The worst drops of each grade are given in the following table.
 
-======  ==========================  ==========================  ===============
-Rail    Worst drop                  Place (um)                  Source
-======  ==========================  ==========================  ===============
-VDD     8.6 mV, 1.23% of 0.7 V      (98.51, 48.91), south       sign-off, r26
-                                    queue macro
-VSS     8.5 mV, 1.22%               (98.51, 48.14), south       sign-off, r26
-                                    queue macro
-======  ==========================  ==========================  ===============
+======  ============================  ==========================================
+Rail    ``vcp``, sign-off, run r33    ``vcp_1g25``
+======  ============================  ==========================================
+VDD     16.9 mV, 2.41% of 0.7 V       19.0 mV, 2.72% (estimate), measured in
+                                      the record of run r39
+VSS     13.3 mV, 1.90%                15.0 mV, 2.14% (estimate), measured in
+                                      the record of run r39
+======  ============================  ==========================================
+
+The record of run r33 gives no place for the worst drops. In run r28, whose
+macro grid r33 keeps, the worst ``VDD`` drop lay at the north queue macro
+(66.11, 146.40 um), which is fed through a single ``VDD`` M8 strap, and the
+worst ``VSS`` drop at the south queue macro (100.24, 48.14 um). The
+estimates of ``vcp_1g25`` scale the drops of r28 by 1.125, the ratio of the
+two clock periods (Design Specification, section 18.9).
 
 6 Test
 ======
@@ -331,13 +398,14 @@ stitched again in bands of 4 ps of clock arrival, the latest band first.
 functional operation. In shift mode both clock ports carry the 100 MHz scan
 clock. The SRAM macros are not on the chains.
 
-The chains of run r26 are given in the following table. Chain 15 holds the
-one lockup latch of that run. A lockup latch lies where a chain passes from
-the ``clk`` domain to the ``axi_clk`` domain. An
-inverting chain delivers at ``scan_out[i]`` the complement of the bit shifted
-in at ``scan_in[i]``. The flow writes the chains, with their first and last
-flops, to ``build/vcp/scan_chains.txt``, and the scan shift simulation of
-the final netlist passed on all sixteen (run r26).
+The chains of ``vcp`` in run r26 are given in the following table. Chain 15
+holds the one lockup latch of that run. A lockup latch lies where a chain
+passes from the ``clk`` domain to the ``axi_clk`` domain. An inverting chain
+delivers at ``scan_out[i]`` the complement of the bit shifted in at
+``scan_in[i]``. The flow writes the chains of each grade, with their first
+and last flops, to ``build/GRADE/scan_chains.txt``, and the scan shift
+simulation of the final netlist of ``vcp`` passed on all sixteen (run r26).
+The chains of ``vcp_1g25`` are given in the record of run r39.
 
 ==========  ==============  ==============  ==========
 Chains      Flops each      Lockup latches  Inverting
@@ -354,11 +422,11 @@ Case analysis holds ``scan_en`` in both modes, at 1 in shift and at 0 in
 functional operation, so sign-off does not time its net. It was therefore
 timed on the final layout in shift mode with the case analysis lifted, from a
 change at its port to the SE pin of each of the 9,620 scan flops and the test
-enable of each of the 128 clock gates. The lockup latches have no test
-enable. The figures below count from the change at the port, driven as the
-constraints assume, to the tester's clock edge at the ``clk`` or ``axi_clk``
-port. They include the 27 ps setup and 8 ps hold uncertainty and the 5%
-derate.
+enable of each clock gate (144 in ``vcp``, run r33). The lockup latches have
+no test enable. The figures below count from the change at the port, driven
+as the constraints assume, to the tester's clock edge at the ``clk`` or
+``axi_clk`` port. They include the 27 ps setup and 8 ps hold uncertainty and
+the 5% derate. The figures of ``vcp`` are given in the following table.
 
 .. begin generated table scan-enable: scripts/port_clocks_table.py, run r33
 
@@ -374,13 +442,35 @@ Hold after the capture edge               156.8       118.9
 
 .. end generated table scan-enable
 
-The tester must therefore change ``scan_en`` no sooner than 138 ps after the
-preceding clock edge and at least 1,189 ps before the next capture edge, the
-SS figures being the larger on both sides. The latest pin is the test
-enable of a core 4 port clock gate at the west edge, farthest from the pin
-on the east edge. The settling time exceeds the 900 ps period of ``clk``, so a capture at
-the functional rate must follow the change of ``scan_en`` by two cycles or
-more.
+The figures of ``vcp_1g25`` are given in the following table.
+
+.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run rNN
+
+This table is written by ``make integration-figures FIGURES_RUN=rNN
+GRADE=vcp_1g25``.
+
+.. end generated table scan-enable-vcp_1g25
+
+The tester must therefore change ``scan_en`` no sooner than the hold time
+after the preceding clock edge and at least the settling time before the next
+capture edge, each taken as the larger of its SS and FF figures. A capture at
+the functional rate must follow the change of ``scan_en`` by the settling
+time rounded up to whole ``clk`` periods. These bounds are given in the
+following table for each grade.
+
+========================================  =====================  ==============================
+Bound                                     ``vcp``, run r33       ``vcp_1g25``
+========================================  =====================  ==============================
+Change after the preceding clock edge     at least 156.8 ps      at least the larger hold
+                                                                 figure of its table
+Change before the next capture edge       at least 1,467.8 ps    at least the larger settling
+                                                                 figure of its table
+Functional capture after the change       2 ``clk`` cycles or    settling time over 800 ps,
+                                          more, at 900 ps        rounded up, in ``clk`` cycles
+========================================  =====================  ==============================
+
+In run r28 the latest SE pin was the test enable of a core 4 port clock gate
+at the west edge, farthest from the ``scan_en`` pin on the east edge.
 
 The tester changes ``scan_en`` at the middle of the shift cycle, 5,000 ps
 after a rising edge of the scan clock at the block's clock ports, as it
@@ -391,33 +481,64 @@ With the shift period T of 10,000 ps, ``scan_en`` must therefore settle
 within T - T/2 = 5,000 ps before the next capture edge, and its hold after
 the preceding capture edge may not exceed T/2 = 5,000 ps.
 
-The settling time of run r33 (1,468 ps at SS) leaves 3,532 ps of the limit
+The shift clock and this limit are the same at both grades. The settling
+time of ``vcp`` in run r33 (1,467.8 ps at SS) leaves 3,532 ps of the limit
 for the skew between ``scan_en`` and the scan clock that the SoC adds on the
-way from the tester to the ports. ``make check-port-clocks`` fails where
-either figure exceeds half the period of the shift clock in the constraints,
-at SS or FF, and ``make case-scan-enable`` shows it failing on shift
-constraints with a 2 ns period, whose limit of 1,000 ps is below the
-settling time at SS.
+way from the tester to the ports, and that of ``vcp_1g25`` leaves the rest
+of the same 5,000 ps. ``make check-port-clocks`` fails where either figure
+exceeds half the period of the shift clock in the constraints, at SS or FF.
+``make case-scan-enable`` shows it failing on shift constraints with a 2 ns
+period, whose limit of 1,000 ps is below the settling time of ``vcp`` at SS
+in run r33.
 
 7 Hand-off views
 ================
 
-The hand-off views of release 1.3 are built by ``make signoff`` into
-``build/vcp/views`` from the final layout of run r33, and the tables of
-section 3.1 come from that run, counted from the clock ports. Those of
-releases 1.2 and 1.1 are rebuilt at commit e7b415a, which writes them into
-``build/vcp_eco/views`` and ``build/vcp/views``. The narrowest port window
-is 98.0 ps at SS in release 1.3 (``ld_*`` inputs), against 115.5 ps in
-release 1.2.
+Each grade has its own hand-off views, built from the final database of
+that grade by ``make views GRADE=G`` into ``build/G/views/``. ``make views``
+alone builds those of ``vcp``, since ``GRADE`` defaults to it, and
+``make signoff`` builds the views of both grades. Both folders hold the same
+file names, and the macro is named ``vcp`` in both, so a top reads the views
+of one grade only. Each grade's constraints are resolved for its own period
+and budgets, and its Liberty models and SPEF come from its own layout. The
+folders of the two grades are given in the following table.
 
-``make views`` builds the views below from the final database, and
-``make signoff`` builds them too. Each view, the make target
-and script that produce it, and the run that checked it are listed in the
-following table.
+==============  ==============================  ===========================  ============================
+Grade           Command                         Folder                       Release runs
+==============  ==============================  ===========================  ============================
+``vcp``         ``make views``                  ``build/vcp/views/``         r33 (release 1.3),
+                                                                             r39 (release 1.4)
+``vcp_1g25``    ``make views GRADE=vcp_1g25``   ``build/vcp_1g25/views/``    r39 (release 1.4)
+==============  ==============================  ===========================  ============================
 
-==================  ======================  ==============================  ========
-View                File                    Produced by                     Run
-==================  ======================  ==============================  ========
+The tables of sections 3.1 and 6.1 for ``vcp`` come from run r33, counted
+from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at
+commit e7b415a, which writes them into ``build/vcp_eco/views`` and
+``build/vcp/views``. The narrowest port window of ``vcp`` is 98.0 ps at SS
+in release 1.3 (run r33, ``ld_*`` inputs), against 115.5 ps in release 1.2
+(run r27).
+
+The LEF footprints of the two grades are equal, with the same size, origin
+and class, and every pin on the same layers with the same shapes, direction
+and use. ``make compare-footprints`` compares the two hand-off abstracts
+(``build/vcp/views/vcp.lef`` and ``build/vcp_1g25/views/vcp.lef``) and fails
+on any difference in these. It lists the obstructions that differ without
+failing, because the routing of each grade may leave other openings inside
+the L without moving a pin. ``make signoff`` runs it once the views of both
+grades stand, and ``make case-footprints`` shows it failing on an abstract
+with one pin moved along its edge. Its result on the views of release 1.4 is
+given in the record of run r39.
+
+``make views GRADE=G`` builds the views below from the final database of
+grade G. Each view, the make target and script that produce it, and the
+runs that checked the views of ``vcp`` are listed in the following table.
+The same targets and scripts build the views of ``vcp_1g25``, whose checks
+are given in the record of run r39.
+
+==================  ======================  ==============================  ==========
+View                File                    Produced by                     ``vcp``
+                                                                            runs
+==================  ======================  ==============================  ==========
 GDS                 ``vcp.gds``             ``make views``, a copy of the   r21, r26
                                             merged ``9_final.gds``
 LEF abstract        ``vcp.lef``             ``make views``,                 r21, r26
@@ -436,20 +557,21 @@ SDC, shift          ``vcp_shift.sdc``       ``make views``,                 r21,
                                             ``flow/views_sdc.tcl``
 Pin order           ``pin_order.txt``       ``make views``, a copy of       r21, r26
                                             ``flow/pin_order.txt``
-==================  ======================  ==============================  ========
+==================  ======================  ==============================  ==========
 
-Run r26 built every view in its ``make signoff`` and ran ``make
-compare-views`` on them. Each model came within 1.0 ps of STA at 37 figures
+Run r26 built every view of ``vcp`` in its ``make signoff`` and ran
+``make compare-views`` on them. Each model came within 1.0 ps of STA at 37 figures
 of its corner (worst 0.90 ps, on the clock-to-output of ``ld_ready[3]`` at
 SS), and every port but the seven listed below has arcs. A timer adds an
-output pin's own capacitance to the load that the pin drives, and the
-model's clock-to-output tables start at that capacitance (0.873 fF on
+output pin's own capacitance to the load that the pin drives, and the model's
+clock-to-output tables start at that capacitance (0.873 fF on
 ``ld_ready[3]``), so a top that reads the models as they are reads them as
 the comparison does.
 
-``make compare-views`` compares each Liberty model with STA of the hand-off
-netlist and SPEF at that corner, and ``make compare-views-case`` shows that
-the comparison fails on the wrong corner's model. The views are built
+``make compare-views`` compares each Liberty model of a grade with STA of
+that grade's hand-off netlist and SPEF at the same corner, and
+``make signoff`` runs it on both grades. ``make compare-views-case`` shows
+that the comparison fails on the wrong corner's model. The views are built
 outside the repository and are never committed.
 
 The LEF gives the bounding box as its size and pins on the edges of section
@@ -474,22 +596,23 @@ shapes. The ends of the M5 straps at the north and south edges are supply
 pin shapes in the block's database and DEF, but the LEF leaves them out, so
 the SoC connects its grid to the M9 straps only.
 
-``make check-lef``, which ``make signoff`` runs after the views, reads the
-LEF in a top floorplan of 215.76 um by 214.2 um with the technology and cell
-LEFs. One instance stands 9.6 um inside the die, and nothing of the top lies
-in the notch. Each signal pin of the block is joined to a top pin on the
-facing edge of the top die, on the same layer and track, and the nets are
-routed globally and in detail on M2 to M7. The check fails on a router
-violation, on a net that does not reach both of its pins, on a pin that is
-missing against the hand-off netlist, on a pin shape under an obstruction of
-its layer or closer to one than the layer's spacing, on a layer from M1 to
-M9 that is open inside the L, on a supply pin off M9, and on anything in the
-notch. The router lands on a pin at the die edge even where an obstruction
-of its layer covers the pin, so the check reads the obstructions itself.
+``make check-lef``, which ``make signoff`` runs after the views of each
+grade, reads the LEF in a top floorplan of 215.76 um by 214.2 um with the
+technology and cell LEFs. One instance stands 9.6 um inside the die, and
+nothing of the top lies in the notch. Each signal pin of the block is joined
+to a top pin on the facing edge of the top die, on the same layer and track,
+and the nets are routed globally and in detail on M2 to M7. The check fails
+on a router violation, on a net that does not reach both of its pins, on a
+pin that is missing against the hand-off netlist, on a pin shape under an
+obstruction of its layer or closer to one than the layer's spacing, on a
+layer from M1 to M9 that is open inside the L, on a supply pin off M9, and on
+anything in the notch. The router lands on a pin at the die edge even where
+an obstruction of its layer covers the pin, so the check reads the
+obstructions itself.
 
-The LEF of release 1.1 (run r26) gave the result in the following table, as
-the LEF written by the same script from the release 1.0 layout had. The
-check took under 1 s on 4 threads.
+The LEF of ``vcp`` in release 1.1 (run r26) gave the result in the following
+table, as the LEF written by the same script from the release 1.0 layout had.
+The check took under 1 s on 4 threads.
 
 =======  ====  ======  ============================  ======
 Edge     Pins  Layers  Blocked by an obstruction     Routed
@@ -521,9 +644,10 @@ the two clock ports, ``scan_en``, held at 0, and the unread byte-offset bits
 the block's on-chip variation derates. The clock-to-output arcs do not, so
 the top's cell derate applies to them.
 
-Each SDC is written with resolved values and reads with the netlist and the
-kit's libraries alone. Its port budgets refer to the clock pin of one
-register near the mean arrival of its clock at both corners.
+Each SDC is written with the resolved values of its grade and reads with the
+netlist and the kit's libraries alone. Its port budgets are those of the
+grade (section 1) and refer to the clock pin of one register near the mean
+arrival of its clock at both corners.
 
 The kit's SRAM macros have typical-only timing views, so each figure of a
 path through a macro is an estimate taken with a 10% derate. The kit has no
