@@ -11,11 +11,13 @@ cd "$(dirname "$0")/.."
 # step: six timing runs, then one audit thread a mode for about 17 minutes.
 # It starts as soon as its layout is final, and the layout sign-off follows
 # the equivalence steps, so that their timing runs do not share the cores at
-# once.
+# once. Each timing session of sign-off holds about 2 GB, so the four runs
+# of the two final lanes take 2 jobs each: with 3 and 4, beside another
+# sign-off run, the machine's 48 GB ran out.
 FUNCTION_JOBS=${CI_FUNCTION_JOBS:-2}
 EARLY_JOBS=${CI_EARLY_JOBS:-2}
-AUDIT_JOBS=${CI_AUDIT_JOBS:-3}
-LAYOUT_JOBS=${CI_LAYOUT_JOBS:-4}
+AUDIT_JOBS=${CI_AUDIT_JOBS:-2}
+LAYOUT_JOBS=${CI_LAYOUT_JOBS:-2}
 
 LOGS=build/ci
 GRADES=(vcp vcp_1g25)
