@@ -217,16 +217,16 @@ for the AXI4-Lite ports.
 The references of the final layout of ``vcp`` are given in the following
 table.
 
-.. begin generated table clock-reference: scripts/port_clocks_table.py, run r33
+.. begin generated table clock-reference: scripts/port_clocks_table.py, run r39
 
 ==================  ======  ================  ==========================
-Clock (run r33)     Corner  Mean arrival      Reference register, early
+Clock (run r39)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
-``clk``             SS      280.8             257.8 to 303.8
-                    FF      167.5             154.9 to 180.0
-``axi_clk``         SS      281.0             261.2 to 300.8
-                    FF      166.7             155.8 to 177.6
+``clk``             SS      260.7             238.3 to 283.1
+                    FF      156.8             144.6 to 169.0
+``axi_clk``         SS      262.0             244.3 to 279.8
+                    FF      156.4             146.5 to 166.4
 ==================  ======  ================  ==========================
 
 .. end generated table clock-reference
@@ -234,10 +234,17 @@ Clock (run r33)     Corner  Mean arrival      Reference register, early
 The references of the final layout of ``vcp_1g25`` are given in the
 following table.
 
-.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run rNN
+.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run r39
 
-This table is written by ``make integration-figures FIGURES_RUN=rNN
-GRADE=vcp_1g25``.
+==================  ======  ================  ==========================
+Clock (run r39)     Corner  Mean arrival      Reference register, early
+                            (ps)              and late (ps)
+==================  ======  ================  ==========================
+``clk``             SS      296.9             273.5 to 320.4
+                    FF      180.4             166.9 to 193.9
+``axi_clk``         SS      303.9             282.6 to 325.2
+                    FF      182.0             170.2 to 193.8
+==================  ======  ================  ==========================
 
 .. end generated table clock-reference-vcp_1g25
 
@@ -254,28 +261,28 @@ and the upper bound its late arrival, at each corner.
 The windows of ``vcp`` are given in the following table, beside the range of
 clock arrival at the block's registers behind each group.
 
-.. begin generated table port-clocks: scripts/port_clocks_table.py, run r33
+.. begin generated table port-clocks: scripts/port_clocks_table.py, run r39
 
 ==================  ======  ===============  =============  ================
-Ports (run r33)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
-``core_*`` inputs   SS      268.4 to 288.5   40.9, 47.7     210.2 to 344.8
-                    FF      160.4 to 170.6   222.9, 16.4    138.5 to 402.9
-``core_*`` outputs  SS      272.6 to 286.1   128.4, 161.1   175.5 to 418.9
-                    FF      162.7 to 167.9   288.6, 71.3    -108.5 to 226.2
-``ld_*`` inputs     SS      273.4 to 289.5   31.4, 20.5     237.3 to 335.3
-                    FF      162.7 to 171.8   238.2, 10.8    144.1 to 418.2
-``ld_*`` outputs    SS      284.9 to 286.4   128.2, 242.2   175.7 to 500.0
-                    FF      166.6 to 168.3   339.1, 108.9   -159.0 to 263.8
-``st_*`` inputs     SS      278.1 to 278.1   111.6, 86.2    171.7 to 415.5
-                    FF      164.9 to 165.0   289.9, 37.8    117.1 to 470.0
-``st_*`` outputs    SS      276.0 to 285.7   175.0, 114.4   128.8 to 372.3
-                    FF      165.0 to 173.1   346.9, 52.0    -166.9 to 206.9
-``axi_*`` inputs    SS      280.5 to 281.5   479.8, 43.0    218.2 to 780.6
-                    FF      166.2 to 167.3   729.7, 13.8    142.0 to 907.3
-``axi_*`` outputs   SS      280.5 to 281.5   683.7, 123.3   -382.9 to 384.4
-                    FF      166.2 to 167.1   832.6, 54.8    -655.0 to 210.6
+``core_*`` inputs   SS      246.4 to 272.0   46.6, 38.6     199.7 to 329.8
+                    FF      149.7 to 162.1   230.0, 12.4    132.2 to 399.0
+``core_*`` outputs  SS      243.6 to 269.8   123.8, 151.3   159.4 to 389.6
+                    FF      149.4 to 159.2   286.5, 65.5    -117.6 to 210.0
+``ld_*`` inputs     SS      247.2 to 268.6   41.9, 22.7     215.6 to 325.0
+                    FF      147.1 to 160.9   247.0, 12.8    131.8 to 416.0
+``ld_*`` outputs    SS      265.9 to 266.4   143.5, 248.5   139.6 to 486.9
+                    FF      155.5 to 156.1   344.0, 109.9   -175.0 to 254.5
+``st_*`` inputs     SS      245.5 to 245.6   98.6, 93.1     145.2 to 381.7
+                    FF      148.2 to 148.4   285.9, 40.7    103.9 to 454.9
+``st_*`` outputs    SS      243.7 to 261.7   126.0, 124.3   157.1 to 362.6
+                    FF      148.4 to 160.0   331.4, 56.0    -162.5 to 200.6
+``axi_*`` inputs    SS      261.5 to 262.6   490.2, 45.7    198.6 to 770.0
+                    FF      155.7 to 157.2   734.3, 14.8    131.7 to 900.7
+``axi_*`` outputs   SS      261.5 to 263.0   646.9, 122.0   -367.1 to 366.3
+                    FF      155.9 to 157.6   812.2, 54.7    -645.8 to 201.2
 ==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks
@@ -283,22 +290,46 @@ Ports (run r33)     Corner  Port registers   Slack, setup   Cluster
 The windows of ``vcp_1g25`` are given in the following table, in the same
 form.
 
-.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run rNN
+.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run r39
 
-This table is written by ``make integration-figures FIGURES_RUN=rNN
-GRADE=vcp_1g25``.
+==================  ======  ===============  =============  ================
+Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
+                            (ps)             and hold (ps)  register (ps)
+==================  ======  ===============  =============  ================
+``core_*`` inputs   SS      278.3 to 311.1   41.4, 37.3     236.1 to 361.8
+                    FF      172.9 to 185.7   188.0, 12.3    154.6 to 381.9
+``core_*`` outputs  SS      278.1 to 309.4   127.5, 123.4   192.9 to 396.8
+                    FF      172.9 to 185.1   249.4, 58.3    -55.5 to 225.2
+``ld_*`` inputs     SS      287.8 to 312.1   20.8, 43.9     229.6 to 341.3
+                    FF      175.9 to 187.9   193.1, 15.4    151.5 to 386.9
+``ld_*`` outputs    SS      306.1 to 310.8   100.1, 220.6   220.3 to 494.0
+                    FF      185.2 to 187.9   266.9, 117.6   -73.0 to 284.5
+``st_*`` inputs     SS      288.6 to 291.9   50.7, 66.6     206.8 to 371.1
+                    FF      181.0 to 182.1   216.9, 25.8    141.1 to 410.8
+``st_*`` outputs    SS      288.6 to 300.1   128.4, 119.0   192.0 to 392.4
+                    FF      178.4 to 186.2   284.0, 52.8    -90.1 to 219.7
+``axi_*`` inputs    SS      303.5 to 304.4   414.2, 44.5    238.1 to 739.4
+                    FF      181.5 to 182.5   641.1, 15.4    154.7 to 834.9
+``axi_*`` outputs   SS      303.7 to 304.4   568.0, 122.6   -242.7 to 405.2
+                    FF      181.6 to 182.5   720.3, 54.6    -526.5 to 224.7
+==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks-vcp_1g25
 
-In ``vcp`` (run r33) the narrowest window is that of the load inputs at SS,
-98.0 ps (237.3 to 335.3 ps), where the block keeps 31.4 ps of setup slack
-and 20.5 ps of hold slack. At FF the lower bounds of the core and load inputs
-lie 29.0 and 23.4 ps below the mean, where the block keeps 16.4 and 10.8 ps
-of hold slack. In release 1.0 (run r24) these hold slacks were 4.5 and
-5.4 ps, because its core port registers were clocked late, behind their port
-clock gates at the west edge. The narrowest window of ``vcp_1g25`` is the
-shortest range in the last column of its table, and the record of run r39
-names it.
+The narrowest windows are those of the load inputs at SS in both grades, as
+the following table gives from run r39. At FF the lower bounds of the core
+and load inputs lie 24.6 and 25.0 ps below the mean in ``vcp`` and 25.8 and
+28.9 ps in ``vcp_1g25``. In release 1.0 (run r24) the hold slack there was
+4.5 and 5.4 ps, because its core port registers were clocked late, behind
+their port clock gates at the west edge.
+
+============  ==================  ======  ==========  ==========
+Grade         Narrowest window    Width   Setup       Hold
+              (load inputs, SS)   (ps)    slack       slack
+============  ==================  ======  ==========  ==========
+``vcp``       215.6 to 325.0 ps   109.4   41.9 ps     22.7 ps
+``vcp_1g25``  229.6 to 341.3 ps   111.7   20.8 ps     43.9 ps
+============  ==================  ======  ==========  ==========
 
 These figures use the hand-off SPEF of each corner, with which the cluster
 times the block. On the release 1.0 layout, sign-off's own extraction gave
@@ -357,12 +388,12 @@ SRAM estimate, each bank          3.5 mW                    3.94 mW
 SRAM estimate, each queue macro   1.0 mW                    1.13 mW
 SRAM estimates alone              30.0 mW                   33.78 mW
                                   (8 x 3.5 + 2 x 1.0)       (8 x 3.94 + 2 x 1.13)
-Whole block, workload             94.50 mW (estimate),      record of run r39
-                                  sign-off, run r33
-SRAM macros, Liberty and          69.14 mW (estimate),      record of run r39
-estimates                         sign-off, run r33
-Standard cells                    25.36 mW, sign-off,       record of run r39
-                                  run r33
+Whole block, workload             94.30 mW (estimate),      108.11 mW (estimate),
+                                  sign-off, run r39         sign-off, run r39
+SRAM macros, Liberty and          69.20 mW (estimate),      77.83 mW (estimate),
+estimates                         sign-off, run r39         sign-off, run r39
+Standard cells                    25.10 mW, sign-off,       30.28 mW, sign-off,
+                                  run r39                   run r39
 ================================  ========================  ========================
 
 Static IR drop inside the block is held to 3% per rail at both grades. It is
@@ -371,21 +402,19 @@ workload's power. The drop of the SoC grid down to those straps adds to it,
 so the SoC's budget for the path to each instance must leave the block its
 3%. The worst drops of each grade are given in the following table.
 
-======  ============================  ==========================================
-Rail    ``vcp``, sign-off, run r33    ``vcp_1g25``
-======  ============================  ==========================================
-VDD     16.9 mV, 2.41% of 0.7 V       19.0 mV, 2.72% (estimate), measured in
-                                      the record of run r39
-VSS     13.3 mV, 1.90%                15.0 mV, 2.14% (estimate), measured in
-                                      the record of run r39
-======  ============================  ==========================================
+======  ============================  ============================
+Rail    ``vcp``, sign-off, run r39    ``vcp_1g25``, sign-off, run r39
+======  ============================  ============================
+VDD     16.9 mV, 2.42% of 0.7 V       19.0 mV, 2.71%
+VSS     13.3 mV, 1.90%                15.0 mV, 2.14%
+======  ============================  ============================
 
-The record of run r33 gives no place for the worst drops. In run r28, whose
-macro grid r33 keeps, the worst ``VDD`` drop lay at the north queue macro
+The records give no place for the worst drops. In run r28, whose macro grid
+release 1.4 keeps, the worst ``VDD`` drop lay at the north queue macro
 (66.11, 146.40 um), which is fed through a single ``VDD`` M8 strap, and the
-worst ``VSS`` drop at the south queue macro (100.24, 48.14 um). The
-estimates of ``vcp_1g25`` scale the drops of r28 by 1.125, the ratio of the
-two clock periods (Design Specification, section 18.9).
+worst ``VSS`` drop at the south queue macro (100.24, 48.14 um). The drops
+of ``vcp_1g25`` are 1.12 and 1.13 times those of ``vcp``, close to the ratio
+of the two clock periods (Design Specification, section 18.9).
 
 6 Test
 ======
@@ -428,26 +457,33 @@ as the constraints assume, to the tester's clock edge at the ``clk`` or
 ``axi_clk`` port. They include the 27 ps setup and 8 ps hold uncertainty and
 the 5% derate. The figures of ``vcp`` are given in the following table.
 
-.. begin generated table scan-enable: scripts/port_clocks_table.py, run r33
+.. begin generated table scan-enable: scripts/port_clocks_table.py, run r39
 
 ========================================  ==========  ==========
-Figure, run r33 (ps)                      SS          FF
+Figure, run r39 (ps)                      SS          FF
 ========================================  ==========  ==========
-Port to SE pin, latest                    1569.4      783.9
-Port to SE pin, earliest                  156.1       71.6
-SE setup time at the limiting pin         63.8        31.0
-Settling before the capture edge          1467.8      726.6
-Hold after the capture edge               156.8       118.9
+Port to SE pin, latest                    1186.2      612.3
+Port to SE pin, earliest                  88.4        49.8
+SE setup time at the limiting pin         81.0        36.6
+Settling before the capture edge          1048.9      532.7
+Hold after the capture edge               214.1       132.7
 ========================================  ==========  ==========
 
 .. end generated table scan-enable
 
 The figures of ``vcp_1g25`` are given in the following table.
 
-.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run rNN
+.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run r39
 
-This table is written by ``make integration-figures FIGURES_RUN=rNN
-GRADE=vcp_1g25``.
+========================================  ==========  ==========
+Figure, run r39 (ps)                      SS          FF
+========================================  ==========  ==========
+Port to SE pin, latest                    1601.3      771.7
+Port to SE pin, earliest                  102.0       52.9
+SE setup time at the limiting pin         58.6        28.1
+Settling before the capture edge          1479.1      700.0
+Hold after the capture edge               233.0       157.0
+========================================  ==========  ==========
 
 .. end generated table scan-enable-vcp_1g25
 
@@ -458,16 +494,14 @@ the functional rate must follow the change of ``scan_en`` by the settling
 time rounded up to whole ``clk`` periods. These bounds are given in the
 following table for each grade.
 
-========================================  =====================  ==============================
-Bound                                     ``vcp``, run r33       ``vcp_1g25``
-========================================  =====================  ==============================
-Change after the preceding clock edge     at least 156.8 ps      at least the larger hold
-                                                                 figure of its table
-Change before the next capture edge       at least 1,467.8 ps    at least the larger settling
-                                                                 figure of its table
-Functional capture after the change       2 ``clk`` cycles or    settling time over 800 ps,
-                                          more, at 900 ps        rounded up, in ``clk`` cycles
-========================================  =====================  ==============================
+========================================  =====================  =====================
+Bound                                     ``vcp``, run r39       ``vcp_1g25``, run r39
+========================================  =====================  =====================
+Change after the preceding clock edge     at least 214.1 ps      at least 233.0 ps
+Change before the next capture edge       at least 1,048.9 ps    at least 1,479.1 ps
+Functional capture after the change       2 ``clk`` cycles or    2 ``clk`` cycles or
+                                          more, at 900 ps        more, at 800 ps
+========================================  =====================  =====================
 
 In run r28 the latest SE pin was the test enable of a core 4 port clock gate
 at the west edge, farthest from the ``scan_en`` pin on the east edge.
@@ -482,14 +516,14 @@ within T - T/2 = 5,000 ps before the next capture edge, and its hold after
 the preceding capture edge may not exceed T/2 = 5,000 ps.
 
 The shift clock and this limit are the same at both grades. The settling
-time of ``vcp`` in run r33 (1,467.8 ps at SS) leaves 3,532 ps of the limit
-for the skew between ``scan_en`` and the scan clock that the SoC adds on the
-way from the tester to the ports, and that of ``vcp_1g25`` leaves the rest
-of the same 5,000 ps. ``make check-port-clocks`` fails where either figure
+times of run r39 at SS (1,048.9 ps in ``vcp`` and 1,479.1 ps in
+``vcp_1g25``) leave 3,951 and 3,521 ps of the limit for the skew between
+``scan_en`` and the scan clock that the SoC adds on the way from the tester
+to the ports. ``make check-port-clocks`` fails where either figure
 exceeds half the period of the shift clock in the constraints, at SS or FF.
 ``make case-scan-enable`` shows it failing on shift constraints with a 2 ns
-period, whose limit of 1,000 ps is below the settling time of ``vcp`` at SS
-in run r33.
+period, whose limit of 1,000 ps is below the settling time of both grades at SS
+in run r39.
 
 7 Hand-off views
 ================
@@ -511,12 +545,12 @@ Grade           Command                         Folder                       Rel
 ``vcp_1g25``    ``make views GRADE=vcp_1g25``   ``build/vcp_1g25/views/``    r39 (release 1.4)
 ==============  ==============================  ===========================  ============================
 
-The tables of sections 3.1 and 6.1 for ``vcp`` come from run r33, counted
-from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at
+The tables of sections 3.1 and 6.1 for both grades come from run r39,
+counted from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at
 commit e7b415a, which writes them into ``build/vcp_eco/views`` and
-``build/vcp/views``. The narrowest port window of ``vcp`` is 98.0 ps at SS
-in release 1.3 (run r33, ``ld_*`` inputs), against 115.5 ps in release 1.2
-(run r27).
+``build/vcp/views``. The narrowest port window of ``vcp`` is 109.4 ps at SS
+in release 1.4 (run r39, ``ld_*`` inputs), against 98.0 ps in release 1.3
+(run r33) and 115.5 ps in release 1.2 (run r27).
 
 The LEF footprints of the two grades are equal, with the same size, origin
 and class, and every pin on the same layers with the same shapes, direction

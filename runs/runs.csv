@@ -36,3 +36,5 @@ r36_scan_en_1g25,2026-12-25,8757d39,finish; sign-off electrical PASS (slack from
 r38_trial_1g25,2026-12-25,3957f28,sign-off (slack electrical clocks at 800 ps; PASS),29.9,0.0,10.6,2071,1264,0,8292.4,54437
 r35_overflow,2026-12-25,430a738,final (flow),22.4,0.0,11.8,734,538,0,8199.2,54033
 r35_overflow_1g25,2026-12-25,430a738,final (flow),21.3,0.0,11.4,919,602,0,8357.0,54876
+r39_release_vcp,2026-12-25,dcfa5ba,sign-off (PASS),41.5,0.0,11.0,626,,0,8234.7,54126
+r39_release_vcp_1g25,2026-12-25,dcfa5ba,sign-off (PASS),19.4,0.0,9.9,1126,,0,8364.5,55056

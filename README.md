@@ -10,18 +10,34 @@ in ASAP7, with ten SRAM macros and an L-shaped outline of 196.56 um by
 195.0 um that leaves the north-east corner to the cluster's DMA engine. Two
 speed grades are built from one checkout and one RTL, `vcp` at 1.11 GHz and
 `vcp_1g25` at 1.25 GHz. They have the same function, cycle behaviour,
-outline, pin order and LEF footprint.
+outline, pin order and LEF footprint, so the cluster can place either grade
+in one floorplan.
 
-<img src="runs/r33_final.png" alt="vcp layout of release 1.3, run r33" width="360">
+<img src="runs/r39_final_vcp_1g25.png" alt="vcp_1g25 layout of release 1.4, run r39" width="360">
 
 The west bank column and the upper two banks of the east column face each
 other across one channel that holds the operand selection, the lanes and
 write-back. Below the notch the channel widens east to the other two banks,
 which stand at the east edge of the strip east of the banks, and the south
 queue macro stands in the middle of the widened channel. The picture shows
-`vcp` in run r33.
+`vcp_1g25` in run r39 ([`vcp`](runs/r39_final_vcp.png) looks alike).
 
 ## Status
+
+**Release 1.4: the sign-off command passes at both grades with every target
+of the specification and every goal met. One own check of the release, the
+comparison of the two grades' LEF footprints, fails on the stubs of routed
+wire inside the pins' access windows, and is listed.** Run r39 is a clean
+`make -j3 signoff SIGNOFF_FLAGS=--record` from an empty build at commit
+dcfa5ba, with `signoff run --release` on both configurations of the same
+build (record [runs/r39_release.rst](runs/r39_release.rst)). Sign-off gave
+SIGNOFF PASS with 28 groups at each grade, every goal of each configuration
+among them, and every own check of each grade passed on its final layout.
+`make signoff` exited 2 on the footprint comparison alone, which
+[signoff/pending](signoff/pending) lists: both abstracts have the same size,
+origin, 1,086 pins with the same names, directions and layers, and every
+pin keeps a shape in common, but 344 pins differ in routed stubs that reach
+at most 0.198 um in from the die edge.
 
 The grades differ in their clock periods, port budgets and SRAM power
 estimates, as the following table gives, and each has its own build folder
@@ -34,94 +50,103 @@ and sign-off configuration.
 | Port budgets outside the block (core, load and store, AXI4-Lite) | 450, 360 and 810 ps | 400, 320 and 720 ps |
 | Port budget in scan shift (100 MHz) | 5 ns | 5 ns |
 | SRAM power estimates at full rate (bank, queue macro) | 3.5 and 1.0 mW | 3.94 and 1.13 mW |
-| Workload at 99.86 % of one operation per cycle (r33) | 1.110 G operations/s | 1.248 G operations/s |
+| Workload at 99.86 % of one operation per cycle | 1.110 G operations/s | 1.248 G operations/s |
 | Build folder | `build/vcp/` | `build/vcp_1g25/` |
 | Sign-off configuration | `signoff/vcp.toml` | `signoff/vcp_1g25.toml` |
-| Status | release 1.3, run r33, not signed off at the overflow goal | not yet built or signed off |
-
-**`vcp`, release 1.3: the sign-off command passes with every target of the
-specification met. One goal of the release, the global-route overflow, is
-missed and listed, so release 1.3 is not signed off at that goal.**
-
-Run r33 is a clean `make signoff SIGNOFF_FLAGS=--record` at commit b84d099
-with `signoff run --release` on the same build (record
-[runs/r33_release.rst](runs/r33_release.rst)). Sign-off gave SIGNOFF PASS
-with 28 groups and all ten goals, and the release run 29 groups with the
-record check 19 of 19. Every own check passed but the overflow, 2,098
-tracks against a goal below 1,521 (best trial 1,773), which three attempts
-missed. [signoff/pending](signoff/pending) lists it with its cause, and
-`make signoff` exits 2 on it. Later commits add the second grade and leave
-the constraints of `vcp` unchanged, but no run has rebuilt `vcp` since.
-
-**`vcp_1g25`, release 1.4: not yet built or signed off, and no figure of it
-exists.** Its configuration holds the specification's targets at 800 ps and
-the grade's goals: standard-cell power on the workload at TT at most
-31.70 mW (1.25 times r33's 25.36 mW), both throughputs no lower than in r33,
-no router violation and sign-off skew within 50 ps. At this commit
-`make signoff`, `make signoff-early` and CI run `signoff/vcp.toml` whatever
-`GRADE` is set to, so they cover `vcp` alone.
 
 ## Targets and results
 
 The following table compares the specification's targets with the figures of
-`vcp` in run r33. The targets of `vcp_1g25` are the same at its own period,
-port budgets and SRAM estimates, and it has no figures yet.
+run r39. Each grade is held to them at its own period, budgets and SRAM
+estimates.
 
-| Target | Specification | Measured (run r33) | Source |
-|---|---|---|---|
-| Setup, both modes, SS and FF | slack >= 0 | +31.5 ps worst (functional, SS), shift mode +4,486 ps | sign-off |
-| Hold, both modes, SS and FF | slack >= 0 | +10.0 ps worst (shift, FF), functional +10.1 ps | sign-off |
-| Clock skew over both clocks, from the ports | <= 60 ps | 32.7 ps SS, 22.1 ps FF | own skew check |
-| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 58.6 ps SS, 36.8 ps FF, 37.7 ps TT | own clock slew check, sign-off |
-| SLVT share of cells | <= 32 % | 2.5 % of 54,212 | own SLVT check |
-| Static IR drop per rail | <= 3 % | VDD 2.41 % (16.9 mV), VSS 1.90 % (13.3 mV) | sign-off, on the SRAM estimates |
-| Workload throughput (sources in three banks) | >= 75 % | 99.86 % | bench in sign-off |
-| Stall and broadcast slack at SS and FF, no exception | > 0 | stall +90.6 and +454.8 ps, broadcast +121.6 and +493.6 ps | own stall and broadcast report |
-| Latest arrival at the farthest lane, SS and FF | reported | stall 855.6 and 481.6 ps, broadcast 982.4 and 519.0 ps | own stall and broadcast report |
-| Outline | L in 196.56 x 195.0 um, at most 38,330 um2 | 38,329 um2 | sign-off goals |
-| Utilization over the L | 62 % at RTL freeze, placement may add 6 | 63.8 % final | own floorplan check |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over | sign-off |
-| Router, DRC, LVS | clean | 0 router violations, 0 DRC markers beyond stock blocks, LVS pass | sign-off |
-| Hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC, pin order | models within 1.0 ps of STA at 37 figures, LEF routes all 1,084 pins | own view and LEF checks |
+| Target | Specification | `vcp` (r39) | `vcp_1g25` (r39) | Source |
+|---|---|---|---|---|
+| Setup, both modes, SS and FF | slack >= 0 | +41.5 ps (functional, SS) | +19.4 ps (functional, SS) | sign-off |
+| Hold, both modes, SS and FF | slack >= 0 | +11.0 ps (FF) | +9.9 ps (FF) | sign-off |
+| Clock skew over both clocks, from the ports | <= 60 ps | 32.2 ps SS, 20.8 ps FF | 33.9 ps SS, 21.8 ps FF | own skew check |
+| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 59.3 / 48.4 ps, 36.3 ps TT | 59.8 / 55.1 ps, 36.7 ps TT | own clock slew check, sign-off |
+| SLVT share of cells | <= 32 % | 3.3 % of 54,126 | 11.9 % of 55,056 | own SLVT check |
+| Static IR drop per rail | <= 3 % | VDD 2.42 %, VSS 1.90 % | VDD 2.71 %, VSS 2.14 % | sign-off, on the SRAM estimates |
+| Workload throughput | >= 75 % | 99.86 % | 99.86 % | bench in sign-off |
+| Stall slack at SS and FF, no exception | > 0 | +128.7 / +458.8 ps | +95.3 / +397.6 ps | own stall and broadcast report |
+| Broadcast slack at SS and FF, no exception | > 0 | +106.2 / +493.4 ps | +117.6 / +426.5 ps | own stall and broadcast report |
+| Outline | L in 196.56 x 195.0 um, at most 38,330 um2 | 38,329 um2 | 38,329 um2 | sign-off goals |
+| Utilization over the L | 62 % at RTL freeze, placement may add 6 | 63.8 % | 64.2 % | own floorplan check |
+| Slew, capacitance, router, DRC, LVS | limits, clean | 0 over, 0 violations, pass | 0 over, 0 violations, pass | sign-off |
+| Hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC, pin order | models within 1.0 ps of STA, LEF routes all 1,084 pins | the same | own view and LEF checks |
 
-Full rate needs the distinct sources of each operation in different banks,
-as the register allocation rule of the interface specification asks. With
-registers drawn freely the streams measure 77.31 %, and an accumulate chain
-(vd = vc) 92.99 % (86.87 to 94.12 % over seeds 1 to 6). Planned at about
-80,000 placed cells, the block has 47,076 standard cells after synthesis and
-54,212 in the final layout. Power on the workload is 94.50 mW at TT, 69.14 mW
-of it the SRAM estimates. Coverage is 99.81 % of lines and 99.59 % of
-branches, and the mutants score 30 of 30 and 19 of 20 in the control logic,
-whose survivor `make proof-age-mutant` proves equivalent.
+The goals of release 1.4 against release 1.3 (run r33) are given below.
+Where sign-off gives the figure it is a goal in the grade's configuration,
+and the others are own checks.
+
+| Figure | r33 (`vcp`) | Goal | `vcp` (r39) | `vcp_1g25` (r39) |
+|---|---|---|---|---|
+| Sign-off | PASS | PASS | PASS, 10 of 10 goals | PASS, 7 of 7 goals |
+| Setup / hold at sign-off | +31.5 / +10.0 ps | `vcp` at least +20 / +8 ps | +41.5 / +11.0 ps | +19.4 / +9.9 ps |
+| Standard-cell power on the workload at TT | 25.36 mW | `vcp` at most 28.11, `vcp_1g25` at most 31.70 mW | 25.10 mW | 30.28 mW |
+| Standard-cell leakage at TT (SS) | 24.51 uW (229.4 uW) | `vcp` at most 30.05 uW, `vcp_1g25` reported | 29.1 uW (253.8 uW) | 83.9 uW, see record |
+| Hold buffers and port delay cells | 936 | `vcp` at most 1,000 | 903 | 976 (reported) |
+| Bank lead, every bank, SS / FF | 14.2 to 20.3 ps at SS | 10 to 30 / 5.6 to 35 ps | 15.0 to 21.1 / 7.0 to 11.1 ps | 15.0 to 20.9 / 8.7 to 13.4 ps |
+| `axi_clk` offset from the `clk` mean, SS / FF | +0.3 to +1.2 / +0.5 to +1.2 ps | within 10 ps | +1.0 / +0.7 ps | +7.4 / +3.4 ps |
+| First global-route overflow | 2,098 tracks | below 1,521 | 626 tracks | 1,126 tracks |
+| Cell area | 8,235.6 um2 | `vcp` at most 8,428.1 | 8,234.7 um2 | 8,364.5 um2 |
+| Free choice and workload throughput | 77.31 and 99.86 % | no lower | 77.31 and 99.86 % | 77.31 and 99.86 % |
+| Footprint against `vcp` | none | equal | reference | size, origin, pins and layers equal; 344 pins differ in stubs, listed |
+| Coverage, mutants | 99.81 / 99.59 %, 30 of 30, 19 of 20 | no lower | 99.81 / 99.59 %, 30 of 30, 19 of 20 | the same |
+
+The accumulate chain (vd = vc) measures 92.99 % at the bench's seed at both
+grades, and full rate needs the distinct sources of each operation in
+different banks, as the register allocation rule of the interface
+specification asks. Synthesis gives 47,076 standard cells at 900 ps and
+47,160 at 800 ps, against about 80,000 planned placed cells.
 
 ## Closed and open
 
-Release 1.3 closed the power analysis and recovery plan and the weaknesses
-of release 1.1's layout on the `axi_clk` offset, the router-only bank lead,
-the delay cells chosen by port name, the south queue macro's place and the
-port clock reference. Open are the overflow goal, listed in
-[signoff/pending](signoff/pending), and the build and sign-off of `vcp_1g25`.
+Release 1.4 adds the 1.25 GHz grade and closes the global-route overflow
+goal, which release 1.3 missed, by putting the M4 pads of the power grid's
+rail-to-strap stacks on the M4 tracks and placing for routability (record
+[runs/r35_overflow.rst](runs/r35_overflow.rst)). It also closes the findings
+of the review of release 1.3: the `scan_en` tree is timed and kept from
+later repair (record [runs/r36_scan_en.rst](runs/r36_scan_en.rst)), every
+bank's lead is checked at SS and FF and trimmed on the extracted wires, the
+stall, broadcast and ECO margins are traced (record
+[runs/r37_stall_margins.rst](runs/r37_stall_margins.rst)), the own checks
+have their missing bad inputs, and the router's own options stand in
+[tools/](tools/README.rst) alone. The grade's plan (Design Specification,
+section 18) was reviewed before the layout changed (design review G1 to G8),
+from the timing of r33 at 800 ps (record
+[runs/r34_timing_800.rst](runs/r34_timing_800.rst)). Open is the footprint
+comparison, listed in [signoff/pending](signoff/pending): the views add
+each pin's own routed wire inside its access window to the pin, and the two
+grades route those stubs differently.
 
 ## Weaknesses
 
-The following weaknesses still hold. The full lists of each release are in
+The following weaknesses hold. Those of each earlier release are in
 [doc/releases.rst](doc/releases.rst).
 
+- The ECO's hold margin stays at 12 ps, where run r37 derives 16 ps from the
+  flow's worst optimism on hold (7.0 ps) against sign-off. Sign-off's own
+  hold goal judges each layout of `vcp`; `vcp_1g25` has only hold >= 0.
+- The power recovery can be taken back whole by the router's repair when it
+  costs slack, and the result follows small changes of the layout: the ECO
+  of `vcp` changed 111 cells in r39, against 3,403 in r33.
 - The clock network's power follows the placement, which no option of the
   tree builder steadied.
-- The power recovery is judged in the flow's timer, on margins that rest on
-  its correlation with sign-off in r27 and r30.
-- The timer does not time `scan_en` under its case analysis. The ECO sizes
-  its tree once with the case lifted, keeps it from later repair and checks
-  every pin on the wires extracted after its last edit (record
-  [runs/r36_scan_en.rst](runs/r36_scan_en.rst)); the tree is not repaired
-  after routing, so a pin that the reroute takes over the limit stops the
-  flow.
+- The `scan_en` tree is not repaired after routing, so a pin that the
+  reroute takes over the limit stops the flow.
+- The bank leads are trimmed within 2 ps of the checked bounds by the
+  extracted wires of the route stage, and the final check reads up to 1.8 ps
+  less.
+- The overflow moves by several hundred tracks with the placer's seed (734
+  to 1,361 over three seeds of `vcp` in r35), and the probe pick of the
+  placement trials gains little over a random one.
 - The placement trials use the router's own seed option.
-- The stall slack at SS and the setup slack of `core_op_data` and `ld_data`
-  fell against r26, for causes not traced.
-- The north queue macro is fed through one VDD M8 strap, which raised the
-  static IR drop on VDD to 2.41 %.
+- The north queue macro is fed through one VDD M8 strap, which sets the
+  worst IR drop (2.71 % at 1.25 GHz).
+- `vcp_1g25` leaks 2.9 times more than `vcp` at TT, for its 11.9 % SLVT,
+  and holds no leakage or hold-cell goal.
 - The accumulate figure depends on the bench's random draw.
 - Sign-off's electrical check does not apply the clock-path transition
   limit, and the own clock slew check stands in.
@@ -137,10 +162,13 @@ The following weaknesses still hold. The full lists of each release are in
 Both grades are built from one checkout, each in `build/GRADE/`, and
 `make GRADE=vcp_1g25 ...` selects the 1.25 GHz grade (`GRADE` defaults to
 `vcp`). `build/` may be a link to a cache folder, and the flow starts from
-an empty one. A release is rebuilt in a clean checkout of its commit:
-release 1.3 from commit 243f4d3 with `make -j3 signoff SIGNOFF_FLAGS=--record`
-(43 minutes in r33), releases 1.2 and 1.1 from commit e7b415a and release
-1.0 from commit eb57e4e (commands in doc/releases.rst, section 5).
+an empty one. Release 1.4 is rebuilt with `make -j3 signoff
+SIGNOFF_FLAGS=--record` in a clean checkout, which lays out both grades side
+by side and runs their sign-off and own checks side by side (93 minutes in
+r39). Earlier releases are rebuilt in a clean checkout of their commit:
+release 1.3 from commit 243f4d3, releases 1.2 and 1.1 from commit e7b415a
+and release 1.0 from commit eb57e4e (commands in doc/releases.rst,
+section 5).
 
 ## Using the repository
 
@@ -148,12 +176,12 @@ The make targets are listed in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`), 13 steps from function sign-off and the layout flow to the proofs of both netlists (doc/releases.rst, section 2.5) |
+| `make ci` | the test command (`.ci/run`): function sign-off and both grades' flows through detailed routing with their layout checks and proofs, side by side |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/GRADE/views/` |
-| `make signoff` | both grades' layouts and views, sign-off of `signoff/vcp.toml` and `signoff/vcp_1g25.toml` one after the other, every own check of each final layout and the footprint comparison, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
+| `make signoff` | both grades' layouts and views, sign-off of `signoff/vcp.toml` and `signoff/vcp_1g25.toml` side by side, every own check of each final layout and the footprint comparison, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
 | `make checks` | the project's own checks of the grade in `GRADE`: clocks (skew, the lead of every bank, `axi_clk` offset, slew, port arrivals), SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate |
 | `make timing-groups` | every endpoint's worst path on the hand-off parasitics, summed by group, with the worst path classes (a report) |
