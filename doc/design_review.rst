@@ -821,8 +821,10 @@ The findings G1 to G8 of the 1.25 GHz grade's plan are covered, where a
 trial can show them, by the first trial layout r38 (record
 ``runs/r38_trial_1g25.rst``), which ran sign-off's slack, electrical and
 clock groups and the project's checks. Power, leakage and IR drop need
-sign-off's power and IR groups, which were not read on r38, so G7 and G8
-stay open until the release run of release 1.4 exists.
+sign-off's power and IR groups, which were not read on r38. The release run
+r39 of release 1.4 (record ``runs/r39_release.rst``) covers G7 and G8: the
+drop of 2.71 % on VDD lies within 0.01 % of the scaled estimate, and the
+leakage of the grade is reported with no goal.
 
 The state of each finding is given in the following table. A finding is closed
 when its run has passed.
@@ -1086,12 +1088,14 @@ when its run has passed.
      - met in r38
    * - G7
      - none
-     - release run of release 1.4
-     - open
+     - r39, standard-cell leakage 83.9 uW at TT and 603.6 uW at SS at
+       11.9 % SLVT (no goal), ``vcp`` 29.1 uW
+     - reported in r39
    * - G8
      - none
-     - release run of release 1.4
-     - open
+     - r39 sign-off, IR drop 2.71 % on VDD and 2.14 % on VSS at 800 ps,
+       standard-cell power 30.28 mW
+     - met in r39
 
 Later changes to the architecture are reviewed in the same way and added to the
 table.

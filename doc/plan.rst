@@ -2365,3 +2365,18 @@ that of r28's release 1.3 grid, the drop becomes about 2.42 x 1.125 =
 (estimates), so 3 % holds unless the current at the north queue macro
 grows by more than 3 / 2.42 = 1.24 times. Sign-off's IR and power checks
 measure the drop and the power of the grade, with the workload at 800 ps.
+
+The release run r39 measured the figures of this section as the following
+table gives. The standard-cell power lies 1.0 mW above the estimate, and the
+leakage above it, because the final layout holds 11.9 % SLVT where r38
+held 7.3 %.
+
+=========================================  ==============  ==============
+Figure (run r39)                           ``vcp``         ``vcp_1g25``
+=========================================  ==============  ==============
+Standard-cell power on the workload, TT    25.10 mW        30.28 mW
+Standard-cell leakage, TT                  29.1 uW         83.9 uW
+Standard-cell leakage, SS                  253.8 uW        603.6 uW
+Static IR drop, VDD and VSS                2.42, 1.90 %    2.71, 2.14 %
+SLVT share                                 3.3 %           11.9 %
+=========================================  ==============  ==============
