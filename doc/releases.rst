@@ -28,6 +28,9 @@ Release  Run   Commit   Rebuilt at  Change
                                     fields, an ECO on the layout of release 1.1
 1.3      r33   b84d099  243f4d3     power of the standard cells, clock gates on
                                     two groups of quiet registers
+1.4      r39   dcfa5ba  dcfa5ba     the 1.25 GHz grade ``vcp_1g25`` beside
+                                    ``vcp``, the overflow goal met (README and
+                                    record r39)
 =======  ====  =======  ==========  =============================================
 
 2 Release 1.3
