@@ -220,12 +220,33 @@ goal of 30.05 uW.
 The layout pictures are ``r39_final_vcp.png`` and ``r39_final_vcp_1g25.png``
 in this folder.
 
-5 Release runs
---------------
+5 Release runs and bad inputs
+-----------------------------
 
 ``signoff run --release`` ran on the build of r39 for each configuration,
-into ``build/signoff/vcp-release`` and ``build/signoff/vcp_1g25-release``.
-Their results are given below.
+into ``build/signoff/vcp-release`` and ``build/signoff/vcp_1g25-release``,
+side by side with each other and with the second CI run of section 6.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vcp_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make check-cases`` ran on the final layout of each grade. Every own check
+failed on its bad input, as it must, at both grades.
+
+.. code-block:: text
+
+   case-skew-goal: PASS fails as it must: clock_skew slow: FAIL 51.4 ps in clk, 51.4 ps across clk and axi_clk (limit 50 ps, ...)
+   case-power-leakage: PASS fails as it must: power_breakdown: FAIL standard-cell leakage 39.08 uW over 30.05 uW
+   case-footprints: PASS fails as it must: compare_footprints: FAIL build/checks/grades/lef_pin_moved.lef against build/vcp/views/vcp.lef: 1 of ...
+   check-cases: 21 passed, 0 failed
+   (vcp_1g25)
+   case-stall: PASS fails as it must: stall_broadcast slow: FAIL stall setup slack -86.2 ps, broadcast setup slack 46.5 ps, ...
+   case-skew-goal: PASS fails as it must: clock_skew slow: FAIL 55.2 ps in clk, 55.2 ps across clk and axi_clk (limit 50 ps, ...)
+   check-cases: 21 passed, 0 failed
 
 6 Continuous integration
 ------------------------
@@ -237,8 +258,13 @@ finish and routed-netlist proof, the proof's bad input, and the function
 sign-off of both design files. Its four final sign-off runs, at 3 and 4 jobs,
 then took the machine with r39's two sign-off runs to all of its 48 GB, and
 the CI run was stopped to keep r39 whole. The final lanes now run at 2 jobs
-each (commit 4045eab), and ``.ci/run`` ran again at that commit beside the
-release runs, as given below.
+each (commit 4045eab), and ``.ci/run`` ran again at that commit in a fresh
+clone with an empty HOME, beside the release runs and ``make check-cases``,
+with the machine's memory at 22 to 35 GB.
+
+.. code-block:: text
+
+   @@CI@@
 
 7 Not checked
 -------------

@@ -32,7 +32,10 @@ wire inside the pins' access windows, and is listed.** Run r39 is a clean
 dcfa5ba, with `signoff run --release` on both configurations of the same
 build (record [runs/r39_release.rst](runs/r39_release.rst)). Sign-off gave
 SIGNOFF PASS with 28 groups at each grade, every goal of each configuration
-among them, and every own check of each grade passed on its final layout.
+among them, and the release runs SIGNOFF PASS with 29 groups and the record
+check 19 of 19 at each grade. Every own check of each grade passed on its
+final layout, and each failed on its bad input (`make check-cases`, 21 of
+21 at each grade).
 `make signoff` exited 2 on the footprint comparison alone, which
 [signoff/pending](signoff/pending) lists: both abstracts have the same size,
 origin, 1,086 pins with the same names, directions and layers, and every
