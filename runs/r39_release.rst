@@ -264,7 +264,17 @@ with the machine's memory at 22 to 35 GB.
 
 .. code-block:: text
 
-   @@CI@@
+   constrained-vcp              PASS      2970   +10:33  build/ci/constrained-vcp.log
+   layout-signoff-vcp           PASS       896   +12:13  build/ci/layout-signoff-vcp.log
+   constrained-vcp_1g25         PASS      4337   +11:16  build/ci/constrained-vcp_1g25.log
+   layout-signoff-vcp_1g25      PASS       964   +11:29  build/ci/layout-signoff-vcp_1g25.log
+   wall time +83:33, load 13.91, 12.97, 10.88 at start and 1.00, 1.01, 1.72 at the end
+   24 passed, 0 failed
+
+All 24 steps passed in 83.5 minutes. The longest were the constrained checks,
+whose two single-threaded audits a grade ran one after the other at 2 jobs
+(49.5 and 72.3 minutes under the load of the release runs). Beside nothing
+else CI is expected to take less, but no such run was made.
 
 7 Not checked
 -------------

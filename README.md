@@ -179,7 +179,7 @@ The make targets are listed in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function sign-off and both grades' flows through detailed routing with their layout checks and proofs, side by side |
+| `make ci` | the test command (`.ci/run`): function sign-off and both grades' flows through detailed routing with their layout checks and proofs, side by side (24 steps in 84 minutes at commit 4045eab, beside the release runs; record r39, section 6) |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
