@@ -183,10 +183,15 @@ set notch_y_dbu [expr {round($notch_y * $dbu)}]
 set l_dbu [list [list 0 0 $width_dbu $notch_y_dbu] [list 0 $notch_y_dbu $notch_x_dbu $height_dbu]]
 
 # A window runs from the die edge to two tracks past the inner end of its
-# pin, and two tracks to either side. A top wire can then come in on the
-# pin's own track and keep the wide-metal spacing from the obstruction.
+# pin, and two tracks to either side. Inside it only the pin's lane is open:
+# the pin, the layer's spacing to either side and one track past its inner
+# end. The rest of the window is obstructed whatever the block's routing
+# holds there, so the abstract follows from the placed pins alone and is the
+# same at every grade.
 set access_tracks 2
 set windows [dict create]
+set lanes [dict create]
+set placed_shapes {}
 set window_count 0
 
 # The SoC connects to the M9 straps alone (flow/pdn.tcl). The ends of the M5
@@ -208,92 +213,130 @@ foreach bterm [$block getBTerms] {
     }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            set layer  [[$box getTechLayer] getName]
-            set margin [expr {$access_tracks * [[$box getTechLayer] getPitch]}]
-            set rect   [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set tech_layer [$box getTechLayer]
+            set layer   [$tech_layer getName]
+            set pitch   [$tech_layer getPitch]
+            set spacing [$tech_layer getSpacing]
+            set margin  [expr {$access_tracks * $pitch}]
+            set rect    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             lassign $rect x0 y0 x1 y1
+
+            # Window, lane, and the pin's track from the edge to the lane's end
             if {$x0 == 0} {
                 set window [list 0 [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+                set lane   [list 0 [expr {$y0 - $spacing}] [expr {$x1 + $pitch}] [expr {$y1 + $spacing}]]
+                set track  [list 0 $y0 [expr {$x1 + $pitch}] $y1]
             } elseif {$x1 == $width_dbu} {
                 set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] $x1 [expr {$y1 + $margin}]]
+                set lane   [list [expr {$x0 - $pitch}] [expr {$y0 - $spacing}] $x1 [expr {$y1 + $spacing}]]
+                set track  [list [expr {$x0 - $pitch}] $y0 $x1 $y1]
             } elseif {$y0 == 0} {
                 set window [list [expr {$x0 - $margin}] 0 [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+                set lane   [list [expr {$x0 - $spacing}] 0 [expr {$x1 + $spacing}] [expr {$y1 + $pitch}]]
+                set track  [list $x0 0 $x1 [expr {$y1 + $pitch}]]
             } elseif {$y1 == $height_dbu} {
                 set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] $y1]
+                set lane   [list [expr {$x0 - $spacing}] [expr {$y0 - $pitch}] [expr {$x1 + $spacing}] $y1]
+                set track  [list $x0 [expr {$y0 - $pitch}] $x1 $y1]
             } else {
                 error "views: pin [$bterm getName] does not touch an outer edge of the die"
             }
             foreach part [clip_to_l $window $l_dbu] {
                 dict lappend windows $layer [list {*}$part [$bterm getName]]
             }
+            dict lappend lanes $layer [list {*}$lane [$bterm getName] $track]
+            lappend placed_shapes [list [$bterm getName] $layer $rect]
             incr window_count
         }
     }
 }
 
-# Windows by layer and by bins of 2 um, for the search below
+# Windows and lanes by layer and by bins of 2 um, for the search below
 set bin 2000
-set window_bins [dict create]
 set band 0
+
+proc add_to_bins {bins_name layer item} {
+    upvar $bins_name bins
+    lassign $item x0 y0 x1 y1
+    for {set bx [expr {$x0 / $::bin}]} {$bx <= ($x1 - 1) / $::bin} {incr bx} {
+        for {set by [expr {$y0 / $::bin}]} {$by <= ($y1 - 1) / $::bin} {incr by} {
+            dict lappend bins "$layer $bx $by" $item
+        }
+    }
+}
+
+set window_bins [dict create]
 dict for {layer list} $windows {
     foreach window $list {
         lassign $window x0 y0 x1 y1
         set band [expr {max($band, min($x1, $y1, $width_dbu - $x0, $height_dbu - $y0))}]
-        for {set bx [expr {$x0 / $bin}]} {$bx <= ($x1 - 1) / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= ($y1 - 1) / $bin} {incr by} {
-                dict lappend window_bins "$layer $bx $by" $window
-            }
-        }
+        add_to_bins window_bins $layer $window
     }
+}
+set lane_bins [dict create]
+dict for {layer list} $lanes {
+    foreach lane $list { add_to_bins lane_bins $layer $lane }
 }
 
 # ------------------------------------------------------------------------------
 # Block metal inside the windows
 # ------------------------------------------------------------------------------
 
-# Metal of the pin's own net becomes part of the pin, and metal of any other
-# net stays obstructed, so that a top wire can neither short to it nor pass
-# over the pin's own wire.
-set pin_extensions [dict create]
-set kept_metal [dict create]
-set kept_count 0
+# The window obstruction is written with the layer's minimum width as its
+# design rule width, so that a top wire on the pin's track may pass it at the
+# minimum spacing. Every block shape under it must therefore be of minimum
+# width. A lane may hold wire of its own pin's net on the pin's own track
+# alone, where a wire of another net of the top breaks its spacing to the
+# pin or to the obstruction.
+set covered_count 0
+set lane_count 0
+set metal_faults {}
 
 proc near_edge {rect} {
     lassign $rect x0 y0 x1 y1
     expr {$x0 < $::band || $y0 < $::band || $x1 > $::width_dbu - $::band || $y1 > $::height_dbu - $::band}
 }
 
-proc sort_into_windows {net layer rect} {
-    if {![near_edge $rect]} { return }
+proc binned {bins layer rect} {
     lassign $rect x0 y0 x1 y1
-    set own {}
-    set other {}
+    set items {}
     for {set bx [expr {$x0 / $::bin}]} {$bx <= ($x1 - 1) / $::bin} {incr bx} {
         for {set by [expr {$y0 / $::bin}]} {$by <= ($y1 - 1) / $::bin} {incr by} {
-            if {![dict exists $::window_bins "$layer $bx $by"]} { continue }
-            foreach window [dict get $::window_bins "$layer $bx $by"] {
-                set part [overlap $rect $window]
-                if {$part eq {}} { continue }
-                if {[lindex $window 4] eq $net} {
-                    lappend own $part
-                } else {
-                    lappend other $part
-                }
-            }
+            if {[dict exists $bins "$layer $bx $by"]} { lappend items {*}[dict get $bins "$layer $bx $by"] }
         }
     }
-    foreach part [lsort -unique $own] {
-        dict lappend ::pin_extensions "$net $layer" $part
-    }
+    return [lsort -unique $items]
+}
 
-    # Wire of a pin's net that reaches into a neighbour's window stays with
-    # its own pin where the two windows overlap.
-    foreach part [lsort -unique $other] {
-        foreach piece [subtract_rects [list $part] $own] {
-            dict lappend ::kept_metal $layer $piece
-            incr ::kept_count
+proc check_metal {net layer rect} {
+    if {![near_edge $rect]} { return }
+    set in_window 0
+    foreach window [binned $::window_bins $layer $rect] {
+        if {[overlap $rect $window] ne {}} { set in_window 1 }
+    }
+    if {!$in_window} { return }
+    lassign $rect x0 y0 x1 y1
+    set microns [join [lmap value $rect {micron $value}] " "]
+    if {min($x1 - $x0, $y1 - $y0) > [dict get $::min_widths $layer]} {
+        lappend ::metal_faults "$net $layer $microns wider than the layer's minimum width"
+    }
+    set in_lane 0
+    foreach lane [binned $::lane_bins $layer $rect] {
+        set part [overlap $rect [lrange $lane 0 3]]
+        if {$part eq {}} { continue }
+        set in_lane 1
+        if {[lindex $lane 4] ne $net} {
+            lappend ::metal_faults "$net $layer $microns in the lane of pin [lindex $lane 4]"
+        } elseif {![inside $part [lindex $lane 5]]} {
+            lappend ::metal_faults "$net $layer $microns off its pin's track in the lane"
         }
     }
+    if {$in_lane} { incr ::lane_count } else { incr ::covered_count }
+}
+
+set min_widths [dict create]
+foreach layer [dict keys $windows] {
+    dict set min_widths $layer [[[[ord::get_db] getTech] findLayer $layer] getWidth]
 }
 
 # Routed wires come from the router's own shape walk, because OpenROAD's
@@ -302,12 +345,12 @@ source tools/wire_shapes.tcl
 foreach net [$block getNets] {
     set name [$net getName]
     foreach shape [wire_shapes $net] {
-        sort_into_windows $name {*}$shape
+        check_metal $name {*}$shape
     }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} {
-                sort_into_windows $name [[$box getTechLayer] getName] \
+                check_metal $name [[$box getTechLayer] getName] \
                     [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                 continue
             }
@@ -315,16 +358,20 @@ foreach net [$block getNets] {
             if {$via eq "NULL"} { set via [$box getBlockVia] }
             lassign [$box getViaXY] via_x via_y
             foreach via_box [$via getBoxes] {
-                sort_into_windows $name [[$via_box getTechLayer] getName] \
+                check_metal $name [[$via_box getTechLayer] getName] \
                     [list [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
                           [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}]]
             }
         }
     }
 }
+if {[llength $metal_faults]} {
+    error "views: [llength $metal_faults] block shapes in the access windows that the abstract would not\
+        stand for: [lrange $metal_faults 0 4]"
+}
 
 # Cells keep to M1 and M2 and the macros stand well inside the die, so an
-# instance inside a window on its own layers is an error, not kept metal.
+# instance inside a window on its own layers is an error.
 set instance_layers [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -357,8 +404,9 @@ foreach inst [$block getInsts] {
 # The writer blocks each occupied layer over the bounding box of the die, not
 # over its polygon, which would close the notch to the DMA engine, and over
 # the pins too. Each obstruction is therefore cut back to the L, less the
-# access windows and the supply pins of its layer, and the metal kept in the
-# windows is added back.
+# access windows and the supply pins of its layer, and each window less its
+# lanes is added as an obstruction of its own. The writer's pins are the
+# placed pins, which the grades share.
 set raw_lef $::env(BUILD_DIR)/views_work/vcp_bbox.lef
 file mkdir [file dirname $raw_lef]
 write_abstract_lef -bloat_occupied_layers $raw_lef
@@ -399,10 +447,13 @@ proc obstruction_rects {layer raw_rects} {
             }
         }
     }
-    if {[dict exists $::kept_metal $layer]} {
-        lappend rects {*}[dict get $::kept_metal $layer]
-    }
     return $rects
+}
+
+proc window_obstruction_rects {layer} {
+    set regions [lmap window [dict get $::windows $layer] { lrange $window 0 3 }]
+    set holes   [lmap lane [dict get $::lanes $layer] { lrange $lane 0 3 }]
+    return [subtract_rects $regions $holes]
 }
 
 set source [open $raw_lef r]
@@ -411,7 +462,7 @@ set pin ""
 set in_obs 0
 set skip 0
 set obs_layers {}
-set extended 0
+set window_rects 0
 set dropped 0
 while {[gets $source line] >= 0} {
     if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} { set skip 0 }
@@ -427,6 +478,14 @@ while {[gets $source line] >= 0} {
             puts $target "    LAYER $layer ;"
             foreach rect [obstruction_rects $layer $raw_rects] {
                 puts $target [lef_rect "     " $rect]
+            }
+        }
+        foreach layer [lsort [dict keys $windows]] {
+            set rule_width [micron [dict get $min_widths $layer]]
+            puts $target "    LAYER $layer DESIGNRULEWIDTH $rule_width ;"
+            foreach rect [window_obstruction_rects $layer] {
+                puts $target [lef_rect "     " $rect]
+                incr window_rects
             }
         }
         puts $target $line
@@ -451,35 +510,22 @@ while {[gets $source line] >= 0} {
         continue
     }
     puts $target $line
-    if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] &&
-        [dict exists $pin_extensions "$pin $layer"]} {
-        set pin_rect [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-        set parts [lsort -unique [dict get $pin_extensions "$pin $layer"]]
-        foreach part $parts {
-            set covered [inside $part $pin_rect]
-            foreach other $parts {
-                if {$other ne $part && [inside $part $other]} { set covered 1 }
-            }
-            if {!$covered} {
-                puts $target [lef_rect $indent $part]
-                incr extended
-            }
-        }
-        dict unset pin_extensions "$pin $layer"
-    }
 }
 close $source
 close $target
-puts "views: $window_count access windows, $kept_count pieces of other nets kept obstructed in them,\
-    $extended pin shapes added from the pins' own wires"
+puts "views: $window_count access windows on [join [lsort [dict keys $windows]] {, }], obstructed less their\
+    pins' lanes in $window_rects rectangles"
+puts "views: $covered_count block shapes inside the windows under their obstructions, $lane_count of the\
+    pins' own nets in their lanes"
 puts "views: $dropped supply pin shapes off $supply_layer left out"
 
 # ------------------------------------------------------------------------------
 # Abstract as written
 # ------------------------------------------------------------------------------
 
-# The notch is free, every signal pin shape is clear of the obstructions of
-# its layer, and the supply pins lie on the supply layer alone.
+# The notch is free, the signal pin shapes are the placed pins, each at the
+# layer's spacing or more from the obstructions of its layer, and the supply
+# pins lie on the supply layer alone.
 set lef [open $views/vcp.lef r]
 set in_obs 0
 set pin ""
@@ -513,12 +559,18 @@ close $lef
 
 set obs_count 0
 dict for {layer rects} $obstructions { incr obs_count [llength $rects] }
+if {[lsort $signal_shapes] ne [lsort $placed_shapes]} {
+    error "views: the signal pin shapes of the abstract are not the placed pins"
+}
 foreach item $signal_shapes {
     lassign $item pin layer rect
     if {![dict exists $obstructions $layer]} { continue }
+    set spacing [[[[ord::get_db] getTech] findLayer $layer] getSpacing]
+    lassign $rect x0 y0 x1 y1
+    set reach [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
     foreach obstruction [dict get $obstructions $layer] {
-        if {[overlap $rect $obstruction] ne {}} {
-            error "views: pin shape of $pin on $layer lies under an obstruction"
+        if {[overlap $reach $obstruction] ne {}} {
+            error "views: pin shape of $pin on $layer lies under an obstruction or within its spacing"
         }
     }
 }
@@ -526,5 +578,5 @@ set supply_layers [lsort -unique $supply_layers]
 if {$supply_layers ne $supply_layer} {
     error "views: supply pins on $supply_layers, not on $supply_layer alone"
 }
-puts "views: $obs_count obstructions, none in the notch, [llength $signal_shapes] signal pin shapes clear of them,\
-    supply pins on $supply_layer alone"
+puts "views: $obs_count obstructions, none in the notch, [llength $signal_shapes] signal pin shapes,\
+    the placed pins, at the spacing of their layer or more from them, supply pins on $supply_layer alone"
