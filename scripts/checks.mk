@@ -342,18 +342,21 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 # ------------------------------------------------------------------------------
 
 # The cluster places either grade in one floorplan, so the two abstracts
-# must agree in outline, origin and every pin. Obstructions are reported.
+# must agree in outline, origin, every pin and the obstructions of every
+# access window.
 GRADE_CHECKS   := build/checks/grades
 FOOTPRINT_LEFS ?= build/vcp/views/vcp.lef build/vcp_1g25/views/vcp.lef
 DESIGN_FILES   := design.json designs/vcp_1g25.json
 
-.PHONY: compare-footprints case-footprints check-designs case-designs
+compare_footprints = python3 scripts/compare_footprints.py --tech $(TECH_LEF)
+
+.PHONY: compare-footprints case-footprints case-footprints-window check-designs case-designs
 
 $(GRADE_CHECKS):
 	mkdir -p $@
 
 compare-footprints: scripts/compare_footprints.py | $(GRADE_CHECKS)
-	@python3 scripts/compare_footprints.py $(FOOTPRINT_LEFS) > $(GRADE_CHECKS)/footprints.log 2>&1; \
+	@$(compare_footprints) $(FOOTPRINT_LEFS) > $(GRADE_CHECKS)/footprints.log 2>&1; \
 	    $(call check_result,compare_footprints,$(GRADE_CHECKS)/footprints.log)
 
 # Bad input: this grade's abstract with one pin moved along its edge
@@ -362,9 +365,24 @@ case-footprints: scripts/compare_footprints.py tests/cases/lef_pin_moved.sed | $
 	    { echo "case-footprints: FAIL cannot read $(BUILD_DIR)/views/vcp.lef"; exit 1; }
 	@if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef; then \
 	    echo "case-footprints: FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
-	@python3 scripts/compare_footprints.py $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef \
+	@$(compare_footprints) $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef \
 	    > $(GRADE_CHECKS)/lef_pin_moved.log 2>&1; \
 	    $(call expect_failure,case-footprints,$(GRADE_CHECKS)/lef_pin_moved.log,compare_footprints: FAIL .*: 1 of [0-9]+ pins differ \(axi_araddr\[0\]\))
+
+# bad_abstract CASE SED: this grade's abstract through the sed script, into
+# $(GRADE_CHECKS)/$(GRADE)_SED.lef
+bad_abstract = sed -f tests/cases/$(2).sed $(BUILD_DIR)/views/vcp.lef > $(GRADE_CHECKS)/$(GRADE)_$(2).lef || \
+    { echo "$(1): FAIL cannot read $(BUILD_DIR)/views/vcp.lef"; exit 1; }; \
+    if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/$(GRADE)_$(2).lef; then \
+        echo "$(1): FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
+
+# Bad input: this grade's abstract with the obstruction beside one pin's
+# lane narrowed
+case-footprints-window: scripts/compare_footprints.py tests/cases/lef_window_opened.sed | $(GRADE_CHECKS)
+	@$(call bad_abstract,case-footprints-window,lef_window_opened)
+	@$(compare_footprints) $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/$(GRADE)_lef_window_opened.lef \
+	    > $(GRADE_CHECKS)/$(GRADE)_lef_window_opened.log 2>&1; \
+	    $(call expect_failure,case-footprints-window,$(GRADE_CHECKS)/$(GRADE)_lef_window_opened.log,compare_footprints: FAIL .*: obstructions differ in 1 of [0-9]+ access windows \(ld_ready\[7\]\))
 
 # The grades share RTL, bench and flow, and differ in their clock periods
 check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
@@ -412,7 +430,7 @@ check-lanes8: $(LANES8)/obj/vcp_tb
 CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
                case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
                case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
-               case-footprints case-designs
+               case-footprints case-footprints-window case-designs
 
 # Every case runs, and a case counts as passed only where it printed its
 # PASS line, so that one that stopped early counts as failed

@@ -4,18 +4,21 @@
 # ==============================================================================
 
 import argparse
-import re
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("reference", help="LEF of the reference grade")
 parser.add_argument("other", help="LEF of the other grade")
 parser.add_argument("--macro", default="vcp", help="macro compared")
+parser.add_argument("--tech", help="technology LEF, for the pitches of the access windows")
+parser.add_argument("--window-tracks", type=int, default=2,
+                    help="tracks by which an access window reaches past its pin")
 parser.add_argument("--show", type=int, default=20, help="differences listed of each kind")
 args = parser.parse_args()
 
 # Shapes compare in database units, so that 0.1 and 0.10 are one coordinate
 UNITS = 1000
+SUPPLY_USES = ("POWER", "GROUND")
 
 
 def fail(message):
@@ -40,7 +43,7 @@ def statements(path):
         if not line.strip():
             continue
         # Block openers and END lines carry no semicolon
-        if not words and line.split()[0] in ("MACRO", "PIN", "PORT", "OBS", "END"):
+        if not words and line.split()[0] in ("MACRO", "PIN", "PORT", "OBS", "END", "LAYER") and ";" not in line:
             yield line.split()
             continue
         for word in line.split():
@@ -78,6 +81,16 @@ def shape(words, path, where):
     fail(f"{path}: {where} has a {kind}, which this check does not read")
 
 
+def layer_key(words, path, where):
+    """Layer of a PORT or OBS with its spacing or design rule width, if any"""
+    if len(words) == 2:
+        return words[1]
+    if len(words) == 4 and words[2] in ("SPACING", "DESIGNRULEWIDTH"):
+        value = coordinates(words[3:], path, where)[0]
+        return f"{words[1]} {words[2]} {value / UNITS:g}"
+    fail(f"{path}: {where} has LAYER {' '.join(words[1:])}, which this check does not read")
+
+
 def read_macro(path, name):
     header = {}
     pins = {}
@@ -112,8 +125,8 @@ def read_macro(path, name):
             block, layer = "PORT", None
         elif keyword == "OBS":
             block, layer = "OBS", None
-        elif keyword == "LAYER":
-            layer = words[1]
+        elif keyword == "LAYER" and block is not None:
+            layer = layer_key(words, path, f"pin {pin}" if block == "PORT" else "OBS")
         elif keyword in ("RECT", "POLYGON"):
             where = f"pin {pin}" if block == "PORT" else "OBS"
             if layer is None or block is None:
@@ -136,15 +149,27 @@ def read_macro(path, name):
     return header, pins, obstructions
 
 
+def read_pitches(path):
+    """Routing pitch of each layer across its direction"""
+    pitches = {}
+    layer = None
+    for words in statements(path):
+        if words[0] == "LAYER" and len(words) == 2:
+            layer = words[1]
+            direction, values = None, None
+        elif layer is not None and words[0] == "DIRECTION":
+            direction = words[1]
+        elif layer is not None and words[0] == "PITCH":
+            values = coordinates(words[1:], path, f"LAYER {layer}")
+        elif layer is not None and words == ["END", layer]:
+            if values:
+                pitches[layer] = values[-1 if direction == "HORIZONTAL" else 0]
+            layer = None
+    return pitches
+
+
 reference = read_macro(args.reference, args.macro)
 other = read_macro(args.other, args.macro)
-
-# ------------------------------------------------------------------------------
-# Outline, pins and obstructions
-# ------------------------------------------------------------------------------
-
-failures = []
-notes = []
 
 
 def listed(items):
@@ -158,10 +183,6 @@ def show_shape(key):
     return f"{layer} {kind} " + " ".join(f"{value / UNITS:g}" for value in values)
 
 
-# The outline, origin and class place the macro in the cluster's floorplan
-OUTLINE = ("SIZE", "FOREIGN", "ORIGIN", "CLASS", "SYMMETRY", "SITE")
-
-
 def statement_text(header, keyword):
     def word(text):
         try:
@@ -170,6 +191,27 @@ def statement_text(header, keyword):
             return text
     return " ; ".join(" ".join(word(text) for text in value.split()) for value in header.get(keyword, [])) or "none"
 
+
+def size_of(macro, path):
+    words = statement_text(macro[0], "SIZE").split()
+    if len(words) != 3 or words[1] != "BY":
+        fail(f"{path}: MACRO {args.macro} has no SIZE")
+    return round(float(words[0]) * UNITS), round(float(words[2]) * UNITS)
+
+
+def rect_of(key):
+    return key[2:6] if key[1] == "RECT" else None
+
+
+# ------------------------------------------------------------------------------
+# Outline and pins
+# ------------------------------------------------------------------------------
+
+failures = []
+notes = []
+
+# The outline, origin and class place the macro in the cluster's floorplan
+OUTLINE = ("SIZE", "FOREIGN", "ORIGIN", "CLASS", "SYMMETRY", "SITE")
 
 for keyword in OUTLINE:
     mine, theirs = statement_text(reference[0], keyword), statement_text(other[0], keyword)
@@ -227,20 +269,134 @@ if differing:
 if attribute_notes:
     notes.append(f"pin statements that differ and are not compared: {listed(attribute_notes)}")
 
-# Obstructions are reported, since each grade's own routing may leave
-# different openings without moving a pin
+# ------------------------------------------------------------------------------
+# Obstructions inside the access windows
+# ------------------------------------------------------------------------------
+
+# A window reaches from the die edge past the pin by the window tracks, on
+# the pin's layer, as flow/views.tcl opens it. The windows of both abstracts
+# are compared, so that a pin moved in one also compares the obstructions at
+# its old and new place.
+if not args.tech:
+    fail("no technology LEF (--tech) for the pitches of the access windows")
+pitches = read_pitches(args.tech)
+width, height = size_of(reference, args.reference)
+
+
+def windows_of(pins):
+    windows = []
+    for name, pin in pins.items():
+        if pin["attributes"].get("USE") in SUPPLY_USES:
+            continue
+        for key in pin["shapes"]:
+            rect = rect_of(key)
+            layer = key[0].split()[0]
+            if rect is None:
+                fail(f"pin {name} has a {key[1]} on {layer}, for which this check opens no window")
+            if layer not in pitches:
+                fail(f"no pitch of {layer} in {args.tech}")
+            reach = args.window_tracks * pitches[layer]
+            x0, y0, x1, y1 = rect
+            grown = [x0 - reach, y0 - reach, x1 + reach, y1 + reach]
+            if x0 == 0:
+                grown[0] = 0
+            elif x1 == width:
+                grown[2] = width
+            elif y0 == 0:
+                grown[1] = 0
+            elif y1 == height:
+                grown[3] = height
+            else:
+                continue
+            windows.append((name, layer, (max(grown[0], 0), max(grown[1], 0),
+                                          min(grown[2], width), min(grown[3], height))))
+    return windows
+
+
+def overlap(a, b):
+    x0, y0, x1, y1 = max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])
+    return (x0, y0, x1, y1) if x0 < x1 and y0 < y1 else None
+
+
+BIN = 2 * UNITS
+
+
+def binned(obstructions):
+    """Obstruction rectangles by metal layer and 2 um bin, each with its layer key"""
+    bins = {}
+    for key_layer, keys in obstructions.items():
+        for key in keys:
+            rect = rect_of(key)
+            if rect is None:
+                fail(f"an obstruction POLYGON on {key_layer}, which this check does not compare")
+            for bx in range(rect[0] // BIN, (rect[2] - 1) // BIN + 1):
+                for by in range(rect[1] // BIN, (rect[3] - 1) // BIN + 1):
+                    bins.setdefault((key_layer.split()[0], bx, by), set()).add((key_layer, rect))
+    return bins
+
+
+def within(bins, layer, window):
+    """Obstructions of the layer clipped to the window, by layer key"""
+    found = set()
+    for bx in range(window[0] // BIN, (window[2] - 1) // BIN + 1):
+        for by in range(window[1] // BIN, (window[3] - 1) // BIN + 1):
+            found |= bins.get((layer, bx, by), set())
+    clipped = {}
+    for key_layer, rect in found:
+        part = overlap(rect, window)
+        if part:
+            clipped.setdefault(key_layer, []).append(part)
+    return clipped
+
+
+def first_difference(mine, theirs, window):
+    """First point of the window covered by one set of rectangles and not the other"""
+    xs = sorted({window[0], window[2]} | {value for rect in mine + theirs for value in (rect[0], rect[2])})
+    ys = sorted({window[1], window[3]} | {value for rect in mine + theirs for value in (rect[1], rect[3])})
+    for xa, xb in zip(xs, xs[1:]):
+        for ya, yb in zip(ys, ys[1:]):
+            covered = [any(r[0] <= xa and r[2] >= xb and r[1] <= ya and r[3] >= yb for r in rects)
+                       for rects in (mine, theirs)]
+            if covered[0] != covered[1]:
+                return (xa, ya, xb, yb), covered[0]
+    return None
+
+
+windows = sorted(set(windows_of(reference_pins)) | set(windows_of(other_pins)))
+if not windows:
+    failures.append("no access window")
+reference_bins, other_bins = binned(reference[2]), binned(other[2])
+window_faults = {}
+for name, layer, window in windows:
+    mine, theirs = within(reference_bins, layer, window), within(other_bins, layer, window)
+    for key_layer in sorted(set(mine) | set(theirs)):
+        difference = first_difference(mine.get(key_layer, []), theirs.get(key_layer, []), window)
+        if difference:
+            cell, in_reference = difference
+            window_faults.setdefault(name, []).append(
+                f"{key_layer} x {cell[0] / UNITS:g} to {cell[2] / UNITS:g}, y {cell[1] / UNITS:g} to "
+                f"{cell[3] / UNITS:g} obstructed only in the {'reference' if in_reference else 'other'}")
+for number, name in enumerate(sorted(window_faults)):
+    if number < args.show:
+        print(f"window of {name}: {'; '.join(window_faults[name])}")
+if window_faults:
+    failures.append(f"obstructions differ in {len(window_faults)} of {len(windows)} access windows "
+                    f"({listed(window_faults)})")
+
+# Obstructions outside the windows are reported as a whole
 reference_obstructions, other_obstructions = reference[2], other[2]
 obstruction_layers = sorted(set(reference_obstructions) | set(other_obstructions))
 changed = []
-for layer in obstruction_layers:
-    mine = reference_obstructions.get(layer, set())
-    theirs = other_obstructions.get(layer, set())
+for key_layer in obstruction_layers:
+    mine = reference_obstructions.get(key_layer, set())
+    theirs = other_obstructions.get(key_layer, set())
     if mine != theirs:
-        changed.append(layer)
-        print(f"obstruction {layer}: {len(mine - theirs)} shapes only in the reference, "
+        changed.append(key_layer)
+        print(f"obstruction {key_layer}: {len(mine - theirs)} shapes only in the reference, "
               f"{len(theirs - mine)} only in the other")
 if changed:
-    notes.append(f"obstructions differ on {len(changed)} of {len(obstruction_layers)} layers ({listed(changed)})")
+    notes.append(f"obstruction shapes differ on {len(changed)} of {len(obstruction_layers)} layers "
+                 f"({listed(changed)}), which outside the windows is not judged")
 
 # ------------------------------------------------------------------------------
 # Result
@@ -250,15 +406,17 @@ size = statement_text(reference[0], "SIZE")
 shapes = sum(len(pin["shapes"]) for pin in reference_pins.values())
 print(f"FIGURE footprint_pins {len(reference_pins)}")
 print(f"FIGURE footprint_pins_differing {len(differing) + len(missing) + len(extra)}")
+print(f"FIGURE footprint_windows {len(windows)}")
+print(f"FIGURE footprint_windows_differing {len(window_faults)}")
 print(f"FIGURE footprint_obstruction_layers_differing {len(changed)}")
 for note in notes:
     print(f"note: {note}")
 if failures:
     print(f"compare_footprints: FAIL {args.other} against {args.reference}: {'; '.join(failures)}")
     sys.exit(1)
-obstruction_text = (f"differ on {len(changed)} of {len(obstruction_layers)} layers" if changed
-                    else f"equal on {len(obstruction_layers)} layers")
+obstruction_text = (f"obstruction shapes outside them differ on {len(changed)} of {len(obstruction_layers)} layers"
+                    if changed else f"every obstruction shape equal on {len(obstruction_layers)} layers")
 print(f"compare_footprints: PASS {args.other} against {args.reference}: SIZE {size}, FOREIGN "
       f"{statement_text(reference[0], 'FOREIGN')}, ORIGIN {statement_text(reference[0], 'ORIGIN')} and CLASS "
       f"{statement_text(reference[0], 'CLASS')} equal; {len(reference_pins)} pins equal in direction, use, layers "
-      f"and {shapes} shapes; obstructions {obstruction_text}")
+      f"and {shapes} shapes; obstructions equal in {len(windows)} access windows; {obstruction_text}")
