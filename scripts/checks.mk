@@ -343,14 +343,17 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 
 # The cluster places either grade in one floorplan, so the two abstracts
 # must agree in outline, origin, every pin and the obstructions of every
-# access window.
+# access window. The compact level has its own outline and keeps the pin
+# names, directions, sides and order of vcp.
 GRADE_CHECKS   := build/checks/grades
 FOOTPRINT_LEFS ?= build/vcp/views/vcp.lef build/vcp_1g25/views/vcp.lef
+COMPACT_LEFS   ?= build/vcp/views/vcp.lef build/vcp_compact/views/vcp.lef
 DESIGN_FILES   := design.json designs/vcp_1g25.json
 
 compare_footprints = python3 scripts/compare_footprints.py --tech $(TECH_LEF)
 
-.PHONY: compare-footprints case-footprints case-footprints-window check-designs case-designs
+.PHONY: compare-footprints case-footprints case-footprints-window compare-pin-order case-pin-order \
+        check-designs case-designs
 
 $(GRADE_CHECKS):
 	mkdir -p $@
@@ -358,6 +361,10 @@ $(GRADE_CHECKS):
 compare-footprints: scripts/compare_footprints.py | $(GRADE_CHECKS)
 	@$(compare_footprints) $(FOOTPRINT_LEFS) > $(GRADE_CHECKS)/footprints.log 2>&1; \
 	    $(call check_result,compare_footprints,$(GRADE_CHECKS)/footprints.log)
+
+compare-pin-order: scripts/compare_footprints.py | $(GRADE_CHECKS)
+	@$(compare_footprints) --names-sides-order $(COMPACT_LEFS) > $(GRADE_CHECKS)/pin_order.log 2>&1; \
+	    $(call check_result,compare_footprints,$(GRADE_CHECKS)/pin_order.log)
 
 # Bad input: this grade's abstract with one pin moved along its edge
 case-footprints: scripts/compare_footprints.py tests/cases/lef_pin_moved.sed | $(GRADE_CHECKS)
@@ -383,6 +390,14 @@ case-footprints-window: scripts/compare_footprints.py tests/cases/lef_window_ope
 	@$(compare_footprints) $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/$(GRADE)_lef_window_opened.lef \
 	    > $(GRADE_CHECKS)/$(GRADE)_lef_window_opened.log 2>&1; \
 	    $(call expect_failure,case-footprints-window,$(GRADE_CHECKS)/$(GRADE)_lef_window_opened.log,compare_footprints: FAIL .*: obstructions differ in 1 of [0-9]+ access windows \(ld_ready\[7\]\))
+
+# Bad input: this grade's abstract with two pins swapped along the south
+# edge and one moved from the east edge to the west
+case-pin-order: scripts/compare_footprints.py tests/cases/lef_pin_order_changed.sed | $(GRADE_CHECKS)
+	@$(call bad_abstract,case-pin-order,lef_pin_order_changed)
+	@$(compare_footprints) --names-sides-order $(BUILD_DIR)/views/vcp.lef \
+	    $(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.lef > $(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.log 2>&1; \
+	    $(call expect_failure,case-pin-order,$(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.log,compare_footprints order: FAIL .*: 1 of [0-9]+ pins on another side \(scan_out\[0\]\); order differs on the south side from ld_ready\[7\])
 
 # The grades share RTL, bench and flow, and differ in their clock periods
 check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
@@ -430,7 +445,7 @@ check-lanes8: $(LANES8)/obj/vcp_tb
 CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
                case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
                case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
-               case-footprints case-footprints-window case-designs
+               case-footprints case-footprints-window case-pin-order case-designs
 
 # Every case runs, and a case counts as passed only where it printed its
 # PASS line, so that one that stopped early counts as failed

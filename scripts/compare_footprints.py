@@ -1,24 +1,27 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# compare_footprints.py: footprints of two grades' abstracts compared
+# compare_footprints.py: footprints of two levels' abstracts compared
 # ==============================================================================
 
 import argparse
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("reference", help="LEF of the reference grade")
-parser.add_argument("other", help="LEF of the other grade")
+parser.add_argument("reference", help="LEF of the reference level")
+parser.add_argument("other", help="LEF of the other level")
 parser.add_argument("--macro", default="vcp", help="macro compared")
 parser.add_argument("--tech", help="technology LEF, for the pitches of the access windows")
 parser.add_argument("--window-tracks", type=int, default=2,
                     help="tracks by which an access window reaches past its pin")
+parser.add_argument("--names-sides-order", action="store_true",
+                    help="compare only the pin names, directions, uses, sides and order along each side")
 parser.add_argument("--show", type=int, default=20, help="differences listed of each kind")
 args = parser.parse_args()
 
 # Shapes compare in database units, so that 0.1 and 0.10 are one coordinate
 UNITS = 1000
 SUPPLY_USES = ("POWER", "GROUND")
+SIDES = ("west", "north", "south", "east")
 
 
 def fail(message):
@@ -199,9 +202,98 @@ def size_of(macro, path):
     return round(float(words[0]) * UNITS), round(float(words[2]) * UNITS)
 
 
+def signal_pins(macro):
+    return {name: pin for name, pin in macro[1].items() if pin["attributes"].get("USE") not in SUPPLY_USES}
+
+
 def rect_of(key):
     return key[2:6] if key[1] == "RECT" else None
 
+
+# ------------------------------------------------------------------------------
+# Names, sides and order
+# ------------------------------------------------------------------------------
+
+def sides_of(macro, path):
+    """Signal pins by side, each side in order of position along its edge"""
+    width, height = size_of(macro, path)
+    placed = {side: [] for side in SIDES}
+    faults = []
+    for name, pin in signal_pins(macro).items():
+        found = {}
+        for key in pin["shapes"]:
+            rect = rect_of(key)
+            if rect is None:
+                continue
+            x0, y0, x1, y1 = rect
+            if x0 == 0:
+                found.setdefault("west", []).append(y0 + y1)
+            if x1 == width:
+                found.setdefault("east", []).append(y0 + y1)
+            if y0 == 0:
+                found.setdefault("south", []).append(x0 + x1)
+            if y1 == height:
+                found.setdefault("north", []).append(x0 + x1)
+        if len(found) != 1:
+            faults.append(f"{name} on {len(found)} edges")
+            continue
+        side, positions = found.popitem()
+        placed[side].append((min(positions), name))
+    if faults:
+        fail(f"{path}: pins not on exactly one edge of the outline: {listed(faults)}")
+    return {side: [name for _, name in sorted(pins)] for side, pins in placed.items()}
+
+
+if args.names_sides_order:
+    failures = []
+    mine, theirs = signal_pins(reference), signal_pins(other)
+    if not mine:
+        fail(f"{args.reference} has no signal pin")
+    names_mine = set(reference[1])
+    names_theirs = set(other[1])
+    if names_mine != names_theirs:
+        failures.append(f"{len(names_mine - names_theirs)} pins only in the reference, "
+                        f"{len(names_theirs - names_mine)} only in the other")
+        print(f"pins only in {args.reference}: {listed(names_mine - names_theirs)}")
+        print(f"pins only in {args.other}: {listed(names_theirs - names_mine)}")
+    differing = []
+    for name in sorted(names_mine & names_theirs):
+        for keyword in ("DIRECTION", "USE"):
+            first = reference[1][name]["attributes"].get(keyword)
+            second = other[1][name]["attributes"].get(keyword)
+            if first != second:
+                differing.append(name)
+                print(f"pin {name}: {keyword} {first} against {second}")
+    if differing:
+        failures.append(f"{len(set(differing))} pins differ in direction or use ({listed(set(differing))})")
+
+    # Side of each pin, then the order of the pins that both have on a side
+    sides_mine, sides_theirs = sides_of(reference, args.reference), sides_of(other, args.other)
+    side_mine = {name: side for side, names in sides_mine.items() for name in names}
+    side_theirs = {name: side for side, names in sides_theirs.items() for name in names}
+    moved = sorted(name for name in set(side_mine) & set(side_theirs) if side_mine[name] != side_theirs[name])
+    for name in moved[: args.show]:
+        print(f"pin {name}: {side_mine[name]} against {side_theirs[name]}")
+    if moved:
+        failures.append(f"{len(moved)} of {len(mine)} pins on another side ({listed(moved)})")
+    counts = []
+    for side in SIDES:
+        order_mine = [name for name in sides_mine[side] if side_theirs.get(name) == side]
+        order_theirs = [name for name in sides_theirs[side] if side_mine.get(name) == side]
+        counts.append(f"{side} {len(sides_mine[side])}")
+        if order_mine != order_theirs:
+            index = next(index for index, (first, second) in enumerate(zip(order_mine, order_theirs))
+                         if first != second)
+            print(f"{side} order: from position {index + 1} {' '.join(order_mine[index:index + 4])} "
+                  f"against {' '.join(order_theirs[index:index + 4])}")
+            failures.append(f"order differs on the {side} side from {order_mine[index]}")
+    print(f"FIGURE footprint_signal_pins {len(mine)}")
+    if failures:
+        print(f"compare_footprints order: FAIL {args.other} against {args.reference}: {'; '.join(failures)}")
+        sys.exit(1)
+    print(f"compare_footprints order: PASS {args.other} against {args.reference}: {len(reference[1])} pins equal "
+          f"in name, direction and use; signal pins on the same sides in the same order ({', '.join(counts)})")
+    sys.exit(0)
 
 # ------------------------------------------------------------------------------
 # Outline and pins
