@@ -353,7 +353,7 @@ DESIGN_FILES   := design.json designs/vcp_1g25.json
 compare_footprints = python3 scripts/compare_footprints.py --tech $(TECH_LEF)
 
 .PHONY: compare-footprints case-footprints case-footprints-window compare-pin-order case-pin-order \
-        check-designs case-designs
+        case-views-window check-designs case-designs
 
 $(GRADE_CHECKS):
 	mkdir -p $@
@@ -398,6 +398,20 @@ case-pin-order: scripts/compare_footprints.py tests/cases/lef_pin_order_changed.
 	@$(compare_footprints) --names-sides-order $(BUILD_DIR)/views/vcp.lef \
 	    $(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.lef > $(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.log 2>&1; \
 	    $(call expect_failure,case-pin-order,$(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.log,compare_footprints order: FAIL .*: 1 of [0-9]+ pins on another side \(scan_out\[0\]\); order differs on the south side from ld_ready\[7\])
+
+# Bad input: this grade's final layout with a VSS shape in the lane of one
+# pin and one too wide under a window obstruction, which the views must
+# refuse to write
+VIEWS_CASE := $(CASES)/views_window_metal
+
+case-views-window: $(BUILD_DIR)/9_final.gds flow/views.tcl tests/cases/views_window_metal.tcl | $(CASES)
+	@mkdir -p $(VIEWS_CASE)
+	@CASE_DB=$(BUILD_DIR)/9_final.odb CASE_OUT=$(VIEWS_CASE)/9_final.odb \
+	    $(call run_layout,tests/cases/views_window_metal.tcl,$(VIEWS_CASE)/case_db.log) || \
+	    { echo "case-views-window: FAIL the bad layout was not written, see $(VIEWS_CASE)/case_db.log"; exit 1; }
+	@BUILD_DIR=$(VIEWS_CASE) VIEWS_DIR=$(VIEWS_CASE)/views THREADS=$(VIEWS_THREADS) \
+	    $(call run_layout,flow/views.tcl,$(VIEWS_CASE)/views.log); \
+	    $(call expect_failure,case-views-window,$(VIEWS_CASE)/views.log,views: 2 block shapes in the access windows .*VSS M7 39.424 0.09 39.456 0.13 in the lane of pin ld_ready.7.*VSS M5 39.216 0.1 39.264 0.17 wider)
 
 # The grades share RTL, bench and flow, and differ in their clock periods
 check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
@@ -445,7 +459,7 @@ check-lanes8: $(LANES8)/obj/vcp_tb
 CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
                case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
                case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
-               case-footprints case-footprints-window case-pin-order case-designs
+               case-footprints case-footprints-window case-pin-order case-views-window case-designs
 
 # Every case runs, and a case counts as passed only where it printed its
 # PASS line, so that one that stopped early counts as failed
