@@ -552,16 +552,20 @@ commit e7b415a, which writes them into ``build/vcp_eco/views`` and
 in release 1.4 (run r39, ``ld_*`` inputs), against 98.0 ps in release 1.3
 (run r33) and 115.5 ps in release 1.2 (run r27).
 
-The LEF footprints of the two grades are equal, with the same size, origin
-and class, and every pin on the same layers with the same shapes, direction
-and use. ``make compare-footprints`` compares the two hand-off abstracts
+The LEF abstracts of the two grades are equal. Each pin is written as the
+floorplan placed it, and each access window is obstructed from the pins
+alone, so neither depends on a grade's routing. Written from the final
+layouts of run r39, the two abstracts are equal byte for byte (run r40). The
+abstracts that r39 handed off were written from each grade's routed wire in
+the windows and differ in 344 of 1,086 pins and in the obstructions of M4
+to M7. ``make compare-footprints`` compares the two hand-off abstracts
 (``build/vcp/views/vcp.lef`` and ``build/vcp_1g25/views/vcp.lef``) and fails
-on any difference in these. It lists the obstructions that differ without
-failing, because the routing of each grade may leave other openings inside
-the L without moving a pin. ``make signoff`` runs it once the views of both
-grades stand, and ``make case-footprints`` shows it failing on an abstract
-with one pin moved along its edge. Its result on the views of release 1.4 is
-given in the record of run r39.
+on any difference in size, origin or class, in a pin's name, direction, use,
+layer or shape, or in the area obstructed inside an access window.
+``make signoff`` runs it once the views of both grades stand.
+``make case-footprints`` and ``make case-footprints-window`` show it failing
+on an abstract with one pin moved along its edge and on one with the
+obstruction beside one pin narrowed.
 
 ``make views GRADE=G`` builds the views below from the final database of
 grade G. Each view, the make target and script that produce it, and the
@@ -575,8 +579,8 @@ View                File                    Produced by                     ``vc
 ==================  ======================  ==============================  ==========
 GDS                 ``vcp.gds``             ``make views``, a copy of the   r21, r26
                                             merged ``9_final.gds``
-LEF abstract        ``vcp.lef``             ``make views``,                 r21, r26
-                                            ``flow/views.tcl``
+LEF abstract        ``vcp.lef``             ``make views``,                 r21, r26,
+                                            ``flow/views.tcl``              r40
 Netlist             ``vcp.v``               ``make views``,                 r21, r26
                                             ``flow/views.tcl``
 Liberty, SS         ``vcp_ss.lib``          ``make views``,                 r21, r26
@@ -614,16 +618,27 @@ L, and the notch carries no obstruction. The technology LEF defines no
 overlap layer that could state the L, so a placer that takes a macro's whole
 size as occupied must be told that the notch is free.
 
-Each signal pin keeps an access window that is free of obstruction on the
-pin's own layer. The window runs from the die edge to two tracks past the
-inner end of the pin and two tracks to either side of it, so a wire of the
-SoC comes in on the pin's own track. The window is 0.18 um deep on M4 and M5
-and 0.198 um on M6 and M7. The windows of neighbouring pins merge, so the
-load, store and AXI4-Lite pins each lie in one open strip along their edge.
-Block metal inside a window is written as drawn. Wire of the pin's own net
-becomes part of the pin, and metal of any other net stays obstructed. Outside
-the windows M1 to M8 are obstructed over the whole L, and M9 between its
-straps.
+Each signal pin has an access window on its own layer, from the die edge to
+two tracks past the inner end of the pin and two tracks to either side of it
+(0.18 um deep on M4 and M5, 0.198 um on M6 and M7). Inside the window only
+the pin's lane is open: the pin, the layer's minimum spacing to either side
+of it and one track past its inner end, so a wire of the SoC comes in on the
+pin's own track. The rest of the window is obstructed, whatever the block's
+routing holds there, with the layer's minimum width as the obstruction's
+design rule width (``DESIGNRULEWIDTH``), so that the SoC's wire may pass it
+at the minimum spacing. Without that width the router of the LEF check
+spaces the wire from the obstruction as from wide metal, and the abstract of
+``vcp`` gave 2,157 violations (run r40). Outside the windows M1 to M8 are
+obstructed over the whole L, and M9 between its straps.
+
+The lane holds no metal but the pin's own wire, on its track and at most one
+track past the pin, where a wire of another net has no room between the pin
+and the obstruction. The views script stops on a block shape under a window
+obstruction wider than the layer's minimum width, on metal of another net in
+a lane and on a pin's own wire off its track in the lane, and
+``make case-views-window`` shows it stopping. In run r40 the windows of
+``vcp`` held 698 block shapes under their obstructions and 2,345 shapes of
+the pins' own nets in their lanes, and those of ``vcp_1g25`` 656 and 2,274.
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps alone, 17 and 18
 shapes. The ends of the M5 straps at the north and south edges are supply
@@ -644,9 +659,9 @@ anything in the notch. The router lands on a pin at the die edge even where
 an obstruction of its layer covers the pin, so the check reads the
 obstructions itself.
 
-The LEF of ``vcp`` in release 1.1 (run r26) gave the result in the following
-table, as the LEF written by the same script from the release 1.0 layout had.
-The check took under 1 s on 4 threads.
+The abstracts of both grades written in run r40 gave the result in the
+following table, as the abstract of ``vcp`` in release 1.1 had (run r26).
+The check took 1 s on 2 threads.
 
 =======  ====  ======  ============================  ======
 Edge     Pins  Layers  Blocked by an obstruction     Routed
