@@ -112,7 +112,7 @@ Each footprint check failed on its bad input at both grades. The lines of
    case-footprints: PASS fails as it must: compare_footprints: FAIL build/checks/grades/lef_pin_moved.lef against build/vcp/views/vcp.lef: 1 of 1086 pins differ (axi_araddr[0])
    case-footprints-window: PASS fails as it must: compare_footprints: FAIL build/checks/grades/vcp_lef_window_opened.lef against build/vcp/views/vcp.lef: obstructions differ in 1 of 1084 access windows (ld_ready[7])
    case-pin-order: PASS fails as it must: compare_footprints order: FAIL build/checks/grades/vcp_lef_pin_order_changed.lef against build/vcp/views/vcp.lef: 1 of 1084 pins on another side (scan_out[0]); order differs on the south side from ld_ready[7]
-   case-views-window: PASS fails as it must: Error: views.tcl, 371 views: 2 block shapes in the access windows that the abstract would not stand for: {VSS M7 39.424 0.09 39.456 0.13 in the lane of pin ld_ready[7]} {VSS M5 39.216 0.1 39.264 0.17 wider than the layer's minimum width}
+   case-views-window: PASS fails as it must: ... views: 2 block shapes in the access windows that the abstract would not stand for: {VSS M7 39.424 0.09 39.456 0.13 in the lane of pin ld_ready[7]} {VSS M5 39.216 0.1 39.264 0.17 wider than the layer's minimum width}
    case-lef: PASS fails as it must: lef_top: FAIL 1084 pins under or beside an obstruction
 
 4 Not checked
