@@ -2380,3 +2380,226 @@ Standard-cell leakage, SS                  253.8 uW        603.6 uW
 Static IR drop, VDD and VSS                2.42, 1.90 %    2.71, 2.14 %
 SLVT share                                 3.3 %           11.9 %
 =========================================  ==============  ==============
+
+19 Compact derivative
+=====================
+
+Release 1.5 adds a third level, ``vcp_compact``, for a later SoC of the
+camera line that asks for area. It has the RTL, testbench, clocks, port
+budgets, pin names, pin sides and pin order of ``vcp`` at 900 ps, and a
+smaller L whose north-east notch keeps the DMA engine's size. Its limits
+are those of ``vcp`` with the bounding box held to 34,475 um2. It is built
+in ``build/vcp_compact`` with the flow of ``vcp``, and only the floorplan
+settings differ (``GRADE=vcp_compact``).
+
+19.1 Outline
+------------
+
+The derivative is sized from the netlist of the RTL freeze, whose cells,
+taps and macros take 20,370.1 um2 (section 11.1). At 70 % over the L the L
+is 29,100.1 um2 at most. The notch stays 68.80 um wide and 78.09 um tall,
+the notch of ``vcp``, so the bounding box is at most 29,100.1 + 68.80 x
+78.09 = 34,472.7 um2. That is 10.1 % below the 38,329.2 um2 of ``vcp``. The
+notch is no longer a share of the outline, because the DMA engine keeps its
+size. The floorplan rounds its corner outward to the site and row grids,
+so that the notch is never smaller than 68.80 um by 78.09 um.
+
+Only the region west of the notch and the region below it hold macros, so
+the notch decides how the banks can stand. A bank is 33.25 um wide and
+46.8 um tall and has all 521 signal pins on one long edge on M4. The bank
+must therefore face the logic with that edge, which rules out any rotation.
+Two columns facing one channel keep every bank pin on that channel, as in
+``vcp`` (section 11.2). The arrangements that fit the area are given in the
+following table, with the channel they leave and the probe overflow of the
+placement trials, the placer's own global route of the placed design
+before the clock tree (``make probe-route``), over three placer seeds at
+the least density that the placer accepts.
+
+=======================================  ===============  ==================  ==========================
+Arrangement                              Outline (um)     Channel (um)        Probe overflow (tracks)
+=======================================  ===============  ==================  ==========================
+``vcp`` scaled: H 195 um, banks 1 and    176.8 x 195.0    35.9 above the      not placed
+3 in the strip east of the banks                          notch, 104.7 below
+Four and four, the east column below     126.5 x 272.5    53.9, full height   2,755, 2,829, 2,945
+the notch (trial cx3)
+Five and three, the east column below    142.3 x 242.1    69.7 beside rows 0  1,204, 1,508, 1,939
+the notch (trial cx4, chosen)                             to 2, 34.7 above
+                                                          the notch
+=======================================  ===============  ==================  ==========================
+
+The scaled copy of ``vcp`` was not placed. Its channel above the notch is
+35.9 um wide, 64 % of the 55.7 um where ``vcp`` already had its worst
+overflow at the neck below bank 5 (record r35), and all four upper banks
+would feed the lanes through it. Four banks in each column need the east
+column's 194.31 um under the notch, so H is at least 272.5 um and W at most
+126.5 um. The channel then runs 192 um between eight pin edges, and the
+lanes, operand selection and write data share it. Its probe overflow stays
+above 2,700 tracks on every seed, about five times that of ``vcp`` (463 to
+720 in r39), and neither the queue macros moved out of the channel (3,175
+to 4,168) nor the west strip taken into the channel (3,526 to 5,357)
+helped.
+
+The derivative keeps three banks in the east column and stacks the fifth
+row on the west column. The west column then needs 2.688 + 5 x 46.8 + 4 x
+0.96 + 1.0 + 0.54 = 242.07 um, so H is 242.1 um, and the east column's
+rows 0 to 2 end at 146.0 um with their halo, 17.9 um below the notch. W is
+34,475 / 242.1 = 142.40 um at most, taken as 142.344 um (2,636 sites). The
+outline as the floorplan stage gives it for the present netlist is given
+below.
+
+==================================  ===============  ==============================
+Item                                Value            Basis
+==================================  ===============  ==============================
+Bounding box W x H                  142.344 x 242.1  H from the west column of five
+Bounding box area                   34,461.5 um2     limit 34,475 um2
+Notch                               x from 73.494,   68.850 um by 78.210 um, rounded
+                                    y from 163.89    out to the site and row grids
+Area of the L                       29,076.7 um2     W x H less the notch
+Cells with scan flops               7,608.0 um2      netlist of release 1.4
+Macros and taps                     12,788.3 um2     8 banks, 2 queue macros, taps
+Utilization over the L              70.1 %           70.06 % for the RTL freeze's
+                                                     20,370.1 um2
+==================================  ===============  ==============================
+
+19.2 Macros
+-----------
+
+The west column holds banks 0, 2, 4 and 6 in rows 0 to 3 and bank 7 in
+row 4, mirrored (MY) at x 5.022 to 38.272 um, as in ``vcp``. The east column
+holds banks 1, 3 and 5 in rows 0 to 2, as drawn (R0), at the east edge of
+the core less 0.54 um (x 108.014 to 141.264 um), as the strip banks of
+``vcp`` stand. Row k starts at y = 2.688 + 47.76 k um. Every pin of banks
+0 to 5 faces the main channel, x 38.272 to 108.014 um (69.74 um) and y 0
+to 146.0 um. Above the east column the channel reaches the east edge up to
+the notch (y 146.0 to 163.9 um). Above the notch line it narrows to the
+upper channel, x 38.272 to 72.954 um (34.68 um), where bank 6's upper half
+and bank 7 face it.
+
+Bank 7 is the one bank away from the main channel. Its read data reach the
+operand registers after up to about 150 um of wire, against up to about
+120 um from the upper banks of ``vcp`` (section 11.2). The read path kept
+255.5 ps of setup at SS at zero lead in run r30 (section 8.2), so the
+added wire fits.
+
+The queue macros stand beside their cores' pin groups, the macro of cores
+0 to 3 at 0.75 H (y 173.2 to 190.0 um) in the middle of the upper channel
+and that of cores 4 to 7 at 0.25 H (y 52.1 to 68.9 um) in the middle of the
+main channel, both mirrored (MY) with their pins to the east. The middle of
+a channel is the only place clear of bank pins.
+
+19.3 Channels and route demand
+------------------------------
+
+The demand by net group of ``vcp``'s route stage (record r35, section 1.3)
+sets the channel widths. The operand buses and the lanes make 51 % of the
+channel's vertical demand and run between the bank pins and the lanes, the
+load and store paths 19 %, and the data of the banks in the strip 11 %. In
+the derivative every one of these groups runs in the main channel, because
+the lanes sit there beside banks 0 to 5. The main channel offers 1,937 M3,
+1,453 M5 and 1,090 M7 tracks across its 69.74 um, or 3,360 after the global
+router's 25 % reserve, against 2,683 across the 55.7 um above the notch of
+``vcp``. Its horizontal load at the bank pin edges is that of ``vcp``'s
+upper rows, 521 pins on 975 M4 tracks of each bank's height on each side.
+
+The upper channel carries bank 7's and half of bank 6's pins, the north
+queue macro and the logic that the placer puts beside it. Its 34.68 um
+offer 1,670 vertical tracks after the reserve, for two banks' data against
+four banks' data through the 55.7 um neck of ``vcp``.
+
+The total free area is smaller. The macros leave 16,423.6 um2 of the L free,
+against 20,304 um2 in ``vcp``, so the cells and taps (7,743 um2) take 47.1 %
+of it, where they took 38 % in ``vcp``. The probe's total demand is that of
+``vcp`` (about 1.34 M tracks on trial cx4 against 1.47 M on r39's first seed),
+and the capacity is 2.95 M against 3.50 M tracks. The overflow goal of the
+release, below 1,521 tracks at the route stage's first global route, is
+therefore tight. The route stage read 13 % more overflow than the probe on
+trial cx3, so a probe of about 1,340 tracks is the most that meets it.
+
+19.4 Pins
+---------
+
+The pin order file of ``vcp`` places the pins of every level, by marks that
+follow each level's banks, channel and notch. Core ports run down the west
+edge from 1 um below the top to 1 um above the bottom (241.1 to 1.0 um),
+load pins under the west half of the main channel (x 39.27 to 72.14 um) and
+store pins under its east half (x 74.14 to 107.01 um), on M5 and M7. The
+AXI4-Lite pins, clocks and resets run along the north edge from 39.27 um to
+the notch line less 1 um (72.49 um), which in ``vcp`` is the middle of the
+channel (66.12 um) as before. The scan pins stand on the east edge between
+the east column's top and the notch (y 146.0 to 161.9 um), on M4 and M6.
+Where the macros leave an edge less than 0.2 um a pin, the pins take only
+the layers above the macros' obstruction (M1 to M4), over the macros.
+Neither ``vcp`` nor the derivative needs that.
+
+The load and store pins stand within 34 um of the channel's middle, so the
+port paths keep the lengths of ``vcp``. The core pins of cores 0 to 3 run
+beside banks 4, 6 and 7 and reach the channels across them on M6 (33 um),
+as in ``vcp``.
+
+19.5 Power grid
+---------------
+
+The grid of section 12 is built unchanged. Its M5 pair on the middle of
+the channel now stands on the middle of the main channel, and the M8 and
+M9 pitch of 5.4 um covers the L. The ten macros take the same 30 mW, and
+the standard cells took 25.10 mW in ``vcp`` (r39) at TT, so the same power
+is drawn over 12 % less area. Every cell and macro stays within half a mesh
+pitch of an M9 strap of each net. With the current near each strap 1.13
+times that of ``vcp`` (the area ratio), the drop becomes about 2.42 x 1.13
+= 2.7 % on VDD at the north queue macro (estimate), within the 3 % of the
+specification. Sign-off's IR check measures it.
+
+19.6 Clock tree and bank lead
+-----------------------------
+
+The tree is built by the flow of ``vcp`` (section 8.2). The ``clk`` port
+stands at the north edge 72 um from the west edge and 242 um above the
+south edge, so its farthest register lies about 314 um away along the
+axes, against about 327 um in ``vcp``. The insertion delay is therefore
+expected within a few ps of ``vcp``'s (260.7 ps at SS in r39), which lets
+one cluster clock target serve every level (Integration Notes). The bank
+lead keeps its bounds, 10 to 30 ps at SS and 5.6 to 35 ps at FF, built by
+each bank's own clock buffer and trimmed by the ECO. Bank 7 is the
+farthest bank from the tree's centre, and its buffer is chosen by the same
+rule.
+
+19.7 Scan
+---------
+
+The sixteen chains are stitched by location after the first global
+placement and ordered along the clock tree, as in ``vcp``. The L is 70 um
+longer and the chains follow the tree's leaves, so a chain's wire grows by
+about the height ratio, 242.1 / 195.0 = 1.24 (estimate). The shift mode
+has 5 ns of port budget, so the longer wires cost nothing in shift.
+
+19.8 Utilization by region
+--------------------------
+
+The flow's region report of trial cx4 gives the following share of each
+region's free area that the placed cells take.
+
+==============================  ============================  ===========
+Region of the report            x and y (um)                  Placement
+==============================  ============================  ===========
+West edge                       0 to 5.0, 0 to 163.9          48.8 %
+Main channel                    38.3 to 108.0, 0 to 163.9     49.9 %
+East column and above it        108.0 to 142.3, 0 to 163.9    50.8 %
+North field (upper channel)     0 to 73.5, 163.9 to 242.1     51.9 %
+==============================  ============================  ===========
+
+The floorplan stage's utilization over the L is held at 70 % or more by the
+floorplan check, and the placed layout at 70 to 76 %.
+
+19.9 Stall and broadcast
+------------------------
+
+The stall is formed from the registered ``st_ready`` at the south edge, the
+store buffer, the last stage and the credit counters beside the core
+ports, and drives the gates of every lane and the pick loop. The pick loop
+sits between the queue heads, so it moves north with the north queue
+macro, about 30 um further from the south edge than in ``vcp``. The worst
+stall end of ``vcp`` in r39 is the pick loop at +128.7 ps at SS, so the
+stall is expected above +100 ps (estimate). The broadcast of operand b
+reaches the lanes within the main channel, at most about 100 um from the
+operand registers, against 122 to 150 um in ``vcp``. The stall and
+broadcast report measures both at SS and FF on the final layout.
