@@ -568,3 +568,49 @@ proof-age-mutant-output: tests/proofs/age_mutant/age_mutant.sby tests/proofs/age
 	@cd tests/proofs/age_mutant && sby -f -d $(abspath $(AGE_PROOF))/output age_mutant.sby output \
 	    > $(abspath $(AGE_PROOF))/output.log 2>&1; \
 	    $(call expect_failure,proof-age-mutant-output,$(abspath $(AGE_PROOF))/output.log,DONE .FAIL)
+
+# ------------------------------------------------------------------------------
+# Cluster clock target, every level
+# ------------------------------------------------------------------------------
+
+# One arrival at which the cluster clocks its own registers on the port
+# paths of every level, clk and axi_clk alike, counted from the clock's edge
+# at the block's port. Each level's windows come from the tables of its make
+# check-port-clocks. The cluster register is taken to spread between its
+# early and late arrival as the level's reference register does, so an
+# output window narrows by that spread. With r39's layouts the common ranges
+# were 259.5 to 302.6 ps at SS and 168.1 to 188.4 ps at FF. The target keeps
+# the FF arrival at 0.61 of the SS arrival, as the levels' own trees scale.
+CLUSTER_LEVELS   ?= $(GRADES)
+CLUSTER_CLOCK_SS := 290
+CLUSTER_CLOCK_FF := 178
+
+cluster_clock_table = build/checks/$(1)/port_clocks/tables.rst
+cluster_clock_args  = --target-ss $(CLUSTER_CLOCK_SS) --target-ff $(CLUSTER_CLOCK_FF)
+
+.PHONY: check-cluster-clock case-cluster-clock case-cluster-clock-missing
+
+check-cluster-clock: scripts/cluster_clock.py | $(GRADE_CHECKS)
+	@python3 scripts/cluster_clock.py $(foreach level,$(CLUSTER_LEVELS),$(level)=$(call cluster_clock_table,$(level))) \
+	    $(cluster_clock_args) > $(GRADE_CHECKS)/cluster_clock.log 2>&1; \
+	    $(call check_result,cluster_clock,$(GRADE_CHECKS)/cluster_clock.log)
+
+# Bad input: vcp's table with every clk arrival at SS 30 ps earlier, as a
+# shorter tree would give, which puts the target past the late end of the
+# load inputs' range
+case-cluster-clock: scripts/cluster_clock.py tests/cases/port_clocks_shifted.py | $(GRADE_CHECKS)
+	@python3 tests/cases/port_clocks_shifted.py $(call cluster_clock_table,vcp) $(GRADE_CHECKS)/port_clocks_clk_early.rst \
+	    clk SS -30 > $(GRADE_CHECKS)/port_clocks_clk_early.log 2>&1 || \
+	    { echo "case-cluster-clock: FAIL the bad table was not written, see $(GRADE_CHECKS)/port_clocks_clk_early.log"; exit 1; }
+	@python3 scripts/cluster_clock.py vcp=$(GRADE_CHECKS)/port_clocks_clk_early.rst \
+	    $(foreach level,$(filter-out vcp,$(CLUSTER_LEVELS)),$(level)=$(call cluster_clock_table,$(level))) \
+	    $(cluster_clock_args) > $(GRADE_CHECKS)/cluster_clock_early.log 2>&1; \
+	    $(call expect_failure,case-cluster-clock,$(GRADE_CHECKS)/cluster_clock_early.log,cluster_clock: FAIL .*vcp ld_\* inputs at SS: target [0-9.]+ ps is [0-9.]+ ps outside [0-9.]+ to [0-9.]+ ps on the late side)
+
+# Bad input: the levels and one more whose tables were never written
+case-cluster-clock-missing: scripts/cluster_clock.py | $(GRADE_CHECKS)
+	@python3 scripts/cluster_clock.py $(foreach level,$(CLUSTER_LEVELS),$(level)=$(call cluster_clock_table,$(level))) \
+	    unbuilt=$(GRADE_CHECKS)/unbuilt/tables.rst $(cluster_clock_args) > $(GRADE_CHECKS)/cluster_clock_missing.log 2>&1; \
+	    $(call expect_failure,case-cluster-clock-missing,$(GRADE_CHECKS)/cluster_clock_missing.log,cluster_clock: FAIL .*unbuilt: no port clock table)
+
+CHECK_CASES += case-cluster-clock case-cluster-clock-missing
