@@ -614,3 +614,52 @@ case-cluster-clock-missing: scripts/cluster_clock.py | $(GRADE_CHECKS)
 	    $(call expect_failure,case-cluster-clock-missing,$(GRADE_CHECKS)/cluster_clock_missing.log,cluster_clock: FAIL .*unbuilt: no port clock table)
 
 CHECK_CASES += case-cluster-clock case-cluster-clock-missing
+
+# ------------------------------------------------------------------------------
+# Worst paths, sign-off beside the flow
+# ------------------------------------------------------------------------------
+
+# A report of the final layout: the ten worst setup endpoints at SS and hold
+# endpoints at FF of both modes in sign-off's timing, each beside the flow's
+# slack of the same endpoint on the finish stage's own extraction. It fails
+# where either source is missing or an endpoint is in one of them only.
+# Sign-off of the grade must have run.
+WORST_PATHS   := $(CHECKS)/worst_paths
+WORST_RUNS    := func-slow shift-slow func-fast shift-fast
+WORST_SPEF    ?= $(BUILD_DIR)/9_final.spef
+WORST_SIGNOFF ?= build/signoff/$(GRADE)/timing
+WORST_RUN     ?= this build
+
+.PHONY: worst-paths case-worst-paths
+
+worst-paths: $(addprefix worst-paths-,$(WORST_RUNS)) scripts/worst_paths.py
+	@python3 scripts/worst_paths.py $(WORST_PATHS) $(WORST_SIGNOFF) --grade $(GRADE) --run '$(WORST_RUN)' \
+	    --output $(WORST_PATHS)/worst_paths.rst > $(WORST_PATHS)/tables.log 2>&1; \
+	    status=$$?; grep -E '^(func|shift) ' $(WORST_PATHS)/tables.log; (exit $$status); \
+	    $(call check_result,worst_paths,$(WORST_PATHS)/tables.log)
+
+worst-paths-%: $(CHECK_DEF) $(WORST_SPEF) scripts/worst_paths.tcl scripts/load_corner.tcl | $(CHECKS)
+	@mkdir -p $(WORST_PATHS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(WORST_SPEF) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	    CHECK_CORNER=$(word 2,$(subst -, ,$*)) CHECK_SCRATCH=$(WORST_PATHS) THREADS=$(CHECK_THREADS) \
+	    SDC_FUNC=$(if $(filter shift-%,$*),$(SDC_SHIFT),$(SDC_FUNC)) \
+	    $(call run_layout,scripts/worst_paths.tcl,$(WORST_PATHS)/$*.log); \
+	    status=$$?; grep -E '^worst_paths .*endpoints' $(WORST_PATHS)/$*.log; \
+	    [ $$status -eq 0 ] && grep -q '^worst_paths .*: done' $(WORST_PATHS)/$*.log || \
+	    { echo "worst_paths $*: FAIL see $(WORST_PATHS)/$*.log"; exit 1; }
+
+# Bad input: sign-off's tables with every setup endpoint renamed, so that
+# none of the worst ten is found in the flow's tables
+WORST_CASE := $(CASES)/worst_paths_renamed
+
+case-worst-paths: $(addprefix worst-paths-,$(WORST_RUNS)) scripts/worst_paths.py | $(CASES)
+	@rm -rf $(WORST_CASE)
+	@for run in func/SS func/FF shift/SS shift/FF; do \
+	    mkdir -p $(WORST_CASE)/$$run; \
+	    sed -E 's/^(slack\tmax\t[^\t]*\t[^\t]*\t[^\t]*\t[^\t]*)/\1_renamed/' $(WORST_SIGNOFF)/$$run/sta.tsv \
+	        > $(WORST_CASE)/$$run/sta.tsv || { echo "case-worst-paths: FAIL cannot read $(WORST_SIGNOFF)/$$run/sta.tsv"; exit 1; }; \
+	done
+	@python3 scripts/worst_paths.py $(WORST_PATHS) $(WORST_CASE) --grade $(GRADE) > $(WORST_CASE)/tables.log 2>&1; \
+	    $(call expect_failure,case-worst-paths,$(WORST_CASE)/tables.log,worst_paths: FAIL .*func SS setup: [^;]*_renamed is in one source only)
+
+CHECK_CASES += case-worst-paths
