@@ -663,3 +663,18 @@ case-worst-paths: $(addprefix worst-paths-,$(WORST_RUNS)) scripts/worst_paths.py
 	    $(call expect_failure,case-worst-paths,$(WORST_CASE)/tables.log,worst_paths: FAIL .*func SS setup: [^;]*_renamed is in one source only)
 
 CHECK_CASES += case-worst-paths
+
+# The ECO's setup repair on a stage's database and extraction in the timer
+# alone, then the repair with cells allowed to grow, then the clock gates
+# under the floor as SLVT (a trial, which writes no database). The stage
+# 7_route gives the ECO's own starting point.
+WHATIF_STAGE ?= 8_eco
+
+.PHONY: setup-floor-whatif
+
+setup-floor-whatif: $(BUILD_DIR)/$(WHATIF_STAGE).odb $(BUILD_DIR)/$(WHATIF_STAGE).spef scripts/setup_floor_whatif.tcl | $(CHECKS)
+	@WHATIF_DB=$(BUILD_DIR)/$(WHATIF_STAGE).odb WHATIF_SPEF=$(BUILD_DIR)/$(WHATIF_STAGE).spef SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	    THREADS=$(TIMING_THREADS) $(call run_layout,scripts/setup_floor_whatif.tcl,$(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log); \
+	    status=$$?; grep -E '^whatif ' $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log; \
+	    [ $$status -eq 0 ] && grep -q '^setup_floor_whatif: done' $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log || \
+	    { echo "setup_floor_whatif: FAIL see $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log"; exit 1; }
