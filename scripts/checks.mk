@@ -615,3 +615,113 @@ proof-age-mutant-output: tests/proofs/age_mutant/age_mutant.sby tests/proofs/age
 	@cd tests/proofs/age_mutant && sby -f -d $(abspath $(AGE_PROOF))/output age_mutant.sby output \
 	    > $(abspath $(AGE_PROOF))/output.log 2>&1; \
 	    $(call expect_failure,proof-age-mutant-output,$(abspath $(AGE_PROOF))/output.log,DONE .FAIL)
+
+# ------------------------------------------------------------------------------
+# Cluster clock target, every level
+# ------------------------------------------------------------------------------
+
+# One arrival at which the cluster clocks its own registers on the port
+# paths of every level, clk and axi_clk alike, counted from the clock's edge
+# at the block's port. Each level's windows come from the tables of its make
+# check-port-clocks. The cluster register is taken to spread between its
+# early and late arrival as the level's reference register does, so an
+# output window narrows by that spread. With r39's layouts the common ranges
+# were 259.5 to 302.6 ps at SS and 168.1 to 188.4 ps at FF. The target keeps
+# the FF arrival at 0.61 of the SS arrival, as the levels' own trees scale.
+CLUSTER_LEVELS   ?= $(GRADES)
+CLUSTER_CLOCK_SS := 290
+CLUSTER_CLOCK_FF := 178
+
+cluster_clock_table = build/checks/$(1)/port_clocks/tables.rst
+cluster_clock_args  = --target-ss $(CLUSTER_CLOCK_SS) --target-ff $(CLUSTER_CLOCK_FF)
+
+.PHONY: check-cluster-clock case-cluster-clock case-cluster-clock-missing
+
+check-cluster-clock: scripts/cluster_clock.py | $(GRADE_CHECKS)
+	@python3 scripts/cluster_clock.py $(foreach level,$(CLUSTER_LEVELS),$(level)=$(call cluster_clock_table,$(level))) \
+	    $(cluster_clock_args) > $(GRADE_CHECKS)/cluster_clock.log 2>&1; \
+	    $(call check_result,cluster_clock,$(GRADE_CHECKS)/cluster_clock.log)
+
+# Bad input: vcp's table with every clk arrival at SS 30 ps earlier, as a
+# shorter tree would give, which puts the target past the late end of the
+# load inputs' range
+case-cluster-clock: scripts/cluster_clock.py tests/cases/port_clocks_shifted.py | $(GRADE_CHECKS)
+	@python3 tests/cases/port_clocks_shifted.py $(call cluster_clock_table,vcp) $(GRADE_CHECKS)/port_clocks_clk_early.rst \
+	    clk SS -30 > $(GRADE_CHECKS)/port_clocks_clk_early.log 2>&1 || \
+	    { echo "case-cluster-clock: FAIL the bad table was not written, see $(GRADE_CHECKS)/port_clocks_clk_early.log"; exit 1; }
+	@python3 scripts/cluster_clock.py vcp=$(GRADE_CHECKS)/port_clocks_clk_early.rst \
+	    $(foreach level,$(filter-out vcp,$(CLUSTER_LEVELS)),$(level)=$(call cluster_clock_table,$(level))) \
+	    $(cluster_clock_args) > $(GRADE_CHECKS)/cluster_clock_early.log 2>&1; \
+	    $(call expect_failure,case-cluster-clock,$(GRADE_CHECKS)/cluster_clock_early.log,cluster_clock: FAIL .*vcp ld_\* inputs at SS: target [0-9.]+ ps is [0-9.]+ ps outside [0-9.]+ to [0-9.]+ ps on the late side)
+
+# Bad input: the levels and one more whose tables were never written
+case-cluster-clock-missing: scripts/cluster_clock.py | $(GRADE_CHECKS)
+	@python3 scripts/cluster_clock.py $(foreach level,$(CLUSTER_LEVELS),$(level)=$(call cluster_clock_table,$(level))) \
+	    unbuilt=$(GRADE_CHECKS)/unbuilt/tables.rst $(cluster_clock_args) > $(GRADE_CHECKS)/cluster_clock_missing.log 2>&1; \
+	    $(call expect_failure,case-cluster-clock-missing,$(GRADE_CHECKS)/cluster_clock_missing.log,cluster_clock: FAIL .*unbuilt: no port clock table)
+
+CHECK_CASES += case-cluster-clock case-cluster-clock-missing
+
+# ------------------------------------------------------------------------------
+# Worst paths, sign-off beside the flow
+# ------------------------------------------------------------------------------
+
+# A report of the final layout: the ten worst setup endpoints at SS and hold
+# endpoints at FF of both modes in sign-off's timing, each beside the flow's
+# slack of the same endpoint on the finish stage's own extraction. It fails
+# where either source is missing or an endpoint is in one of them only.
+# Sign-off of the grade must have run.
+WORST_PATHS   := $(CHECKS)/worst_paths
+WORST_RUNS    := func-slow shift-slow func-fast shift-fast
+WORST_SPEF    ?= $(BUILD_DIR)/9_final.spef
+WORST_SIGNOFF ?= build/signoff/$(GRADE)/timing
+WORST_RUN     ?= this build
+
+.PHONY: worst-paths case-worst-paths
+
+worst-paths: $(addprefix worst-paths-,$(WORST_RUNS)) scripts/worst_paths.py
+	@python3 scripts/worst_paths.py $(WORST_PATHS) $(WORST_SIGNOFF) --grade $(GRADE) --run '$(WORST_RUN)' \
+	    --output $(WORST_PATHS)/worst_paths.rst > $(WORST_PATHS)/tables.log 2>&1; \
+	    status=$$?; grep -E '^(func|shift) ' $(WORST_PATHS)/tables.log; (exit $$status); \
+	    $(call check_result,worst_paths,$(WORST_PATHS)/tables.log)
+
+worst-paths-%: $(CHECK_DEF) $(WORST_SPEF) scripts/worst_paths.tcl scripts/load_corner.tcl | $(CHECKS)
+	@mkdir -p $(WORST_PATHS)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(WORST_SPEF) CHECK_MODE=$(word 1,$(subst -, ,$*)) \
+	    CHECK_CORNER=$(word 2,$(subst -, ,$*)) CHECK_SCRATCH=$(WORST_PATHS) THREADS=$(CHECK_THREADS) \
+	    SDC_FUNC=$(if $(filter shift-%,$*),$(SDC_SHIFT),$(SDC_FUNC)) \
+	    $(call run_layout,scripts/worst_paths.tcl,$(WORST_PATHS)/$*.log); \
+	    status=$$?; grep -E '^worst_paths .*endpoints' $(WORST_PATHS)/$*.log; \
+	    [ $$status -eq 0 ] && grep -q '^worst_paths .*: done' $(WORST_PATHS)/$*.log || \
+	    { echo "worst_paths $*: FAIL see $(WORST_PATHS)/$*.log"; exit 1; }
+
+# Bad input: sign-off's tables with every setup endpoint renamed, so that
+# none of the worst ten is found in the flow's tables
+WORST_CASE := $(CASES)/worst_paths_renamed
+
+case-worst-paths: $(addprefix worst-paths-,$(WORST_RUNS)) scripts/worst_paths.py | $(CASES)
+	@rm -rf $(WORST_CASE)
+	@for run in func/SS func/FF shift/SS shift/FF; do \
+	    mkdir -p $(WORST_CASE)/$$run; \
+	    sed -E 's/^(slack\tmax\t[^\t]*\t[^\t]*\t[^\t]*\t[^\t]*)/\1_renamed/' $(WORST_SIGNOFF)/$$run/sta.tsv \
+	        > $(WORST_CASE)/$$run/sta.tsv || { echo "case-worst-paths: FAIL cannot read $(WORST_SIGNOFF)/$$run/sta.tsv"; exit 1; }; \
+	done
+	@python3 scripts/worst_paths.py $(WORST_PATHS) $(WORST_CASE) --grade $(GRADE) > $(WORST_CASE)/tables.log 2>&1; \
+	    $(call expect_failure,case-worst-paths,$(WORST_CASE)/tables.log,worst_paths: FAIL .*func SS setup: [^;]*_renamed is in one source only)
+
+CHECK_CASES += case-worst-paths
+
+# The ECO's setup repair on a stage's database and extraction in the timer
+# alone, then the repair with cells allowed to grow, then the clock gates
+# under the floor as SLVT (a trial, which writes no database). The stage
+# 7_route gives the ECO's own starting point.
+WHATIF_STAGE ?= 8_eco
+
+.PHONY: setup-floor-whatif
+
+setup-floor-whatif: $(BUILD_DIR)/$(WHATIF_STAGE).odb $(BUILD_DIR)/$(WHATIF_STAGE).spef scripts/setup_floor_whatif.tcl | $(CHECKS)
+	@WHATIF_DB=$(BUILD_DIR)/$(WHATIF_STAGE).odb WHATIF_SPEF=$(BUILD_DIR)/$(WHATIF_STAGE).spef SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	    THREADS=$(TIMING_THREADS) $(call run_layout,scripts/setup_floor_whatif.tcl,$(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log); \
+	    status=$$?; grep -E '^whatif ' $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log; \
+	    [ $$status -eq 0 ] && grep -q '^setup_floor_whatif: done' $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log || \
+	    { echo "setup_floor_whatif: FAIL see $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log"; exit 1; }
