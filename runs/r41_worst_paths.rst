@@ -1,11 +1,11 @@
 .. ==========================================================================
-.. r40_worst_paths.rst: worst paths and the cluster clock target
+.. r41_worst_paths.rst: worst paths and the cluster clock target
 .. ==========================================================================
 
-r40: worst paths of release 1.4 and the cluster clock target
+r41: worst paths of release 1.4 and the cluster clock target
 =============================================================
 
-r40 reads the final layouts of both grades and their sign-off reports as
+r41 reads the final layouts of both grades and their sign-off reports as
 r39 (release 1.4, commit dcfa5ba) left them. They were copied to a build
 folder of this run, and no layout was built again. The scripts are those of
 commit 849cd62. The following commands ran, each for both grades where a
