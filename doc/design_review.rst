@@ -68,6 +68,19 @@ built with the flow of release 1.3 unchanged and given in section 18.7 by
 the flow's figures alone, was later timed by sign-off and checked by the
 project's checks, and these cover most rows.
 
+Release 1.5 adds the compact derivative ``vcp_compact`` (Design
+Specification, section 19). Its plan was reviewed as committed at 4ca1119,
+before the layout, by a reviewer who had no part in it and got only the
+requirements and the plan. Its cases are numbered C1 to C10. The reviewer
+recomputed the outline (H 242.07 um, W 142.344 um, a bounding box of
+34,461.5 um2, a notch of 68.850 by 78.210 um and an L of 29,076.7 um2 at
+70.06 %), the channel tracks (3,360 in the main channel, 1,671 in the
+upper one, 2,683 at the neck of ``vcp``), the pin pitch on every edge
+(0.242 um a pin for the load pins at the least), the port paths from the
+moved pins against section 13, bank 7's read path and the distance from
+``clk`` to the farthest register (314 um against 327 um), and found no
+fault there. The plan was then revised as the table gives.
+
 Each finding is listed in the following table with its failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 Testbench runs are named as in the Design Specification, section 14, and
@@ -769,6 +782,98 @@ layout runs by their names in the run records.
        what the power estimate leaves out. Sign-off's IR and power checks
        measure both.
      - release run of release 1.4 (sign-off IR drop and power at 800 ps)
+   * - C1
+     - The notch is 68.85 / 142.344 = 48.4 % of W by 78.21 / 242.1 =
+       32.3 % of H, and utilization starts at 70.06 %, where the outline
+       rules of ``vcp`` ask for 35 % by 40 % and 62 %. The floorplan check
+       of ``vcp`` would fail the level, and the 70 % floor leaves 0.06 %
+       (16 um2) on the RTL freeze's netlist.
+     - serious
+     - The release sets the derivative's outline, and the level has its
+       own locked limits with the bounding box of 34,475 um2. Section 19.1
+       states where it departs from ``vcp`` and on which netlist the floor
+       is measured (the one being built: 70.1 % at the floorplan). The
+       floorplan check holds the level to its notch in um and to 70 % or
+       more, with no tolerance below.
+     - floorplan check of the release run
+   * - C2
+     - The plan's bound of a probe of 1,346 tracks meets the goal on one
+       seed of cx4 in three (1,204, 1,508, 1,939), and its factor of 1.13
+       rests on cx3 alone. The main channel's 3,360 tracks are set against
+       the neck of ``vcp``, while the groups it now holds ran in the
+       123.96 um south channel of ``vcp`` (5,972 tracks), and horizontal
+       demand is not counted.
+     - serious
+     - cx4 was routed to the route stage's first global route (1,349
+       tracks, 1.12 times its probe). Section 19.3 compares the main
+       channel with ``vcp``'s south channel. Trial cx9 moved both queue
+       macros out of the main channel, whose middle held the tightest
+       area on two seeds in three, and its four seeds all probe below
+       1,521 (1,270 to 1,487). The flow keeps the lowest of four seeds,
+       and every seed's probe is recorded.
+     - route stage of the release run (``make check-overflow``)
+   * - C3
+     - The broadcast is compared with the stall's farthest lanes (122.4
+       and 150.9 um). The broadcast's farthest lanes in ``vcp`` were
+       76.0 to 85.6 um, so about 100 um in the derivative is longer.
+     - minor
+     - Section 19.9 corrected.
+     - stall and broadcast report of the release run
+   * - C4
+     - The stall estimate of above +100 ps rests on r39 alone, while the
+       pick loop read +90.6 to +140.1 ps at SS over three releases, and
+       the stall's sources span 240 um.
+     - minor
+     - Section 19.9 gives a range from the spread of ``vcp``'s figures and
+       the added wire, +50 to +110 ps at SS (estimate).
+     - stall and broadcast report of the release run
+   * - C5
+     - The pick loop spans 121.1 um between the head groups at 0.75 H and
+       0.25 H, against 97.5 um in ``vcp``, and had +45.7 ps at sign-off in
+       r33. Its own timing is not given.
+     - cannot be checked from the plan
+     - Both queue macros stand together in the upper channel (section
+       19.2), so the heads and the pick stand within about 24 um.
+     - sign-off setup of the release run, worst paths report
+   * - C6
+     - The paths into bank 7 and the lead bounds are carried over without
+       a tree. Setup into the banks at zero lead was 61.1 ps in r30, and a
+       far bank read 66.5 ps less than a near one in r34.
+     - cannot be checked from the plan
+     - The lead of every bank is checked at SS and FF on the final layout,
+       and the ECO trims each bank's buffer on the extracted wires.
+     - skew check and sign-off setup and hold of the release run
+   * - C7
+     - The drop is scaled by the L's area ratio (1.13), while the cells'
+       current follows their local density, 1.16 times beside the north
+       queue macro, which gives 2.80 %, and the west edge doubles in
+       density with no figure of ``vcp`` given.
+     - minor
+     - Section 19.5 scales by the local density (2.8 %, estimate).
+     - sign-off's IR check of the release run
+   * - C8
+     - The scan wire is said to grow with H, by a height of 70 um that is
+       47.1 um, while chains ordered along the tree follow the spacing of
+       their flops, which falls, and shorter wires give less hold slack.
+     - minor
+     - Section 19.7 corrected.
+     - sign-off hold in shift mode of the release run
+   * - C9
+     - No hold plan is given: ``vcp`` used 936 of the 1,000 hold cells of
+       release 1.3's goals, and the denser placement shortens data and
+       scan paths. Whether the cap binds the derivative is not said.
+     - cannot be checked from the plan
+     - The derivative reports its hold cells beside ``vcp``'s with no cap,
+       as the release asks, and hold is repaired to the margin of 16 ps.
+     - ``make power-breakdown GRADE=vcp_compact`` of the release run
+   * - C10
+     - Bank 6 faces the upper channel with 28.9 of its 46.8 um, not half.
+       The scaled copy's channel below the notch is 104.2 um, not 104.7.
+       The AXI pins' rule as written would move the pins of ``vcp``.
+     - minor
+     - Sections 19.1, 19.3 and 19.4 corrected. The pin order takes the
+       smaller of the channel's middle and the notch line less 1 um.
+     - floorplan log of ``vcp``, unchanged from r39
 
 2 Status
 ========
@@ -1096,6 +1201,43 @@ when its run has passed.
      - r39 sign-off, IR drop 2.71 % on VDD and 2.14 % on VSS at 800 ps,
        standard-cell power 30.28 mW
      - met in r39
+   * - C1
+     - none
+     - ``make check-floorplan GRADE=vcp_compact``, notch and utilization
+       against the level's own figures
+     - see section 2
+   * - C2
+     - none
+     - route stage of the release run, ``make check-overflow
+       GRADE=vcp_compact``, probe of each placer seed in the place log
+     - see section 2
+   * - C3, C4
+     - none
+     - stall and broadcast report of the release run at SS and FF
+     - see section 2
+   * - C5
+     - none
+     - sign-off setup of the release run, issue and scoreboard endpoints
+       in ``make worst-paths GRADE=vcp_compact``
+     - see section 2
+   * - C6
+     - none
+     - skew check of the release run, lead of every bank at SS and FF;
+       sign-off setup and hold into the banks
+     - see section 2
+   * - C7
+     - none
+     - sign-off's IR check of the release run
+     - see section 2
+   * - C8, C9
+     - none
+     - hold cells in ``make power-breakdown GRADE=vcp_compact``, sign-off
+       hold in shift and functional mode
+     - see section 2
+   * - C10
+     - none
+     - floorplan log of ``vcp`` against r39's (pins unchanged)
+     - see section 2
 
 Later changes to the architecture are reviewed in the same way and added to the
 table.

@@ -787,6 +787,13 @@ margin would add the repair of the 72 to 88 ends per layout that lie under
 16 ps, against the 1,000 hold cells of release 1.3's goals with 936 used,
 and the lead above would move to 9.6 ps at FF. This is listed as a weakness.
 
+Release 1.5 takes the derived margin of 16 ps at every level. The banks then
+need 9.6 ps of lead at FF, which is 18 ps at SS at the least ratio of the
+tree (0.53), and the tree and the ECO aim at 24 ps at SS, midway in the
+window of 20 to 28 ps that the trim's guard of 2 ps leaves inside the
+bounds. At 800 ps setup into the banks then keeps about 57.5 - 24 = 33.5 ps
+at SS before repair, above the setup floor of 24 ps.
+
 In release 1.4 the lead is built in two steps. The tree stage hangs each bank
 on a tree net of its own through its own buffer, as above, because three bank
 buffers on one leaf net took the routed net to 73.2 ps of slew at a buffer
@@ -797,10 +804,10 @@ balances ``axi_clk``, because routing moved single banks by up to 6 ps from
 the tree's estimate. The trim keeps each bank 2 ps inside the bounds that the
 skew check holds, which are the following for both grades:
 
-* at FF at least 5.6 ps, the need above, and at most 35 ps, which the 50 ps
-  skew goal leaves;
-* at SS at least 10 ps, the need at FF at the ratio of the tree, and at most
-  30 ps, below the 33.5 ps that setup into the banks leaves at 800 ps (57.5 ps
+* at FF at least 5.6 ps, the need above (9.6 ps from release 1.5 on), and
+  at most 35 ps, which the 50 ps skew goal leaves;
+* at SS at least 10 ps, the need at FF at the ratio of the tree (18 ps from
+  release 1.5 on), and at most 30 ps, below the 33.5 ps that setup into the banks leaves at 800 ps (57.5 ps
   at zero lead on trial r38, less the setup floor of 24 ps) and below the skew
   bound.
 
@@ -2404,6 +2411,13 @@ notch is no longer a share of the outline, because the DMA engine keeps its
 size. The floorplan rounds its corner outward to the site and row grids,
 so that the notch is never smaller than 68.80 um by 78.09 um.
 
+The derivative therefore departs from the outline rules of ``vcp`` in two
+figures. Its notch is 48.4 % of W by 32.3 % of H, not 35 % by 40 %, and
+it starts at 70 % and not 62 % over the L. Its own limits hold the bounding
+box to 34,475 um2, and its floorplan check holds the notch to at least
+68.80 um by 78.09 um and the utilization over the L to at least 70 % on
+the netlist being built, at the floorplan and after placement.
+
 Only the region west of the notch and the region below it hold macros, so
 the notch decides how the banks can stand. A bank is 33.25 um wide and
 46.8 um tall and has all 521 signal pins on one long edge on M4. The bank
@@ -2419,13 +2433,20 @@ the least density that the placer accepts.
 Arrangement                              Outline (um)     Channel (um)        Probe overflow (tracks)
 =======================================  ===============  ==================  ==========================
 ``vcp`` scaled: H 195 um, banks 1 and    176.8 x 195.0    35.9 above the      not placed
-3 in the strip east of the banks                          notch, 104.7 below
+3 in the strip east of the banks                          notch, 104.2 below
 Four and four, the east column below     126.5 x 272.5    53.9, full height   2,755, 2,829, 2,945
 the notch (trial cx3)
-Five and three, the east column below    142.3 x 242.1    69.7 beside rows 0  1,204, 1,508, 1,939
-the notch (trial cx4, chosen)                             to 2, 34.7 above
+Five and three, queue macros at 0.75 H   142.3 x 242.1    69.7 beside rows 0  1,204, 1,508, 1,939,
+and 0.25 H (trials cx4 and cx8)                           to 2, 34.7 above    1,373
                                                           the notch
+Five and three, both queue macros in     142.3 x 242.1    as above            1,487, 1,270, 1,432,
+the upper channel (trial cx9, chosen)                                         1,303
 =======================================  ===============  ==================  ==========================
+
+The route stage's first global route read 1,349 tracks on trial cx4 (seed
+1), 1.12 times its probe, and 3,127 on trial cx3, 1.13 times. On ``vcp`` the
+ratio was 1.35 and on ``vcp_1g25`` 2.0 in r39, where the tree and the
+repair changed more of the placement.
 
 The scaled copy of ``vcp`` was not placed. Its channel above the notch is
 35.9 um wide, 64 % of the 55.7 um where ``vcp`` already had its worst
@@ -2481,11 +2502,18 @@ operand registers after up to about 150 um of wire, against up to about
 255.5 ps of setup at SS at zero lead in run r30 (section 8.2), so the
 added wire fits.
 
-The queue macros stand beside their cores' pin groups, the macro of cores
-0 to 3 at 0.75 H (y 173.2 to 190.0 um) in the middle of the upper channel
-and that of cores 4 to 7 at 0.25 H (y 52.1 to 68.9 um) in the middle of the
-main channel, both mirrored (MY) with their pins to the east. The middle of
-a channel is the only place clear of bank pins.
+Both queue macros stand in the middle of the upper channel, mirrored (MY)
+with their pins to the east, the macro of cores 0 to 3 at 0.86 H (y 199.8
+to 216.6 um) and that of cores 4 to 7 at 0.76 H (y 175.6 to 192.4 um). The
+middle of a channel is the only place clear of bank pins. In the main
+channel's middle, at 0.25 H, the south macro held the tightest area of the
+probe on two seeds of three, and with both macros in the upper channel
+every seed of the probe stayed below 1,521 tracks (section 19.1). The heads
+of all eight cores and the pick then stand together, so the one-cycle pick
+loop (section 6.1) spans the 24 um of the two macros and not the 121 um
+between 0.75 H and 0.25 H. The data of cores 4 to 7 reach their macro from
+the ingress registers in a full cycle, up to about 190 um, where the core
+inputs have 423 ps from the pin to the ingress register (section 13).
 
 19.3 Channels and route demand
 ------------------------------
@@ -2501,10 +2529,11 @@ router's 25 % reserve, against 2,683 across the 55.7 um above the notch of
 ``vcp``. Its horizontal load at the bank pin edges is that of ``vcp``'s
 upper rows, 521 pins on 975 M4 tracks of each bank's height on each side.
 
-The upper channel carries bank 7's and half of bank 6's pins, the north
-queue macro and the logic that the placer puts beside it. Its 34.68 um
-offer 1,670 vertical tracks after the reserve, for two banks' data against
-four banks' data through the 55.7 um neck of ``vcp``.
+The upper channel carries bank 7's pins and the upper 28.9 um of bank 6's
+(about 321 of its 521), both queue macros and the logic that the placer
+puts beside them. Its 34.68 um offer 1,670 vertical tracks after the
+reserve, for about 842 bank pins, against four banks' data through the
+55.7 um neck of ``vcp``.
 
 The total free area is smaller. The macros leave 16,423.6 um2 of the L free,
 against 20,304 um2 in ``vcp``, so the cells and taps (7,743 um2) take 47.1 %
@@ -2512,8 +2541,11 @@ of it, where they took 38 % in ``vcp``. The probe's total demand is that of
 ``vcp`` (about 1.34 M tracks on trial cx4 against 1.47 M on r39's first seed),
 and the capacity is 2.95 M against 3.50 M tracks. The overflow goal of the
 release, below 1,521 tracks at the route stage's first global route, is
-therefore tight. The route stage read 13 % more overflow than the probe on
-trial cx3, so a probe of about 1,340 tracks is the most that meets it.
+therefore tight. The groups that ran in the 123.96 um south channel of
+``vcp`` (5,972 vertical tracks after the reserve) now share the 69.74 um
+main channel, 56 % of that. The route stage read 12 to 13 % more overflow
+than the probe on the trials, so a probe of about 1,350 tracks is the most
+that meets the goal, and the flow keeps the lowest of four placer seeds.
 
 19.4 Pins
 ---------
@@ -2524,8 +2556,9 @@ edge from 1 um below the top to 1 um above the bottom (241.1 to 1.0 um),
 load pins under the west half of the main channel (x 39.27 to 72.14 um) and
 store pins under its east half (x 74.14 to 107.01 um), on M5 and M7. The
 AXI4-Lite pins, clocks and resets run along the north edge from 39.27 um to
-the notch line less 1 um (72.49 um), which in ``vcp`` is the middle of the
-channel (66.12 um) as before. The scan pins stand on the east edge between
+the smaller of the channel's middle and the notch line less 1 um, which is
+72.49 um in the derivative and the channel's middle (66.12 um) in ``vcp``,
+so the pins of ``vcp`` are unchanged. The scan pins stand on the east edge between
 the east column's top and the notch (y 146.0 to 161.9 um), on M4 and M6.
 Where the macros leave an edge less than 0.2 um a pin, the pins take only
 the layers above the macros' obstruction (M1 to M4), over the macros.
@@ -2544,10 +2577,13 @@ the channel now stands on the middle of the main channel, and the M8 and
 M9 pitch of 5.4 um covers the L. The ten macros take the same 30 mW, and
 the standard cells took 25.10 mW in ``vcp`` (r39) at TT, so the same power
 is drawn over 12 % less area. Every cell and macro stays within half a mesh
-pitch of an M9 strap of each net. With the current near each strap 1.13
-times that of ``vcp`` (the area ratio), the drop becomes about 2.42 x 1.13
-= 2.7 % on VDD at the north queue macro (estimate), within the 3 % of the
-specification. Sign-off's IR check measures it.
+pitch of an M9 strap of each net. The macros' current does not grow, and
+the cells' current near a strap follows the local cell density. Beside the
+north queue macro that density rises from 44.9 % (``vcp``, r26) to about
+52 % (the upper channel on the trials), 1.16 times, which gives about 2.42 x
+1.16 = 2.8 % on VDD (estimate), within the 3 % of the specification. At
+the west edge the density doubles (23.5 to 48.8 %), where ``vcp``'s drop was
+not reported. Sign-off's IR check measures the whole grid.
 
 19.6 Clock tree and bank lead
 -----------------------------
@@ -2567,10 +2603,12 @@ rule.
 ---------
 
 The sixteen chains are stitched by location after the first global
-placement and ordered along the clock tree, as in ``vcp``. The L is 70 um
-longer and the chains follow the tree's leaves, so a chain's wire grows by
-about the height ratio, 242.1 / 195.0 = 1.24 (estimate). The shift mode
-has 5 ns of port budget, so the longer wires cost nothing in shift.
+placement and ordered along the clock tree, as in ``vcp``. A chain's wire
+follows the spacing of its flops, which falls with the free area (16,424
+against 20,304 um2), so the chains are expected about 0.9 times as long
+(estimate). Shorter scan wires give less hold slack at FF in shift, which
+the ECO repairs with the other hold ends, and the shift mode has 5 ns of
+port budget.
 
 19.8 Utilization by region
 --------------------------
@@ -2595,11 +2633,15 @@ floorplan check, and the placed layout at 70 to 76 %.
 
 The stall is formed from the registered ``st_ready`` at the south edge, the
 store buffer, the last stage and the credit counters beside the core
-ports, and drives the gates of every lane and the pick loop. The pick loop
-sits between the queue heads, so it moves north with the north queue
-macro, about 30 um further from the south edge than in ``vcp``. The worst
-stall end of ``vcp`` in r39 is the pick loop at +128.7 ps at SS, so the
-stall is expected above +100 ps (estimate). The broadcast of operand b
-reaches the lanes within the main channel, at most about 100 um from the
-operand registers, against 122 to 150 um in ``vcp``. The stall and
-broadcast report measures both at SS and FF on the final layout.
+ports, and drives the gates of every lane and the pick loop. Its sources
+now span about 240 um, from ``st_ready`` at the south edge to the credit
+counters of cores 0 and 1 beside their pins near the north edge, and the
+pick loop stands with both queue macros at about 184 to 208 um, some 85 um
+further north than the middle of ``vcp``'s two head groups. The worst stall
+end of ``vcp`` was the pick loop at +90.6 ps (r33), +128.7 ps (r39) and
++140.1 ps (r26) at SS, and about 85 um of buffered wire costs roughly 30 to
+40 ps at SS, so the stall is expected between +50 and +110 ps at SS
+(estimate). The broadcast of operand b reaches the lanes within the main
+channel, up to about 100 um from the operand registers, against 76 to 86 um
+in ``vcp`` (r26, r33, r38), where it kept +106 ps or more at SS. The stall
+and broadcast report measures both at SS and FF on the final layout.
