@@ -10,8 +10,9 @@
 # budgets outside the block (ps). Every budget keeps its share of the cycle.
 # GRADE comes from the flow's settings or the sign-off configuration.
 set grades {
-    vcp       {900 450 360 810}
-    vcp_1g25  {800 400 320 720}
+    vcp          {900 450 360 810}
+    vcp_1g25     {800 400 320 720}
+    vcp_compact  {900 450 360 810}
 }
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "vcp"}]
 lassign [dict get $grades $grade] clk_period core_budget memory_budget axi_budget

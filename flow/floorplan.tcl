@@ -63,6 +63,13 @@ if {$::env(DIE_WIDTH) ne ""} {
 set notch_x [snap [expr {$width  * (1.0 - $::env(NOTCH_WIDTH_SHARE))}] $site_width]
 set notch_y [snap [expr {$height * (1.0 - $::env(NOTCH_HEIGHT_SHARE))}] $row_height]
 
+# A derivative keeps the DMA engine's notch at its size in um, rounded out to
+# the site and row grids, whatever its own width and height.
+if {$::env(NOTCH_WIDTH) ne ""} {
+    set notch_x [expr {floor(($width  - $::env(NOTCH_WIDTH))  / $site_width + 1e-6) * $site_width}]
+    set notch_y [expr {floor(($height - $::env(NOTCH_HEIGHT)) / $row_height + 1e-6) * $row_height}]
+}
+
 # The core stays a margin inside the die, so that the edge rails keep their
 # vias to the straps.
 set margin_x [expr {$::env(CORE_MARGIN_SITES) * $site_width}]
@@ -115,27 +122,49 @@ switch $::env(BANK_STRIP_ALIGN) {
     default { error "BANK_STRIP_ALIGN is east or notch, not $::env(BANK_STRIP_ALIGN)" }
 }
 
+# In the tall arrangement of the compact derivative the whole east column
+# stands below the notch, at the east edge like the strip banks, and the
+# channel runs the full height of both columns.
+if {$::env(FLOORPLAN) ni {columns strip tall}} {
+    error "FLOORPLAN is columns, strip or tall, not $::env(FLOORPLAN)"
+}
+if {$::env(FLOORPLAN) eq "tall"} {
+    set bank_east_x $strip_x
+    set bank_east   [expr {$strip_x + $bank_width}]
+}
+
+# The tall arrangement may keep fewer than four banks in the east column
+# (EAST_BANKS). The odd banks above them then stack on the west column.
+set east_banks [expr {$::env(FLOORPLAN) eq "tall" ? $::env(EAST_BANKS) : 4}]
+set west_rows  0
+set east_rows  0
 set index 0
 foreach bank $banks {
     set row [expr {$index / 2}]
+    if {$index % 2 == 1 && $row >= $east_banks} {
+        set row [expr {4 + $row - $east_banks}]
+    }
     set y [expr {$::env(BANK_BOTTOM) + $row * ($bank_height + $::env(BANK_GAP))}]
-    if {$index % 2 == 0} {
+    if {$index % 2 == 0 || $row >= 4} {
         place_macro -macro_name $bank -location [list $bank_west $y] -orientation MY -exact
+        set west_rows [expr {max($west_rows, $row + 1)}]
     } elseif {$::env(FLOORPLAN) eq "strip" && $row < 2} {
         place_macro -macro_name $bank -location [list $strip_x $y] -orientation R0 -exact
     } else {
         place_macro -macro_name $bank -location [list $bank_east_x $y] -orientation R0 -exact
+        set east_rows [expr {max($east_rows, $row + 1)}]
     }
     incr index
 }
-if {$::env(FLOORPLAN) ni {columns strip}} {
-    error "FLOORPLAN is columns or strip, not $::env(FLOORPLAN)"
-}
-set bank_top     [expr {$::env(BANK_BOTTOM) + 4 * $bank_height + 3 * $::env(BANK_GAP)}]
+set bank_top     [expr {$::env(BANK_BOTTOM) + $west_rows * $bank_height + ($west_rows - 1) * $::env(BANK_GAP)}]
+set east_top     [expr {$::env(BANK_BOTTOM) + $east_rows * $bank_height + ($east_rows - 1) * $::env(BANK_GAP)}]
 set channel_west [expr {$bank_west + $bank_width}]
 set channel_east $bank_east_x
 if {$bank_top > $height - $margin_y - $::env(MACRO_HALO)} {
     error [format "bank column up to y %.3f does not fit under H %.3f" $bank_top $height]
+}
+if {$::env(FLOORPLAN) eq "tall" && $east_top > $notch_y - $margin_y - $::env(MACRO_HALO)} {
+    error [format "east column up to y %.3f does not fit under the notch at y %.3f" $east_top $notch_y]
 }
 puts [format "banks: columns at x %.3f and %.3f, channel %.3f um, top %.3f" \
     $bank_west $bank_east_x [expr {$channel_east - $channel_west}] $bank_top]
@@ -149,6 +178,8 @@ puts [format "banks: columns at x %.3f and %.3f, channel %.3f um, top %.3f" \
 # Each macro is centred between the banks that face it across its rows, so
 # that with QUEUE_SOUTH_WIDE in the strip arrangement the south one stands in
 # the middle of the channel widened below the notch.
+# Above the east column of the tall arrangement the channel ends at the
+# notch line, and above the west column at the core's west edge.
 proc channel_edges {y0 y1} {
     set west 0.0
     set east 1e9
@@ -162,6 +193,12 @@ proc channel_edges {y0 y1} {
             set east [expr {min($east, [microns [$box xMin]])}]
         }
     }
+    if {$::env(FLOORPLAN) eq "tall" && $y1 > $::notch_y} {
+        if {$west == 0.0} {
+            set west [microns [[[ord::get_db_block] getCoreArea] xMin]]
+        }
+        set east [expr {min($east, $::notch_x - $::margin_x)}]
+    }
     if {$west == 0.0 || $east == 1e9} {
         error [format "no bank on both sides of y %.3f to %.3f" $y0 $y1]
     }
@@ -170,7 +207,7 @@ proc channel_edges {y0 y1} {
 
 set queue_width  [microns [[[ord::get_db] findMaster fakeregfile_32x46] getWidth]]
 set queue_height [microns [[[ord::get_db] findMaster fakeregfile_32x46] getHeight]]
-foreach queue $queues share {0.75 0.25} {
+foreach queue $queues share $::env(QUEUE_SHARES) {
     set y [snap [expr {$share * $height - $queue_height / 2}] 0.048]
     lassign [channel_edges $y [expr {$y + $queue_height}]] west east
     if {!$::env(QUEUE_SOUTH_WIDE)} {
@@ -199,7 +236,7 @@ foreach inst [$block getInsts] {
 # notch line are kept free.
 set blocked_west [expr {$bank_east + $::env(MACRO_HALO)}]
 set blocked_top  $notch_y
-if {$::env(FLOORPLAN) eq "strip"} {
+if {$::env(FLOORPLAN) in {strip tall}} {
     set blocked_west [expr {$strip_x + $bank_width + $::env(MACRO_HALO)}]
     set blocked_top  [expr {min($notch_y, $::env(BANK_BOTTOM) + 2 * $bank_height + $::env(BANK_GAP) + $::env(MACRO_HALO))}]
 }
@@ -268,6 +305,23 @@ proc edge_blocks {side halo} {
     return $blocks
 }
 
+# Highest routing layer that any macro obstructs
+proc macro_top_level {} {
+    set top 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![$master isBlock]} continue
+            foreach box [$master getObstructions] {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                    set top [expr {max($top, [$layer getRoutingLevel])}]
+                }
+            }
+        }
+    }
+    return $top
+}
+
 proc place_group {side from to layers ports halo} {
     set blocks [edge_blocks $side $halo]
     set low  [expr {min($from, $to)}]
@@ -287,11 +341,26 @@ proc place_group {side from to layers ports halo} {
     foreach stretch $free {
         set length [expr {$length + [lindex $stretch 1] - [lindex $stretch 0]}]
     }
+    # Where the macros leave less than 0.2 um of edge a pin, as beside the
+    # east column of the tall arrangement, the pins take only the layers that
+    # pass over the macros' obstructions, along the whole range.
+    set count [llength $ports]
+    if {[llength $blocks] && $length < 0.2 * $count} {
+        set over [lmap layer $layers {
+            expr {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > [macro_top_level] ? $layer : [continue]}
+        }]
+        if {![llength $over]} {
+            error "no room on the $side edge from $from to $to for [llength $ports] pins on $layers"
+        }
+        puts [format "pins: %d on the %s edge over the macros on %s alone" $count $side $over]
+        set layers $over
+        set free [list [list $low $high]]
+        set length [expr {$high - $low}]
+    }
     if {$from > $to} {
         set free [lreverse [lmap stretch $free { lreverse $stretch }]]
     }
 
-    set count [llength $ports]
     set pitch [expr {$length / $count}]
     set die [[ord::get_db_block] getDieArea]
     set index 0

@@ -111,14 +111,15 @@ proc report_regions {stage} {
         if {[$inst getOrient] eq "MY"} {
             set bank_west    [expr {min($bank_west, $x0)}]
             set channel_west [expr {max($channel_west, $x1)}]
-        } elseif {$x1 <= $notch_x} {
+        } elseif {$x1 <= $notch_x || $::env(FLOORPLAN) eq "tall"} {
             set channel_east [expr {min($channel_east, $x0)}]
             set bank_east    [expr {max($bank_east, $x1)}]
         }
     }
 
     # The channel is split at the notch height, below which the strip
-    # arrangement widens it.
+    # arrangement widens it. In the tall arrangement both columns end below
+    # the notch, and the field above them reaches the notch line.
     set regions [list \
         west_edge     [list 0 0 $bank_west $height] \
         west_column   [list $bank_west 0 $channel_west $height] \
@@ -126,6 +127,14 @@ proc report_regions {stage} {
         channel_north [list $channel_west $notch_y $channel_east $height] \
         east_column   [list $channel_east 0 $bank_east $height] \
         east_strip    [list $bank_east 0 $width $notch_y]]
+    if {$::env(FLOORPLAN) eq "tall"} {
+        set regions [list \
+            west_edge     [list 0 0 $bank_west $notch_y] \
+            west_column   [list $bank_west 0 $channel_west $notch_y] \
+            channel       [list $channel_west 0 $channel_east $notch_y] \
+            east_column   [list $channel_east 0 $width $notch_y] \
+            north_field   [list 0 $notch_y $notch_x $height]]
+    }
 
     foreach {name box} $regions {
         lassign $box x0 y0 x1 y1

@@ -2,12 +2,12 @@
 # check_floorplan.tcl: placed layout against the floorplan and scan targets
 # ==============================================================================
 
-# Bank arrangement to judge: the two columns, or the strip with banks 1 and 3
-# east of the notch line. Without the setting the layout is held to the
-# columns.
+# Bank arrangement to judge: the two columns, the strip with banks 1 and 3
+# east of the notch line, or the tall arrangement of the compact derivative.
+# Without the setting the layout is held to the columns.
 set arrangement [expr {[info exists ::env(FLOORPLAN)] ? $::env(FLOORPLAN) : "columns"}]
-if {$arrangement ni {columns strip}} {
-    puts "FAIL floorplan: FLOORPLAN is columns or strip, not '$arrangement'"
+if {$arrangement ni {columns strip tall}} {
+    puts "FAIL floorplan: FLOORPLAN is columns, strip or tall, not '$arrangement'"
     exit 1
 }
 puts "floorplan check: $arrangement arrangement, [file tail $::env(CHECK_DEF)]"
@@ -100,9 +100,20 @@ set notch_h [expr {($height - $notch_y) / $height}]
 verdict outline_l [expr {[llength $points] == 6 && [llength $xs] == 3 && [llength $ys] == 3
         && [lsearch -exact $points [list $width $height]] < 0}] \
     [format "%d vertices, bounding box %.3f x %.3f um" [llength $points] $width $height]
-verdict notch_size [expr {abs($notch_w - $::env(NOTCH_WIDTH_SHARE)) < 0.005
-        && abs($notch_h - $::env(NOTCH_HEIGHT_SHARE)) < 0.005}] \
-    [format "north-east notch %.3f W x %.3f H" $notch_w $notch_h]
+# A derivative's notch keeps its size in um and may only be larger by the
+# rounding to the site and row grids.
+if {[info exists ::env(NOTCH_WIDTH)] && $::env(NOTCH_WIDTH) ne ""} {
+    set notch_um_w [expr {$width - $notch_x}]
+    set notch_um_h [expr {$height - $notch_y}]
+    verdict notch_size [expr {$notch_um_w >= $::env(NOTCH_WIDTH) - 0.0005 && $notch_um_w < $::env(NOTCH_WIDTH) + 0.1
+            && $notch_um_h >= $::env(NOTCH_HEIGHT) - 0.0005 && $notch_um_h < $::env(NOTCH_HEIGHT) + 0.3}] \
+        [format "north-east notch %.3f um x %.3f um (at least %s x %s)" $notch_um_w $notch_um_h \
+            $::env(NOTCH_WIDTH) $::env(NOTCH_HEIGHT)]
+} else {
+    verdict notch_size [expr {abs($notch_w - $::env(NOTCH_WIDTH_SHARE)) < 0.005
+            && abs($notch_h - $::env(NOTCH_HEIGHT_SHARE)) < 0.005}] \
+        [format "north-east notch %.3f W x %.3f H" $notch_w $notch_h]
+}
 
 # ------------------------------------------------------------------------------
 # Utilization over the L
@@ -118,10 +129,10 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set utilization [expr {100.0 * $used / $l_area}]
-verdict utilization [expr {$utilization >= $::env(UTILIZATION) - 1.0
+verdict utilization [expr {$utilization >= $::env(UTILIZATION) - $::env(UTILIZATION_TOLERANCE)
         && $utilization <= $::env(UTILIZATION) + $::env(UTILIZATION_GROWTH)}] \
-    [format "%.1f %% of the L (target %s %%, placement may add %s)" $utilization \
-        $::env(UTILIZATION) $::env(UTILIZATION_GROWTH)]
+    [format "%.1f %% of the L (target %s %% less %s, placement may add %s)" $utilization \
+        $::env(UTILIZATION) $::env(UTILIZATION_TOLERANCE) $::env(UTILIZATION_GROWTH)]
 
 # ------------------------------------------------------------------------------
 # Empty notch
@@ -195,7 +206,11 @@ proc pin_face {inst} {
 # row r from the south. In the strip arrangement banks 1 and 3 stand as drawn
 # in the strip at its east core edge instead, and face the channel, which
 # widens to them below the notch.
-set column_sizes [expr {$arrangement eq "strip" ? {west 4 east 2 strip 2} : {west 4 east 4 strip 0}}]
+# In the tall arrangement the east column keeps EAST_BANKS banks at the
+# east edge below the notch, and the odd banks above them stack on the west
+# column from row 4, mirrored.
+set east_banks   [expr {$arrangement eq "tall" ? $::env(EAST_BANKS) : 4}]
+set column_sizes [expr {$arrangement eq "strip" ? {west 4 east 2 strip 2} : [list west [expr {8 - $east_banks}] east $east_banks strip 0]}]
 set bank_height  [expr {[llength $banks] ? [microns [[[lindex $banks 0] getMaster] getHeight]] : 0.0}]
 set row_pitch    [expr {$bank_height + $::env(BANK_GAP)}]
 set problems {}
@@ -203,27 +218,32 @@ set columns [dict create west {} east {} strip {}]
 foreach bank $banks {
     set index [lsearch -exact $banks $bank]
     set row [expr {$index / 2}]
+    set west_side [expr {$index % 2 == 0}]
+    if {!$west_side && $row >= $east_banks} {
+        set row [expr {4 + $row - $east_banks}]
+        set west_side 1
+    }
     set name [$bank getName]
     set box [box_of [$bank getBBox]]
-    set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
-    set facing [expr {$index % 2 == 0 ? "east" : "west"}]
+    set want [expr {$west_side ? "MY" : "R0"}]
+    set facing [expr {$west_side ? "east" : "west"}]
     if {[$bank getOrient] ne $want} { lappend problems "$name [$bank getOrient] not $want" }
     if {[pin_face $bank] ne $facing} { lappend problems "$name pins on the [pin_face $bank], not $facing" }
     if {[$bank getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "$name not fixed" }
-    if {$index % 2 == 0} {
+    if {$west_side} {
         set column west
     } elseif {$arrangement eq "strip" && $row < 2} {
         set column strip
     } else {
         set column east
     }
-    if {$column eq "strip"} {
+    if {$column eq "strip" || ($arrangement eq "tall" && $column eq "east")} {
         if {[lindex $box 0] < $notch_x - 0.001} { lappend problems "$name west of the notch line" }
         if {[lindex $box 3] > $notch_y + 0.001} { lappend problems "$name above the notch height" }
     } elseif {[lindex $box 2] > $notch_x + 0.001} {
         lappend problems "$name east of the notch line"
     }
-    if {$arrangement eq "strip"} {
+    if {$arrangement in {strip tall}} {
         set bottom [expr {$::env(BANK_BOTTOM) + $row * $row_pitch}]
         if {abs([lindex $box 1] - $bottom) > 0.001} {
             lappend problems [format "%s at y %.3f, not row %d at %.3f" $name [lindex $box 1] $row $bottom]
@@ -312,7 +332,26 @@ if {$sized && $arrangement eq "strip"} {
     }
 }
 
-if {$arrangement eq "columns"} {
+# The tall arrangement's east column ends BANK_STRIP_INSET inside the core
+# edge, within one site, as the strip banks do.
+if {$sized && $arrangement eq "tall"} {
+    set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+    foreach entry [dict get $columns east] {
+        lassign $entry row name box
+        set edge [expr {$core_east - $::env(BANK_STRIP_INSET)}]
+        if {[lindex $box 2] > $edge + 0.001 || [lindex $box 2] < $edge - $site_width + 0.001} {
+            lappend problems [format "%s east edge %.3f, core edge %.3f less %.3f" $name [lindex $box 2] \
+                $core_east $::env(BANK_STRIP_INSET)]
+        }
+    }
+}
+
+if {$arrangement eq "tall"} {
+    verdict bank_columns [expr {[llength $problems] == 0}] \
+        [format "west MY rows 0 to %d, east R0 rows 0 to %d at the core edge below the notch,\
+            channel x %.2f to %.2f (%.2f um), gaps %s um %s" [expr {7 - $east_banks}] [expr {$east_banks - 1}] \
+            $channel_west $channel_east [expr {$channel_east - $channel_west}] $gaps [lrange $problems 0 4]]
+} elseif {$arrangement eq "columns"} {
     verdict bank_columns [expr {[llength $problems] == 0}] \
         [format "west MY, east R0, channel x %.2f to %.2f (%.2f um), gaps %s um %s" $channel_west $channel_east \
             [expr {$channel_east - $channel_west}] $gaps [lrange $problems 0 4]]
@@ -332,10 +371,15 @@ if {$arrangement eq "columns"} {
 # supply reach is the power grid check's.
 set problems {}
 set south_wide [expr {$arrangement eq "strip" && [info exists ::env(QUEUE_SOUTH_WIDE)] && $::env(QUEUE_SOUTH_WIDE)}]
-foreach queue $queues center {0.75 0.25} {
+set core_west [lindex [box_of [$block getCoreArea]] 0]
+set core_margin [expr {$core_west - [lindex $die 0]}]
+foreach queue $queues center $::env(QUEUE_SHARES) {
     set east [expr {$south_wide && $center < 0.5 ? $strip_west : $channel_east}]
-    set channel_middle [expr {($channel_west + $east) / 2}]
     lassign [box_of [$queue getBBox]] x0 y0 x1 y1
+    if {$arrangement eq "tall" && $y1 > $notch_y} {
+        set east [expr {$notch_x - $core_margin}]
+    }
+    set channel_middle [expr {($channel_west + $east) / 2}]
     if {[$queue getOrient] ne "MY"} { lappend problems "[$queue getName] [$queue getOrient] not MY" }
     if {[$queue getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "[$queue getName] not fixed" }
     if {$x0 < $channel_west || $x1 > $east} { lappend problems "[$queue getName] outside the channel" }
@@ -349,7 +393,11 @@ set placement [expr {$arrangement eq "strip" ? "in the channel middle between th
 if {$south_wide} {
     set placement "in the channel middle, the south one in the middle of the widened south channel,"
 }
-verdict queue_macros [expr {[llength $problems] == 0}] "$placement at 0.75 H and 0.25 H [lrange $problems 0 4]"
+if {$arrangement eq "tall"} {
+    set placement "in the middle of the channel beside them, west of the notch line,"
+}
+verdict queue_macros [expr {[llength $problems] == 0}] \
+    "$placement at [join $::env(QUEUE_SHARES) { H and }] H [lrange $problems 0 4]"
 
 set halo $::env(MACRO_HALO)
 set close {}
@@ -461,8 +509,8 @@ set rules {
 # East pins stay off the stretch beside each strip bank and its halo, since
 # the bank blocks M1 to M4 out to the core edge.
 set beside_strip {}
-if {$arrangement eq "strip"} {
-    foreach entry [dict get $columns strip] {
+if {$arrangement in {strip tall}} {
+    foreach entry [dict get $columns [expr {$arrangement eq "strip" ? "strip" : "east"}]] {
         lassign $entry row name box
         lassign $box x0 y0 x1 y1
         lappend beside_strip [list $name [expr {$y0 - $halo + 0.001}] [expr {$y1 + $halo - 0.001}]]
@@ -504,7 +552,7 @@ foreach bterm [$block getBTerms] {
     }
     incr counted
 }
-set scan_side [expr {$arrangement eq "strip" ? "scan east below it and clear of the strip banks" : "scan east below it"}]
+set scan_side [expr {$arrangement in {strip tall} ? "scan east below it and clear of the banks at the edge" : "scan east below it"}]
 verdict pin_rules [expr {[llength $problems] == 0 && $counted > 0}] "$counted ports: core west, load and store south,\
     AXI, clocks and resets north west of the notch, $scan_side [lrange $problems 0 4]"
 
