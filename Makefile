@@ -5,6 +5,9 @@
 include flow/settings.mk
 include tools/tools.mk
 
+# A stage that fails leaves no database that a later make would take as done.
+.DELETE_ON_ERROR:
+
 BUILD     := $(BUILD_DIR)
 LOGS      := $(BUILD)/logs
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -267,26 +270,25 @@ include scripts/checks.mk
 include scripts/power.mk
 
 # SIGNOFF_FLAGS takes --record or --release
-SIGNOFF_JOBS   ?= 4
-SIGNOFF_FLAGS  ?=
-SIGNOFF_CONFIG := signoff/$(GRADE).toml
-GRADES         := vcp vcp_1g25
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_FLAGS    ?=
+SIGNOFF_CONFIG   := signoff/$(GRADE).toml
+GRADES           := vcp vcp_1g25 vcp_compact
+SIGNOFF_PARALLEL ?= 2
 
 .PHONY: signoff-grade layouts $(addprefix layout-,$(GRADES))
 
-# Both grades: their layouts and views, then their sign-off runs and own
-# checks, each pair side by side, and the footprint comparison. One sign-off
-# run at 4 jobs peaked at about 25 GB with other work beside it, so two fit
-# the machine's 48 GB.
+# Every level: its layout and views, then its sign-off run and own checks,
+# SIGNOFF_PARALLEL levels at a time, and the comparisons between levels.
+# One sign-off run at 4 jobs peaked at about 25 GB with other work beside it,
+# so two fit the machine's 48 GB.
 signoff: layouts
-	@status=0; pids=""; \
-	    for grade in $(GRADES); do \
-	        $(MAKE) GRADE=$$grade signoff-grade > build/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
-	    done; \
-	    for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; printf '%s\n' $(GRADES) | \
+	    xargs -P $(SIGNOFF_PARALLEL) -I GRADE_NAME sh -c \
+	        '$(MAKE) GRADE=GRADE_NAME signoff-grade > build/signoff_GRADE_NAME.log 2>&1' || status=1; \
 	    for grade in $(GRADES); do echo "== $$grade"; grep -E '^SIGNOFF|^[a-z_]+( [a-z]+)?: (PASS|FAIL)|Error' build/signoff_$$grade.log; done; \
-	    $(MAKE) -k compare-footprints check-designs || status=1; \
-	    echo "signoff: both grades done, exit $$status"; exit $$status
+	    $(MAKE) -k compare-footprints compare-pin-order check-designs || status=1; \
+	    echo "signoff: every level done, exit $$status"; exit $$status
 
 layouts: $(addprefix layout-,$(GRADES))
 

@@ -43,12 +43,28 @@ export SDC_SHIFT     := constraints/vcp_shift.sdc
 # Outline: an L, the bounding box less its north-east corner. The width was
 # derived once from the frozen netlist (RTL at 99b76ae) with scan flops at the
 # utilization below, and is fixed from RTL freeze on.
-export UTILIZATION        := 62
-export UTILIZATION_GROWTH := 6
-export DIE_HEIGHT         := 195.0
-export DIE_WIDTH          := 196.56
-export NOTCH_WIDTH_SHARE  := 0.35
-export NOTCH_HEIGHT_SHARE := 0.40
+export UTILIZATION           := 62
+export UTILIZATION_TOLERANCE := 1
+export UTILIZATION_GROWTH    := 6
+export DIE_HEIGHT            := 195.0
+export DIE_WIDTH             := 196.56
+export NOTCH_WIDTH_SHARE     := 0.35
+export NOTCH_HEIGHT_SHARE    := 0.40
+
+# Compact derivative: the same netlist at 70 % over a smaller L, whose notch
+# keeps the size of vcp's (68.80 um by 78.09 um) rather than its shares. The
+# west column holds five banks and sets H, and the east column's three stand
+# at the east edge below the notch (design specification, section 19).
+export NOTCH_WIDTH           :=
+export NOTCH_HEIGHT          :=
+ifeq ($(GRADE),vcp_compact)
+export UTILIZATION           := 70
+export UTILIZATION_TOLERANCE := 0
+export DIE_HEIGHT            := 242.1
+export DIE_WIDTH             := 142.344
+export NOTCH_WIDTH           := 68.80
+export NOTCH_HEIGHT          := 78.09
+endif
 
 # Core inside the die, in sites and rows
 export CORE_MARGIN_SITES  := 10
@@ -56,8 +72,10 @@ export CORE_MARGIN_ROWS   := 2
 
 # Bank arrangement: columns (release 1.0), or strip, with the lower two
 # banks of the east column in the strip east of the banks, at its east edge
-# or at the notch line
-export FLOORPLAN          ?= strip
+# or at the notch line, or tall (the derivative), with EAST_BANKS banks in
+# the east column at the east edge below the notch
+export FLOORPLAN          ?= $(if $(filter vcp_compact,$(GRADE)),tall,strip)
+export EAST_BANKS         ?= 3
 export BANK_STRIP_ALIGN   ?= east
 
 # Strip banks at the east edge stand this far inside the core, within their
@@ -75,6 +93,12 @@ export BANK_BOTTOM        := 2.688
 # tracks, so that the pins stay on the track grid.
 export BANK_GAP           := 0.96
 export QUEUE_SOUTH_WIDE   ?= 1
+
+# Height of each queue macro's middle, as a share of H, for cores 0 to 3
+# and 4 to 7. The derivative stacks both in the upper channel beside the
+# issue logic, which keeps the pick loop short and the main channel free of
+# macros.
+export QUEUE_SHARES       ?= $(if $(filter vcp_compact,$(GRADE)),0.86 0.76,0.75 0.25)
 export MACRO_HALO         := 1.0
 
 # Taps
@@ -109,7 +133,9 @@ export SCAN_ORDER_BY_TREE ?= 1
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY      ?= 0.60
+# The derivative spreads its cells evenly: 0.52 is the least density that
+# the placer accepts on its free area.
+export PLACE_DENSITY      ?= $(if $(filter vcp_compact,$(GRADE)),0.52,0.60)
 
 # Partial blockage of global placement west of the lower corner of bank 5's
 # pin edge: the highest cell density in percent (0 for none), and its width
@@ -150,15 +176,16 @@ export CTS_DELAY_CELLS      := BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_7
 # wires; with x8, x12f and x16f alone one bank of a 1.25 GHz trial had
 # nothing between 6.7 and 23.5 ps.
 export TREE_PLAN            ?= 1
-export TREE_BANK_LEAD       ?= 15
+export TREE_BANK_LEAD       ?= 24
 
 # Least and most lead of each bank at SS and at FF (ps), which the skew
-# check holds for both grades (design specification, sections 8.2 and
+# check holds for every level (design specification, sections 8.2 and
 # 18.4), and the guard within which the ECO's trim keeps each bank, because
 # the check's parasitics read up to 1.8 ps less lead than the ECO's did in a
-# 1.25 GHz trial
-export BANK_LEAD_SLOW       := 10 30
-export BANK_LEAD_FAST       := 5.6 35
+# 1.25 GHz trial. With the hold margin of 16 ps the bank inputs need 9.6 ps
+# at FF, which is 18 ps at SS at the least ratio of the two (0.53).
+export BANK_LEAD_SLOW       := 18 30
+export BANK_LEAD_FAST       := 9.6 35
 export BANK_LEAD_GUARD      := 2
 export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 export CTS_BANK_REACH       := 40
@@ -199,12 +226,11 @@ export GRT_PIN_EDGE_ADJUST := 0.60
 # Repair ECO on extracted wires
 # ------------------------------------------------------------------------------
 
-# On the r19 layout the flow's extraction read hold at FF at most 3.6 ps
-# better than sign-off's at the ends that sign-off put within 10 ps of a
-# miss (276 in func, 343 in shift), and slew at SS at most 4.4 % lower at
-# the pins over 200 ps. Release 1.1 keeps 12 ps, so that sign-off reads at
-# least 8 ps.
-export ECO_HOLD_MARGIN     ?= 12
+# Hold margin: sign-off's 8 ps, the flow's worst optimism against sign-off
+# at a near-critical end (7.0 ps) and the ECO's later changes (1.0 ps), from
+# record r37. Slew at SS read at most 4.4 % lower in the flow than at
+# sign-off at the pins over 200 ps (r19).
+export ECO_HOLD_MARGIN     ?= 16
 export SLEW_MARGIN         := 5
 
 # The repair with the case on scan_en lifted sizes the scan_en tree, which
@@ -212,12 +238,18 @@ export SLEW_MARGIN         := 5
 # rerouted wires and for sign-off's extraction (record r36).
 export ECO_SLEW_MARGIN     := 15
 
-# Setup slack that the ECO's hold padding leaves at SS (ps)
+# Setup slack that the ECO's hold padding leaves at SS (ps), and the least
+# setup on the ECO's extracted wires, the goal of every level, below which
+# the flow stops
 export ECO_SETUP_FLOOR     ?= 24
+export ECO_SETUP_STOP      ?= 20
 
-# Power recovery after the repair, down to this setup slack at SS (ps)
+# Power recovery after the repair, down to this setup slack at SS (ps). The
+# ECO's route of the recovered cells took 12 ps more from a path into a bank
+# on a trial of release 1.5, whose bank lead of 24 ps takes 9 ps more from
+# those paths than that of release 1.4.
 export RECOVER_POWER       ?= 1
-export RECOVER_SETUP_MARGIN ?= 30
+export RECOVER_SETUP_MARGIN ?= 40
 
 # Scan flop variants of the same size that the repair may swap to
 export ECO_FLOP_VARIANTS   := SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL

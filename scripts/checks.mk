@@ -4,9 +4,10 @@
 
 # Speed grades and the design file of each; the checks of a grade read its
 # own build, limits and clock period
-GRADES               := vcp vcp_1g25
-DESIGN_FILE.vcp      := design.json
-DESIGN_FILE.vcp_1g25 := designs/vcp_1g25.json
+GRADES                  := vcp vcp_1g25 vcp_compact
+DESIGN_FILE.vcp         := design.json
+DESIGN_FILE.vcp_1g25    := designs/vcp_1g25.json
+DESIGN_FILE.vcp_compact := design.json
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE '$(GRADE)' is none of the grades $(GRADES))
 endif
@@ -77,6 +78,8 @@ BANK_LEAD_slow.vcp      := $(BANK_LEAD_SLOW)
 BANK_LEAD_fast.vcp      := $(BANK_LEAD_FAST)
 BANK_LEAD_slow.vcp_1g25 := $(BANK_LEAD_SLOW)
 BANK_LEAD_fast.vcp_1g25 := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp_compact := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp_compact := $(BANK_LEAD_FAST)
 
 check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/skew \
