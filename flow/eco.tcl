@@ -83,6 +83,23 @@ if {$::env(ECO_SETUP_FLOOR) > 0 && [worst_slack -max] < $::env(ECO_SETUP_FLOOR)}
     repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_FLOOR)
 }
 
+# A clock gate whose enable stays under the floor takes its SLVT variant,
+# with the same footprint and pins, because the repair never changes a gate.
+# In r39 two load entry gates of vcp_1g25 held the ECO at 21.1 ps (record
+# r41).
+set slow_gates {}
+foreach inst [get_cells -quiet * -filter "ref_name =~ ICGx1_ASAP7_75t_*"] {
+    if {[get_property $inst ref_name] eq "ICGx1_ASAP7_75t_SL"} continue
+    set paths [find_timing_paths -to [get_pins [get_full_name $inst]/ENA] -path_delay max]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $::env(ECO_SETUP_FLOOR)} {
+        lappend slow_gates [get_full_name $inst]
+    }
+}
+foreach name $slow_gates {
+    replace_cell [get_cells $name] ICGx1_ASAP7_75t_SL
+}
+puts "eco: [llength $slow_gates] clock gates under the setup floor to SLVT $slow_gates"
+
 # The hold repair grows cells despite the sizing limit, so the cells west of
 # the west bank column are held while it runs. Cells held before, such as
 # the port delay cells and the scan_en tree, stay held after it.
@@ -197,4 +214,12 @@ foreach scene [get_scenes] {
 set over [report_scan_en_slew eco_extracted]
 if {$over > 0} {
     error "$over scan_en load pins over the slew limit on the extracted wires"
+}
+
+# Setup on the extracted wires against the goal, which the repair above
+# aims at from the floor
+set setup [worst_slack -max]
+puts [format "eco: setup %.1f ps on the extracted wires, stop below %s ps" $setup $::env(ECO_SETUP_STOP)]
+if {$setup < $::env(ECO_SETUP_STOP)} {
+    error [format "setup of %.1f ps after the ECO is under %s ps" $setup $::env(ECO_SETUP_STOP)]
 }
