@@ -1,5 +1,5 @@
 .. =============================================================================
-.. releases.rst: record of releases 1.0 to 1.3 of the vcp macro
+.. releases.rst: record of releases 1.0 to 1.4 of the vcp macro
 .. =============================================================================
 
 ==========================
@@ -11,13 +11,14 @@ Samatan-VCP Release Record
 
 Samatan-VCP is the vector multiply-add coprocessor shared by the eight scalar
 cores of a media-processor cluster, delivered as the flat hard macro ``vcp``
-in ASAP7. Releases 1.0 to 1.3 were built at 1.11 GHz (900 ps at SS, 0.63 V,
-100 C) in one outline of 196.56 um by 195.0 um, fixed at RTL freeze. Each
-release keeps the function of the one before it unless its section says
-otherwise.
+in ASAP7. Releases 1.0 to 1.4 were built at 1.11 GHz (900 ps at SS, 0.63 V,
+100 C) in one outline of 196.56 um by 195.0 um, fixed at RTL freeze.
+Release 1.4 adds the speed grade ``vcp_1g25`` at 1.25 GHz (800 ps) in the
+same outline. Each release keeps the function of the one before it unless
+its section says otherwise.
 
 The releases are listed in the following table with the run and commit that
-signed each off and the commit from which each is rebuilt (section 5).
+signed each off and the commit from which each is rebuilt (section 6).
 
 =======  ====  =======  ==========  =============================================
 Release  Run   Commit   Rebuilt at  Change
@@ -29,14 +30,448 @@ Release  Run   Commit   Rebuilt at  Change
 1.3      r33   b84d099  243f4d3     power of the standard cells, clock gates on
                                     two groups of quiet registers
 1.4      r39   dcfa5ba  dcfa5ba     the 1.25 GHz grade ``vcp_1g25`` beside
-                                    ``vcp``, the overflow goal met (README and
-                                    record r39)
+                                    ``vcp``, the overflow goal met (section 2)
 =======  ====  =======  ==========  =============================================
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Changes
+-----------
+
+Release 1.4 adds the speed grade ``vcp_1g25`` at 1.25 GHz beside ``vcp`` at
+1.11 GHz. Both grades are built from one checkout and one RTL, and they have
+the same function, cycle behaviour, outline and pin order, so the cluster
+can place either grade in one floorplan. Their LEF footprints were to be
+equal as well, but they differ in routed stubs inside the pins' access
+windows (section 2.4). The grades differ in their clock periods, port
+budgets and SRAM power estimates, as the following table gives, and each
+has its own build folder and sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - ``vcp``
+     - ``vcp_1g25``
+   * - ``clk`` period at SS, 0.63 V, 100 C
+     - 900 ps (1.11 GHz)
+     - 800 ps (1.25 GHz)
+   * - ``axi_clk`` period
+     - 1.8 ns
+     - 1.6 ns
+   * - Port budgets outside the block (core, load and store, AXI4-Lite)
+     - 450, 360 and 810 ps
+     - 400, 320 and 720 ps
+   * - Port budget in scan shift (100 MHz)
+     - 5 ns
+     - 5 ns
+   * - SRAM power estimates at full rate (bank, queue macro)
+     - 3.5 and 1.0 mW
+     - 3.94 and 1.13 mW
+   * - Workload at 99.86 % of one operation per cycle
+     - 1.110 G operations/s
+     - 1.248 G operations/s
+   * - Build folder
+     - ``build/vcp/``
+     - ``build/vcp_1g25/``
+   * - Sign-off configuration
+     - ``signoff/vcp.toml``
+     - ``signoff/vcp_1g25.toml``
+
+The plan of the grade (Design Specification, section 18) was reviewed
+before the layout changed (design review G1 to G8). It starts from the
+final layout of release 1.3 timed at 800 ps, which missed setup at SS by
+68.5 ps at sign-off (record r34). A first trial layout of the grade with
+release 1.3's flow unchanged met setup and hold at sign-off, with +29.9 ps
+at SS and +10.6 ps at FF, but its global-route overflow of 2,071 tracks was
+above release 1.3's goal (record r38). The layout flow of both grades
+changed as follows:
+
+* Global-route overflow. The power grid puts the M4 pads of its
+  rail-to-strap via stacks on the M4 tracks, which leaves the columns of the
+  M5 straps 16 % more M4 capacity, and placement is routability-driven at a
+  target of 0.8. Together the two kept the overflow below 1,521 tracks on
+  all six trials, three placer seeds at each grade, at release 1.3's layer
+  reserves (record r35).
+* Placement trials. The flow keeps the trial whose probe global route,
+  on the route stage's reserves before the tree is built, reads the lowest
+  overflow (record r35, section 3).
+* ``scan_en`` tree. The ECO sizes the tree once, in its first electrical
+  repair with the case analysis lifted, on the wires of the route stage and
+  with a slew margin of 15 %. The tree's buffers and inverters are then kept
+  from the setup, hold and recovery repairs. After its detailed route the
+  ECO reads the slew of every pin that the tree drives on the extracted
+  wires and stops when one is over its limit. The leaf drivers are no longer
+  taken to BUFx6f by count (record r36).
+* Bank leads. The lead of every bank is checked at SS and FF, against 10 to
+  30 ps and 5.6 to 35 ps (Design Specification, section 8.2), and is trimmed
+  in the ECO on the extracted wires of the route stage. The trim was changed
+  at commit dcfa5ba, after the candidate layout built just before r39,
+  because the skew check read 9.9 ps of lead at SS at one bank of
+  ``vcp_1g25`` there (record r39).
+* Stall, broadcast and ECO margins. The loss of stall slack since release
+  1.1 was traced. The power recovery took 5.2 ps of the 49.5 ps lost at the
+  pick loop, and the rest belongs to the layout of release 1.3. The margins
+  of the ECO were derived from the flow's optimism against sign-off: 16 ps of
+  hold, and at least 21.1 ps for the setup floor and the recovery margin,
+  which the present 24 and 30 ps meet (record r37). The hold margin stays at
+  12 ps in release 1.4 (section 2.6).
+* Own checks. Every own check has a bad input on which it must fail
+  (``make check-cases``), and the footprints and design files of the two
+  grades are compared.
+* Tools. The router's own options stand in ``tools/`` alone.
+
+The layout pictures of r39 are ``runs/r39_final_vcp.png`` and
+``runs/r39_final_vcp_1g25.png``.
+
+2.2 Targets
+-----------
+
+Release 1.4 was signed off by run r39, a clean ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder at commit dcfa5ba, with
+``signoff run --release`` on both configurations of the same build (record
+r39). Sign-off gave SIGNOFF PASS with 28 groups at each grade, every goal of
+each configuration among them. The release runs gave SIGNOFF PASS with 29
+groups and the record check 19 of 19 at each grade. Every own check of each
+grade passed on its final layout, and each failed on its bad input (21 of 21
+at each grade). ``make signoff`` exited 2 on the footprint comparison alone
+(section 2.4). The figures of section 2 are r39's unless another run is
+named.
+
+The specification's targets are compared with r39 in the following table.
+Each grade is held to them at its own period, port budgets and SRAM
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 20 20 22
+
+   * - Target
+     - Specification
+     - ``vcp`` (r39)
+     - ``vcp_1g25`` (r39)
+     - Source
+   * - Setup, both modes, SS and FF
+     - slack >= 0
+     - +41.5 ps (functional, SS)
+     - +19.4 ps (functional, SS)
+     - sign-off
+   * - Hold, both modes, SS and FF
+     - slack >= 0
+     - +11.0 ps (FF)
+     - +9.9 ps (FF)
+     - sign-off
+   * - Clock skew over both clocks, from the ports
+     - <= 60 ps
+     - 32.2 ps SS, 20.8 ps FF
+     - 33.9 ps SS, 21.8 ps FF
+     - own skew check
+   * - Clock transition
+     - <= 72 ps at SS and FF, <= 60 ps at TT
+     - 59.3 / 48.4 ps, 36.3 ps TT
+     - 59.8 / 55.1 ps, 36.7 ps TT
+     - own clock slew check, sign-off
+   * - SLVT share of cells
+     - <= 32 %
+     - 3.3 % of 54,126
+     - 11.9 % of 55,056
+     - own SLVT check
+   * - Static IR drop per rail
+     - <= 3 %
+     - VDD 2.42 %, VSS 1.90 %
+     - VDD 2.71 %, VSS 2.14 %
+     - sign-off, on the SRAM estimates
+   * - Workload throughput
+     - >= 75 %
+     - 99.86 %
+     - 99.86 %
+     - bench in sign-off
+   * - Stall slack at SS and FF, no exception
+     - > 0
+     - +128.7 / +458.8 ps
+     - +95.3 / +397.6 ps
+     - own stall and broadcast report
+   * - Broadcast slack at SS and FF, no exception
+     - > 0
+     - +106.2 / +493.4 ps
+     - +117.6 / +426.5 ps
+     - own stall and broadcast report
+   * - Outline
+     - L in 196.56 x 195.0 um, at most 38,330 um2
+     - 38,329 um2
+     - 38,329 um2
+     - sign-off goals
+   * - Utilization over the L
+     - 62 % at RTL freeze, placement may add 6
+     - 63.8 %
+     - 64.2 %
+     - own floorplan check
+   * - Slew, capacitance, router, DRC, LVS
+     - limits, clean
+     - 0 over, 0 violations, pass
+     - 0 over, 0 violations, pass
+     - sign-off
+   * - Hand-off views
+     - GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC, pin order
+     - models within 1.0 ps of STA, LEF routes all 1,084 pins
+     - the same
+     - own view and LEF checks
+
+2.3 Goals
+---------
+
+The goals of release 1.4 against release 1.3 (run r33) are given in the
+following table. Where sign-off gives the figure it is a goal in the
+grade's configuration. The others are own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 17 16 21 12
+
+   * - Figure
+     - Release 1.3 (r33, ``vcp``)
+     - Goal
+     - ``vcp`` (r39)
+     - ``vcp_1g25`` (r39)
+     - Result
+   * - Sign-off
+     - PASS
+     - PASS
+     - PASS, 10 of 10 goals
+     - PASS, 7 of 7 goals
+     - met
+   * - Sign-off setup at SS / hold at FF
+     - +31.5 / +10.0 ps
+     - ``vcp`` at least +20 / +8 ps
+     - +41.5 / +11.0 ps
+     - +19.4 / +9.9 ps
+     - met
+   * - Standard-cell power on the workload at TT
+     - 25.36 mW
+     - ``vcp`` at most 28.11 mW, ``vcp_1g25`` at most 31.70 mW
+     - 25.10 mW
+     - 30.28 mW
+     - met
+   * - Standard-cell leakage at TT (SS)
+     - 24.51 uW (229.4 uW)
+     - ``vcp`` at most 30.05 uW, ``vcp_1g25`` reported
+     - 29.1 uW (253.8 uW)
+     - 83.9 uW (603.6 uW)
+     - met, reported
+   * - Hold buffers and port delay cells
+     - 936
+     - ``vcp`` at most 1,000
+     - 903
+     - 976
+     - met, reported
+   * - Bank lead, every bank, SS / FF
+     - 14.2 to 20.3 ps at SS, FF not checked
+     - 10 to 30 / 5.6 to 35 ps
+     - 15.0 to 21.1 / 7.0 to 11.1 ps
+     - 15.0 to 20.9 / 8.7 to 13.4 ps
+     - met
+   * - ``axi_clk`` offset from the ``clk`` mean, SS / FF
+     - +0.3 to +1.2 / +0.5 to +1.2 ps
+     - within 10 ps
+     - +1.0 / +0.7 ps
+     - +7.4 / +3.4 ps
+     - met
+   * - First global-route overflow
+     - 2,098 tracks
+     - below 1,521 tracks
+     - 626 tracks
+     - 1,126 tracks
+     - met
+   * - Standard-cell area, ``cell_area_um2``
+     - 8,235.6 um2
+     - ``vcp`` at most 8,428.1 um2
+     - 8,234.7 um2
+     - 8,364.5 um2
+     - met
+   * - Free choice and workload throughput
+     - 77.31 and 99.86 %
+     - no lower
+     - 77.31 and 99.86 %
+     - 77.31 and 99.86 %
+     - met
+   * - Footprint against ``vcp``
+     - none
+     - equal
+     - reference
+     - size, origin, pins and layers equal, 344 pins differ in routed stubs
+     - missed, listed
+   * - Coverage, mutants
+     - 99.81 / 99.59 %, 30 of 30, 19 of 20
+     - no lower
+     - 99.81 / 99.59 %, 30 of 30, 19 of 20
+     - the same
+     - met
+
+``vcp_1g25`` meets its power goal with 1.42 mW to spare. With the SRAM
+estimates the whole block takes 94.30 mW on the workload at TT in ``vcp``
+and 108.11 mW in ``vcp_1g25``, against 94.50 mW in r33. The accumulate chain
+(vd = vc) measures 92.99 % at the bench's seed at both grades. Full rate
+needs the distinct sources of each operation in different banks, as the
+register allocation rule of the Interface Specification asks. Synthesis
+gives 47,076 standard cells at 900 ps and 47,160 at 800 ps, against about
+80,000 planned placed cells, and the final layouts hold 54,126 and 55,056.
+
+2.4 Footprint comparison
+------------------------
+
+The footprint goal is missed. The hand-off abstracts of the two grades in
+r39 have the same size (196.56 by 195 um), origin and class, and the same
+1,086 pins with the same names, directions and layers, and every pin keeps
+at least one shape in common. The views script added to each pin the
+pieces of its own routed wire inside the pin's access window, so that a top
+wire of another net cannot pass over them. The two grades route these stubs
+differently, so 344 pins differ, by shapes that reach at most 0.198 um in
+from the die edge, and the obstructions differ on M4 to M7. A top wire that
+ends on a stub of one grade's pin may miss the other grade's pin. ``make
+signoff`` exited 2 on this comparison alone, and ``signoff/pending`` listed
+it.
+
+Release 1.5 corrects the failure by writing the abstracts from the placed
+pins alone (record r40). Each pin is written as the floorplan placed it,
+and each access window is obstructed from the pins, so the abstract no
+longer depends on the routing. Written again in this way from the final
+databases of r39, with nothing placed or routed again, the abstracts of
+both grades are equal byte for byte. The comparison of the abstracts of r39
+and of r40 is given in the following table. The abstracts handed off with
+release 1.4 are those of r39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - r39
+     - r40
+   * - Pins differing between the grades
+     - 344 of 1,086
+     - 0 of 1,086
+   * - Access windows differing
+     - 268 of 2,054
+     - 0 of 1,084
+   * - Obstruction layers differing
+     - 4 (M4 to M7)
+     - 0
+   * - LEF check, both grades
+     - PASS, 0 violations
+     - PASS, 0 violations
+
+The comparison of r40 opens a window at every pin shape on the die edge,
+so the count of r39 includes the windows of the stubs that reach the edge.
+
+2.5 Checks and continuous integration
+-------------------------------------
+
+``make ci`` is the test command (``.ci/run``), in 24 steps. The function
+sign-off and the flows of both grades at full size through detailed
+routing, with their layout checks and proofs, run side by side. A first
+run at commit 18c6077 passed 16 steps in 17 minutes. Its four final
+sign-off runs, at 3 and 4 jobs, then took the machine with r39's two
+sign-off runs to all of its 48 GB, and the CI run was stopped to keep r39
+whole. The
+final lanes run at 2 jobs each from commit 4045eab, at which all 24 steps
+passed in 83.5 minutes beside the release runs of r39 (record r39, section
+6). The constrained checks were the longest steps, 49.5 and 72.3 minutes
+under that load.
+
+``make signoff`` lays out both grades and writes their views, runs sign-off
+of ``signoff/vcp.toml`` and ``signoff/vcp_1g25.toml`` side by side, then
+each grade's own checks, floorplan check, view comparison, LEF check and
+power breakdown, and last the comparison of the two grades' footprints and
+design files. ``SIGNOFF_FLAGS=--record`` or ``--release`` is passed on.
+
+The own checks of release 1.4 and the limits that they hold are listed in
+the following table. ``make checks`` and ``make power-breakdown`` work on
+the grade in ``GRADE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Checks
+   * - ``make checks``
+     - clock skew with the release's goals (50 ps, the lead of every bank at
+       10 to 30 ps at SS and 5.6 to 35 ps at FF, ``axi_clk`` within 10 ps
+       of the ``clk`` mean), clock slew, clock arrival at the ports,
+       ``scan_en`` settling, SLVT share, stall and broadcast report, scan
+       chains and shift, reset X check, the power grid, the 8-lane short
+       run and the global-route overflow against 1,521 tracks
+   * - ``make power-breakdown``
+     - sign-off's power split by unit, clock network, hold cells, threshold
+       voltage and clock gate, held to at most 30.05 uW of standard-cell
+       leakage and 1,000 hold cells in ``vcp`` and reported in
+       ``vcp_1g25``
+   * - ``make compare-footprints``
+     - the hand-off LEFs of both grades, whose size, origin and every pin's
+       layers and shapes must be equal
+   * - ``make check-designs``
+     - ``designs/vcp_1g25.json`` against ``design.json``, which must be
+       equal but for the clock periods
+   * - ``make check-cases``
+     - each own check on its bad input, which it must fail
+
+``make timing-groups`` (every endpoint's worst path on the hand-off
+parasitics, summed by group) and ``make timing-whatif`` (threshold voltage
+trials in the timer alone) give reports and hold no limit.
+
+2.6 Weaknesses
+--------------
+
+Release 1.4 met the overflow goal that release 1.3 missed (record r35),
+replaced the upsizing of the ``scan_en`` leaf drivers by count with a tree
+that is sized once and checked on the extracted wires (record r36), and
+traced the loss of stall slack and the margins of the ECO (record r37). The
+footprint comparison stays open (section 2.4). The following weaknesses of
+release 1.4 are listed:
+
+* The ECO's hold margin stays at 12 ps, where record r37 derives 16 ps from
+  the flow's worst optimism on hold against sign-off (7.0 ps). Sign-off's
+  own hold goal judges each layout of ``vcp``, but ``vcp_1g25`` has only
+  hold >= 0.
+* The router's repair can take back the whole power recovery when it costs
+  slack, and the result follows small changes of the layout. The ECO of
+  ``vcp`` changed 111 cells in r39, against 3,403 in r33.
+* The clock network's power follows the placement, and no option of the
+  tree builder steadied it.
+* The ``scan_en`` tree is not repaired after routing, so a pin that the
+  reroute takes over the limit stops the flow.
+* The bank leads are trimmed within 2 ps of the checked bounds on the
+  extracted wires of the route stage, and the final check reads up to
+  1.8 ps less.
+* The overflow moves by several hundred tracks with the placer's seed (734
+  to 1,361 over three seeds of ``vcp`` in r35), and the probe pick of the
+  placement trials gains little over a random one.
+* The placement trials use the router's own seed option.
+* The north queue macro is fed through one VDD M8 strap, which sets the
+  worst IR drop (2.71 % in ``vcp_1g25``).
+* ``vcp_1g25`` leaks 2.9 times more than ``vcp`` at TT, for its 11.9 % of
+  SLVT cells, and holds no leakage or hold-cell goal.
+* The accumulate figure depends on the bench's random draw.
+* Sign-off's electrical check does not apply the clock-path transition
+  limit, and the own clock slew check stands in.
+* Power, IR drop and the paths into the SRAMs rest on estimates.
+* The equivalence proofs hold scan off.
+* The power grid check computes no drop and reads a missing failed-via
+  report as no failed via.
+* The locked testbench checks the 8-lane starvation probe and CONFLICT
+  count loosely and sets no minimum share of repeated source fields
+  (section 4.4).
+* The flow and sign-off were not compared path by path on r39, beyond the
+  port windows and the view comparison.
+* CI took 83.5 minutes beside the release runs, and no run of it alone was
+  made.
+
+3 Release 1.3
+=============
+
+3.1 Changes
 -----------
 
 Release 1.3 keeps the function and the cycle behaviour of release 1.2 and
@@ -76,7 +511,7 @@ P5) before the release run. The changes are the following:
 * Placement runs from four seeds of the placer and keeps the trial with the
   lowest routing estimate.
 
-2.2 Targets
+3.2 Targets
 -----------
 
 The targets of release 1.3 against release 1.2 are given in the following
@@ -181,7 +616,7 @@ percentages are 0.0004 and 0.003 points lower, since the change removed one
 line and two branches from the count (536 lines and 246 branches, against
 537 and 248).
 
-2.3 Power
+3.3 Power
 ---------
 
 The standard-cell power fell by 4.23 mW: the clock network from 7.25 to
@@ -194,7 +629,7 @@ also differed in scan order and placement density, so the saving of the
 gates alone was not measured. The recovery took 0.14 mW of logic on one
 placement (record r33, section 2).
 
-2.4 Global-route overflow
+3.4 Global-route overflow
 -------------------------
 
 The global-route overflow goal is missed after three attempts (record r31,
@@ -208,7 +643,7 @@ detailed routing can fill, with 0.9 % of the die above 100 %. The overflow
 moves by several hundred tracks with small changes of one netlist's
 placement, scan order or tree. Detailed routing ends with no violation.
 
-2.5 Checks and continuous integration
+3.5 Checks and continuous integration
 -------------------------------------
 
 ``make ci`` is the test command (``.ci/run``), in 13 steps. The function
@@ -253,13 +688,13 @@ the following table.
        leakage and 1,000 hold cells. ``make power-leakage-ss`` gives the
        leakage at SS
 
-2.6 Weaknesses
+3.6 Weaknesses
 --------------
 
 Release 1.3 closed the weaknesses of release 1.1's layout on the
 ``axi_clk`` offset, the bank lead and its router-only option, the delay
 cells chosen by port name, the south queue macro off the channel's middle
-and the port clock reference (section 4.4), and the power analysis and
+and the port clock reference (section 5.4), and the power analysis and
 recovery plan. The overflow goal stays open, listed in ``signoff/pending``.
 The following weaknesses of release 1.3 are listed:
 
@@ -286,10 +721,10 @@ The following weaknesses of release 1.3 are listed:
 * The accumulate figure depends on the bench's random draw: seed 5 gives
   86.87 %.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 reads a source register once, however many of the fields
@@ -328,7 +763,7 @@ was built as follows:
   cells, although the table's ``except`` list could have named the 212
   removed and the 28 moved cells.
 
-3.2 Targets
+4.2 Targets
 -----------
 
 The targets of the ECO against release 1.1 are given in the following table.
@@ -404,7 +839,7 @@ from 86.9 to 92.8 % in release 1.1, and seed 5 gave 86.87 % in release 1.2,
 under the 86.92 % of release 1.1, so the target holds at the configured seed
 only.
 
-3.3 Weaknesses of the ECO
+4.3 Weaknesses of the ECO
 -------------------------
 
 The following weaknesses of the ECO stay listed with release 1.2:
@@ -439,7 +874,7 @@ The following weaknesses of the ECO stay listed with release 1.2:
 * The accumulate figure depends on the bench's random draw, and one of six
   seeds gave 86.87 % in release 1.2, under release 1.1's 86.92 %.
 
-3.4 Weaknesses of the testbench
+4.4 Weaknesses of the testbench
 -------------------------------
 
 The testbench of release 1.2 is locked until release 1.3 and has the
@@ -457,10 +892,10 @@ following known weaknesses:
   release 1.2) but checks no minimum share. It also counts equal fields
   that the opcode does not read.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1 is the design of commit 6e8dc54, built and signed off by run
@@ -487,7 +922,7 @@ release 1.0 and changes the floorplan, the clock tree and the hold repair:
 * The layout scripts keep to OpenROAD's commands. The router's own options
   stand in ``tools/``.
 
-4.2 Goals
+5.2 Goals
 ---------
 
 The goals of the release against release 1.0 (r24) are given in the
@@ -537,7 +972,7 @@ following table.
      - 57.0 ps SS, 47.6 ps FF, 26.5 ps at TT
      - met
 
-4.3 Global-route overflow
+5.3 Global-route overflow
 -------------------------
 
 The overflow goal is missed after three attempts: the strip arrangement
@@ -549,7 +984,7 @@ widened south channel, at 106 % of what detailed routing can fill, and 0.6 %
 of the die is above 100 %. Detailed routing ends with no violation (runs r25
 and r26).
 
-4.4 Weaknesses
+5.4 Weaknesses
 --------------
 
 The following weaknesses were listed with releases 1.1 and 1.2, whose
@@ -608,12 +1043,21 @@ and the unsettled port clock reference. The others still hold:
   failed-via report as no failed via, because the grid generator writes the
   report only when a via fails.
 
-5 Rebuilding
+6 Rebuilding
 ============
 
 Each release is rebuilt in a clean checkout of its commit with the tools of
 ``tools/README.rst``, as follows:
 
+* Release 1.4: ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean
+  checkout of commit dcfa5ba lays out both grades side by side, each in
+  ``build/GRADE/``, runs their sign-off and own checks side by side, and
+  writes the hand-off views in ``build/GRADE/views/``. Run r39 took
+  93 minutes with ``-j3`` and ``SIGNOFF_JOBS=4``, and the command exits 2 on
+  the footprint comparison (section 2.4). ``GRADE=vcp_1g25`` selects the
+  1.25 GHz grade for the targets that work on one grade (``GRADE`` defaults
+  to ``vcp``). ``build/`` may be a link to a cache folder, and the flow
+  starts from an empty one.
 * Release 1.3: ``make -j3 signoff SIGNOFF_FLAGS=--record`` lays out the RTL,
   runs sign-off and the own checks, and writes the hand-off views in
   ``build/vcp/views/``. Run r33 took 43 minutes with ``-j3``, the flow's 8
