@@ -87,18 +87,21 @@ if {$::env(ECO_SETUP_FLOOR) > 0 && [worst_slack -max] < $::env(ECO_SETUP_FLOOR)}
 # with the same footprint and pins, because the repair never changes a gate.
 # In r39 two load entry gates of vcp_1g25 held the ECO at 21.1 ps (record
 # r41).
-set slow_gates {}
-foreach inst [get_cells -quiet * -filter "ref_name =~ ICGx1_ASAP7_75t_*"] {
-    if {[get_property $inst ref_name] eq "ICGx1_ASAP7_75t_SL"} continue
-    set paths [find_timing_paths -to [get_pins [get_full_name $inst]/ENA] -path_delay max]
-    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $::env(ECO_SETUP_FLOOR)} {
-        lappend slow_gates [get_full_name $inst]
+proc speed_up_gates {} {
+    set slow_gates {}
+    foreach inst [get_cells -quiet * -filter "ref_name =~ ICGx1_ASAP7_75t_*"] {
+        if {[get_property $inst ref_name] eq "ICGx1_ASAP7_75t_SL"} continue
+        set paths [find_timing_paths -to [get_pins [get_full_name $inst]/ENA] -path_delay max]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] < $::env(ECO_SETUP_FLOOR)} {
+            lappend slow_gates [get_full_name $inst]
+        }
     }
+    foreach name $slow_gates {
+        replace_cell [get_cells $name] ICGx1_ASAP7_75t_SL
+    }
+    puts "eco: [llength $slow_gates] clock gates under the setup floor to SLVT $slow_gates"
 }
-foreach name $slow_gates {
-    replace_cell [get_cells $name] ICGx1_ASAP7_75t_SL
-}
-puts "eco: [llength $slow_gates] clock gates under the setup floor to SLVT $slow_gates"
+speed_up_gates
 
 # The hold repair grows cells despite the sizing limit, so the cells west of
 # the west bank column are held while it runs. Cells held before, such as
@@ -132,71 +135,110 @@ if {$::env(RECOVER_POWER)} {
 repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Only new and resized cells are legalized; the rest stay where they are
-# routed.
-set touched {}
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+# routed. Wires of every net on a new or resized cell, and of every net whose
+# pins changed, are routed again.
+proc route_changes {before pins_before drc_report} {
+    set block [ord::get_db_block]
+    set touched {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        } else {
+            lappend touched $inst
         }
-    } else {
-        lappend touched $inst
     }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-# Wires of every net on a new or resized cell, and of every net whose pins
-# changed, are routed again.
-set nets [dict create]
-foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        dict set nets [$net getName] $net
+    set nets [dict create]
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $net
+        }
     }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set nets $name $net
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set nets $name $net
+        }
     }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-}
-puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
+    puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets routed again"
+    global_route -end_incremental -allow_congestion
 
-global_route -end_incremental -allow_congestion
+    lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $drc_report -verbose 1
+    global_connect
+
+    set handle [open $drc_report]
+    set violations [regexp -all {violation type} [read $handle]]
+    close $handle
+    puts "eco detailed route: $violations violations"
+    if {$violations > 0} {
+        error "the ECO route leaves $violations violations"
+    }
+}
+
+# The port delays take their reference register again on the extracted
+# wires, as the finish stage and sign-off do: the trims above moved it, which
+# cost vcp_1g25's ports 1.4 ps in r39 (record r41).
+proc extract_wires {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(BUILD_DIR)/8_eco.spef
+    foreach scene [get_scenes] {
+        read_spef -corner [get_name $scene] $::env(BUILD_DIR)/8_eco.spef
+    }
+    read_sdc $::env(SDC_FUNC)
+}
 
 # ------------------------------------------------------------------------------
-# Detailed route
+# Detailed route and a setup round on its extracted wires
 # ------------------------------------------------------------------------------
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $::env(BUILD_DIR)/reports/eco_drc.rpt -verbose 1
-global_connect
+route_changes $before $pins_before $::env(BUILD_DIR)/reports/eco_drc.rpt
+extract_wires
 
+# The route of the recovered cells can take more than the recovery margin
+# from a path (21 ps on a trial of release 1.5), so setup is repaired once
+# more on the extracted wires, with hold kept, and the changes routed.
+set setup [worst_slack -max]
+puts [format "eco: setup %.1f ps on the routed wires, floor %s ps" $setup $::env(ECO_SETUP_FLOOR)]
+if {$setup < $::env(ECO_SETUP_FLOOR)} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_FLOOR)
+    speed_up_gates
+    repair_hold $::env(ECO_HOLD_MARGIN) 1 $::env(ECO_SETUP_FLOOR)
+    route_changes $before $pins_before $::env(BUILD_DIR)/reports/eco_setup_drc.rpt
+    extract_wires
+}
 write_db $::env(BUILD_DIR)/8_eco.odb
-
-set handle [open $::env(BUILD_DIR)/reports/eco_drc.rpt]
-set violations [regexp -all {violation type} [read $handle]]
-close $handle
-puts "eco detailed route: $violations violations"
-if {$violations > 0} {
-    error "the ECO route leaves $violations violations"
-}
 
 # ------------------------------------------------------------------------------
 # scan_en slew on the routed wires
@@ -204,13 +246,6 @@ if {$violations > 0} {
 
 # The tree is judged again on wires extracted after the last edit, since the
 # repairs above time a net whose wires they removed as a net without wire.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/8_eco.spef
-foreach scene [get_scenes] {
-    read_spef -corner [get_name $scene] $::env(BUILD_DIR)/8_eco.spef
-}
 set over [report_scan_en_slew eco_extracted]
 if {$over > 0} {
     error "$over scan_en load pins over the slew limit on the extracted wires"
