@@ -791,8 +791,14 @@ Release 1.5 takes the derived margin of 16 ps at every level. The banks then
 need 9.6 ps of lead at FF, which is 18 ps at SS at the least ratio of the
 tree (0.53), and the tree and the ECO aim at 24 ps at SS, midway in the
 window of 20 to 28 ps that the trim's guard of 2 ps leaves inside the
-bounds. At 800 ps setup into the banks then keeps about 57.5 - 24 = 33.5 ps
-at SS before repair, above the setup floor of 24 ps.
+bounds of ``vcp_1g25``. On a trial of ``vcp_compact`` one bank kept 32.8 ps
+at SS on the extracted wires with the slowest buffer of the trim, so the
+levels at 900 ps take the skew bound of 35 ps at SS as their upper bound.
+An aim of 22 ps was tried and left one bank of ``vcp`` at 17.5 ps at SS in
+the skew check and two of ``vcp_compact`` under 9.6 ps at FF, for which the
+tree offered no net early enough. At 800 ps setup into the banks keeps
+about 57.5 - 24 = 33.5 ps at SS before repair, above the setup floor of
+24 ps.
 
 In release 1.4 the lead is built in two steps. The tree stage hangs each bank
 on a tree net of its own through its own buffer, as above, because three bank
@@ -807,7 +813,9 @@ skew check holds, which are the following for both grades:
 * at FF at least 5.6 ps, the need above (9.6 ps from release 1.5 on), and
   at most 35 ps, which the 50 ps skew goal leaves;
 * at SS at least 10 ps, the need at FF at the ratio of the tree (18 ps from
-  release 1.5 on), and at most 30 ps, below the 33.5 ps that setup into the banks leaves at 800 ps (57.5 ps
+  release 1.5 on), and at most 30 ps (35 ps from release 1.5 on for the
+  levels at 900 ps, where setup into the banks leaves 100 ps more and the
+  skew bound binds), below the 33.5 ps that setup into the banks leaves at 800 ps (57.5 ps
   at zero lead on trial r38, less the setup floor of 24 ps) and below the skew
   bound.
 

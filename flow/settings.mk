@@ -174,7 +174,8 @@ export CTS_DELAY_CELLS      := BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_7
 # sizes between 8 and 16 in all three threshold voltages give steps of 2 to
 # 8 ps at the bank pin, so that the ECO can trim each lead on the extracted
 # wires; with x8, x12f and x16f alone one bank of a 1.25 GHz trial had
-# nothing between 6.7 and 23.5 ps.
+# nothing between 6.7 and 23.5 ps. The aim is the middle of the window that
+# the trim's guard leaves at 800 ps (design specification, section 8.2).
 export TREE_PLAN            ?= 1
 export TREE_BANK_LEAD       ?= 24
 
@@ -183,8 +184,10 @@ export TREE_BANK_LEAD       ?= 24
 # 18.4), and the guard within which the ECO's trim keeps each bank, because
 # the check's parasitics read up to 1.8 ps less lead than the ECO's did in a
 # 1.25 GHz trial. With the hold margin of 16 ps the bank inputs need 9.6 ps
-# at FF, which is 18 ps at SS at the least ratio of the two (0.53).
-export BANK_LEAD_SLOW       := 18 30
+# at FF, which is 18 ps at SS at the least ratio of the two (0.53). At SS
+# the skew goal of 50 ps leaves 35 ps, and at 800 ps setup into the banks
+# leaves 30 ps.
+export BANK_LEAD_SLOW       := 18 $(if $(filter vcp_1g25,$(GRADE)),30,35)
 export BANK_LEAD_FAST       := 9.6 35
 export BANK_LEAD_GUARD      := 2
 export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
