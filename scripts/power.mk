@@ -33,13 +33,17 @@ breakdown = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(POWER_
 
 # Limits by grade, release 1.3's goals for vcp: standard-cell leakage at TT
 # 30 % under release 1.2's 42.93 uW, and at most 1,000 hold buffers and port
-# delay cells. Release 1.4 sets neither for vcp_1g25, which reports both.
-LEAKAGE_LIMIT_UW.vcp      := 30.05
-LEAKAGE_LIMIT_UW.vcp_1g25 :=
-LEAKAGE_LIMIT_UW          := $(LEAKAGE_LIMIT_UW.$(GRADE))
-HOLD_CELL_LIMIT.vcp       := 1000
-HOLD_CELL_LIMIT.vcp_1g25  :=
-HOLD_CELL_LIMIT           := $(HOLD_CELL_LIMIT.$(GRADE))
+# delay cells. Release 1.4 sets neither for vcp_1g25, which reports both,
+# and release 1.5 holds vcp_compact to the leakage limit of vcp and reports
+# its hold cells.
+LEAKAGE_LIMIT_UW.vcp         := 30.05
+LEAKAGE_LIMIT_UW.vcp_1g25    :=
+LEAKAGE_LIMIT_UW.vcp_compact := 30.05
+LEAKAGE_LIMIT_UW             := $(LEAKAGE_LIMIT_UW.$(GRADE))
+HOLD_CELL_LIMIT.vcp          := 1000
+HOLD_CELL_LIMIT.vcp_1g25     :=
+HOLD_CELL_LIMIT.vcp_compact  :=
+HOLD_CELL_LIMIT              := $(HOLD_CELL_LIMIT.$(GRADE))
 limits = $(if $(LEAKAGE_LIMIT_UW),--max-leakage-uw $(LEAKAGE_LIMIT_UW)) $(if $(HOLD_CELL_LIMIT),--max-hold-cells $(HOLD_CELL_LIMIT))
 
 .PHONY: power-breakdown power-vt-swap power-leakage-ss power-leakage-tt case-power-breakdown case-power-limits \

@@ -74,6 +74,14 @@ value  = "power_mw - macro_power_mw"
 max    = 31.70
 
 [[goal]]
+figure = "setup_slack_ns"                    # both modes, SS: release 1.5, as vcp
+min    = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"                     # both modes, FF: release 1.5, as vcp
+min    = 0.008
+
+[[goal]]
 figure = "bench_random_throughput_pct"       # registers drawn freely: 77.31 % in release 1.3
 min    = 77.31
 
