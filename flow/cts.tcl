@@ -208,7 +208,7 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -skip_pin_swap
-repair_hold $::env(HOLD_MARGIN) $::env(HOLD_MISSED_ONLY)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
         lappend west_cells $inst
     }
 }
-repair_hold $::env(ECO_HOLD_MARGIN) 1 $::env(ECO_SETUP_FLOOR)
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)
 foreach inst $west_cells {
     $inst setDoNotTouch 0
 }
@@ -108,7 +108,7 @@ if {[worst_slack -max] < 0} {
 # before it, so hold is repaired again after it.
 if {$::env(RECOVER_POWER)} {
     repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
-    repair_hold $::env(ECO_HOLD_MARGIN) 1 $::env(ECO_SETUP_FLOOR)
+    repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)
 }
 
 # Electrical repair after the recovery, with scan_en held

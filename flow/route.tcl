@@ -35,7 +35,7 @@ report_stage groute
 
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_hold $::env(HOLD_MARGIN) $::env(HOLD_MISSED_ONLY)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt

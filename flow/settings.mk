@@ -176,7 +176,6 @@ export DELAY_INPUT_TARGET   ?= 40
 # Hold slack kept at the tree and on global routes, with the ends that the
 # estimates miss left to the ECO
 export HOLD_MARGIN          := 5
-export HOLD_MISSED_ONLY     ?= 1
 
 # Delay cells freed for hold repair
 export HOLD_CELLS           ?= $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))

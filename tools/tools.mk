@@ -68,6 +68,14 @@ run_sim4   = $(SIMULATOR) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 $(
 export CTS_MAX_SKEW := 30
 
 # ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# hold_repair.tcl pads only the ends under the margin, in the tree and route
+# stages and the ECO; 0 pads the others as well.
+export HOLD_MISSED_ONLY ?= 1
+
+# ------------------------------------------------------------------------------
 # Cells barred in synthesis
 # ------------------------------------------------------------------------------
 
