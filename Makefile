@@ -59,7 +59,7 @@ $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan.tcl,$(LOGS)/4_scan.log)
 	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_chains_placed.txt
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_case_ports.tcl tools/place_seed.tcl \
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_repair.tcl tools/place_seed.tcl \
                       tools/pick_placement.py flow/probe_route.tcl flow/route_reserves.tcl flow/reports.tcl \
                       $(LAYOUT_DEPS)
 	$(call run_place_trials,$(LOGS))

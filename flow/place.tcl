@@ -57,7 +57,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # scan_en is constant in both modes and else keeps all its loads on the port.
-source tools/place_case_ports.tcl
+source tools/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Legal placement

@@ -1,5 +1,5 @@
 # ==============================================================================
-# place_case_ports.tcl: electrical repair of placement, constant ports included
+# place_repair.tcl: electrical repair of placement, constant ports included
 # ==============================================================================
 
 repair_design -case_ports
