@@ -16,8 +16,9 @@ threads, through the tree stage and the route stage's global route and its
 repair (``make groute``), in folders of their own. Trials of the routing
 reserves ran the route stage again on a trial's tree database, since the
 reserves act only there. The final layouts are ``make finish GRADE=vcp`` and
-``GRADE=vcp_1g25`` at commit 430a738 from empty build folders, with
-``PLACE_SEEDS="1 2 3"`` and ``THREADS=4``, one after the other.
+``GRADE=vcp_1g25`` at commit 430a738 from empty build folders, with the
+placement trials from seeds 1 to 3 alone (tools/README.rst, section 4) and
+four threads, one after the other.
 
 1 Cause
 -------
