@@ -12,8 +12,13 @@ LAYOUT       := laypnr
 EQUIV        := eqcheck
 SIMULATOR    := poppy
 
-# run_synth NETLIST STAGES LOG
-run_synth  = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(RTL_FILES) > $(3) 2>&1
+# run_synth NETLIST STAGES LOG: gatesyn takes a constraint that matches
+# nothing, or that it cannot run, as a warning (SDC-002) and carries on, so
+# the run stops on that warning here and removes the netlist
+run_synth  = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(RTL_FILES) > $(3) 2>&1 && \
+    { ! grep -q 'SDC-002' $(3) || { rm -f $(1); \
+      echo "synthesis: FAIL constraints match nothing or did not run, first: $$(grep -m1 'SDC-002' $(3))" | tee -a $(3); \
+      exit 1; }; }
 
 # run_layout SCRIPT LOG
 run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
