@@ -6,14 +6,23 @@
 # Speed grade
 # ------------------------------------------------------------------------------
 
-# Each grade gives the clk period and the core, load and store, and AXI4-Lite
+# Each level gives the clk period and the core, load and store, and AXI4-Lite
 # budgets outside the block (ps). Every budget keeps its share of the cycle.
-# GRADE comes from the flow's settings or the sign-off configuration.
 set grades {
-    vcp       {900 450 360 810}
-    vcp_1g25  {800 400 320 720}
+    vcp          {900 450 360 810}
+    vcp_1g25     {800 400 320 720}
+    vcp_compact  {900 450 360 810}
 }
-set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "vcp"}]
+
+# GRADE comes from the flow's settings or the sign-off configuration. There is
+# no default, because a level timed at another level's period would pass.
+if {![info exists ::env(GRADE)] || $::env(GRADE) eq ""} {
+    error "vcp_func.sdc: GRADE is not set, so the clk period is unknown (levels: [dict keys $grades])"
+}
+set grade $::env(GRADE)
+if {![dict exists $grades $grade]} {
+    error "vcp_func.sdc: GRADE '$grade' is none of the levels [dict keys $grades]"
+}
 lassign [dict get $grades $grade] clk_period core_budget memory_budget axi_budget
 
 # ------------------------------------------------------------------------------

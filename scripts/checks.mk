@@ -436,6 +436,28 @@ case-stall: $(PLACED_DEF) | $(CASES)
 	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CASES)/stall_false_path.log 2>&1; \
 	    $(call expect_failure,case-stall,$(CASES)/stall_false_path.log,stall: 1 exceptions touch the nets)
 
+# Bad input: the functional constraints read with GRADE unset, which must stop
+# the timer rather than time the layout at another level's period
+case-constraints-grade: $(PLACED_DEF) $(SDC_FUNC) | $(CASES)
+	@env -u GRADE CHECK_DEF=$(PLACED_DEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CASES)/constraints_no_grade.log 2>&1; \
+	    $(call expect_failure,case-constraints-grade,$(CASES)/constraints_no_grade.log,GRADE is not set)
+
+# Bad input: synthesis with constraints whose load of the memory outputs
+# names a misspelt port group
+SYNTH_CASE := $(CASES)/synth
+
+case-synth-constraints: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tests/cases/constraints_no_match.sed | $(CASES)
+	@rm -rf $(SYNTH_CASE)
+	@mkdir -p $(SYNTH_CASE)/constraints
+	@cp constraints/*.sdc $(SYNTH_CASE)/constraints/
+	@sed -f tests/cases/constraints_no_match.sed constraints/vcp_common.sdc > $(SYNTH_CASE)/constraints/vcp_common.sdc
+	@if cmp -s constraints/vcp_common.sdc $(SYNTH_CASE)/constraints/vcp_common.sdc; then \
+	    echo "case-synth-constraints: FAIL the bad constraints equal constraints/vcp_common.sdc"; exit 1; fi
+	@(SDC_FUNC=$(SYNTH_CASE)/constraints/vcp_func.sdc \
+	    $(call run_synth,$(SYNTH_CASE)/1_synth.v,$(SYNTH_CASE)/stages,$(SYNTH_CASE)/synth.log)); \
+	    $(call expect_failure,case-synth-constraints,$(SYNTH_CASE)/synth.log,synthesis: FAIL .*st_dta)
+
 case-skew: $(CTS_DEF) | $(CASES)
 	@CASE_DEF=$(CTS_DEF) CASE_OUT=$(CASES)/skew_bank_on_root.def \
 	    $(CHECK_TIMER) tests/cases/skew_bank_on_root.tcl > $(CASES)/skew_bank_on_root_def.log 2>&1 \

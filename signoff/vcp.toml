@@ -17,10 +17,12 @@ gds   = "build/vcp/9_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/vcp_func.sdc"]
+vars = { GRADE = "vcp" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/vcp_shift.sdc"]
+vars = { GRADE = "vcp" }
 
 # ------------------------------------------------------------------------------
 # Macros: the kit ships no usable model of either
