@@ -270,23 +270,22 @@ include scripts/power.mk
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
-GRADES         := vcp vcp_1g25
 
 .PHONY: signoff-grade layouts $(addprefix layout-,$(GRADES))
 
-# Both grades: their layouts and views, then their sign-off runs and own
-# checks, each pair side by side, and the footprint comparison. One sign-off
-# run at 4 jobs peaked at about 25 GB with other work beside it, so two fit
+# Every level: its layout and views, then its sign-off run and own checks,
+# and the comparisons between levels. One sign-off run at 4 jobs peaked at
+# about 25 GB with other work beside it, so no more than two run at once on
 # the machine's 48 GB.
+SIGNOFF_PARALLEL ?= 2
+
 signoff: layouts
-	@status=0; pids=""; \
-	    for grade in $(GRADES); do \
-	        $(MAKE) GRADE=$$grade signoff-grade > build/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
-	    done; \
-	    for pid in $$pids; do wait $$pid || status=1; done; \
+	@printf '%s\n' $(GRADES) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' \
+	        sh -c '$(MAKE) GRADE={} signoff-grade > build/signoff_{}.log 2>&1'; \
+	    status=$$?; [ $$status -eq 0 ] || status=1; \
 	    for grade in $(GRADES); do echo "== $$grade"; grep -E '^SIGNOFF|^[a-z_]+( [a-z]+)?: (PASS|FAIL)|Error' build/signoff_$$grade.log; done; \
 	    $(MAKE) -k compare-footprints check-designs || status=1; \
-	    echo "signoff: both grades done, exit $$status"; exit $$status
+	    echo "signoff: $(words $(GRADES)) levels done, exit $$status"; exit $$status
 
 layouts: $(addprefix layout-,$(GRADES))
 

@@ -2,13 +2,14 @@
 # checks.mk: the project's own checks beside sign-off
 # ==============================================================================
 
-# Speed grades and the design file of each; the checks of a grade read its
-# own build, limits and clock period
-GRADES               := vcp vcp_1g25
-DESIGN_FILE.vcp      := design.json
-DESIGN_FILE.vcp_1g25 := designs/vcp_1g25.json
+# Levels and the design file of each; the checks of a level read its own
+# build, limits and clock period
+GRADES                  := vcp vcp_1g25 vcp_compact
+DESIGN_FILE.vcp         := design.json
+DESIGN_FILE.vcp_1g25    := designs/vcp_1g25.json
+DESIGN_FILE.vcp_compact := designs/vcp_compact.json
 ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE '$(GRADE)' is none of the grades $(GRADES))
+$(error GRADE '$(GRADE)' is none of the levels $(GRADES))
 endif
 DESIGN_FILE     := $(DESIGN_FILE.$(GRADE))
 CLK_PERIOD_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
@@ -73,10 +74,12 @@ check-skew: check-skew-slow check-skew-fast
 # at SS for both grades. The tree aims at 15 ps at SS.
 SKEW_GOAL               := 50
 AXI_OFFSET_LIMIT        := 10
-BANK_LEAD_slow.vcp      := $(BANK_LEAD_SLOW)
-BANK_LEAD_fast.vcp      := $(BANK_LEAD_FAST)
-BANK_LEAD_slow.vcp_1g25 := $(BANK_LEAD_SLOW)
-BANK_LEAD_fast.vcp_1g25 := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp         := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp         := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp_1g25    := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp_1g25    := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp_compact := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp_compact := $(BANK_LEAD_FAST)
 
 check-skew-%: $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CHECKS)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$* CHECK_SCRATCH=$(CHECKS)/skew \
@@ -345,7 +348,7 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 # must agree in outline, origin and every pin. Obstructions are reported.
 GRADE_CHECKS   := build/checks/grades
 FOOTPRINT_LEFS ?= build/vcp/views/vcp.lef build/vcp_1g25/views/vcp.lef
-DESIGN_FILES   := design.json designs/vcp_1g25.json
+DESIGN_FILES   := $(foreach level,$(GRADES),$(DESIGN_FILE.$(level)))
 
 .PHONY: compare-footprints case-footprints check-designs case-designs
 
@@ -366,9 +369,14 @@ case-footprints: scripts/compare_footprints.py tests/cases/lef_pin_moved.sed | $
 	    > $(GRADE_CHECKS)/lef_pin_moved.log 2>&1; \
 	    $(call expect_failure,case-footprints,$(GRADE_CHECKS)/lef_pin_moved.log,compare_footprints: FAIL .*: 1 of [0-9]+ pins differ \(axi_araddr\[0\]\))
 
-# The grades share RTL, bench and flow, and differ in their clock periods
+# The levels share RTL, bench and flow, and differ at most in their clock
+# periods: each design file against that of vcp
 check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
-	@python3 scripts/compare_designs.py $(DESIGN_FILES) --sdc $(SDC_FUNC) > $(GRADE_CHECKS)/designs.log 2>&1; \
+	@status=0; rm -f $(GRADE_CHECKS)/designs.log; \
+	    $(foreach level,$(filter-out vcp,$(GRADES)), \
+	        python3 scripts/compare_designs.py $(DESIGN_FILE.vcp) $(DESIGN_FILE.$(level)) --grades vcp $(level) \
+	            --sdc $(SDC_FUNC) >> $(GRADE_CHECKS)/designs.log 2>&1 || status=1;) \
+	    (exit $$status); \
 	    $(call check_result,compare_designs,$(GRADE_CHECKS)/designs.log)
 
 # Bad input: the 1.25 GHz design file with another seed for one bench run
