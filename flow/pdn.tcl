@@ -130,6 +130,11 @@ foreach name $narrow_macros {
 }
 
 file mkdir $::env(BUILD_DIR)/reports
-pdngen -failed_via_report $::env(BUILD_DIR)/reports/pdn_failed_vias.rpt
+set via_report $::env(BUILD_DIR)/reports/pdn_failed_vias.rpt
+pdngen -failed_via_report $via_report
 
 write_db $::env(BUILD_DIR)/3_pdn.odb
+
+# The power grid check reads a missing failed-via report as no failed via
+# only where this line ends the stage's log.
+puts "pdn: done, $::env(BUILD_DIR)/3_pdn.odb written, failed vias to $via_report"

@@ -9,7 +9,7 @@ proc grid_fail {message} {
     exit 1
 }
 
-foreach variable {GRID_DB GRID_VIA_REPORT PDN_MESH_PITCH} {
+foreach variable {GRID_DB GRID_LOG GRID_VIA_REPORT PDN_MESH_PITCH} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} { grid_fail "$variable is not set" }
 }
 if {![file readable $::env(GRID_DB)]} { grid_fail "cannot read $::env(GRID_DB)" }
@@ -51,14 +51,41 @@ foreach net_name $supplies {
 }
 
 # ------------------------------------------------------------------------------
+# Grid stage ran to its end
+# ------------------------------------------------------------------------------
+
+# The stage prints the failed-via report that it wrote to as its last step.
+# Without that line the stage may have stopped before the grid generator
+# finished, and a missing report proves nothing.
+set report $::env(GRID_VIA_REPORT)
+set stage_report ""
+if {![file readable $::env(GRID_LOG)]} {
+    lappend failures "cannot read the grid stage's log $::env(GRID_LOG)"
+} else {
+    set handle [open $::env(GRID_LOG)]
+    set stage_log [read $handle]
+    close $handle
+    if {![regexp -line {^pdn: done, .* written, failed vias to (\S+)$} $stage_log -> stage_report]} {
+        lappend failures "the grid stage did not run to its end (no 'pdn: done' line in $::env(GRID_LOG))"
+    } elseif {[file normalize $stage_report] ne [file normalize $report]} {
+        lappend failures "the grid stage wrote its failed vias to $stage_report, not $report"
+        set stage_report ""
+    }
+}
+puts "power_grid stage: [expr {$stage_report ne "" ? "ran to its end" : "not confirmed"}], $::env(GRID_LOG)"
+
+# ------------------------------------------------------------------------------
 # Failed vias
 # ------------------------------------------------------------------------------
 
 # The grid generator writes the report only when a via could not be made, and
-# the make rule removes it before the stage, so no file means no failed via.
-set report $::env(GRID_VIA_REPORT)
+# the make rule removes it before the stage, so no file means no failed via
+# once the stage is seen to have finished.
 set failed_vias 0
-if {[file exists $report]} {
+if {$stage_report eq ""} {
+    set failed_vias "unknown"
+    puts "power_grid vias: not read, the grid stage is not confirmed"
+} elseif {[file exists $report]} {
     set handle [open $report]
     set text [read $handle]
     close $handle
@@ -253,7 +280,7 @@ set failures [concat $failures $macro_problems]
 # ------------------------------------------------------------------------------
 
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-puts [format "power_grid: %s VDD %s, VSS %s, %d failed vias, %d of %d macro supplies reached (%d banks, %d queue macros)%s" \
+puts [format "power_grid: %s VDD %s, VSS %s, %s failed vias, %d of %d macro supplies reached (%d banks, %d queue macros)%s" \
     $verdict $connected(VDD) $connected(VSS) $failed_vias $reached_pairs [expr {2 * ($banks + $queues)}] $banks $queues \
     [expr {[llength $failures] ? " ([join [lrange $failures 0 4] {; }])" : ""}]]
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -209,15 +209,28 @@ case-scan-enable: $(CHECK_DEF) scripts/port_clocks.tcl tests/cases/scan_en_fast_
 # ------------------------------------------------------------------------------
 
 GRID_DB         ?= $(BUILD_DIR)/3_pdn.odb
+GRID_LOG        ?= $(BUILD_DIR)/logs/3_pdn.log
 GRID_VIA_REPORT ?= $(BUILD_DIR)/reports/pdn_failed_vias.rpt
 GRID_CASES      := $(CASES)/power_grid
 
-.PHONY: check-power-grid case-power-grid-vias case-power-grid-reach
+.PHONY: check-power-grid case-power-grid-vias case-power-grid-reach case-power-grid-stage
 
 check-power-grid: $(GRID_DB) scripts/check_power_grid.tcl | $(CHECKS)
-	@GRID_DB=$(GRID_DB) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	@GRID_DB=$(GRID_DB) GRID_LOG=$(GRID_LOG) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(CHECKS)/power_grid.log); \
 	    $(call check_result,power_grid,$(CHECKS)/power_grid.log)
+
+# Bad input: the grid stage's log cut before its last line, as a stage that
+# stopped inside the grid generator leaves it, with no failed-via report
+case-power-grid-stage: $(GRID_DB) scripts/check_power_grid.tcl | $(CASES)
+	@rm -rf $(GRID_CASES)/stage
+	@mkdir -p $(GRID_CASES)/stage
+	@sed '/^pdn: done, /,$$d' $(GRID_LOG) > $(GRID_CASES)/stage/3_pdn.log
+	@if cmp -s $(GRID_LOG) $(GRID_CASES)/stage/3_pdn.log; then \
+	    echo "case-power-grid-stage: FAIL the cut log equals $(GRID_LOG)"; exit 1; fi
+	@GRID_DB=$(GRID_DB) GRID_LOG=$(GRID_CASES)/stage/3_pdn.log GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/stage/power_grid.log); \
+	    $(call expect_failure,case-power-grid-stage,$(GRID_CASES)/stage/power_grid.log,power_grid: FAIL .*unknown failed vias.*the grid stage did not run to its end)
 
 # Bad input: the grid built with the south queue macro 4.32 um north of its
 # place, its top edge just under a rail, where the grid generator rips up the
@@ -230,7 +243,8 @@ case-power-grid-vias: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl scripts/check_po
 	    $(call run_layout,tests/cases/power_grid_queue_under_rail.tcl,$(GRID_CASES)/rail/floorplan.log) && \
 	    BUILD_DIR=$(GRID_CASES)/rail $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/rail/pdn.log) || \
 	    { echo "case-power-grid-vias: FAIL the bad grid was not built, see $(GRID_CASES)/rail"; exit 1; }
-	@GRID_DB=$(GRID_CASES)/rail/3_pdn.odb GRID_VIA_REPORT=$(GRID_CASES)/rail/reports/pdn_failed_vias.rpt \
+	@GRID_DB=$(GRID_CASES)/rail/3_pdn.odb GRID_LOG=$(GRID_CASES)/rail/pdn.log \
+	    GRID_VIA_REPORT=$(GRID_CASES)/rail/reports/pdn_failed_vias.rpt \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/rail/power_grid.log); \
 	    $(call expect_failure,case-power-grid-vias,$(GRID_CASES)/rail/power_grid.log,power_grid: FAIL VDD connected, VSS connected, 1 failed vias, 20 of 20 .*Ripup - core - M2 -> M5)
 
@@ -243,7 +257,7 @@ case-power-grid-reach: $(GRID_DB) scripts/check_power_grid.tcl tests/cases/power
 	@CASE_GRID=$(GRID_DB) CASE_OUT=$(GRID_CASES)/cut/3_pdn.odb \
 	    $(call run_layout,tests/cases/power_grid_macro_supply_cut.tcl,$(GRID_CASES)/cut/cut.log) || \
 	    { echo "case-power-grid-reach: FAIL the bad grid was not written, see $(GRID_CASES)/cut"; exit 1; }
-	@GRID_DB=$(GRID_CASES)/cut/3_pdn.odb GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	@GRID_DB=$(GRID_CASES)/cut/3_pdn.odb GRID_LOG=$(GRID_LOG) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/cut/power_grid.log); \
 	    $(call expect_failure,case-power-grid-reach,$(GRID_CASES)/cut/power_grid.log,power_grid: FAIL VDD connected, VSS not connected, 0 failed vias, 19 of 20 .*g_queue..1...u_queue.u_body.u_macro VSS: 11 of 11 pin shapes reach no M9 strap)
 
