@@ -406,26 +406,45 @@ case-designs: scripts/compare_designs.py tests/cases/design_grade_bench_changed.
 # Short run of the 8-lane build
 # ------------------------------------------------------------------------------
 
-LANES8      := $(CHECKS)/lanes8
-LANES8_RUNS := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
+LANES8       := $(CHECKS)/lanes8
+LANES8_RUNS  := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
+LANES8_FILES  = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); \
+                    print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))')
+
+# build_lanes8 DIR FILES
+build_lanes8 = mkdir -p $(1) && \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
+        --top-module vcp_tb -Mdir $(1)/obj -o vcp_tb $(2) > $(1)/build.log 2>&1 || \
+    { tail -20 $(1)/build.log; exit 1; }
+
+# run_lanes8 DIR RUNS: a verdict line for each run, at the level's clk period
+run_lanes8 = status=0; for run in $(2); do \
+        log=$(1)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
+        $(1)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
+        if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+            echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
+    done; (exit $$status)
 
 $(LANES8)/obj/vcp_tb: $(RTL_FILES) $(DESIGN_FILE) tb/vcp_tb.sv tb/vcp_ref.sv | $(CHECKS)
-	mkdir -p $(LANES8)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
-	    --top-module vcp_tb -Mdir $(LANES8)/obj -o vcp_tb \
-	    $$(python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); \
-	        print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))') \
-	    > $(LANES8)/build.log 2>&1 || { tail -20 $(LANES8)/build.log; exit 1; }
+	$(call build_lanes8,$(LANES8),$(LANES8_FILES))
 
-# The bench runs at the grade's clk period from its design file
 check-lanes8: $(LANES8)/obj/vcp_tb
 	@[ -n "$(CLK_PERIOD_NS)" ] || { echo "lanes8: FAIL no clk period in $(DESIGN_FILE)"; exit 1; }
-	@status=0; for run in $(LANES8_RUNS); do \
-	    log=$(LANES8)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
-	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
-	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
-	        echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
-	done; exit $$status
+	@$(call run_lanes8,$(LANES8),$(LANES8_RUNS))
+
+# Bad input: the 8-lane result with its two halves swapped at write-back, a
+# line that the 16-lane build leaves out, so that only this run can
+# find it
+LANES8_CASE := $(CASES)/lanes8
+
+case-lanes8: rtl/vcp_writeback.sv tests/cases/lanes8_halves_swapped.sed | $(CASES)
+	@mkdir -p $(LANES8_CASE)
+	@sed -f tests/cases/lanes8_halves_swapped.sed rtl/vcp_writeback.sv > $(LANES8_CASE)/vcp_writeback.sv
+	@if cmp -s rtl/vcp_writeback.sv $(LANES8_CASE)/vcp_writeback.sv; then \
+	    echo "case-lanes8: FAIL the bad RTL equals rtl/vcp_writeback.sv"; exit 1; fi
+	@$(call build_lanes8,$(LANES8_CASE),$(patsubst rtl/vcp_writeback.sv,$(LANES8_CASE)/vcp_writeback.sv,$(LANES8_FILES)))
+	@{ $(call run_lanes8,$(LANES8_CASE),+test=arith+seed=2); } > $(LANES8_CASE)/result.log 2>&1; \
+	    $(call expect_failure,case-lanes8,$(LANES8_CASE)/result.log,lanes8 \+test=arith\+seed=2: FAIL)
 
 # ------------------------------------------------------------------------------
 # Bad inputs: each check must fail on its own
