@@ -35,7 +35,7 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
         case-floorplan check-lanes8 case-skew-goal case-bank-lead case-bank-lead-one case-axi-offset
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
-        check-port-clocks check-power-grid check-lanes8 check-overflow check-designs
+        check-port-clocks check-power-grid check-lanes8 check-overflow check-routed check-designs
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -353,6 +353,48 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 	@sed -f tests/cases/route_overflow_over.sed $(ROUTE_LOG) > $(CASES)/route_overflow_over.log
 	@python3 scripts/route_overflow.py $(CASES)/route_overflow_over.log $(OVERFLOW_LIMIT) > $(CASES)/route_overflow.log 2>&1; \
 	    $(call expect_failure,case-overflow,$(CASES)/route_overflow.log,route_overflow: FAIL 1600 tracks)
+
+# ------------------------------------------------------------------------------
+# Macros, routed nets and slack of the final layout
+# ------------------------------------------------------------------------------
+
+# Slack is the finish stage's own, on its extracted wires, and a negative
+# figure passes only where signoff/pending lists the level's slack.
+FINISH_LOG ?= $(BUILD_DIR)/logs/9_finish.log
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: check-routed case-routed
+
+check-routed: $(CHECK_DEF) $(FINISH_LOG) scripts/check_routed.py | $(CHECKS)
+	@python3 scripts/check_routed.py $(CHECK_DEF) $(FINISH_LOG) --lef $(MACRO_LEFS) --level $(GRADE) \
+	    > $(CHECKS)/routed.log 2>&1; \
+	    $(call check_result,routed,$(CHECKS)/routed.log)
+
+# Bad input: the final layout with bank 1 moved out of the outline and one
+# net without its wires, and the finish log with negative setup slack at SS.
+# Each damage must show in its own item.
+ROUTED_CASE := $(CASES)/routed
+ROUTED_CASE_MESSAGES := \
+    'routed macros: FAIL .*u_regfile.g_bank..1...u_bank.u_macro leaves the outline' \
+    'routed nets: FAIL 1 of [0-9]+ nets of two pins or more unrouted, first _000002_' \
+    'routed slack: FAIL negative and not in signoff/pending: slow setup -3.2 ps'
+
+case-routed: $(CHECK_DEF) $(FINISH_LOG) scripts/check_routed.py tests/cases/routed_damaged.sed \
+             tests/cases/routed_slack_negative.sed | $(CASES)
+	@mkdir -p $(ROUTED_CASE)
+	@sed -f tests/cases/routed_damaged.sed $(CHECK_DEF) > $(ROUTED_CASE)/9_final.def
+	@sed -f tests/cases/routed_slack_negative.sed $(FINISH_LOG) > $(ROUTED_CASE)/9_finish.log
+	@if cmp -s $(CHECK_DEF) $(ROUTED_CASE)/9_final.def || cmp -s $(FINISH_LOG) $(ROUTED_CASE)/9_finish.log; then \
+	    echo "case-routed: FAIL a bad input equals the final one"; exit 1; fi
+	@python3 scripts/check_routed.py $(ROUTED_CASE)/9_final.def $(ROUTED_CASE)/9_finish.log --lef $(MACRO_LEFS) \
+	    --level $(GRADE) > $(ROUTED_CASE)/routed.log 2>&1; \
+	    status=$$?; \
+	    for message in $(ROUTED_CASE_MESSAGES); do \
+	        grep -qE "$$message" $(ROUTED_CASE)/routed.log || \
+	            { echo "case-routed: FAIL no '$$message' in $(ROUTED_CASE)/routed.log"; exit 1; }; \
+	    done; \
+	    (exit $$status); \
+	    $(call expect_failure,case-routed,$(ROUTED_CASE)/routed.log,^routed: FAIL 3 of 3 items)
 
 # ------------------------------------------------------------------------------
 # Both grades: LEF footprint and design files
