@@ -173,7 +173,7 @@ clean:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: views compare-views compare-views-case check-lef case-lef
+.PHONY: views compare-views case-compare-views check-lef case-lef
 
 VIEWS         := $(BUILD)/views
 VIEWS_THREADS ?= 4
@@ -254,10 +254,10 @@ compare-views-%: views scripts/compare_views.tcl scripts/compare_views.py
 	    > $(COMPARE)/compare_$*.log 2>&1; status=$$?; cat $(COMPARE)/compare_$*.log; exit $$status
 
 # Bad input: the FF model against STA at SS must fail
-compare-views-case: compare-views-ss
+case-compare-views: compare-views-ss
 	@python3 scripts/compare_views.py --corner ff --lib $(VIEWS)/vcp_ff.lib --sdc $(VIEWS)/vcp_func.sdc \
 	    --sta $(COMPARE)/sta_ss.log --ports '$(COMPARE_PORTS)' > $(COMPARE)/case_ff_against_ss.log 2>&1; \
-	    $(call expect_failure,compare-views-case,$(COMPARE)/case_ff_against_ss.log,compare_views ff: FAIL [0-9]+ differences)
+	    $(call expect_failure,case-compare-views,$(COMPARE)/case_ff_against_ss.log,compare_views ff: FAIL [0-9]+ differences)
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration

@@ -604,7 +604,7 @@ the comparison does.
 
 ``make compare-views`` compares each Liberty model of a grade with STA of
 that grade's hand-off netlist and SPEF at the same corner, and
-``make signoff`` runs it on both grades. ``make compare-views-case`` shows
+``make signoff`` runs it on both grades. ``make case-compare-views`` shows
 that the comparison fails on the wrong corner's model. The views are built
 outside the repository and are never committed.
 

@@ -493,9 +493,10 @@ case-lanes8: rtl/vcp_writeback.sv tests/cases/lanes8_halves_swapped.sed | $(CASE
 # ------------------------------------------------------------------------------
 
 CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
-               case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
-               case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
-               case-footprints case-designs
+               case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-grid-stage \
+               case-power-breakdown case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one \
+               case-axi-offset case-footprints case-designs case-lef case-compare-views case-lanes8 case-routed \
+               case-constraints-grade case-synth-constraints
 
 # Every case runs, and a case counts as passed only where it printed its
 # PASS line, so that one that stopped early counts as failed
