@@ -5,28 +5,35 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Both speed grades are laid out side by side, each flow on 8 threads
+# The three levels are laid out side by side, each flow on 8 threads
 # (THREADS in flow/settings.mk), and the steps beside them share the rest of
-# the 15 cores. The constrained check on each final layout is the longest
-# step: six timing runs, then one audit thread a mode for about 17 minutes.
-# It starts as soon as its layout is final, and the layout sign-off follows
-# the equivalence steps, so that their timing runs do not share the cores at
-# once. Each timing session of sign-off holds about 2 GB, so the four runs
-# of the two final lanes take 2 jobs each: with 3 and 4, beside another
-# sign-off run, the machine's 48 GB ran out.
+# the 15 cores. Sign-off's layout and timing groups on the final layouts run
+# in make signoff, not here: their constrained group alone took 50 and 72
+# minutes a level in r39.
+#
+# Each stop that the specification asks of the flow fails one of the steps
+# below:
+#   unconstrained endpoint             early
+#   constraint that matches nothing    place (its synthesis), early
+#   illegal macro                      floorplan, routed
+#   unconnected supply                 power-grid
+#   unrouted net                       routed
+#   router violation                   route, finish (the ECO's route)
+#   negative slack not in pending      routed
 FUNCTION_JOBS=${CI_FUNCTION_JOBS:-2}
 EARLY_JOBS=${CI_EARLY_JOBS:-2}
-AUDIT_JOBS=${CI_AUDIT_JOBS:-2}
-LAYOUT_JOBS=${CI_LAYOUT_JOBS:-2}
 
 LOGS=build/ci
-GRADES=(vcp vcp_1g25)
-LAYOUT_STEPS=(place floorplan power-grid early equivalence-synth route finish
-              constrained equivalence-final layout-signoff)
-STEPS=(function function-vcp_1g25 lanes8 equivalence-case)
-for grade in "${GRADES[@]}"; do
-    for name in "${LAYOUT_STEPS[@]}"; do
-        STEPS+=("$name-$grade")
+LEVELS=(vcp vcp_1g25 vcp_compact)
+LEVEL_STEPS=(place floorplan power-grid early route finish routed equivalence-final)
+STEPS=(function)
+for level in "${LEVELS[@]:1}"; do
+    STEPS+=("function-$level")
+done
+STEPS+=(lanes8 equivalence-case)
+for level in "${LEVELS[@]}"; do
+    for name in "${LEVEL_STEPS[@]}"; do
+        STEPS+=("$name-$level")
     done
 done
 
@@ -69,52 +76,49 @@ sampler=$!
 # Lanes
 # ------------------------------------------------------------------------------
 
-# Sign-off of the function: lock, design description, bench, coverage,
-# mutants; the 1.25 GHz grade's design description and bench at its period
+# Sign-off of the function: lock, design description, bench, coverage and
+# mutants of vcp; the lock, design description and bench of each other level
+# at its own period
 function_lane() {
     step function signoff run signoff/vcp.toml -j "$FUNCTION_JOBS" \
         --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-    step function-vcp_1g25 signoff run signoff/vcp_1g25.toml -j "$FUNCTION_JOBS" \
-        --only design,bench --out build/signoff/ci-function-vcp_1g25
+    for level in "${LEVELS[@]:1}"; do
+        step "function-$level" signoff run "signoff/$level.toml" -j "$FUNCTION_JOBS" \
+            --only lock,design,bench --out "build/signoff/ci-function-$level"
+    done
     step lanes8 make -j1 check-lanes8
 }
 
-# Floorplan and scan targets, the power grid, constraints and taps, and the
-# synthesized netlist against the RTL, all on the placed design while it
-# routes
+# Floorplan and scan rules, the power grid, and the constraints and taps, all
+# on the placed design while it routes
 placed_lane() {
-    local grade=$1
-    step "floorplan-$grade" make -j1 GRADE="$grade" check-floorplan
-    step "power-grid-$grade" make -j1 GRADE="$grade" check-power-grid
-    step "early-$grade" signoff run "signoff/$grade.toml" -j "$EARLY_JOBS" \
-        --early "build/$grade/5_place.def" --out "build/signoff/ci-early-$grade"
-    step "equivalence-synth-$grade" make -j1 GRADE="$grade" equivalence-synth
+    local level=$1
+    step "floorplan-$level" make -j1 GRADE="$level" check-floorplan
+    step "power-grid-$level" make -j1 GRADE="$level" check-power-grid
+    step "early-$level" signoff run "signoff/$level.toml" -j "$EARLY_JOBS" \
+        --early "build/$level/5_place.def" --out "build/signoff/ci-early-$level"
 }
 
-# Layout and timing checks of sign-off on the final layout, in two runs; an
-# item that fails and is not listed in signoff/pending fails the run. The
-# bad-input case of the proof runs on the vcp grade alone.
+# Macros, routed nets and slack of the final layout, and the proof of its
+# netlist against the RTL. The proof's bad input runs on vcp alone.
 final_lane() {
-    local grade=$1
-    step "constrained-$grade" signoff run "signoff/$grade.toml" -j "$AUDIT_JOBS" \
-        --only constrained --out "build/signoff/ci-constrained-$grade" &
-    step "equivalence-final-$grade" make -j1 GRADE="$grade" equivalence-final
-    if [ "$grade" = vcp ]; then
-        step equivalence-case make -j1 GRADE="$grade" case-equivalence
+    local level=$1
+    step "routed-$level" make -j1 GRADE="$level" check-routed
+    step "equivalence-final-$level" make -j1 GRADE="$level" equivalence-final
+    if [ "$level" = vcp ]; then
+        step equivalence-case make -j1 GRADE="$level" case-equivalence
     fi
-    step "layout-signoff-$grade" signoff run "signoff/$grade.toml" -j "$LAYOUT_JOBS" \
-        --only placement,macros,grid,routing,slack --out "build/signoff/ci-layout-$grade"
-    wait
 }
 
-# Layout at full size through detailed routing, which fails on any router
-# violation, then the hold ECO, fill and final views
+# Layout at full size through detailed routing, which stops on any router
+# violation, then the hold ECO with its own detailed route, fill and the
+# final netlist
 layout_lane() {
-    local grade=$1
-    step "place-$grade" make -j1 GRADE="$grade" place || return 1
-    placed_lane "$grade" &
-    if step "route-$grade" make -j1 GRADE="$grade" route && step "finish-$grade" make -j1 GRADE="$grade" finish; then
-        final_lane "$grade"
+    local level=$1
+    step "place-$level" make -j1 GRADE="$level" place || return 1
+    placed_lane "$level" &
+    if step "route-$level" make -j1 GRADE="$level" route && step "finish-$level" make -j1 GRADE="$level" finish; then
+        final_lane "$level"
     fi
     wait
 }
@@ -122,8 +126,8 @@ layout_lane() {
 pids=()
 function_lane &
 pids+=($!)
-for grade in "${GRADES[@]}"; do
-    layout_lane "$grade" &
+for level in "${LEVELS[@]}"; do
+    layout_lane "$level" &
     pids+=($!)
 done
 wait "${pids[@]}"
@@ -137,7 +141,7 @@ uptime >> "$LOGS/load.txt"
 passed=0
 failed=0
 echo
-printf '%-28s %-6s %7s %8s  %s\n' step result seconds start log
+printf '%-30s %-6s %7s %8s  %s\n' step result seconds start log
 for name in "${STEPS[@]}"; do
     if [ -f "$LOGS/$name.result" ]; then
         read -r result seconds start < "$LOGS/$name.result"
@@ -147,7 +151,7 @@ for name in "${STEPS[@]}"; do
         seconds=-
         start="not run"
     fi
-    printf '%-28s %-6s %7s %8s  %s\n' "$name" "$result" "$seconds" "$start" "$LOGS/$name.log"
+    printf '%-30s %-6s %7s %8s  %s\n' "$name" "$result" "$seconds" "$start" "$LOGS/$name.log"
     if [ "$result" = PASS ]; then
         passed=$((passed + 1))
     else

@@ -179,7 +179,7 @@ The make targets are listed in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function sign-off and both grades' flows through detailed routing with their layout checks and proofs, side by side (24 steps in 84 minutes at commit 4045eab, beside the release runs; record r39, section 6) |
+| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing with its stops, early sign-off, the floorplan and power grid checks and the proof of the final netlist (29 steps). Release 1.4's CI took 84 minutes at commit 4045eab beside the release runs, a miss of the 30-minute aim, because it also ran sign-off's constrained and layout groups (record r39, section 6), which now run in `make signoff` alone. From r39's step times CI is expected to take about 15 minutes; it has not yet been measured on an idle machine. |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
