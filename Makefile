@@ -266,10 +266,21 @@ case-compare-views: compare-views-ss
 include scripts/checks.mk
 include scripts/power.mk
 
-# SIGNOFF_FLAGS takes --record or --release
+# SIGNOFF_FLAGS takes --record or --release. A record run is named in
+# RECORD_RUN, which goes into the run column of runs/signoff.csv with the
+# commit of the build.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
+RECORD_RUN     ?=
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter --record,$(SIGNOFF_FLAGS)),)
+ifeq ($(RECORD_RUN),)
+$(error make signoff with --record needs the run's name in RECORD_RUN, such as RECORD_RUN=r40)
+endif
+endif
+endif
 
 .PHONY: signoff-grade layouts $(addprefix layout-,$(GRADES))
 
@@ -285,6 +296,8 @@ signoff: layouts
 	    status=$$?; [ $$status -eq 0 ] || status=1; \
 	    for grade in $(GRADES); do echo "== $$grade"; grep -E '^SIGNOFF|^[a-z_]+( [a-z]+)?: (PASS|FAIL)|Error' build/signoff_$$grade.log; done; \
 	    $(MAKE) -k compare-footprints check-designs || status=1; \
+	    $(if $(filter --record,$(SIGNOFF_FLAGS)),python3 scripts/signoff_runs.py runs/signoff.csv --run $(RECORD_RUN) \
+	        --commit $$(git describe --always --dirty --abbrev=7) --names $(GRADES) || status=1;) \
 	    echo "signoff: $(words $(GRADES)) levels done, exit $$status"; exit $$status
 
 layouts: $(addprefix layout-,$(GRADES))
