@@ -1436,6 +1436,14 @@ uncertainty is 27 ps and hold uncertainty 8 ps. The on-chip variation derate is
 5% on cells and nets, early and late, and 10% on the SRAM macros, whose views
 are typical only.
 
+The constraints hold no false path, multicycle path or delay bound. The two
+exceptions that sign-off records for each level (``exceptions`` in
+``runs/signoff.csv``) are the case analysis on ``scan_en``, 0 in functional
+mode and 1 in scan shift, because its exceptions check counts case analysis
+among the exceptions. ``excepted_endpoints`` is 0, since no endpoint is
+covered by a path exception. In r39 both exceptions had their written reason
+and matched paths at both grades.
+
 The bank read path is the tightest macro path. The typical clock-to-output of
 218 ps becomes 240 ps with the derate (estimate), which leaves 900 - 27 - 240 =
 633 ps at 900 ps and 533 ps at 800 ps for the wire into the channel, the
@@ -1549,10 +1557,16 @@ Floorplan and scan         pin sides, keep-outs, empty notch, macro orientation
                            the strip), queue macros within 1 um of their
                            channel's middle, routing layers, sixteen balanced
                            chains
-Power grid                 after the grid stage: ``VDD`` and ``VSS`` connected,
+Power grid                 after the grid stage, once its log shows that it
+                           ran to its end: ``VDD`` and ``VSS`` connected,
                            no failed via, and every supply pin of each bank
                            and queue macro with a via to M5 and joined to a
                            nearby M9 strap of its net (section 12)
+Routed layout              every macro placed, not rotated, inside the
+                           outline and apart, every net of two pins or more
+                           routed, and the finish stage's setup and hold
+                           slack not negative unless the pending list names
+                           the level's slack
 Stall and broadcast        worst slack and latest arrival at the farthest lane
                            and at the pick loop, at SS and FF, positive
 Scan shift                 the simulation of section 14.2

@@ -68,7 +68,7 @@ estimates.
 | Setup, both modes, SS and FF | slack >= 0 | +41.5 ps (functional, SS) | +19.4 ps (functional, SS) | sign-off |
 | Hold, both modes, SS and FF | slack >= 0 | +11.0 ps (FF) | +9.9 ps (FF) | sign-off |
 | Clock skew over both clocks, from the ports | <= 60 ps | 32.2 ps SS, 20.8 ps FF | 33.9 ps SS, 21.8 ps FF | own skew check |
-| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 59.3 / 48.4 ps, 36.3 ps TT | 59.8 / 55.1 ps, 36.7 ps TT | own clock slew check, sign-off |
+| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 59.3 / 48.4 ps, 36.3 ps TT | 59.8 / 55.1 ps, 36.7 ps TT | own clock slew check at SS and FF over every clock pin; sign-off's clocks check at TT over the register clock pins, in r39's sign-off run of each grade |
 | SLVT share of cells | <= 32 % | 3.3 % of 54,126 | 11.9 % of 55,056 | own SLVT check |
 | Static IR drop per rail | <= 3 % | VDD 2.42 %, VSS 1.90 % | VDD 2.71 %, VSS 2.14 % | sign-off, on the SRAM estimates |
 | Workload throughput | >= 75 % | 99.86 % | 99.86 % | bench in sign-off |
@@ -155,8 +155,7 @@ The following weaknesses hold. Those of each earlier release are in
   limit, and the own clock slew check stands in.
 - Power, IR drop and the paths into the SRAMs rest on estimates.
 - The equivalence proofs hold scan off.
-- The power grid check computes no drop and reads a missing failed-via
-  report as no failed via.
+- The power grid check computes no drop.
 - The locked testbench checks the 8-lane starvation probe and CONFLICT
   count loosely and sets no minimum share of repeated source fields.
 
@@ -172,6 +171,11 @@ r39). Earlier releases are rebuilt in a clean checkout of their commit:
 release 1.3 from commit 243f4d3, releases 1.2 and 1.1 from commit e7b415a
 and release 1.0 from commit eb57e4e (commands in doc/releases.rst,
 section 5).
+
+A record run of `make signoff` is named in `RECORD_RUN` (for example
+`RECORD_RUN=r40`). Sign-off writes `runs/signoff.csv` with its own three
+columns, and `scripts/signoff_runs.py` then adds the run and the build's
+commit to every row, keeping those of the rows that the run did not record.
 
 ## Using the repository
 
