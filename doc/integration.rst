@@ -34,11 +34,11 @@ Every port in scan shift, 100 MHz           5,000 ps         5,000 ps
 Build folder                                ``build/vcp/``   ``build/vcp_1g25/``
 ==========================================  ===============  ===================
 
-The measured figures of ``vcp`` in these notes come from the layouts of
-release 1.3 and earlier, and each names its run. For ``vcp_1g25`` the notes
-give the generated tables of sections 3.1 and 6.1. The other measured
-figures of that grade are given in the record of run r39, the release run
-of release 1.4, and in the repository's README.
+Each measured figure in these notes names its run. The outline, pins and
+insertion delays are those of run r39, the release run of release 1.4, for
+both grades, and so are the generated tables of sections 3.1 and 6.1. The
+other measured figures of ``vcp_1g25`` are given in the record of run r39
+and in the repository's README.
 
 The ports, transfers, registers and the cluster's obligations are given in the
 Samatan-VCP Interface Specification. The floorplan and clocking are given in the
@@ -60,13 +60,14 @@ Bounding box W x H            196.56 um x 195.0 um          frozen outline
 Notch                         x 127.764 to 196.56 um,       frozen outline
                               y 116.91 to 195.0 um
 Area of the L                 32,956.9 um2                  frozen outline
-Utilization over the L,       61.8% from the netlist,       floorplan stage and
-``vcp``                       63.1% placed, 64.3% in the    floorplan check,
-                              final layout                  run r26
+Utilization over the L,       61.9% from the netlist,       floorplan stage and
+``vcp``                       63.2% placed, 63.8% in the    floorplan check,
+                              final layout                  run r39
 Signal pins                   1,084                         ports
 ============================  ============================  ======================
 
-The utilization of ``vcp_1g25`` is given in the record of run r39.
+The utilization of ``vcp_1g25`` in run r39 is 61.9% from the netlist, 63.3%
+placed and 64.2% in the final layout.
 
 The notch holds no cell, pin, wire or power grid of the block, so the DMA
 engine and its wiring may use it on all layers. Over the L the block uses
@@ -79,11 +80,12 @@ block's power grid. The strip is part of the macro, and the SoC places and
 routes nothing in it.
 
 The pins lie on the edges given in the following table. The extents are those
-of the pin centres in the final layout of ``vcp`` in run r26. The order of the
-pins along each edge is given in the pin order file of the flow
-(``flow/pin_order.txt``), which both grades are built with and the placement
-of the cluster in the SoC can follow. Section 7 gives the check that compares
-the pins of the two grades.
+of the pin centres in the final layouts of both grades in run r39, which give
+the same figures as each other and as run r26. The order of the pins along
+each edge is given in the pin order file of the flow (``flow/pin_order.txt``),
+which both grades are built with and the placement of the cluster in the SoC
+can follow. Section 7 gives the check that compares the pins of the two
+grades.
 
 =====================================  =====  =====  ======================================
 Pins                                   Count  Edge   Layers and extent
@@ -118,87 +120,82 @@ instance. The block's constraints (``constraints/vcp_func.sdc``) add that
 offset to the clock uncertainty of every path between the two clocks, in both
 directions, which gives 57 ps for setup and 38 ps for hold at both grades.
 
-The insertion delays from each clock port to the sinks of the final layout
-are given in the following table, by sink group, with those of release 1.0
-for comparison. They were measured by the project's clock skew check on the
-final layouts of ``vcp`` in runs r24 (release 1.0) and r26 (release 1.1),
-with the check's own extraction of the routed wires and propagated clocks,
-late rising arrivals counted from the clock's port, and the constraints'
-late derate of 1.05. Release 1.0's notes gave this table without the derate
-named. Each range runs from the earliest to the latest sink, and the mean
-follows. Clock gate pins are left out, since they arrive early by design.
+The insertion delays from each clock port to the sinks of the final layouts
+of run r39 are given in the following table, by sink group and grade. They
+were measured by the project's clock skew check, with the check's own
+extraction of the routed wires and propagated clocks, late rising arrivals
+counted from the clock's port, and the constraints' late derate of 1.05. Each
+range runs from the earliest to the latest sink, and the mean follows. Clock
+gate pins are left out, since they arrive early by design.
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
-     - SS, r26 (ps)
-     - FF, r26 (ps)
-     - SS, r24 (ps)
-     - FF, r24 (ps)
+     - ``vcp``, SS (ps)
+     - ``vcp``, FF (ps)
+     - ``vcp_1g25``, SS (ps)
+     - ``vcp_1g25``, FF (ps)
    * - ``clk``, 8 bank clock pins
-     - 271.9 to 287.9, 280.3
-     - 163.4 to 175.6, 169.9
-     - 261.9 to 279.6, 269.4
-     - 155.8 to 165.6, 160.7
+     - 255.5 to 261.5, 259.1
+     - 152.4 to 156.4, 154.2
+     - 292.7 to 298.7, 296.9
+     - 173.6 to 178.3, 176.3
    * - ``clk``, 4 queue macro clock pins
-     - 290.4 to 293.2, 291.7
-     - 176.4 to 179.3, 177.4
-     - 265.8 to 271.1, 268.9
-     - 162.2 to 163.3, 162.7
+     - 259.5 to 263.5, 261.4
+     - 156.5 to 157.4, 156.9
+     - 299.1 to 320.2, 309.7
+     - 183.8 to 190.1, 187.0
    * - ``clk``, 840 core port registers
-     - 293.4 to 305.7, 300.2
-     - 174.5 to 185.4, 180.5
-     - 265.8 to 315.8, 287.2
-     - 159.6 to 185.5, 170.0
+     - 254.8 to 286.9, 277.7
+     - 152.7 to 169.7, 163.8
+     - 291.9 to 324.1, 312.4
+     - 178.2 to 193.4, 187.2
    * - ``clk``, 8,605 other registers
-     - 293.6 to 310.8
-     - 175.4 to 189.0
-     - 264.5 to 306.0
-     - 155.1 to 182.0
-   * - ``clk``, lockup latches (1 in r26, 2 in r24)
-     - 296.7
-     - 178.5
-     - 261.8 to 262.0
-     - 155.6 to 155.8
+     - 257.3 to 286.0, 276.4
+     - 151.3 to 172.1, 163.4
+     - 293.6 to 325.8, 313.7
+     - 178.4 to 195.4, 187.0
+   * - ``clk``, 1 lockup latch
+     - 280.3
+     - 162.0
+     - 312.7
+     - 187.8
    * - ``axi_clk``, 175 registers
-     - 313.7 to 314.8, 314.2
-     - 182.4 to 183.3, 182.8
-     - 276.2 to 277.6, 276.9
-     - 160.1 to 161.2, 160.6
+     - 277.1 to 278.2, 277.5
+     - 163.7 to 165.1, 164.2
+     - 320.7 to 321.4, 321.0
+     - 190.1 to 191.0, 190.5
    * - Skew over both clocks
-     - 42.9
-     - 25.6
-     - 54.0
-     - 30.5
+     - 32.2
+     - 20.8
+     - 33.9
+     - 21.8
 
-Release 1.1 clocks the banks ahead of the registers on purpose, by 23.1 ps
-at SS and 13.2 ps at FF on the mean arrival of the ``clk`` registers, and
-the core port registers no longer come last. The Design Specification,
-section 8.2, gives the plan, the figures of each register group and the
-hold slack at the bank inputs. The insertion delays and bank leads of
-``vcp_1g25`` are given in the record of run r39.
+The banks are clocked ahead of the registers on purpose. On the mean arrival
+of the ``clk`` registers they lead by 15.0 to 21.1 ps at SS and 7.0 to
+11.1 ps at FF in ``vcp``, and by 15.0 to 20.9 ps and 8.7 to 13.4 ps in
+``vcp_1g25`` (run r39). The Design Specification, section 8.2, gives the plan,
+the figures of each register group and the hold slack at the bank inputs.
 
 The ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree
-within 10 ps at SS and FF (Design Specification, section 8.2). In the final
-layout of r26 the ``axi_clk`` registers came 10.8 ps after the mean arrival
-of the ``clk`` registers at SS (10.3 to 11.4 ps), beyond that bound, and
-0.3 ps before it at FF, with the arrivals of the table above. In the layout
-of ``vcp`` in run r33 for release 1.3 they come 0.8 ps after it at SS (0.3
-to 1.2 ps) and 0.8 ps after it at FF (0.5 to 1.2 ps). The offset of
-``vcp_1g25`` is given in the record of run r39. The block's timing of the
-crossings includes that offset. The cluster's 30 ps at the ports comes on
-top of it, within the clock uncertainty of the constraints. In shift mode
-both clock ports carry the 100 MHz scan clock.
+within 10 ps at SS and FF (Design Specification, section 8.2). In run r39 the
+``axi_clk`` registers come 1.0 ps after the mean arrival of the ``clk``
+registers at SS (0.6 to 1.7 ps) and 0.7 ps after it at FF (0.2 to 1.7 ps) in
+``vcp``, and 7.4 ps (7.1 to 7.8 ps) and 3.4 ps (3.0 to 3.9 ps) after it in
+``vcp_1g25``. The block's timing of the crossings includes that offset. The
+cluster's 30 ps at the ports comes on top of it, within the clock uncertainty
+of the constraints. In shift mode both clock ports carry the 100 MHz scan
+clock.
 
 Every clock arrival in this document counts from the clock's edge at the
 block's own port of that clock, where the cluster aligns the two clocks. The
 port's driving cell and the wire up to the first pin behind the port lie
-inside the arrivals (6.2 ps on ``clk`` and 3.8 ps on ``axi_clk`` at SS in
-``vcp``, run r33). The project's skew check and port clock check count from
-the same edge. Up to release 1.2 the figures of section 3.1 counted from the
-first pin behind each port instead, 8.3 ps after the ``clk`` port and 1.0 ps
-after the ``axi_clk`` port at SS in r26.
+inside the arrivals (4.5 ps on each clock at SS in ``vcp``, run r39). The
+project's skew check and port clock check count from the same edge. Up to
+release 1.2 the figures of section 3.1 counted from the first pin behind each
+port instead, 8.3 ps after the ``clk`` port and 1.0 ps after the ``axi_clk``
+port at SS in r26.
 
 3.1 Clock arrival at the cluster's registers
 --------------------------------------------
@@ -366,8 +363,8 @@ before the ports. The reset contract is as follows:
 =======
 
 The block's supply pins are its M9 straps, ``VDD`` and ``VSS``, over the whole
-L. The SoC connects its grid to them from above. The final layout of ``vcp``
-in run r26 has 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also
+L. The SoC connects its grid to them from above. The final layouts of both
+grades in run r39 have 17 ``VDD`` and 18 ``VSS`` strap shapes on M9. Its DEF also
 marks the ends of the M5 straps as supply pin shapes (0.216 um wide), at the
 south edge and, west of the notch, at the north edge (25 for ``VDD`` and 24
 for ``VSS``). The IR drop analysis does not use them as sources. The LEF
