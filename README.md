@@ -189,7 +189,7 @@ The make targets are listed in the following table.
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/GRADE/views/` |
 | `make signoff` | both grades' layouts and views, sign-off of `signoff/vcp.toml` and `signoff/vcp_1g25.toml` side by side, every own check of each final layout and the footprint comparison, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
-| `make checks` | the project's own checks of the grade in `GRADE`: clocks (skew, the lead of every bank, `axi_clk` offset, slew, port arrivals), SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
+| `make checks` | the project's own checks of the grade in `GRADE`: clocks (skew, the lead of every bank, `axi_clk` offset, slew, port arrivals), SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run, overflow, and the final layout's macros, routed nets and slack |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate |
 | `make timing-groups` | every endpoint's worst path on the hand-off parasitics, summed by group, with the worst path classes (a report) |
 | `make timing-whatif` | threshold voltage trials on the final layout in the timer alone (a report) |
