@@ -62,7 +62,7 @@ $(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/scan.tcl,$(LOGS)/4_scan.log)
 	cp $(BUILD)/scan_chains.txt $(BUILD)/scan_chains_placed.txt
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_case_ports.tcl tools/place_seed.tcl \
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl tools/place_repair.tcl tools/place_seed.tcl \
                       tools/pick_placement.py flow/probe_route.tcl flow/route_reserves.tcl flow/reports.tcl \
                       $(LAYOUT_DEPS)
 	$(call run_place_trials,$(LOGS))
@@ -176,7 +176,7 @@ clean:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: views compare-views compare-views-case check-lef case-lef
+.PHONY: views compare-views case-compare-views check-lef case-lef
 
 VIEWS         := $(BUILD)/views
 VIEWS_THREADS ?= 4
@@ -257,10 +257,10 @@ compare-views-%: views scripts/compare_views.tcl scripts/compare_views.py
 	    > $(COMPARE)/compare_$*.log 2>&1; status=$$?; cat $(COMPARE)/compare_$*.log; exit $$status
 
 # Bad input: the FF model against STA at SS must fail
-compare-views-case: compare-views-ss
+case-compare-views: compare-views-ss
 	@python3 scripts/compare_views.py --corner ff --lib $(VIEWS)/vcp_ff.lib --sdc $(VIEWS)/vcp_func.sdc \
 	    --sta $(COMPARE)/sta_ss.log --ports '$(COMPARE_PORTS)' > $(COMPARE)/case_ff_against_ss.log 2>&1; \
-	    $(call expect_failure,compare-views-case,$(COMPARE)/case_ff_against_ss.log,compare_views ff: FAIL [0-9]+ differences)
+	    $(call expect_failure,case-compare-views,$(COMPARE)/case_ff_against_ss.log,compare_views ff: FAIL [0-9]+ differences)
 
 # ------------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -269,26 +269,39 @@ compare-views-case: compare-views-ss
 include scripts/checks.mk
 include scripts/power.mk
 
-# SIGNOFF_FLAGS takes --record or --release
-SIGNOFF_JOBS     ?= 4
-SIGNOFF_FLAGS    ?=
-SIGNOFF_CONFIG   := signoff/$(GRADE).toml
-GRADES           := vcp vcp_1g25 vcp_compact
-SIGNOFF_PARALLEL ?= 2
+# SIGNOFF_FLAGS takes --record or --release. A record run is named in
+# RECORD_RUN, which goes into the run column of runs/signoff.csv with the
+# commit of the build.
+SIGNOFF_JOBS   ?= 4
+SIGNOFF_FLAGS  ?=
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+RECORD_RUN     ?=
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter --record,$(SIGNOFF_FLAGS)),)
+ifeq ($(RECORD_RUN),)
+$(error make signoff with --record needs the run's name in RECORD_RUN, such as RECORD_RUN=r40)
+endif
+endif
+endif
 
 .PHONY: signoff-grade layouts $(addprefix layout-,$(GRADES))
 
 # Every level: its layout and views, then its sign-off run and own checks,
-# SIGNOFF_PARALLEL levels at a time, and the comparisons between levels.
-# One sign-off run at 4 jobs peaked at about 25 GB with other work beside it,
-# so two fit the machine's 48 GB.
+# and the comparisons between levels. One sign-off run at 4 jobs peaked at
+# about 25 GB with other work beside it, so no more than two run at once on
+# the machine's 48 GB.
+SIGNOFF_PARALLEL ?= 2
+
 signoff: layouts
-	@status=0; printf '%s\n' $(GRADES) | \
-	    xargs -P $(SIGNOFF_PARALLEL) -I GRADE_NAME sh -c \
-	        '$(MAKE) GRADE=GRADE_NAME signoff-grade > build/signoff_GRADE_NAME.log 2>&1' || status=1; \
+	@printf '%s\n' $(GRADES) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' \
+	        sh -c '$(MAKE) GRADE={} signoff-grade > build/signoff_{}.log 2>&1'; \
+	    status=$$?; [ $$status -eq 0 ] || status=1; \
 	    for grade in $(GRADES); do echo "== $$grade"; grep -E '^SIGNOFF|^[a-z_]+( [a-z]+)?: (PASS|FAIL)|Error' build/signoff_$$grade.log; done; \
-	    $(MAKE) -k compare-footprints compare-pin-order check-designs || status=1; \
-	    echo "signoff: every level done, exit $$status"; exit $$status
+	    $(MAKE) -k compare-footprints compare-pin-order check-designs check-cluster-clock || status=1; \
+	    $(if $(filter --record,$(SIGNOFF_FLAGS)),python3 scripts/signoff_runs.py runs/signoff.csv --run $(RECORD_RUN) \
+	        --commit $$(git describe --always --dirty --abbrev=7) --names $(GRADES) || status=1;) \
+	    echo "signoff: $(words $(GRADES)) levels done, exit $$status"; exit $$status
 
 layouts: $(addprefix layout-,$(GRADES))
 

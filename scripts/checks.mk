@@ -2,14 +2,14 @@
 # checks.mk: the project's own checks beside sign-off
 # ==============================================================================
 
-# Speed grades and the design file of each; the checks of a grade read its
-# own build, limits and clock period
+# Levels and the design file of each; the checks of a level read its own
+# build, limits and clock period
 GRADES                  := vcp vcp_1g25 vcp_compact
 DESIGN_FILE.vcp         := design.json
 DESIGN_FILE.vcp_1g25    := designs/vcp_1g25.json
-DESIGN_FILE.vcp_compact := design.json
+DESIGN_FILE.vcp_compact := designs/vcp_compact.json
 ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE '$(GRADE)' is none of the grades $(GRADES))
+$(error GRADE '$(GRADE)' is none of the levels $(GRADES))
 endif
 DESIGN_FILE     := $(DESIGN_FILE.$(GRADE))
 CLK_PERIOD_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] for clock in \
@@ -35,7 +35,7 @@ CELL_LIBS       := $(filter-out $(foreach macro,$(MACROS),%$(macro).lib),$(LIBS_
         case-floorplan check-lanes8 case-skew-goal case-bank-lead case-bank-lead-one case-axi-offset
 
 checks: check-skew check-slvt check-stall check-scan check-reset-x check-reset-x-netlist check-clock-slew \
-        check-port-clocks check-power-grid check-lanes8 check-overflow check-designs
+        check-port-clocks check-power-grid check-lanes8 check-overflow check-routed check-designs
 
 $(CHECKS) $(CASES):
 	mkdir -p $@
@@ -74,10 +74,10 @@ check-skew: check-skew-slow check-skew-fast
 # at SS for both grades. The tree aims at 15 ps at SS.
 SKEW_GOAL               := 50
 AXI_OFFSET_LIMIT        := 10
-BANK_LEAD_slow.vcp      := $(BANK_LEAD_SLOW)
-BANK_LEAD_fast.vcp      := $(BANK_LEAD_FAST)
-BANK_LEAD_slow.vcp_1g25 := $(BANK_LEAD_SLOW)
-BANK_LEAD_fast.vcp_1g25 := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp         := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp         := $(BANK_LEAD_FAST)
+BANK_LEAD_slow.vcp_1g25    := $(BANK_LEAD_SLOW)
+BANK_LEAD_fast.vcp_1g25    := $(BANK_LEAD_FAST)
 BANK_LEAD_slow.vcp_compact := $(BANK_LEAD_SLOW)
 BANK_LEAD_fast.vcp_compact := $(BANK_LEAD_FAST)
 
@@ -209,15 +209,28 @@ case-scan-enable: $(CHECK_DEF) scripts/port_clocks.tcl tests/cases/scan_en_fast_
 # ------------------------------------------------------------------------------
 
 GRID_DB         ?= $(BUILD_DIR)/3_pdn.odb
+GRID_LOG        ?= $(BUILD_DIR)/logs/3_pdn.log
 GRID_VIA_REPORT ?= $(BUILD_DIR)/reports/pdn_failed_vias.rpt
 GRID_CASES      := $(CASES)/power_grid
 
-.PHONY: check-power-grid case-power-grid-vias case-power-grid-reach
+.PHONY: check-power-grid case-power-grid-vias case-power-grid-reach case-power-grid-stage
 
 check-power-grid: $(GRID_DB) scripts/check_power_grid.tcl | $(CHECKS)
-	@GRID_DB=$(GRID_DB) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	@GRID_DB=$(GRID_DB) GRID_LOG=$(GRID_LOG) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(CHECKS)/power_grid.log); \
 	    $(call check_result,power_grid,$(CHECKS)/power_grid.log)
+
+# Bad input: the grid stage's log cut before its last line, as a stage that
+# stopped inside the grid generator leaves it, with no failed-via report
+case-power-grid-stage: $(GRID_DB) scripts/check_power_grid.tcl | $(CASES)
+	@rm -rf $(GRID_CASES)/stage
+	@mkdir -p $(GRID_CASES)/stage
+	@sed '/^pdn: done, /,$$d' $(GRID_LOG) > $(GRID_CASES)/stage/3_pdn.log
+	@if cmp -s $(GRID_LOG) $(GRID_CASES)/stage/3_pdn.log; then \
+	    echo "case-power-grid-stage: FAIL the cut log equals $(GRID_LOG)"; exit 1; fi
+	@GRID_DB=$(GRID_DB) GRID_LOG=$(GRID_CASES)/stage/3_pdn.log GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/stage/power_grid.log); \
+	    $(call expect_failure,case-power-grid-stage,$(GRID_CASES)/stage/power_grid.log,power_grid: FAIL .*unknown failed vias.*the grid stage did not run to its end)
 
 # Bad input: the grid built with the south queue macro 4.32 um north of its
 # place, its top edge just under a rail, where the grid generator rips up the
@@ -230,7 +243,8 @@ case-power-grid-vias: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl scripts/check_po
 	    $(call run_layout,tests/cases/power_grid_queue_under_rail.tcl,$(GRID_CASES)/rail/floorplan.log) && \
 	    BUILD_DIR=$(GRID_CASES)/rail $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/rail/pdn.log) || \
 	    { echo "case-power-grid-vias: FAIL the bad grid was not built, see $(GRID_CASES)/rail"; exit 1; }
-	@GRID_DB=$(GRID_CASES)/rail/3_pdn.odb GRID_VIA_REPORT=$(GRID_CASES)/rail/reports/pdn_failed_vias.rpt \
+	@GRID_DB=$(GRID_CASES)/rail/3_pdn.odb GRID_LOG=$(GRID_CASES)/rail/pdn.log \
+	    GRID_VIA_REPORT=$(GRID_CASES)/rail/reports/pdn_failed_vias.rpt \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/rail/power_grid.log); \
 	    $(call expect_failure,case-power-grid-vias,$(GRID_CASES)/rail/power_grid.log,power_grid: FAIL VDD connected, VSS connected, 1 failed vias, 20 of 20 .*Ripup - core - M2 -> M5)
 
@@ -243,7 +257,7 @@ case-power-grid-reach: $(GRID_DB) scripts/check_power_grid.tcl tests/cases/power
 	@CASE_GRID=$(GRID_DB) CASE_OUT=$(GRID_CASES)/cut/3_pdn.odb \
 	    $(call run_layout,tests/cases/power_grid_macro_supply_cut.tcl,$(GRID_CASES)/cut/cut.log) || \
 	    { echo "case-power-grid-reach: FAIL the bad grid was not written, see $(GRID_CASES)/cut"; exit 1; }
-	@GRID_DB=$(GRID_CASES)/cut/3_pdn.odb GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
+	@GRID_DB=$(GRID_CASES)/cut/3_pdn.odb GRID_LOG=$(GRID_LOG) GRID_VIA_REPORT=$(GRID_VIA_REPORT) \
 	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/cut/power_grid.log); \
 	    $(call expect_failure,case-power-grid-reach,$(GRID_CASES)/cut/power_grid.log,power_grid: FAIL VDD connected, VSS not connected, 0 failed vias, 19 of 20 .*g_queue..1...u_queue.u_body.u_macro VSS: 11 of 11 pin shapes reach no M9 strap)
 
@@ -341,6 +355,48 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 	    $(call expect_failure,case-overflow,$(CASES)/route_overflow.log,route_overflow: FAIL 1600 tracks)
 
 # ------------------------------------------------------------------------------
+# Macros, routed nets and slack of the final layout
+# ------------------------------------------------------------------------------
+
+# Slack is the finish stage's own, on its extracted wires, and a negative
+# figure passes only where signoff/pending lists the level's slack.
+FINISH_LOG ?= $(BUILD_DIR)/logs/9_finish.log
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: check-routed case-routed
+
+check-routed: $(CHECK_DEF) $(FINISH_LOG) scripts/check_routed.py | $(CHECKS)
+	@python3 scripts/check_routed.py $(CHECK_DEF) $(FINISH_LOG) --lef $(MACRO_LEFS) --level $(GRADE) \
+	    > $(CHECKS)/routed.log 2>&1; \
+	    $(call check_result,routed,$(CHECKS)/routed.log)
+
+# Bad input: the final layout with bank 1 moved out of the outline and one
+# net without its wires, and the finish log with negative setup slack at SS.
+# Each damage must show in its own item.
+ROUTED_CASE := $(CASES)/routed
+ROUTED_CASE_MESSAGES := \
+    'routed macros: FAIL .*u_regfile.g_bank..1...u_bank.u_macro leaves the outline' \
+    'routed nets: FAIL 1 of [0-9]+ nets of two pins or more unrouted, first _000002_' \
+    'routed slack: FAIL negative and not in signoff/pending: slow setup -3.2 ps'
+
+case-routed: $(CHECK_DEF) $(FINISH_LOG) scripts/check_routed.py tests/cases/routed_damaged.sed \
+             tests/cases/routed_slack_negative.sed | $(CASES)
+	@mkdir -p $(ROUTED_CASE)
+	@sed -f tests/cases/routed_damaged.sed $(CHECK_DEF) > $(ROUTED_CASE)/9_final.def
+	@sed -f tests/cases/routed_slack_negative.sed $(FINISH_LOG) > $(ROUTED_CASE)/9_finish.log
+	@if cmp -s $(CHECK_DEF) $(ROUTED_CASE)/9_final.def || cmp -s $(FINISH_LOG) $(ROUTED_CASE)/9_finish.log; then \
+	    echo "case-routed: FAIL a bad input equals the final one"; exit 1; fi
+	@python3 scripts/check_routed.py $(ROUTED_CASE)/9_final.def $(ROUTED_CASE)/9_finish.log --lef $(MACRO_LEFS) \
+	    --level $(GRADE) > $(ROUTED_CASE)/routed.log 2>&1; \
+	    status=$$?; \
+	    for message in $(ROUTED_CASE_MESSAGES); do \
+	        grep -qE "$$message" $(ROUTED_CASE)/routed.log || \
+	            { echo "case-routed: FAIL no '$$message' in $(ROUTED_CASE)/routed.log"; exit 1; }; \
+	    done; \
+	    (exit $$status); \
+	    $(call expect_failure,case-routed,$(ROUTED_CASE)/routed.log,^routed: FAIL 3 of 3 items)
+
+# ------------------------------------------------------------------------------
 # Both grades: LEF footprint and design files
 # ------------------------------------------------------------------------------
 
@@ -351,7 +407,7 @@ case-overflow: $(ROUTE_LOG) scripts/route_overflow.py tests/cases/route_overflow
 GRADE_CHECKS   := build/checks/grades
 FOOTPRINT_LEFS ?= build/vcp/views/vcp.lef build/vcp_1g25/views/vcp.lef
 COMPACT_LEFS   ?= build/vcp/views/vcp.lef build/vcp_compact/views/vcp.lef
-DESIGN_FILES   := design.json designs/vcp_1g25.json
+DESIGN_FILES   := $(foreach level,$(GRADES),$(DESIGN_FILE.$(level)))
 
 compare_footprints = python3 scripts/compare_footprints.py --tech $(TECH_LEF)
 
@@ -416,9 +472,14 @@ case-views-window: $(BUILD_DIR)/9_final.gds flow/views.tcl tests/cases/views_win
 	    $(call run_layout,flow/views.tcl,$(VIEWS_CASE)/views.log); \
 	    $(call expect_failure,case-views-window,$(VIEWS_CASE)/views.log,views: 2 block shapes in the access windows .*VSS M7 39.424 0.09 39.456 0.13 in the lane of pin ld_ready.7.*VSS M5 39.216 0.1 39.264 0.17 wider)
 
-# The grades share RTL, bench and flow, and differ in their clock periods
+# The levels share RTL, bench and flow, and differ at most in their clock
+# periods: each design file against that of vcp
 check-designs: scripts/compare_designs.py $(DESIGN_FILES) $(SDC_FUNC) | $(GRADE_CHECKS)
-	@python3 scripts/compare_designs.py $(DESIGN_FILES) --sdc $(SDC_FUNC) > $(GRADE_CHECKS)/designs.log 2>&1; \
+	@status=0; rm -f $(GRADE_CHECKS)/designs.log; \
+	    $(foreach level,$(filter-out vcp,$(GRADES)), \
+	        python3 scripts/compare_designs.py $(DESIGN_FILE.vcp) $(DESIGN_FILE.$(level)) --grades vcp $(level) \
+	            --sdc $(SDC_FUNC) >> $(GRADE_CHECKS)/designs.log 2>&1 || status=1;) \
+	    (exit $$status); \
 	    $(call check_result,compare_designs,$(GRADE_CHECKS)/designs.log)
 
 # Bad input: the 1.25 GHz design file with another seed for one bench run
@@ -434,35 +495,55 @@ case-designs: scripts/compare_designs.py tests/cases/design_grade_bench_changed.
 # Short run of the 8-lane build
 # ------------------------------------------------------------------------------
 
-LANES8      := $(CHECKS)/lanes8
-LANES8_RUNS := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
+LANES8       := $(CHECKS)/lanes8
+LANES8_RUNS  := +test=arith+seed=2 +test=banks+seed=3 +test=stall+seed=7
+LANES8_FILES  = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); \
+                    print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))')
+
+# build_lanes8 DIR FILES
+build_lanes8 = mkdir -p $(1) && \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
+        --top-module vcp_tb -Mdir $(1)/obj -o vcp_tb $(2) > $(1)/build.log 2>&1 || \
+    { tail -20 $(1)/build.log; exit 1; }
+
+# run_lanes8 DIR RUNS: a verdict line for each run, at the level's clk period
+run_lanes8 = status=0; for run in $(2); do \
+        log=$(1)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
+        $(1)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
+        if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+            echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
+    done; (exit $$status)
 
 $(LANES8)/obj/vcp_tb: $(RTL_FILES) $(DESIGN_FILE) tb/vcp_tb.sv tb/vcp_ref.sv | $(CHECKS)
-	mkdir -p $(LANES8)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 +define+VCP_LANES=8 \
-	    --top-module vcp_tb -Mdir $(LANES8)/obj -o vcp_tb \
-	    $$(python3 -c 'import json; design = json.load(open("$(DESIGN_FILE)")); \
-	        print(" ".join(design["files"] + ["models/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))') \
-	    > $(LANES8)/build.log 2>&1 || { tail -20 $(LANES8)/build.log; exit 1; }
+	$(call build_lanes8,$(LANES8),$(LANES8_FILES))
 
-# The bench runs at the grade's clk period from its design file
 check-lanes8: $(LANES8)/obj/vcp_tb
 	@[ -n "$(CLK_PERIOD_NS)" ] || { echo "lanes8: FAIL no clk period in $(DESIGN_FILE)"; exit 1; }
-	@status=0; for run in $(LANES8_RUNS); do \
-	    log=$(LANES8)/$$(echo $$run | tr -d '+' | tr '=' '_').log; \
-	    $(LANES8)/obj/vcp_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
-	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
-	        echo "lanes8 $$run: PASS"; else echo "lanes8 $$run: FAIL see $$log"; status=1; fi; \
-	done; exit $$status
+	@$(call run_lanes8,$(LANES8),$(LANES8_RUNS))
+
+# Bad input: the 8-lane result with its two halves swapped at write-back, a
+# line that the 16-lane build leaves out, so that only this run can
+# find it
+LANES8_CASE := $(CASES)/lanes8
+
+case-lanes8: rtl/vcp_writeback.sv tests/cases/lanes8_halves_swapped.sed | $(CASES)
+	@mkdir -p $(LANES8_CASE)
+	@sed -f tests/cases/lanes8_halves_swapped.sed rtl/vcp_writeback.sv > $(LANES8_CASE)/vcp_writeback.sv
+	@if cmp -s rtl/vcp_writeback.sv $(LANES8_CASE)/vcp_writeback.sv; then \
+	    echo "case-lanes8: FAIL the bad RTL equals rtl/vcp_writeback.sv"; exit 1; fi
+	@$(call build_lanes8,$(LANES8_CASE),$(patsubst rtl/vcp_writeback.sv,$(LANES8_CASE)/vcp_writeback.sv,$(LANES8_FILES)))
+	@{ $(call run_lanes8,$(LANES8_CASE),+test=arith+seed=2); } > $(LANES8_CASE)/result.log 2>&1; \
+	    $(call expect_failure,case-lanes8,$(LANES8_CASE)/result.log,lanes8 \+test=arith\+seed=2: FAIL)
 
 # ------------------------------------------------------------------------------
 # Bad inputs: each check must fail on its own
 # ------------------------------------------------------------------------------
 
 CHECK_CASES := case-slvt case-stall case-skew case-skew-goal case-scan case-reset-x case-port-clocks case-scan-enable \
-               case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-breakdown \
-               case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one case-axi-offset \
-               case-footprints case-footprints-window case-pin-order case-views-window case-designs
+               case-clock-slew case-floorplan case-power-grid-vias case-power-grid-reach case-power-grid-stage \
+               case-power-breakdown case-power-limits case-power-leakage case-overflow case-bank-lead case-bank-lead-one \
+               case-axi-offset case-footprints case-footprints-window case-pin-order case-views-window case-designs \
+               case-lef case-compare-views case-lanes8 case-routed case-constraints-grade case-synth-constraints
 
 # Every case runs, and a case counts as passed only where it printed its
 # PASS line, so that one that stopped early counts as failed
@@ -485,6 +566,28 @@ case-stall: $(PLACED_DEF) | $(CASES)
 	@SDC_FUNC=tests/cases/stall_false_path.sdc CHECK_DEF=$(PLACED_DEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
 	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CASES)/stall_false_path.log 2>&1; \
 	    $(call expect_failure,case-stall,$(CASES)/stall_false_path.log,stall: 1 exceptions touch the nets)
+
+# Bad input: the functional constraints read with GRADE unset, which must stop
+# the timer rather than time the layout at another level's period
+case-constraints-grade: $(PLACED_DEF) $(SDC_FUNC) | $(CASES)
+	@env -u GRADE CHECK_DEF=$(PLACED_DEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES) \
+	    $(CHECK_TIMER) scripts/stall_broadcast.tcl > $(CASES)/constraints_no_grade.log 2>&1; \
+	    $(call expect_failure,case-constraints-grade,$(CASES)/constraints_no_grade.log,GRADE is not set)
+
+# Bad input: synthesis with constraints whose load of the memory outputs
+# names a misspelt port group
+SYNTH_CASE := $(CASES)/synth
+
+case-synth-constraints: $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tests/cases/constraints_no_match.sed | $(CASES)
+	@rm -rf $(SYNTH_CASE)
+	@mkdir -p $(SYNTH_CASE)/constraints
+	@cp constraints/*.sdc $(SYNTH_CASE)/constraints/
+	@sed -f tests/cases/constraints_no_match.sed constraints/vcp_common.sdc > $(SYNTH_CASE)/constraints/vcp_common.sdc
+	@if cmp -s constraints/vcp_common.sdc $(SYNTH_CASE)/constraints/vcp_common.sdc; then \
+	    echo "case-synth-constraints: FAIL the bad constraints equal constraints/vcp_common.sdc"; exit 1; fi
+	@(SDC_FUNC=$(SYNTH_CASE)/constraints/vcp_func.sdc \
+	    $(call run_synth,$(SYNTH_CASE)/1_synth.v,$(SYNTH_CASE)/stages,$(SYNTH_CASE)/synth.log)); \
+	    $(call expect_failure,case-synth-constraints,$(SYNTH_CASE)/synth.log,synthesis: FAIL .*st_dta)
 
 case-skew: $(CTS_DEF) | $(CASES)
 	@CASE_DEF=$(CTS_DEF) CASE_OUT=$(CASES)/skew_bank_on_root.def \

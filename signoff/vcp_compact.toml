@@ -3,7 +3,7 @@
 # ==============================================================================
 
 include = "signoff/vcp_compact.limits.toml"
-design  = "design.json"
+design  = "designs/vcp_compact.json"
 
 [files]
 synth = "build/vcp_compact/1_synth.v"

@@ -68,7 +68,7 @@ estimates.
 | Setup, both modes, SS and FF | slack >= 0 | +41.5 ps (functional, SS) | +19.4 ps (functional, SS) | sign-off |
 | Hold, both modes, SS and FF | slack >= 0 | +11.0 ps (FF) | +9.9 ps (FF) | sign-off |
 | Clock skew over both clocks, from the ports | <= 60 ps | 32.2 ps SS, 20.8 ps FF | 33.9 ps SS, 21.8 ps FF | own skew check |
-| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 59.3 / 48.4 ps, 36.3 ps TT | 59.8 / 55.1 ps, 36.7 ps TT | own clock slew check, sign-off |
+| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 59.3 / 48.4 ps, 36.3 ps TT | 59.8 / 55.1 ps, 36.7 ps TT | own clock slew check at SS and FF over every clock pin; sign-off's clocks check at TT over the register clock pins, in r39's sign-off run of each grade |
 | SLVT share of cells | <= 32 % | 3.3 % of 54,126 | 11.9 % of 55,056 | own SLVT check |
 | Static IR drop per rail | <= 3 % | VDD 2.42 %, VSS 1.90 % | VDD 2.71 %, VSS 2.14 % | sign-off, on the SRAM estimates |
 | Workload throughput | >= 75 % | 99.86 % | 99.86 % | bench in sign-off |
@@ -155,8 +155,7 @@ The following weaknesses hold. Those of each earlier release are in
   limit, and the own clock slew check stands in.
 - Power, IR drop and the paths into the SRAMs rest on estimates.
 - The equivalence proofs hold scan off.
-- The power grid check computes no drop and reads a missing failed-via
-  report as no failed via.
+- The power grid check computes no drop.
 - The locked testbench checks the 8-lane starvation probe and CONFLICT
   count loosely and sets no minimum share of repeated source fields.
 
@@ -173,19 +172,24 @@ release 1.3 from commit 243f4d3, releases 1.2 and 1.1 from commit e7b415a
 and release 1.0 from commit eb57e4e (commands in doc/releases.rst,
 section 5).
 
+A record run of `make signoff` is named in `RECORD_RUN` (for example
+`RECORD_RUN=r40`). Sign-off writes `runs/signoff.csv` with its own three
+columns, and `scripts/signoff_runs.py` then adds the run and the build's
+commit to every row, keeping those of the rows that the run did not record.
+
 ## Using the repository
 
 The make targets are listed in the following table.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): function sign-off and both grades' flows through detailed routing with their layout checks and proofs, side by side (24 steps in 84 minutes at commit 4045eab, beside the release runs; record r39, section 6) |
+| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing with its stops, early sign-off, the floorplan and power grid checks and the proof of the final netlist (29 steps). Release 1.4's CI took 84 minutes at commit 4045eab beside the release runs, a miss of the 30-minute aim, because it also ran sign-off's constrained and layout groups (record r39, section 6), which now run in `make signoff` alone. From r39's step times CI is expected to take about 15 minutes; it has not yet been measured on an idle machine. |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make hold-buffers` | a report of the final layout's hold buffers by the sink that each one delays |
 | `make views` | the hand-off views in `build/GRADE/views/` |
 | `make signoff` | both grades' layouts and views, sign-off of `signoff/vcp.toml` and `signoff/vcp_1g25.toml` side by side, every own check of each final layout and the footprint comparison, passing on `SIGNOFF_FLAGS` (`--record` or `--release`) |
-| `make checks` | the project's own checks of the grade in `GRADE`: clocks (skew, the lead of every bank, `axi_clk` offset, slew, port arrivals), SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run and overflow |
+| `make checks` | the project's own checks of the grade in `GRADE`: clocks (skew, the lead of every bank, `axi_clk` offset, slew, port arrivals), SLVT share, stall and broadcast, scan, reset, power grid, 8-lane run, overflow, and the final layout's macros, routed nets and slack |
 | `make power-breakdown` | sign-off's power split by unit, clock network, hold cells, threshold voltage and clock gate |
 | `make timing-groups` | every endpoint's worst path on the hand-off parasitics, summed by group, with the worst path classes (a report) |
 | `make timing-whatif` | threshold voltage trials on the final layout in the timer alone (a report) |
