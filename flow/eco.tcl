@@ -234,7 +234,7 @@ if {$setup < $::env(ECO_SETUP_FLOOR)} {
     global_route -start_incremental
     repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_FLOOR)
     speed_up_gates
-    repair_hold $::env(ECO_HOLD_MARGIN) 1 $::env(ECO_SETUP_FLOOR)
+    repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)
     route_changes $before $pins_before $::env(BUILD_DIR)/reports/eco_setup_drc.rpt
     extract_wires
 }
