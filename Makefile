@@ -312,7 +312,7 @@ $(addprefix layout-,$(GRADES)): layout-%:
 signoff-grade: $(BUILD)/9_final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; \
 	    status=$$?; tail -40 $(LOGS)/signoff.log; \
-	    $(MAKE) -k checks check-floorplan compare-views check-lef power-breakdown power-leakage-ss CHECK_DEF=$(BUILD)/9_final.def || status=1; \
+	    $(MAKE) -k checks check-floorplan compare-views check-lef power-breakdown power-leakage-ss worst-paths CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	    exit $$status
 
 ci:
