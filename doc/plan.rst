@@ -2021,6 +2021,20 @@ sizing, placement, stall and hold cell steps (sections 18.3 and 18.5) are
 not needed on r38 and are kept as a reserve for a layout of the grade
 that misses.
 
+Release 1.5 builds the grade with the flow of every level of that release,
+which differs from release 1.3's in the ECO and the tree plan. The ECO
+repairs hold to 16 ps instead of 12 ps and recovers power down to 40 ps of
+setup instead of 30 ps. A clock gate whose enable stays under the setup
+floor takes its SLVT variant, setup is repaired once more on the routed
+and extracted wires when the route of the recovered cells leaves it under
+the floor, the port delays take their reference register again on those
+wires, and the flow stops when setup there is under 20 ps. The tree plan
+aims each bank's lead at 24 ps at SS within 18 to 30 ps, and 9.6 to 35 ps
+at FF (section 8.2). The grade now holds sign-off's setup and hold goals of
+``vcp``, +20 ps and +8 ps. Record r41 traces why r39 read +19.4 ps at
+sign-off against the ECO's floor of 24 ps: the ECO's setup repair stopped
+at 21.1 ps on two load entry gates and nothing checked the floor.
+
 18.1 Starting point
 -------------------
 

@@ -11,8 +11,11 @@ export FLOW_HOME     ?= /opt/orfs/flow
 export PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 export THREADS       := 8
 
-# Speed grade: vcp at 1.11 GHz or vcp_1g25 at 1.25 GHz, from one RTL and
-# one floorplan; the constraints take their period and budgets from it.
+# Level: vcp at 1.11 GHz, vcp_1g25 at 1.25 GHz or the compact derivative
+# vcp_compact, from one RTL; the constraints take their period and budgets
+# from it. A setting that follows the level is set with := so that a make
+# of one level started from a make of another does not inherit it through
+# the environment.
 export GRADE         ?= vcp
 export BUILD_DIR     := build/$(GRADE)
 
@@ -74,7 +77,7 @@ export CORE_MARGIN_ROWS   := 2
 # banks of the east column in the strip east of the banks, at its east edge
 # or at the notch line, or tall (the derivative), with EAST_BANKS banks in
 # the east column at the east edge below the notch
-export FLOORPLAN          ?= $(if $(filter vcp_compact,$(GRADE)),tall,strip)
+export FLOORPLAN          := $(if $(filter vcp_compact,$(GRADE)),tall,strip)
 export EAST_BANKS         ?= 3
 export BANK_STRIP_ALIGN   ?= east
 
@@ -98,7 +101,7 @@ export QUEUE_SOUTH_WIDE   ?= 1
 # and 4 to 7. The derivative stacks both in the upper channel beside the
 # issue logic, which keeps the pick loop short and the main channel free of
 # macros.
-export QUEUE_SHARES       ?= $(if $(filter vcp_compact,$(GRADE)),0.86 0.76,0.75 0.25)
+export QUEUE_SHARES       := $(if $(filter vcp_compact,$(GRADE)),0.86 0.76,0.75 0.25)
 export MACRO_HALO         := 1.0
 
 # Taps
@@ -135,7 +138,7 @@ export SCAN_ORDER_BY_TREE ?= 1
 
 # The derivative spreads its cells evenly: 0.52 is the least density that
 # the placer accepts on its free area.
-export PLACE_DENSITY      ?= $(if $(filter vcp_compact,$(GRADE)),0.52,0.60)
+export PLACE_DENSITY      := $(if $(filter vcp_compact,$(GRADE)),0.52,0.60)
 
 # Partial blockage of global placement west of the lower corner of bank 5's
 # pin edge: the highest cell density in percent (0 for none), and its width
