@@ -14,7 +14,10 @@ by its eight scalar cores. It is delivered as a flat hard macro in ASAP7 in two
 speed grades, ``vcp`` closed at 900 ps (1.11 GHz) and ``vcp_1g25`` at 800 ps
 (1.25 GHz), both at SS, 0.63 V and 100 C. The grades are built from one RTL and
 have equal footprints, with the same outline, pin order and LEF abstract, and
-one floorplan of the cluster takes either of them. The camera and video SoC has
+one floorplan of the cluster takes either of them. A third level,
+``vcp_compact``, has the function, clocks, budgets and pin order of ``vcp``
+in an outline 10.1 % smaller, for a later SoC that asks for area (section
+2.1). Its footprint differs from that of the grades. The camera and video SoC has
 four clusters, so it carries four instances of the same macro. Each instance
 connects to one cluster only and shares nothing with the others.
 
@@ -22,17 +25,17 @@ The clock periods of each grade and its port budgets outside the block, each
 way, are given in the following table (Design Specification, sections 13 and
 18). The reset and scan ports take the core budget in functional mode.
 
-==========================================  ===============  ===================
-Figure                                      ``vcp``          ``vcp_1g25``
-==========================================  ===============  ===================
-``clk`` period at SS                        900 ps           800 ps
-``axi_clk`` period at SS                    1,800 ps         1,600 ps
-Core ports (``core_*``)                     450 ps           400 ps
-Load and store ports (``ld_*``, ``st_*``)   360 ps           320 ps
-AXI4-Lite ports (``axi_*``)                 810 ps           720 ps
-Every port in scan shift, 100 MHz           5,000 ps         5,000 ps
-Build folder                                ``build/vcp/``   ``build/vcp_1g25/``
-==========================================  ===============  ===================
+==========================================  ===============  ===================  ======================
+Figure                                      ``vcp``          ``vcp_1g25``         ``vcp_compact``
+==========================================  ===============  ===================  ======================
+``clk`` period at SS                        900 ps           800 ps               900 ps
+``axi_clk`` period at SS                    1,800 ps         1,600 ps             1,800 ps
+Core ports (``core_*``)                     450 ps           400 ps               450 ps
+Load and store ports (``ld_*``, ``st_*``)   360 ps           320 ps               360 ps
+AXI4-Lite ports (``axi_*``)                 810 ps           720 ps               810 ps
+Every port in scan shift, 100 MHz           5,000 ps         5,000 ps             5,000 ps
+Build folder                                ``build/vcp/``   ``build/vcp_1g25/``  ``build/vcp_compact/``
+==========================================  ===============  ===================  ======================
 
 Each measured figure in these notes names its run. The outline, pins and
 insertion delays are those of run r39, the release run of release 1.4, for
@@ -107,6 +110,50 @@ Pins                                   Count  Edge   Layers and extent
 The cores sit a tile away from the west edge, and the shared memory abuts the
 south edge. The port budgets of the Design Specification, section 13, assume
 these distances.
+
+2.1 Outline of ``vcp_compact``
+------------------------------
+
+``vcp_compact`` keeps the DMA engine's notch at its size in ``vcp`` and
+fits the same netlist into an L at 70 % utilization (Design Specification,
+section 19). Its notch is therefore no longer 0.35 W by 0.40 H. The west
+column holds five of the eight banks and sets H, and the other three stand
+at the east edge below the notch. Its outline is given in the following
+table.
+
+============================  ============================  ======================
+Item                          Value                         Source
+============================  ============================  ======================
+Bounding box W x H            142.344 um x 242.1 um         floorplan settings
+Notch                         x 73.494 to 142.344 um,       68.850 um x 78.210 um,
+                              y 163.89 to 242.1 um          at least 68.80 x 78.09
+Area of the L                 29,076.7 um2                  floorplan stage
+Bounding box area             34,461.5 um2                  limit 34,475 um2
+============================  ============================  ======================
+
+The pins keep the names, sides and order of ``vcp``, from the same pin order
+file, at positions that follow the new edges, as the following table gives
+from the final layout. ``make compare-pin-order`` compares the two
+abstracts' pin names, directions, sides and order.
+
+=====================================  =====  =====  ======================================
+Pins                                   Count  Edge   Layers and extent
+=====================================  =====  =====  ======================================
+``core_*``                             400    west   M4 and M6, y 240.78 down to 1.30 um,
+                                                     core 0 at the north
+``axi_*``, ``clk``, ``axi_clk``,       110    north  M5 and M7, x 39.42 to 72.34 um, west
+``rst_n``, ``axi_rst_n``                             of the notch
+``ld_*``                               274    south  M5 and M7, x 39.32 to 72.08 um
+``st_*``                               267    south  M5 and M7, x 74.22 to 106.96 um
+``scan_*``                             33     east   M4 and M6, y 146.27 to 161.63 um,
+                                                     between the east banks and the notch
+``VDD``, ``VSS``                       26     top    M9 straps over the whole L, 13 of
+                                                     each
+=====================================  =====  =====  ======================================
+
+Below the notch the strip east of the main channel holds three banks at
+the east edge (x 108.014 to 141.264 um, y 2.688 to 145.008 um). The notch
+holds no cell, pin, wire or power grid of the block.
 
 3 Clocks
 ========
@@ -245,6 +292,13 @@ Clock (run r39)     Corner  Mean arrival      Reference register, early
 
 .. end generated table clock-reference-vcp_1g25
 
+The references of the final layout of ``vcp_compact`` are given in the
+following table.
+
+.. begin generated table clock-reference-vcp_compact: scripts/port_clocks_table.py, run none
+
+.. end generated table clock-reference-vcp_compact
+
 The cluster should clock its launching and capturing registers on these paths
 at the mean arrival. They may depart from it only by the block's own slack on
 the paths of their port group, timed with the constraints' maximum and minimum
@@ -312,6 +366,13 @@ Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
 ==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks-vcp_1g25
+
+The windows of ``vcp_compact`` are given in the following table, in the same
+form.
+
+.. begin generated table port-clocks-vcp_compact: scripts/port_clocks_table.py, run none
+
+.. end generated table port-clocks-vcp_compact
 
 The narrowest windows are those of the load inputs at SS in both grades, as
 the following table gives from run r39. At FF the lower bounds of the core
@@ -484,6 +545,12 @@ Hold after the capture edge               233.0       157.0
 
 .. end generated table scan-enable-vcp_1g25
 
+The same figures of ``vcp_compact`` are given in the following table.
+
+.. begin generated table scan-enable-vcp_compact: scripts/port_clocks_table.py, run none
+
+.. end generated table scan-enable-vcp_compact
+
 The tester must therefore change ``scan_en`` no sooner than the hold time
 after the preceding clock edge and at least the settling time before the next
 capture edge, each taken as the larger of its SS and FF figures. A capture at
@@ -534,13 +601,16 @@ of one grade only. Each grade's constraints are resolved for its own period
 and budgets, and its Liberty models and SPEF come from its own layout. The
 folders of the two grades are given in the following table.
 
-==============  ==============================  ===========================  ============================
-Grade           Command                         Folder                       Release runs
-==============  ==============================  ===========================  ============================
-``vcp``         ``make views``                  ``build/vcp/views/``         r33 (release 1.3),
-                                                                             r39 (release 1.4)
-``vcp_1g25``    ``make views GRADE=vcp_1g25``   ``build/vcp_1g25/views/``    r39 (release 1.4)
-==============  ==============================  ===========================  ============================
+===============  ================================  =============================  ==================
+Level            Command                           Folder                         Release runs
+===============  ================================  =============================  ==================
+``vcp``          ``make views``                    ``build/vcp/views/``           r33 (release 1.3),
+                                                                                  r39 (release 1.4),
+                                                                                  r43 (release 1.5)
+``vcp_1g25``     ``make views GRADE=vcp_1g25``     ``build/vcp_1g25/views/``      r39 (release 1.4),
+                                                                                  r43 (release 1.5)
+``vcp_compact``  ``make views GRADE=vcp_compact``  ``build/vcp_compact/views/``   r43 (release 1.5)
+===============  ================================  =============================  ==================
 
 The tables of sections 3.1 and 6.1 for both grades come from run r39,
 counted from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at

@@ -100,8 +100,10 @@ export QUEUE_SOUTH_WIDE   ?= 1
 # Height of each queue macro's middle, as a share of H, for cores 0 to 3
 # and 4 to 7. The derivative stacks both in the upper channel beside the
 # issue logic, which keeps the pick loop short and the main channel free of
-# macros.
-export QUEUE_SHARES       := $(if $(filter vcp_compact,$(GRADE)),0.86 0.76,0.75 0.25)
+# macros. At 0.76 H the grid generator dropped three M5 to M8 vias at the
+# lower macro's south edge, and at 0.750 to 0.775 H in steps of 0.005 none
+# but there.
+export QUEUE_SHARES       := $(if $(filter vcp_compact,$(GRADE)),0.86 0.765,0.75 0.25)
 export MACRO_HALO         := 1.0
 
 # Taps
