@@ -101,8 +101,8 @@ export QUEUE_SOUTH_WIDE   ?= 1
 # and 4 to 7. The derivative stacks both in the upper channel beside the
 # issue logic, which keeps the pick loop short and the main channel free of
 # macros. At 0.76 H the grid generator dropped three M5 to M8 vias at the
-# lower macro's south edge, and at 0.750 to 0.775 H in steps of 0.005 none
-# but there.
+# lower macro's south edge, and at 0.750, 0.755, 0.765, 0.770 and 0.775 H
+# none.
 export QUEUE_SHARES       := $(if $(filter vcp_compact,$(GRADE)),0.86 0.765,0.75 0.25)
 export MACRO_HALO         := 1.0
 
