@@ -38,3 +38,5 @@ r35_overflow,2026-12-25,430a738,final (flow),22.4,0.0,11.8,734,538,0,8199.2,5403
 r35_overflow_1g25,2026-12-25,430a738,final (flow),21.3,0.0,11.4,919,602,0,8357.0,54876
 r39_release_vcp,2026-12-25,dcfa5ba,sign-off (PASS),41.5,0.0,11.0,626,,0,8234.7,54126
 r39_release_vcp_1g25,2026-12-25,dcfa5ba,sign-off (PASS),19.4,0.0,9.9,1126,,0,8364.5,55056
+r42_trial_cx3,2026-12-25,4ca1119,global route (four and four banks; stopped in detailed route),,,,3127,,,,
+r42_trial_cx4,2026-12-25,4ca1119,detailed route (five and three banks; before the ECO),22.5,0.0,3.4,1349,,0,8297.4,54837
