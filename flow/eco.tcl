@@ -49,6 +49,32 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# A port's own buffer, which the tree stage's repair may remove on a
+# critical input (core_op_valid[7] of vcp_compact in r43), is put back,
+# because sign-off asks for a buffer at every port that switches. It is
+# kept from later repair, and the repairs below make up its delay.
+set port_buffers {}
+foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {clk axi_clk}} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} continue
+    set kept 1
+    foreach pin $loads {
+        if {![regexp {^(BUF|HB|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set kept 0
+        }
+    }
+    if {$kept} continue
+    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $::env(ECO_PORT_BUFFER) \
+        -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch [get_cells [get_full_name $buffer]]
+    lappend port_buffers $name
+}
+puts "eco: [llength $port_buffers] inputs given their buffer again $port_buffers"
+
 # axi_clk against the clk registers again, on the extracted wires: routing
 # moved the offset by -1.3 to +3.8 ps in run r30.
 source flow/axi_balance.tcl

@@ -258,6 +258,11 @@ export ECO_SETUP_STOP      ?= 20
 export RECOVER_POWER       ?= 1
 export RECOVER_SETUP_MARGIN ?= 40
 
+# Buffer that the ECO puts back at an input whose own buffer the tree
+# stage's repair removed: the size and threshold voltage that the repair
+# gave the same input of the next core
+export ECO_PORT_BUFFER     := BUFx6f_ASAP7_75t_SL
+
 # Scan flop variants of the same size that the repair may swap to
 export ECO_FLOP_VARIANTS   := SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_SL
 
