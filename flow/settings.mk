@@ -118,7 +118,11 @@ export PIN_ORDER          := flow/pin_order.txt
 # ------------------------------------------------------------------------------
 
 export PDN_STRAP_PITCH    := 10.8
-export PDN_MESH_PITCH     := 10.8
+# The derivative's M8 and M9 pitch puts two M8 straps of each net across
+# every queue macro (16.8 um tall, so at most 8.128 um), because with one,
+# as at 10.8 um, sign-off read 3.18 % of static drop on VSS at both queue
+# macros of r43 and at most 0.84 % elsewhere.
+export PDN_MESH_PITCH     := $(if $(filter vcp_compact,$(GRADE)),8.1,10.8)
 
 # Layers of the rail-to-strap stacks whose pads stand on routing tracks. On
 # M4 they free a track at each rail in every gcell column of an M5 strap.
