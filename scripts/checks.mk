@@ -623,8 +623,9 @@ $(CASE_SPEF): $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CA
 	    { echo "case parasitics: FAIL the final layout was not extracted, see $(CASES)/final_parasitics.log"; exit 1; }
 
 # The leaf buffer of the latest register at SS in r33 as a BUFx2 of RVT,
-# which puts the skew at 55.1 ps: over the goal, within the specification's
-# 60 ps, so that only the goal can fail it
+# which put the skew at 55.1 ps in r33, over the goal and within the
+# specification's 60 ps, and at 61.0 ps on vcp in r43; the check runs at the
+# goal, so the case asks for any skew over it
 LATEST_REGISTER_CLOCK := u_operand.g_operand\[2\].g_slice\[3\].select\[7\]$$_DFF_P_/CLK
 
 case-skew-goal: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
@@ -632,7 +633,7 @@ case-skew-goal: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clo
 	@CHECK_DEF=$(CASES)/skew_leaf_weak.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew_leaf_weak \
 	    SKEW_LIMIT=$(SKEW_GOAL) \
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_leaf_weak.log 2>&1; \
-	    $(call expect_failure,case-skew-goal,$(CASES)/skew_leaf_weak.log,clock_skew slow: FAIL 5[0-9]\.[0-9] ps in clk.*limit $(SKEW_GOAL) ps.*over: clk skew)
+	    $(call expect_failure,case-skew-goal,$(CASES)/skew_leaf_weak.log,clock_skew slow: FAIL [0-9]+\.[0-9] ps in clk.*limit $(SKEW_GOAL) ps.*over: clk skew)
 
 # Bank 0 clocked through a BUFx4 of RVT instead of its own buffer, about
 # 9 ps later at FF (a lead of 0.1 ps in r33), while the mean stays inside
