@@ -37,11 +37,15 @@ Every port in scan shift, 100 MHz           5,000 ps         5,000 ps           
 Build folder                                ``build/vcp/``   ``build/vcp_1g25/``  ``build/vcp_compact/``
 ==========================================  ===============  ===================  ======================
 
-Each measured figure in these notes names its run. The outline, pins and
-insertion delays are those of run r39, the release run of release 1.4, for
-both grades, and so are the generated tables of sections 3.1 and 6.1. The
-other measured figures of ``vcp_1g25`` are given in the record of run r39
-and in the repository's README.
+Each measured figure in these notes names its run. The generated tables of
+sections 3.1 and 6.1 and the port windows come from the release runs of
+release 1.5, r43 for the two grades and r44 for ``vcp_compact``. The
+insertion delays by sink group, the bank leads and the ``axi_clk`` offsets
+of section 3 are those of run r39, the release run of release 1.4, whose
+floorplan and flow the grades keep but for the ECO's margins (Design
+Specification, section 8.2); record r43 gives those of release 1.5. The
+other measured figures are given in the records of runs r39 and r43 and
+in the repository's README.
 
 The ports, transfers, registers and the cluster's obligations are given in the
 Samatan-VCP Interface Specification. The floorplan and clocking are given in the
@@ -261,16 +265,16 @@ for the AXI4-Lite ports.
 The references of the final layout of ``vcp`` are given in the following
 table.
 
-.. begin generated table clock-reference: scripts/port_clocks_table.py, run r39
+.. begin generated table clock-reference: scripts/port_clocks_table.py, run r43
 
 ==================  ======  ================  ==========================
-Clock (run r39)     Corner  Mean arrival      Reference register, early
+Clock (run r43)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
-``clk``             SS      260.7             238.3 to 283.1
-                    FF      156.8             144.6 to 169.0
-``axi_clk``         SS      262.0             244.3 to 279.8
-                    FF      156.4             146.5 to 166.4
+``clk``             SS      261.1             240.6 to 281.6
+                    FF      156.9             144.5 to 169.3
+``axi_clk``         SS      264.2             245.6 to 282.9
+                    FF      157.3             147.0 to 167.6
 ==================  ======  ================  ==========================
 
 .. end generated table clock-reference
@@ -278,16 +282,16 @@ Clock (run r39)     Corner  Mean arrival      Reference register, early
 The references of the final layout of ``vcp_1g25`` are given in the
 following table.
 
-.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run r39
+.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run r43
 
 ==================  ======  ================  ==========================
-Clock (run r39)     Corner  Mean arrival      Reference register, early
+Clock (run r43)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
-``clk``             SS      296.9             273.5 to 320.4
-                    FF      180.4             166.9 to 193.9
-``axi_clk``         SS      303.9             282.6 to 325.2
-                    FF      182.0             170.2 to 193.8
+``clk``             SS      295.9             272.8 to 319.0
+                    FF      179.8             166.2 to 193.4
+``axi_clk``         SS      298.5             278.6 to 318.5
+                    FF      179.1             167.9 to 190.3
 ==================  ======  ================  ==========================
 
 .. end generated table clock-reference-vcp_1g25
@@ -295,7 +299,17 @@ Clock (run r39)     Corner  Mean arrival      Reference register, early
 The references of the final layout of ``vcp_compact`` are given in the
 following table.
 
-.. begin generated table clock-reference-vcp_compact: scripts/port_clocks_table.py, run none
+.. begin generated table clock-reference-vcp_compact: scripts/port_clocks_table.py, run r44
+
+==================  ======  ================  ==========================
+Clock (run r44)     Corner  Mean arrival      Reference register, early
+                            (ps)              and late (ps)
+==================  ======  ================  ==========================
+``clk``             SS      284.9             261.4 to 308.3
+                    FF      171.7             158.8 to 184.5
+``axi_clk``         SS      290.1             269.4 to 310.8
+                    FF      173.7             162.3 to 185.1
+==================  ======  ================  ==========================
 
 .. end generated table clock-reference-vcp_compact
 
@@ -312,28 +326,28 @@ and the upper bound its late arrival, at each corner.
 The windows of ``vcp`` are given in the following table, beside the range of
 clock arrival at the block's registers behind each group.
 
-.. begin generated table port-clocks: scripts/port_clocks_table.py, run r39
+.. begin generated table port-clocks: scripts/port_clocks_table.py, run r43
 
 ==================  ======  ===============  =============  ================
-Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r43)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
-``core_*`` inputs   SS      246.4 to 272.0   46.6, 38.6     199.7 to 329.8
-                    FF      149.7 to 162.1   230.0, 12.4    132.2 to 399.0
-``core_*`` outputs  SS      243.6 to 269.8   123.8, 151.3   159.4 to 389.6
-                    FF      149.4 to 159.2   286.5, 65.5    -117.6 to 210.0
-``ld_*`` inputs     SS      247.2 to 268.6   41.9, 22.7     215.6 to 325.0
-                    FF      147.1 to 160.9   247.0, 12.8    131.8 to 416.0
-``ld_*`` outputs    SS      265.9 to 266.4   143.5, 248.5   139.6 to 486.9
-                    FF      155.5 to 156.1   344.0, 109.9   -175.0 to 254.5
-``st_*`` inputs     SS      245.5 to 245.6   98.6, 93.1     145.2 to 381.7
-                    FF      148.2 to 148.4   285.9, 40.7    103.9 to 454.9
-``st_*`` outputs    SS      243.7 to 261.7   126.0, 124.3   157.1 to 362.6
-                    FF      148.4 to 160.0   331.4, 56.0    -162.5 to 200.6
-``axi_*`` inputs    SS      261.5 to 262.6   490.2, 45.7    198.6 to 770.0
-                    FF      155.7 to 157.2   734.3, 14.8    131.7 to 900.7
-``axi_*`` outputs   SS      261.5 to 263.0   646.9, 122.0   -367.1 to 366.3
-                    FF      155.9 to 157.6   812.2, 54.7    -645.8 to 201.2
+``core_*`` inputs   SS      247.8 to 272.3   59.4, 54.7     185.9 to 341.0
+                    FF      150.6 to 163.0   225.0, 16.4    128.1 to 394.3
+``core_*`` outputs  SS      245.0 to 264.8   129.6, 141.0   152.1 to 381.6
+                    FF      150.4 to 156.8   290.4, 62.6    -121.2 to 207.1
+``ld_*`` inputs     SS      243.4 to 268.8   40.2, 35.8     204.8 to 321.9
+                    FF      145.0 to 162.1   239.0, 14.2    130.3 to 408.3
+``ld_*`` outputs    SS      260.2 to 260.4   142.3, 266.5   139.4 to 507.1
+                    FF      152.6 to 152.8   344.0, 126.4   -174.7 to 271.0
+``st_*`` inputs     SS      246.6 to 247.3   100.3, 90.9    149.7 to 381.9
+                    FF      149.1 to 149.9   284.9, 38.3    106.2 to 454.2
+``st_*`` outputs    SS      244.7 to 261.4   124.6, 120.8   157.0 to 361.5
+                    FF      149.1 to 160.3   333.7, 55.4    -164.5 to 199.9
+``axi_*`` inputs    SS      263.7 to 264.6   455.7, 54.1    191.5 to 738.5
+                    FF      156.6 to 157.9   718.2, 20.0    127.0 to 885.9
+``axi_*`` outputs   SS      263.6 to 264.8   662.7, 121.7   -379.8 to 367.3
+                    FF      156.6 to 158.1   821.7, 54.6    -654.1 to 201.7
 ==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks
@@ -341,28 +355,28 @@ Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
 The windows of ``vcp_1g25`` are given in the following table, in the same
 form.
 
-.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run r39
+.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run r43
 
 ==================  ======  ===============  =============  ================
-Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r43)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
-``core_*`` inputs   SS      278.3 to 311.1   41.4, 37.3     236.1 to 361.8
-                    FF      172.9 to 185.7   188.0, 12.3    154.6 to 381.9
-``core_*`` outputs  SS      278.1 to 309.4   127.5, 123.4   192.9 to 396.8
-                    FF      172.9 to 185.1   249.4, 58.3    -55.5 to 225.2
-``ld_*`` inputs     SS      287.8 to 312.1   20.8, 43.9     229.6 to 341.3
-                    FF      175.9 to 187.9   193.1, 15.4    151.5 to 386.9
-``ld_*`` outputs    SS      306.1 to 310.8   100.1, 220.6   220.3 to 494.0
-                    FF      185.2 to 187.9   266.9, 117.6   -73.0 to 284.5
-``st_*`` inputs     SS      288.6 to 291.9   50.7, 66.6     206.8 to 371.1
-                    FF      181.0 to 182.1   216.9, 25.8    141.1 to 410.8
-``st_*`` outputs    SS      288.6 to 300.1   128.4, 119.0   192.0 to 392.4
-                    FF      178.4 to 186.2   284.0, 52.8    -90.1 to 219.7
-``axi_*`` inputs    SS      303.5 to 304.4   414.2, 44.5    238.1 to 739.4
-                    FF      181.5 to 182.5   641.1, 15.4    154.7 to 834.9
-``axi_*`` outputs   SS      303.7 to 304.4   568.0, 122.6   -242.7 to 405.2
-                    FF      181.6 to 182.5   720.3, 54.6    -526.5 to 224.7
+``core_*`` inputs   SS      281.9 to 304.4   23.8, 54.4     218.4 to 342.8
+                    FF      176.1 to 189.3   174.2, 16.1    150.2 to 367.5
+``core_*`` outputs  SS      281.9 to 303.9   136.5, 132.5   182.5 to 405.3
+                    FF      176.1 to 181.2   252.9, 64.8    -59.5 to 231.1
+``ld_*`` inputs     SS      285.7 to 305.7   28.7, 34.7     238.1 to 347.7
+                    FF      172.3 to 184.3   194.1, 17.9    148.4 to 387.5
+``ld_*`` outputs    SS      299.5 to 304.9   131.8, 233.8   187.3 to 506.6
+                    FF      181.2 to 184.1   295.3, 117.2   -102.0 to 283.5
+``st_*`` inputs     SS      287.9 to 289.1   50.2, 58.9     213.9 to 369.3
+                    FF      180.0 to 180.1   222.7, 20.3    146.0 to 416.1
+``st_*`` outputs    SS      287.9 to 299.0   168.0, 118.8   151.0 to 391.6
+                    FF      177.8 to 185.2   286.6, 52.6    -93.2 to 218.8
+``axi_*`` inputs    SS      298.1 to 299.0   385.6, 55.0    223.6 to 704.1
+                    FF      178.6 to 179.6   627.8, 20.6    147.3 to 818.1
+``axi_*`` outputs   SS      298.2 to 299.0   562.7, 122.6   -244.2 to 401.2
+                    FF      178.6 to 179.6   718.2, 54.6    -527.9 to 222.4
 ==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks-vcp_1g25
@@ -370,24 +384,60 @@ Ports (run r39)     Corner  Port registers   Slack, setup   Cluster
 The windows of ``vcp_compact`` are given in the following table, in the same
 form.
 
-.. begin generated table port-clocks-vcp_compact: scripts/port_clocks_table.py, run none
+.. begin generated table port-clocks-vcp_compact: scripts/port_clocks_table.py, run r44
+
+==================  ======  ===============  =============  ================
+Ports (run r44)     Corner  Port registers   Slack, setup   Cluster
+                            (ps)             and hold (ps)  register (ps)
+==================  ======  ===============  =============  ================
+``core_*`` inputs   SS      271.9 to 303.2   34.9, 54.9     206.5 to 343.2
+                    FF      164.7 to 186.5   213.7, 15.2    143.6 to 398.1
+``core_*`` outputs  SS      268.4 to 297.9   92.5, 164.9    215.8 to 426.3
+                    FF      165.5 to 181.4   254.1, 73.7    -69.6 to 232.5
+``ld_*`` inputs     SS      272.2 to 299.5   38.7, 36.7     224.8 to 347.0
+                    FF      163.3 to 181.7   240.8, 14.0    144.9 to 425.2
+``ld_*`` outputs    SS      282.4 to 282.9   127.7, 297.5   180.6 to 558.9
+                    FF      168.8 to 169.4   326.4, 136.4   -141.9 to 295.2
+``st_*`` inputs     SS      282.7 to 282.8   101.2, 59.6    201.8 to 409.5
+                    FF      169.3 to 169.4   280.0, 28.1    130.7 to 464.5
+``st_*`` outputs    SS      279.6 to 291.9   123.9, 123.0   184.4 to 384.4
+                    FF      169.4 to 176.3   331.8, 54.7    -147.3 to 213.6
+``axi_*`` inputs    SS      289.3 to 290.9   461.3, 61.7    207.7 to 772.1
+                    FF      173.2 to 174.5   720.4, 22.4    139.9 to 905.6
+``axi_*`` outputs   SS      289.3 to 290.9   630.0, 122.0   -319.2 to 391.5
+                    FF      173.2 to 174.0   803.9, 54.7    -618.8 to 217.0
+==================  ======  ===============  =============  ================
 
 .. end generated table port-clocks-vcp_compact
 
-The narrowest windows are those of the load inputs at SS in both grades, as
-the following table gives from run r39. At FF the lower bounds of the core
-and load inputs lie 24.6 and 25.0 ps below the mean in ``vcp`` and 25.8 and
-28.9 ps in ``vcp_1g25``. In release 1.0 (run r24) the hold slack there was
-4.5 and 5.4 ps, because its core port registers were clocked late, behind
-their port clock gates at the west edge.
+The narrowest windows are those of the load inputs at SS at every level,
+as the following table gives from runs r43 and r44. In release 1.0 (run
+r24) the hold slack at the core and load inputs at FF was 4.5 and 5.4 ps,
+because its core port registers were clocked late, behind their port clock
+gates at the west edge.
 
-============  ==================  ======  ==========  ==========
-Grade         Narrowest window    Width   Setup       Hold
-              (load inputs, SS)   (ps)    slack       slack
-============  ==================  ======  ==========  ==========
-``vcp``       215.6 to 325.0 ps   109.4   41.9 ps     22.7 ps
-``vcp_1g25``  229.6 to 341.3 ps   111.7   20.8 ps     43.9 ps
-============  ==================  ======  ==========  ==========
+===============  ==================  ======  ==========  ==========
+Level            Narrowest window    Width   Setup       Hold
+                 (load inputs, SS)   (ps)    slack       slack
+===============  ==================  ======  ==========  ==========
+``vcp``          204.8 to 321.9 ps   117.1   40.2 ps     35.8 ps
+``vcp_1g25``     238.1 to 347.7 ps   109.6   28.7 ps     34.7 ps
+``vcp_compact``  224.8 to 347.0 ps   122.2   38.7 ps     36.7 ps
+===============  ==================  ======  ==========  ==========
+
+One clock target serves the cluster's registers on these paths for every
+level: 290 ps at SS and 178 ps at FF after the edge at the block's clock
+port, for ``clk`` and ``axi_clk`` alike. At that target every window of
+the three levels holds, 48 in all, the nearest with 9.5 ps to spare
+(``vcp``, ``st_*`` outputs at FF), so one cluster floorplan and clock
+serve either grade and the derivative. The mean register arrivals at SS
+differ by more than that margin (261.1, 295.9 and 284.9 ps for ``clk``),
+and the target takes the windows' overlap rather than any one level's
+mean. ``make check-cluster-clock`` reads each level's tables and fails
+where a window misses the target. It assumes that the cluster's registers
+spread between early and late arrival as the block's reference register
+does, and a cluster tree that scales between SS and FF otherwise than 0.61
+needs its own pair of values inside the ranges of the levels.
 
 These figures use the hand-off SPEF of each corner, with which the cluster
 times the block. On the release 1.0 layout, sign-off's own extraction gave
@@ -515,39 +565,49 @@ as the constraints assume, to the tester's clock edge at the ``clk`` or
 ``axi_clk`` port. They include the 27 ps setup and 8 ps hold uncertainty and
 the 5% derate. The figures of ``vcp`` are given in the following table.
 
-.. begin generated table scan-enable: scripts/port_clocks_table.py, run r39
+.. begin generated table scan-enable: scripts/port_clocks_table.py, run r43
 
 ========================================  ==========  ==========
-Figure, run r39 (ps)                      SS          FF
+Figure, run r43 (ps)                      SS          FF
 ========================================  ==========  ==========
-Port to SE pin, latest                    1186.2      612.3
-Port to SE pin, earliest                  88.4        49.8
-SE setup time at the limiting pin         81.0        36.6
-Settling before the capture edge          1048.9      532.7
-Hold after the capture edge               214.1       132.7
+Port to SE pin, latest                    1187.5      604.1
+Port to SE pin, earliest                  83.4        46.1
+SE setup time at the limiting pin         82.2        40.2
+Settling before the capture edge          1048.2      525.2
+Hold after the capture edge               223.1       139.2
 ========================================  ==========  ==========
 
 .. end generated table scan-enable
 
 The figures of ``vcp_1g25`` are given in the following table.
 
-.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run r39
+.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run r43
 
 ========================================  ==========  ==========
-Figure, run r39 (ps)                      SS          FF
+Figure, run r43 (ps)                      SS          FF
 ========================================  ==========  ==========
-Port to SE pin, latest                    1601.3      771.7
-Port to SE pin, earliest                  102.0       52.9
-SE setup time at the limiting pin         58.6        28.1
-Settling before the capture edge          1479.1      700.0
-Hold after the capture edge               233.0       157.0
+Port to SE pin, latest                    1156.3      587.2
+Port to SE pin, earliest                  106.4       60.4
+SE setup time at the limiting pin         64.2        31.1
+Settling before the capture edge          1044.4      520.9
+Hold after the capture edge               224.7       146.5
 ========================================  ==========  ==========
 
 .. end generated table scan-enable-vcp_1g25
 
 The same figures of ``vcp_compact`` are given in the following table.
 
-.. begin generated table scan-enable-vcp_compact: scripts/port_clocks_table.py, run none
+.. begin generated table scan-enable-vcp_compact: scripts/port_clocks_table.py, run r44
+
+========================================  ==========  ==========
+Figure, run r44 (ps)                      SS          FF
+========================================  ==========  ==========
+Port to SE pin, latest                    1296.2      651.5
+Port to SE pin, earliest                  109.8       57.7
+SE setup time at the limiting pin         61.4        30.0
+Settling before the capture edge          1207.1      597.5
+Hold after the capture edge               216.1       136.8
+========================================  ==========  ==========
 
 .. end generated table scan-enable-vcp_compact
 
