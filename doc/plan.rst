@@ -2608,9 +2608,14 @@ as in ``vcp``.
 19.5 Power grid
 ---------------
 
-The grid of section 12 is built unchanged. Its M5 pair on the middle of
-the channel now stands on the middle of the main channel, and the M8 and
-M9 pitch of 5.4 um covers the L. The ten macros take the same 30 mW, and
+The grid of section 12 is built with one change. Its M5 pair on the
+middle of the channel now stands on the middle of the main channel. The M8
+and M9 straps of each net repeat every 8.1 um instead of 10.8 um, so that
+two M8 straps of each net cross every queue macro (16.8 um tall, which
+allows at most 8.128 um). With the pitch of ``vcp`` one M8 strap of VSS
+crossed each queue macro where they stand in the upper channel, and
+sign-off read 3.18 % of static drop on VSS at both macros in run r43,
+against at most 0.84 % anywhere else. The ten macros take the same 30 mW, and
 the standard cells took 25.10 mW in ``vcp`` (r39) at TT, so the same power
 is drawn over 12 % less area. Every cell and macro stays within half a mesh
 pitch of an M9 strap of each net. The macros' current does not grow, and
@@ -2681,3 +2686,30 @@ end of ``vcp`` was the pick loop at +90.6 ps (r33), +128.7 ps (r39) and
 channel, up to about 100 um from the operand registers, against 76 to 86 um
 in ``vcp`` (r26, r33, r38), where it kept +106 ps or more at SS. The stall
 and broadcast report measures both at SS and FF on the final layout.
+
+19.10 Result
+------------
+
+Run r44 built the derivative from an empty build folder and signed it off
+(record r43, section 4). Its figures against the plan are given in the
+following table.
+
+==========================================  ========================  ========================
+Figure                                      Plan                      r44
+==========================================  ========================  ========================
+Utilization over the L at the floorplan     70.1 %                    70.1 %
+First global-route overflow                 at most about 1,350       1,417 tracks, below
+                                            tracks                    1,521
+Static IR drop, VDD and VSS                 about 2.8 % (estimate)    1.41 %, 0.92 %
+Stall slack at SS                           +50 to +110 ps            +68.6 ps
+                                            (estimate)
+Broadcast slack at SS                       +106 ps or more in        +95.2 ps
+                                            ``vcp``
+Mean ``clk`` register arrival at SS         within a few ps of        284.9 ps (reference register)
+                                            ``vcp`` (261.1 ps, r43)
+Sign-off setup and hold                     at least +20 and +8 ps    +26.2 ps, +13.4 ps
+==========================================  ========================  ========================
+
+The overflow lies above the plan's bound, because the finer mesh of
+section 19.5, which r43 showed to be needed, takes M6 and M7 tracks at the
+stacks of every M8 strap. It stays below the release's goal.

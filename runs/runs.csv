@@ -40,3 +40,7 @@ r39_release_vcp,2026-12-25,dcfa5ba,sign-off (PASS),41.5,0.0,11.0,626,,0,8234.7,5
 r39_release_vcp_1g25,2026-12-25,dcfa5ba,sign-off (PASS),19.4,0.0,9.9,1126,,0,8364.5,55056
 r42_trial_cx3,2026-12-25,4ca1119,global route (four and four banks; stopped in detailed route),,,,3127,,,,
 r42_trial_cx4,2026-12-25,4ca1119,detailed route (five and three banks; before the ECO),22.5,0.0,3.4,1349,,0,8297.4,54837
+r43_release_vcp,2026-12-25,98aca96,sign-off (PASS),38.6,0.0,14.4,715,,0,8213.6,54373
+r43_release_vcp_1g25,2026-12-25,98aca96,sign-off (PASS),26.7,0.0,13.5,877,,0,8389.9,55436
+r43_release_vcp_compact,2026-12-25,98aca96,final (flow); sign-off FAIL electrical and ir (stopped),30.1,0.0,16.1,1238,,0,8273.5,54275
+r44_compact,2026-12-25,f0ca888,sign-off (FAIL goals: standard-cell power),26.2,0.0,13.4,1417,,0,8237.5,54647

@@ -305,10 +305,14 @@ $(SCAN)/chains.txt: $(SCAN)/vcp.v $(SCAN_CHAIN_FILE) scripts/scan_chains.py
 	@python3 scripts/scan_chains.py $(SCAN)/vcp.v $(SCAN_CHAIN_FILE) $@ > $(SCAN)/chains.log 2>&1; \
 	    $(call check_result,scan_chains,$(SCAN)/chains.log)
 
-$(SCAN)/obj/vcp_scan_tb: $(SCAN)/vcp.v $(CHECKS)/cells.v tb/vcp_scan_tb.sv models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS)
+# The ECO gives a clock gate under the setup floor its SLVT variant, so the
+# final netlist may hold either.
+GATE_MODELS := models/ICGx1_ASAP7_75t_L.sv models/ICGx1_ASAP7_75t_SL.sv
+
+$(SCAN)/obj/vcp_scan_tb: $(SCAN)/vcp.v $(CHECKS)/cells.v tb/vcp_scan_tb.sv $(GATE_MODELS) $(MACRO_MODELS)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
 	    --x-initial unique --x-assign unique --top-module vcp_scan_tb -Mdir $(SCAN)/obj -o vcp_scan_tb \
-	    $(SCAN)/vcp.v $(CHECKS)/cells.v models/ICGx1_ASAP7_75t_L.sv $(MACRO_MODELS) tb/vcp_scan_tb.sv \
+	    $(SCAN)/vcp.v $(CHECKS)/cells.v $(GATE_MODELS) $(MACRO_MODELS) tb/vcp_scan_tb.sv \
 	    > $(SCAN)/build.log 2>&1 || { tail -20 $(SCAN)/build.log; exit 1; }
 
 check-scan: $(SCAN)/obj/vcp_scan_tb $(SCAN)/chains.txt
