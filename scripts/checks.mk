@@ -601,11 +601,12 @@ case-skew: $(CTS_DEF) | $(CASES)
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_bank_on_root.log 2>&1; \
 	    $(call expect_failure,case-skew,$(CASES)/skew_bank_on_root.log,earliest u_regfile.g_bank\[0\].u_bank.u_macro/clk)
 
-# Bad input: the same layout against a bank lead range of 30 to 40 ps must fail
+# Bad input: the same layout against a bank lead range of 36 to 46 ps, above
+# every bank of every level, must fail
 case-bank-lead: $(CHECK_DEF) scripts/clock_skew.tcl | $(CASES)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew \
-	    BANK_LEAD_RANGE="30 40" $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/bank_lead.log 2>&1; \
-	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead outside 30 to 40 ps at 8 of 8 banks)
+	    BANK_LEAD_RANGE="36 46" $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/bank_lead.log 2>&1; \
+	    $(call expect_failure,case-bank-lead,$(CASES)/bank_lead.log,clock_skew slow: FAIL .*bank lead outside 36 to 46 ps at 8 of 8 banks)
 
 # Bad inputs of the clock goals, each the final layout with one clock cell
 # given a slower master and checked against that goal alone:
