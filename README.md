@@ -45,7 +45,7 @@ GRADE=vcp_compact signoff-grade SIGNOFF_FLAGS=--record`. `signoff run
 run on `vcp_compact`, whose goal is open. The record is
 [runs/r43_release.rst](runs/r43_release.rst).
 
-Four own figures miss their goals and stand in
+Four goals of the release are missed and stand in
 [signoff/pending](signoff/pending) with their causes: the power of
 `vcp_compact` above, its skew of 57.7 ps at SS against the goal of 50 ps
 (within the specification's 60 ps), the 1,071 hold cells of `vcp` against
@@ -137,6 +137,11 @@ The following weaknesses hold. Those of earlier releases are in
 - Power, IR drop and the paths into the SRAMs rest on estimates, and the
   equivalence proofs hold scan off.
 - CI runs no DRC, LVS or antenna check, which only `make signoff` runs.
+- Four bad inputs of `make check-cases` edit `vcp`'s strip, rail and pin
+  coordinates and match nothing of `vcp_compact`, whose floorplan, grid and
+  pin checks therefore have no bad input of their own; one case of
+  `vcp_1g25` fails its pattern because of the listed bank lead (record r43,
+  section 3).
 
 ## Rebuilding
 
