@@ -41,8 +41,9 @@ removed and on 3.18 % of static drop at its queue macros. Both were mended
 in the flow (commits 540c531 and f0ca888), and run r44 rebuilt
 `vcp_compact` from an empty build folder at f0ca888 with `make
 GRADE=vcp_compact signoff-grade SIGNOFF_FLAGS=--record`. `signoff run
---release` gave SIGNOFF PASS with 29 groups at `vcp`, <<REL1G25>>; it was not
-run on `vcp_compact`, whose goal is open. The record is
+--release` on the same builds gave SIGNOFF PASS with 29 groups and the
+record check 19 of 19 at both grades; it was not run on `vcp_compact`,
+whose goal is open. The record is
 [runs/r43_release.rst](runs/r43_release.rst).
 
 Four goals of the release are missed and stand in
@@ -165,7 +166,7 @@ The make targets are listed in the following table. `GRADE` names the level
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps) |
+| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 12.5 minutes at commit 98aca96 beside r43's layout stages, record r43, section 7) |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make probe-route` | the placer's own global route of the placed design, with the congestion map |
