@@ -504,7 +504,13 @@ Standard cells                    25.10 mW, sign-off,       30.28 mW, sign-off,
                                   run r39                   run r39
 ================================  ========================  ========================
 
-Static IR drop inside the block is held to 3% per rail at both grades. It is
+In release 1.5 sign-off gives 25.08 mW of standard cells for ``vcp`` and
+30.12 mW for ``vcp_1g25`` (run r43), and 25.89 mW for ``vcp_compact`` (run
+r44), and the worst static drop on VDD and VSS is 2.42 and 1.90 %, 2.71
+and 2.14 %, and 1.41 and 0.92 %. ``vcp_compact``'s M8 and M9 straps repeat
+every 8.1 um instead of 10.8 um (Design Specification, section 19.5).
+
+Static IR drop inside the block is held to 3% per rail at every level. It is
 measured from the block's M9 straps, taken as ideal sources, at the
 workload's power. The drop of the SoC grid down to those straps adds to it,
 so the SoC's budget for the path to each instance must leave the block its
@@ -655,11 +661,13 @@ in run r39.
 Each grade has its own hand-off views, built from the final database of
 that grade by ``make views GRADE=G`` into ``build/G/views/``. ``make views``
 alone builds those of ``vcp``, since ``GRADE`` defaults to it, and
-``make signoff`` builds the views of both grades. Both folders hold the same
-file names, and the macro is named ``vcp`` in both, so a top reads the views
-of one grade only. Each grade's constraints are resolved for its own period
+``make signoff`` builds the views of every level. The folders hold the same
+file names, and the macro is named ``vcp`` in each, so a top reads the views
+of one level only. Each level's constraints are resolved for its own period
 and budgets, and its Liberty models and SPEF come from its own layout. The
-folders of the two grades are given in the following table.
+folders of the levels are given in the following table, with the release
+runs that built them (``vcp_compact``'s views of release 1.5 come from run
+r44).
 
 ===============  ================================  =============================  ==================
 Level            Command                           Folder                         Release runs
@@ -669,11 +677,11 @@ Level            Command                           Folder                       
                                                                                   r43 (release 1.5)
 ``vcp_1g25``     ``make views GRADE=vcp_1g25``     ``build/vcp_1g25/views/``      r39 (release 1.4),
                                                                                   r43 (release 1.5)
-``vcp_compact``  ``make views GRADE=vcp_compact``  ``build/vcp_compact/views/``   r43 (release 1.5)
+``vcp_compact``  ``make views GRADE=vcp_compact``  ``build/vcp_compact/views/``   r44 (release 1.5)
 ===============  ================================  =============================  ==================
 
-The tables of sections 3.1 and 6.1 for both grades come from run r39,
-counted from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at
+The tables of sections 3.1 and 6.1 come from runs r43 and r44, counted
+from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at
 commit e7b415a, which writes them into ``build/vcp_eco/views`` and
 ``build/vcp/views``. The narrowest port window of ``vcp`` is 109.4 ps at SS
 in release 1.4 (run r39, ``ld_*`` inputs), against 98.0 ps in release 1.3
