@@ -12,6 +12,9 @@ LAYOUT       := laypnr
 EQUIV        := eqcheck
 SIMULATOR    := poppy
 
+# Commands that the flow, the checks and sign-off need from the machine
+TOOL_COMMANDS := $(SYNTH) $(LAYOUT) $(EQUIV) $(SIMULATOR) verilator signoff
+
 # run_synth NETLIST STAGES LOG: gatesyn takes a constraint that matches
 # nothing, or that it cannot run, as a warning (SDC-002) and carries on, so
 # the run stops on that warning here and removes the netlist
