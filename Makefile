@@ -317,3 +317,11 @@ signoff-grade: $(BUILD)/9_final.gds views
 
 ci:
 	bash scripts/ci.sh
+
+# The installed commands that the project needs
+.PHONY: check-tools
+check-tools:
+	@missing=""; for command in $(TOOL_COMMANDS); do \
+	    command -v $$command >/dev/null 2>&1 || missing="$$missing $$command"; done; \
+	    [ -z "$$missing" ] || { echo "check-tools: FAIL not installed:$$missing"; exit 1; }; \
+	    echo "check-tools: PASS $(words $(TOOL_COMMANDS)) commands installed"
