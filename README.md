@@ -166,7 +166,7 @@ The make targets are listed in the following table. `GRADE` names the level
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 8.4 minutes at commit a3f42b5 on an idle machine, record r43, section 7) |
+| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 7.8 minutes at commit 4bdb8e8 on an idle machine, record r43, section 7) |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make probe-route` | the placer's own global route of the placed design, with the congestion map |
