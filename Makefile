@@ -71,7 +71,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/axi_balance.tcl flow/
                     flow/reports.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/cts.tcl,$(LOGS)/6_cts.log)
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl flow/route_reserves.tcl flow/hold.tcl tools/hold_repair.tcl $(LAYOUT_DEPS)
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl tools/route_repair.tcl flow/route_reserves.tcl flow/hold.tcl tools/hold_repair.tcl $(LAYOUT_DEPS)
 	$(call run_layout,flow/route.tcl,$(LOGS)/7_route.log)
 
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/axi_balance.tcl flow/bank_lead.tcl flow/scan_en.tcl flow/hold.tcl tools/hold_repair.tcl \

@@ -34,7 +34,8 @@ report_stage groute
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+# Setup is repaired on the failing paths alone (tools/route_repair.tcl)
+source tools/route_repair.tcl
 repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -allow_congestion \
