@@ -28,12 +28,32 @@ proc bank_clock_buffer {bank} {
     error "no driver of [$bank getName]/clk"
 }
 
-# A size that leaves the bank outside the skew check's bounds less the guard
-# is taken only where no size keeps it inside.
-proc bank_lead_within {value bounds} {
+# The bounds of each corner: those of the skew check less the guard, and at
+# the top no more than the skew goal less its guard allows beside the latest
+# register, since the skew check measures from the earliest bank to the
+# latest register (57.7 ps at SS in r44 of vcp_compact, where the trim took
+# bank 2 to 31.7 ps beside registers up to 23 ps after their mean). A size
+# inside every bound is chosen by its distance from the aim; where none is,
+# the size that leaves the bank least outside them is taken (in r43 the aim
+# chose a bank 2 lead of vcp_1g25 of 10.5 ps at FF, 1.1 ps under the guarded
+# bound, where another size was 0.7 ps over the guarded bound at SS and
+# inside it at FF).
+proc bank_lead_bounds {bounds latest mean} {
     lassign $bounds least most
     set guard $::env(BANK_LEAD_GUARD)
-    expr {$value >= $least + $guard && $value <= $most - $guard}
+    set most [expr {min($most - $guard, $::env(BANK_SKEW_GOAL) - $::env(BANK_SKEW_GUARD) - ($latest - $mean))}]
+    list [expr {$least + $guard}] $most
+}
+proc bank_lead_outside {value bounds} {
+    lassign $bounds least most
+    expr {max(0.0, $least - $value) + max(0.0, $value - $most)}
+}
+proc latest_arrival {pins scene} {
+    set latest -1e9
+    foreach pin $pins {
+        set latest [expr {max($latest, [clock_pin_arrival $pin $scene])}]
+    }
+    return $latest
 }
 
 proc trim_bank_leads {lead} {
@@ -41,6 +61,10 @@ proc trim_bank_leads {lead} {
     set mean_slow [mean_arrival $clk_pins slow]
     set mean_fast [mean_arrival $clk_pins fast]
     set lead_fast [expr {$mean_fast * $lead / $mean_slow}]
+    set all_pins [concat $clk_pins [register_clock_pins axi_clk]]
+    set bounds_slow [bank_lead_bounds $::env(BANK_LEAD_SLOW) [latest_arrival $all_pins slow] $mean_slow]
+    set bounds_fast [bank_lead_bounds $::env(BANK_LEAD_FAST) [latest_arrival $all_pins fast] $mean_fast]
+    puts [format "bank lead: bounds %.1f to %.1f ps at SS and %.1f to %.1f ps at FF" {*}$bounds_slow {*}$bounds_fast]
 
     set banks [lmap inst [[ord::get_db_block] getInsts] {
         expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]}
@@ -64,10 +88,8 @@ proc trim_bank_leads {lead} {
             if {$cell ne $before && ![clock_slew_fits $name $bank_pin $limit $before_slew]} continue
             set bank_slow [expr {$mean_slow - [clock_pin_arrival $bank_pin slow]}]
             set bank_fast [expr {$mean_fast - [clock_pin_arrival $bank_pin fast]}]
-            set miss [expr {max(abs($bank_slow - $lead), abs($bank_fast - $lead_fast))}]
-            if {!([bank_lead_within $bank_slow $::env(BANK_LEAD_SLOW)] && [bank_lead_within $bank_fast $::env(BANK_LEAD_FAST)])} {
-                set miss [expr {$miss + 1000.0}]
-            }
+            set outside [expr {[bank_lead_outside $bank_slow $bounds_slow] + [bank_lead_outside $bank_fast $bounds_fast]}]
+            set miss [expr {$outside > 0 ? 1000.0 + $outside : max(abs($bank_slow - $lead), abs($bank_fast - $lead_fast))}]
             if {![llength $best] || $miss < [lindex $best 0]} {
                 set best [list $miss $cell $bank_slow $bank_fast]
             }

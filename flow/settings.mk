@@ -199,7 +199,17 @@ export TREE_BANK_LEAD       ?= 24
 export BANK_LEAD_SLOW       := 18 $(if $(filter vcp_1g25,$(GRADE)),30,35)
 export BANK_LEAD_FAST       := 9.6 35
 export BANK_LEAD_GUARD      := 2
-export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
+# Skew goal of the release (ps), which the ECO's trim keeps from the earliest
+# bank to the latest register, less its own guard: in a trial of vcp_compact
+# the check read the latest register 1.9 ps later and a bank 0.5 ps earlier
+# than the ECO had (skew 50.4 ps against a trim to 48 ps).
+export BANK_SKEW_GOAL       := 50
+export BANK_SKEW_GUARD      := 4
+# Bank clock buffers: the sizes from x4f give the leads under those of x8,
+# which the skew bound asked of one bank in that trial (28.1 ps with x8 in
+# RVT, against a bound of 26.3 ps), and the slew check passes by a size
+# whose slew is over the limit.
+export CTS_BANK_BUFFERS     := $(foreach vt,L R SL,$(foreach size,4f 6f 8 10 12 12f 16f,BUFx$(size)_ASAP7_75t_$(vt)))
 export CTS_BANK_REACH       := 40
 
 # Transition limit of the clock paths in the constraints (ps), which the
@@ -212,9 +222,13 @@ export DELAY_INPUTS         ?= core_op_data* ld_data* axi_wdata*
 export DELAY_INPUT_CELLS    := $(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_R)
 export DELAY_INPUT_TARGET   ?= 40
 
-# Hold slack kept at the tree and on global routes, with the ends that the
-# estimates miss left to the ECO
-export HOLD_MARGIN          := 5
+# Hold slack kept at the tree and on global routes (ps). Only ends more than
+# 10 ps short are padded there, and the ECO brings every end to its margin on
+# extracted wires. With 5 ps, 60 of the 339 ends behind hold buffers in vcp
+# of r43 stood 30 ps or more over hold at FF at the end, padded on estimates;
+# a trial from r43's placement with -10 ps took 369 hold buffers against 422
+# with 5 ps, at the same ECO margin.
+export HOLD_MARGIN          := -10
 
 # Delay cells freed for hold repair
 export HOLD_CELLS           ?= $(foreach vt,L R,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
