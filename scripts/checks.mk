@@ -666,24 +666,33 @@ case-clock-slew: $(CHECK_DEF) tests/cases/clock_slew_tight.sdc | $(CASES)
 	    > $(CASES)/clock_slew_tight.log 2>&1; \
 	    $(call expect_failure,case-clock-slew,$(CASES)/clock_slew_tight.log,clock_slew: FAIL slow func.*limit 40 ps.. [1-9][0-9]* of)
 
-# The placed layout with the strip banks, a scan pin, a blockage and the
-# south queue macro misplaced. Each damage must show in its own item.
-FLOORPLAN_CASE := $(CASES)/floorplan_strip_damaged
-FLOORPLAN_CASE_MESSAGES := \
+# The placed layout with banks, a scan pin and the south queue macro
+# misplaced, in a bad input of the level's bank arrangement. The strip's
+# also puts a blockage into the strip, and the tall one's, whose check has
+# no blockage rule, moves the fifth bank of the west column off its row.
+# Each damage must show in its own item.
+FLOORPLAN_CASE := $(CASES)/floorplan_$(FLOORPLAN)_damaged
+FLOORPLAN_CASE_MESSAGES.strip := \
     'FAIL bank_strip: .*g_bank..1...u_bank.u_macro MY not R0' \
     'FAIL bank_strip: .*g_bank..3...u_bank.u_macro east edge [0-9.]+, core edge [0-9.]+ less 0.540' \
     'FAIL bank_strip: .*blockage x 170.00 to 196.56, y 100.00 to 116.91 in the strip' \
     'FAIL pin_rules: .*scan_en at [0-9. ]+, beside u_regfile.g_bank..3...u_bank.u_macro' \
     'FAIL queue_macros: .*g_queue..1...u_queue.u_body.u_macro -1.7[0-9] um off the channel middle'
+FLOORPLAN_CASE_MESSAGES.tall := \
+    'FAIL bank_columns: .*g_bank..1...u_bank.u_macro MY not R0' \
+    'FAIL bank_columns: .*g_bank..3...u_bank.u_macro east edge [0-9.]+, core edge [0-9.]+ less 0.540' \
+    'FAIL bank_columns: .*g_bank..7...u_bank.u_macro at y 193.998, not row 4 at 193.728' \
+    'FAIL pin_rules: .*scan_en at [0-9. ]+, beside u_regfile.g_bank..5...u_bank.u_macro' \
+    'FAIL queue_macros: .*g_queue..1...u_queue.u_body.u_macro -1.7[0-9] um off the channel middle'
 
-case-floorplan: $(PLACED_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_strip_damaged.sed | $(CASES)
-	@sed -f tests/cases/floorplan_strip_damaged.sed $< > $(FLOORPLAN_CASE).def
+case-floorplan: $(PLACED_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_$(FLOORPLAN)_damaged.sed | $(CASES)
+	@sed -f tests/cases/floorplan_$(FLOORPLAN)_damaged.sed $< > $(FLOORPLAN_CASE).def
 	@if cmp -s $< $(FLOORPLAN_CASE).def; then \
 	    echo "case-floorplan: FAIL the bad layout equals the placed one"; exit 1; fi
 	@CHECK_DEF=$(FLOORPLAN_CASE).def SCAN_CHAIN_FILE=$(BUILD_DIR)/scan_chains_placed.txt \
 	    $(call run_layout,scripts/check_floorplan.tcl,$(FLOORPLAN_CASE).log); \
 	    status=$$?; \
-	    for message in $(FLOORPLAN_CASE_MESSAGES); do \
+	    for message in $(FLOORPLAN_CASE_MESSAGES.$(FLOORPLAN)); do \
 	        grep -qE "$$message" $(FLOORPLAN_CASE).log || \
 	            { echo "case-floorplan: FAIL no '$$message' in $(FLOORPLAN_CASE).log"; exit 1; }; \
 	    done; \
