@@ -232,14 +232,20 @@ case-power-grid-stage: $(GRID_DB) scripts/check_power_grid.tcl | $(CASES)
 	    $(call run_layout,scripts/check_power_grid.tcl,$(GRID_CASES)/stage/power_grid.log); \
 	    $(call expect_failure,case-power-grid-stage,$(GRID_CASES)/stage/power_grid.log,power_grid: FAIL .*unknown failed vias.*the grid stage did not run to its end)
 
-# Bad input: the grid built with the south queue macro 4.32 um north of its
-# place, its top edge just under a rail, where the grid generator rips up the
-# rail's via to the core M5 strap beside it. Both nets stay connected.
+# Bad input: the grid built with the south queue macro under a core M5 strap
+# and its top edge 0.072 um under a VSS rail, where the grid generator rips
+# up the rail's via to that strap. Both nets stay connected. The move (um
+# east and north) follows the bank arrangement, which places the straps: in
+# the tall one no strap passes over the macro where it stands.
+QUEUE_RAIL_SHIFT.strip := 0 4.32
+QUEUE_RAIL_SHIFT.tall  := -2.28 0.204
+
 case-power-grid-vias: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl scripts/check_power_grid.tcl \
                       tests/cases/power_grid_queue_under_rail.tcl | $(CASES)
 	@rm -rf $(GRID_CASES)/rail
 	@mkdir -p $(GRID_CASES)/rail
 	@CASE_FLOORPLAN=$(BUILD_DIR)/2_floorplan.odb CASE_OUT=$(GRID_CASES)/rail/2_floorplan.odb \
+	    CASE_SHIFT="$(QUEUE_RAIL_SHIFT.$(FLOORPLAN))" \
 	    $(call run_layout,tests/cases/power_grid_queue_under_rail.tcl,$(GRID_CASES)/rail/floorplan.log) && \
 	    BUILD_DIR=$(GRID_CASES)/rail $(call run_layout,flow/pdn.tcl,$(GRID_CASES)/rail/pdn.log) || \
 	    { echo "case-power-grid-vias: FAIL the bad grid was not built, see $(GRID_CASES)/rail"; exit 1; }
