@@ -435,22 +435,24 @@ compare-pin-order: scripts/compare_footprints.py | $(GRADE_CHECKS)
 	@$(compare_footprints) --names-sides-order $(COMPACT_LEFS) > $(GRADE_CHECKS)/pin_order.log 2>&1; \
 	    $(call check_result,compare_footprints,$(GRADE_CHECKS)/pin_order.log)
 
-# Bad input: this grade's abstract with one pin moved along its edge
-case-footprints: scripts/compare_footprints.py tests/cases/lef_pin_moved.sed | $(GRADE_CHECKS)
-	@sed -f tests/cases/lef_pin_moved.sed $(BUILD_DIR)/views/vcp.lef > $(GRADE_CHECKS)/lef_pin_moved.lef || \
-	    { echo "case-footprints: FAIL cannot read $(BUILD_DIR)/views/vcp.lef"; exit 1; }
-	@if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef; then \
-	    echo "case-footprints: FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
-	@$(compare_footprints) $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/lef_pin_moved.lef \
-	    > $(GRADE_CHECKS)/lef_pin_moved.log 2>&1; \
-	    $(call expect_failure,case-footprints,$(GRADE_CHECKS)/lef_pin_moved.log,compare_footprints: FAIL .*: 1 of [0-9]+ pins differ \(axi_araddr\[0\]\))
-
 # bad_abstract CASE SED: this grade's abstract through the sed script, into
 # $(GRADE_CHECKS)/$(GRADE)_SED.lef
 bad_abstract = sed -f tests/cases/$(2).sed $(BUILD_DIR)/views/vcp.lef > $(GRADE_CHECKS)/$(GRADE)_$(2).lef || \
     { echo "$(1): FAIL cannot read $(BUILD_DIR)/views/vcp.lef"; exit 1; }; \
     if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/$(GRADE)_$(2).lef; then \
         echo "$(1): FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
+
+# The bad abstract that moves a pin edits the coordinates of the level's
+# outline, so the compact level has its own.
+PIN_CASE_OUTLINE  := $(if $(filter vcp_compact,$(GRADE)),_compact)
+PIN_MOVED         := lef_pin_moved$(PIN_CASE_OUTLINE)
+
+# Bad input: this grade's abstract with one pin moved along its edge
+case-footprints: scripts/compare_footprints.py tests/cases/$(PIN_MOVED).sed | $(GRADE_CHECKS)
+	@$(call bad_abstract,case-footprints,$(PIN_MOVED))
+	@$(compare_footprints) $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/$(GRADE)_$(PIN_MOVED).lef \
+	    > $(GRADE_CHECKS)/$(GRADE)_$(PIN_MOVED).log 2>&1; \
+	    $(call expect_failure,case-footprints,$(GRADE_CHECKS)/$(GRADE)_$(PIN_MOVED).log,compare_footprints: FAIL .*: 1 of [0-9]+ pins differ \(axi_araddr\[0\]\))
 
 # Bad input: this grade's abstract with the obstruction beside one pin's
 # lane narrowed
