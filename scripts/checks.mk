@@ -442,10 +442,11 @@ bad_abstract = sed -f tests/cases/$(2).sed $(BUILD_DIR)/views/vcp.lef > $(GRADE_
     if cmp -s $(BUILD_DIR)/views/vcp.lef $(GRADE_CHECKS)/$(GRADE)_$(2).lef; then \
         echo "$(1): FAIL the bad abstract equals $(BUILD_DIR)/views/vcp.lef"; exit 1; fi
 
-# The bad abstract that moves a pin edits the coordinates of the level's
+# The bad abstracts that move pins edit the coordinates of the level's
 # outline, so the compact level has its own.
 PIN_CASE_OUTLINE  := $(if $(filter vcp_compact,$(GRADE)),_compact)
 PIN_MOVED         := lef_pin_moved$(PIN_CASE_OUTLINE)
+PIN_ORDER_CHANGED := lef_pin_order_changed$(PIN_CASE_OUTLINE)
 
 # Bad input: this grade's abstract with one pin moved along its edge
 case-footprints: scripts/compare_footprints.py tests/cases/$(PIN_MOVED).sed | $(GRADE_CHECKS)
@@ -464,11 +465,11 @@ case-footprints-window: scripts/compare_footprints.py tests/cases/lef_window_ope
 
 # Bad input: this grade's abstract with two pins swapped along the south
 # edge and one moved from the east edge to the west
-case-pin-order: scripts/compare_footprints.py tests/cases/lef_pin_order_changed.sed | $(GRADE_CHECKS)
-	@$(call bad_abstract,case-pin-order,lef_pin_order_changed)
+case-pin-order: scripts/compare_footprints.py tests/cases/$(PIN_ORDER_CHANGED).sed | $(GRADE_CHECKS)
+	@$(call bad_abstract,case-pin-order,$(PIN_ORDER_CHANGED))
 	@$(compare_footprints) --names-sides-order $(BUILD_DIR)/views/vcp.lef \
-	    $(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.lef > $(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.log 2>&1; \
-	    $(call expect_failure,case-pin-order,$(GRADE_CHECKS)/$(GRADE)_lef_pin_order_changed.log,compare_footprints order: FAIL .*: 1 of [0-9]+ pins on another side \(scan_out\[0\]\); order differs on the south side from ld_ready\[7\])
+	    $(GRADE_CHECKS)/$(GRADE)_$(PIN_ORDER_CHANGED).lef > $(GRADE_CHECKS)/$(GRADE)_$(PIN_ORDER_CHANGED).log 2>&1; \
+	    $(call expect_failure,case-pin-order,$(GRADE_CHECKS)/$(GRADE)_$(PIN_ORDER_CHANGED).log,compare_footprints order: FAIL .*: 1 of [0-9]+ pins on another side \(scan_out\[0\]\); order differs on the south side from ld_ready\[7\])
 
 # Bad input: this grade's final layout with a VSS shape in the lane of one
 # pin and one too wide under a window obstruction, which the views must
