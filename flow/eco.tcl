@@ -152,8 +152,43 @@ if {[worst_slack -max] < 0} {
 # at SS are made smaller or given a higher threshold voltage. A slower cell
 # only adds hold slack at its own path, but it changes the load of the cell
 # before it, so hold is repaired again after it.
+#
+# The recovery takes back all it did when its last pass leaves an end under
+# its margin, and does nothing when ends already lie under it: on a trial of
+# vcp_compact with 26.7 ps of setup it changed no cell at 40, 30 and 24 ps,
+# and 3,410 cells at 26 ps (record r45). Where it changes nothing, it runs
+# again at margins 0.5 ps apart from just under the setup slack down to the
+# setup floor.
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+proc cells_changed {masters} {
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr changed
+        }
+    }
+    return $changed
+}
 if {$::env(RECOVER_POWER)} {
-    repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN)
+    set masters [cell_masters]
+    set margin $::env(RECOVER_SETUP_MARGIN)
+    repair_timing -recover_power 100 -setup_margin $margin
+    set changed [cells_changed $masters]
+    set next [expr {min($margin, floor([worst_slack -max] * 10.0 - 5.0) / 10.0)}]
+    while {$changed == 0 && $next >= $::env(ECO_SETUP_FLOOR)} {
+        set margin $next
+        repair_timing -recover_power 100 -setup_margin $margin
+        set changed [cells_changed $masters]
+        set next [expr {$margin - 0.5}]
+    }
+    puts [format "eco: power recovery changed %d cells, last margin %.1f ps" $changed $margin]
     repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)
 }
 
