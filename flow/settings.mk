@@ -142,9 +142,12 @@ export SCAN_ORDER_BY_TREE ?= 1
 # Placement
 # ------------------------------------------------------------------------------
 
-# The derivative spreads its cells evenly: 0.52 is the least density that
-# the placer accepts on its free area.
-export PLACE_DENSITY      := $(if $(filter vcp_compact,$(GRADE)),0.52,0.60)
+# Every level places at 0.60. The derivative took 0.52, the least density
+# that the placer accepts, by the overflow of the probe before the tree;
+# spread that evenly, its registers gave the tree 922 buffers against 814
+# at 0.60, and at the route stage 0.60 read 869 tracks of overflow against
+# 1,417 (record r45).
+export PLACE_DENSITY      := 0.60
 
 # Partial blockage of global placement west of the lower corner of bank 5's
 # pin edge: the highest cell density in percent (0 for none), and its width
