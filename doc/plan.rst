@@ -819,6 +819,20 @@ skew check holds, which are the following for both grades:
   at zero lead on trial r38, less the setup floor of 24 ps) and below the skew
   bound.
 
+The skew check measures from the earliest sink to the latest, so a bank's
+lead adds to the distance of the latest register from the mean. From
+release 1.5 on (record r45) the trim also keeps each bank's SS lead under
+the skew goal less that distance, measured on the ECO's extracted wires,
+and less a guard of 4 ps, because the check read the latest register 1.9 ps
+later and a bank 0.5 ps earlier than the ECO on a trial of
+``vcp_compact``. Where no size lies inside every bound, the trim takes the
+size that leaves the bank least outside them instead of the one nearest the
+aim, and x4f and x6f join the sizes, since x8 was the least one bank could
+take and still led by 28.1 ps against a bound of 26.3 ps. In r44 the aim
+had chosen 10.5 ps at FF for bank 2 of ``vcp_1g25``, under the guarded
+bound, where x12 met FF and missed the SS bound by 0.7 ps, and a lead of
+31.7 ps for bank 2 of ``vcp_compact``, which took the skew to 57.7 ps.
+
 The insertion delay of each sink group of ``clk`` and ``axi_clk`` is given
 below for both releases, from the clock skew check on the final layouts of
 runs r24 and r26 (the check's own extraction of the routed wires, late
