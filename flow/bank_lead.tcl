@@ -12,11 +12,16 @@
 # passed by where it takes the slew at its own input, or at the bank pin,
 # over the clock path's limit less the ECO's slew margin and over what the
 # buffer had before (a BUFx16f took its input to 73.2 ps against 72 ps in a
-# trial, once the wires were extracted again).
+# trial, once the wires were extracted again). The size that the tree stage
+# chose is judged alike, since that stage times no slew, and no size is kept
+# whose own output is over the clock path's limit itself: an x4f kept from
+# the tree reached 82.1 ps at SS at its output at a bank of vcp_compact in
+# run r46, while the bank pin read under the limit on the ECO's wires.
 proc clock_slew_fits {name bank_pin limit before} {
     set input [get_property [get_pins $name/A] slew_max]
     set output [get_property $bank_pin slew_max]
-    expr {$input <= max($limit, $before) && $output <= $limit}
+    set driven [get_property [get_pins $name/Y] slew_max]
+    expr {$input <= max($limit, $before) && $output <= $limit && $driven <= $::env(CLOCK_SLEW_LIMIT)}
 }
 proc bank_clock_buffer {bank} {
     set net [[$bank findITerm clk] getNet]
@@ -85,7 +90,7 @@ proc trim_bank_leads {lead} {
         set best {}
         foreach cell $::env(CTS_BANK_BUFFERS) {
             replace_cell [get_cells $name] $cell
-            if {$cell ne $before && ![clock_slew_fits $name $bank_pin $limit $before_slew]} continue
+            if {![clock_slew_fits $name $bank_pin $limit $before_slew]} continue
             set bank_slow [expr {$mean_slow - [clock_pin_arrival $bank_pin slow]}]
             set bank_fast [expr {$mean_fast - [clock_pin_arrival $bank_pin fast]}]
             set outside [expr {[bank_lead_outside $bank_slow $bounds_slow] + [bank_lead_outside $bank_fast $bounds_fast]}]
@@ -93,6 +98,9 @@ proc trim_bank_leads {lead} {
             if {![llength $best] || $miss < [lindex $best 0]} {
                 set best [list $miss $cell $bank_slow $bank_fast]
             }
+        }
+        if {![llength $best]} {
+            error "no bank clock buffer keeps the clock slew of [$bank getName] under [format %.1f $limit] ps"
         }
         lassign $best miss cell bank_slow bank_fast
         replace_cell [get_cells $name] $cell
