@@ -44,3 +44,8 @@ r43_release_vcp,2026-12-25,98aca96,sign-off (PASS),38.6,0.0,14.4,715,,0,8213.6,5
 r43_release_vcp_1g25,2026-12-25,98aca96,sign-off (PASS),26.7,0.0,13.5,877,,0,8389.9,55436
 r43_release_vcp_compact,2026-12-25,98aca96,final (flow); sign-off FAIL electrical and ir (stopped),30.1,0.0,16.1,1238,,0,8273.5,54275
 r44_compact,2026-12-25,f0ca888,sign-off (FAIL goals: standard-cell power),26.2,0.0,13.4,1417,,0,8237.5,54647
+r45_trials_compact_060,2026-12-25,939096e,final (flow); power only at sign-off,26.7,0.0,,869,,0,,
+r46_release_vcp,2026-12-26,c697849,sign-off (PASS),33.8,0.0,13.0,761,,0,8210.4,54271
+r46_release_vcp_1g25,2026-12-26,c697849,sign-off (PASS),25.1,0.0,12.0,848,,0,8331.1,55184
+r46_release_vcp_compact,2026-12-26,c697849,sign-off (OPEN goals: standard-cell power); own clock slew check FAIL,35.1,0.0,11.7,811,,0,8213.0,54478
+r47_compact,2026-12-26,9137f77,sign-off (OPEN goals: standard-cell power),30.4,0.0,11.8,811,,0,8214.3,54471
