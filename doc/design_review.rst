@@ -1166,21 +1166,25 @@ when its run has passed.
      - none
      - r38 stall and broadcast report, pick loop +104.6 ps at SS and
        +415.3 ps at FF; released layout r43, worst stall end +93.4 ps at
-       SS and +396.1 ps at FF, broadcast +103.2 and +421.1 ps
-     - met in r38 and r43
+       SS and +396.1 ps at FF, broadcast +103.2 and +421.1 ps; r46, stall
+       +60.7 and +383.8 ps, broadcast +98.9 and +422.8 ps
+     - met in r38, r43 and r46
    * - G2
      - none
      - r38, 411 hold buffers and about 1,070 hold cells; r43, 1,210 hold
        cells with the margin of 16 ps (no goal for the grade), sign-off
-       hold +13.5 ps at FF and setup +26.7 ps at SS
-     - counted in r43
+       hold +13.5 ps at FF and setup +26.7 ps at SS; r46, 1,174 hold cells,
+       sign-off hold +12.0 ps and setup +25.1 ps
+     - counted in r43 and r46
    * - G3
      - none
      - r38 did not meet the bounds then checked: its lead was 5.8 to
        21.3 ps at SS and 3.8 to 12.2 ps at FF, under 10 and 5.6 ps at the
        least. r43, 19.0 to 24.8 ps at SS and 9.2 to 14.9 ps at FF against
-       18 to 30 ps and 9.6 to 35 ps: bank 2 misses by 0.4 ps at FF
-     - open, listed in signoff/pending
+       18 to 30 ps and 9.6 to 35 ps: bank 2 missed by 0.4 ps at FF. With
+       the trim of record r45, r46 reads 22.9 to 27.1 ps at SS and 12.2 to
+       15.5 ps at FF, every bank within its bounds
+     - met in r46
    * - G4
      - none
      - none needed (document)
@@ -1189,55 +1193,59 @@ when its run has passed.
      - none
      - r38 sign-off, ``ld_core`` to the entry gates +46.6 ps at SS; r43,
        the entry gates, SLVT since the ECO of release 1.5, are sign-off's
-       worst setup end at +26.7 ps
-     - met in r38 and r43
+       worst setup end at +26.7 ps; r46, sign-off setup +25.1 ps
+     - met in r38, r43 and r46
    * - G6
      - none
      - r38 sign-off, ``scan_out`` in functional mode +97.2 ps at SS; r43,
-       every functional end at +26.7 ps or more
-     - met in r38 and r43
+       every functional end at +26.7 ps or more, r46 at +25.1 ps or more
+     - met in r38, r43 and r46
    * - G7
      - none
      - r39, standard-cell leakage 83.9 uW at TT and 603.6 uW at SS at
        11.9 % SLVT (no goal), ``vcp`` 29.1 uW; r43, 75.3 uW at TT at
-       10.1 % SLVT
-     - reported in r39 and r43
+       10.1 % SLVT; r46, 50.3 uW at TT and 397.2 uW at SS at 6.8 % SLVT
+     - reported in r39, r43 and r46
    * - G8
      - none
      - r39 sign-off, IR drop 2.71 % on VDD and 2.14 % on VSS at 800 ps,
-       standard-cell power 30.28 mW; r43, 2.71 and 2.14 %, 30.12 mW
-     - met in r39 and r43
+       standard-cell power 30.28 mW; r43, 2.71 and 2.14 %, 30.12 mW; r46,
+       2.71 and 2.14 %, 29.70 mW
+     - met in r39, r43 and r46
    * - C1
      - none
-     - floorplan check of r44: notch 68.850 by 78.210 um (at least 68.80 by 78.09), 70.1 % over the L at the floorplan stage and 72.3 % in the final layout, 14 of 14 items passed
+     - floorplan check of r44: notch 68.850 by 78.210 um (at least 68.80 by 78.09), 70.1 % over the L at the floorplan stage and 72.3 % in the final layout, 14 of 14 items passed; r47, 70.1 % and 72.2 %
      - closed
    * - C2
      - none
      - r44, probes of 1,643, 1,654, 1,247 and 1,847 tracks, seed 3 kept,
-       first global route 1,417 tracks, below 1,521
-     - met in r44
+       first global route 1,417 tracks, below 1,521; at the density of
+       0.60, r46 probes of 696, 687, 625 and 1,500 tracks, first global
+       route 811 tracks
+     - met in r44 and r46
    * - C3, C4
      - none
-     - stall and broadcast report of r44: stall +68.6 ps at SS and +430.1 ps at FF, broadcast +95.2 and +481.6 ps, inside and below the estimates of section 19.9
-     - met in r44
+     - stall and broadcast report of r44: stall +68.6 ps at SS and +430.1 ps at FF, broadcast +95.2 and +481.6 ps, inside and below the estimates of section 19.9; r47, stall +114.2 and +431.1 ps, broadcast +104.4 and +488.4 ps
+     - met in r44 and r47
    * - C5
      - none
-     - sign-off setup of r44 +26.2 ps, its worst end a core port back gate; the issue register ``ra_head`` is tenth at +39.2 ps
-     - met in r44
+     - sign-off setup of r44 +26.2 ps, its worst end a core port back gate; the issue register ``ra_head`` is tenth at +39.2 ps; r47, sign-off setup +30.4 ps
+     - met in r44 and r47
    * - C6
      - none
-     - skew check of r44, lead 21.1 to 34.2 ps at SS and 11.7 to 18.2 ps at FF, every bank within its bounds; sign-off setup +26.2 ps and hold +13.4 ps
-     - met in r44
+     - skew check of r44, lead 21.1 to 34.2 ps at SS and 11.7 to 18.2 ps at FF, every bank within its bounds; sign-off setup +26.2 ps and hold +13.4 ps; r47, lead 20.0 to 27.9 ps at SS and 11.2 to 18.5 ps at FF, skew 42.5 ps at SS, sign-off hold +11.8 ps
+     - met in r44 and r47
    * - C7
      - none
      - r43 sign-off read 3.18 % on VSS at both queue macros, above the
        estimate of 2.8 %, with one VSS M8 strap across each; with the mesh
-       at 8.1 um r44 read 1.41 % on VDD and 0.92 % on VSS
-     - met in r44
+       at 8.1 um r44 read 1.41 % on VDD and 0.92 % on VSS, as did r47
+     - met in r44 and r47
    * - C8, C9
      - none
-     - r44, 1,088 hold cells (no cap), sign-off hold +13.4 ps in both modes
-     - counted in r44
+     - r44, 1,088 hold cells (no cap), sign-off hold +13.4 ps in both modes;
+       r47, 959 hold cells, sign-off hold +11.8 ps
+     - counted in r44 and r47
    * - C10
      - none
      - floorplan logs of ``vcp`` in r43 and r39 give the same pins, and

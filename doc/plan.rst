@@ -2044,8 +2044,12 @@ and extracted wires when the route of the recovered cells leaves it under
 the floor, the port delays take their reference register again on those
 wires, and the flow stops when setup there is under 20 ps. The tree plan
 aims each bank's lead at 24 ps at SS within 18 to 30 ps, and 9.6 to 35 ps
-at FF (section 8.2). The grade now holds sign-off's setup and hold goals of
-``vcp``, +20 ps and +8 ps. Record r41 traces why r39 read +19.4 ps at
+at FF (section 8.2). After the trials of record r45 the ECO's trim also
+keeps each bank's SS lead under the skew goal beside the latest register,
+the route stage repairs setup on its failing paths alone, hold is padded
+before the ECO only at ends more than 10 ps short, and the ECO runs its
+power recovery again at lower margins where it changed nothing. The grade
+now holds sign-off's setup and hold goals of ``vcp``, +20 ps and +8 ps. Record r41 traces why r39 read +19.4 ps at
 sign-off against the ECO's floor of 24 ps: the ECO's setup repair stopped
 at 21.1 ps on two load entry gates and nothing checked the floor.
 
@@ -2705,25 +2709,38 @@ and broadcast report measures both at SS and FF on the final layout.
 ------------
 
 Run r44 built the derivative from an empty build folder and signed it off
-(record r43, section 4). Its figures against the plan are given in the
-following table.
+(record r43, section 4). The trials of record r45 then moved its placement
+density from 0.52 to 0.60, that of ``vcp``: spread evenly at 0.52, its
+registers gave the tree 922 buffers against 814 at 0.60 on one placement,
+and the route stage read 869 tracks of overflow against 1,417. The release
+run built it again at 0.60 (run r46, and r47 from r46's routed database
+after the bank trim was mended, record r46). Its figures against the plan
+are given in the following table.
 
-==========================================  ========================  ========================
-Figure                                      Plan                      r44
-==========================================  ========================  ========================
-Utilization over the L at the floorplan     70.1 %                    70.1 %
-First global-route overflow                 at most about 1,350       1,417 tracks, below
-                                            tracks                    1,521
-Static IR drop, VDD and VSS                 about 2.8 % (estimate)    1.41 %, 0.92 %
-Stall slack at SS                           +50 to +110 ps            +68.6 ps
+==========================================  ========================  ========================  ========================
+Figure                                      Plan                      r44                       r47
+==========================================  ========================  ========================  ========================
+Utilization over the L at the floorplan     70.1 %                    70.1 %                    70.1 %
+First global-route overflow                 at most about 1,350       1,417 tracks              811 tracks
+                                            tracks
+Static IR drop, VDD and VSS                 about 2.8 % (estimate)    1.41 %, 0.92 %            1.41 %, 0.92 %
+Stall slack at SS                           +50 to +110 ps            +68.6 ps                  +114.2 ps
                                             (estimate)
-Broadcast slack at SS                       +106 ps or more in        +95.2 ps
+Broadcast slack at SS                       +106 ps or more in        +95.2 ps                  +104.4 ps
                                             ``vcp``
-Mean ``clk`` register arrival at SS         within a few ps of        284.9 ps (reference register)
-                                            ``vcp`` (261.1 ps, r43)
-Sign-off setup and hold                     at least +20 and +8 ps    +26.2 ps, +13.4 ps
-==========================================  ========================  ========================
+Mean ``clk`` register arrival at SS         within a few ps of        284.9 ps                  276.9 ps
+                                            ``vcp`` (261.1 ps, r46)
+Sign-off setup and hold                     at least +20 and +8 ps    +26.2 ps, +13.4 ps        +30.4 ps, +11.8 ps
+Standard-cell power at TT                   25.10 mW (goal)           25.89 mW                  25.74 mW
+==========================================  ========================  ========================  ========================
 
-The overflow lies above the plan's bound, because the finer mesh of
-section 19.5, which r43 showed to be needed, takes M6 and M7 tracks at the
-stacks of every M8 strap. It stays below the release's goal.
+The mean arrival is that of the reference register of the port clock
+check. The overflow of r44 lay above the plan's bound, because the finer
+mesh of section 19.5 takes M6 and M7 tracks at the stacks of every M8
+strap. In the trials at 0.56 to 0.64 the route stage's first global route
+read less overflow than at 0.52, though the probe before the tree read
+more.
+The power stays over its goal. With the registers clustered, one trial of
+r45 read 25.107 mW, and the release's placement, whose scan chains were
+stitched at the new density, spread them again (973 clock buffers, 25.74
+mW), so the figure moves by about 0.6 mW with the placement.
