@@ -636,14 +636,19 @@ $(CASE_SPEF): $(CHECK_DEF) scripts/clock_skew.tcl scripts/load_corner.tcl | $(CA
 	    grep -q 'parasitics extracted from the routed wires' $(CASES)/final_parasitics.log && [ -s $@ ] || \
 	    { echo "case parasitics: FAIL the final layout was not extracted, see $(CASES)/final_parasitics.log"; exit 1; }
 
-# The leaf buffer of the latest register at SS in r33 as a BUFx2 of RVT,
-# which put the skew at 55.1 ps in r33, over the goal and within the
-# specification's 60 ps, and at 61.0 ps on vcp in r43; the check runs at the
-# goal, so the case asks for any skew over it
-LATEST_REGISTER_CLOCK := u_operand.g_operand\[2\].g_slice\[3\].select\[7\]$$_DFF_P_/CLK
+# The leaf buffer of the latest clk register at SS of this layout, as the
+# check of the final layout names it, as a BUFx2 of RVT. That of r33's
+# latest register put the skew at 55.1 ps in r33 and 61.0 ps on vcp in r43,
+# and left it at 42.5 ps on vcp_compact in r47, whose latest register lay
+# elsewhere. The check runs at the goal, so the case asks for any skew over
+# it.
+LATEST_REGISTER_LOG := $(CASES)/final_parasitics.log
 
 case-skew-goal: $(CHECK_DEF) $(CASE_SPEF) scripts/clock_skew.tcl tests/cases/clock_cell_swapped.tcl | $(CASES)
-	@$(call swap_clock_cell,case-skew-goal,skew_leaf_weak,CASE_PIN='$(LATEST_REGISTER_CLOCK)',BUFx2_ASAP7_75t_R)
+	@pin=$$(sed -n 's/.*, latest \(.*\) (register)$$/\1/p' $(LATEST_REGISTER_LOG) | head -1 | sed 's/\[/\\[/g; s/\]/\\]/g'); \
+	    [ -n "$$pin" ] || { echo "case-skew-goal: FAIL no latest register in $(LATEST_REGISTER_LOG)"; exit 1; }; \
+	    echo "case-skew-goal: leaf of $$pin weakened"; \
+	    $(call swap_clock_cell,case-skew-goal,skew_leaf_weak,CASE_PIN="$$pin",BUFx2_ASAP7_75t_R)
 	@CHECK_DEF=$(CASES)/skew_leaf_weak.def CHECK_SPEF=$(CASE_SPEF) CHECK_CORNER=slow CHECK_SCRATCH=$(CASES)/skew_leaf_weak \
 	    SKEW_LIMIT=$(SKEW_GOAL) \
 	    $(CHECK_TIMER) scripts/clock_skew.tcl > $(CASES)/skew_leaf_weak.log 2>&1; \
