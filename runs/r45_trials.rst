@@ -141,6 +141,10 @@ Density  Probe overflow, seeds 1-4   Overflow  Buffers  Latency, ps  Setup  Hold
 0.68     1,507 1,267 3,784 3,997     1,543     830      260 to 289   28.2   362        25.767 mW   45.1 / 29.0
 =======  ==========================  ========  =======  ===========  =====  =========  ==========  =============
 
+The scan stage stitches the chains on a global placement at the same
+density, and these trials took r44's scan database, stitched at 0.52, so a
+build at 0.60 from synthesis places a different netlist (run r46).
+
 Buffers and latency are the clk tree's at the tree stage, setup the ECO's
 on its extracted wires, and the figures in ps. Every trial met the setup
 floor, and every one but 0.68 the overflow goal of 1,521 tracks. The probe
