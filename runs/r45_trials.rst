@@ -69,7 +69,7 @@ changes were first built in the density trials of section 4.
 In r44 the route stage of ``vcp_compact`` found one end 10.2 ps short on
 the global routes (a clock gate enable of a core port) and resized 9,952
 cells for it: 1,512 larger and 7,912 to another threshold voltage. The
-repair sizes all cells together where any end fails (RSZ-9969), while
+repair sizes all cells together where any end fails, while
 ``vcp``, with no failing end there, changed none. The trial repaired the
 failing paths alone (``tools/route_repair.tcl``).
 
