@@ -18,60 +18,65 @@ one RTL:
   242.1 um, 10.1 % smaller, with the DMA engine's notch kept at its size and
   the pin names, sides and order of `vcp`.
 
-<img src="runs/r44_final_vcp_compact.png" alt="vcp_compact layout of release 1.5, run r44" width="280">
+<img src="runs/r47_final_vcp_compact.png" alt="vcp_compact layout of release 1.5, run r47" width="280">
 
 In `vcp_compact` the west column of five banks and the east column of three
 below the notch face one channel, where the operand selection, the lanes
 and write-back stand, and both queue macros stand in its upper part beside
-the issue logic. The picture shows `vcp_compact` in run r44
-([`vcp`](runs/r43_final_vcp.png) and
-[`vcp_1g25`](runs/r43_final_vcp_1g25.png) in run r43).
+the issue logic. The picture shows `vcp_compact` in run r47
+([`vcp`](runs/r46_final_vcp.png) and
+[`vcp_1g25`](runs/r46_final_vcp_1g25.png) in run r46).
 
 ## Status
 
 **Release 1.5: sign-off passes `vcp` and `vcp_1g25` with every goal, and
 passes every group of `vcp_compact` but its goals, of which it misses one,
-the standard-cell power (25.89 mW against 25.10 mW). `vcp_compact` is
-therefore not signed off.** Run r43 is a clean `make -j3 signoff
-SIGNOFF_FLAGS=--record RECORD_RUN=r43 SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=3` of
-the three levels at commit 98aca96 from an empty build folder. It gave
+the standard-cell power (25.74 mW against 25.10 mW). `vcp_compact` is
+therefore not signed off.** Run r46 is a clean `make -j3 signoff
+SIGNOFF_FLAGS=--record RECORD_RUN=r46 SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=3` of
+the three levels at commit c697849 from an empty build folder. It gave
 SIGNOFF PASS with 28 groups at `vcp` (10 of 10 goals) and `vcp_1g25` (9 of
-9 goals), and failed `vcp_compact` on a port buffer that the repair had
-removed and on 3.18 % of static drop at its queue macros. Both were mended
-in the flow (commits 540c531 and f0ca888), and run r44 rebuilt
-`vcp_compact` from an empty build folder at f0ca888 with `make
-GRADE=vcp_compact signoff-grade SIGNOFF_FLAGS=--record`. `signoff run
---release` on the same builds gave SIGNOFF PASS with 29 groups and the
-record check 19 of 19 at both grades; it was not run on `vcp_compact`,
-whose goal is open. The record is
-[runs/r43_release.rst](runs/r43_release.rst).
+9 goals). At `vcp_compact` the own clock slew check read 82.1 ps at SS at
+one bank's clock buffer, a small size that the tree stage had chosen and
+the ECO's trim had kept unchecked. The trim was mended (commit 9137f77),
+and run r47 rebuilt `vcp_compact` at that commit from r46's routed database,
+the first stage that the change touches, with `make GRADE=vcp_compact
+signoff-grade SIGNOFF_FLAGS=--record`. The mended trim, run on r46's routed
+databases of `vcp` and `vcp_1g25`, chose the same buffer for every bank as
+in r46, so their layouts stand for that commit. `signoff run --release` on
+the same builds gave SIGNOFF PASS with 29 groups and the record check 19 of
+19 at `vcp` and `vcp_1g25`, and failed `vcp_compact` on its open goal alone
+(28 groups pass). The record is
+[runs/r46_release.rst](runs/r46_release.rst), and the trials that led to the
+flow of r46 are in [runs/r45_trials.rst](runs/r45_trials.rst).
 
-Four goals of the release are missed and stand in
-[signoff/pending](signoff/pending) with their causes: the power of
-`vcp_compact` above, its skew of 57.7 ps at SS against the goal of 50 ps
-(within the specification's 60 ps), the 1,071 hold cells of `vcp` against
-1,000, since the ECO now repairs hold to the derived margin of 16 ps, and
-one bank of `vcp_1g25` that leads by 9.2 ps at FF against its bound of
-9.6 ps. Every target of the specification is met at every level.
+Three goals of the release are missed and stand in
+[signoff/pending](signoff/pending) with their causes and attempts: the power
+of `vcp_compact` above, its standard-cell leakage at TT (31.1 uW against
+30.05 uW, 28.5 uW in r44), and the 1,026 hold cells of `vcp` against 1,000,
+the cost of the derived hold margin of 16 ps at the data inputs. The
+leakage was found over its goal in this run alone and has had no attempt
+of its own.
+Every target of the specification is met at every level.
 
 ## Targets and results
 
 The following table compares the specification's targets with the figures
-of run r43 (`vcp`, `vcp_1g25`) and run r44 (`vcp_compact`).
+of run r46 (`vcp`, `vcp_1g25`) and run r47 (`vcp_compact`).
 
 | Target | Specification | `vcp` | `vcp_1g25` | `vcp_compact` | Source |
 |---|---|---|---|---|---|
-| Setup, both modes, SS and FF | slack >= 0 | +38.6 ps (functional, SS) | +26.7 ps | +26.2 ps | sign-off |
-| Hold, both modes, SS and FF | slack >= 0 | +14.4 ps (FF) | +13.5 ps | +13.4 ps | sign-off |
-| Clock skew over both clocks, from the ports | <= 60 ps | 42.1 ps SS, 27.9 ps FF | 39.4, 23.8 ps | 57.7, 33.9 ps | own skew check |
-| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 59.8 / 48.7 ps, 36.7 ps TT | 61.8 / 57.3, 36.8 ps | 61.9 / 55.5, 39.9 ps | own clock slew check, sign-off |
-| SLVT share of cells | <= 32 % | 2.9 % of 54,373 | 10.1 % of 55,436 | 3.3 % of 54,647 | own SLVT check |
+| Setup, both modes, SS and FF | slack >= 0 | +33.8 ps (functional, SS) | +25.1 ps | +30.4 ps | sign-off |
+| Hold, both modes, SS and FF | slack >= 0 | +13.0 ps (FF) | +12.0 ps | +11.8 ps | sign-off |
+| Clock skew over both clocks, from the ports | <= 60 ps | 38.6 ps SS, 27.9 ps FF | 39.3, 24.7 ps | 42.5, 31.4 ps | own skew check |
+| Clock transition | <= 72 ps at SS and FF, <= 60 ps at TT | 68.7 / 50.9 ps, 36.3 ps TT | 68.6 / 58.5, 37.3 ps | 70.0 / 46.5, 38.2 ps | own clock slew check, sign-off |
+| SLVT share of cells | <= 32 % | 2.8 % of 54,271 | 6.8 % of 55,184 | 3.8 % of 54,471 | own SLVT check |
 | Static IR drop per rail | <= 3 % | VDD 2.42 %, VSS 1.90 % | 2.71, 2.14 % | 1.41, 0.92 % | sign-off, on the SRAM estimates |
 | Workload throughput | >= 75 % | 99.86 % | 99.86 % | 99.86 % | bench in sign-off |
-| Stall slack at SS and FF, no exception | > 0 | +74.3 / +442.3 ps | +93.4 / +396.1 ps | +68.6 / +430.1 ps | own stall and broadcast report |
-| Broadcast slack at SS and FF, no exception | > 0 | +122.4 / +497.7 ps | +103.2 / +421.1 ps | +95.2 / +481.6 ps | own stall and broadcast report |
+| Stall slack at SS and FF, no exception | > 0 | +86.8 / +452.1 ps | +60.7 / +383.8 ps | +114.2 / +431.1 ps | own stall and broadcast report |
+| Broadcast slack at SS and FF, no exception | > 0 | +102.3 / +487.7 ps | +98.9 / +422.8 ps | +104.4 / +488.4 ps | own stall and broadcast report |
 | Outline | L; 38,330 um2, 34,475 um2 for `vcp_compact` | 38,329 um2 | 38,329 um2 | 34,461.5 um2 | sign-off goals |
-| Utilization over the L | 62 % frozen; 70 % or more for `vcp_compact` | 63.7 % final | 64.2 % final | 70.1 % at the floorplan, 72.3 % final | own floorplan check |
+| Utilization over the L | 62 % frozen; 70 % or more for `vcp_compact` | 63.7 % final | 64.1 % final | 70.1 % at the floorplan, 72.2 % final | own floorplan check |
 | Slew, capacitance, router, DRC, LVS | limits, clean | 0 over, 0 violations, pass | the same | the same | sign-off |
 | Hand-off views | GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC, pin order | models within 1.0 ps of STA, LEF routes all 1,084 pins | the same | the same | own view and LEF checks |
 
@@ -81,18 +86,18 @@ it is a goal in the level's configuration, and the others are own checks.
 | Figure | Goal | `vcp` | `vcp_1g25` | `vcp_compact` |
 |---|---|---|---|---|
 | Sign-off | PASS | PASS, 10 of 10 goals | PASS, 9 of 9 goals | 27 groups pass, goals 8 of 9 |
-| Setup / hold at sign-off | at least +20 / +8 ps | +38.6 / +14.4 ps | +26.7 / +13.5 ps | +26.2 / +13.4 ps |
-| Standard-cell power on the workload at TT | at most 28.11, 31.70 and 25.10 mW | 25.08 mW | 30.12 mW | **25.89 mW, missed** |
-| Standard-cell leakage at TT | at most 30.05 uW for `vcp` and `vcp_compact` | 25.9 uW | 75.3 uW, reported | 28.5 uW |
-| Hold buffers and port delay cells | `vcp` at most 1,000 | **1,071, missed** | 1,210, reported | 1,088, reported |
-| Skew from the ports, SS and FF | at most 50 ps | 42.1, 27.9 ps | 39.4, 23.8 ps | **57.7 ps at SS, missed**; 33.9 ps |
-| Bank lead, every bank, SS / FF | 18 to 35 (30 at 800 ps) / 9.6 to 35 ps | 20.5 to 29.5 / 10.9 to 19.0 ps | 19.0 to 24.8 / **9.2** to 14.9 ps, missed | 21.1 to 34.2 / 11.7 to 18.2 ps |
-| `axi_clk` offset from the `clk` mean, SS / FF | within 10 ps | +2.4 / +0.8 ps | +3.0 / +1.0 ps | +4.4 / +2.3 ps |
-| First global-route overflow | below 1,521 tracks | 715 | 877 | 1,417 |
+| Setup / hold at sign-off | at least +20 / +8 ps | +33.8 / +13.0 ps | +25.1 / +12.0 ps | +30.4 / +11.8 ps |
+| Standard-cell power on the workload at TT | at most 28.11, 31.70 and 25.10 mW | 25.06 mW | 29.70 mW | **25.74 mW, missed** |
+| Standard-cell leakage at TT | at most 30.05 uW for `vcp` and `vcp_compact` | 25.2 uW | 50.3 uW, reported | **31.1 uW, missed** |
+| Hold buffers and port delay cells | `vcp` at most 1,000 | **1,026, missed** | 1,174, reported | 959, reported |
+| Skew from the ports, SS and FF | at most 50 ps | 38.6, 27.9 ps | 39.3, 24.7 ps | 42.5, 31.4 ps |
+| Bank lead, every bank, SS / FF | 18 to 35 (30 at 800 ps) / 9.6 to 35 ps | 20.6 to 27.4 / 10.6 to 18.2 ps | 22.9 to 27.1 / 12.2 to 15.5 ps | 20.0 to 27.9 / 11.2 to 18.5 ps |
+| `axi_clk` offset from the `clk` mean, SS / FF | within 10 ps | +0.4 / +0.2 ps | +3.7 / +2.0 ps | -0.5 / +1.1 ps |
+| First global-route overflow | below 1,521 tracks | 761 | 848 | 811 |
 | Router violations | 0 | 0 | 0 | 0 |
 | Free choice and workload throughput | 77.31 and 99.86 % | 77.31, 99.86 % | the same | the same |
 | Footprint | `vcp_1g25` equal to `vcp`; `vcp_compact` with the pin names, sides and order of `vcp` | reference | equal in every pin and every window's obstruction | names, sides and order equal |
-| Clock at the ports | one cluster target for every level | 290 ps at SS and 178 ps at FF: all 48 windows of the three levels hold, the nearest by 9.5 ps | | |
+| Clock at the ports | one cluster target for every level | 290 ps at SS and 178 ps at FF: all 48 windows of the three levels hold, the nearest by 3.6 ps | | |
 | Coverage, mutants | no lower than release 1.4 | 99.81 / 99.59 %, 30 of 30, 19 of 20 | the same | the same |
 
 ## Closed and open
@@ -106,30 +111,32 @@ r40), one cluster clock target serves every level (record r41, Integration
 Notes, section 3.1), the ECO repairs hold to the derived margin of 16 ps and
 setup to the goal of every level, each level records its ten worst paths
 beside the flow's slack (record r41 traces r39's +19.4 ps of `vcp_1g25`),
-every own check has a bad input that it fails, the constraints stop without
-a level, and the router's options stand in [tools/](tools/README.rst)
-alone. Open are the four goals of [signoff/pending](signoff/pending) above,
-each after one attempt, and the release run of `vcp_compact`.
+every own check has a bad input that it fails at every level, the
+constraints stop without a level, and the router's options stand in
+[tools/](tools/README.rst) alone. After the trials of record r45 the skew of
+`vcp_compact` (57.7 ps in r44) and the FF lead of bank 2 of `vcp_1g25`
+(9.2 ps in r43) are within their goals. Open are the goals of
+[signoff/pending](signoff/pending) above: the power of `vcp_compact` after
+five measured attempts, the hold cells of `vcp` after three, and the
+leakage of `vcp_compact`, newly over its goal, after none.
 
 ## Weaknesses
 
 The following weaknesses hold. Those of earlier releases are in
 [doc/releases.rst](doc/releases.rst).
 
-- `vcp_compact`'s clock tree over the 242 um tall L spreads the registers
-  over 43 ps at SS and takes 0.37 mW more than that of `vcp`, and no tree
-  setting was tried against it; a recovery margin of 30 ps instead of
-  40 ps saved 0.03 mW.
-- Its finer power mesh (8.1 um) raised the placement probe on every seed,
-  and the first global route keeps 104 tracks below the goal.
-- `make signoff` of r43 could not sign off `vcp_compact`, which was built
-  and signed off again at a later commit (r44); the layouts of `vcp` and
-  `vcp_1g25` were not built again at that commit, whose changes leave them
-  unchanged by construction (record r43, section 4).
-- The bank lead of each bank is set by the tree net it taps, and the ECO's
-  trim by buffer size cannot move a bank that taps too early or too late
-  (one bank of `vcp_1g25` in r43).
-- The hold margin of 16 ps costs `vcp` 168 hold cells over r39.
+- The standard-cell power of `vcp_compact` moves by up to 0.6 mW from one
+  placement to another at the same settings (25.107 to 25.825 mW over the
+  trials of record r45), with the number of clock buffers that its
+  registers' spread asks; no setting was found that holds it under the goal.
+- The release's `vcp_compact` was built at a later commit than `vcp` and
+  `vcp_1g25` (r47 from r46's routed database); their layouts were not built
+  again at that commit, whose trim chose the same buffers on their routed
+  databases.
+- The worst clock slew of every level now lies at a bank clock buffer, 68.6
+  to 70.0 ps at SS against the limit of 72 ps, since the trim may take the
+  x6f size.
+- The hold margin of 16 ps costs `vcp` 123 hold cells over r39.
 - The ECO's route of the recovered cells can take more than the recovery
   margin from a path, which a second setup round on the extracted wires
   makes up.
@@ -138,11 +145,6 @@ The following weaknesses hold. Those of earlier releases are in
 - Power, IR drop and the paths into the SRAMs rest on estimates, and the
   equivalence proofs hold scan off.
 - CI runs no DRC, LVS or antenna check, which only `make signoff` runs.
-- Four bad inputs of `make check-cases` edit `vcp`'s strip, rail and pin
-  coordinates and match nothing of `vcp_compact`, whose floorplan, grid and
-  pin checks therefore have no bad input of their own; one case of
-  `vcp_1g25` fails its pattern because of the listed bank lead (record r43,
-  section 3).
 
 ## Rebuilding
 
@@ -152,8 +154,8 @@ may be a link to a cache folder, and the flow starts from an empty one.
 Release 1.5 is rebuilt with `make -j3 signoff SIGNOFF_FLAGS=--record
 RECORD_RUN=rNN SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=3` in a clean checkout, which
 lays out the three levels side by side, runs their sign-off side by side
-and then every own check and the comparisons between levels (98 minutes in
-r43, and 63 minutes for `vcp_compact` alone in r44). Earlier releases are
+and then every own check and the comparisons between levels (123 minutes in
+r46, and 65 minutes for `vcp_compact` alone from the routed database in r47). Earlier releases are
 rebuilt in a clean checkout of their commit: release 1.4 from commit
 dcfa5ba, release 1.3 from commit 243f4d3, releases 1.2 and 1.1 from commit
 e7b415a and release 1.0 from commit eb57e4e (commands in
@@ -166,7 +168,7 @@ The make targets are listed in the following table. `GRADE` names the level
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 7.8 minutes at commit 4bdb8e8 on an idle machine, record r43, section 7) |
+| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 11.0 minutes at commit 9137f77 beside two sign-off runs, record r46, section 7; 7.8 minutes at 4bdb8e8 on an idle machine, record r43) |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make probe-route` | the placer's own global route of the placed design, with the congestion map |
