@@ -56,12 +56,24 @@ module vcp_issue
 
   assign open = ~stall & (block == 2'd0);
 
-  // Head ages count bank conflicts in unstalled cycles, and at 8 lanes only
-  // in the cycles where the spacing allows a pick.
+  // Head ages count bank conflicts in unstalled cycles, and at 8 lanes in
+  // all of them but the spacing cycle that follows a pick or an aged load's
+  // cycle. Cycles held by same-bank serialization count. spaced tells whether
+  // the last unstalled cycle picked or reserved for an aged load.
   if (PASSES == 1) begin : g_count_unstalled
     assign counting = ~stall;
-  end else begin : g_count_open
-    assign counting = open;
+  end else begin : g_count_spaced
+    logic spaced;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        spaced <= 1'b0;
+      end else if (!stall) begin
+        spaced <= (issue != 8'd0) | load_reserve;
+      end
+    end
+
+    assign counting = ~stall & ~spaced;
   end
 
   // ---------------------------------------------------------------------------
