@@ -271,7 +271,9 @@ include scripts/power.mk
 
 # SIGNOFF_FLAGS takes --record or --release. A record run is named in
 # RECORD_RUN, which goes into the run column of runs/signoff.csv with the
-# commit of the build.
+# commit of the build (marked dirty where files other than the record, which
+# the run itself rewrites, differ from it). Each level's rows must equal the
+# figures of its report in build/signoff.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_FLAGS  ?=
 SIGNOFF_CONFIG := signoff/$(GRADE).toml
@@ -299,8 +301,10 @@ signoff: layouts
 	    status=$$?; [ $$status -eq 0 ] || status=1; \
 	    for grade in $(GRADES); do echo "== $$grade"; grep -E '^SIGNOFF|^[a-z_]+( [a-z]+)?: (PASS|FAIL)|Error' build/signoff_$$grade.log; done; \
 	    $(MAKE) -k compare-footprints compare-pin-order check-designs check-cluster-clock || status=1; \
-	    $(if $(filter --record,$(SIGNOFF_FLAGS)),python3 scripts/signoff_runs.py runs/signoff.csv --run $(RECORD_RUN) \
-	        --commit $$(git describe --always --dirty --abbrev=7) --names $(GRADES) || status=1;) \
+	    $(if $(filter --record,$(SIGNOFF_FLAGS)),commit=$$(git rev-parse --short=7 HEAD); \
+	        [ -z "$$(git status --porcelain -- . ':!runs/signoff.csv')" ] || commit=$$commit-dirty; \
+	        python3 scripts/signoff_runs.py runs/signoff.csv --run $(RECORD_RUN) \
+	        --commit $$commit --names $(GRADES) --reports build/signoff || status=1;) \
 	    echo "signoff: $(words $(GRADES)) levels done, exit $$status"; exit $$status
 
 layouts: $(addprefix layout-,$(GRADES))

@@ -860,3 +860,30 @@ setup-floor-whatif: $(BUILD_DIR)/$(WHATIF_STAGE).odb $(BUILD_DIR)/$(WHATIF_STAGE
 	    status=$$?; grep -E '^whatif ' $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log; \
 	    [ $$status -eq 0 ] && grep -q '^setup_floor_whatif: done' $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log || \
 	    { echo "setup_floor_whatif: FAIL see $(CHECKS)/setup_floor_whatif_$(WHATIF_STAGE).log"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Run and commit columns of the sign-off record
+# ------------------------------------------------------------------------------
+
+# Bad inputs: a record whose vcp rows hold figures other than the run's
+# report (an earlier run's values), and a record that already has run and
+# commit columns, so that no sign-off run with --record wrote it. The record
+# with the report's own figures must pass.
+SIGNOFF_RUNS_CASE := $(CASES)/signoff_runs
+SIGNOFF_RUNS_ARGS := --run r0 --commit 0000000 --names vcp --reports tests/cases/signoff_runs \
+                     --previous tests/cases/signoff_runs/record_own.csv
+
+case-signoff-runs: scripts/signoff_runs.py | $(CASES)
+	@mkdir -p $(SIGNOFF_RUNS_CASE)
+	@for input in own stale labelled; do cp tests/cases/signoff_runs/record_$$input.csv $(SIGNOFF_RUNS_CASE)/; done
+	@python3 scripts/signoff_runs.py $(SIGNOFF_RUNS_CASE)/record_own.csv $(SIGNOFF_RUNS_ARGS) \
+	    > $(SIGNOFF_RUNS_CASE)/own.log 2>&1 || \
+	    { echo "case-signoff-runs: FAIL the record with the report's own figures failed, see $(SIGNOFF_RUNS_CASE)/own.log"; exit 1; }
+	@python3 scripts/signoff_runs.py $(SIGNOFF_RUNS_CASE)/record_labelled.csv $(SIGNOFF_RUNS_ARGS) \
+	    > $(SIGNOFF_RUNS_CASE)/labelled.log 2>&1; \
+	    $(call expect_failure,case-signoff-runs-labelled,$(SIGNOFF_RUNS_CASE)/labelled.log,signoff_runs: FAIL .* has the columns name.figure.value.run.commit)
+	@python3 scripts/signoff_runs.py $(SIGNOFF_RUNS_CASE)/record_stale.csv $(SIGNOFF_RUNS_ARGS) \
+	    > $(SIGNOFF_RUNS_CASE)/stale.log 2>&1; \
+	    $(call expect_failure,case-signoff-runs,$(SIGNOFF_RUNS_CASE)/stale.log,signoff_runs: FAIL vcp cell_area_um2: 8213.58 in .*record_stale.csv. 8210.41 in)
+
+CHECK_CASES += case-signoff-runs
