@@ -110,7 +110,10 @@ four consecutive cycles.
 
 Each accepted operation is executed and retires once, in the order in which
 core c pushed it, unless ``rst_n`` discards it (section 9). Operations of
-different cores issue in an order set by the scheduler, which is free.
+different cores issue in an order set by the scheduler, which is free. An
+operation taken at edge E can be picked at the earliest in the cycle that ends
+at edge E+2. When it passes the queue macro it reaches its head later, by a
+time that is free.
 
 3.3 Retire and credits
 ----------------------
@@ -291,11 +294,17 @@ The register fields are defined as follows:
   in two or three fields adds no read edge, so it causes no such cycle.
 * STALL[c] counts the cycles in which the global stall is asserted while the
   last stage holds an operation of core c.
+* LDERR counts a load beat whose ``ld_reg`` differed from the ``vd`` of its
+  load. A beat taken at edge b is counted at edge b+3.
 * The counters are 32 bits wide and wrap. They belong to ``clk`` and are reset
   by ``rst_n``.
-* STATUS follows the block through two ``clk`` registers. A push of core c
-  taken at ``clk`` edge E clears bit c at edge E+2, and a core that has become
-  idle shows as idle two edges later in the same way.
+* Bits 7:0 of STATUS follow the block through two ``clk`` registers. A push
+  of core c taken at ``clk`` edge E clears bit c at edge E+2, and a core that
+  has become idle shows as idle two edges later in the same way. Bit 8 passes
+  one register, because the stall is formed within the cycle from registers,
+  so a read with its AR transfer at ``clk`` edge Q (section 6) shows the
+  stall of the cycle that ends at edge Q+2, the last cycle that the STALL
+  counters of the same read include.
 
 6 AXI4-Lite transfers
 =====================
@@ -307,7 +316,10 @@ A write needs an address transfer (AW) and a data transfer (W), which may come
 in either order or at the same edge. The write is accepted at the edge of the
 later of the two. The register is written at the next ``axi_clk`` edge, its
 value takes effect in the ``clk`` domain one ``clk`` edge later, and
-``axi_bvalid`` rises at the second ``axi_clk`` edge after the acceptance.
+``axi_bvalid`` rises at the second ``axi_clk`` edge after the acceptance. A
+CLEAR accepted at ``clk`` edge T zeroes its counters at edge T+4, the edge at
+which ``axi_bvalid`` rises, so an event of the cycle that ends at T+4 is
+cleared and a later one counts.
 ``axi_awready`` and ``axi_wready`` stay low for a transfer already made until
 the response has been taken. A read is accepted at its AR transfer, and
 ``axi_rvalid`` rises with the data at the second ``axi_clk`` edge after it.

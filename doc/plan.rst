@@ -248,7 +248,7 @@ QMUL    8000    8000    ..      40000000      7FFF    -1 x -1 saturates
 QMUL    0001    4000    ..      00004000      0000    tie, q = 0 even, kept
 QMUL    0003    4000    ..      0000C000      0002    tie, q = 1 odd, rounded up
 QMUL    FFFF    4000    ..      FFFFC000      0000    tie, q = -1 odd, rounded up
-QMUL    FFFD    4000    ..      FFFF4000      FFFE    tie, q = -3 odd, rounded up
+QMUL    FFFD    4000    ..      FFFF4000      FFFE    tie, q = -2 even, kept
 QMUL    0001    4001    ..      00004001      0001    above the tie
 QMADD   0001    4000    0001    0000C000      0002    tie with c, q = 1 odd
 QMADD   7FFF    7FFF    7FFF    7FFE8001      7FFF    positive saturation
@@ -286,8 +286,8 @@ The register file keeps the ``vd`` of each core's issued loads in a load
 order queue of eight entries (``LOAD_FIFO_DEPTH``), oldest first, so that
 load data fills the oldest of them (section 6.5). The entries, 384
 registers in all, are written as a load of the core leaves the issue
-register, in the first unstalled cycle after it issues, and each core's
-entries are clocked through a clock gate enabled by that write alone. The power analysis of release 1.2
+register, in the first unstalled cycle after it issues, and an entry leaves
+the queue at the edge after its beat is taken. Each core's entries are clocked through a clock gate enabled by that write alone. The power analysis of release 1.2
 (run r27) found these entries changing in under 1 % of the workload's
 cycles, while their clock pins, then clocked in every cycle, took 0.52 mW
 (section 17.6). The counts and pointers of the queues are reset and are not
@@ -357,6 +357,7 @@ A queue head is ready in a cycle when all of the following hold:
 * issue is not blocked by same-bank serialization (section 6.3) or by an aged
   load (section 6.5)
 * no head is starved, or this head is starved (section 6.6)
+* for a LOAD, its core's load order queue holds at most six entries
 
 The core enable takes no part in readiness (section 6.7). A bank is not free at
 an edge when a reserved write (of an operation or an aged load) falls there.
@@ -365,11 +366,11 @@ one register-to-register loop of one cycle.
 
 The scoreboard holds a busy bit for each of the 64 registers of each core. A
 bit is set when an operation that writes the register issues, and cleared at
-its register write or load write (sections 5 and 6.5). Each core's row is
-clocked through a clock gate of its own, enabled in reset and in the cycles
-that set or clear one of its bits. The set comes from the pick of the same
-cycle, so the gate's enable lies on the pick loop and is timed by the
-clock-gating check. The power analysis of release 1.2 (run r27) found the
+its register write, or at the edge after its load write (sections 5 and 6.5).
+Each core's row is clocked through a clock gate of its own, enabled in reset
+and in the cycles that set or clear one of its bits. The set comes from the
+pick of the same cycle, so the gate's enable lies on the pick loop and is
+timed by the clock-gating check. The power analysis of release 1.2 (run r27) found the
 busy bits changing in under 1 % of the workload's cycles, while their clock
 pins, then clocked in every cycle, took 0.70 mW (section 17.6). The gate
 adds no cycle, and readiness sees the same busy bits as without it.
@@ -382,7 +383,8 @@ all heads (section 6.5). Otherwise a ready head is picked by weighted
 round-robin over the cores in the order 0 to 7. The arbitration state is the
 core last picked (g) and the number of its consecutive picks (k). It changes
 only when an operation is picked, and it is not moved by a stalled cycle or an
-aged-load cycle.
+aged-load cycle. ``rst_n`` sets g to 7 and k above every weight, so the first
+pick goes to the first ready core in the order 0 to 7.
 
 If core g is ready and k is at most WEIGHT[g], core g is picked again and k
 increases by one. Otherwise the first ready core in the order g+1, g+2 and so on,
@@ -420,8 +422,11 @@ to the same bank, or whose write slot is already reserved, is not ready.
 ------------------------------
 
 Accepted load data waits in a two-entry load buffer, written in any order
-between cores. An entry is written to its bank at any edge where that bank is
-neither read nor written by an operation. The data of core c fills the oldest
+between cores. An entry is written to its bank at the first unstalled edge,
+from the second after its beat, at which that bank is neither read nor written
+by an operation, one entry an edge, a reserved entry first and otherwise the
+older. The busy bit of its register clears at the edge after the load write,
+also when that edge ends a stalled cycle. The data of core c fills the oldest
 load of core c that has issued and has no data yet, and the write goes to that
 load's ``vd`` whatever the tag ``ld_reg`` holds.
 
@@ -429,8 +434,10 @@ A load entry that has waited 16 unstalled cycles is aged. In the next cycle in
 which the scheduler could issue, it picks no operation. It reserves instead the
 write slot that an operation picked in that cycle would take (the edge ending
 cycle t+6, or t+7 at 8 lanes) for the load's bank, and the load is written at
-that edge. Later heads avoid that bank there like any reserved write. A cycle
-in which issue is blocked by same-bank serialization cannot issue, so the slot
+that edge at the latest. An aged entry can be written before its reserved
+edge, which then stays reserved. At 8 lanes the aged load's cycle counts as a
+pick for the spacing. Later heads avoid that bank there like any reserved
+write. A cycle in which issue is blocked by same-bank serialization cannot issue, so the slot
 reserved for the load is always free.
 
 This bounds the wait of a load. At 16 lanes an entry ages after 16 cycles,
@@ -491,8 +498,8 @@ freezes the following:
 * the pipeline registers from IS to WB and the 8-lane half-pass state
 * the pick, so that no busy bit is set, no head pops and the arbitration state
   does not move
-* busy-bit clears, the write reservations, the same-bank block, the head ages
-  and the load wait counts
+* busy-bit clears of operations, the write reservations, the same-bank block,
+  the head ages and the load wait counts
 * the load buffer, whose entries are not written
 * the banks, whose chip enables are held low
 
