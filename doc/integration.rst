@@ -38,13 +38,13 @@ Build folder                                ``build/vcp/``   ``build/vcp_1g25/``
 ==========================================  ===============  ===================  ======================
 
 Each measured figure in these notes names its run. The generated tables of
-sections 3.1 and 6.1 and the port windows come from the release runs of
-release 1.5, r46 for the two grades and r47 for ``vcp_compact``. The
+sections 3.1 and 6.1 and the port windows come from the release run of
+release 1.5, r48, for every level. The
 insertion delays by sink group, the bank leads and the ``axi_clk`` offsets
 of section 3 are those of run r39, the release run of release 1.4, whose
 floorplan and flow the grades keep but for the ECO's margins (Design
-Specification, section 8.2); record r46 gives those of release 1.5. The
-other measured figures are given in the records of runs r39 and r46 and
+Specification, section 8.2); record r48 gives those of release 1.5. The
+other measured figures are given in the records of runs r39 and r48 and
 in the repository's README.
 
 The ports, transfers, registers and the cluster's obligations are given in the
@@ -265,10 +265,10 @@ for the AXI4-Lite ports.
 The references of the final layout of ``vcp`` are given in the following
 table.
 
-.. begin generated table clock-reference: scripts/port_clocks_table.py, run r46
+.. begin generated table clock-reference: scripts/port_clocks_table.py, run r48
 
 ==================  ======  ================  ==========================
-Clock (run r46)     Corner  Mean arrival      Reference register, early
+Clock (run r48)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
 ``clk``             SS      261.1             238.5 to 283.6
@@ -282,10 +282,10 @@ Clock (run r46)     Corner  Mean arrival      Reference register, early
 The references of the final layout of ``vcp_1g25`` are given in the
 following table.
 
-.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run r46
+.. begin generated table clock-reference-vcp_1g25: scripts/port_clocks_table.py, run r48
 
 ==================  ======  ================  ==========================
-Clock (run r46)     Corner  Mean arrival      Reference register, early
+Clock (run r48)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
 ``clk``             SS      296.7             272.6 to 320.7
@@ -299,10 +299,10 @@ Clock (run r46)     Corner  Mean arrival      Reference register, early
 The references of the final layout of ``vcp_compact`` are given in the
 following table.
 
-.. begin generated table clock-reference-vcp_compact: scripts/port_clocks_table.py, run r47
+.. begin generated table clock-reference-vcp_compact: scripts/port_clocks_table.py, run r48
 
 ==================  ======  ================  ==========================
-Clock (run r47)     Corner  Mean arrival      Reference register, early
+Clock (run r48)     Corner  Mean arrival      Reference register, early
                             (ps)              and late (ps)
 ==================  ======  ================  ==========================
 ``clk``             SS      276.9             254.6 to 299.3
@@ -326,10 +326,10 @@ and the upper bound its late arrival, at each corner.
 The windows of ``vcp`` are given in the following table, beside the range of
 clock arrival at the block's registers behind each group.
 
-.. begin generated table port-clocks: scripts/port_clocks_table.py, run r46
+.. begin generated table port-clocks: scripts/port_clocks_table.py, run r48
 
 ==================  ======  ===============  =============  ================
-Ports (run r46)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r48)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
 ``core_*`` inputs   SS      247.2 to 271.4   54.4, 52.9     185.7 to 337.9
@@ -355,10 +355,10 @@ Ports (run r46)     Corner  Port registers   Slack, setup   Cluster
 The windows of ``vcp_1g25`` are given in the following table, in the same
 form.
 
-.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run r46
+.. begin generated table port-clocks-vcp_1g25: scripts/port_clocks_table.py, run r48
 
 ==================  ======  ===============  =============  ================
-Ports (run r46)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r48)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
 ``core_*`` inputs   SS      282.3 to 305.7   26.7, 39.1     233.5 to 347.4
@@ -384,10 +384,10 @@ Ports (run r46)     Corner  Port registers   Slack, setup   Cluster
 The windows of ``vcp_compact`` are given in the following table, in the same
 form.
 
-.. begin generated table port-clocks-vcp_compact: scripts/port_clocks_table.py, run r47
+.. begin generated table port-clocks-vcp_compact: scripts/port_clocks_table.py, run r48
 
 ==================  ======  ===============  =============  ================
-Ports (run r47)     Corner  Port registers   Slack, setup   Cluster
+Ports (run r48)     Corner  Port registers   Slack, setup   Cluster
                             (ps)             and hold (ps)  register (ps)
 ==================  ======  ===============  =============  ================
 ``core_*`` inputs   SS      262.9 to 289.3   45.7, 41.7     212.9 to 345.0
@@ -412,7 +412,7 @@ Ports (run r47)     Corner  Port registers   Slack, setup   Cluster
 
 The narrowest windows lie at SS, at the load inputs of ``vcp`` and
 ``vcp_compact`` and at the core inputs of ``vcp_1g25``, as the following
-table gives from runs r46 and r47. In release 1.0 (run
+table gives from run r48. In release 1.0 (run
 r24) the hold slack at the core and load inputs at FF was 4.5 and 5.4 ps,
 because its core port registers were clocked late, behind their port clock
 gates at the west edge.
@@ -430,7 +430,7 @@ One clock target serves the cluster's registers on these paths for every
 level: 290 ps at SS and 178 ps at FF after the edge at the block's clock
 port, for ``clk`` and ``axi_clk`` alike. At that target every window of
 the three levels holds, 48 in all, the nearest with 3.6 ps to spare
-(``vcp``, ``ld_*`` inputs at SS, runs r46 and r47), so one cluster
+(``vcp``, ``ld_*`` inputs at SS, run r48), so one cluster
 floorplan and clock serve either grade and the derivative. The mean
 register arrivals at SS differ by more than that margin (261.1, 296.7 and
 276.9 ps for ``clk``),
@@ -507,8 +507,8 @@ Standard cells                    25.10 mW, sign-off,       30.28 mW, sign-off,
 ================================  ========================  ========================
 
 In release 1.5 sign-off gives 25.06 mW of standard cells for ``vcp`` and
-29.70 mW for ``vcp_1g25`` (run r46), and 25.74 mW for ``vcp_compact`` (run
-r47), and the worst static drop on VDD and VSS is 2.42 and 1.90 %, 2.71
+29.70 mW for ``vcp_1g25`` and 25.74 mW for ``vcp_compact`` (run r48),
+and the worst static drop on VDD and VSS is 2.42 and 1.90 %, 2.71
 and 2.14 %, and 1.41 and 0.92 %. ``vcp_compact``'s M8 and M9 straps repeat
 every 8.1 um instead of 10.8 um (Design Specification, section 19.5).
 
@@ -573,10 +573,10 @@ as the constraints assume, to the tester's clock edge at the ``clk`` or
 ``axi_clk`` port. They include the 27 ps setup and 8 ps hold uncertainty and
 the 5% derate. The figures of ``vcp`` are given in the following table.
 
-.. begin generated table scan-enable: scripts/port_clocks_table.py, run r46
+.. begin generated table scan-enable: scripts/port_clocks_table.py, run r48
 
 ========================================  ==========  ==========
-Figure, run r46 (ps)                      SS          FF
+Figure, run r48 (ps)                      SS          FF
 ========================================  ==========  ==========
 Port to SE pin, latest                    1185.1      597.4
 Port to SE pin, earliest                  81.6        45.1
@@ -589,10 +589,10 @@ Hold after the capture edge               223.4       139.1
 
 The figures of ``vcp_1g25`` are given in the following table.
 
-.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run r46
+.. begin generated table scan-enable-vcp_1g25: scripts/port_clocks_table.py, run r48
 
 ========================================  ==========  ==========
-Figure, run r46 (ps)                      SS          FF
+Figure, run r48 (ps)                      SS          FF
 ========================================  ==========  ==========
 Port to SE pin, latest                    1169.4      589.3
 Port to SE pin, earliest                  104.6       58.0
@@ -605,10 +605,10 @@ Hold after the capture edge               228.6       150.9
 
 The same figures of ``vcp_compact`` are given in the following table.
 
-.. begin generated table scan-enable-vcp_compact: scripts/port_clocks_table.py, run r47
+.. begin generated table scan-enable-vcp_compact: scripts/port_clocks_table.py, run r48
 
 ========================================  ==========  ==========
-Figure, run r47 (ps)                      SS          FF
+Figure, run r48 (ps)                      SS          FF
 ========================================  ==========  ==========
 Port to SE pin, latest                    1135.4      588.7
 Port to SE pin, earliest                  109.1       54.9
@@ -668,21 +668,20 @@ file names, and the macro is named ``vcp`` in each, so a top reads the views
 of one level only. Each level's constraints are resolved for its own period
 and budgets, and its Liberty models and SPEF come from its own layout. The
 folders of the levels are given in the following table, with the release
-runs that built them (``vcp_compact``'s views of release 1.5 come from run
-r47).
+runs that built them.
 
 ===============  ================================  =============================  ==================
 Level            Command                           Folder                         Release runs
 ===============  ================================  =============================  ==================
 ``vcp``          ``make views``                    ``build/vcp/views/``           r33 (release 1.3),
                                                                                   r39 (release 1.4),
-                                                                                  r46 (release 1.5)
+                                                                                  r48 (release 1.5)
 ``vcp_1g25``     ``make views GRADE=vcp_1g25``     ``build/vcp_1g25/views/``      r39 (release 1.4),
-                                                                                  r46 (release 1.5)
-``vcp_compact``  ``make views GRADE=vcp_compact``  ``build/vcp_compact/views/``   r47 (release 1.5)
+                                                                                  r48 (release 1.5)
+``vcp_compact``  ``make views GRADE=vcp_compact``  ``build/vcp_compact/views/``   r48 (release 1.5)
 ===============  ================================  =============================  ==================
 
-The tables of sections 3.1 and 6.1 come from runs r46 and r47, counted
+The tables of sections 3.1 and 6.1 come from run r48, counted
 from the clock ports. The views of releases 1.2 and 1.1 are rebuilt at
 commit e7b415a, which writes them into ``build/vcp_eco/views`` and
 ``build/vcp/views``. The narrowest port window of ``vcp`` is 109.4 ps at SS

@@ -49,3 +49,6 @@ r46_release_vcp,2026-12-26,c697849,sign-off (PASS),33.8,0.0,13.0,761,,0,8210.4,5
 r46_release_vcp_1g25,2026-12-26,c697849,sign-off (PASS),25.1,0.0,12.0,848,,0,8331.1,55184
 r46_release_vcp_compact,2026-12-26,c697849,sign-off (OPEN goals: standard-cell power); own clock slew check FAIL,35.1,0.0,11.7,811,,0,8213.0,54478
 r47_compact,2026-12-26,9137f77,sign-off (OPEN goals: standard-cell power),30.4,0.0,11.8,811,,0,8214.3,54471
+r48_release_vcp,2026-12-26,6cb4c0f,sign-off (PASS),33.8,0.0,13.0,761,,0,8210.4,54271
+r48_release_vcp_1g25,2026-12-26,6cb4c0f,sign-off (PASS),25.1,0.0,12.0,848,,0,8331.1,55184
+r48_release_vcp_compact,2026-12-26,6cb4c0f,sign-off (OPEN goals: standard-cell power),30.4,0.0,11.8,811,,0,8214.3,54471

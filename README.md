@@ -18,51 +18,48 @@ one RTL:
   242.1 um, 10.1 % smaller, with the DMA engine's notch kept at its size and
   the pin names, sides and order of `vcp`.
 
-<img src="runs/r47_final_vcp_compact.png" alt="vcp_compact layout of release 1.5, run r47" width="280">
+<img src="runs/r48_final_vcp_compact.png" alt="vcp_compact layout of release 1.5, run r48" width="280">
 
 In `vcp_compact` the west column of five banks and the east column of three
 below the notch face one channel, where the operand selection, the lanes
 and write-back stand, and both queue macros stand in its upper part beside
-the issue logic. The picture shows `vcp_compact` in run r47
-([`vcp`](runs/r46_final_vcp.png) and
-[`vcp_1g25`](runs/r46_final_vcp_1g25.png) in run r46).
+the issue logic. The picture shows `vcp_compact` in run r48
+([`vcp`](runs/r48_final_vcp.png) and
+[`vcp_1g25`](runs/r48_final_vcp_1g25.png) in the same run).
 
 ## Status
 
 **Release 1.5: sign-off passes `vcp` and `vcp_1g25` with every goal, and
 passes every group of `vcp_compact` but its goals, of which it misses one,
 the standard-cell power (25.74 mW against 25.10 mW). `vcp_compact` is
-therefore not signed off.** Run r46 is a clean `make -j3 signoff
-SIGNOFF_FLAGS=--record RECORD_RUN=r46 SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=3` of
-the three levels at commit c697849 from an empty build folder. It gave
-SIGNOFF PASS with 28 groups at `vcp` (10 of 10 goals) and `vcp_1g25` (9 of
-9 goals). At `vcp_compact` the own clock slew check read 82.1 ps at SS at
-one bank's clock buffer, a small size that the tree stage had chosen and
-the ECO's trim had kept unchecked. The trim was mended (commit 9137f77),
-and run r47 rebuilt `vcp_compact` at that commit from r46's routed database,
-the first stage that the change touches, with `make GRADE=vcp_compact
-signoff-grade SIGNOFF_FLAGS=--record`. The mended trim, run on r46's routed
-databases of `vcp` and `vcp_1g25`, chose the same buffer for every bank as
-in r46, so their layouts stand for that commit. `signoff run --release` on
-the same builds gave SIGNOFF PASS with 29 groups and the record check 19 of
-19 at `vcp` and `vcp_1g25`, and failed `vcp_compact` on its open goal alone
-(28 groups pass). The record is
-[runs/r46_release.rst](runs/r46_release.rst), and the trials that led to the
-flow of r46 are in [runs/r45_trials.rst](runs/r45_trials.rst).
+therefore not signed off.** The tables below give run r48, a clean
+`make -j3 signoff SIGNOFF_FLAGS=--record RECORD_RUN=r48 SIGNOFF_PARALLEL=3
+SIGNOFF_JOBS=3` of the three levels at commit 6cb4c0f from an empty build
+folder; the commits after it change documents only. It gave SIGNOFF PASS
+with 28 groups at `vcp` (10 of 10 goals) and
+`vcp_1g25` (9 of 9 goals), and SIGNOFF OPEN at `vcp_compact`, whose power
+goal is the one open item of its sign-off. Each level's final netlist is
+proved equal to the RTL of that commit. `signoff run
+--release` on the same builds gave SIGNOFF PASS with 29 groups and the
+record check 19 of 19 at `vcp`, and failed `vcp_compact` on its open goal
+alone (28 groups pass, record 19 of 19); that of `vcp_1g25` had not ended
+when this was written. The record is
+[runs/r48_release.rst](runs/r48_release.rst), and the sign-off figures of
+every level are in [runs/signoff.csv](runs/signoff.csv), taken from r48's
+own reports.
 
 Three goals of the release are missed and stand in
 [signoff/pending](signoff/pending) with their causes and attempts: the power
 of `vcp_compact` above, its standard-cell leakage at TT (31.1 uW against
 30.05 uW, 28.5 uW in r44), and the 1,026 hold cells of `vcp` against 1,000,
 the cost of the derived hold margin of 16 ps at the data inputs. The
-leakage was found over its goal in this run alone and has had no attempt
-of its own.
+leakage has had no attempt of its own.
 Every target of the specification is met at every level.
 
 ## Targets and results
 
 The following table compares the specification's targets with the figures
-of run r46 (`vcp`, `vcp_1g25`) and run r47 (`vcp_compact`).
+of run r48 at commit 6cb4c0f.
 
 | Target | Specification | `vcp` | `vcp_1g25` | `vcp_compact` | Source |
 |---|---|---|---|---|---|
@@ -115,7 +112,11 @@ every own check has a bad input that it fails at every level, the
 constraints stop without a level, and the router's options stand in
 [tools/](tools/README.rst) alone. After the trials of record r45 the skew of
 `vcp_compact` (57.7 ps in r44) and the FF lead of bank 2 of `vcp_1g25`
-(9.2 ps in r43) are within their goals. Open are the goals of
+(9.2 ps in r43) are within their goals. At 8 lanes, CONFLICT and the head
+age count the cycles held by same-bank serialization, as Design
+Specification section 6.6 gives (the 8-lane banks run checks it), and the
+sign-off record names a run only for rows that equal that run's own
+reports. Open are the goals of
 [signoff/pending](signoff/pending) above: the power of `vcp_compact` after
 five measured attempts, the hold cells of `vcp` after three, and the
 leakage of `vcp_compact`, newly over its goal, after none.
@@ -129,10 +130,6 @@ The following weaknesses hold. Those of earlier releases are in
   placement to another at the same settings (25.107 to 25.825 mW over the
   trials of record r45), with the number of clock buffers that its
   registers' spread asks; no setting was found that holds it under the goal.
-- The release's `vcp_compact` was built at a later commit than `vcp` and
-  `vcp_1g25` (r47 from r46's routed database); their layouts were not built
-  again at that commit, whose trim chose the same buffers on their routed
-  databases.
 - The worst clock slew of every level now lies at a bank clock buffer, 68.6
   to 70.0 ps at SS against the limit of 72 ps, since the trim may take the
   x6f size.
@@ -155,7 +152,7 @@ Release 1.5 is rebuilt with `make -j3 signoff SIGNOFF_FLAGS=--record
 RECORD_RUN=rNN SIGNOFF_PARALLEL=3 SIGNOFF_JOBS=3` in a clean checkout, which
 lays out the three levels side by side, runs their sign-off side by side
 and then every own check and the comparisons between levels (123 minutes in
-r46, and 65 minutes for `vcp_compact` alone from the routed database in r47). Earlier releases are
+r48). Earlier releases are
 rebuilt in a clean checkout of their commit: release 1.4 from commit
 dcfa5ba, release 1.3 from commit 243f4d3, releases 1.2 and 1.1 from commit
 e7b415a and release 1.0 from commit eb57e4e (commands in
@@ -168,7 +165,7 @@ The make targets are listed in the following table. `GRADE` names the level
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 11.0 minutes at commit 9137f77 beside two sign-off runs, record r46, section 7; 7.8 minutes at 4bdb8e8 on an idle machine, record r43) |
+| `make ci` | the test command (`.ci/run`): the function sign-off and, for each of the three levels side by side, the flow through detailed routing and the ECO with its stops, early sign-off, the floorplan, power grid and routed-layout checks and the proof of the final netlist (29 steps, 14.2 minutes at commit a065ef3 beside three sign-off runs, record r48, section 8; 7.8 minutes at 4bdb8e8 on an idle machine, record r43) |
 | `make` | the layout flow from synthesis to the final GDS in `build/GRADE/` |
 | `make groute` | the flow up to global routing and its repair, with the congestion map |
 | `make probe-route` | the placer's own global route of the placed design, with the congestion map |
