@@ -180,6 +180,12 @@ change. The rows of ``vcp-eco`` keep run r27.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS vcp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+   vcp_1g25, started at 15:45
+   PASS  constrained  19 of 19 items passed, 6930 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vcp_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
    vcp_compact, started at 15:17
    PASS  constrained  19 of 19 items passed, 3260 s
    FAIL  goals        8 of 9 items passed, 0 s
@@ -189,8 +195,7 @@ change. The rows of ``vcp-eco`` keep run r27.
 
 In release mode the pending list excuses nothing, so the compact level's
 open goal fails it. Every other group passed, and the record check found
-each level's figures equal to r48's record. The release run of
-``vcp_1g25``, started at 15:45, had not ended when this was written.
+each level's figures equal to r48's record.
 
 6 Continuous integration
 ------------------------

@@ -41,9 +41,8 @@ with 28 groups at `vcp` (10 of 10 goals) and
 goal is the one open item of its sign-off. Each level's final netlist is
 proved equal to the RTL of that commit. `signoff run
 --release` on the same builds gave SIGNOFF PASS with 29 groups and the
-record check 19 of 19 at `vcp`, and failed `vcp_compact` on its open goal
-alone (28 groups pass, record 19 of 19); that of `vcp_1g25` had not ended
-when this was written. The record is
+record check 19 of 19 at `vcp` and `vcp_1g25`, and failed `vcp_compact` on
+its open goal alone (28 groups pass, record 19 of 19). The record is
 [runs/r48_release.rst](runs/r48_release.rst), and the sign-off figures of
 every level are in [runs/signoff.csv](runs/signoff.csv), taken from r48's
 own reports.
